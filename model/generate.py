@@ -1,0 +1,348 @@
+#!/usr/bin/env python3
+# =============================================================================
+# generate.py : writes the testbench stimulus and expected results
+# =============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from link_partner import LinkPartner
+from rxdll_model import COUNTERS, DWS, RxdllModel
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+CYCLE_LIMIT = 3000
+IDLE_AFTER = 300
+
+
+# -----------------------------------------------------------------------------
+# Stream helpers
+# -----------------------------------------------------------------------------
+
+def random_stream(rng, count, size, faults=None, duplicates=0.0):
+    faults = faults or {}
+    for _ in range(count):
+        draw = rng.random()
+        if draw < duplicates:
+            yield ("settle",)
+            yield ("dup", rng.randint(1, 4), None)
+            continue
+        draw -= duplicates
+        fault = None
+        for name, chance in faults.items():
+            if draw < chance:
+                fault = name
+                break
+            draw -= chance
+        yield ("tlp", size(rng), fault)
+
+
+def mixed_size(rng):
+    draw = rng.random()
+    if draw < 0.5:
+        return rng.randint(5, 64)
+    if draw < 0.85:
+        return rng.randint(65, 300)
+    return rng.randint(301, 1031)
+
+
+def random_ready(seed, high):
+    rng = random.Random(seed)
+    table = [rng.random() < high for _ in range(CYCLE_LIMIT + IDLE_AFTER)]
+    return lambda cycle: table[cycle] if cycle < len(table) else True
+
+
+def random_gaps(seed, chance):
+    rng = random.Random(seed)
+    table = [rng.random() < chance for _ in range(CYCLE_LIMIT + IDLE_AFTER)]
+    return lambda cycle: table[cycle] if cycle < len(table) else False
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_workload(model):
+    script = [("tlp", 18, None)] * 2400
+    return LinkPartner(model, 1, script=script), {"figure": "beats_per_cycle"}
+
+
+def case_lcrc_errors(model):
+    rng = random.Random(2)
+    script = []
+
+    # A bad LCRC at every start and every end position
+    for start in range(DWS):
+        end = (3 * start + 7) % DWS
+        size = DWS * (1 + start % 3) + (end - start) % DWS + 1
+        script += [("tlp", rng.randint(18, 40), None) for _ in range(2)]
+        script += [("align", start), ("tlp", size, "lcrc")]
+        script += [("tlp", rng.randint(18, 40), None) for _ in range(3)]
+        script += [("settle",)]
+
+    # Kept tail and a whole bad TLP in one beat
+    script += [("align", 0), ("tlp", 20, None), ("tlp", 6, "lcrc"), ("align", 0), ("settle",)]
+
+    # Two failures in one beat, the first carried in
+    script += [("align", 0), ("tlp", 20, "lcrc"), ("tlp", 6, "lcrc"), ("align", 0), ("settle",)]
+
+    # Failed carried TLP whose first line holds a kept tail
+    script += [("align", 0), ("tlp", 22, None), ("tlp", 40, "lcrc"), ("tlp", 24, None),
+               ("settle",)]
+
+    # Failed carried TLP alone in its first line
+    script += [("align", 0), ("idle", 16), ("tlp", 40, "lcrc"), ("align", 0), ("settle",)]
+
+    # Failed carried TLP and a TLP opening after it in the same beat
+    script += [("align", 0), ("tlp", 24, "nullify"), ("tlp", 30, None), ("tlp", 20, None),
+               ("settle",)]
+    script += [("align", 0), ("idle", 16), ("tlp", 37, "nullify"), ("tlp", 18, None),
+               ("settle",)]
+    script += [("align", 3), ("tlp", 29, None), ("tlp", 20, "lcrc"), ("tlp", 21, None),
+               ("tlp", 18, None), ("settle",)]
+    return LinkPartner(model, 2, script=script), {}
+
+
+def case_sequence(model):
+    rng = random.Random(3)
+    script = [("tlp", 18, None) for _ in range(8)] + [("settle",)]
+
+    # Sequence gaps, with further bad TLPs while NAK_SCHEDULED is set
+    script += [("tlp", 20, "drop"), ("tlp", 24, None), ("tlp", 30, "lcrc"), ("tlp", 18, None),
+               ("settle",)]
+    script += [("tlp", 18, None), ("tlp", 22, "drop"), ("tlp", 22, "drop"), ("tlp", 40, None),
+               ("settle",)]
+
+    # Duplicates at several positions
+    for position in (0, 5, 11, 15):
+        script += [("align", position), ("dup", 1 + position % 3, None), ("tlp", 19, None),
+                   ("settle",)]
+
+    # Nullified TLPs at several positions, followed by the real one
+    for position in (0, 3, 9, 14):
+        size = rng.randint(18, 60)
+        script += [("align", position), ("tlp", size, "nullify"), ("tlp", size, None),
+                   ("settle",)]
+
+    # Nullified TLP while NAK_SCHEDULED is set
+    script += [("tlp", 20, "drop"), ("tlp", 20, None), ("tlp", 26, "nullify"),
+               ("tlp", 18, None), ("settle",)]
+
+    # Bad duplicate then an accepted TLP in one beat
+    script += [("tlp", 5, None), ("align", 0), ("idle", 16), ("settle",),
+               ("align", 0), ("dup", 1, "lcrc"), ("tlp", 8, None), ("align", 0), ("settle",)]
+
+    # Duplicate and bad TLP in one beat: the NAK wins
+    script += [("tlp", 5, None), ("align", 0), ("idle", 16), ("settle",),
+               ("align", 0), ("dup", 1, None), ("tlp", 8, "lcrc"), ("align", 0), ("settle",)]
+
+    # Accepted TLP and duplicate in one beat
+    script += [("tlp", 6, None), ("align", 0), ("idle", 16), ("settle",),
+               ("align", 0), ("tlp", 7, None), ("dup", 2, None), ("align", 0), ("settle",)]
+    script += [("tlp", 18, None) for _ in range(6)] + [("settle",)]
+    return LinkPartner(model, 3, script=script), {}
+
+
+def case_checker_overflow(model):
+    rng = random.Random(4)
+    script = []
+    for _ in range(220):
+        size = rng.randint(5, 9) if rng.random() < 0.8 else rng.randint(17, 40)
+        script.append(("tlp", size, None))
+    return LinkPartner(model, 4, script=script), {}
+
+
+def case_backpressure(model):
+    rng = random.Random(5)
+    low = set()
+    window = 0
+    for length in (1, 2, 3):
+        for _ in range(18):
+            start = 100 + 25 * window
+            low.update(range(start, start + length))
+            window += 1
+    last = 100 + 25 * window
+    tail = random_ready(55, 0.7)
+    ready = lambda cycle: cycle not in low if cycle < last else tail(cycle)
+    gap = lambda cycle: cycle % 8 == 7
+    script = [("tlp", rng.choice((18, 18, 18, 24, 33)), None) for _ in range(1500)]
+    partner = LinkPartner(model, 5, script=script, ready=ready, gap=gap, credits=(300, 40))
+    return partner, {}
+
+
+def case_backlog(model):
+    ready = random_ready(66, 0.95)
+    gap = lambda cycle: cycle % 8 == 7
+    script = [("tlp", 1026, None)] + [("tlp", 18, None) for _ in range(300)] + [("settle",)]
+    script += [("set", "gap", lambda cycle: False), ("set", "ready", lambda cycle: True)]
+    for size in range(18, 140):
+        script += [("tlp", size, None), ("tlp", size, None)]
+    partner = LinkPartner(model, 6, script=script, ready=ready, gap=gap, credits=(400, 48))
+    return partner, {}
+
+
+def case_presentation(model):
+    script = [("tlp", 10, None) for _ in range(80)] + [("settle",)]
+    for position in (0, 7):
+        script += [("align", position), ("tlp", 18, None), ("tlp", 1026, None),
+                   ("tlp", 18, None), ("settle",)]
+    partner = LinkPartner(model, 7, script=script)
+    return partner, {"figure": "presentations_per_line"}
+
+
+def case_buffer_full(model):
+    stall_end = 1000
+
+    # 4 KB TLPs fill the lines long before the 64 commit queue entries
+    script = [("tlp", 1026, None) for _ in range(10)]
+    script += [("wait_until", 1700), ("replay_from", 6)]
+    script += [("tlp", 18, None) for _ in range(40)] + [("tlp", 1026, None) for _ in range(2)]
+    ready = lambda cycle: cycle >= stall_end
+    partner = LinkPartner(model, 8, script=script, ready=ready, listen=False)
+    return partner, {}
+
+
+def case_core_reset(model):
+    script = [("tlp", 18, None) for _ in range(60)]
+
+    # NAK in the last cycle before the reset edge, a long TLP in flight
+    script += [("reset_after_next", 2, 30), ("tlp", 640, "lcrc"), ("tlp", 1026, None)]
+    script += [("tlp", 18, None) for _ in range(60)] + [("settle",)]
+
+    # NAK due in the reset edge's own cycle, so never seen
+    script += [("tlp", 18, None) for _ in range(30)]
+    script += [("reset_after_next", 1, 40), ("tlp", 600, "lcrc"), ("tlp", 300, None)]
+    script += [("tlp", 18, None) for _ in range(60)] + [("settle",)]
+    partner = LinkPartner(model, 9, script=script, traffic_start=11)
+    return partner, {}
+
+
+def case_ring_reset(model):
+    rng = random.Random(10)
+    faults = {"lcrc": 0.02, "drop": 0.01, "nullify": 0.01}
+    script = list(random_stream(rng, 850, lambda r: r.randint(18, 64), faults))
+    partner = LinkPartner(model, 10, script=script, ring_resets=((500, 560), (1500, 1561)))
+    return partner, {}
+
+
+def case_registers(model):
+    rng = random.Random(11)
+    faults = {"lcrc": 0.04, "drop": 0.02, "nullify": 0.03}
+    script = list(random_stream(rng, 500, lambda r: r.randint(18, 80), faults, 0.03))
+    script += [("tlp", rng.randint(5, 9), None) for _ in range(40)]
+    return LinkPartner(model, 11, script=script), {}
+
+
+def case_gaps_random(model):
+    rng = random.Random(12)
+    faults = {"lcrc": 0.05, "drop": 0.02, "nullify": 0.03}
+    script = [("tlp", 5, None), ("tlp", 1031, None)]
+    script += list(random_stream(rng, 150, mixed_size, faults, 0.03))
+    partner = LinkPartner(model, 12, script=script, ready=random_ready(121, 0.8),
+                          gap=random_gaps(122, 0.15), credits=(300, 40), garbage=True)
+    return partner, {}
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "lcrc_errors": case_lcrc_errors,
+    "sequence": case_sequence,
+    "checker_overflow": case_checker_overflow,
+    "backpressure": case_backpressure,
+    "backlog": case_backlog,
+    "presentation": case_presentation,
+    "buffer_full": case_buffer_full,
+    "core_reset": case_core_reset,
+    "ring_reset": case_ring_reset,
+    "registers": case_registers,
+    "gaps_random": case_gaps_random,
+}
+
+
+# -----------------------------------------------------------------------------
+# Run one case
+# -----------------------------------------------------------------------------
+
+def build_case(name, checkers=None):
+    model = RxdllModel(checkers=checkers)
+    partner, options = CASE_BUILDERS[name](model)
+    cycles = partner.run(CYCLE_LIMIT)
+    model.finish(IDLE_AFTER)
+    problems = model.check_complete()
+    mode = "hold" if model.hold_risk else "exact"
+    if mode == "exact" and problems:
+        raise RuntimeError(f"{name}: " + "; ".join(problems))
+    return model, partner, options, cycles, mode
+
+
+def stim_text(partner, command):
+    lines = [f"# Generated by model/generate.py ({command}), do not edit"]
+    for ctl, start, end, nullify, dws in partner.stim:
+        data = 0
+        for position, dw in enumerate(dws):
+            data |= dw << (32 * position)
+        lines.append(f"{ctl:x} {start:04x} {end:04x} {nullify:04x} {data:0128x}")
+    return "\n".join(lines) + "\n"
+
+
+def expect_text(model, options, cycles, mode, command):
+    counts = model.registers()
+    lines = [f"# Generated by model/generate.py ({command}), do not edit",
+             f"# {cycles} stimulus cycles, CHECKERS {model.checkers}, reader bound "
+             f"{model.bound.max_lines} lines and {model.bound.max_headers} headers"]
+    if mode == "hold":
+        lines.append("# Lines in use can reach the hold limit, so the outcome depends on the reader")
+    else:
+        lines.append(f"# {len(model.delivered)} TLPs delivered, "
+                     f"{len(model.requests)} ACK/NAK requests")
+    lines.append(f"X mode {mode}")
+    if "figure" in options:
+        lines.append(f"X figure {options['figure']}")
+    if mode == "hold":
+        return "\n".join(lines) + "\n"
+
+    for index, tlp in enumerate(model.delivered):
+        body = tlp.dws[1:-1]
+        words = " ".join(f"{dw:08x}" for dw in body)
+        lines.append(f"T {index:x} {tlp.seq:x} {tlp.end_cycle:x} {len(body):x} {words}")
+    for cycle, nak, seq in model.requests:
+        lines.append(f"A {cycle:x} {nak:x} {seq:x}")
+    for register in COUNTERS + ("NEXT_RCV_SEQ", "STATUS"):
+        lines.append(f"R {register} {counts[register]:x}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--checkers", type=int)
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    status = 0
+    for name in arguments.cases:
+        if name not in CASE_BUILDERS:
+            print(f"unknown case {name}", file=sys.stderr)
+            status = 1
+            continue
+        command = f"python3 model/generate.py {name}"
+        if arguments.checkers is not None:
+            command += f" --checkers {arguments.checkers}"
+        model, partner, options, cycles, mode = build_case(name, arguments.checkers)
+        stim = stim_text(partner, command)
+        expect = expect_text(model, options, cycles, mode, command)
+        (arguments.out / f"{name}.stim").write_text(stim)
+        (arguments.out / f"{name}.expect").write_text(expect)
+        counts = model.registers()
+        summary = " ".join(f"{key}={counts[key]}" for key in COUNTERS)
+        print(f"{name:17} {mode:5} cycles={cycles} tlps={len(model.delivered)} "
+              f"requests={len(model.requests)} lines<={model.bound.max_lines} "
+              f"headers<={model.bound.max_headers} {summary}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,360 @@
+# =============================================================================
+# link_partner.py : transmitter with replay buffer feeding the PCS beats
+# =============================================================================
+
+import random
+from collections import deque
+
+from rxdll_model import DWS, SEQ_MOD, lcrc_bytes, make_stp
+
+INITIAL_CORE_RESET = 8
+INITIAL_RING_RESET = 40
+REPLAY_DELAY = 8
+REPLAY_TIMER = 48
+SETTLE_CYCLES = 12
+LINK_DOWN_DELAY = 6
+INFLIGHT_CYCLES = 6
+
+
+# -----------------------------------------------------------------------------
+# TLP contents
+# -----------------------------------------------------------------------------
+
+def header_dw(fmt_type, length):
+    return fmt_type | ((length >> 8) & 0x3) << 16 | (length & 0xFF) << 24
+
+
+def tlp_body(framed, rng):
+    count = framed - 2
+    requester = rng.getrandbits(16)
+    tag = rng.getrandbits(8)
+    address = rng.getrandbits(62) << 2
+    if count == 3:
+        return [header_dw(0x00, 1), requester | tag << 16 | 0x0F << 24,
+                address & 0xFFFFFFFC]
+    if count == 4:
+        return [header_dw(0x20, 1), requester | tag << 16 | 0x0F << 24,
+                address >> 32, address & 0xFFFFFFFC]
+    data = count - 4
+    digest = data > 1024
+    if digest:
+        data -= 1
+    enables = 0xFF if data > 1 else 0x0F
+    header = [header_dw(0x60, data % 1024) | int(digest) << 23,
+              requester | tag << 16 | enables << 24, address >> 32, address & 0xFFFFFFFC]
+    body = header + [rng.getrandbits(32) for _ in range(data)]
+    return body + [rng.getrandbits(32)] if digest else body
+
+
+class Packet:
+    def __init__(self, seq, body):
+        self.seq = seq
+        self.body = body
+
+    @property
+    def framed(self):
+        return len(self.body) + 2
+
+    def frame(self, rng=None, corrupt=False, nullify=False):
+        lcrc = lcrc_bytes(self.seq, self.body)
+        dws = [make_stp(self.seq, self.framed)] + self.body + [lcrc]
+        if nullify:
+            dws[-1] ^= 0xFFFFFFFF
+        if corrupt:
+            position = rng.randrange(1, len(dws))
+            dws[position] ^= 1 << rng.randrange(32)
+        entries = [(dw, 0, 0, 0) for dw in dws]
+        entries[0] = (dws[0], 1, 0, 0)
+        entries[-1] = (dws[-1], 0, 1, int(nullify))
+        return entries
+
+
+def in_window(later, earlier):
+    return (later - earlier) % SEQ_MOD < 2048
+
+
+# -----------------------------------------------------------------------------
+# Transmitter
+# -----------------------------------------------------------------------------
+
+# Items of a script:
+#   ("tlp", framed, fault)   fault None, "lcrc", "drop" or "nullify"
+#   ("dup", back, fault)     resend the accepted TLP NEXT_RCV_SEQ - back
+#   ("idle", count)          idle DWs
+#   ("align", position)      idle DWs up to that DW position
+#   ("settle",)              wait until every TLP sent is accepted
+#   ("wait_until", cycle)    send nothing before that cycle
+#   ("reset_after_next", k, n)  core reset low for n cycles, from k cycles
+#                            after the next TLP ends
+#   ("replay_from", seq)     replay the buffer from seq on
+#   ("set", name, value)     change a partner attribute (ready, gap, credits)
+class LinkPartner:
+    def __init__(self, model, seed, script=(), source=None, ready=None, gap=None,
+                 credits=None, garbage=False, traffic_start=16, listen=True,
+                 ring_resets=()):
+        self.model = model
+        self.rng = random.Random(seed)
+        self.script = deque(script)
+        self.source = source
+        self.ready = ready or (lambda cycle: True)
+        self.gap = gap or (lambda cycle: False)
+        self.credits = credits
+        self.garbage = garbage
+        self.traffic_start = traffic_start
+        self.listen = listen
+        self.ring_resets = list(ring_resets)
+        self.core_resets = []
+        self.reset_pending = None
+        self.stim = []
+        self.request_index = 0
+        self.last_tx = 0
+        self.sent_ends = deque()
+        self._retrain()
+
+    def _retrain(self):
+        self.queue = deque()
+        self.next_seq = 0
+        self.buffer = []
+        self.history = {}
+        self.replay_queue = deque()
+        self.pending_replay = None
+        self.request_index = len(self.model.requests)
+
+    # -------------------------------------------------------------------------
+    # Run
+    # -------------------------------------------------------------------------
+
+    def run(self, limit):
+        for cycle in range(limit):
+            if self._finished(cycle):
+                return cycle
+            ctl, start, end, nullify, dws = self._cycle(cycle)
+            self.model.step(ctl, start, end, nullify, dws)
+            self.stim.append((ctl, start, end, nullify, dws))
+        raise RuntimeError(f"traffic did not settle within {limit} cycles")
+
+    def _finished(self, cycle):
+        if any(cycle <= high + 3 for _, high in self.core_resets):
+            return False
+        return (not self.script and self.source is None and self._settled(cycle))
+
+    def _core_rst_n(self, cycle):
+        if cycle < INITIAL_CORE_RESET:
+            return 0
+        return int(not any(low <= cycle < high for low, high in self.core_resets))
+
+    def _ring_rst_n(self, cycle):
+        if cycle < INITIAL_RING_RESET:
+            return 0
+        return int(not any(low <= cycle < high for low, high in self.ring_resets))
+
+    def _cycle(self, cycle):
+        ready = int(bool(self.ready(cycle)))
+        ctl = self._core_rst_n(cycle) << 1 | ready << 2 | self._ring_rst_n(cycle) << 3
+        self._take_requests(cycle)
+
+        # Link down from a few cycles into a core reset until it ends
+        for low, high in self.core_resets:
+            if cycle == low + LINK_DOWN_DELAY:
+                self._retrain()
+            if cycle == high + 2:
+                return (ctl | 1,) + self._decoy()
+            if low + LINK_DOWN_DELAY <= cycle < high + 3:
+                return (ctl,) + self._idle_beat()
+
+        if cycle < self.traffic_start or self.gap(cycle):
+            return (ctl,) + self._idle_beat()
+        beat = self._build(cycle)
+        if beat is None:
+            return (ctl,) + self._idle_beat()
+        return (ctl | 1,) + beat
+
+    def _idle(self, count):
+        if not self.garbage:
+            return [(0, 0, 0, 0)] * count
+        return [(self.rng.getrandbits(32), 0, 0, 0) for _ in range(count)]
+
+    def _idle_beat(self):
+        if not self.garbage:
+            return 0, 0, 0, [0] * DWS
+        rng = self.rng
+        return (rng.getrandbits(16), rng.getrandbits(16), rng.getrandbits(16),
+                [rng.getrandbits(32) for _ in range(DWS)])
+
+    # A complete TLP with sequence number 0, one cycle before the first
+    # accepted beat after a core reset: the receiver must ignore it
+    def _decoy(self):
+        entries = Packet(0, tlp_body(7, self.rng)).frame()
+        entries += [(0, 0, 0, 0)] * (DWS - len(entries))
+        return self._pack(entries)
+
+    def _pack(self, entries):
+        start = end = nullify = 0
+        dws = []
+        for position, (dw, is_start, is_end, is_nullify) in enumerate(entries):
+            start |= is_start << position
+            end |= is_end << position
+            nullify |= is_nullify << position
+            dws.append(dw)
+        return start, end, nullify, dws
+
+    # -------------------------------------------------------------------------
+    # ACK/NAK from the receiver
+    # -------------------------------------------------------------------------
+
+    def _take_requests(self, cycle):
+        requests = self.model.requests
+        while self.request_index < len(requests) and requests[self.request_index][0] <= cycle:
+            when, nak, seq = requests[self.request_index]
+            self.request_index += 1
+            if not self.listen:
+                continue
+            self.buffer = [packet for packet in self.buffer if not in_window(seq, packet.seq)]
+            if nak:
+                self.pending_replay = when + REPLAY_DELAY
+
+    # -------------------------------------------------------------------------
+    # Beat assembly
+    # -------------------------------------------------------------------------
+
+    def _build(self, cycle):
+        while len(self.queue) < DWS:
+            if not self._next(cycle):
+                break
+        if not self.queue:
+            return None
+        entries = [self.queue.popleft() for _ in range(min(DWS, len(self.queue)))]
+        entries += self._idle(DWS - len(entries))
+        if any(is_start or is_end for _, is_start, is_end, _ in entries):
+            self.last_tx = cycle
+        for _, _, is_end, _ in entries:
+            if is_end:
+                self.sent_ends.append(cycle)
+        return self._pack(entries)
+
+    def _send(self, entries, cycle):
+        if self.reset_pending is not None:
+            end_cycle = cycle + (len(self.queue) + len(entries) - 1) // DWS
+            low = end_cycle + self.reset_pending[0]
+            self.core_resets.append((low, low + self.reset_pending[1]))
+            self.reset_pending = None
+        self.queue.extend(entries)
+
+    def _settled(self, cycle):
+        return (not self.queue and not self.replay_queue and self.pending_replay is None
+                and self.model.next_rcv_seq == self.next_seq
+                and cycle >= self.last_tx + SETTLE_CYCLES)
+
+    def _credit_ok(self, framed, cycle):
+        if self.credits is None:
+            return True
+        line_limit, header_limit = self.credits
+        while self.sent_ends and self.sent_ends[0] < cycle - INFLIGHT_CYCLES:
+            self.sent_ends.popleft()
+        queued_ends = sum(entry[2] for entry in self.queue)
+        lines = (self.model.bound.lines_in_use + INFLIGHT_CYCLES
+                 + len(self.queue) // DWS + 1 + -(-framed // DWS) + 1)
+        headers = self.model.bound.headers_in_use + len(self.sent_ends) + queued_ends + 1
+        return lines <= line_limit and headers <= header_limit
+
+    def _replay_timer(self, cycle):
+        if (self.buffer and not self.queue and not self.replay_queue
+                and self.pending_replay is None
+                and self.model.next_rcv_seq != self.next_seq
+                and cycle >= self.last_tx + REPLAY_TIMER):
+            self.replay_queue = deque(self.buffer)
+            return True
+        return False
+
+    def _item(self):
+        if not self.script and self.source is not None:
+            item = next(self.source, None)
+            if item is None:
+                self.source = None
+            else:
+                self.script.append(item)
+        return self.script[0] if self.script else None
+
+    def _next(self, cycle):
+        if self.pending_replay is not None and cycle >= self.pending_replay:
+            self.replay_queue = deque(self.buffer)
+            self.pending_replay = None
+
+        if self.replay_queue:
+            packet = self.replay_queue[0]
+            if not self._credit_ok(packet.framed, cycle):
+                return False
+            self.replay_queue.popleft()
+            self._send(packet.frame(), cycle)
+            return True
+
+        item = self._item()
+        if item is None:
+            return self._replay_timer(cycle)
+        kind = item[0]
+
+        if kind == "tlp":
+            _, framed, fault = item
+            if not self._credit_ok(framed, cycle):
+                return False
+            self.script.popleft()
+            packet = Packet(self.next_seq, tlp_body(framed, self.rng))
+            if fault == "nullify":
+                self._send(packet.frame(nullify=True), cycle)
+                return True
+            self.next_seq = (self.next_seq + 1) % SEQ_MOD
+            self.buffer.append(packet)
+            self.history[packet.seq] = packet
+            if fault != "drop":
+                self._send(packet.frame(self.rng, corrupt=fault == "lcrc"), cycle)
+            return True
+
+        if kind == "dup":
+            _, back, fault = item
+            self.script.popleft()
+            packet = self.history.get((self.model.next_rcv_seq - back) % SEQ_MOD)
+            if packet is None or not in_window(self.model.next_rcv_seq - 1, packet.seq):
+                raise RuntimeError(f"no accepted TLP {back} back to duplicate")
+            self._send(packet.frame(self.rng, corrupt=fault == "lcrc"), cycle)
+            return True
+
+        if kind == "idle":
+            self.script.popleft()
+            self._send(self._idle(item[1]), cycle)
+            return True
+
+        if kind == "align":
+            self.script.popleft()
+            count = (item[1] - len(self.queue)) % DWS
+            self._send(self._idle(count), cycle)
+            return True
+
+        if kind == "settle":
+            if self._settled(cycle):
+                self.script.popleft()
+                return True
+            return self._replay_timer(cycle)
+
+        if kind == "wait_until":
+            if cycle >= item[1]:
+                self.script.popleft()
+                return True
+            return False
+
+        if kind == "reset_after_next":
+            self.script.popleft()
+            self.reset_pending = (item[1], item[2])
+            return True
+
+        if kind == "replay_from":
+            self.script.popleft()
+            self.replay_queue = deque(packet for packet in self.buffer
+                                      if in_window(packet.seq, item[1]))
+            return True
+
+        if kind == "set":
+            self.script.popleft()
+            setattr(self, item[1], item[2])
+            return True
+
+        raise ValueError(f"unknown script item {item!r}")
