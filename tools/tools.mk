@@ -1,0 +1,46 @@
+# ============================================================================
+# tools.mk : command lines of gatesyn, laypnr, eqcheck and poppy
+# ============================================================================
+
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLOCKS)
+# BLOCKS holds pairs of a hardened module and its slow Liberty view. A
+# constraint that fails or names nothing is only a warning (SDC-002) in
+# gatesyn, and its run record still passes, so the log is searched for it.
+synthesize = mkdir -p $2 && \
+  SYNTH_TOP=$1 SYNTH_OUT=$2 SYNTH_SDC=$3 SYNTH_SOURCES="$4" SYNTH_BLOCKS="$5" \
+  gatesyn --run-record $2/synth.run.json tools/synth.tcl > $2/synth.log 2>&1 || { tail -20 $2/synth.log; exit 1; }; \
+  if grep 'SDC-002' $2/synth.log; then echo "synthesis: constraints not applied in full"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,OUT_PREFIX,VARIABLES)
+# A constraint whose object is not found is only a warning of the timer.
+layout = mkdir -p $(dir $2) && \
+  env $3 OUT=$2 \
+  laypnr -exit -no_splash -threads $(THREADS) -log $2.log $1 > /dev/null 2>&1 || \
+  { tail -20 $2.log; exit 1; }; \
+  if grep 'WARNING STA-.* not found' $2.log; then echo "layout: constraints name missing objects"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_LIBERTY = $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
+                $(KIT_LIBERTY)/fakeram_256x64.lib
+
+# $(call prove,TOP,NETLIST,WORK_DIR,RTL,CLOCKS,HINTS)
+# Scan is held off and the scan outputs are compared on neither side.
+PROVE_FILES := tools/eqcheck/prove.py tools/eqcheck/netlist.yaml.in
+
+prove = python3 tools/eqcheck/prove.py --top $1 --netlist $2 --work $3 --rtl $4 \
+  --liberty $(EQUIV_LIBERTY) --clock $5 --hold scan_en=0 --remove-port scan_out \
+  --hints $6 --threads $(THREADS) > $3.log 2>&1; \
+  status=$$?; tail -3 $3.log; exit $$status
