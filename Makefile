@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile : Narok-RXDLL build by stage
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+export THREADS
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
+        check-floorplan-bank test-check-floorplan
+
+include tools/tools.mk
+
+# A stage reruns only when the content of its inputs changes. Its stamp holds
+# their sums and is rewritten only when a sum differs.
+stamp = mkdir -p $(dir $1) && sha256sum $2 > $1.new && \
+  { cmp -s $1.new $1 && rm $1.new || mv $1.new $1; }
+
+FLOW_COMMON := flow/common/kit.tcl
+
+# ----------------------------------------------------------------------------
+# Bank partition
+# ----------------------------------------------------------------------------
+
+BANK_RTL      ?= rtl/rxdll_pkg.sv rtl/rxdll_segment_decode.sv rtl/rxdll_sram.sv \
+                 rtl/rxdll_clock_gate.sv $(sort $(wildcard rtl/rxdll_bank_*.sv)) rtl/rxdll_bank.sv
+BANK_SDC      ?= constraints/rxdll_bank_func.sdc
+BANK_SETTINGS := flow/bank/settings.tcl
+BANK_SYNTH    := $(BUILD)/bank/synth
+BANK_DIR      := $(BUILD)/bank
+BANK_NETLIST  := $(BANK_SYNTH)/rxdll_bank.v
+BANK_LAYOUT   := $(BANK_SETTINGS) $(FLOW_COMMON) $(BANK_SDC)
+
+synth-bank:     $(BANK_NETLIST)
+floorplan-bank: $(BANK_DIR)/1_floorplan.odb
+pdn-bank:       $(BANK_DIR)/2_pdn.odb
+scan-bank:      $(BANK_DIR)/3_scan.odb
+place-bank:     $(BANK_DIR)/4_place.odb
+equiv-bank:   $(BANK_DIR)/equiv.pass
+abstract-bank:  $(BANK_DIR)/rxdll_bank.lef
+
+# Synthesis
+$(BANK_SYNTH)/inputs.sha256: FORCE
+	@$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl $(FLOW_COMMON))
+
+$(BANK_NETLIST): $(BANK_SYNTH)/inputs.sha256
+	$(call synthesize,rxdll_bank,$(BANK_SYNTH),$(BANK_SDC),$(BANK_RTL),)
+
+# Floorplan
+$(BANK_DIR)/1_floorplan.sha256: $(BANK_NETLIST) FORCE
+	@$(call stamp,$@,$(BANK_NETLIST) flow/bank/floorplan.tcl $(BANK_LAYOUT))
+
+$(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sha256
+	$(call layout,flow/bank/floorplan.tcl,$(BANK_DIR)/1_floorplan,NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC))
+
+# Power grid
+$(BANK_DIR)/2_pdn.sha256: $(BANK_DIR)/1_floorplan.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/1_floorplan.odb flow/bank/pdn.tcl $(BANK_LAYOUT))
+
+$(BANK_DIR)/2_pdn.odb: $(BANK_DIR)/2_pdn.sha256
+	$(call layout,flow/bank/pdn.tcl,$(BANK_DIR)/2_pdn,IN=$(BANK_DIR)/1_floorplan)
+
+# Scan flops
+$(BANK_DIR)/3_scan.sha256: $(BANK_DIR)/2_pdn.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/2_pdn.odb flow/bank/scan.tcl $(BANK_LAYOUT))
+
+$(BANK_DIR)/3_scan.odb: $(BANK_DIR)/3_scan.sha256
+	$(call layout,flow/bank/scan.tcl,$(BANK_DIR)/3_scan,IN=$(BANK_DIR)/2_pdn)
+
+# Placement
+$(BANK_DIR)/4_place.sha256: $(BANK_DIR)/3_scan.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/3_scan.odb flow/bank/place.tcl $(BANK_LAYOUT))
+
+$(BANK_DIR)/4_place.odb: $(BANK_DIR)/4_place.sha256
+	$(call layout,flow/bank/place.tcl,$(BANK_DIR)/4_place,IN=$(BANK_DIR)/3_scan SDC=$(BANK_SDC))
+
+# Equivalence of the last netlist with the RTL
+$(BANK_DIR)/equiv.sha256: $(BANK_DIR)/4_place.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/4_place.v $(BANK_RTL) $(PROVE_FILES))
+
+$(BANK_DIR)/equiv.pass: $(BANK_DIR)/equiv.sha256
+	@rm -f $@
+	$(call prove,rxdll_bank,$(BANK_DIR)/4_place.v,$(BANK_DIR)/equiv,$(BANK_RTL),core_clk,$(BANK_SYNTH)/stages)
+	@cp $(BANK_DIR)/equiv.sha256 $@
+
+# Views for the top, one session a corner
+ABSTRACT_SOURCE ?= $(BANK_DIR)/4_place
+
+$(BANK_DIR)/abstract.sha256: $(ABSTRACT_SOURCE).odb FORCE
+	@$(call stamp,$@,$(ABSTRACT_SOURCE).odb flow/bank/abstract.tcl $(BANK_LAYOUT))
+
+$(BANK_DIR)/rxdll_bank.lef: $(BANK_DIR)/abstract.sha256
+	$(call layout,flow/bank/abstract.tcl,$(BANK_DIR)/rxdll_bank,IN=$(ABSTRACT_SOURCE) SDC=$(BANK_SDC) CORNER=fast)
+	@mv $(BANK_DIR)/rxdll_bank.log $(BANK_DIR)/rxdll_bank_fast.log
+	$(call layout,flow/bank/abstract.tcl,$(BANK_DIR)/rxdll_bank,IN=$(ABSTRACT_SOURCE) SDC=$(BANK_SDC) CORNER=typical)
+	@mv $(BANK_DIR)/rxdll_bank.log $(BANK_DIR)/rxdll_bank_typical.log
+	$(call layout,flow/bank/abstract.tcl,$(BANK_DIR)/rxdll_bank,IN=$(ABSTRACT_SOURCE) SDC=$(BANK_SDC) CORNER=slow)
+	@mv $(BANK_DIR)/rxdll_bank.log $(BANK_DIR)/rxdll_bank_slow.log
+
+# Floorplan and scan targets of the placed bank
+CHECK_BANK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BANK_SETTINGS) \
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --package rtl/rxdll_pkg.sv \
+  --chains-constant BANK_SCAN_CHAINS --limits signoff/rxdll_bank.limits.toml
+
+check-floorplan-bank: $(BANK_DIR)/4_place.odb
+	$(CHECK_BANK_FLOORPLAN) --def $(BANK_DIR)/4_place.def
+
+# The check must fail on the faulty layout, and on exactly the listed checks
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	@if $(CHECK_BANK_FLOORPLAN) --def tests/cases/floorplan_bad_bank.def > $(BUILD)/tests/floorplan_bad_bank.log; then \
+	  echo "check_floorplan passed a faulty layout"; exit 1; fi
+	@sed -n 's/^check_floorplan: FAIL (\(.*\))$$/\1/p' $(BUILD)/tests/floorplan_bad_bank.log | tr -d ' ' | tr ',' '\n' \
+	  > $(BUILD)/tests/floorplan_bad_bank.failed
+	@grep -v '^#' tests/cases/floorplan_bad_bank.expect | diff - $(BUILD)/tests/floorplan_bad_bank.failed
+	@echo "check_floorplan fails the faulty layout on the $$(wc -l < $(BUILD)/tests/floorplan_bad_bank.failed) expected checks"
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+-include flow/rxdll.mk

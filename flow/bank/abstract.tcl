@@ -1,0 +1,47 @@
+# ============================================================================
+# abstract.tcl : bank LEF abstract and one Liberty view a corner
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/bank/settings.tcl
+
+set corner $::env(CORNER)
+
+set_thread_count $::env(THREADS)
+read_kit_liberty $corner
+read_db $::env(IN).odb
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+
+# A driving cell on the clock port would be counted into every arc of the
+# view, so the view is written from a copy of the SDC without one.
+set source [open $::env(SDC)]
+set text   [string map [list "\\\n" " "] [read $source]]
+close $source
+
+set kept {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend kept $line
+  }
+}
+set copy_name $::env(OUT)_$corner.sdc
+set copy [open $copy_name w]
+puts $copy [join $kept "\n"]
+close $copy
+
+read_sdc $copy_name
+set_kit_rc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${design_name}_$corner $::env(OUT)_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT).lef
+}

@@ -1,0 +1,139 @@
+# ============================================================================
+# floorplan.tcl : bank outline, SRAMs, rows, taps and pins
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/bank/settings.tcl
+
+set_thread_count $::env(THREADS)
+read_kit slow
+read_verilog $::env(NETLIST)
+link_design $design_name
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set srams      {}
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+if {[llength $srams] != 2} {
+  error "expected two $sram_master instances, found [llength $srams]"
+}
+
+set sram_master_db [[lindex $srams 0] getMaster]
+set sram_width     [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height    [expr {[$sram_master_db getHeight] / double($dbu)}]
+
+# Each SRAM sits in a corner on the south edge, so its keep-out inside the
+# core is the macro plus the halo on its pin side and on its north side.
+set keepout_area [expr {2 * ($sram_width + $sram_halo) * ($sram_height + $sram_halo)}]
+set core_area    [expr {($cell_area * $growth_factor + $keepout_area) / $target_utilization}]
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site_name]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set width  [expr {2 * ($sram_width + $sram_halo) + $centre_channel}]
+set width  [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {$core_area / $width}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+
+puts [format "outline: cell area %.1f um2, keep-outs %.1f um2, core %.1f um2" $cell_area $keepout_area $core_area]
+puts [format "outline: %.3f x %.3f um" $width $height]
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+make_kit_tracks
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Both SRAMs lie on the outer (south) edge with their pin edges facing the
+# centre channel, where the write column and the read select are placed.
+set sram_west [lindex $srams 0]
+set sram_east [lindex $srams 1]
+
+place_macro -macro_name [$sram_west getName] -location {0 0} -orientation $sram_west_orient -exact
+place_macro -macro_name [$sram_east getName] -location [list [expr {$width - $sram_width}] 0] \
+  -orientation $sram_east_orient -exact
+
+foreach sram $srams {
+  $sram setPlacementStatus FIRM
+  set box  [$sram getBBox]
+  set x1   [expr {max(0, [$box xMin] - round($sram_halo * $dbu))}]
+  set x2   [expr {min(round($width * $dbu), [$box xMax] + round($sram_halo * $dbu))}]
+  set y2   [expr {[$box yMax] + round($sram_halo * $dbu)}]
+  set keepout [odb::dbBlockage_create $block $x1 [$box yMin] $x2 $y2]
+  puts [format "keep-out %s: %.3f %.3f %.3f %.3f" [$sram getName] \
+    [expr {$x1 / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The clock pin sits at the centre of the spine edge, where the top's trunk taps it.
+place_pin -pin_name core_clk -layer $pin_layer_horizontal_edge -location [list [expr {$width / 2}] $height] \
+  -force_to_die_boundary
+
+# Column pins stay north of the SRAM keep-outs.
+set column_floor [expr {$sram_height + $sram_halo}]
+set west_names   [port_names $west_pins]
+set east_names   [port_names $east_pins]
+set north_names  [port_names [lrange $north_pins 1 end]]
+
+set_io_pin_constraint -pin_names $west_names -region left:$column_floor-$height
+set_io_pin_constraint -pin_names $east_names -region right:$column_floor-$height
+set_io_pin_constraint -pin_names $north_names -region top:*
+
+foreach bus {pcs_column lcrc_term rd_column} {
+  set_io_pin_constraint -pin_names [port_names [list $bus*]] -group -order
+}
+
+place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge
+
+# ----------------------------------------------------------------------------
+# Routing layers and checkpoint
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+report_design_area
+write_db  $::env(OUT).odb
+write_def $::env(OUT).def

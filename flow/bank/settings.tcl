@@ -1,0 +1,72 @@
+# ============================================================================
+# settings.tcl : bank partition settings by stage
+# ============================================================================
+
+set design_name           rxdll_bank
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization    0.56
+set growth_factor         1.15
+set sram_master           fakeram_256x64
+set sram_halo             5.0
+set sram_west_orient      MY
+set sram_east_orient      R0
+
+# Row span between the two SRAM keep-outs. Row pieces narrower than 14 um
+# beside a macro get no tap, so the channel is kept just wider than that.
+set centre_channel        14.04
+
+set site_name             asap7sc7p5t
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+set pin_layer_vertical_edge   M4
+set pin_layer_horizontal_edge M5
+set west_pins             {pcs_valid pcs_column* pcs_start* pcs_end* lead_start* lead_end*}
+set east_pins             {rd_column*}
+set north_pins            {core_clk core_rst_n lcrc_term* wr_en_even wr_en_odd wr_addr*
+                           rd_follow rd_fetch_even rd_fetch_even_addr* rd_fetch_odd
+                           rd_fetch_odd_addr* stage_even_store stage_even_slot*
+                           stage_odd_store stage_odd_slot* rd_select* scan_en scan_in* scan_out*}
+
+set min_routing_layer     M2
+set max_routing_layer     M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.018
+set strap_layer           M5
+set strap_width           0.12
+set strap_spacing         0.072
+set strap_pitch           2.592
+set strap_offset          1.296
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains           4
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R    SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R    SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R    SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L    SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L    SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L    SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL   SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL   SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL   SDFHx3_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.62
+set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set setup_margin          0.0
