@@ -11,7 +11,6 @@ package rxdll_pkg;
   localparam int LINES            = 512;
   localparam int LINE_W           = 9;
   localparam int PTR_W            = 10;
-  localparam int SRAM_WORDS       = 256;
   localparam int SRAM_ADDR_W      = 8;
   localparam int COMMIT_DEPTH     = 64;
   localparam int DW_ADDR_W        = 13;
@@ -20,7 +19,6 @@ package rxdll_pkg;
 
   // Scan
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS  = 7;
   localparam int TOP_SCAN_CHAINS  = 24;
 
   // LCRC: CRC-32, reflected form
@@ -71,6 +69,9 @@ package rxdll_pkg;
     return value;
   endfunction
 
+  // Each token function reads only its own field of the DW.
+  /* verilator lint_off UNUSEDSIGNAL */
+
   // CRC word of an STP token: the sequence number bytes, with the seed folded in
   function automatic logic [31:0] crc_stp_word(input logic [31:0] token);
     return {token[31:24], 4'b0000, token[23:20], 16'h0000} ^ LCRC_STP_SEED;
@@ -84,5 +85,7 @@ package rxdll_pkg;
   function automatic logic [11:0] stp_sequence(input logic [31:0] token);
     return {token[23:20], token[31:24]};
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
