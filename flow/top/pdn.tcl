@@ -1,0 +1,108 @@
+# ============================================================================
+# pdn.tcl : top power mesh on M8 and M9, spine rails, bank taps
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+
+set_thread_count $::env(THREADS)
+read_db $::env(IN).odb
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Die grid
+# ----------------------------------------------------------------------------
+
+# The M9 straps are the supply pins that the bumps land on.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer $spine_strap_layer -width $spine_strap_width \
+  -spacing $spine_strap_spacing -pitch $spine_strap_pitch -offset $spine_strap_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers [list M2 $spine_strap_layer]
+
+# The stack from M5 to M8 and the M8 to M9 vias are spread out. The default
+# arrays break the cut spacing of V6 and V8.
+add_pdn_connect -grid top -layers [list $spine_strap_layer M8] -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Each bank's M5 supply straps are tapped from the M8 mesh where they cross.
+# The halo keeps the spine's M5 straps off the bank pins along the spine edge.
+define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE -halo $spine_halo
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------------
+
+# Bumps sit on a 40 um grid over the die, VDD and VSS alternating as on a
+# checkerboard. Each one feeds the M9 straps of its net under its footprint,
+# listed as feed points for the drop analysis.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDefUnits]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+
+set sites [open $::env(OUT).bumps w]
+puts $sites "# net layer x y : feed points of the bump footprints on M9"
+set half [expr {$bump_size / 2}]
+for {set column 0} {$column * $bump_pitch <= $die_width} {incr column} {
+  for {set row 0} {$row * $bump_pitch <= $die_height} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$column * $bump_pitch}]
+    set y [expr {$row * $bump_pitch}]
+    foreach strap [lsort -real -unique [dict get $straps $net_name]] {
+      if {abs($strap - $x) > $half} {
+        continue
+      }
+      foreach offset [list -$half 0 $half] {
+        set point [expr {min(max($y + $offset, 0.0), $die_height)}]
+        puts $sites [format "%s M9 %.3f %.3f" $net_name $strap $point]
+      }
+    }
+  }
+}
+close $sites
+
+# ----------------------------------------------------------------------------
+# Checks and checkpoint
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $::env(OUT).odb
+write_def $::env(OUT).def

@@ -1,0 +1,77 @@
+# ============================================================================
+# settings.tcl : top level settings by stage
+# ============================================================================
+
+set design_name           rxdll
+set bank_master           rxdll_bank
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_margin            5.0
+set bank_channel          10.0
+set spine_halo            1.08
+set spine_density         0.45
+
+# Port buffers, repair and resizing took the top's cells from 3,193 to 4,483
+# um2 at placement (40%). The rest is left for the clock tree and hold repair.
+set growth_factor         1.45
+
+set site_name             asap7sc7p5t
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# Pins leave on M6 and M7 so that their wires run straight over the banks,
+# which use M1 to M5 only.
+set pin_layer_horizontal  M6
+set pin_layer_vertical    M7
+
+set beat_markers          {pcs_valid pcs_start* pcs_end* pcs_nullify*}
+set reader_controls       {rd_valid rd_ready rd_start* rd_end*}
+set north_pins            {tx_*}
+set south_pins            {core_rst_n ring_* scan_en test_mode scan_in* scan_out*}
+
+set min_routing_layer     M2
+set max_routing_layer     M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.018
+set spine_strap_layer     M5
+set spine_strap_width     0.12
+set spine_strap_spacing   0.072
+set spine_strap_pitch     5.184
+set spine_strap_offset    1.296
+
+set mesh_width            1.6
+set mesh_pitch            10.0
+set mesh_offset           2.5
+set bump_pitch            40.0
+set bump_size             16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R    SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R    SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R    SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L    SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L    SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L    SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL   SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL   SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL   SDFHx3_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.60
+set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+set setup_margin          0.0
