@@ -8,7 +8,8 @@ export THREADS
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
-        check-floorplan-bank test-check-floorplan
+        check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
+        early-top ci
 
 include tools/tools.mk
 
@@ -121,3 +122,39 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 
 -include flow/rxdll.mk
+
+# ----------------------------------------------------------------------------
+# Checks of every landing
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS     ?= 8
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+function-bank:
+	signoff run signoff/rxdll_bank.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function-bank
+
+function-top:
+	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function-top
+
+early-bank: $(BANK_DIR)/4_place.odb
+	signoff run signoff/rxdll_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_DIR)/4_place.def --out $(BUILD)/signoff/early-bank
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/early-top
+
+CI_STEPS := test-model function-bank function-top place-bank equiv-bank check-floorplan-bank \
+            test-check-floorplan early-bank early-top
+
+# Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
