@@ -1,0 +1,81 @@
+// ============================================================================
+// rxdll_reset.sv : reset synchronizers and reset distribution
+// ============================================================================
+
+module rxdll_reset
+  import rxdll_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             ring_clk,
+  input  logic             core_rst_n,
+  input  logic             ring_rst_n,
+  input  logic             test_mode,
+  output logic             core_reset_n,
+  output logic [BANKS-1:0] bank_reset_n,
+  output logic             ring_reset_n,
+  output logic             core_reset_at_ring,
+  output logic             ring_reset_at_core
+);
+
+  logic core_pin_synced;
+  logic ring_pin_synced;
+  logic core_reset_source;
+  logic ring_reset_source;
+  logic core_reset_n_at_ring;
+  logic ring_reset_n_at_core;
+
+  // ----------------------------------------------------------------------------
+  // Core domain
+  // ----------------------------------------------------------------------------
+
+  rxdll_sync u_core_pin_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_pin_synced)
+  );
+
+  assign core_reset_source = test_mode ? core_rst_n : core_pin_synced;
+
+  // The top copy and the eight bank copies load the same source in parallel,
+  // so every core flop leaves reset at the same edge.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_source;
+    bank_reset_n <= {BANKS{core_reset_source}};
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring domain
+  // ----------------------------------------------------------------------------
+
+  rxdll_sync u_ring_pin_sync (
+    .clk (ring_clk),
+    .d   (ring_rst_n),
+    .q   (ring_pin_synced)
+  );
+
+  assign ring_reset_source = test_mode ? ring_rst_n : ring_pin_synced;
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_reset_source;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Reset state seen by the other domain
+  // ----------------------------------------------------------------------------
+
+  rxdll_sync u_core_to_ring_sync (
+    .clk (ring_clk),
+    .d   (core_reset_n),
+    .q   (core_reset_n_at_ring)
+  );
+
+  rxdll_sync u_ring_to_core_sync (
+    .clk (core_clk),
+    .d   (ring_reset_n),
+    .q   (ring_reset_n_at_core)
+  );
+
+  assign core_reset_at_ring = ~core_reset_n_at_ring;
+  assign ring_reset_at_core = ~ring_reset_n_at_core;
+
+endmodule
