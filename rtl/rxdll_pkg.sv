@@ -5,7 +5,7 @@
 package rxdll_pkg;
 
   // Sizing
-  localparam int CHECKERS         = 2;
+  localparam int CHECKERS         = 3;
   localparam int BANKS            = 8;
   localparam int DWS              = 16;
   localparam int LINES            = 512;

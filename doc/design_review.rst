@@ -1,0 +1,103 @@
+==========================================
+Narok-RXDLL design review findings
+==========================================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part
+in it and who worked concrete cases through it. Each finding below failed a worked case. The fix is
+in the specification, and the last column names the bench run or layout run that covers it. A run
+named here that has not been made yet is marked open.
+
+1. Findings
+===========
+
+The following table lists every finding with its failing case, severity, fix and covering test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - ``rd_ready`` falls in cycle N while the port register holds line A. Line B fills the skid and
+       line C, issued in cycle N, arrives with no room and is lost.
+     - Serious
+     - Port register plus a two-line skid at the east end. Presentations are issued against the
+       east end's occupancy as known one cycle late.
+     - Bench run ``backpressure``: ``rd_ready`` low for 1, 2 and 3 cycles at every phase, every
+       delivered TLP checked against the reference model.
+   * - DR-2
+     - After a 4 KB TLP, 64-byte TLPs at 7 beats in 8 keep a backlogged reader at link rate, because
+       every read after a PCS gap meets a write to its SRAM.
+     - Serious
+     - Each line is read back in the cycle after its write, from the SRAM that the stream does not
+       write next. A reader that is behind fetches one line in a cycle with a write and two in a
+       cycle without one.
+     - Bench run ``backlog``: the backlog drains and the 7-cycle bound returns.
+   * - DR-3
+     - With three checkers, back-to-back 32-byte TLPs share lines with the next, unresolved TLP, so
+       presenting at once gives 1.6 presentations per line.
+     - Serious
+     - Masks are applied at the port register with every verdict registered by the edge before
+       it. The sharing TLP ends in the next valid beat, so each line goes out once.
+     - Bench run ``presentation`` prints ``presentations_per_line``.
+   * - DR-4
+     - A 64-byte TLP followed by a 4 KB TLP that starts in its last line would hold that line for
+       74 cycles.
+     - Serious
+     - A line whose pending TLP ends more than seven lines later, by its STP length, goes out at
+       once with that TLP's DWs zeroed, and again when it commits.
+     - Bench run ``presentation``.
+   * - DR-5
+     - A registered bank read output puts the port register at edge 8 for a one-line TLP, one cycle
+       over the 7-cycle limit.
+     - Serious
+     - Read data leaves the bank unregistered through its even/odd select, and the SRAM-to-port
+       path is timed in one cycle.
+     - Placed timing of that path from the farthest bank (open), and the bench's latency
+       assertions in every run.
+   * - DR-6
+     - A PCS gap inside a TLP advanced the carried remainder twice, so the TLP failed its LCRC.
+     - Minor
+     - The remainder advances on valid beats only.
+     - Bench run ``gaps_random``.
+   * - DR-7
+     - Back-to-back 80-byte TLPs: a first line meets a write to its SRAM and waits, so a later TLP's
+       first line arrives 8 cycles after its last beat. 44 framed sizes from 18 to 139 DWs fail.
+     - Serious
+     - As DR-2: lines are read back in the cycle after their write into a four-line staging queue.
+     - Bench run ``backlog``: every framed size from 18 to 139 DWs, with the 7-cycle assertion.
+   * - DR-8
+     - A beat holds A's tail (kept) and all of F (bad LCRC). Rewinding to F's first line plus one
+       leaves the beat's line stale. Two failures in one beat named no single target.
+     - Serious
+     - The earliest failed TLP ending in the beat decides. If it started in the beat, the beat
+       advances. Otherwise the beat is written at its first line, plus one when that line holds a
+       DW of an earlier kept TLP.
+     - Bench run ``lcrc_errors`` (a failure at every DW position, two failures in one beat) and the
+       cycle-level pipeline model.
+   * - DR-9
+     - After an odd number of ring writes, a ring reset alone clears the ring toggle and the core
+       sees a write that nobody issued. A core reset alone re-applies the last write.
+     - Moderate
+     - Either reset clears both halves of every handshake through a synchronizer, and the ring node
+       refuses core-side accesses until the core domain is out of reset.
+     - Bench runs ``ring_reset`` and ``core_reset``: each reset alone in mid-traffic after odd and
+       even write counts, with an access in the first cycle after each reset ends.
+   * - DR-10
+     - The top's share of the IR drop cannot be met with one source point per 50 um bump.
+     - Serious
+     - 0.6% of the drop in each bank's grid and 2.4% in the top's, with bumps on a 40 um pitch
+       counted as pad footprints.
+     - Sign-off ``ir`` at both levels and the project's script that adds the two levels' drops
+       (open).
+   * - DR-11
+     - The plan's bank stages count about 8,300 cells, so the planned outline sits at 39%
+       utilization. Position logic inside every bank would leave seven eighths of it unused.
+     - Serious
+     - The position factors move to the top, the outlines follow the first synthesis's counts,
+       ``CHECKERS`` is set to come nearest the planned total, and no level is padded.
+     - First synthesis's counts per level in the run records.

@@ -1,0 +1,485 @@
+==================================================
+Narok-RXDLL receive data link layer specification
+==================================================
+
+1. Design
+=========
+
+Narok-RXDLL is the receive data link layer of one x16 PCIe Gen5 port of a nine-port switch. The
+PCS delivers one 512-bit beat (16 DWs) per cycle of ``core_clk`` at 1.125 GHz. Every valid beat is
+written whole, cut-through, into a 32 KB staging buffer before the LCRC of its TLPs is known. The
+LCRC and the sequence number of every TLP are checked. TLPs that pass are committed and presented
+to the switch core's reader on a 512-bit valid/ready stream. TLPs that fail are discarded and
+NAKed, and the space they took is reused. ACK and NAK requests and flow-control credit returns go
+to the port's transmit side. A 100 MHz register ring reads and writes the control and status
+registers.
+
+The block is built in ASAP7 as eight identical hardened bank partitions and a top. Bank k owns DWs
+2k and 2k+1 of every beat (bits 64k+63 to 64k) and stores them in its two 256x64 SRAMs. The top,
+in a central spine, combines the banks' partial LCRC terms, checks sequence numbers, moves the
+buffer pointers and presents committed lines. No data moves between columns on the way in or out.
+
+The port interface and the registers are given in the interface specification. This document gives
+the function, the pipeline, the floorplan, the clocking and the power plan.
+
+2. Framing
+==========
+
+DW i of a beat is ``pcs_data[32i+31:32i]``. Byte 0 of a DW is bits 7 to 0 and is first on the
+wire. A framed TLP is an STP token DW, the TLP's DWs (header, data and ECRC) and the LCRC DW. The
+PCS marks the STP token DW with ``pcs_start``, the LCRC DW with ``pcs_end``, and qualifies
+``pcs_end`` with ``pcs_nullify`` where the TLP was ended by EDB. The PCS has already checked the
+frame CRC and parity of the token.
+
+The following table gives the STP token fields that the block uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Use
+   * - Length
+     - ``dw[14:4]``
+     - Framed DWs, token and LCRC DW included. Used only to predict where a pending TLP ends
+       (section 7.3).
+   * - Sequence number
+     - ``{dw[23:20], dw[31:24]}``
+     - Checked against NEXT_RCV_SEQ.
+   * - Token, parity, frame CRC
+     - ``dw[3:0]``, ``dw[15]``, ``dw[19:16]``
+     - Not used.
+
+A TLP runs from its ``pcs_start`` DW to the next ``pcs_end`` DW. The smallest framed TLP has 5 DWs
+(a 3-DW header) and the largest 1031 (4 KB of data, a 4-DW header and an ECRC). TLPs may follow
+each other directly, may start at any DW and in the beat in which another ends, and may be
+separated by DWs that belong to no TLP. A beat with ``pcs_valid`` low carries nothing, also inside
+a TLP. The PCS delivers well-formed markers, so an end without a start or a start inside a TLP does
+not occur.
+
+2.1 LCRC
+--------
+
+The LCRC covers the sequence number, as the two bytes ``{4'b0000, seq[11:8]}`` and ``seq[7:0]``,
+and every byte of the TLP, in wire order, as the PCI Express Base Specification defines for the
+data link layer. It is the 32-bit CRC with generator 04C11DB7 and seed FFFFFFFF, processed least
+significant bit first (the reflected form of IEEE 802.3), complemented. The LCRC DW holds it with
+its least significant byte in byte 0. Run over the sequence bytes, the TLP and the LCRC DW, the
+same register leaves the residue DEBB20E3.
+
+The hardware works on whole DWs. With A1(r) = (r >> 1) XOR (r[0] ? EDB88320 : 0), A16 and M =
+A32 being A1 applied 16 and 32 times, each DW w moves the register r to M(r XOR w). The token DW
+is replaced by ``{dw[31:24], 4'b0000, dw[23:20], 16'h0000} XOR 9A1C9D90`` and the register starts
+at zero. The constant 9A1C9D90 is the inverse of A16 applied to FFFFFFFF, which is the seed moved
+back over the two zero bytes. The TLP passes when the register after its LCRC DW equals DEBB20E3.
+The reference model checks this form against the byte-wise CRC.
+
+3. Segments and checkers
+========================
+
+A segment is a run of one TLP's DWs within one beat. Segments are numbered from 0 in DW order, and
+a beat that opens inside a TLP has that TLP as segment 0. Segment c is checked by checker c when c
+is below ``CHECKERS``. A TLP with a segment of a higher number has no checker for those DWs and is
+discarded as a checker overflow: it is counted and NAKed, and the link partner replays it.
+
+``CHECKERS`` is 3, within the accepted range of 2 to 3. With 2, every beat of a stream of TLPs of
+64 bytes or more (18 framed DWs or more) holds at most two segments. With 3, TLPs of 32 bytes or
+more are enough. One beat per cycle is then accepted with no overflow, 576 Gb/s against the link's
+504. The value was set after the first synthesis of both levels: 39,949 cells in all with 2 and
+45,931 with 3, so 3 comes nearest the planned 172,000 (run record "First synthesis and the number
+of checkers").
+
+Every bank decodes segments itself with the same decoder as the top. A bank has no position input.
+The top connects each bank's ``lead_start`` and ``lead_end`` inputs to the beat's markers shifted
+left by 14-2k places, so that the bank's own DWs are bits 15 and 14 of that view and the bits below
+the bank's column are zero. The whole-beat markers, on ``pcs_start`` and ``pcs_end``, give the bank
+its carry from one beat to the next.
+
+4. LCRC check
+=============
+
+Each DW's contribution is referred to the end of its beat, which leaves no variable shift. Bank k
+multiplies its first DW by M\ :sup:`2` and its second by M and registers, for each checker, the XOR
+of the contributions of its DWs in that checker's segment. The top multiplies bank k's terms by
+M\ :sup:`14-2k`, XORs the eight products, and for segment 0 of a beat that opens inside a TLP adds
+the carried remainder multiplied by M\ :sup:`16`. A segment that ends a TLP at DW e passes when the
+sum equals M\ :sup:`15-e` applied to DEBB20E3, one of sixteen constants. The sum of the last segment
+becomes the carried remainder when its TLP continues. The remainder changes on valid beats only, so
+a PCS gap inside a TLP does not disturb it.
+
+Every matrix product is a fixed XOR tree, one row mask per output bit, computed by constant
+functions of the package.
+
+5. Pipeline
+===========
+
+Cycle 0 is the cycle in which a beat is on the ``pcs_`` ports, and stage k is registered at clock
+edge k. The following table gives each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Edge
+     - Bank
+     - Top
+   * - 1
+     - Column, valid and both marker views captured
+     - Valid, markers and every DW's STP fields captured
+   * - 2
+     - Per-checker LCRC terms registered at the bank boundary
+     - Segment bounds per checker, length and sequence number of each TLP that starts
+   * - 3
+     - Column delayed
+     - Bank terms multiplied by their position factors
+   * - 4
+     - Column delayed; this register drives both SRAMs' write data
+     - Sums, residue compare, sequence check, verdict, hold decision
+   * - 5
+     - SRAM write, with address and enables from the top's cycle-4 logic
+     - Write pointer, open-TLP record, commit queue
+   * - 6
+     - SRAM read back of the line written at edge 5
+     - Reader bookkeeping
+   * - 7
+     - Read data leaves the bank unregistered
+     - Port register at the east end
+
+Two latencies are fixed. A beat reaches its SRAM at edge 5, within the limit of 5 cycles. The first
+line of a TLP whose last beat is in cycle 0 reaches the ``rd_`` ports by cycle 7 when ``rd_ready``
+is high and no line of an earlier TLP is still waiting, within the limit of 7 cycles.
+
+6. Verdict and storage
+======================
+
+6.1 Verdict
+-----------
+
+The TLPs that end in a beat are judged in DW order in one cycle. A later TLP sees the sequence state
+as the earlier ones left it. The following table gives the rules, first match first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Outcome
+   * - 1
+     - Nullified (``pcs_nullify`` at its LCRC DW)
+     - Discarded silently. The LCRC is not checked and the sequence state is unchanged.
+   * - 2
+     - A checker overflow, a DW in a held beat, or marked for discard
+     - Discarded, NAK path
+   * - 3
+     - LCRC fails
+     - Discarded, NAK path
+   * - 4
+     - Sequence number equals NEXT_RCV_SEQ
+     - Accepted. NEXT_RCV_SEQ advances, NAK_SCHEDULED clears, an ACK is pending.
+   * - 5
+     - (NEXT_RCV_SEQ - seq) mod 4096 is at most 2048
+     - Duplicate, discarded, an ACK is requested at once
+   * - 6
+     - Otherwise
+     - Sequence gap, discarded, NAK path
+
+On the NAK path a NAK is requested when NAK_SCHEDULED is clear, and NAK_SCHEDULED is set. The NAK
+is requested for the beat whenever NAK_SCHEDULED goes from 0 to 1 at any point in DW order, also
+when a later TLP of the same beat is accepted and clears it again. TLPs that end beyond the last
+checker are judged after the checked ones. A TLP that falls under several counters is counted once,
+in this order: NULLIFIED, CHECKER_OVERFLOWS, HOLD_DROPS, LCRC_ERRORS, SEQUENCE_ERRORS.
+
+6.2 Write pointer
+-----------------
+
+The buffer holds 512 lines of 64 bytes. Line n is stored in every bank's even SRAM when n is even
+and its odd SRAM otherwise, at address n/2 rounded down. Pointers are line numbers with a wrap bit.
+
+The write stage takes one of three actions for each valid beat. T0 is the TLP of segment 0 when the
+beat opens inside a TLP. Only T0 can have started in an earlier beat, so the earliest failed TLP of
+the beat decides through T0 alone.
+
+1. Rewind. T0 ends in this beat and is not accepted. The beat is written at T0's first line, or at
+   the line after it when that line also holds a DW of an earlier TLP that was kept, and the write
+   pointer becomes that line plus one.
+2. Hold. The beat was judged held (section 6.3). Nothing is written.
+3. Advance. The beat is written at the write pointer, which moves on by one line.
+
+A failed TLP that started in the beat does not rewind. Its DWs stay in the line and are never
+presented. A TLP that opens in a held beat records the write pointer as its first line. A rewind
+wins over a hold of the same beat: the beat is written at the rewind target, because that line is
+already the write side's, and the OVERFLOW status bit is still set.
+
+The open-TLP record holds the first DW address of the TLP that continues past the last written beat
+and the line of its LCRC DW as predicted from its STP length: the first line plus (first DW + length
+- 1) / 16, modulo 512.
+
+The next state of the write pointer is computed in one cycle, because a TLP may start in the beat
+that follows a rewind. Every input of that cycle except the pointer itself comes from registers,
+and the rewind target and its successor are registered ahead.
+
+6.3 Hold
+--------
+
+A beat is held when the line after the write pointer would reach the release pointer, that is when
+(wp - rel) mod 1024 is 511 or more. The decision is made in cycle 3 from the registered pointers,
+one beat ahead of the write, which keeps it exact while the beat ahead writes one more line. A held
+beat is not written. Every TLP with a DW in it is discarded at its end, and the OVERFLOW status bit
+is set. With the credits of section 8 a link partner never causes a hold.
+
+6.4 Commit queue
+----------------
+
+The commit queue holds 64 entries, one for each accepted TLP, with the DW addresses (line and DW,
+13 bits) of its token DW and its LCRC DW. Up to ``CHECKERS`` entries are pushed in one cycle. The
+link's header credits are 64, so a link partner that keeps its credits never fills the queue. A
+push into a full queue is dropped and sets the HEADER_OVERFLOW status bit, a fatal link error.
+
+7. Reader
+=========
+
+7.1 Fetching lines
+------------------
+
+Lines are fetched from the SRAMs in write order into each bank's staging queue of four lines.
+Each SRAM makes one access per cycle, with a write first, then a read back, then a fetch. A line
+written at edge t is read back at edge t+1 from the same SRAM, which a stream does not write at
+t+1, so a reader that keeps up fetches every line in the cycle after its write. A reader that has
+fallen behind fetches in order, one line in a cycle with a write to the other SRAM and two lines in
+a cycle with no write, which lets it catch up during PCS gaps. The line read at edge t can go from
+the SRAM output through the bank's select straight to the port register at edge t+1.
+
+Staging slot k holds the line of the window of four lines from the release pointer whose two low
+bits are k. A slot is freed when its line is retired. A line is stored only when its read really took
+place, which the reader learns from registered copies of the SRAM write enables. In every cycle the
+reader asks for the oldest wanted line of each parity.
+
+A rewind makes every fetched or staged line at or after its target stale. Fetching restarts at the
+target. A rewind never reaches below the release pointer.
+
+7.2 Presentation
+----------------
+
+Lines are presented in write order, one line per transfer. The presented DWs of a TLP run from the
+DW after its token to the DW before its LCRC DW. All other DWs are zero at the port: token and LCRC
+DWs, DWs of pending or discarded TLPs and DWs outside TLPs. ``rd_start`` marks a TLP's first
+presented DW and ``rd_end`` its last.
+
+The head line is the oldest line not yet retired. It is presented when it holds committed DWs that
+have not been presented yet and one of the following holds:
+
+a. It holds the first presented DW of a committed TLP that has not been presented.
+b. No pending TLP has a DW in it.
+c. The pending TLP in it ends more than seven lines later, by its STP length.
+
+Pending DWs are zero in that presentation, and the line stays at the head to be presented again
+when the pending TLP commits. The line and its source (a staging slot, or an SRAM output read at the
+edge before) are chosen one cycle ahead, and the rules are judged in the cycle of the mask, from the
+same commit queue window and open-TLP record. A line is retired when it holds no pending DW and all its committed
+DWs have been presented. A line with only discarded or unframed DWs is retired without a
+presentation. At most one line is retired per cycle. Masks come from the commit queue and the
+open-TLP record as registered by the edge before the port register's, so a TLP that shares a line
+and ends in the next valid beat is committed in time and the line goes out once.
+
+7.3 East end
+------------
+
+``rd_ready`` is used only at the east end, in the cycle in which it arrives, because it cannot reach
+the west banks within its budget. The port register drives the ``rd_`` outputs. A two-line skid
+takes the lines that are in flight when the port register cannot take them. Reader control issues a
+presentation only when the port register and skid, as known one cycle late, have room for it and
+the lines in flight: a line is issued only when the registered occupancy plus the line already in
+flight is at most 2. A presentation is transferred when ``rd_valid`` and ``rd_ready`` are both high.
+No line is lost or repeated whatever ``rd_ready`` does.
+
+With back-to-back beats a TLP that shares a line ends in the next beat and its verdict is in time,
+so a stream of 32-byte TLPs with three checkers presents each line once. A PCS gap right after such
+a line delays the sharing TLP's verdict past that line's first presentation, so the line is
+presented twice. With one gap in eight beats, the reader's unit bench measured 1.086 presentations
+per line for 10-DW TLPs, 1.048 for 12 and 1.009 for 15, at 0.88 to 0.95 lines per cycle, which is
+still above the link rate.
+
+8. Credits
+==========
+
+Line credits count 64-byte lines and header credits count commit queue entries. A line is freed
+when it is retired, and a header when its commit queue entry retires after its last presented DW
+has been presented. A discarded TLP never takes an entry.
+
+In the base revision a credit return fires for one cycle when the lines freed since the last return
+reach 4, or the headers freed reach 4. It carries both counts and clears them. At most 3 lines and 3
+headers wait unreturned, so neither kind starves. A TLP of n framed DWs can take ceil(n/16)+1
+lines, and the transmit side keeps the space it advertises to at most 510 lines, so a hold never
+occurs.
+
+9. ACK and NAK
+==============
+
+The block requests ACK and NAK DLLPs from the port's transmit side. A request is one cycle of
+``tx_acknak_valid``, and the transmit side takes every request. The sequence number of a request is
+NEXT_RCV_SEQ minus one, as registered at the previous edge.
+
+For a TLP whose last beat is in cycle 0 the requests are as follows.
+
+* A NAK goes out in cycle 5 when the TLP takes the NAK path with NAK_SCHEDULED clear. A NAK drops
+  any pending ACK, because it acknowledges the same sequence number.
+* A duplicate's ACK goes out in cycle 5.
+* An accepted TLP arms the AckNak latency timer if no ACK is pending. The ACK goes out in cycle
+  5 + 4 x ``ack_latency`` (the CONTROL register field, 64 cycles after reset). Later accepts do not
+  restart the timer.
+* At most one request goes out in a cycle, and a NAK wins.
+* Any request, a duplicate's ACK included, ends the pending ACK, because it acknowledges every TLP
+  accepted up to the edge before it. A TLP accepted in the cycle of the request is not covered and
+  arms the timer anew.
+* The timer fires when its count reaches 4 x ``ack_latency``. The compare is not-less-than, so a
+  CONTROL write below the running count fires at once.
+
+10. Register ring and resets
+============================
+
+10.1 Register ring
+------------------
+
+The ring node runs on ``ring_clk`` at 100 MHz, asynchronous to ``core_clk``. A request for this
+node is answered by a response in place. Every other frame passes through with a latency of one
+ring cycle, and a waiting response goes out in the first cycle with no passing frame. The ID
+register is answered in the ring domain. Other registers are core-side and are reached through a
+toggle handshake into ``core_clk`` and a reverse handshake back, with the address and data held
+stable while the toggle crosses. A second request for this node while one is outstanding, and any
+core-side access while the core domain is in reset, is answered at once with the refused bit set.
+
+The handshake is four-phase on two levels: a request level from the ring node to the core half and
+an acknowledge level back, each through ``rxdll_sync``. The address, the write flag and the 8 write
+data bits that a register can hold go into the core domain without synchronizers, and the read data
+and refused flag come back the same way. Each set of fields is held stable for as long as its level
+is high. A reset can only pull a level low, and only a rising request starts an access. The core
+half performs an access only when it sees the request high, its own acknowledge low and its armed
+flag set. A ring reset clears the armed flag, and the flag is set again only after the core half has
+seen the request low outside that reset, so a request that was high before a ring reset is never
+served twice, whatever order the synchronizers resolve in. The core reset leaves the acknowledge and
+the armed flag alone, so it never makes the core see an old request as new. The node answers only a
+request that it consumed, and a ring reset clears that record.
+
+Two conditions bound how long a stale acknowledge can exist: the ring reset must be held for at
+least one ring cycle, and the ``ring_clk`` period must exceed four ``core_clk`` periods (it is 11.25
+in ``func``). ``shift`` carries no ring traffic.
+
+Every address but ID is answered by the core half, so an unmapped address reads 0 through the
+handshake. A refusal goes out in the next ring cycle. A core-side answer waits for the first ring
+cycle with no passing frame or refusal.
+
+10.2 Resets
+-----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously at the pins. Each goes
+through a two-flop synchronizer and one pipeline flop in its own domain. Every flop of the domain,
+in the top and in the banks, sees the same delayed reset as a synchronous reset, because ASAP7's
+scan flops have no asynchronous one. In ``test_mode`` the synchronizers are bypassed.
+
+If ``core_rst_n`` is low in cycle a, the core domain is in reset from edge a+4 and every core output
+is low from cycle a+4. Beats on the ``pcs_`` ports up to cycle a+2 may be partly processed and are
+lost. If ``core_rst_n`` is high from cycle c on, the core domain leaves reset at edge c+4 and the
+beat in cycle c+3 is the first one accepted. The ring domain follows the same timing in ring cycles.
+The eight bank reset copies switch at the same edge as the top's reset. In ``test_mode`` only the
+synchronizer is bypassed, so the reset reaches the flops one cycle after the pin.
+
+A core reset alone returns all core-domain state to its reset value: pointers, commit queue,
+sequence state, counters and the CONTROL and STATUS registers. SRAM contents are kept and never
+read before they are written. The ring node refuses core-side accesses from the cycle in which it
+sees the core reset until it sees its end, and an access in flight is answered as refused.
+
+A ring reset alone returns the ring node and the ring half of each handshake to reset. The core half
+is reset through a synchronizer and the core registers keep their values. Neither reset alone ever
+produces a transfer that nobody issued, after any number of accesses, and an access in the first
+ring cycle after a reset ends is served, or refused while the core domain is still in reset.
+
+11. Modes and clocks
+====================
+
+The following table gives the two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 888.88 ps
+     - 10 ns, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+All flops are scan flops. Each chain holds one clock domain and at most about 700 flops. Each bank
+has four chains on its own ports. The top joins chain j of banks 2i and 2i+1 into its chain 4i+j,
+adds seven core chains and one ``ring_clk`` chain, and gates every scan output with ``scan_en``.
+Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``. No chain ends on a
+synchronizer's first stage.
+
+Timing is closed at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at FF. The following
+table gives the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Setup and hold uncertainty
+     - 27 ps and 8 ps
+   * - PCS inputs (adjacent)
+     - 355 ps
+   * - Reader ports (far), each way
+     - 445 ps
+   * - ACK/NAK and credit outputs
+     - 400 ps
+   * - Ring ports
+     - 4 ns
+   * - Scan ports
+     - 40% of the period
+
+Crossings between ``ring_clk`` and ``core_clk`` are bounded by a maximum delay of 888 ps with the
+hold check removed, because the specification's longest bound on a crossing is 0.888 ns. The reset
+pins have no input delay of their own clock beyond 0 and the same 888 ps bound, and keep their hold
+check. There is no other timing exception, and none on the write pointer loop.
+
+12. Floorplan
+=============
+
+The floorplan follows the data flow from west to east. Two rows of four banks lie on either side of
+a central spine. The south row holds ``u_bank0`` to ``u_bank3`` and the north row ``u_bank4`` to
+``u_bank7``, each from west to east. North banks are mirrored about the x axis, so every bank's pins
+face the spine. Pins of bank k's column lie on the west edge (``pcs_``) and east edge (``rd_``) level
+with its row. The SRAMs sit flush with the bank's outer edge with a 5 um halo. The column datapath
+lies between the SRAMs and the spine-side pins. Banks route on M1 to M5 and the top on up to M7.
+M8 and M9 carry power.
+
+The top's logic lies in the spine: the marker and segment decode at its west end, the LCRC combine,
+sequence check, verdict, pointers, commit queue, ACK/NAK and credit logic at its centre with the
+ring node south of them, and reader control and the ``rd_`` port registers at its east end.
+
+The outlines follow the first synthesis's cell counts at the 56% utilization target, as the run
+records give them. Plain channels between banks are at most 12 um wide.
+
+13. Clock and power
+===================
+
+``core_clk`` enters at the south edge's centre. The top's tree runs a trunk along the spine and taps
+each bank's clock pin at the centre of its spine-side edge. The top balances its own registers to
+the bank's insertion delay from the bank's timing views. Every bank output is registered at the
+bank boundary except the read data. Bank inputs are registered too, except the SRAM write controls
+of cycle 4, which come from top registers through the loop's logic and must reach the SRAM pins in
+the same cycle.
+
+The static IR drop limit of 3% per rail is shared as 0.6% in each bank's grid and 2.4% in the
+top's, because the drops of the two levels add. The top's M8 and M9 mesh is fed at bump sites on a
+40 um pitch, each counted as a pad's footprint on the straps under it, and reaches the banks' M5
+supply pins. Each SRAM counts 6 mW. The SRAM views are typical only, so every figure that depends on
+them is an estimate.
