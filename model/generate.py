@@ -205,15 +205,17 @@ def case_buffer_full(model):
 
 
 def case_core_reset(model):
-    script = [("tlp", 18, None) for _ in range(60)]
+    # Each reset follows 300 cycles of traffic and lasts 120 cycles, so that the
+    # bench can make ring writes before it and a refused access during it.
+    script = [("tlp", 18, None) for _ in range(260)]
 
     # NAK in the last cycle before the reset edge, a long TLP in flight
-    script += [("reset_after_next", 2, 30), ("tlp", 640, "lcrc"), ("tlp", 1026, None)]
+    script += [("reset_after_next", 2, 120), ("tlp", 640, "lcrc"), ("tlp", 1026, None)]
     script += [("tlp", 18, None) for _ in range(60)] + [("settle",)]
 
     # NAK due in the reset edge's own cycle, so never seen
-    script += [("tlp", 18, None) for _ in range(30)]
-    script += [("reset_after_next", 1, 40), ("tlp", 600, "lcrc"), ("tlp", 300, None)]
+    script += [("tlp", 18, None) for _ in range(280)]
+    script += [("reset_after_next", 1, 120), ("tlp", 600, "lcrc"), ("tlp", 300, None)]
     script += [("tlp", 18, None) for _ in range(60)] + [("settle",)]
     partner = LinkPartner(model, 9, script=script, traffic_start=11)
     return partner, {}

@@ -1,0 +1,1314 @@
+// ============================================================================
+// rxdll_tb.sv : self-checking top-level testbench of rxdll
+// ============================================================================
+
+module rxdll_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int         PRE_RESET_CYCLES = 8;
+  localparam int         IDLE_CYCLES      = 300;
+  localparam int         DRAIN_CYCLES     = 4000;
+  localparam int         LATENCY_BOUND    = 7;
+  localparam int         VERDICT_EDGE     = 5;
+  localparam int         CREDIT_SLACK     = 3;
+  localparam int         CREDIT_BATCH     = 4;
+  localparam int         RESPONSE_TIMEOUT = 200;
+  localparam int         PASS_INTERVAL    = 6;
+  localparam int         MAX_REPORTED     = 40;
+  localparam real        RING_PERIOD      = 10.0;
+  localparam real        RING_PHASE       = 3.141;
+
+  // Inputs change this long after the edge that starts their cycle, so that
+  // no simulator can order them against the design's own flops
+  localparam real        DRIVE_DELAY      = 0.05;
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL     = 8'h01;
+  localparam logic [7:0] ADDR_STATUS      = 8'h02;
+  localparam logic [7:0] ADDR_ACCEPTED    = 8'h04;
+  localparam logic [7:0] ADDR_HOLD_DROPS  = 8'h0A;
+  localparam logic [7:0] ADDR_UNMAPPED    = 8'h0B;
+  localparam logic [15:0] ID_VALUE        = 16'h5244;
+  localparam logic [15:0] CONTROL_RESET   = 16'h0010;
+
+  // Writing the reserved credit-threshold field as well leaves CONTROL at
+  // its reset value, so the ring writes never move the ACK timing.
+  localparam logic [15:0] CONTROL_WRITE   = 16'h0F10;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+
+  real core_period = 0.88888;
+
+  logic         core_clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         pcs_valid = 1'b0;
+  logic [511:0] pcs_data = '0;
+  logic [15:0]  pcs_start = '0;
+  logic [15:0]  pcs_end = '0;
+  logic [15:0]  pcs_nullify = '0;
+  logic         rd_ready = 1'b0;
+  logic [3:0]   ring_node_id = 4'h6;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [23:0]  scan_in = '0;
+
+  logic         rd_valid;
+  logic [511:0] rd_data;
+  logic [15:0]  rd_start;
+  logic [15:0]  rd_end;
+  logic         tx_acknak_valid;
+  logic         tx_acknak_nak;
+  logic [11:0]  tx_acknak_seq;
+  logic         tx_credit_valid;
+  logic [6:0]   tx_credit_lines;
+  logic [6:0]   tx_credit_headers;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic [23:0]  scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // Ring edges sit at an odd picosecond phase, so they never meet a core edge
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  rxdll dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .pcs_valid         (pcs_valid),
+    .pcs_data          (pcs_data),
+    .pcs_start         (pcs_start),
+    .pcs_end           (pcs_end),
+    .pcs_nullify       (pcs_nullify),
+    .rd_valid          (rd_valid),
+    .rd_ready          (rd_ready),
+    .rd_data           (rd_data),
+    .rd_start          (rd_start),
+    .rd_end            (rd_end),
+    .tx_acknak_valid   (tx_acknak_valid),
+    .tx_acknak_nak     (tx_acknak_nak),
+    .tx_acknak_seq     (tx_acknak_seq),
+    .tx_credit_valid   (tx_credit_valid),
+    .tx_credit_lines   (tx_credit_lines),
+    .tx_credit_headers (tx_credit_headers),
+    .ring_node_id      (ring_node_id),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  string failures[$];
+  int    failure_count = 0;
+  bit    finished = 1'b0;
+
+  function automatic void fail(input string message);
+    failure_count++;
+    if (failures.size() < MAX_REPORTED) begin
+      failures.push_back(message);
+      $display("CHECK FAILED at %0t: %s", $realtime, message);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  typedef struct {
+    int seq;
+    int last_cycle;
+    int dw_count;
+    int dw_offset;
+  } tlp_record_t;
+
+  string        test_name = "";
+  string        case_dir = "tests/cases";
+  int           seed = 1;
+  string        run_mode = "exact";
+  string        figures_asked[$];
+
+  logic [3:0]   stim_control[$];
+  logic [15:0]  stim_start[$];
+  logic [15:0]  stim_end[$];
+  logic [15:0]  stim_nullify[$];
+  logic [511:0] stim_data[$];
+
+  tlp_record_t  expected_tlps[$];
+  logic [31:0]  expected_dws[$];
+  logic [12:0]  expected_acknak[int];
+  int           expected_registers[string];
+  string        expected_register_order[$];
+
+  function automatic int hex_digit(input byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Word splitting
+  function automatic void split_words(input string line, ref string words[$]);
+    int first;
+    words.delete();
+    first = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      byte character;
+      character = (i < line.len()) ? line.getc(i) : 8'h20;
+      if (character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D) begin
+        if (first >= 0) begin
+          words.push_back(line.substr(first, i - 1));
+        end
+        first = -1;
+      end else if (first < 0) begin
+        first = i;
+      end
+    end
+  endfunction
+
+  function automatic bit parse_hex(input string text, input int max_digits, output logic [511:0] value);
+    value = '0;
+    if (text.len() == 0 || text.len() > max_digits) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      int digit;
+      digit = hex_digit(text.getc(i));
+      if (digit < 0) return 1'b0;
+      value = {value[507:0], 4'(digit)};
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_int(input string text, output int value);
+    logic [511:0] wide;
+    if (!parse_hex(text, 8, wide)) return 1'b0;
+    value = int'(wide[31:0]);
+    return 1'b1;
+  endfunction
+
+  task automatic load_stimulus(input string path);
+    int           file;
+    string        line;
+    string        words[$];
+    logic [511:0] value;
+    logic [3:0]   control;
+    logic [15:0]  start_bits;
+    logic [15:0]  end_bits;
+    logic [15:0]  nullify_bits;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 0 && line.getc(0) == "#") continue;
+      split_words(line, words);
+      if (words.size() == 0) continue;
+      if (words.size() != 5 || words[4].len() != 128) begin
+        fail($sformatf("%s: unparsed line %0d", path, stim_control.size()));
+        break;
+      end
+      if (!parse_hex(words[0], 1, value)) fail($sformatf("%s: bad CTL field", path));
+      control = value[3:0];
+      if (!parse_hex(words[1], 4, value)) fail($sformatf("%s: bad START field", path));
+      start_bits = value[15:0];
+      if (!parse_hex(words[2], 4, value)) fail($sformatf("%s: bad END field", path));
+      end_bits = value[15:0];
+      if (!parse_hex(words[3], 4, value)) fail($sformatf("%s: bad NULLIFY field", path));
+      nullify_bits = value[15:0];
+      if (!parse_hex(words[4], 128, value)) fail($sformatf("%s: bad DATA field", path));
+      stim_control.push_back(control);
+      stim_start.push_back(start_bits);
+      stim_end.push_back(end_bits);
+      stim_nullify.push_back(nullify_bits);
+      stim_data.push_back(value);
+    end
+    $fclose(file);
+    if (stim_control.size() == 0) fail($sformatf("%s holds no cycles", path));
+  endtask
+
+  task automatic load_expectations(input string path);
+    int           file;
+    string        line;
+    string        words[$];
+    int           number;
+    int           line_number;
+    tlp_record_t  record;
+    logic [511:0] value;
+    bit           ok;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if (line.len() > 0 && line.getc(0) == "#") continue;
+      split_words(line, words);
+      if (words.size() == 0) continue;
+      ok = 1'b1;
+      case (words[0])
+        "T": begin
+          ok = words.size() >= 5;
+          if (ok) ok = parse_int(words[1], number) && number == expected_tlps.size();
+          if (ok) ok = parse_int(words[2], record.seq);
+          if (ok) ok = parse_int(words[3], record.last_cycle);
+          if (ok) ok = parse_int(words[4], record.dw_count);
+          if (ok) ok = words.size() == 5 + record.dw_count;
+          if (ok) begin
+            record.dw_offset = expected_dws.size();
+            for (int i = 0; i < record.dw_count && ok; i++) begin
+              ok = parse_hex(words[5 + i], 8, value);
+              expected_dws.push_back(value[31:0]);
+            end
+            expected_tlps.push_back(record);
+          end
+        end
+        "A": begin
+          int cycle_number;
+          int nak;
+          int sequence_number;
+          ok = words.size() == 4;
+          if (ok) ok = parse_int(words[1], cycle_number);
+          if (ok) ok = parse_int(words[2], nak) && nak <= 1;
+          if (ok) ok = parse_int(words[3], sequence_number) && sequence_number < 4096;
+          if (ok) ok = !expected_acknak.exists(cycle_number);
+          if (ok) expected_acknak[cycle_number] = {nak[0], sequence_number[11:0]};
+        end
+        "R": begin
+          ok = words.size() == 3 && register_address(words[1]) >= 0;
+          if (ok) ok = parse_int(words[2], number);
+          if (ok) begin
+            expected_registers[words[1]] = number;
+            expected_register_order.push_back(words[1]);
+          end
+        end
+        "X": begin
+          ok = words.size() == 3;
+          if (ok && words[1] == "mode") begin
+            ok = words[2] == "exact" || words[2] == "hold";
+            run_mode = words[2];
+          end else if (ok && words[1] == "figure") begin
+            figures_asked.push_back(words[2]);
+          end else begin
+            ok = 1'b0;
+          end
+        end
+        default: ok = 1'b0;
+      endcase
+      if (!ok) fail($sformatf("%s: unparsed line %0d", path, line_number));
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int register_address(input string name);
+    case (name)
+      "ID":                return 'h00;
+      "CONTROL":           return 'h01;
+      "STATUS":            return 'h02;
+      "NEXT_RCV_SEQ":      return 'h03;
+      "ACCEPTED":          return 'h04;
+      "LCRC_ERRORS":       return 'h05;
+      "SEQUENCE_ERRORS":   return 'h06;
+      "DUPLICATES":        return 'h07;
+      "NULLIFIED":         return 'h08;
+      "CHECKER_OVERFLOWS": return 'h09;
+      "HOLD_DROPS":        return 'h0A;
+      default:             return -1;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Stimulus views
+  // ==========================================================================
+
+  function automatic bit line_control(input int cycle_number, input int bit_index);
+    if (cycle_number < 0) return (bit_index == 2);
+    if (cycle_number >= stim_control.size()) return (bit_index != 0);
+    return stim_control[cycle_number][bit_index];
+  endfunction
+
+  function automatic bit beat_valid(input int cycle_number);
+    return line_control(cycle_number, 0);
+  endfunction
+
+  function automatic bit core_pin(input int cycle_number);
+    return line_control(cycle_number, 1);
+  endfunction
+
+  function automatic bit ready_pin(input int cycle_number);
+    return line_control(cycle_number, 2);
+  endfunction
+
+  // The core logic is in reset in cycle k when the pin was low in cycle k-4
+  function automatic bit core_in_reset(input int cycle_number);
+    return !core_pin(cycle_number - 4);
+  endfunction
+
+  function automatic bit ready_held(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      if (!ready_pin(n)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Stream analysis
+  // ==========================================================================
+
+  // Core reset windows: pin low in cycles [low_from, high_from)
+  int reset_low_from[$];
+  int reset_high_from[$];
+  int ring_low_from[$];
+  int ring_high_from[$];
+  int epoch_start;
+
+  // Lines the final epoch writes, net of rewinds, by beat cycle
+  int written_by_cycle[$];
+  int lines_consumed;
+  int presented_lines;
+
+  // TLPs of the final epoch as framed in the stream
+  logic [31:0] stream_words[$];
+  int          stream_offset[$];
+  int          stream_count[$];
+  int          stream_seq[$];
+  int          stream_end_cycle[$];
+  bit          stream_nullified[$];
+
+  task automatic find_reset_windows();
+    bit core_previous;
+    bit ring_previous;
+    core_previous = 1'b0;
+    ring_previous = 1'b0;
+    reset_low_from.push_back(-PRE_RESET_CYCLES);
+    ring_low_from.push_back(-PRE_RESET_CYCLES);
+    for (int n = 0; n <= stim_control.size(); n++) begin
+      bit core_now;
+      bit ring_now;
+      core_now = core_pin(n);
+      ring_now = line_control(n, 3);
+      if (core_now && !core_previous) reset_high_from.push_back(n);
+      if (!core_now && core_previous) reset_low_from.push_back(n);
+      if (ring_now && !ring_previous) ring_high_from.push_back(n);
+      if (!ring_now && ring_previous) ring_low_from.push_back(n);
+      core_previous = core_now;
+      ring_previous = ring_now;
+    end
+    epoch_start = reset_high_from[$] + 3;
+  endtask
+
+  // Follow the write pointer rules over the final epoch: which TLPs are kept,
+  // where each opens, and the rewinds. Kept TLPs are the expected ones with
+  // the same last cycle, sequence number and length.
+  task automatic analyse_stream();
+    int  kept_keys[longint];
+    int  tlp_first_line[$];
+    int  tlp_shared[$];
+    int  tlp_begin_cycle[$];
+    int  tlp_begin_dw[$];
+    int  tlp_dw_count[$];
+    int  tlp_seq[$];
+    bit  beat_shown[int];
+    int  open_tlp;
+    int  write_pointer;
+    int  written;
+
+    foreach (expected_tlps[j]) begin
+      longint key;
+      key = longint'(expected_tlps[j].last_cycle) * 4096 + expected_tlps[j].seq;
+      if (kept_keys.exists(key)) kept_keys[key]++;
+      else kept_keys[key] = 1;
+    end
+
+    open_tlp = -1;
+    write_pointer = 0;
+    written = 0;
+    for (int n = 0; n < stim_control.size(); n++) begin
+      int  t0;
+      bit  t0_ends;
+      bit  t0_kept;
+      bit  kept_end_seen;
+      int  opened;
+      int  line;
+      if (n < epoch_start || !beat_valid(n)) begin
+        written_by_cycle.push_back(written);
+        continue;
+      end
+      t0 = open_tlp;
+      t0_ends = 1'b0;
+      t0_kept = 1'b0;
+      kept_end_seen = 1'b0;
+      opened = -1;
+      for (int i = 0; i < 16; i++) begin
+        if (stim_start[n][i]) begin
+          logic [31:0] token;
+          token = stim_data[n][32 * i +: 32];
+          open_tlp = tlp_seq.size();
+          tlp_seq.push_back({token[23:20], token[31:24]});
+          stream_seq.push_back({token[23:20], token[31:24]});
+          stream_offset.push_back(stream_words.size());
+          stream_count.push_back(0);
+          stream_end_cycle.push_back(-1);
+          stream_nullified.push_back(1'b0);
+          tlp_begin_cycle.push_back(n);
+          tlp_begin_dw.push_back(i);
+          tlp_dw_count.push_back(0);
+          tlp_first_line.push_back(0);
+          tlp_shared.push_back(kept_end_seen);
+          opened = open_tlp;
+        end
+        if (open_tlp >= 0) begin
+          tlp_dw_count[open_tlp]++;
+          stream_words.push_back(stim_data[n][32 * i +: 32]);
+          stream_count[open_tlp]++;
+        end
+        if (stim_end[n][i] && open_tlp >= 0) begin
+          longint key;
+          bit     kept;
+          key = longint'(n) * 4096 + tlp_seq[open_tlp];
+          stream_end_cycle[open_tlp] = n;
+          stream_nullified[open_tlp] = stim_nullify[n][i];
+          kept = 1'b0;
+          if (!stim_nullify[n][i] && kept_keys.exists(key) && kept_keys[key] > 0) begin
+            kept = 1'b1;
+            kept_keys[key]--;
+          end
+          if (open_tlp == t0) begin
+            t0_ends = 1'b1;
+            t0_kept = kept;
+          end
+          if (kept) begin
+            kept_end_seen = 1'b1;
+            mark_presented(beat_shown, open_tlp, n, i, tlp_begin_cycle, tlp_begin_dw);
+          end
+          if (opened == open_tlp) opened = -1;
+          open_tlp = -1;
+        end
+      end
+
+      if (t0 >= 0 && t0_ends && !t0_kept) line = tlp_first_line[t0] + tlp_shared[t0];
+      else line = write_pointer;
+      if (opened >= 0 && opened == open_tlp) tlp_first_line[opened] = line;
+      written += line + 1 - write_pointer;
+      write_pointer = line + 1;
+      written_by_cycle.push_back(written);
+    end
+    lines_consumed = written;
+    presented_lines = beat_shown.num();
+  endtask
+
+  // Beats that hold a presented DW of a kept TLP (STP and LCRC DWs excluded)
+  function automatic void mark_presented(ref bit shown[int], input int tlp, input int last_cycle,
+                                         input int last_dw, ref int begin_cycle[$], ref int begin_dw[$]);
+    int first_cycle;
+    first_cycle = begin_cycle[tlp];
+    for (int n = first_cycle; n <= last_cycle; n++) begin
+      int low;
+      int high;
+      if (!beat_valid(n)) continue;
+      low = (n == first_cycle) ? begin_dw[tlp] + 1 : 0;
+      high = (n == last_cycle) ? last_dw - 1 : 15;
+      if (low <= high) shown[n] = 1'b1;
+    end
+  endfunction
+
+  // Cycle of the k-th valid beat after a cycle, or -1
+  function automatic int valid_beat_after(input int cycle_number, input int count);
+    int seen;
+    seen = 0;
+    for (int n = cycle_number + 1; n < stim_control.size(); n++) begin
+      if (beat_valid(n)) seen++;
+      if (seen == count) return n;
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Port monitor state
+  // ==========================================================================
+
+  // Delivered TLPs
+  int          delivered_count = 0;
+  int          started_count = 0;
+  bit          capturing = 1'b0;
+  logic [31:0] captured_dws[$];
+  int          capture_transfers;
+  int          transfer_count = 0;
+  int          first_transfer_cycle = -1;
+  int          last_transfer_cycle = -1;
+  int          first_line_cycle[int];
+  int          latency_state[int];
+  int          latency_checked = 0;
+  int          latency_exempt_ready = 0;
+  int          latency_exempt_waiting = 0;
+  int          latency_worst = 0;
+  int          latency_worst_index = -1;
+  bit          latency_missed = 1'b0;
+
+  // Requests and credits
+  bit          acknak_seen[int];
+  int          nak_count = 0;
+  int          credit_lines = 0;
+  int          credit_headers = 0;
+  int          epoch_delivered = 0;
+
+  // ==========================================================================
+  // Stimulus driver
+  // ==========================================================================
+
+  int cycle = -PRE_RESET_CYCLES - 1;
+  bit loaded = 1'b0;
+  bit traffic_done = 1'b0;
+  bit ring_done = 1'b0;
+  int last_stim_cycle;
+
+  task automatic drive_cycle(input int n);
+    if (n >= 0 && n < stim_control.size()) begin
+      pcs_valid   = stim_control[n][0];
+      core_rst_n  = stim_control[n][1];
+      rd_ready    = stim_control[n][2];
+      ring_rst_n  = stim_control[n][3];
+      pcs_start   = stim_start[n];
+      pcs_end     = stim_end[n];
+      pcs_nullify = stim_nullify[n];
+      pcs_data    = stim_data[n];
+    end else begin
+      pcs_valid   = 1'b0;
+      core_rst_n  = (n >= 0);
+      rd_ready    = 1'b1;
+      ring_rst_n  = (n >= 0);
+      pcs_start   = '0;
+      pcs_end     = '0;
+      pcs_nullify = '0;
+      pcs_data    = '0;
+    end
+  endtask
+
+  initial begin : main
+    int drain_limit;
+
+    // Run selection
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    begin
+      int node;
+      if ($value$plusargs("node=%d", node)) ring_node_id = 4'(node);
+    end
+    void'($urandom(seed));
+
+    load_stimulus({case_dir, "/", test_name, ".stim"});
+    load_expectations({case_dir, "/", test_name, ".expect"});
+    if (failure_count > 0) finish_run();
+    find_reset_windows();
+    analyse_stream();
+    last_stim_cycle = stim_control.size() - 1;
+    loaded = 1'b1;
+    $display("RUN %s: %0d cycles, %0d TLPs, %0d requests, mode %s", test_name,
+             stim_control.size(), expected_tlps.size(), expected_acknak.num(), run_mode);
+
+    fork
+      ring_master();
+    join_none
+
+    // Stimulus, idle tail and drain
+    drain_limit = stim_control.size() + IDLE_CYCLES + DRAIN_CYCLES;
+    forever begin
+      @(posedge core_clk);
+      cycle = cycle + 1;
+      #(DRIVE_DELAY);
+      drive_cycle(cycle);
+      if (!traffic_done && cycle >= stim_control.size() + IDLE_CYCLES) begin
+        if (run_mode == "hold" || delivered_count >= expected_tlps.size() || cycle >= drain_limit) begin
+          traffic_done = 1'b1;
+        end
+      end
+      if (ring_done) break;
+    end
+    final_checks();
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (loaded);
+    while (cycle < stim_control.size() + IDLE_CYCLES + DRAIN_CYCLES + 4000) begin
+      @(posedge core_clk);
+    end
+    fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Core-side monitors
+  // ==========================================================================
+
+  always @(negedge core_clk) begin
+    if (loaded && cycle >= 0) begin
+      check_reset_quiet();
+      if (!core_in_reset(cycle)) begin
+        if (rd_valid === 1'b1 && rd_ready === 1'b1) take_transfer();
+        watch_acknak();
+        watch_credits();
+      end else if (capturing) begin
+        capturing = 1'b0;
+        started_count = delivered_count;
+      end
+    end
+  end
+
+  task automatic check_reset_quiet();
+    if (core_in_reset(cycle)) begin
+      if (rd_valid !== 1'b0 || tx_acknak_valid !== 1'b0 || tx_credit_valid !== 1'b0) begin
+        fail($sformatf("cycle %0d: transfer offered while the core logic is in reset", cycle));
+      end
+    end else if ($isunknown({rd_valid, tx_acknak_valid, tx_credit_valid})) begin
+      fail($sformatf("cycle %0d: unknown value on a valid output", cycle));
+    end
+  endtask
+
+  task automatic take_transfer();
+    bit stray;
+    stray = 1'b0;
+    transfer_count++;
+    if (first_transfer_cycle < 0) first_transfer_cycle = cycle;
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] dw;
+      dw = rd_data[32 * i +: 32];
+      if (rd_start[i]) begin
+        if (capturing) fail($sformatf("cycle %0d: rd_start at DW %0d inside TLP %0d", cycle, i, started_count - 1));
+        capturing = 1'b1;
+        captured_dws.delete();
+        capture_transfers = 0;
+        first_line_cycle[started_count] = cycle;
+        check_first_line(started_count);
+        started_count++;
+      end
+      if (capturing) captured_dws.push_back(dw);
+      else if (dw !== 32'h0) stray = 1'b1;
+      if (rd_end[i]) begin
+        if (!capturing) begin
+          fail($sformatf("cycle %0d: rd_end at DW %0d outside a TLP", cycle, i));
+        end else begin
+          capture_transfers++;
+          compare_tlp();
+          capturing = 1'b0;
+        end
+      end
+    end
+    if (capturing) capture_transfers++;
+    if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
+    last_transfer_cycle = cycle;
+  endtask
+
+  task automatic compare_tlp();
+    int          index;
+    tlp_record_t record;
+    index = delivered_count;
+    delivered_count++;
+    if (cycle >= epoch_start) epoch_delivered++;
+    if (run_mode == "hold") begin
+      check_stream_tlp(index);
+      return;
+    end
+    if (index >= expected_tlps.size()) begin
+      fail($sformatf("cycle %0d: TLP %0d delivered beyond the %0d expected", cycle, index, expected_tlps.size()));
+      return;
+    end
+    record = expected_tlps[index];
+    if (captured_dws.size() != record.dw_count) begin
+      fail($sformatf("cycle %0d: TLP %0d (seq %0d) has %0d DWs, expected %0d", cycle, index, record.seq,
+                     captured_dws.size(), record.dw_count));
+      return;
+    end
+    foreach (captured_dws[k]) begin
+      if (captured_dws[k] !== expected_dws[record.dw_offset + k]) begin
+        fail($sformatf("cycle %0d: TLP %0d (seq %0d) DW %0d is %08h, expected %08h", cycle, index, record.seq, k,
+                       captured_dws[k], expected_dws[record.dw_offset + k]));
+        return;
+      end
+    end
+    if (run_mode == "exact") check_spread(index);
+  endtask
+
+  // Without exact timing the n-th delivered TLP must still carry sequence
+  // number n, since only NEXT_RCV_SEQ is accepted, and equal a TLP of the
+  // stream that bears it and was not nullified
+  task automatic check_stream_tlp(input int index);
+    bit found;
+    found = 1'b0;
+    foreach (stream_seq[t]) begin
+      if (found) break;
+      if (stream_seq[t] != index % 4096 || stream_nullified[t] || stream_end_cycle[t] < 0) continue;
+      if (stream_count[t] - 2 != captured_dws.size()) continue;
+      found = 1'b1;
+      foreach (captured_dws[k]) begin
+        if (captured_dws[k] !== stream_words[stream_offset[t] + 1 + k]) found = 1'b0;
+      end
+    end
+    if (!found) fail($sformatf("cycle %0d: TLP %0d matches no TLP of the stream with seq %0d", cycle, index, index % 4096));
+  endtask
+
+  // An earlier TLP's line counts as waiting when a line ahead of this TLP's
+  // first line was still being transferred in the deadline cycle or later.
+  // Lines behind a TLP that missed the bound get no such excuse, so that a
+  // uniformly late stream fails at every TLP and not only at its first.
+  task automatic check_first_line(input int index);
+    int deadline;
+    int last_cycle;
+    if (run_mode != "exact" || index >= expected_tlps.size()) return;
+    last_cycle = expected_tlps[index].last_cycle;
+    deadline = last_cycle + LATENCY_BOUND;
+    if (cycle < last_cycle + VERDICT_EDGE) begin
+      fail($sformatf("cycle %0d: TLP %0d presented before its verdict (last beat %0d)", cycle, index, last_cycle));
+    end
+    if (!ready_held(last_cycle, deadline)) begin
+      latency_state[index] = 1;
+      latency_exempt_ready++;
+      latency_missed = 1'b0;
+    end else if (cycle > deadline && last_transfer_cycle >= deadline && !latency_missed) begin
+      latency_state[index] = 2;
+      latency_exempt_waiting++;
+    end else begin
+      latency_state[index] = 0;
+      latency_checked++;
+      if (cycle - last_cycle > latency_worst) begin
+        latency_worst = cycle - last_cycle;
+        latency_worst_index = index;
+      end
+      latency_missed = cycle > deadline;
+      if (latency_missed) begin
+        fail($sformatf("cycle %0d: TLP %0d first line %0d cycles after its last beat %0d", cycle, index,
+                       cycle - last_cycle, last_cycle));
+      end
+    end
+  endtask
+
+  // A TLP on one or two lines must not wait for a long TLP that follows it:
+  // its last line waits at most for a TLP ending within seven valid beats.
+  task automatic check_spread(input int index);
+    int last_cycle;
+    int horizon;
+    last_cycle = expected_tlps[index].last_cycle;
+    if (!latency_state.exists(index) || latency_state[index] != 0 || capture_transfers > 2) return;
+    horizon = valid_beat_after(last_cycle, 7);
+    if (horizon < 0 || !ready_held(last_cycle, cycle)) return;
+    if (cycle > horizon + LATENCY_BOUND + 1) begin
+      fail($sformatf("cycle %0d: TLP %0d last line %0d cycles after its first", cycle, index,
+                     cycle - first_line_cycle[index]));
+    end
+  endtask
+
+  task automatic watch_acknak();
+    logic [12:0] seen;
+    if (tx_acknak_valid !== 1'b1) begin
+      if (tx_acknak_nak !== 1'b0 || tx_acknak_seq !== 12'h0) begin
+        fail($sformatf("cycle %0d: tx_acknak_nak or tx_acknak_seq not zero without a request", cycle));
+      end
+      return;
+    end
+    seen = {tx_acknak_nak, tx_acknak_seq};
+    if (tx_acknak_nak) nak_count++;
+    if (run_mode != "exact") return;
+    if (!expected_acknak.exists(cycle)) begin
+      fail($sformatf("cycle %0d: unexpected %s seq %0d", cycle, tx_acknak_nak ? "NAK" : "ACK", tx_acknak_seq));
+    end else if (expected_acknak[cycle] !== seen) begin
+      fail($sformatf("cycle %0d: %s seq %0d, expected %s seq %0d", cycle, tx_acknak_nak ? "NAK" : "ACK",
+                     tx_acknak_seq, expected_acknak[cycle][12] ? "NAK" : "ACK", expected_acknak[cycle][11:0]));
+    end
+    acknak_seen[cycle] = 1'b1;
+  endtask
+
+  // Credit returns of the final epoch against what it can have freed
+  task automatic watch_credits();
+    int written_limit;
+    int kept_limit;
+    if (tx_credit_valid !== 1'b1 || cycle < epoch_start + 1) return;
+    if (tx_credit_lines < CREDIT_BATCH && tx_credit_headers < CREDIT_BATCH) begin
+      fail($sformatf("cycle %0d: credit return of %0d lines and %0d headers, below a batch", cycle,
+                     tx_credit_lines, tx_credit_headers));
+    end
+    credit_lines += tx_credit_lines;
+    credit_headers += tx_credit_headers;
+    if (run_mode == "exact") begin
+      written_limit = written_by_cycle[clamp_cycle(cycle - VERDICT_EDGE)];
+    end else begin
+      written_limit = 0;
+      for (int n = epoch_start; n <= clamp_cycle(cycle - VERDICT_EDGE); n++) written_limit += beat_valid(n);
+    end
+    kept_limit = 0;
+    if (run_mode == "exact") begin
+      foreach (expected_tlps[j]) begin
+        if (expected_tlps[j].last_cycle >= epoch_start && expected_tlps[j].last_cycle + VERDICT_EDGE <= cycle) kept_limit++;
+      end
+    end else begin
+      foreach (stream_end_cycle[t]) begin
+        if (stream_end_cycle[t] >= 0 && stream_end_cycle[t] + VERDICT_EDGE <= cycle) kept_limit++;
+      end
+    end
+    if (credit_lines > written_limit) begin
+      fail($sformatf("cycle %0d: %0d lines returned, only %0d written", cycle, credit_lines, written_limit));
+    end
+    if (credit_headers > kept_limit) begin
+      fail($sformatf("cycle %0d: %0d headers returned, only %0d committed", cycle, credit_headers, kept_limit));
+    end
+  endtask
+
+  function automatic int clamp_cycle(input int n);
+    if (n < 0) return 0;
+    if (n >= stim_control.size()) return stim_control.size() - 1;
+    return n;
+  endfunction
+
+  // ==========================================================================
+  // Ring master and monitor
+  // ==========================================================================
+
+  typedef struct {
+    int          id;
+    logic [31:0] frame;
+  } ring_request_t;
+
+  int            ring_cycle = -1;
+  logic [3:0]    ring_samples = '0;
+  int            ring_sample_count = 0;
+  ring_request_t outstanding[$];
+  logic [31:0]   answers[int];
+  int            next_request_id = 0;
+  bit            pass_due = 1'b0;
+  logic [31:0]   pass_frame;
+  int            pass_count = 0;
+  int            access_count = 0;
+  int            refused_count = 0;
+  int            reset_rounds = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    ring_samples = {ring_samples[2:0], ring_rst_n};
+    ring_sample_count++;
+  end
+
+  // The ring logic is in reset in ring cycle k when the pin sampled at edge
+  // k-3 was low (two synchronizer stages and one pipeline stage)
+  function automatic bit ring_in_reset();
+    return ring_sample_count < 4 || !ring_samples[3];
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (ring_in_reset()) begin
+      if (ring_sample_count >= 4 && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring cycle %0d: ring_out_valid while the ring logic is in reset", ring_cycle));
+      end
+      pass_due = 1'b0;
+    end else begin
+      if ($isunknown(ring_out_valid)) fail($sformatf("ring cycle %0d: ring_out_valid unknown", ring_cycle));
+      if (ring_out_valid === 1'b1) begin
+        take_ring_frame(ring_out_data);
+      end else if (pass_due) begin
+        fail($sformatf("ring cycle %0d: frame %08h for node %0d did not pass", ring_cycle, pass_frame, pass_frame[31:28]));
+      end
+      pass_due = ring_in_valid && ring_in_data[31:28] != ring_node_id;
+      pass_frame = ring_in_data;
+    end
+  end
+
+  task automatic take_ring_frame(input logic [31:0] frame);
+    if (pass_due) begin
+      if (frame !== pass_frame) fail($sformatf("ring cycle %0d: passed frame %08h, sent %08h", ring_cycle, frame, pass_frame));
+      else pass_count++;
+      return;
+    end
+    if (frame[31:28] == ring_node_id && frame[27]) begin
+      foreach (outstanding[k]) begin
+        if (outstanding[k].frame[23:16] == frame[23:16] && outstanding[k].frame[26] == frame[26]) begin
+          answers[outstanding[k].id] = frame;
+          outstanding.delete(k);
+          return;
+        end
+      end
+    end
+    fail($sformatf("ring cycle %0d: frame %08h that nobody asked for", ring_cycle, frame));
+  endtask
+
+  function automatic logic [31:0] request_frame(input bit write, input logic [7:0] address, input logic [15:0] data);
+    return {ring_node_id, 1'b0, write, 1'b0, 1'b0, address, write ? data : 16'h0};
+  endfunction
+
+  // Put frames on ring_in in consecutive ring cycles, starting next cycle
+  task automatic ring_send(input logic [31:0] frames[$], output int ids[$]);
+    ids.delete();
+    foreach (frames[k]) begin
+      @(posedge ring_clk);
+      #(DRIVE_DELAY);
+      ring_in_valid = 1'b1;
+      ring_in_data = frames[k];
+      if (frames[k][31:28] == ring_node_id) begin
+        ring_request_t request;
+        request.id = next_request_id++;
+        request.frame = frames[k];
+        outstanding.push_back(request);
+        ids.push_back(request.id);
+      end else begin
+        ids.push_back(-1);
+      end
+    end
+    @(posedge ring_clk);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_wait_answer(input int id, output logic [31:0] answer);
+    for (int k = 0; k < RESPONSE_TIMEOUT && !answers.exists(id); k++) @(negedge ring_clk);
+    if (answers.exists(id)) begin
+      answer = answers[id];
+      answers.delete(id);
+    end else begin
+      answer = 32'hFFFF_FFFF;
+      fail($sformatf("ring cycle %0d: request %0d never answered", ring_cycle, id));
+      foreach (outstanding[k]) if (outstanding[k].id == id) outstanding.delete(k);
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             output logic [15:0] result, output bit refused);
+    logic [31:0] frames[$];
+    int          ids[$];
+    logic [31:0] answer;
+    frames.push_back(request_frame(write, address, data));
+    ring_send(frames, ids);
+    ring_wait_answer(ids[0], answer);
+    refused = answer[25];
+    result = answer[15:0];
+    access_count++;
+    refused_count += refused;
+    if (answer[27:26] != {1'b1, write} || answer[24] !== 1'b0) begin
+      fail($sformatf("ring cycle %0d: malformed answer %08h", ring_cycle, answer));
+    end
+  endtask
+
+  // An access that must be served with a known value
+  task automatic ring_expect(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             input logic [15:0] expected, input string what);
+    logic [15:0] result;
+    bit          refused;
+    ring_access(write, address, data, result, refused);
+    if (refused) fail($sformatf("ring: %s refused", what));
+    else if (result !== expected) fail($sformatf("ring: %s gave %04h, expected %04h", what, result, expected));
+  endtask
+
+  task automatic ring_pass_one();
+    logic [31:0] frames[$];
+    int          ids[$];
+    logic [3:0]  node;
+    node = ring_node_id + 4'(1 + $urandom_range(0, 14));
+    frames.push_back({node, 2'($urandom_range(0, 3)), 2'($urandom_range(0, 3)), 24'($urandom)});
+    ring_send(frames, ids);
+  endtask
+
+  task automatic ring_wait_ready();
+    while (ring_sample_count < 8 || ring_samples != 4'hF) @(negedge ring_clk);
+  endtask
+
+  // Idle the ring until a core cycle, passing other nodes' frames until margin
+  // cycles before it
+  task automatic ring_idle_until(input int target, input int margin);
+    int spacing;
+    spacing = 0;
+    while (cycle < target && !traffic_done) begin
+      @(negedge ring_clk);
+      spacing++;
+      if (spacing >= PASS_INTERVAL && cycle < target - margin && !traffic_done && !ring_in_reset()) begin
+        ring_pass_one();
+        spacing = 0;
+      end
+    end
+  endtask
+
+  // Ring writes of CONTROL ahead of a reset, finished well before it
+  task automatic ring_writes_before(input int reset_cycle, input int count);
+    for (int k = 0; k < count; k++) begin
+      ring_expect(1'b1, ADDR_CONTROL, CONTROL_WRITE, CONTROL_WRITE, "CONTROL write");
+    end
+    if (cycle >= reset_cycle - 20) begin
+      fail($sformatf("ring writes ran into the reset at cycle %0d", reset_cycle));
+    end
+  endtask
+
+  task automatic ring_reset_round(input int index);
+    int low_from;
+    int high_from;
+    int writes;
+    low_from = ring_low_from[index];
+    high_from = ring_high_from[index];
+    writes = (index % 2 == 1) ? 1 : 2;
+    if (cycle > low_from - 250) fail($sformatf("no room for ring writes before the ring reset at cycle %0d", low_from));
+    else ring_writes_before(low_from, writes);
+    ring_idle_until(low_from, 60);
+
+    // Access in the first ring cycle the node accepts after the reset
+    while (!(ring_samples[0] && !ring_samples[1] && cycle >= high_from)) begin
+      @(negedge ring_clk);
+      if (cycle > high_from + 100) begin
+        fail($sformatf("ring reset at cycle %0d never seen by the ring clock", low_from));
+        return;
+      end
+    end
+    @(negedge ring_clk);
+    ring_expect(1'b0, ADDR_CONTROL, 16'h0, CONTROL_RESET, $sformatf("CONTROL read after %0d writes and a ring reset", writes));
+  endtask
+
+  task automatic core_reset_round(input int index);
+    int          low_from;
+    int          high_from;
+    logic [15:0] result;
+    bit          refused;
+    low_from = reset_low_from[index];
+    high_from = reset_high_from[index];
+    if (cycle > low_from - 250) fail($sformatf("no room for ring writes before the core reset at cycle %0d", low_from));
+    else ring_writes_before(low_from, 1);
+
+    // Core-side access while the core logic is in reset
+    ring_idle_until(low_from + 4 + 45, 1000000);
+    if (cycle > high_from + 4 - 15) begin
+      fail($sformatf("core reset from cycle %0d too short for a refused access", low_from));
+    end else begin
+      ring_access(1'b0, ADDR_ACCEPTED, 16'h0, result, refused);
+      if (!refused) fail($sformatf("ring: core-side read during the core reset at cycle %0d not refused", low_from));
+    end
+
+    // Access in the first ring cycle after the core reset ends; it may be
+    // refused until the ring sees the end, and must then be served
+    ring_idle_until(high_from + 4, 1000000);
+    refused = 1'b1;
+    for (int k = 0; k < 20 && refused; k++) begin
+      ring_access(1'b0, ADDR_CONTROL, 16'h0, result, refused);
+      if (refused) repeat (4) @(negedge ring_clk);
+    end
+    if (refused) fail("ring: CONTROL still refused long after the core reset");
+    else if (result !== CONTROL_RESET) fail($sformatf("ring: CONTROL %04h after the core reset", result));
+  endtask
+
+  task automatic register_round();
+    logic [31:0] frames[$];
+    int          ids[$];
+    logic [31:0] first_answer;
+    logic [31:0] second_answer;
+    ring_expect(1'b0, ADDR_ID, 16'h0, ID_VALUE, "ID read");
+    ring_expect(1'b0, ADDR_UNMAPPED, 16'h0, 16'h0, "unmapped read");
+    ring_expect(1'b1, ADDR_UNMAPPED, 16'hA5C3, 16'hA5C3, "unmapped write");
+    ring_expect(1'b0, ADDR_UNMAPPED, 16'h0, 16'h0, "unmapped read after a write");
+    ring_expect(1'b1, ADDR_CONTROL, CONTROL_WRITE, CONTROL_WRITE, "CONTROL write");
+    ring_expect(1'b0, ADDR_CONTROL, 16'h0, CONTROL_RESET, "CONTROL read of the reserved field");
+    ring_expect(1'b1, ADDR_STATUS, 16'h0, 16'h0, "STATUS write of zero");
+
+    // Second request while the first is outstanding
+    frames.push_back(request_frame(1'b0, ADDR_ACCEPTED, 16'h0));
+    frames.push_back(request_frame(1'b0, ADDR_CONTROL, 16'h0));
+    ring_send(frames, ids);
+    ring_wait_answer(ids[1], second_answer);
+    ring_wait_answer(ids[0], first_answer);
+    if (!second_answer[25]) fail("ring: second outstanding request not refused");
+    if (first_answer[25]) fail("ring: first of two requests refused");
+  endtask
+
+  task automatic final_reads();
+    logic [15:0] result;
+    bit          refused;
+    ring_expect(1'b0, ADDR_ID, 16'h0, ID_VALUE, "ID read");
+    if (run_mode == "exact") begin
+      foreach (expected_register_order[k]) begin
+        string name;
+        name = expected_register_order[k];
+        ring_expect(1'b0, 8'(register_address(name)), 16'h0, 16'(expected_registers[name]), name);
+      end
+    end else begin
+      ring_access(1'b0, ADDR_STATUS, 16'h0, result, refused);
+      if (refused || !result[0]) fail($sformatf("STATUS %04h: OVERFLOW not set after the buffer filled", result));
+      ring_access(1'b0, ADDR_HOLD_DROPS, 16'h0, result, refused);
+      if (refused || result == 0) fail("HOLD_DROPS is zero after the buffer filled");
+    end
+  endtask
+
+  task automatic ring_master();
+    int ring_index;
+    int core_index;
+    if (reset_high_from.size() == 0 || ring_high_from.size() == 0) begin
+      fail("the stimulus never releases a reset");
+      ring_done = 1'b1;
+      return;
+    end
+    ring_wait_ready();
+    ring_idle_until(reset_high_from[0] + 60, 1000000);
+    if (test_name == "registers") register_round();
+
+    // Resets after the first, in time order
+    ring_index = 1;
+    core_index = 1;
+    while (ring_index < ring_high_from.size() || core_index < reset_high_from.size()) begin
+      bit ring_first;
+      ring_first = core_index >= reset_high_from.size() ||
+                   (ring_index < ring_high_from.size() && ring_low_from[ring_index] < reset_low_from[core_index]);
+      if (ring_first) begin
+        ring_idle_until(ring_low_from[ring_index] - 300, 60);
+        ring_reset_round(ring_index);
+        ring_index++;
+        reset_rounds++;
+      end else begin
+        ring_idle_until(reset_low_from[core_index] - 300, 60);
+        core_reset_round(core_index);
+        core_index++;
+        reset_rounds++;
+      end
+    end
+
+    ring_idle_until(32'h7FFF_FFFF, 0);
+    final_reads();
+    ring_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Final checks
+  // ==========================================================================
+
+  task automatic final_checks();
+    if (capturing) fail($sformatf("TLP %0d never ended on the rd_ ports", started_count - 1));
+
+    if (run_mode == "exact") begin
+      if (delivered_count < expected_tlps.size()) begin
+        fail($sformatf("%0d of %0d TLPs delivered, first missing seq %0d", delivered_count, expected_tlps.size(),
+                       expected_tlps[delivered_count].seq));
+      end
+      foreach (expected_acknak[n]) begin
+        if (!acknak_seen.exists(n)) begin
+          fail($sformatf("missing %s seq %0d in cycle %0d", expected_acknak[n][12] ? "NAK" : "ACK",
+                         expected_acknak[n][11:0], n));
+        end
+      end
+      if (credit_lines > lines_consumed || credit_lines + CREDIT_SLACK < lines_consumed) begin
+        fail($sformatf("%0d lines returned for %0d lines used", credit_lines, lines_consumed));
+      end
+      check_backlog();
+    end else begin
+
+      // Whether every TLP of the stream arrives depends on replays that an
+      // open-loop stimulus cannot time, so only order and content are checked
+      if (delivered_count == 0) fail("no TLP delivered in the buffer-full run");
+      if (nak_count == 0) fail("no NAK in the buffer-full run");
+      $display("HOLD %0d TLPs delivered in sequence order, %0d NAKs", delivered_count, nak_count);
+    end
+    if (credit_headers > epoch_delivered || credit_headers + CREDIT_SLACK < epoch_delivered) begin
+      fail($sformatf("%0d headers returned for %0d TLPs delivered", credit_headers, epoch_delivered));
+    end
+    if (pass_count == 0) fail("no ring frame passed through");
+
+    $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
+             latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
+    $display("RING %0d accesses, %0d refused, %0d frames passed, %0d reset rounds", access_count, refused_count,
+             pass_count, reset_rounds);
+    if (run_mode == "exact") begin
+      $display("CREDITS %0d lines for %0d used, %0d headers for %0d TLPs", credit_lines, lines_consumed,
+               credit_headers, epoch_delivered);
+    end else begin
+      $display("CREDITS %0d lines (not balanced in this mode), %0d headers for %0d TLPs", credit_lines,
+               credit_headers, epoch_delivered);
+    end
+    print_figures();
+  endtask
+
+  // After the longest wait the bound must hold again for a run of TLPs
+  task automatic check_backlog();
+    int worst;
+    int worst_index;
+    int checked_after;
+    if (test_name != "backlog") return;
+    worst = -1;
+    worst_index = 0;
+    foreach (first_line_cycle[j]) begin
+      if (j < expected_tlps.size() && first_line_cycle[j] - expected_tlps[j].last_cycle > worst) begin
+        worst = first_line_cycle[j] - expected_tlps[j].last_cycle;
+        worst_index = j;
+      end
+    end
+    checked_after = 0;
+    foreach (latency_state[j]) begin
+      if (j > worst_index && latency_state[j] == 0) checked_after++;
+    end
+    $display("BACKLOG worst first line %0d cycles (TLP %0d), %0d TLPs held to the bound after it", worst,
+             worst_index, checked_after);
+    if (checked_after < 8) fail("the latency bound did not return after the backlog");
+  endtask
+
+  task automatic print_figures();
+    bit beats_asked;
+    bit presentations_asked;
+    beats_asked = test_name == "workload";
+    presentations_asked = test_name == "presentation";
+    foreach (figures_asked[k]) begin
+      if (figures_asked[k] == "beats_per_cycle") beats_asked = 1'b1;
+      else if (figures_asked[k] == "presentations_per_line") presentations_asked = 1'b1;
+      else fail($sformatf("unknown figure %s", figures_asked[k]));
+    end
+    if (beats_asked) begin
+      if (transfer_count == 0) fail("no transfer to measure");
+      else $display("FIGURE beats_per_cycle %0.3f",
+                    real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1));
+    end
+    if (presentations_asked) begin
+      if (presented_lines == 0) fail("no presented line to measure");
+      else $display("FIGURE presentations_per_line %0.2f", real'(transfer_count) / real'(presented_lines));
+    end
+    $display("FIGURE cycles %0d", cycle + 1);
+  endtask
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (failure_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failure_count);
+      foreach (failures[k]) $error("%s", failures[k]);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
