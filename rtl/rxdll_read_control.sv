@@ -317,13 +317,16 @@ module rxdll_read_control
   assign window_base_next = window_base + 1'b1;
 
   // Lines written and not staged, in the window after this cycle's retire.
-  // A read in flight on the SRAM written at the last edge is taken as good,
-  // because the next write goes to the other SRAM unless a rewind lands on
-  // it. A read on the other SRAM is asked again, since a write may beat it.
+  // A read in flight is asked again only when the write at the next edge
+  // takes its SRAM.
+  logic [1:0] write_next;
+
+  assign write_next = {wr_en_odd, wr_en_even};
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       written[k]   = freed[k] ? ~|wp_at : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
-      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & wrote & (wrote_line[0] == k[0]));
+      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
       rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
     end
   end
@@ -339,18 +342,45 @@ module rxdll_read_control
   assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < head_slot || freed[pick_odd ? 3 : 1])
                                ? window_base_next : window_base, pick_odd};
 
-  // The next write goes to the SRAM of wp, and in a stream the other SRAM
-  // is written in the cycle of the readback, so the readback costs only a
-  // fetch from the SRAM of wp. Read back unless such a fetch is wanted, and
-  // only where the line can land in the window: the line at wp, or the
-  // target of a rewind of the open TLP.
+  // A readback takes the place of the fetch on its SRAM. The write enables
+  // name the SRAM written at the next edge but not the line. A write to the
+  // SRAM of wp is taken to be at wp and is read back only when that SRAM has
+  // no fetch wanted. A write to the other SRAM can only be a rewind onto the
+  // open TLP's first line or the line after it, and is read back unless an
+  // older line of that SRAM is wanted.
   logic [LINE_W-1:0] to_open_first;
-  logic              open_in_window;
+  logic [4:0]        open_at;
+  logic              wp_lands;
+  logic [1:0]        target_slot [2];
+  logic [1:0]        target_lands;
+  logic [1:0]        older_wanted;
+  logic [1:0]        follow_parity;
 
-  assign to_open_first  = open_first_line - head;
-  assign open_in_window = open_valid & (to_open_first < LINE_W'(4));
-  assign rd_follow      = ~|(wanted & {wp[0], ~wp[0], wp[0], ~wp[0]})
-                        & ((retire ? |wp_at[4:1] : |wp_at[3:0]) | open_in_window);
+  assign to_open_first = open_first_line - head;
+  assign wp_lands      = retire ? |wp_at[4:1] : |wp_at[3:0];
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      open_at[j] = to_open_first == LINE_W'(j);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      if (open_first_line[0] == q[0]) begin
+        target_slot[q]  = open_first_line[1:0];
+        target_lands[q] = open_valid & (retire ? |open_at[4:1] : |open_at[3:0]);
+      end else begin
+        target_slot[q]  = open_first_line[1:0] + 2'd1;
+        target_lands[q] = open_valid & (retire ? |open_at[3:0] : |open_at[2:0]);
+      end
+      older_wanted[q]  = wanted[target_slot[q] ^ 2'd2] & (rank[target_slot[q] ^ 2'd2] < rank[target_slot[q]]);
+      follow_parity[q] = (wp[0] == q[0]) ? ~wanted[q] & ~wanted[q+2] & (wp_lands | target_lands[q])
+                                         : target_lands[q] & ~older_wanted[q];
+    end
+  end
+
+  assign rd_follow = |(write_next & follow_parity);
 
   // ==========================================================================
   // Registers
