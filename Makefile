@@ -9,7 +9,7 @@ export THREADS
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top ci
+        early-top pictures ci
 
 include tools/tools.mk
 
@@ -122,6 +122,22 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 
 -include flow/rxdll.mk
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed levels for the run records
+# ----------------------------------------------------------------------------
+
+# The picture is drawn fine enough to show the top's cells, then cut to 16
+# colours to keep each file near 100 KB.
+picture = DEF=$1 EXTRA_LEF="$3" RESOLUTION=$4 PNG=$2 QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_splash scripts/layout_picture.tcl > $(basename $2).log 2>&1 && \
+  convert $2 -colors 16 PNG8:$2 && rm $(basename $2).log
+
+pictures: $(BANK_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+	@mkdir -p $(BUILD)/pictures
+	$(call picture,$(BANK_DIR)/4_place.def,$(BUILD)/pictures/bank_placed.png,,0.08)
+	$(call picture,$(TOP_DIR)/4_place.def,$(BUILD)/pictures/top_placed.png,$(TOP_BANK_LEF),0.25)
+	cp $(BUILD)/pictures/bank_placed.png $(BUILD)/pictures/top_placed.png runs/
 
 # ----------------------------------------------------------------------------
 # Checks of every landing

@@ -123,10 +123,14 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
         use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         pin = {"name": match.group(1), "layer": layer.group(1) if layer else None,
                "use": use.group(1) if use else "SIGNAL"}
         if place:
             pin.update(x=int(place.group(2)) / scale, y=int(place.group(3)) / scale)
+            if shape:
+                pin["box"] = pin_box(pin["x"], pin["y"], place.group(4),
+                                     [int(value) / scale for value in shape.groups()])
         design["pins"].append(pin)
 
     for statement in def_statements(text, "BLOCKAGES"):
@@ -142,10 +146,33 @@ def read_def(path):
                                "width": int(count_x) * int(step_x) / scale})
 
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    design["straps"] = []
     if special:
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+", special.group(1)):
             design["special_layers"].add(layer)
+        wire = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?"
+                          r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+        for layer, wire_width, x1, y1, x2, y2 in wire.findall(special.group(1)):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(wire_width) / scale / 2
+            xs = sorted([int(x1) / scale, int(x2) / scale])
+            ys = sorted([int(y1) / scale, int(y2) / scale])
+            if xs[0] == xs[1]:
+                box = [xs[0] - half, ys[0], xs[0] + half, ys[1]]
+            else:
+                box = [xs[0], ys[0] - half, xs[1], ys[0] + half]
+            design["straps"].append({"layer": layer, "box": box})
     return design
+
+
+def pin_box(x, y, orient, shape):
+    """A pin shape moved to its placed location and orientation."""
+    x1, y1, x2, y2 = shape
+    turned = {"N": (x1, y1, x2, y2), "S": (-x2, -y2, -x1, -y1), "W": (-y2, x1, -y1, x2),
+              "E": (y1, -x2, y2, -x1), "FN": (-x2, y1, -x1, y2), "FS": (x1, -y2, x2, -y1),
+              "FW": (y1, x1, y2, x2), "FE": (-y2, -x2, -y1, -x1)}[orient]
+    return [x + turned[0], y + turned[1], x + turned[2], y + turned[3]]
 
 
 # ----------------------------------------------------------------------------
@@ -236,11 +263,12 @@ def main():
         keepouts.append([max(die[0], box[0] - halo), max(die[1], box[1] - halo),
                          min(die[2], box[2] + halo), min(die[3], box[3] + halo)])
     keepout_area = sum((k[2] - k[0]) * (k[3] - k[1]) for k in keepouts)
-    utilization = (cell_area + keepout_area) / core_area
+    # The sign-off measure: cells, taps and macros over the core
+    utilization = (cell_area + macro_area) / core_area
     report.check("utilization", args.band[0] <= utilization <= args.band[1],
-                 f"(cells and taps {cell_area:.1f} + SRAM keep-outs {keepout_area:.1f}) / core {core_area:.1f}"
+                 f"(cells and taps {cell_area:.1f} + SRAMs {macro_area:.1f}) / core {core_area:.1f}"
                  f" = {100 * utilization:.1f}%, band {100 * args.band[0]:.0f} to {100 * args.band[1]:.0f}%"
-                 f" (cells, taps and macros alone: {100 * (cell_area + macro_area) / core_area:.1f}%)")
+                 f" (SRAM keep-outs {keepout_area:.1f} um2)")
 
     # SRAM placement, orientation and keep-outs
     report.check("sram_count", len(srams) == 2, f"{len(srams)} instances of {sram_master}")
@@ -294,6 +322,20 @@ def main():
         elif at in ("west", "east") and pin["y"] < floor:
             wrong.append(f"{name} beside the SRAM keep-out at y {pin['y']:.2f}")
     report.check("pin_sides", not wrong, f"{len(signal_pins)} signal pins; {len(wrong)} misplaced {wrong[:4]}")
+
+    # Pins clear of the supply straps by the straps' own spacing, which is the
+    # layer's spacing beside a wide wire
+    clearance = float(settings["strap_spacing"])
+    crowded = []
+    for pin in signal_pins:
+        if "box" not in pin:
+            continue
+        grown = [pin["box"][0] - clearance, pin["box"][1] - clearance,
+                 pin["box"][2] + clearance, pin["box"][3] + clearance]
+        if any(strap["layer"] == pin["layer"] and overlaps(grown, strap["box"]) for strap in design["straps"]):
+            crowded.append(pin["name"])
+    report.check("pin_straps", not crowded,
+                 f"{len(crowded)} signal pins within {clearance} um of a supply strap {crowded[:4]}")
 
     # Scan
     package = open(args.package).read()

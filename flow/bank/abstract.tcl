@@ -12,18 +12,20 @@ read_kit_liberty $corner
 read_db $::env(IN).odb
 
 # ----------------------------------------------------------------------------
-# Constraints without driving cells
+# Constraints without driving cells or case analysis
 # ----------------------------------------------------------------------------
 
 # A driving cell on the clock port would be counted into every arc of the
-# view, so the view is written from a copy of the SDC without one.
+# view, and scan_en held at 0 would leave scan_out and scan_in without arcs
+# for the top's scan paths. The view is written from a copy of the SDC
+# without either.
 set source [open $::env(SDC)]
 set text   [string map [list "\\\n" " "] [read $source]]
 close $source
 
 set kept {}
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
     lappend kept $line
   }
 }

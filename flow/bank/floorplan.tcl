@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : bank outline, SRAMs, rows, taps and pins
+# floorplan.tcl : bank outline, SRAMs, rows and taps
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -37,10 +37,10 @@ set sram_master_db [[lindex $srams 0] getMaster]
 set sram_width     [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height    [expr {[$sram_master_db getHeight] / double($dbu)}]
 
-# Each SRAM sits in a corner on the south edge, so its keep-out inside the
-# core is the macro plus the halo on its pin side and on its north side.
-set keepout_area [expr {2 * ($sram_width + $sram_halo) * ($sram_height + $sram_halo)}]
-set core_area    [expr {($cell_area * $growth_factor + $keepout_area) / $target_utilization}]
+# The target counts cells, taps and macros over the core, as the sign-off
+# figure does, so the SRAM keep-outs count as free area.
+set macro_area [expr {2 * $sram_width * $sram_height}]
+set core_area  [expr {($cell_area * $growth_factor + $macro_area) / $target_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site_name]
@@ -53,10 +53,18 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set width  [expr {2 * ($sram_width + $sram_halo) + $centre_channel}]
 set width  [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {$core_area / $width}]
+
+# The west edge carries the most pins, all above the SRAM keep-outs, so the
+# outline is at least tall enough to hold them at the pin spacing.
+set west_count   [llength [get_ports $west_pins]]
+set pin_floor    [expr {$sram_height + $sram_halo}]
+set pin_height   [expr {$pin_floor + ($west_count + 1) * $pin_spacing + $pin_corner_avoidance}]
+set area_height  [expr {$core_area / $width}]
+set height [expr {max($area_height, $pin_height)}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 
-puts [format "outline: cell area %.1f um2, keep-outs %.1f um2, core %.1f um2" $cell_area $keepout_area $core_area]
+puts [format "outline: cell area %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+puts [format "outline: height %.3f um for area, %.3f um for %d west pins" $area_height $pin_height $west_count]
 puts [format "outline: %.3f x %.3f um" $width $height]
 
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
@@ -93,40 +101,6 @@ foreach sram $srams {
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# The clock pin sits at the centre of the spine edge, where the top's trunk taps it.
-place_pin -pin_name core_clk -layer $pin_layer_horizontal_edge -location [list [expr {$width / 2}] $height] \
-  -force_to_die_boundary
-
-# Column pins stay north of the SRAM keep-outs.
-set column_floor [expr {$sram_height + $sram_halo}]
-set west_names   [port_names $west_pins]
-set east_names   [port_names $east_pins]
-set north_names  [port_names [lrange $north_pins 1 end]]
-
-set_io_pin_constraint -pin_names $west_names -region left:$column_floor-$height
-set_io_pin_constraint -pin_names $east_names -region right:$column_floor-$height
-set_io_pin_constraint -pin_names $north_names -region top:*
-
-foreach bus {pcs_column lcrc_term rd_column} {
-  set_io_pin_constraint -pin_names [port_names [list $bus*]] -group -order
-}
-
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge
 
 # ----------------------------------------------------------------------------
 # Routing layers and checkpoint

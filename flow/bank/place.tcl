@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : timing-driven placement and repair of the bank
+# place.tcl : placement, scan stitching and repair of the bank
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -18,13 +18,126 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Global placement
 # ----------------------------------------------------------------------------
 
-buffer_ports
-
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The flops are cut into one strip per chain from west to east, and each chain
+# runs from its scan_in pin to the nearest flop not yet taken. SDFH has only
+# QN, so every link inverts. Each scan_out is gated by scan_en, so it stays at
+# 0 outside shift as the RTL's tie-off did.
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set scan_masters {}
+foreach {plain twin} $scan_swap {
+  lappend scan_masters $twin
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master   [[ord::get_db] findMaster $scan_out_gate]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * [llength $flops] / $scan_chains}]
+  set last  [expr {($chain + 1) * [llength $flops] / $scan_chains - 1}]
+  set strip [lrange $flops $first $last]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Nearest flop first
+  set length 0
+  while {[llength $strip] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $strip {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $strip $best] inst x y
+    set strip [lreplace $strip $best $best]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_link"]
+      [$inst findITerm QN] connect $net
+    }
+    set length [expr {$length + $best_distance / double($dbu)}]
+  }
+
+  # Replace the tie-off driver of scan_out with the gate
+  set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$scan_out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set inputs {}
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      foreach input_net $inputs {
+        if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
+          set tie [[lindex [$input_net getITerms] 0] getInst]
+          if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $input_net
+          }
+        }
+      }
+    }
+  }
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+
+  # The port buffer goes in here, since buffer_ports skips an output that
+  # case analysis holds constant.
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $scan_out_net
+  $buffer setLocation [$pin_box xMin] [expr {min([$pin_box yMin], [[$block getDieArea] yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+
+  puts [format "scan chain %d: %d flops, %.1f um of links" $chain [expr {$last - $first + 1}] $length]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Ports are buffered once the chains have their scan_in loads and scan_out gates.
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

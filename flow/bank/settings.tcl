@@ -8,8 +8,10 @@ set design_name           rxdll_bank
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Cells, taps and SRAMs over the core, the sign-off measure. Scan flops, port
+# buffers, repair and taps took the cells from 436.5 to 522.5 um2 at placement.
 set target_utilization    0.56
-set growth_factor         1.15
+set growth_factor         1.20
 set sram_master           fakeram_256x64
 set sram_halo             5.0
 set sram_west_orient      MY
@@ -22,15 +24,6 @@ set centre_channel        14.04
 set site_name             asap7sc7p5t
 set tap_master            TAPCELL_ASAP7_75t_R
 set tap_distance          25
-
-set pin_layer_vertical_edge   M4
-set pin_layer_horizontal_edge M5
-set west_pins             {pcs_valid pcs_column* pcs_start* pcs_end* lead_start* lead_end*}
-set east_pins             {rd_column*}
-set north_pins            {core_clk core_rst_n lcrc_term* wr_en_even wr_en_odd wr_addr*
-                           rd_follow rd_fetch_even rd_fetch_even_addr* rd_fetch_odd
-                           rd_fetch_odd_addr* stage_even_store stage_even_slot*
-                           stage_odd_store stage_odd_slot* rd_select* scan_en scan_in* scan_out*}
 
 set min_routing_layer     M2
 set max_routing_layer     M5
@@ -47,10 +40,29 @@ set strap_pitch           2.592
 set strap_offset          1.296
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins are placed after the grid. The spacing of two M4 tracks and the corner
+# keep-out also set the outline's least height beside the west pins.
+set pin_layer_vertical_edge   M4
+set pin_layer_horizontal_edge M5
+set west_pins             {pcs_valid pcs_column* pcs_start* pcs_end* lead_start* lead_end*}
+set east_pins             {rd_column*}
+set north_pins            {core_clk core_rst_n lcrc_term* wr_en_even wr_en_odd wr_addr*
+                           rd_follow rd_fetch_even rd_fetch_even_addr* rd_fetch_odd
+                           rd_fetch_odd_addr* stage_even_store stage_even_slot*
+                           stage_odd_store stage_odd_slot* rd_select* scan_en scan_in* scan_out*}
+set pin_spacing           0.096
+set pin_corner_avoidance  0.5
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 set scan_chains           4
+set scan_out_gate         AND2x2_ASAP7_75t_R
+set scan_out_buffer       BUFx2_ASAP7_75t_R
 set scan_swap {
   DFFHQNx1_ASAP7_75t_R    SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R    SDFHx2_ASAP7_75t_R

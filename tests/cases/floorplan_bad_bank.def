@@ -1,4 +1,4 @@
-# floorplan_bad_bank.def : bank layout with one floorplan or scan fault of each kind
+# floorplan_bad_bank.def : hand-written bank layout with one floorplan or scan fault of each kind
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -54,10 +54,13 @@ BLOCKAGES 1 ;
 - PLACEMENT RECT ( 0 0 ) ( 21720 47000 ) ;
 END BLOCKAGES
 
+SPECIALNETS 2 ;
 # Strap above the bank's top supply layer
-SPECIALNETS 1 ;
 - VDD ( * VDD ) + USE POWER
   + ROUTED M6 288 + SHAPE STRIPE ( 1000 0 ) ( 1000 77760 ) ;
+# Strap under the scan_in[0] pin
+- VSS ( * VSS ) + USE GROUND
+  + ROUTED M5 120 + SHAPE STRIPE ( 40020 0 ) ( 40020 77760 ) ;
 END SPECIALNETS
 
 END DESIGN
