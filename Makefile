@@ -8,10 +8,12 @@ export THREADS
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
+        cts-bank route-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
         early-top pictures ci
 
 include tools/tools.mk
+include tools/sim.mk
 
 # A stage reruns only when the content of its inputs changes. Its stamp holds
 # their sums and is rewritten only when a sum differs.
@@ -27,19 +29,27 @@ FLOW_COMMON := flow/common/kit.tcl
 BANK_RTL      ?= rtl/rxdll_pkg.sv rtl/rxdll_segment_decode.sv rtl/rxdll_sram.sv \
                  rtl/rxdll_clock_gate.sv $(sort $(wildcard rtl/rxdll_bank_*.sv)) rtl/rxdll_bank.sv
 BANK_SDC      ?= constraints/rxdll_bank_func.sdc
+BANK_SHIFT_SDC ?= constraints/rxdll_bank_shift.sdc
 BANK_SETTINGS := flow/bank/settings.tcl
 BANK_SYNTH    := $(BUILD)/bank/synth
 BANK_DIR      := $(BUILD)/bank
 BANK_NETLIST  := $(BANK_SYNTH)/rxdll_bank.v
 BANK_LAYOUT   := $(BANK_SETTINGS) $(FLOW_COMMON) $(BANK_SDC)
+BANK_FINAL    := $(BANK_DIR)/final/rxdll_bank
+BANK_TIMING   := flow/bank/timing.tcl $(BANK_SHIFT_SDC)
+BANK_MODES    := SDC=$(BANK_SDC) SHIFT_SDC=$(BANK_SHIFT_SDC)
 
 synth-bank:     $(BANK_NETLIST)
 floorplan-bank: $(BANK_DIR)/1_floorplan.odb
 pdn-bank:       $(BANK_DIR)/2_pdn.odb
 scan-bank:      $(BANK_DIR)/3_scan.odb
 place-bank:     $(BANK_DIR)/4_place.odb
-equiv-bank:   $(BANK_DIR)/equiv.pass
+equiv-bank:     $(BANK_DIR)/equiv.pass
+cts-bank:       $(BANK_DIR)/5_cts.odb
+route-bank:     $(BANK_FINAL).odb
+gds-bank:       $(BANK_FINAL).gds
 abstract-bank:  $(BANK_DIR)/rxdll_bank.lef
+final-bank:     $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 
 # Synthesis
 $(BANK_SYNTH)/inputs.sha256: FORCE
@@ -76,6 +86,33 @@ $(BANK_DIR)/4_place.sha256: $(BANK_DIR)/3_scan.odb FORCE
 $(BANK_DIR)/4_place.odb: $(BANK_DIR)/4_place.sha256
 	$(call layout,flow/bank/place.tcl,$(BANK_DIR)/4_place,IN=$(BANK_DIR)/3_scan SDC=$(BANK_SDC))
 
+# Clock tree and repair at both corners and modes
+$(BANK_DIR)/5_cts.sha256: $(BANK_DIR)/4_place.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/4_place.odb flow/bank/cts.tcl $(BANK_TIMING) $(BANK_LAYOUT))
+
+$(BANK_DIR)/5_cts.odb: $(BANK_DIR)/5_cts.sha256
+	$(call layout,flow/bank/cts.tcl,$(BANK_DIR)/5_cts,IN=$(BANK_DIR)/4_place $(BANK_MODES))
+
+# Routing, fill and the final database, netlist and parasitics
+$(BANK_DIR)/6_route.sha256: $(BANK_DIR)/5_cts.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/5_cts.odb flow/bank/route.tcl $(BANK_TIMING) $(BANK_LAYOUT))
+
+$(BANK_FINAL).odb: $(BANK_DIR)/6_route.sha256
+	$(call layout,flow/bank/route.tcl,$(BANK_FINAL),IN=$(BANK_DIR)/5_cts $(BANK_MODES))
+
+# GDS of the final layout, with the kit's cells merged and the SRAMs left as
+# black boxes, since the kit has no layout for them
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+BANK_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT_DIR)/lef/fakeram_256x64.lef
+BANK_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_FINAL).gds: $(BANK_FINAL).odb flow/bank/stream.py
+	python3 flow/bank/stream.py --def $(BANK_FINAL).def --top rxdll_bank --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(BANK_LEF) --gds $(BANK_GDS) --allow-empty 'fakeram_.*' --out $@ > $(BANK_FINAL).stream.log 2>&1 || \
+	  { cat $(BANK_FINAL).stream.log; exit 1; }
+
 # Equivalence of the last netlist with the RTL
 $(BANK_DIR)/equiv.sha256: $(BANK_DIR)/4_place.odb FORCE
 	@$(call stamp,$@,$(BANK_DIR)/4_place.v $(BANK_RTL) $(PROVE_FILES))
@@ -86,7 +123,7 @@ $(BANK_DIR)/equiv.pass: $(BANK_DIR)/equiv.sha256
 	@cp $(BANK_DIR)/equiv.sha256 $@
 
 # Views for the top, one session a corner
-ABSTRACT_SOURCE ?= $(BANK_DIR)/4_place
+ABSTRACT_SOURCE ?= $(BANK_FINAL)
 
 $(BANK_DIR)/abstract.sha256: $(ABSTRACT_SOURCE).odb FORCE
 	@$(call stamp,$@,$(ABSTRACT_SOURCE).odb flow/bank/abstract.tcl $(BANK_LAYOUT))
@@ -107,6 +144,16 @@ CHECK_BANK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BANK_SETT
 check-floorplan-bank: $(BANK_DIR)/4_place.odb
 	$(CHECK_BANK_FLOORPLAN) --def $(BANK_DIR)/4_place.def
 
+# Picture of the routed bank for the run records
+picture-bank: $(BANK_FINAL).gds
+	@mkdir -p $(BUILD)/pictures
+	$(call picture,$(BANK_FINAL).def,$(BUILD)/pictures/bank_routed.png,,0.08)
+	cp $(BUILD)/pictures/bank_routed.png runs/
+
+# Full sign-off of the bank, one run at a time on this machine
+signoff-bank: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
+	signoff run signoff/rxdll_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rxdll_bank
+
 # The check must fail on the faulty layout, and on exactly the listed checks
 test-check-floorplan:
 	@mkdir -p $(BUILD)/tests
@@ -122,6 +169,8 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 
 -include flow/rxdll.mk
+include scan.mk
+include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records

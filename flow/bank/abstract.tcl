@@ -34,9 +34,17 @@ set copy [open $copy_name w]
 puts $copy [join $kept "\n"]
 close $copy
 
+# A routed source brings its extracted parasitics and its clock tree, which
+# the port budgets follow. A placed one is timed with ideal clocks.
+set routed [file exists $::env(IN).spef]
+set ::clock_tree_built $routed
 read_sdc $copy_name
 set_kit_rc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(IN).spef
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

@@ -82,3 +82,30 @@ set scan_swap {
 set place_density         0.62
 set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set setup_margin          0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's wires are estimated on M5, whose resistance is well below the
+# platform's clock default, and built of one strong buffer.
+set clock_buffer          BUFx12f_ASAP7_75t_R
+set clock_wire_layer      M5
+set clock_max_skew        20
+set sram_clock_pin        clk
+
+# Hold is met with this much in hand at every corner and mode, because the
+# top's flat timing reads hold inside a block a few ps worse than alone.
+set hold_margin           10
+set slvt_limit            0.28
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Fill cells only, of every threshold flavour, because a gap is filled to
+# match its neighbours' implant. Decap cells placed after routing can sit too
+# close to the M1 wires.
+set fill_masters          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,59 @@
+# ============================================================================
+# timing.tcl : bank timing scenes by mode and corner
+# ============================================================================
+
+# Both corners are loaded before the database. Each mode is timed at both,
+# and the SRAM's typical view stands in at each (kit.tcl).
+set timing_scenes {slow fast shift_slow shift_fast}
+
+proc read_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# The shift scenes are made once, the first time the modes are read.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  if {[llength [get_scenes -modes shift]] == 0} {
+    define_scene shift_slow -mode shift -liberty [kit_liberty_files slow]
+    define_scene shift_fast -mode shift -liberty [kit_liberty_files fast]
+  }
+}
+
+# One line a scene, in ps: worst and total setup slack, then hold
+proc report_scenes {stage} {
+  global timing_scenes
+  foreach name $timing_scenes {
+    set scene [sta::find_scene $name]
+    puts [format "timing %s %-10s setup WNS %8.1f TNS %9.1f  hold WNS %7.1f TNS %8.1f" $stage $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Cells without taps, fill and macros, and the share of SLVT among them
+proc count_cells {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
