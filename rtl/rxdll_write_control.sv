@@ -58,21 +58,29 @@ module rxdll_write_control
 
   // Commit queue entries, packed from entry 0
   always_comb begin
-    int slot;
-    slot          = 0;
+    logic [SEG_W-1:0] slot;
+    slot          = '0;
     cq_push       = '0;
     cq_push_first = '0;
     cq_push_last  = '0;
+
+    // Entry positions are matched as constants, so no select has a variable
+    // index: a signed variable part-select was simulated wrongly once the
+    // RTL had passed through Yosys for the mutation runs.
     for (int c = 0; c < CHECKERS; c++) begin
       if (verdict_accept[c]) begin
-        cq_push[slot] = 1'b1;
-        if (c == 0 && verdict_carried) begin
-          cq_push_first[slot*DW_ADDR_W +: DW_ADDR_W] = open_first;
-        end else begin
-          cq_push_first[slot*DW_ADDR_W +: DW_ADDR_W] = {write_line, verdict_first_dw[c*4 +: 4]};
+        for (int entry = 0; entry < CHECKERS; entry++) begin
+          if (slot == SEG_W'(entry)) begin
+            cq_push[entry] = 1'b1;
+            if (c == 0 && verdict_carried) begin
+              cq_push_first[entry*DW_ADDR_W +: DW_ADDR_W] = open_first;
+            end else begin
+              cq_push_first[entry*DW_ADDR_W +: DW_ADDR_W] = {write_line, verdict_first_dw[c*4 +: 4]};
+            end
+            cq_push_last[entry*DW_ADDR_W +: DW_ADDR_W] = {write_line, verdict_last_dw[c*4 +: 4]};
+          end
         end
-        cq_push_last[slot*DW_ADDR_W +: DW_ADDR_W] = {write_line, verdict_last_dw[c*4 +: 4]};
-        slot = slot + 1;
+        slot = slot + SEG_W'(1);
       end
     end
   end
