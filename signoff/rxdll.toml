@@ -32,4 +32,4 @@ lib  = { slow = "build/bank/rxdll_bank_slow.lib", typical = "build/bank/rxdll_ba
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after global placement"

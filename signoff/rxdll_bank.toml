@@ -22,11 +22,16 @@ sdc  = ["constraints/rxdll_bank_shift.sdc"]
 name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+[[allow]]
+what   = "unread_input"
+names  = ["lead_end[15]"]
+reason = "the end marker of the bank's own last DW bounds no segment inside the bank's view; it is wired so that every bank sees the same 16-bit view"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Port budgets, derived from the top's timing (specification, section 11)
@@ -43,9 +48,9 @@ modes     = ["func"]
 input_ns  = [0.0, 0.56]
 
 [[timing.port]]
-name      = "wr_*"                    # cycle-4 SRAM controls from the top's write pointer loop
-modes     = ["func"]
-input_ns  = [0.02, 0.66]
+name      = "wr_*"                    # cycle-4 SRAM controls from the top's write pointer loop; the
+modes     = ["func"]                  # shortest top path (register, select, spine wire) takes 60 ps at FF
+input_ns  = [0.06, 0.66]
 
 [[timing.port]]
 name      = "rd_fetch_*"              # read controls, registered in the bank

@@ -1,0 +1,123 @@
+================
+Narok-RXDLL runs
+================
+
+Every flow run that decided something is listed below, with the stage it reached. Slacks are at
+SS with 5% derates and 27 ps setup uncertainty, with ideal clocks before the clock tree. Hold is
+the worst hold slack at the same stage. Area is the placed cell area, macros included. A dash
+marks a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 8 9 8 8 6 6 9 20
+
+   * - Run
+     - Level
+     - Stage
+     - CHECKERS
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - B1
+     - bank
+     - placement
+     - 2
+     - -7.7
+     - -58.5
+     - +18.8
+     - -
+     - -
+     - not recorded
+     - Bank placement
+   * - B2
+     - bank
+     - placement
+     - 2
+     - +23.7
+     - 0
+     - +14.7
+     - -
+     - -
+     - not recorded
+     - Bank placement
+   * - T1
+     - top
+     - placement
+     - 2
+     - +46.2
+     - 0
+     - -
+     - -
+     - -
+     - 4,483 (spine)
+     - Top placement
+   * - T4
+     - top
+     - placement
+     - 2
+     - +56.2 func, +170.8 shift
+     - 0
+     - +22.9
+     - -
+     - -
+     - 4,484 (spine)
+     - Top placement
+   * - B3
+     - bank
+     - placement
+     - 3
+     - +27.8
+     - 0
+     - +17.0
+     - -
+     - -
+     - 1,934
+     - First synthesis and the number of checkers
+   * - T5
+     - top
+     - placement
+     - 3
+     - +26.2 func, +198.5 shift
+     - 0
+     - +23.5
+     - -
+     - -
+     - 5,225 (spine)
+     - First synthesis and the number of checkers
+   * - B4
+     - bank
+     - placement
+     - 3
+     - +36.4
+     - 0
+     - +15.0
+     - -
+     - -
+     - 1,927
+     - Bank outline at 56%
+   * - T6
+     - top
+     - placement
+     - 3
+     - +56.3 func, +185.6 shift
+     - 0
+     - +23.9
+     - -
+     - -
+     - 5,520 (spine)
+     - Bank outline at 56%
+   * - B5
+     - bank
+     - routed, signed off once
+     - 3
+     - +9.2
+     - 0
+     - -25.4 func, -45.4 shift
+     - none
+     - 0
+     - 1,990
+     - Bank clock tree and GDS
