@@ -170,6 +170,7 @@ test-check-floorplan:
 
 -include flow/rxdll.mk
 include scan.mk
+include checks.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
@@ -210,8 +211,9 @@ early-bank: $(BANK_DIR)/4_place.odb
 early-top: $(TOP_NETLIST)
 	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/early-top
 
-CI_STEPS := test-model function-bank function-top place-bank equiv-bank check-floorplan-bank \
-            test-check-floorplan early-bank early-top
+CI_STEPS := test-model function-bank function-top four-state test-four-state place-bank equiv-bank \
+            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \
+            early-bank early-top
 
 # Every step runs, and the last line counts them.
 ci:
