@@ -336,7 +336,8 @@ The following table gives the outcome wherever two requests can meet on one addr
      - Both take effect. The rewind target is never below the release pointer, so the release cannot
        free a line that the rewind reuses.
    * - A hold and a rewind for one beat
-     - The rewind wins and the beat is written at the rewind target. OVERFLOW is still set.
+     - The write pointer goes back to the rewind target and the held beat is not written. OVERFLOW is
+       set.
    * - A NAK and an ACK in one cycle
      - The NAK is requested and the ACK is dropped.
    * - Lines and headers reaching 4 in one cycle

@@ -208,9 +208,11 @@ the beat decides through T0 alone.
 3. Advance. The beat is written at the write pointer, which moves on by one line.
 
 A failed TLP that started in the beat does not rewind. Its DWs stay in the line and are never
-presented. A TLP that opens in a held beat records the write pointer as its first line. A rewind
-wins over a hold of the same beat: the beat is written at the rewind target, because that line is
-already the write side's, and the OVERFLOW status bit is still set.
+presented. A held beat is never written. When T0 fails in a held beat, the write pointer goes back to the
+rewind target and nothing is written, and a TLP that opens in a held beat records the write pointer
+after that action as its first line and is discarded at its end. Writing the held beat at the
+rewind target could overwrite a line that the reader still needs when that target is a line that
+was itself never written, which the pipeline's protocol model found.
 
 The open-TLP record holds the first DW address of the TLP that continues past the last written beat
 and the line of its LCRC DW as predicted from its STP length: the first line plus (first DW + length
@@ -465,8 +467,15 @@ The top's logic lies in the spine: the marker and segment decode at its west end
 sequence check, verdict, pointers, commit queue, ACK/NAK and credit logic at its centre with the
 ring node south of them, and reader control and the ``rd_`` port registers at its east end.
 
-The outlines follow the first synthesis's cell counts at the 56% utilization target, as the run
-records give them. Plain channels between banks are at most 12 um wide.
+Utilization is counted as the sign-off tool counts it: cells, taps and macros over the core. The
+bank's core area is its synthesized cell area, grown by the 1.20 measured from synthesis to
+placement, plus both SRAMs, over 0.56. Its height is the larger of that area's height and the
+height that its west pins need above the SRAM keep-out. With three checkers this gives 57.51 x
+60.48 um. The SRAMs stand in the south corners, flush with the outer edge behind a 5 um halo, the
+west one mirrored, so that both pin edges face a 14 um centre channel. Pins are placed after the
+grid, between the M5 supply straps. The top's die follows the bank outlines, with 9.99 um channels
+and a 5 um margin, and its spine is sized from the top's synthesized cell area grown by the 1.45
+measured from synthesis to placement.
 
 13. Clock and power
 ===================
