@@ -455,6 +455,7 @@ module rxdll
     .cq_push_last        (cq_push_last),
     .wr_en_even          (wr_en_even),
     .wr_en_odd           (wr_en_odd),
+    .wr_addr             (wr_addr),
     .rd_column           (rd_column),
     .rd_ready            (rd_ready),
     .scan_en             (scan_en),

@@ -233,4 +233,20 @@ module rxdll_check
 
   assert property (beat_written_at_edge5);
 
+  // ==========================================================================
+  // Held beats
+  // ==========================================================================
+
+  // A beat judged full in its cycle 3 is not written, also when it rewinds
+  property held_beat_not_written;
+    @(posedge core_clk)
+      ($past(pcs_valid && reset_n, 4)
+       && $past(reset_n, 3)
+       && $past(reset_n, 2)
+       && $past(reset_n && (PTR_W'(wp - rel) >= PTR_W'(LINES - 1)), 1))
+      |-> !(wr_en_even || wr_en_odd);
+  endproperty
+
+  assert property (held_beat_not_written);
+
 endmodule

@@ -16,6 +16,7 @@ module rxdll_read_control
   input  logic [LINE_W-1:0]                 open_last_line,
   input  logic                              wr_en_even,
   input  logic                              wr_en_odd,
+  input  logic [SRAM_ADDR_W-1:0]            wr_addr,
   input  logic [CHECKERS:0]                 window_valid,
   input  logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_first,
   input  logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_last,
@@ -342,45 +343,42 @@ module rxdll_read_control
   assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < head_slot || freed[pick_odd ? 3 : 1])
                                ? window_base_next : window_base, pick_odd};
 
-  // A readback takes the place of the fetch on its SRAM. The write enables
-  // name the SRAM written at the next edge but not the line. A write to the
-  // SRAM of wp is taken to be at wp and is read back only when that SRAM has
-  // no fetch wanted. A write to the other SRAM can only be a rewind onto the
-  // open TLP's first line or the line after it, and is read back unless an
-  // older line of that SRAM is wanted.
-  logic [LINE_W-1:0] to_open_first;
-  logic [4:0]        open_at;
-  logic              wp_lands;
-  logic [1:0]        target_slot [2];
-  logic [1:0]        target_lands;
-  logic [1:0]        older_wanted;
-  logic [1:0]        follow_parity;
+  // A readback takes the place of the fetch on its SRAM. It is asked for
+  // when the line written at the next edge lands in the window and no older
+  // line of that SRAM is wanted. Newer lines do not count, because after a
+  // rewind they are stale. Only a compare and a few gates follow wr_addr,
+  // since the path goes on across the spine to the bank registers.
+  logic [LINE_W-1:0] write_line;
+  logic [LINE_W-1:0] window_line [5];
+  logic [2:0]        wanted_at;
+  logic [4:0]        follow_at;
+  logic [4:0]        write_at;
 
-  assign to_open_first = open_first_line - head;
-  assign wp_lands      = retire ? |wp_at[4:1] : |wp_at[3:0];
+  assign write_line = {wr_addr, wr_en_odd};
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      open_at[j] = to_open_first == LINE_W'(j);
+      window_line[j] = head + LINE_W'(j);
+    end
+    for (int j = 0; j < 3; j++) begin
+      wanted_at[j] = wanted[head_slot + 2'(j)];
     end
   end
+
+  // Position j counts from the head before this cycle's retire
+  assign follow_at[0] = ~retire;
+  assign follow_at[1] = 1'b1;
+  assign follow_at[2] = retire | ~wanted_at[0];
+  assign follow_at[3] = ~wanted_at[1];
+  assign follow_at[4] = retire & ~wanted_at[2];
 
   always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      if (open_first_line[0] == q[0]) begin
-        target_slot[q]  = open_first_line[1:0];
-        target_lands[q] = open_valid & (retire ? |open_at[4:1] : |open_at[3:0]);
-      end else begin
-        target_slot[q]  = open_first_line[1:0] + 2'd1;
-        target_lands[q] = open_valid & (retire ? |open_at[3:0] : |open_at[2:0]);
-      end
-      older_wanted[q]  = wanted[target_slot[q] ^ 2'd2] & (rank[target_slot[q] ^ 2'd2] < rank[target_slot[q]]);
-      follow_parity[q] = (wp[0] == q[0]) ? ~wanted[q] & ~wanted[q+2] & (wp_lands | target_lands[q])
-                                         : target_lands[q] & ~older_wanted[q];
+    for (int j = 0; j < 5; j++) begin
+      write_at[j] = write_line == window_line[j];
     end
   end
 
-  assign rd_follow = |(write_next & follow_parity);
+  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at & follow_at);
 
   // ==========================================================================
   // Registers

@@ -48,9 +48,11 @@ module rxdll_write_control
   logic [LINE_W-1:0]  write_line;
   logic               write_enable;
 
+  // A held beat is never written, not even at a rewind target. With the
+  // buffer full that target can be the oldest line the reader still needs.
   assign write_pointer = verdict_rewind ? rewind_target : wp;
   assign write_line    = write_pointer[LINE_W-1:0];
-  assign write_enable  = verdict_valid & (verdict_rewind | ~verdict_hold);
+  assign write_enable  = verdict_valid & ~verdict_hold;
 
   assign wr_en_even = write_enable & ~write_line[0];
   assign wr_en_odd  = write_enable & write_line[0];
@@ -92,7 +94,9 @@ module rxdll_write_control
   logic [PTR_W-1:0] wp_next;
 
   always_comb begin
-    if (verdict_rewind) begin
+    if (verdict_rewind && verdict_hold) begin
+      wp_next = rewind_target;
+    end else if (verdict_rewind) begin
       wp_next = rewind_target_next;
     end else if (write_enable) begin
       wp_next = wp + PTR_W'(1);
@@ -121,7 +125,8 @@ module rxdll_write_control
     wrote_line <= write_line;
   end
 
-  // A TLP that opens in a held beat keeps wp as its first line, never written
+  // A TLP that opens in a held beat takes the pointer left by the beat as its
+  // first line, which is the line the next written beat goes to
   always_ff @(posedge core_clk) begin
     if (verdict_valid && verdict_open_new) begin
       open_first         <= {write_line, verdict_open_first_dw};
