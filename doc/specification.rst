@@ -256,7 +256,9 @@ the SRAM output through the bank's select straight to the port register at edge 
 Staging slot k holds the line of the window of four lines from the release pointer whose two low
 bits are k. A slot is freed when its line is retired. A line is stored only when its read really took
 place, which the reader learns from registered copies of the SRAM write enables. In every cycle the
-reader asks for the oldest wanted line of each parity.
+reader asks for the oldest wanted line of each parity. It takes the line being written from the
+cycle-4 write address and enables, and asks for its read back when that line lands in the staging
+window and no older line of the same SRAM is wanted.
 
 A rewind makes every fetched or staged line at or after its target stale. Fetching restarts at the
 target. A rewind never reaches below the release pointer.
@@ -277,7 +279,7 @@ b. No pending TLP has a DW in it.
 c. The pending TLP in it ends more than seven lines later, by its STP length.
 
 Pending DWs are zero in that presentation, and the line stays at the head to be presented again
-when the pending TLP commits. The line and its source (a staging slot, or an SRAM output read at the
+when the pending TLP commits. A second presentation shows only the DWs that the first one did not. The line and its source (a staging slot, or an SRAM output read at the
 edge before) are chosen one cycle ahead, and the rules are judged in the cycle of the mask, from the
 same commit queue window and open-TLP record. A line is retired when it holds no pending DW and all its committed
 DWs have been presented. A line with only discarded or unframed DWs is retired without a
@@ -421,7 +423,7 @@ The following table gives the two modes.
 
 All flops are scan flops. Each chain holds one clock domain and at most about 700 flops. Each bank
 has four chains on its own ports. The top joins chain j of banks 2i and 2i+1 into its chain 4i+j,
-adds seven core chains and one ``ring_clk`` chain, and gates every scan output with ``scan_en``.
+adds eight core chains and one ``ring_clk`` chain, and gates every scan output with ``scan_en``.
 Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``. No chain ends on a
 synchronizer's first stage.
 
