@@ -38,12 +38,13 @@ model:
 # property named beside it.
 LINK_MUTANTS     := 1:out.of.order.or.twice 2:not.delivered 3:liveness
 PIPELINE_MUTANTS := 1:overwritten.before.release 2:skid.overrun \
-                    3:below.the.release.pointer 4:buffer.drains 5:overwritten.before.release
+                    3:below.the.release.pointer 4:buffer.drains \
+                    5:overwritten.before.release 6:overwritten.before.release
 
 # $(call mutant_check,MODEL,NUMBER,PATTERN)
 mutant_check = \
   mkdir -p $(MODEL_DIR)/mutants && \
-  sed -e 's/^\(  MUTANT *: *\)0;/\1$2;/' -e 's/^\(  HELD_REWIND_WRITES *: *\)true;/\1false;/' model/murphi/$1.m > $(MODEL_DIR)/mutants/$1_$2.m && \
+  sed -e 's/^\(  MUTANT *: *\)0;/\1$2;/' model/murphi/$1.m > $(MODEL_DIR)/mutants/$1_$2.m && \
   rumur $(RUMUR_FLAGS) $(MODEL_DIR)/mutants/$1_$2.m -o $(MODEL_DIR)/mutants/$1_$2.c && \
   cc -O2 -mcx16 -o $(MODEL_DIR)/mutants/$1_$2 $(MODEL_DIR)/mutants/$1_$2.c -lpthread && \
   { timeout $(MODEL_LIMIT) $(MODEL_DIR)/mutants/$1_$2 > $(MODEL_DIR)/mutants/$1_$2.log 2>&1; \

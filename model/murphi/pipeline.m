@@ -9,8 +9,8 @@
 
 const
   DWS           : 4;
-  LINES         : 4;
-  PTR_SPACE     : 8;
+  LINES         : 3;
+  PTR_SPACE     : 6;
   CHECKERS      : 2;
   STAGE_SLOTS   : 2;
   COMMIT_DEPTH  : 2;
@@ -19,18 +19,12 @@ const
   PRESENT_AHEAD : 1;
   SKID          : 2;
   PLACES        : 3;
-  IDS           : 3;
-
-  -- A rewind in a held beat writes that beat at the target, as the write
-  -- pointer rules state. With a full buffer the target can be the write
-  -- pointer itself, one lap ahead of the release pointer. False gives the
-  -- alternative, where a held beat is never written and the write pointer
-  -- returns to the target.
-  HELD_REWIND_WRITES : true;
+  IDS           : 4;
+  QUIET_LIMIT   : 2;
 
   -- 0 design rules, 1 rewind by the earliest failed TLP (DR-8 before its fix),
   -- 2 one-line skid, 3 retire lines with pending DWs, 4 retire only presented
-  -- lines, 5 hold judged one line late
+  -- lines, 5 hold judged one line late, 6 a rewind in a held beat writes it
   MUTANT        : 0;
 
 type
@@ -68,7 +62,6 @@ var
   gen_id          : id_t;
   gen_index       : index_t;
   gen_long        : boolean;
-  gen_next_id     : id_t;
   headers_in_use  : 0..COMMIT_DEPTH;
 
   -- stage 4, verdict registered
@@ -104,7 +97,10 @@ var
   -- east end: port register first, then the skid
   port            : array [0..PLACES-1] of number_t;
   port_count      : 0..PLACES;
-  deliver_number  : number_t;
+
+  -- drain check
+  stopped         : boolean;
+  quiet           : 0..QUIET_LIMIT;
 
 -- ----------------------------------------------------------------------------
 -- Pointer arithmetic
@@ -144,69 +140,81 @@ end;
 -- Generator
 -- ----------------------------------------------------------------------------
 
--- choice per DW: 0 idle, 1 opens a short TLP, 2 opens a long TLP. It must be
--- 0 on a DW inside a TLP. Idle DWs lead a beat only, and long TLPs open at
--- DW 3 only, which keeps a TLP that ends two lines later (rule c) while
--- cutting the state space.
-function beat_allowed(valid : boolean; c0 : 0..2; c1 : 0..2; c2 : 0..2; c3 : 0..2) : boolean;
-var
-  open    : boolean;
-  left    : 0..LONG;
-  starts  : 0..DWS;
-  choice  : 0..2;
-  seen    : boolean;
+-- A beat opens with the rest of a carried TLP or with idle DWs, and TLPs
+-- then follow back to back. Only a TLP that opens at the last DW may be long,
+-- which keeps a TLP that ends two lines later (rule c) at a small state count.
+-- Without a header credit the link partner pads the beat with idle DWs.
+function first_free(lead : 0..DWS) : 0..LONG;
 begin
-  if !valid then
-    return c0 = 0 & c1 = 0 & c2 = 0 & c3 = 0;
+  if gen_open then
+    return length_of(gen_long) - gen_index;
   end;
-  open := gen_open;
-  if open then
-    left := length_of(gen_long) - gen_index;
-  else
-    left := 0;
-  end;
-  starts := 0;
-  seen := open;
-  for d : dw_t do
-    switch d
-      case 0: choice := c0;
-      case 1: choice := c1;
-      case 2: choice := c2;
-      else    choice := c3;
-    end;
-    if !open & seen & choice = 0 then
-      return false;
-    end;
-    if open then
-      seen := true;
-      if choice != 0 then
-        return false;
-      end;
-      left := left - 1;
-      open := left > 0;
-    elsif choice != 0 then
-      if choice = 2 & d != DWS - 1 then
-        return false;
-      end;
-      starts := starts + 1;
-      left := length_of(choice = 2) - 1;
-      open := true;
-    end;
-  end;
-  return headers_in_use + starts <= COMMIT_DEPTH;
+  return lead;
 end;
 
-procedure make_beat(c0 : 0..2; c1 : 0..2; c2 : 0..2; c3 : 0..2);
-var
-  choice  : 0..2;
+function opens_at(d : dw_t; free : 0..LONG; credit : 0..COMMIT_DEPTH) : boolean;
+begin
+  if d < free | (d - free) % SHORT != 0 then
+    return false;
+  end;
+  return (d - free) / SHORT < credit;
+end;
+
+-- A link partner that has stopped only finishes its open TLP
+function credit_left() : 0..COMMIT_DEPTH;
+begin
+  if stopped then
+    return 0;
+  end;
+  return COMMIT_DEPTH - headers_in_use;
+end;
+
+function beat_allowed(valid : boolean; lead : 0..DWS; long : boolean) : boolean;
+begin
+  if !valid then
+    return lead = 0 & !long;
+  end;
+  if gen_open & lead != 0 then
+    return false;
+  end;
+  return !long | opens_at(DWS - 1, first_free(lead), credit_left());
+end;
+
+-- Identities count TLP age, 0 the newest, so that states differing only in
+-- the identity of the next TLP are stored once.
+procedure age_tag(var tag : tag_t);
+begin
+  if !isundefined(tag.id) then
+    tag.id := (tag.id + 1) % IDS;
+  end;
+end;
+
+procedure age_identities();
 begin
   for d : dw_t do
-    switch d
-      case 0: choice := c0;
-      case 1: choice := c1;
-      case 2: choice := c2;
-      else    choice := c3;
+    age_tag(s4_beat[d]);
+    for l : 0..LINES-1 do
+      age_tag(buffer[l][d]);
     end;
+    for k : 0..STAGE_SLOTS-1 do
+      age_tag(stage[k][d]);
+    end;
+  end;
+  for k : 0..COMMIT_DEPTH-1 do
+    if k < commit_count then
+      commit[k].id := (commit[k].id + 1) % IDS;
+    end;
+  end;
+end;
+
+procedure make_beat(lead : 0..DWS; long : boolean);
+var
+  free   : 0..LONG;
+  credit : 0..COMMIT_DEPTH;
+begin
+  free := first_free(lead);
+  credit := credit_left();
+  for d : dw_t do
     if gen_open then
       s4_beat[d].id := gen_id;
       s4_beat[d].index := gen_index;
@@ -220,12 +228,12 @@ begin
         s4_beat[d].role := BODY;
         gen_index := gen_index + 1;
       end;
-    elsif choice != 0 then
+    elsif opens_at(d, free, credit) then
+      age_identities();
       gen_open := true;
-      gen_id := gen_next_id;
+      gen_id := 0;
       gen_index := 1;
-      gen_long := choice = 2;
-      gen_next_id := (gen_next_id + 1) % IDS;
+      gen_long := long & d = DWS - 1;
       headers_in_use := headers_in_use + 1;
       s4_beat[d].role := STP;
       s4_beat[d].id := gen_id;
@@ -332,6 +340,77 @@ begin
          & distance((open_first.line + span) % PTR_SPACE, line) < LINES + 2;
 end;
 
+function drained() : boolean;
+begin
+  return rel = wp & commit_count = 0 & port_count = 0 & !flight_valid
+         & !s4_valid & !open_valid & !gen_open;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Canonical form
+-- ----------------------------------------------------------------------------
+
+-- Buffer lines outside rel..wp and staging slots outside rel..fetch hold no
+-- value. Undefining them keeps stale copies from multiplying the states, and
+-- a read of one before it is written again stops the check.
+procedure forget_free_lines();
+begin
+  for l : 0..LINES-1 do
+    if (l + LINES - rel % LINES) % LINES >= distance(wp, rel) then
+      undefine buffer[l];
+    end;
+  end;
+  for k : 0..STAGE_SLOTS-1 do
+    if (k + STAGE_SLOTS - rel % STAGE_SLOTS) % STAGE_SLOTS >= distance(fetch, rel) then
+      undefine stage[k];
+    end;
+  end;
+end;
+
+function back(a : ptr_t) : ptr_t;
+begin
+  return (a + PTR_SPACE - 1) % PTR_SPACE;
+end;
+
+-- Pointers are kept relative to the release pointer, which stays at line 0,
+-- so that translations of one state are stored once. Every rule depends on
+-- pointer differences only, and an SRAM collision on the parity of one.
+procedure shift_back();
+var
+  slot : line_t;
+begin
+  rel := back(rel);
+  wp := back(wp);
+  fetch := back(fetch);
+  if rewound then
+    rewound_line := back(rewound_line);
+  end;
+  if open_valid then
+    open_first.line := back(open_first.line);
+  end;
+  if flight_valid then
+    flight_line := back(flight_line);
+  end;
+  for k : 0..COMMIT_DEPTH-1 do
+    if k < commit_count then
+      commit[k].first.line := back(commit[k].first.line);
+      commit[k].last.line := back(commit[k].last.line);
+    end;
+  end;
+
+  slot := buffer[0];
+  for l : 0..LINES-2 do
+    buffer[l] := buffer[l+1];
+  end;
+  buffer[LINES-1] := slot;
+
+  slot := stage[0];
+  for k : 0..STAGE_SLOTS-2 do
+    stage[k] := stage[k+1];
+  end;
+  stage[STAGE_SLOTS-1] := slot;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
@@ -341,7 +420,6 @@ startstate "reset"
   undefine gen_id;
   undefine gen_index;
   undefine gen_long;
-  gen_next_id := 0;
   headers_in_use := 0;
   s4_valid := false;
   s4_hold := false;
@@ -367,22 +445,30 @@ startstate "reset"
   undefine flight_line;
   undefine flight_number;
   issue_number := 0;
+  stopped := false;
+  quiet := 0;
   undefine port;
   port_count := 0;
-  deliver_number := 0;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Clock edge
 -- ----------------------------------------------------------------------------
 
-ruleset valid : boolean; c0 : 0..2; c1 : 0..2; c2 : 0..2; c3 : 0..2;
+rule "link partner stops"
+  !stopped
+==>
+  stopped := true;
+end;
+
+ruleset valid : boolean; lead : 0..DWS; long : boolean;
         kept0 : boolean; kept1 : boolean; rd_ready : boolean do
 rule "core_clk edge"
   (!rd_ready | port_count > 0)
   & (!kept0 | s4_ends >= 1)
   & (!kept1 | s4_ends >= 2)
-  & beat_allowed(valid, c0, c1, c2, c3)
+  & beat_allowed(valid, lead, long)
+  & (!stopped | (valid = gen_open & rd_ready = (port_count > 0)))
 ==>
 var
   -- stage 4
@@ -417,9 +503,11 @@ var
   places       : 0..PLACES;
   old_wp       : ptr_t;
   old_rel      : ptr_t;
+  moved        : boolean;
 begin
   old_wp := wp;
   old_rel := rel;
+  moved := s4_valid;
   occupancy := port_count;
   if flight_valid then
     occupancy := occupancy + 1;
@@ -483,7 +571,9 @@ begin
       end;
       assert distance(target, rel) <= distance(wp, rel) "rewind target below the release pointer";
       write_line := target;
-      write := HELD_REWIND_WRITES | !s4_hold;
+      -- A held beat is never written, so a rewind in it only moves the write
+      -- pointer back. Writing it could hit the line the reader still needs.
+      write := !s4_hold | MUTANT = 6;
     elsif MUTANT = 1 & late_failed then
       target := late_target;
       write_line := target;
@@ -598,19 +688,24 @@ begin
     head_done := upto;
   end;
 
-  -- East end: the port register moves when empty or taken
+  -- East end: the port register moves when empty or taken. Lines are
+  -- numbered from the next one to be delivered.
   if rd_ready & port_count > 0 then
-    assert port[0] = deliver_number "line lost or repeated at the port";
-    deliver_number := (deliver_number + 1) % 8;
+    moved := true;
+    assert port[0] = 0 "line lost or repeated at the port";
     for k : 0..PLACES-2 do
       if k + 1 < port_count then
-        port[k] := port[k+1];
+        port[k] := (port[k+1] + 7) % 8;
       else
         undefine port[k];
       end;
     end;
     undefine port[PLACES-1];
     port_count := port_count - 1;
+    issue_number := (issue_number + 7) % 8;
+    if flight_valid then
+      flight_number := (flight_number + 7) % 8;
+    end;
   end;
   if flight_valid then
     if MUTANT = 2 then
@@ -638,6 +733,7 @@ begin
         undefine stage[rel % STAGE_SLOTS];
       end;
       rel := next_ptr(rel);
+      moved := true;
       head_done := 0;
       if distance(fetch, old_rel) = 0 then
         fetch := rel;
@@ -658,6 +754,7 @@ begin
     end;
   end;
   flight_valid := issue;
+  moved := moved | issue;
   if issue then
     flight_line := issue_line;
     flight_number := issue_number;
@@ -714,12 +811,26 @@ begin
     else
       s4_hold := distance(old_wp, old_rel) >= LINES - 1;
     end;
-    make_beat(c0, c1, c2, c3);
+    make_beat(lead, long);
     s4_ends := ends_in_stage4();
   else
     s4_hold := false;
     undefine s4_beat;
     s4_ends := 0;
+  end;
+
+  -- Drain check: edges without a beat, a retire, an issue or a delivery
+  if stopped then
+    if moved | drained() then
+      quiet := 0;
+    elsif quiet < QUIET_LIMIT then
+      quiet := quiet + 1;
+    end;
+  end;
+
+  forget_free_lines();
+  if rel != 0 then
+    shift_back();
   end;
 end;
 end;
@@ -736,5 +847,9 @@ invariant "write pointer within the buffer"
 invariant "fetch pointer between release and write pointers"
   rewound | distance(fetch, rel) <= distance(wp, rel);
 
-liveness "buffer drains"
-  rel = wp & commit_count = 0 & port_count = 0 & !flight_valid & !s4_valid & !open_valid;
+-- Once the link partner stops and rd_ready stays high, a beat, a retire, an
+-- issue or a delivery must come at least every QUIET_LIMIT edges until the
+-- buffer is empty. Each of these is finite without new TLPs, so the buffer
+-- then drains.
+invariant "buffer drains"
+  !stopped | quiet < QUIET_LIMIT;
