@@ -8,7 +8,7 @@ export THREADS
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
-        cts-bank route-bank gds-bank final-bank picture-bank signoff-bank \
+        cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
         early-top pictures ci
 
@@ -46,7 +46,8 @@ scan-bank:      $(BANK_DIR)/3_scan.odb
 place-bank:     $(BANK_DIR)/4_place.odb
 equiv-bank:     $(BANK_DIR)/equiv.pass
 cts-bank:       $(BANK_DIR)/5_cts.odb
-route-bank:     $(BANK_FINAL).odb
+route-bank:     $(BANK_DIR)/6_route.odb
+eco-bank:       $(BANK_FINAL).odb
 gds-bank:       $(BANK_FINAL).gds
 abstract-bank:  $(BANK_DIR)/rxdll_bank.lef
 final-bank:     $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
@@ -93,12 +94,19 @@ $(BANK_DIR)/5_cts.sha256: $(BANK_DIR)/4_place.odb FORCE
 $(BANK_DIR)/5_cts.odb: $(BANK_DIR)/5_cts.sha256
 	$(call layout,flow/bank/cts.tcl,$(BANK_DIR)/5_cts,IN=$(BANK_DIR)/4_place $(BANK_MODES))
 
-# Routing, fill and the final database, netlist and parasitics
+# Routing, fill, netlist and parasitics
 $(BANK_DIR)/6_route.sha256: $(BANK_DIR)/5_cts.odb FORCE
 	@$(call stamp,$@,$(BANK_DIR)/5_cts.odb flow/bank/route.tcl $(BANK_TIMING) $(BANK_LAYOUT))
 
-$(BANK_FINAL).odb: $(BANK_DIR)/6_route.sha256
-	$(call layout,flow/bank/route.tcl,$(BANK_FINAL),IN=$(BANK_DIR)/5_cts $(BANK_MODES))
+$(BANK_DIR)/6_route.odb: $(BANK_DIR)/6_route.sha256
+	$(call layout,flow/bank/route.tcl,$(BANK_DIR)/6_route,IN=$(BANK_DIR)/5_cts $(BANK_MODES))
+
+# Hold mending on the routed database, then the final database
+$(BANK_DIR)/7_eco.sha256: $(BANK_DIR)/6_route.odb FORCE
+	@$(call stamp,$@,$(BANK_DIR)/6_route.odb flow/bank/eco.tcl $(BANK_TIMING) $(BANK_LAYOUT))
+
+$(BANK_FINAL).odb: $(BANK_DIR)/7_eco.sha256
+	$(call layout,flow/bank/eco.tcl,$(BANK_FINAL),IN=$(BANK_DIR)/6_route $(BANK_MODES))
 
 # GDS of the final layout, with the kit's cells merged and the SRAMs left as
 # black boxes, since the kit has no layout for them
@@ -144,11 +152,13 @@ CHECK_BANK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BANK_SETT
 check-floorplan-bank: $(BANK_DIR)/4_place.odb
 	$(CHECK_BANK_FLOORPLAN) --def $(BANK_DIR)/4_place.def
 
-# Picture of the routed bank for the run records
+# Picture of the routed bank for the run records, named after its run
+BANK_PICTURE ?= bank_routed
+
 picture-bank: $(BANK_FINAL).gds
 	@mkdir -p $(BUILD)/pictures
-	$(call picture,$(BANK_FINAL).def,$(BUILD)/pictures/bank_routed.png,,0.08)
-	cp $(BUILD)/pictures/bank_routed.png runs/
+	$(call picture,$(BANK_FINAL).def,$(BUILD)/pictures/$(BANK_PICTURE).png,,0.08)
+	cp $(BUILD)/pictures/$(BANK_PICTURE).png runs/
 
 # Full sign-off of the bank, one run at a time on this machine
 signoff-bank: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef

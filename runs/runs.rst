@@ -121,3 +121,14 @@ marks a figure that the stage does not produce.
      - 0
      - 1,990
      - Bank clock tree and GDS
+   * - B6
+     - bank
+     - ECO on the routed bank
+     - 3
+     - +3.9
+     - 0
+     - +5.8 func, +3.1 shift
+     - none
+     - 0
+     - 1,992
+     - Bank hold and the routed ECO

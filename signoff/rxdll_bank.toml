@@ -94,6 +94,31 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
+name      = "wr_*"                    # the same shortest top path as in func bounds the minimum
+modes     = ["shift"]
+input_ns  = [0.06, 5.5]
+
+[[timing.port]]
+name      = "rd_fetch_*"              # the reader's registers drive these in both modes
+modes     = ["shift"]
+input_ns  = [0.02, 5.5]
+
+[[timing.port]]
+name      = "rd_follow"
+modes     = ["shift"]
+input_ns  = [0.02, 5.5]
+
+[[timing.port]]
+name      = "rd_select*"
+modes     = ["shift"]
+input_ns  = [0.02, 5.5]
+
+[[timing.port]]
+name      = "stage_*"
+modes     = ["shift"]
+input_ns  = [0.02, 5.5]
+
+[[timing.port]]
 name      = "*"                       # top pin budget of 4 ns plus top wiring between bank chains
 modes     = ["shift"]
 input_pct  = [0.0, 55.0]

@@ -65,9 +65,15 @@ set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 
 puts [format "outline: cell area %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
 puts [format "outline: height %.3f um for area, %.3f um for %d west pins" $area_height $pin_height $west_count]
-puts [format "outline: %.3f x %.3f um" $width $height]
 
-initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# The rows stop one row short of the north and south edges, so that no rail,
+# strap or via of the bank reaches past its outline: the top's router treats
+# the abstract's obstruction as reaching as far as the bank's own metal.
+set core_height $height
+set height [expr {$core_height + 2 * $row_height}]
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $row_height $width [expr {$core_height + $row_height}]]
+puts [format "outline: %.3f x %.3f um, core %.3f um high" $width $height $core_height]
 make_kit_tracks
 
 # ----------------------------------------------------------------------------
@@ -79,9 +85,13 @@ make_kit_tracks
 set sram_west [lindex $srams 0]
 set sram_east [lindex $srams 1]
 
-place_macro -macro_name [$sram_west getName] -location {0 0} -orientation $sram_west_orient -exact
-place_macro -macro_name [$sram_east getName] -location [list [expr {$width - $sram_width}] 0] \
-  -orientation $sram_east_orient -exact
+# The rows start one row above the south edge, so the SRAMs are placed on the
+# edge itself through the database rather than by the macro placer, which
+# keeps macros inside the rows' area.
+$sram_west setOrient $sram_west_orient
+$sram_west setLocation 0 0
+$sram_east setOrient $sram_east_orient
+$sram_east setLocation [expr {round(($width - $sram_width) * $dbu)}] 0
 
 foreach sram $srams {
   $sram setPlacementStatus FIRM

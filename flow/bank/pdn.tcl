@@ -131,8 +131,15 @@ foreach bus {pcs_column rd_column} {
   set_io_pin_constraint -pin_names [port_names [list $bus*]] -group -order
 }
 
+# The straps stop a row short of the north edge, so the pin placer no longer
+# sees them there: their columns are excluded from the north edge by hand.
+set strap_columns {}
+foreach span $straps {
+  lappend strap_columns -exclude [format "top:%.3f-%.3f" [lindex $span 0] [lindex $span 1]]
+}
+
 place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge \
-  -min_distance $pin_spacing -corner_avoidance $pin_corner_avoidance
+  -min_distance $pin_spacing -corner_avoidance $pin_corner_avoidance {*}$strap_columns
 
 # No pin on a strap layer may lie within the wide-wire spacing of a strap.
 set crowded {}

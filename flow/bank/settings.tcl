@@ -109,3 +109,16 @@ set slvt_limit            0.28
 set fill_masters          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                            FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed bank
+# ----------------------------------------------------------------------------
+
+# Sign-off times each mode and corner in a session of its own, and read
+# slack up to 1.3 ps below the flow's joint session on the routed bank. The
+# ECO therefore aims 3 ps past zero on hold and keeps 3 ps of setup.
+set eco_hold_target       3.0
+set eco_setup_floor       3.0
+
+# One footprint, so a step to a slower buffer needs no new placement
+set eco_buffers           {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

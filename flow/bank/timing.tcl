@@ -57,3 +57,25 @@ proc count_cells {} {
   }
   return [list $cells $slvt]
 }
+
+# Extraction, then the stage's reports on the extracted wires
+proc report_extracted {stage} {
+  global kit_platform
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_spef $::env(OUT).spef
+  read_modes
+
+  report_scenes $stage
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+  report_design_area
+
+  lassign [count_cells] cells slvt
+  puts [format "%s standard cells %d, SLVT %d (%.1f%%)" $stage $cells $slvt [expr {100.0 * $slvt / $cells}]]
+}
