@@ -132,3 +132,14 @@ marks a figure that the stage does not produce.
      - 0
      - 1,992
      - Bank hold and the routed ECO
+   * - B7
+     - bank
+     - routed, signed off (open: mutants)
+     - 3
+     - +16.7
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 573 cells + SRAMs
+     - Bank outline clear of its metal
