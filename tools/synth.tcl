@@ -66,10 +66,15 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Instantiated clock gates stay, also where the enable is constant.
+# Instantiated clock gates stay, also where the enable is constant, and so do
+# the kit cells that the RTL names keep_*.
 set clock_gates [get_cells -hierarchical *.gate]
 if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
+}
+set kept_cells [get_cells -hierarchical *.keep_*]
+if {[llength $kept_cells] > 0} {
+  set_dont_touch $kept_cells
 }
 
 # ----------------------------------------------------------------------------
