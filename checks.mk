@@ -154,7 +154,7 @@ test-check-targets:
 FOUR_STATE_DIR   := $(CHECKS)/four_state
 FOUR_STATE_TOP   := rxdll_four_state_tb
 FOUR_STATE_RTL   := rtl/rxdll_pkg.sv $(filter-out rtl/rxdll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FOUR_STATE_MODEL := tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tests/four_state/$(FOUR_STATE_TOP).sv
+FOUR_STATE_MODEL := tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/INVx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_R.sv tests/four_state/$(FOUR_STATE_TOP).sv
 
 four-state:
 	@mkdir -p $(FOUR_STATE_DIR)

@@ -37,6 +37,7 @@
       "rtl/rxdll_read_control.sv",
       "rtl/rxdll_reader.sv",
       "rtl/rxdll_registers.sv",
+      "rtl/rxdll_reset_select.sv",
       "rtl/rxdll_reset.sv",
       "rtl/rxdll_ring_node.sv",
       "rtl/rxdll_sync.sv",

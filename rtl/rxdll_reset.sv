@@ -34,7 +34,12 @@ module rxdll_reset
     .q   (core_pin_synced)
   );
 
-  assign core_reset_source = test_mode ? core_rst_n : core_pin_synced;
+  rxdll_reset_select u_core_select (
+    .test_mode (test_mode),
+    .pin       (core_rst_n),
+    .synced    (core_pin_synced),
+    .source    (core_reset_source)
+  );
 
   // The top copy and the eight bank copies load the same source in parallel,
   // so every core flop leaves reset at the same edge.
@@ -53,7 +58,12 @@ module rxdll_reset
     .q   (ring_pin_synced)
   );
 
-  assign ring_reset_source = test_mode ? ring_rst_n : ring_pin_synced;
+  rxdll_reset_select u_ring_select (
+    .test_mode (test_mode),
+    .pin       (ring_rst_n),
+    .synced    (ring_pin_synced),
+    .source    (ring_reset_source)
+  );
 
   always_ff @(posedge ring_clk) begin
     ring_reset_n <= ring_reset_source;

@@ -33,3 +33,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings between ring_clk and core_clk (specification, section 10)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_core_registers.access_acknowledge", "u_registers.u_ring_node.access_request"]
+reason = "the request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_ring_node.access_address", "u_registers.u_ring_node.access_data", "u_registers.u_ring_node.access_write"]
+reason = "access fields held stable while the request level is high; the core samples them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_core_registers.access_read_data", "u_registers.u_core_registers.access_refused"]
+reason = "answer fields held stable while the acknowledge level is high; the ring node samples them only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "reset pins, asserted asynchronously, reach only their two-flop synchronizers in functional mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_reset_n", "u_reset.ring_reset_n"]
+reason = "each domain's reset reaches the other domain only through a two-flop synchronizer, which resets that domain's half of the handshake"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset pins are static test inputs"

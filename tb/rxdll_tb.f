@@ -15,6 +15,7 @@ rtl/rxdll_port.sv
 rtl/rxdll_read_control.sv
 rtl/rxdll_reader.sv
 rtl/rxdll_registers.sv
+rtl/rxdll_reset_select.sv
 rtl/rxdll_reset.sv
 rtl/rxdll_ring_node.sv
 rtl/rxdll_segment_decode.sv
@@ -24,4 +25,6 @@ rtl/rxdll_verdict.sv
 rtl/rxdll_write_control.sv
 tb/fakeram_256x64.sv
 tb/ICGx1_ASAP7_75t_R.sv
+tb/INVx1_ASAP7_75t_R.sv
+tb/AO22x1_ASAP7_75t_R.sv
 tb/rxdll_tb.sv
