@@ -191,12 +191,12 @@ The following table gives the clocks, resets, ring and scan ports.
      - Bypasses the reset synchronizers.
    * - ``scan_in``
      - in
-     - 24
-     - Scan chain inputs. Bits 0 to 15 run through the banks, 16 to 22 through the top's core flops,
-       23 through the ring domain.
+     - 25
+     - Scan chain inputs. Bits 0 to 15 run through the banks, 16 to 23 through the top's core flops,
+       24 through the ring domain.
    * - ``scan_out``
      - out
-     - 24
+     - 25
      - Scan chain outputs, zero while ``scan_en`` is low.
 
 2. Register ring

@@ -16,6 +16,12 @@ CASES = ROOT / "tests" / "cases"
 CYCLE_LIMIT = 3000
 IDLE_AFTER = 300
 
+# Second buffer fill of the buffer_full case, in stimulus cycles
+FULL_AGAIN_FROM = 2200
+FULL_AGAIN_TLPS = 60
+FULL_AGAIN_UNTIL = 2800
+FULL_AGAIN_REPLAY = 3350
+
 
 # -----------------------------------------------------------------------------
 # Stream helpers
@@ -88,6 +94,11 @@ def case_lcrc_errors(model):
     # Two failures in one beat, the first carried in
     script += [("align", 0), ("tlp", 20, "lcrc"), ("tlp", 6, "lcrc"), ("align", 0), ("settle",)]
 
+    # Three TLPs ending in one beat, the last two checked by checkers 1 and 2
+    for second, third in (("lcrc", "lcrc"), (None, "lcrc"), ("lcrc", None), ("drop", "lcrc")):
+        script += [("align", 0), ("tlp", 18, None), ("tlp", 5, second), ("tlp", 6, third),
+                   ("align", 0), ("settle",)]
+
     # Failed carried TLP whose first line holds a kept tail
     script += [("align", 0), ("tlp", 22, None), ("tlp", 40, "lcrc"), ("tlp", 24, None),
                ("settle",)]
@@ -102,6 +113,21 @@ def case_lcrc_errors(model):
                ("settle",)]
     script += [("align", 3), ("tlp", 29, None), ("tlp", 20, "lcrc"), ("tlp", 21, None),
                ("tlp", 18, None), ("settle",)]
+
+    # Kept tail at DW k and a whole bad TLP after it, the kept TLP opened one
+    # or two beats earlier
+    for tail, bad in ((0, 9), (1, 14), (3, 5), (6, 7), (10, 5)):
+        for span in (1, 2):
+            script += [("align", 0), ("tlp", DWS * span + tail + 1, None), ("tlp", bad, "lcrc"),
+                       ("align", 0), ("settle",)]
+
+    # Short bad TLP from DW 3 to DW 1 of the next beat, a TLP opening in the
+    # rewinding beat, and the reader stalled around the rewind
+    for stall, opening in ((6, 2), (10, 9), (16, 2), (24, 14)):
+        script += [("align", 0), ("ready_low", stall), ("tlp", 19, None), ("tlp", 15, "lcrc"),
+                   ("tlp", 24, None), ("tlp", 18, None), ("settle",)]
+        script += [("align", 3), ("ready_low", stall), ("tlp", 15, "lcrc"), ("idle", opening - 2),
+                   ("tlp", 40, None), ("tlp", 18, None), ("settle",)]
     return LinkPartner(model, 2, script=script), {}
 
 
@@ -151,6 +177,15 @@ def case_checker_overflow(model):
     for _ in range(220):
         size = rng.randint(5, 9) if rng.random() < 0.8 else rng.randint(17, 40)
         script.append(("tlp", size, None))
+
+    # Short TLPs back to back from every DW, after an idle lead and after a
+    # carried TLP, so that every DW is a first, second and third STP and a
+    # fourth TLP ends beyond the last checker
+    for start in range(DWS):
+        script += [("align", start), ("tlp", 5, None), ("tlp", 5, None), ("tlp", 6, None),
+                   ("align", 0), ("settle",)]
+        script += [("align", start), ("tlp", 9, None), ("tlp", 5, None), ("tlp", 5, None),
+                   ("tlp", 5, None), ("align", 0), ("settle",)]
     return LinkPartner(model, 4, script=script), {}
 
 
@@ -179,8 +214,18 @@ def case_backlog(model):
     script += [("set", "gap", lambda cycle: False), ("set", "ready", lambda cycle: True)]
     for size in range(18, 140):
         script += [("tlp", size, None), ("tlp", size, None)]
+
+    # A long TLP opening at every DW after a kept tail in its first line. Each
+    # length sets one of the STP length bits 7 to 10 and ends far enough out
+    # that the tail's line must go out before the long TLP commits. A PCS gap
+    # after it lets the reader drain, so the next tail is not behind.
+    for position in range(1, DWS):
+        for length in (200, 328, 584, 1031):
+            script += [("align", (position - 2) % DWS), ("tlp", 18, None), ("tlp", length, None),
+                       ("pause", length // DWS + 8)]
+    script += [("settle",)]
     partner = LinkPartner(model, 6, script=script, ready=ready, gap=gap, credits=(400, 48))
-    return partner, {}
+    return partner, {"cycle_limit": 9000}
 
 
 def case_presentation(model):
@@ -199,9 +244,22 @@ def case_buffer_full(model):
     script = [("tlp", 1026, None) for _ in range(10)]
     script += [("wait_until", 1700), ("replay_from", 6)]
     script += [("tlp", 18, None) for _ in range(40)] + [("tlp", 1026, None) for _ in range(2)]
-    ready = lambda cycle: cycle >= stall_end
+
+    # Second fill, then TLPs that open at DW 15 and end at DW 1 two beats
+    # later, so that some open and fail in held beats
+    script += [("wait_until", FULL_AGAIN_FROM)]
+    script += [("tlp", 1026, None) for _ in range(7)]
+    for _ in range(FULL_AGAIN_TLPS):
+        script += [("align", DWS - 1), ("tlp", 19, None)]
+    script += [("wait_until", FULL_AGAIN_REPLAY), ("replay_from", 59)]
+
+    def ready(cycle):
+        if FULL_AGAIN_FROM <= cycle < FULL_AGAIN_UNTIL:
+            return False
+        return cycle >= stall_end
+
     partner = LinkPartner(model, 8, script=script, ready=ready, listen=False)
-    return partner, {}
+    return partner, {"cycle_limit": 3800}
 
 
 def case_core_reset(model):
@@ -242,6 +300,12 @@ def case_gaps_random(model):
     faults = {"lcrc": 0.05, "drop": 0.02, "nullify": 0.03}
     script = [("tlp", 5, None), ("tlp", 1031, None)]
     script += list(random_stream(rng, 150, mixed_size, faults, 0.03))
+
+    # Short TLPs that end inside the beat, with random idle DWs after them,
+    # so that an idle DW taken into a TLP corrupts its LCRC
+    for start in range(DWS - 5):
+        for length in sorted({5, DWS - 1 - start}):
+            script += [("align", start), ("tlp", length, None), ("align", 0)]
     partner = LinkPartner(model, 12, script=script, ready=random_ready(121, 0.8),
                           gap=random_gaps(122, 0.15), credits=(300, 40), garbage=True)
     return partner, {}
@@ -270,7 +334,7 @@ CASE_BUILDERS = {
 def build_case(name, checkers=None):
     model = RxdllModel(checkers=checkers)
     partner, options = CASE_BUILDERS[name](model)
-    cycles = partner.run(CYCLE_LIMIT)
+    cycles = partner.run(options.get("cycle_limit", CYCLE_LIMIT))
     model.finish(IDLE_AFTER)
     problems = model.check_complete()
     mode = "hold" if model.hold_risk else "exact"

@@ -87,6 +87,8 @@ def in_window(later, earlier):
 #   ("reset_after_next", k, n)  core reset low for n cycles, from k cycles
 #                            after the next TLP ends
 #   ("replay_from", seq)     replay the buffer from seq on
+#   ("ready_low", count)     rd_ready low for the next count cycles
+#   ("pause", count)         no valid beat for count cycles once the queue is sent
 #   ("set", name, value)     change a partner attribute (ready, gap, credits)
 class LinkPartner:
     def __init__(self, model, seed, script=(), source=None, ready=None, gap=None,
@@ -351,6 +353,22 @@ class LinkPartner:
             self.replay_queue = deque(packet for packet in self.buffer
                                       if in_window(packet.seq, item[1]))
             return True
+
+        if kind == "ready_low":
+            self.script.popleft()
+            earlier = self.ready
+            until = cycle + 1 + item[1]
+            self.ready = lambda now: now >= until and earlier(now)
+            return True
+
+        if kind == "pause":
+            if self.queue:
+                return False
+            self.script.popleft()
+            earlier = self.gap
+            first, until = cycle, cycle + item[1]
+            self.gap = lambda now: first <= now < until or earlier(now)
+            return False
 
         if kind == "set":
             self.script.popleft()

@@ -493,12 +493,18 @@ class RxdllModel:
         # Advance, rewind or hold
         self.overflow_status |= held
         rewind = t0 is not None and members[0][0].ends and not t0.accepted
-        if rewind:
-            line = (t0.first_line + int(t0.shared)) % PTR_MOD
-            action = "rewind"
-        elif held:
+        target = (t0.first_line + int(t0.shared)) % PTR_MOD if rewind else None
+
+        # A held beat is never written, also when T0 fails in it: the line
+        # after the write pointer may be the oldest line the reader needs.
+        if held:
             line = None
             action = "hold"
+            if rewind:
+                self.wp = target
+        elif rewind:
+            line = target
+            action = "rewind"
         else:
             line = self.wp
             action = "advance"

@@ -225,6 +225,30 @@ def test_hold_discards_and_keeps_pointer():
     assert model.registers()["STATUS"] & 1
 
 
+def test_rewind_in_held_beat_writes_nothing():
+    stream = packet(0, 18).frame() + [IDLE] * 14 + packet(1, 40).frame() + [IDLE] * 8
+    stream += packet(1, 18).frame()
+    schedule = back_to_back(stream)
+    model = run(schedule, held_cycles={FIRST + 3, FIRST + 4})
+    assert [(action, line) for _, action, line in model.writes][2:6] == [
+        ("advance", 2), ("hold", 3), ("hold", 2), ("advance", 2)]
+    assert model.buffer[2] == schedule[FIRST + 5][3]
+    assert model.buffer[3] == schedule[FIRST + 6][3]
+    assert verdicts(model) == [(0, ACCEPTED), (1, HOLD_DROP), (1, ACCEPTED)]
+    assert model.check_complete() == []
+
+
+def test_tlp_opening_in_held_rewind_takes_target():
+    stream = packet(0, 18).frame() + [IDLE] * 14 + packet(1, 40).frame()
+    stream += packet(2, 30).frame() + [IDLE] * 10 + packet(1, 18).frame()
+    model = run(back_to_back(stream), held_cycles={FIRST + 4})
+    opened = model.tlps[2]
+    assert (opened.first_line, opened.held, opened.verdict) == (2, True, HOLD_DROP)
+    assert [(action, line) for _, action, line in model.writes][2:7] == [
+        ("advance", 2), ("advance", 3), ("hold", 2), ("advance", 2), ("rewind", 2)]
+    assert model.check_complete() == []
+
+
 # -----------------------------------------------------------------------------
 # Write pointer and rewind targets
 # -----------------------------------------------------------------------------

@@ -61,7 +61,7 @@ module rxdll_tb;
   logic [31:0]  ring_in_data = '0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
+  logic [24:0]  scan_in = '0;
 
   logic         rd_valid;
   logic [511:0] rd_data;
@@ -75,7 +75,7 @@ module rxdll_tb;
   logic [6:0]   tx_credit_headers;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [23:0]  scan_out;
+  logic [24:0]  scan_out;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -918,6 +918,7 @@ module rxdll_tb;
   int            access_count = 0;
   int            refused_count = 0;
   int            reset_rounds = 0;
+  int            accepted_read = -1;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
@@ -1162,8 +1163,12 @@ module rxdll_tb;
     end else begin
       ring_access(1'b0, ADDR_STATUS, 16'h0, result, refused);
       if (refused || !result[0]) fail($sformatf("STATUS %04h: OVERFLOW not set after the buffer filled", result));
+      if (!refused && result[1]) fail($sformatf("STATUS %04h: a commit was dropped in the buffer-full run", result));
       ring_access(1'b0, ADDR_HOLD_DROPS, 16'h0, result, refused);
       if (refused || result == 0) fail("HOLD_DROPS is zero after the buffer filled");
+      ring_access(1'b0, ADDR_ACCEPTED, 16'h0, result, refused);
+      if (refused) fail("ACCEPTED read refused after the buffer filled");
+      else accepted_read = int'(result);
     end
   endtask
 
@@ -1232,6 +1237,13 @@ module rxdll_tb;
       // open-loop stimulus cannot time, so only order and content are checked
       if (delivered_count == 0) fail("no TLP delivered in the buffer-full run");
       if (nak_count == 0) fail("no NAK in the buffer-full run");
+
+      // Every TLP that the design accepted, before a hold or after it, must
+      // have come out, intact and in order
+      if (accepted_read < 0) fail("ACCEPTED not read in the buffer-full run");
+      else if (accepted_read != epoch_delivered % 65536) begin
+        fail($sformatf("%0d TLPs delivered, ACCEPTED reads %0d", epoch_delivered, accepted_read));
+      end
       $display("HOLD %0d TLPs delivered in sequence order, %0d NAKs", delivered_count, nak_count);
     end
     if (credit_headers > epoch_delivered || credit_headers + CREDIT_SLACK < epoch_delivered) begin

@@ -50,7 +50,7 @@ module rxdll_four_state_tb;
   logic [31:0]  ring_in_data  = 'x;
   logic         scan_en       = 1'bx;
   logic         test_mode     = 1'bx;
-  logic [23:0]  scan_in       = 'x;
+  logic [24:0]  scan_in       = 'x;
 
   logic         rd_valid;
   logic [511:0] rd_data;
@@ -64,7 +64,7 @@ module rxdll_four_state_tb;
   logic [6:0]   tx_credit_headers;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [23:0]  scan_out;
+  logic [24:0]  scan_out;
 
   rxdll dut (
     .core_clk          (core_clk),
