@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures ci
+        early-top pictures ci signoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -231,6 +231,28 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Both levels from the sources to GDS, the sign-off runs and the project's own
+# checks on the final netlists. A step that fails does not stop the later ones
+# that do not need it, and the last line counts them.
+SIGNOFF_STEPS := final-bank signoff-bank final-top signoff-top flat-timing check-targets \
+                 scan-shift-bank scan-shift-top four-state
+SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
+                 SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL); then passed=$$((passed + 1)); \
 	  else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
