@@ -6,8 +6,8 @@ Narok-RXDLL receive data link layer specification
 =========
 
 Narok-RXDLL is the receive data link layer of one x16 PCIe Gen5 port of a nine-port switch. The
-PCS delivers one 512-bit beat (16 DWs) per cycle of ``core_clk`` at 1.125 GHz. Every valid beat is
-written whole, cut-through, into a 32 KB staging buffer before the LCRC of its TLPs is known. The
+PCS delivers one 512-bit beat (16 DWs) per cycle of ``core_clk`` at 1.125 GHz. Every valid beat that
+holds a DW of a TLP is written whole, cut-through, into a 32 KB staging buffer before the LCRC of its TLPs is known. The
 LCRC and the sequence number of every TLP are checked. TLPs that pass are committed and presented
 to the switch core's reader on a 512-bit valid/ready stream. TLPs that fail are discarded and
 NAKed, and the space they took is reused. ACK and NAK requests and flow-control credit returns go
@@ -146,7 +146,8 @@ edge k. The following table gives each stage.
      - Read data leaves the bank unregistered
      - Port register at the east end
 
-Two latencies are fixed. A beat reaches its SRAM at edge 5, within the limit of 5 cycles. The first
+Two latencies are fixed. A beat that holds a DW of a TLP reaches its SRAM at edge 5, within the
+limit of 5 cycles. The first
 line of a TLP whose last beat is in cycle 0 reaches the ``rd_`` ports by cycle 7 when ``rd_ready``
 is high and no line of an earlier TLP is still waiting, within the limit of 7 cycles.
 
@@ -206,6 +207,12 @@ the beat decides through T0 alone.
    pointer becomes that line plus one.
 2. Hold. The beat was judged held (section 6.3). Nothing is written.
 3. Advance. The beat is written at the write pointer, which moves on by one line.
+
+A valid beat that holds no DW of any TLP (every DW outside TLPs, no marker) is not written and the
+write pointer stays. Such beats lie only between TLPs, because a valid beat inside a TLP holds that
+TLP's DWs. Storing them would cost a line each and a retire slot of the reader, so that a reader that
+had fallen behind could not catch up while the PCS sent idle beats. A held beat of this kind still
+sets OVERFLOW.
 
 A failed TLP that started in the beat does not rewind. Its DWs stay in the line and are never
 presented. A held beat is never written. When T0 fails in a held beat, the write pointer goes back to the
@@ -494,3 +501,18 @@ top's, because the drops of the two levels add. The top's M8 and M9 mesh is fed 
 40 um pitch, each counted as a pad's footprint on the straps under it, and reaches the banks' M5
 supply pins. Each SRAM counts 6 mW. The SRAM views are typical only, so every figure that depends on
 them is an estimate.
+
+14. Known limits
+================
+
+The following limits were found by probes, protocol models or reasoning, and are not covered by a
+committed test.
+
+* A line that holds nothing to present (only a TLP's STP token, or only an earlier TLP's LCRC DW)
+  still takes one reader cycle to retire. When the reader is already one line behind, the next TLP's
+  first line then reaches the port 8 cycles after its last beat. A probe with ``rd_ready`` high
+  found two such TLPs in some thousand.
+* When the buffer is completely full, a TLP that opens in a held beat records a first line whose
+  9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
+  which costs a few cycles and loses no data.
+* A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.

@@ -223,9 +223,16 @@ def case_backlog(model):
         for length in (200, 328, 584, 1031):
             script += [("align", (position - 2) % DWS), ("tlp", 18, None), ("tlp", length, None),
                        ("pause", length // DWS + 8)]
+
+    # The same again with valid beats of idle DWs in place of the gaps. They
+    # take no line, so the reader still drains and the next tail keeps the bound.
+    for position in range(1, DWS):
+        for length in (200, 328, 584, 1031):
+            script += [("align", (position - 2) % DWS), ("tlp", 18, None), ("tlp", length, None),
+                       ("idle", DWS * (length // DWS + 8))]
     script += [("settle",)]
     partner = LinkPartner(model, 6, script=script, ready=ready, gap=gap, credits=(400, 48))
-    return partner, {"cycle_limit": 9000}
+    return partner, {"cycle_limit": 14000}
 
 
 def case_presentation(model):

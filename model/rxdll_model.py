@@ -490,7 +490,7 @@ class RxdllModel:
                 tlp.resolved = edge + 1
                 self._judge(tlp)
 
-        # Advance, rewind or hold
+        # Advance, rewind, hold or idle
         self.overflow_status |= held
         rewind = t0 is not None and members[0][0].ends and not t0.accepted
         target = (t0.first_line + int(t0.shared)) % PTR_MOD if rewind else None
@@ -502,6 +502,10 @@ class RxdllModel:
             action = "hold"
             if rewind:
                 self.wp = target
+        elif not members:
+            # A beat with no DW of any TLP is not written and takes no line
+            line = None
+            action = "idle"
         elif rewind:
             line = target
             action = "rewind"

@@ -319,6 +319,43 @@ def test_rewind_then_open_in_same_beat():
     assert [tlp.seq for tlp in model.delivered] == [0, 1, 2]
 
 
+def test_idle_beat_not_written():
+    stream = packet(0, 18).frame() + [IDLE] * 14 + [IDLE] * 32 + packet(1, 18).frame()
+    schedule = back_to_back(stream)
+    model = run(schedule)
+    assert [(action, line) for _, action, line in model.writes] == [
+        ("advance", 0), ("advance", 1), ("idle", 2), ("idle", 2), ("advance", 2),
+        ("advance", 3)]
+    assert model.tlps[1].first_line == 2
+    assert model.buffer[2] == schedule[FIRST + 4][3]
+    assert model.bound.max_lines <= 4
+    assert model.check_complete() == []
+
+
+def test_rewind_after_idle_beat():
+    rng = random.Random(15)
+    stream = packet(0, 18).frame() + [IDLE] * 14 + [IDLE] * 16
+    stream += packet(1, 40).frame(rng, corrupt=True) + [IDLE] * 8 + packet(1, 18).frame()
+    model = run(back_to_back(stream))
+    assert [(action, line) for _, action, line in model.writes] == [
+        ("advance", 0), ("advance", 1), ("idle", 2), ("advance", 2), ("advance", 3),
+        ("rewind", 2), ("advance", 3), ("advance", 4)]
+    assert model.check_complete() == []
+    assert [tlp.seq for tlp in model.delivered] == [0, 1]
+
+
+# The hold rule does not look at the beat's contents, so an idle beat at a
+# full buffer is held and sets OVERFLOW although it loses no DW
+def test_held_idle_beat():
+    stream = packet(0, 18).frame() + [IDLE] * 14 + [IDLE] * 16 + packet(1, 18).frame()
+    model = run(back_to_back(stream), held_cycles={FIRST + 2})
+    assert [action for _, action, _ in model.writes] == ["advance", "advance", "hold",
+                                                          "advance", "advance"]
+    assert verdicts(model) == [(0, ACCEPTED), (1, ACCEPTED)]
+    assert model.registers()["STATUS"] & 1
+    assert model.registers()["HOLD_DROPS"] == 0
+
+
 def test_content_check_catches_stale_line():
     stream = packet(0, 22).frame() + packet(1, 40).frame()
     model = run(back_to_back(stream), cycles=FIRST + 6)

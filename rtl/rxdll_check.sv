@@ -52,6 +52,7 @@ module rxdll_check
 
   logic                     segment_valid;
   logic                     segment_carried;
+  logic                     segment_holds_tlp;
   logic [CHECKERS-1:0]      segment_active;
   logic [CHECKERS-1:0]      segment_ends;
   logic [CHECKERS-1:0]      segment_nullified;
@@ -77,6 +78,7 @@ module rxdll_check
     .pcs_nullify        (pcs_nullify),
     .segment_valid      (segment_valid),
     .segment_carried    (segment_carried),
+    .segment_holds_tlp  (segment_holds_tlp),
     .segment_active     (segment_active),
     .segment_ends       (segment_ends),
     .segment_nullified  (segment_nullified),
@@ -121,6 +123,7 @@ module rxdll_check
   logic                     verdict_hold;
   logic                     verdict_rewind;
   logic                     verdict_carried;
+  logic                     verdict_holds_tlp;
   logic [CHECKERS-1:0]      verdict_accept;
   logic [CHECKERS*4-1:0]    verdict_first_dw;
   logic [CHECKERS*4-1:0]    verdict_last_dw;
@@ -135,6 +138,7 @@ module rxdll_check
     .reset_n                 (reset_n),
     .segment_valid           (segment_valid),
     .segment_carried         (segment_carried),
+    .segment_holds_tlp       (segment_holds_tlp),
     .segment_active          (segment_active),
     .segment_ends            (segment_ends),
     .segment_nullified       (segment_nullified),
@@ -159,6 +163,7 @@ module rxdll_check
     .verdict_hold            (verdict_hold),
     .verdict_rewind          (verdict_rewind),
     .verdict_carried         (verdict_carried),
+    .verdict_holds_tlp       (verdict_holds_tlp),
     .verdict_accept          (verdict_accept),
     .verdict_first_dw        (verdict_first_dw),
     .verdict_last_dw         (verdict_last_dw),
@@ -193,6 +198,7 @@ module rxdll_check
     .verdict_hold          (verdict_hold),
     .verdict_rewind        (verdict_rewind),
     .verdict_carried       (verdict_carried),
+    .verdict_holds_tlp     (verdict_holds_tlp),
     .verdict_accept        (verdict_accept),
     .verdict_first_dw      (verdict_first_dw),
     .verdict_last_dw       (verdict_last_dw),
@@ -221,13 +227,15 @@ module rxdll_check
   // ==========================================================================
 
   // Judged at edge 5 from the beat's cycle 0. A beat is exempt when reset reached it at edges 1 to 4,
-  // or when the full condition held in its cycle 3.
+  // when the full condition held in its cycle 3, or when it holds no TLP DW. Whether it opens inside
+  // a TLP is read from the open-TLP record, which the previous valid beat set at its edge 5.
   property beat_written_at_edge5;
     @(posedge core_clk)
       ($past(pcs_valid && reset_n, 4)
        && $past(reset_n, 3)
        && $past(reset_n, 2)
-       && $past(reset_n && (PTR_W'(wp - rel) < PTR_W'(LINES - 1)), 1))
+       && $past(reset_n && (PTR_W'(wp - rel) < PTR_W'(LINES - 1)), 1)
+       && ($past((|pcs_start) || (|pcs_end), 4) || open_valid))
       |-> (wr_en_even || wr_en_odd);
   endproperty
 
@@ -248,5 +256,18 @@ module rxdll_check
   endproperty
 
   assert property (held_beat_not_written);
+
+  // ==========================================================================
+  // Beats outside every TLP
+  // ==========================================================================
+
+  // A reset never makes such a beat written, so no reset term is needed
+  property idle_beat_not_written;
+    @(posedge core_clk)
+      ($past(pcs_valid && !(|pcs_start) && !(|pcs_end), 4) && !open_valid)
+      |-> !(wr_en_even || wr_en_odd);
+  endproperty
+
+  assert property (idle_beat_not_written);
 
 endmodule

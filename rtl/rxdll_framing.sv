@@ -16,6 +16,7 @@ module rxdll_framing
 
   output logic                      segment_valid,
   output logic                      segment_carried,
+  output logic                      segment_holds_tlp,
   output logic [CHECKERS-1:0]       segment_active,
   output logic [CHECKERS-1:0]       segment_ends,
   output logic [CHECKERS-1:0]       segment_nullified,
@@ -223,6 +224,11 @@ module rxdll_framing
 
   assign opens = valid_1 & carry_out & (|start_1);
 
+  // A beat holds a TLP DW when it opens inside a TLP or carries a marker
+  logic holds_tlp;
+
+  assign holds_tlp = carry | (|start_1) | (|end_1);
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       carry         <= 1'b0;
@@ -241,6 +247,7 @@ module rxdll_framing
 
   always_ff @(posedge core_clk) begin
     segment_carried    <= valid_1 & carry;
+    segment_holds_tlp  <= holds_tlp;
     segment_active     <= active;
     segment_ends       <= ends;
     segment_nullified  <= nullified;

@@ -10,6 +10,7 @@ module rxdll_verdict
 
   input  logic                      segment_valid,
   input  logic                      segment_carried,
+  input  logic                      segment_holds_tlp,
   input  logic [CHECKERS-1:0]       segment_active,
   input  logic [CHECKERS-1:0]       segment_ends,
   input  logic [CHECKERS-1:0]       segment_nullified,
@@ -37,6 +38,7 @@ module rxdll_verdict
   output logic                      verdict_hold,
   output logic                      verdict_rewind,
   output logic                      verdict_carried,
+  output logic                      verdict_holds_tlp,
   output logic [CHECKERS-1:0]       verdict_accept,
   output logic [CHECKERS*4-1:0]     verdict_first_dw,
   output logic [CHECKERS*4-1:0]     verdict_last_dw,
@@ -65,6 +67,7 @@ module rxdll_verdict
   // Edge 3: segment control
   // ==========================================================================
 
+  logic                      check_holds_tlp;
   logic [CHECKERS-1:0]       check_ends;
   logic [CHECKERS-1:0]       check_nullified;
   logic [CHECKERS*4-1:0]     check_first_dw;
@@ -103,6 +106,7 @@ module rxdll_verdict
 
   always_ff @(posedge core_clk) begin
     check_carried            <= segment_carried;
+    check_holds_tlp          <= segment_holds_tlp;
     check_ends               <= segment_ends & segment_active;
     check_nullified          <= segment_nullified;
     check_continues          <= segment_continues;
@@ -336,6 +340,7 @@ module rxdll_verdict
   always_ff @(posedge core_clk) begin
     verdict_hold          <= hold;
     verdict_carried       <= check_carried;
+    verdict_holds_tlp     <= check_holds_tlp;
     verdict_first_dw      <= check_first_dw;
     verdict_last_dw       <= check_last_dw;
     verdict_open_after    <= check_open_after;

@@ -12,6 +12,7 @@ module rxdll_write_control
   input  logic                            verdict_hold,
   input  logic                            verdict_rewind,
   input  logic                            verdict_carried,
+  input  logic                            verdict_holds_tlp,
   input  logic [CHECKERS-1:0]             verdict_accept,
   input  logic [CHECKERS*4-1:0]           verdict_first_dw,
   input  logic [CHECKERS*4-1:0]           verdict_last_dw,
@@ -50,9 +51,12 @@ module rxdll_write_control
 
   // A held beat is never written, not even at a rewind target. With the
   // buffer full that target can be the oldest line the reader still needs.
+  // A beat with no TLP DW is not written either, because its line would only
+  // retire, and a stream of such beats would keep a reader behind the writer
+  // from ever catching up.
   assign write_pointer = verdict_rewind ? rewind_target : wp;
   assign write_line    = write_pointer[LINE_W-1:0];
-  assign write_enable  = verdict_valid & ~verdict_hold;
+  assign write_enable  = verdict_valid & ~verdict_hold & verdict_holds_tlp;
 
   assign wr_en_even = write_enable & ~write_line[0];
   assign wr_en_odd  = write_enable & write_line[0];

@@ -471,6 +471,12 @@ module rxdll_tb;
         written_by_cycle.push_back(written);
         continue;
       end
+
+      // A valid beat with no DW of any TLP takes no line
+      if (open_tlp < 0 && stim_start[n] == '0) begin
+        written_by_cycle.push_back(written);
+        continue;
+      end
       t0 = open_tlp;
       t0_ends = 1'b0;
       t0_kept = 1'b0;
