@@ -63,9 +63,3 @@ reason = "reset pins, asserted asynchronously, reach only their two-flop synchro
 scheme = "reset"
 from   = ["u_reset.core_reset_n", "u_reset.ring_reset_n"]
 reason = "each domain's reset reaches the other domain only through a two-flop synchronizer, which resets that domain's half of the handshake"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "ring_rst_n"]
-reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset pins are static test inputs"
