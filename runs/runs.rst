@@ -143,3 +143,14 @@ marks a figure that the stage does not produce.
      - 0
      - 573 cells + SRAMs
      - Bank outline clear of its metal
+   * - B8
+     - bank
+     - signed off (SIGNOFF PASS)
+     - 3
+     - +16.7
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 573 cells + SRAMs
+     - Bank sign-off
