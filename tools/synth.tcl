@@ -72,7 +72,7 @@ set clock_gates [get_cells -hierarchical *.gate]
 if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
-set kept_cells [get_cells -hierarchical *.keep_*]
+set kept_cells [get_cells -quiet -hierarchical *.keep_*]
 if {[llength $kept_cells] > 0} {
   set_dont_touch $kept_cells
 }
