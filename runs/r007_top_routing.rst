@@ -271,4 +271,17 @@ After the RTL freeze the top was built again (run T18, 5 min 14 s). Its eight co
 flops each. On extracted wires at the ECO stage it reads +19.3 ps of setup slack at SS, +29.5 ps of
 hold slack at SS and +10.3 ps at FF, with no routing violation and 33,263 cells in the spine (43.0%).
 The full sign-off above was run on run T17, before the freeze.
-The picture ``runs/top_routed.png`` shows run T18.
+
+A sign-off of run T18 limited to slack, clocks, electrical and routing passed slack (36 of 36) and
+routing (6 of 6), and failed electrical on ``rd_ready``::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rd_ready
+
+Setup repair had rebuilt the logic behind ``rd_ready`` onto the port's own net (``OR2x2_ASAP7_75t_L
+remap7301 (.A(rd_ready)``), although the port buffers are kept. The ECO stage now puts a buffer back on
+each input that meets anything but a lone buffer or inverter. In run T19 it did so on ``rd_ready``
+alone, and the ECO stage reads +12.3 ps of setup slack at SS and +10.3 ps of hold slack at FF, with no
+routing violation. The clocks check of run T18 was stopped unfinished, because run T19's files
+replaced those of run T18 while it ran. Run T19 has had no sign-off run.
+
+The picture ``runs/top_routed.png`` shows run T19.

@@ -92,20 +92,58 @@ make_kit_tracks
 # Banks
 # ----------------------------------------------------------------------------
 
+# Bank pins lie on the bank's own M5 tracks (spine edge) and M4 tracks (side
+# edges), which start from its corner as the top's start from the die's.
+# Each bank is moved to the nearest place inside the core where they fall on
+# the top's tracks, a mirrored bank by its top edge. Off track, the router
+# finds no access to any bank pin.
+proc track_pattern {layer_name axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# Nearest place on the grid at which the span from value to value + size
+# stays within low and high
+proc snap {value residue step size low high} {
+  set snapped [expr {$value + ($residue - $value) % $step}]
+  if {$snapped - $value > $step / 2 || $snapped + $size > $high} {
+    set snapped [expr {$snapped - $step}]
+  }
+  if {$snapped < $low} {
+    set snapped [expr {$snapped + $step}]
+  }
+  return $snapped
+}
+
+lassign [track_pattern M5 x] x_origin x_step
+lassign [track_pattern M4 y] y_origin y_step
+set bank_height_dbu [$bank_master_db getHeight]
+set bank_width_dbu  [$bank_master_db getWidth]
+set core_box [$block getCoreArea]
+
 # South row u_bank0 to u_bank3 and north row u_bank4 to u_bank7, each from
 # west to east. The north row is mirrored about the x axis, so every bank's
 # spine-side edge faces the spine.
 dict for {index inst} $banks {
   set column [expr {$index % 4}]
-  set x [expr {$margin_x + $column * $pitch_x}]
+  set x [snap [expr {round(($margin_x + $column * $pitch_x) * $dbu)}] 0 $x_step \
+    $bank_width_dbu [$core_box xMin] [$core_box xMax]]
   if {$index < 4} {
-    set y      $margin_y
+    set y [snap [expr {round($margin_y * $dbu)}] 0 $y_step \
+      $bank_height_dbu [$core_box yMin] [$core_box yMax]]
     set orient R0
   } else {
-    set y      $spine_high
+    set y [snap [expr {round($spine_high * $dbu)}] [expr {2 * $y_origin - $bank_height_dbu}] $y_step \
+      $bank_height_dbu [$core_box yMin] [$core_box yMax]]
     set orient MX
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "bank %s: %s at %.3f %.3f" [$inst getName] $orient [microns [$box xMin]] [microns [$box yMin]]]

@@ -36,8 +36,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers [list M2 $spine_strap_layer]
 
 # The stack from M5 to M8 and the M8 to M9 vias are spread out. The default
-# arrays break the cut spacing of V6 and V8.
-add_pdn_connect -grid top -layers [list $spine_strap_layer M8] -cut_pitch 0.078
+# arrays break the cut spacing of V6 and V8. The stack's M6 pad is as tall as
+# the via array, and a full-width M8 strap made it 1.6 um tall against M6's
+# largest width of 0.64 um (M6.W.2), so the arrays keep to seven rows.
+add_pdn_connect -grid top -layers [list $spine_strap_layer M8] -cut_pitch 0.078 -max_rows $stack_via_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -47,7 +49,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each bank's M5 supply straps are tapped from the M8 mesh where they cross.
 # The halo keeps the spine's M5 straps off the bank pins along the spine edge.
 define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE -halo $spine_halo
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_via_rows
 
 pdngen
 

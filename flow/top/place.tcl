@@ -13,6 +13,7 @@ read_sdc $::env(SDC)
 set_kit_rc
 
 set_dont_use $repair_dont_use
+source $::env(LAYOUT_HOOK)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------

@@ -49,6 +49,7 @@ set spine_strap_offset    1.296
 set mesh_width            1.6
 set mesh_pitch            10.0
 set mesh_offset           2.5
+set stack_via_rows        7
 set bump_pitch            40.0
 set bump_size             16.0
 
@@ -68,6 +69,15 @@ set scan_swap {
   DFFHQNx3_ASAP7_75t_SL   SDFHx3_ASAP7_75t_SL
 }
 
+# Chains 0 to 15 run through the bank pairs in the RTL. The top's own flops
+# are stitched after placement into eight core_clk chains and one ring_clk
+# chain.
+set scan_core_chains      {16 17 18 19 20 21 22 23}
+set scan_ring_chain       24
+set scan_chain_limit      700
+set scan_out_gate         AND2x2_ASAP7_75t_R
+set scan_port_buffer      BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -75,3 +85,40 @@ set scan_swap {
 set place_density         0.60
 set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
 set setup_margin          0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is well below the
+# platform's clock default.
+set clock_wire_layer      M5
+set clock_trunk_buffer    BUFx12f_ASAP7_75t_R
+set clock_buffer          BUFx12f_ASAP7_75t_R
+set clock_tree_buffers    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew        25
+
+# The early side, the top's registers or the banks, is delayed in steps of
+# one buffer until the mean arrivals are within the tolerance or cross.
+set clock_delay_buffer    BUFx4_ASAP7_75t_R
+set clock_balance_rounds  12
+set clock_balance_tolerance 8
+
+set cts_setup_margin      10
+set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_setup_margin    5
+# Each threshold flavour's rows need fillers of the same implant.
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set eco_hold_margin       10
+set eco_setup_margin      0
