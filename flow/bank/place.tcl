@@ -30,14 +30,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # 0 outside shift as the RTL's tie-off did.
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
-set scan_masters {}
-foreach {plain twin} $scan_swap {
-  lappend scan_masters $twin
-}
-
+# Scan flops are found by their SI pin, not by master: timing-driven global
+# placement may already have resized some of them to a drive that the swap
+# list does not name.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
