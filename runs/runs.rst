@@ -154,3 +154,36 @@ marks a figure that the stage does not produce.
      - 0
      - 573 cells + SRAMs
      - Bank sign-off
+   * - T17
+     - top
+     - routed, ECO, signed off once
+     - 3
+     - +46.8 func, +166.1 shift
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 31,485 cells in the spine
+     - Top clock tree and routing
+   * - B9
+     - bank
+     - signed off (SIGNOFF PASS), every flop on a chain
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 571 cells + SRAMs
+     - Scan chains through every flop
+   * - T20
+     - top
+     - routed, ECO, frozen RTL
+     - 3
+     - +38.1 func, +194.4 shift
+     - 0
+     - +10.2
+     - none
+     - 0
+     - see the sign-off record
+     - Top sign-off
