@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lcrc_errors",
-      "+test=sequence",
+      "+test=sequence +test_mode",
       "+test=checker_overflow",
       "+test=backpressure",
       "+test=backlog",

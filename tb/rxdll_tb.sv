@@ -638,6 +638,10 @@ module rxdll_tb;
       int node;
       if ($value$plusargs("node=%d", node)) ring_node_id = 4'(node);
     end
+
+    // With the synchronizers bypassed the design must behave the same, only
+    // leaving reset earlier
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
     void'($urandom(seed));
 
     load_stimulus({case_dir, "/", test_name, ".stim"});
