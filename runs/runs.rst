@@ -185,5 +185,5 @@ marks a figure that the stage does not produce.
      - +10.2
      - none
      - 0
-     - see the sign-off record
+     - 30,820 cells in the spine
      - Top sign-off

@@ -1,4 +1,19 @@
 name,figure,value
+rxdll,bench_beats_per_cycle,1
+rxdll,bench_cycles,3876
+rxdll,bench_presentations_per_line,1.01
+rxdll,cell_area_um2,4833.1
+rxdll,core_area_um2,12215.3
+rxdll,die_area_um2,48998.6
+rxdll,excepted_endpoints,192
+rxdll,exceptions,13
+rxdll,hold_slack_ns,0.010237
+rxdll,max_delays_ns,0.888
+rxdll,period_ns,0.88888
+rxdll,setup_slack_ns,0.047227
+rxdll,synth_cells,23627
+rxdll,timed_endpoints,25581
+rxdll,wire_length_um,433223
 rxdll_bank,bench_beats_per_cycle,1
 rxdll_bank,bench_cycles,3876
 rxdll_bank,bench_presentations_per_line,1.01
