@@ -1,6 +1,6 @@
-=============================
+===============================
 Bank outline clear of its metal
-=============================
+===============================
 
 The top's router found every spine-side pin of every bank blocked (run T9 of the record "Top clock
 tree and routing"). The bank's M1 and M2 rails of the outermost rows are centred on its north and

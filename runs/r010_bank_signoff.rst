@@ -1,6 +1,6 @@
-============
+=============
 Bank sign-off
-============
+=============
 
 Run B8 is the layout of run B7 under the bank's full sign-off, with the bank-level bench added as an
 extra bench of the configuration. The bench drives the bank's interface directly, so it reaches the

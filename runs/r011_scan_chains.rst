@@ -1,6 +1,6 @@
-=============================
+==============================
 Scan chains through every flop
-=============================
+==============================
 
 The project's scan shift check traced the routed bank of run B8 and found six flops on no chain,
 although the shift through the four chains passed::
