@@ -104,3 +104,11 @@ SS and a worst hold slack of +9.75 ps at FF, both on top paths; the worst path i
     check_flat_timing shift: PASS
 
 The placed estimate's hold miss of -0.05 ps at a bank SRAM's write data is gone on the routed levels.
+
+The same check now also writes the clock latency and skew across the hierarchy into its report
+(``report_clock_latency`` and ``report_clock_skew`` on the flat netlist, a report and not judged). In
+func mode at SS, ``core_clk`` reaches the registers and SRAM clock pins of both levels between 324.8 ps
+(a bank register) and 410.5 ps (a top register), a spread of 85.7 ps. At FF the spread is 171.6 to
+214.3 ps. ``ring_clk`` lies between 124.8 and 145.8 ps at SS. The tree balances the top's registers
+to the banks' mean insertion, so the top's registers stand later than the earliest bank registers
+(record "Top clock tree and routing").

@@ -227,6 +227,22 @@ foreach corner $corners {
 }
 puts "  paths in $report"
 
+# Clock insertion and skew across the hierarchy: every register of the top and
+# of each bank instance on one tree. A report only; the checks above judge.
+if {$parasitics eq "extracted"} {
+  foreach corner $corners {
+    with_output_to_variable text [list report_clock_latency -scenes $corner -include_internal_latency -digits 1]
+    set detail [open $report a]
+    puts $detail "\nClock latency across the hierarchy, $corner\n$text"
+    close $detail
+    with_output_to_variable text [list report_clock_skew -setup -scenes $corner -include_internal_latency -digits 1]
+    set detail [open $report a]
+    puts $detail "\nClock skew across the hierarchy, $corner\n$text"
+    close $detail
+  }
+  puts "  clock latency and skew across the hierarchy in $report"
+}
+
 if {[llength $failed]} {
   puts "check_flat_timing $mode: FAIL ([join $failed {, }])"
   exit 1
