@@ -516,7 +516,8 @@ committed test.
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.
 * A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.
-* The bench has no run that resets the ring domain alone while the core runs. The top's mutant that
-  holds the ring-to-core reset synchronizer's first stage at 1 survives (run record "Top sign-off").
+* The core can miss the ring domain's reset without any bench run showing it: the top's mutant that
+  holds the ring-to-core reset synchronizer's first stage at 1 survives the ``ring_reset`` run
+  (run record "Top sign-off"); the cause is not traced.
 * One bit of the reader's fetch ranking can be inverted without any bench run showing it (the top's
   surviving mutant in the choice of the odd slot, run record "Top sign-off"); the cause is not traced.

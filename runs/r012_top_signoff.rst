@@ -4,7 +4,7 @@ Top sign-off
 
 Run T20 is the top's layout on the frozen RTL, with every flop on a chain (record "Scan chains through
 every flop"), built by ``make final-top`` and then run through the top's full sign-off with
-``--record``. The run passes 25 checks, leaves power and IR drop open and fails the mutants::
+``--record``. The first run passes 25 checks, leaves power and IR drop open and fails the mutants::
 
     PASS  slack        36 of 36 items passed
     PASS  gatesim      24 of 24 items passed
@@ -20,17 +20,24 @@ every flop"), built by ``make final-top`` and then run through the top's full si
 1. Mutants
 ==========
 
-The full run caught 25 of 30 mutants (83.3%, at least 85 needed). One survivor held the ring-to-core
-reset synchronizer's first stage at 1, which the bench could not see, since every run went through
-the synchronizers. The bench's sequence run now also runs with ``test_mode`` high, so that the resets
-bypass the synchronizers and the test-mode select is exercised; it is seen to fail on a copy of the
-design whose bypass was broken. The mutants check alone, run afterwards on that bench (``signoff run
---only mutants``), catches 26 of 30 (86.7%) and all 20 control mutants::
+The full run caught 25 of 30 mutants (83.3%, at least 85 needed). One survivor (18) inverted the
+reset pin at the test-mode select's bypass input, which the bench could not see, since every run
+kept ``test_mode`` low and so went through the synchronizers. The bench's sequence run now also runs
+with ``test_mode`` high, so that the resets bypass the synchronizers and the select's bypass input
+is exercised; it is seen to fail on a copy of the design whose bypass was broken. The mutants check
+alone, run afterwards on that bench (``signoff run --only mutants``), catches 26 of 30 (86.7%) and
+all 20 control mutants::
 
     PASS  mutants      2 of 2 items passed, 199 s
 
-The full run predates that bench change; no full run has been made since, so the recorded sign-off
-figures are those of the run above. The four survivors stay listed:
+A second full run on that bench, with ``--record``, ends in SIGNOFF OPEN with 26 checks passed and
+only power and IR drop open; its recorded figures equal the first run's::
+
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN rxdll (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The four survivors stay listed:
 
 * survivor 5, ``rtl/rxdll_read_control.sv`` line 337: one bit of a fetch rank inverted in the reader's
   choice of the odd slot. No bench run shows a difference at the ports; the cause has not been traced.
@@ -42,8 +49,8 @@ figures are those of the run above. The four survivors stay listed:
   DW 12 takes a TLP of at most 2 DWs. The framing rules exclude both, so no legal stream kills them.
 * survivor 19, ``rtl/rxdll_sync.sv`` line 14: the ring-to-core reset synchronizer's first stage stuck
   at 1, so the core never sees the ring domain in reset. The core half of the register handshake
-  uses that state to disarm and drop its acknowledge; no bench run resets the ring domain alone
-  while the core runs, which is the test that this survivor asks for.
+  uses that state to disarm and drop its acknowledge. The bench's ``ring_reset`` run resets the ring
+  domain alone, yet no run shows a difference at the ports; the cause has not been traced.
 
 2. Power and IR drop
 ====================
