@@ -12,6 +12,7 @@
     "rtl/rxdll_commit_queue.sv",
     "rtl/rxdll_core_registers.sv",
     "rtl/rxdll_credit.sv",
+    "rtl/rxdll_credit_decode.sv",
     "rtl/rxdll_framing.sv",
     "rtl/rxdll_lcrc_combine.sv",
     "rtl/rxdll_port.sv",

@@ -17,6 +17,7 @@ module rxdll
   input  logic [DWS-1:0]              pcs_start,
   input  logic [DWS-1:0]              pcs_end,
   input  logic [DWS-1:0]              pcs_nullify,
+  input  logic [DWS-1:0]              pcs_abort,
 
   // Reader, east edge
   output logic                        rd_valid,
@@ -30,8 +31,8 @@ module rxdll
   output logic                        tx_acknak_nak,
   output logic [11:0]                 tx_acknak_seq,
   output logic                        tx_credit_valid,
-  output logic [6:0]                  tx_credit_lines,
   output logic [6:0]                  tx_credit_headers,
+  output logic [10:0]                 tx_credit_data,
 
   // Register ring, south edge
   input  logic [3:0]                  ring_node_id,
@@ -105,6 +106,7 @@ module rxdll
   logic [2:0]                   count_nullified;
   logic [2:0]                   count_checker_overflows;
   logic [2:0]                   count_hold_drops;
+  logic [2:0]                   count_aborted;
   logic                         set_overflow;
   logic                         set_header_overflow;
   logic                         buffer_empty;
@@ -406,6 +408,7 @@ module rxdll
     .pcs_start               (pcs_start),
     .pcs_end                 (pcs_end),
     .pcs_nullify             (pcs_nullify),
+    .pcs_abort               (pcs_abort),
     .lcrc_term               (lcrc_term),
     .rel                     (rel),
     .wr_en_even              (wr_en_even),
@@ -433,6 +436,7 @@ module rxdll
     .count_nullified         (count_nullified),
     .count_checker_overflows (count_checker_overflows),
     .count_hold_drops        (count_hold_drops),
+    .count_aborted           (count_aborted),
     .set_overflow            (set_overflow)
   );
 
@@ -475,8 +479,8 @@ module rxdll
     .rd_end              (rd_end),
     .rel                 (rel),
     .tx_credit_valid     (tx_credit_valid),
-    .tx_credit_lines     (tx_credit_lines),
     .tx_credit_headers   (tx_credit_headers),
+    .tx_credit_data      (tx_credit_data),
     .buffer_empty        (buffer_empty),
     .set_header_overflow (set_header_overflow)
   );
@@ -521,6 +525,7 @@ module rxdll
     .count_nullified         (count_nullified),
     .count_checker_overflows (count_checker_overflows),
     .count_hold_drops        (count_hold_drops),
+    .count_aborted           (count_aborted),
     .set_overflow            (set_overflow),
     .set_header_overflow     (set_header_overflow),
     .next_rcv_seq            (next_rcv_seq),

@@ -13,6 +13,7 @@ module rxdll_check
   input  logic [DWS-1:0]                  pcs_start,
   input  logic [DWS-1:0]                  pcs_end,
   input  logic [DWS-1:0]                  pcs_nullify,
+  input  logic [DWS-1:0]                  pcs_abort,
   input  logic [BANKS*CHECKERS*32-1:0]    lcrc_term,
   input  logic [PTR_W-1:0]                rel,
 
@@ -41,6 +42,7 @@ module rxdll_check
   output logic [2:0]                      count_sequence_errors,
   output logic [2:0]                      count_duplicates,
   output logic [2:0]                      count_nullified,
+  output logic [2:0]                      count_aborted,
   output logic [2:0]                      count_checker_overflows,
   output logic [2:0]                      count_hold_drops,
   output logic                            set_overflow
@@ -52,16 +54,17 @@ module rxdll_check
 
   logic                     segment_valid;
   logic                     segment_carried;
-  logic                     segment_holds_tlp;
   logic [CHECKERS-1:0]      segment_active;
   logic [CHECKERS-1:0]      segment_ends;
   logic [CHECKERS-1:0]      segment_nullified;
+  logic [CHECKERS-1:0]      segment_aborted;
   logic [CHECKERS-1:0]      segment_continues;
   logic [CHECKERS*4-1:0]    segment_first_dw;
   logic [CHECKERS*4-1:0]    segment_last_dw;
   logic [CHECKERS*12-1:0]   segment_sequence;
   logic [2:0]               overflow_ends;
   logic [DWS-1:0]           overflow_nullified;
+  logic [DWS-1:0]           overflow_aborted;
   logic                     open_after;
   logic                     open_new;
   logic                     open_overflow;
@@ -76,18 +79,20 @@ module rxdll_check
     .pcs_start          (pcs_start),
     .pcs_end            (pcs_end),
     .pcs_nullify        (pcs_nullify),
+    .pcs_abort          (pcs_abort),
     .segment_valid      (segment_valid),
     .segment_carried    (segment_carried),
-    .segment_holds_tlp  (segment_holds_tlp),
     .segment_active     (segment_active),
     .segment_ends       (segment_ends),
     .segment_nullified  (segment_nullified),
+    .segment_aborted    (segment_aborted),
     .segment_continues  (segment_continues),
     .segment_first_dw   (segment_first_dw),
     .segment_last_dw    (segment_last_dw),
     .segment_sequence   (segment_sequence),
     .overflow_ends      (overflow_ends),
     .overflow_nullified (overflow_nullified),
+    .overflow_aborted   (overflow_aborted),
     .open_after         (open_after),
     .open_new           (open_new),
     .open_overflow      (open_overflow),
@@ -123,7 +128,6 @@ module rxdll_check
   logic                     verdict_hold;
   logic                     verdict_rewind;
   logic                     verdict_carried;
-  logic                     verdict_holds_tlp;
   logic [CHECKERS-1:0]      verdict_accept;
   logic [CHECKERS*4-1:0]    verdict_first_dw;
   logic [CHECKERS*4-1:0]    verdict_last_dw;
@@ -138,16 +142,17 @@ module rxdll_check
     .reset_n                 (reset_n),
     .segment_valid           (segment_valid),
     .segment_carried         (segment_carried),
-    .segment_holds_tlp       (segment_holds_tlp),
     .segment_active          (segment_active),
     .segment_ends            (segment_ends),
     .segment_nullified       (segment_nullified),
+    .segment_aborted         (segment_aborted),
     .segment_continues       (segment_continues),
     .segment_first_dw        (segment_first_dw),
     .segment_last_dw         (segment_last_dw),
     .segment_sequence        (segment_sequence),
     .overflow_ends           (overflow_ends),
     .overflow_nullified      (overflow_nullified),
+    .overflow_aborted        (overflow_aborted),
     .open_after              (open_after),
     .open_new                (open_new),
     .open_overflow           (open_overflow),
@@ -163,7 +168,6 @@ module rxdll_check
     .verdict_hold            (verdict_hold),
     .verdict_rewind          (verdict_rewind),
     .verdict_carried         (verdict_carried),
-    .verdict_holds_tlp       (verdict_holds_tlp),
     .verdict_accept          (verdict_accept),
     .verdict_first_dw        (verdict_first_dw),
     .verdict_last_dw         (verdict_last_dw),
@@ -182,6 +186,7 @@ module rxdll_check
     .count_sequence_errors   (count_sequence_errors),
     .count_duplicates        (count_duplicates),
     .count_nullified         (count_nullified),
+    .count_aborted           (count_aborted),
     .count_checker_overflows (count_checker_overflows),
     .count_hold_drops        (count_hold_drops),
     .set_overflow            (set_overflow)
@@ -198,7 +203,6 @@ module rxdll_check
     .verdict_hold          (verdict_hold),
     .verdict_rewind        (verdict_rewind),
     .verdict_carried       (verdict_carried),
-    .verdict_holds_tlp     (verdict_holds_tlp),
     .verdict_accept        (verdict_accept),
     .verdict_first_dw      (verdict_first_dw),
     .verdict_last_dw       (verdict_last_dw),
@@ -227,15 +231,15 @@ module rxdll_check
   // ==========================================================================
 
   // Judged at edge 5 from the beat's cycle 0. A beat is exempt when reset reached it at edges 1 to 4,
-  // when the full condition held in its cycle 3, or when it holds no TLP DW. Whether it opens inside
-  // a TLP is read from the open-TLP record, which the previous valid beat set at its edge 5.
+  // when the full condition held in its cycle 3, or when it keeps nothing: no TLP accepted in it and
+  // none left open after it, as its verdict registered at edge 4 says.
   property beat_written_at_edge5;
     @(posedge core_clk)
       ($past(pcs_valid && reset_n, 4)
        && $past(reset_n, 3)
        && $past(reset_n, 2)
        && $past(reset_n && (PTR_W'(wp - rel) < PTR_W'(LINES - 1)), 1)
-       && ($past((|pcs_start) || (|pcs_end), 4) || open_valid))
+       && ((|verdict_accept) || verdict_open_after))
       |-> (wr_en_even || wr_en_odd);
   endproperty
 

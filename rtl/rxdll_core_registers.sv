@@ -20,6 +20,7 @@ module rxdll_core_registers (
   input  logic [2:0]  count_nullified,
   input  logic [2:0]  count_checker_overflows,
   input  logic [2:0]  count_hold_drops,
+  input  logic [2:0]  count_aborted,
   input  logic        set_overflow,
   input  logic        set_header_overflow,
   input  logic [11:0] next_rcv_seq,
@@ -33,7 +34,7 @@ module rxdll_core_registers (
   localparam logic [7:0] STATUS_ADDRESS       = 8'h02;
   localparam logic [7:0] NEXT_RCV_SEQ_ADDRESS = 8'h03;
   localparam logic [7:0] COUNTER_ADDRESS      = 8'h04;
-  localparam int         COUNTERS             = 7;
+  localparam int         COUNTERS             = 8;
 
   logic        request_seen;
   logic        access_armed;
@@ -129,6 +130,7 @@ module rxdll_core_registers (
   assign counter_event[4] = count_nullified;
   assign counter_event[5] = count_checker_overflows;
   assign counter_event[6] = count_hold_drops;
+  assign counter_event[7] = count_aborted;
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < COUNTERS; i++) begin

@@ -13,19 +13,21 @@ module rxdll_framing
   input  logic [DWS-1:0]            pcs_start,
   input  logic [DWS-1:0]            pcs_end,
   input  logic [DWS-1:0]            pcs_nullify,
+  input  logic [DWS-1:0]            pcs_abort,
 
   output logic                      segment_valid,
   output logic                      segment_carried,
-  output logic                      segment_holds_tlp,
   output logic [CHECKERS-1:0]       segment_active,
   output logic [CHECKERS-1:0]       segment_ends,
   output logic [CHECKERS-1:0]       segment_nullified,
+  output logic [CHECKERS-1:0]       segment_aborted,
   output logic [CHECKERS-1:0]       segment_continues,
   output logic [CHECKERS*4-1:0]     segment_first_dw,
   output logic [CHECKERS*4-1:0]     segment_last_dw,
   output logic [CHECKERS*12-1:0]    segment_sequence,
   output logic [2:0]                overflow_ends,
   output logic [DWS-1:0]            overflow_nullified,
+  output logic [DWS-1:0]            overflow_aborted,
   output logic                      open_after,
   output logic                      open_new,
   output logic                      open_overflow,
@@ -41,6 +43,7 @@ module rxdll_framing
   logic [DWS-1:0]         start_1;
   logic [DWS-1:0]         end_1;
   logic [DWS-1:0]         nullify_1;
+  logic [DWS-1:0]         abort_1;
   logic [DWS-1:0][10:0]   length_1;
   logic [DWS-1:0][11:0]   sequence_1;
 
@@ -56,6 +59,7 @@ module rxdll_framing
     start_1   <= pcs_start;
     end_1     <= pcs_end;
     nullify_1 <= pcs_nullify;
+    abort_1   <= pcs_abort;
     for (int i = 0; i < DWS; i++) begin
       length_1[i]   <= stp_length(pcs_data[32*i +: 32]);
       sequence_1[i] <= stp_sequence(pcs_data[32*i +: 32]);
@@ -182,33 +186,40 @@ module rxdll_framing
   // Selecting by marker count keeps these fields off the decoder's outputs.
   logic [CHECKERS-1:0][11:0]  start_sequence;
   logic [CHECKERS-1:0]        end_nullify;
+  logic [CHECKERS-1:0]        end_abort;
   logic [DWS-1:0]             overflow_nullify_mask;
+  logic [DWS-1:0]             overflow_abort_mask;
 
   always_comb begin
     for (int n = 0; n < CHECKERS; n++) begin
       start_sequence[n] = 12'd0;
       end_nullify[n]    = 1'b0;
+      end_abort[n]      = 1'b0;
       for (int p = 0; p < DWS; p++) begin
         if (start_numbered[n][p]) begin
           start_sequence[n] = start_sequence[n] | sequence_1[p];
         end
         if (end_numbered[n][p]) begin
           end_nullify[n] = end_nullify[n] | nullify_1[p];
+          end_abort[n]   = end_abort[n] | abort_1[p];
         end
       end
     end
     for (int p = 0; p < DWS; p++) begin
       overflow_nullify_mask[p] = end_beyond[p] & nullify_1[p];
+      overflow_abort_mask[p]   = end_beyond[p] & abort_1[p] & ~nullify_1[p];
     end
   end
 
   logic [CHECKERS-1:0]       nullified;
+  logic [CHECKERS-1:0]       aborted;
   logic [CHECKERS-1:0]       continues;
   logic [CHECKERS*12-1:0]    sequence_number;
 
   always_comb begin
     for (int c = 0; c < CHECKERS; c++) begin
       nullified[c] = valid_1 & end_nullify[c];
+      aborted[c]   = valid_1 & end_abort[c] & ~end_nullify[c];
       continues[c] = active[c] & ~ends[c];
       if (!carry) begin
         sequence_number[c*12 +: 12] = start_sequence[c];
@@ -223,11 +234,6 @@ module rxdll_framing
   logic opens;
 
   assign opens = valid_1 & carry_out & (|start_1);
-
-  // A beat holds a TLP DW when it opens inside a TLP or carries a marker
-  logic holds_tlp;
-
-  assign holds_tlp = carry | (|start_1) | (|end_1);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -247,16 +253,17 @@ module rxdll_framing
 
   always_ff @(posedge core_clk) begin
     segment_carried    <= valid_1 & carry;
-    segment_holds_tlp  <= holds_tlp;
     segment_active     <= active;
     segment_ends       <= ends;
     segment_nullified  <= nullified;
+    segment_aborted    <= aborted;
     segment_continues  <= continues;
     segment_first_dw   <= first_dw;
     segment_last_dw    <= last_dw;
     segment_sequence   <= sequence_number;
     overflow_ends      <= overflow_end_count;
     overflow_nullified <= overflow_nullify_mask;
+    overflow_aborted   <= overflow_abort_mask;
     open_after         <= valid_1 & carry_out;
     open_new           <= opens;
     open_overflow      <= decode_overflow_open;

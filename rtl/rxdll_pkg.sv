@@ -12,7 +12,7 @@ package rxdll_pkg;
   localparam int LINE_W           = 9;
   localparam int PTR_W            = 10;
   localparam int SRAM_ADDR_W      = 8;
-  localparam int COMMIT_DEPTH     = 64;
+  localparam int COMMIT_DEPTH     = 128;
   localparam int DW_ADDR_W        = 13;
   localparam int STAGE_SLOTS      = 4;
   localparam int SEG_W            = $clog2(CHECKERS + 1);

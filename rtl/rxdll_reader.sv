@@ -42,8 +42,8 @@ module rxdll_reader
   output logic [DWS-1:0]                rd_end,
   output logic [PTR_W-1:0]              rel,
   output logic                          tx_credit_valid,
-  output logic [6:0]                    tx_credit_lines,
   output logic [6:0]                    tx_credit_headers,
+  output logic [10:0]                   tx_credit_data,
   output logic                          buffer_empty,
   output logic                          set_header_overflow
 );
@@ -125,14 +125,38 @@ module rxdll_reader
     .occupancy   (occupancy)
   );
 
+  // Fmt data bit and Length of every DW, for the header DWs among them
+  logic [DWS-1:0]    line_has_data;
+  logic [DWS*10-1:0] line_length;
+  logic [10:0]       freed_data;
+
+  always_comb begin
+    for (int i = 0; i < DWS; i++) begin
+      line_has_data[i]      = rd_column[32*i + 6];
+      line_length[10*i +: 10] = {rd_column[32*i + 16 +: 2], rd_column[32*i + 24 +: 8]};
+    end
+  end
+
+  rxdll_credit_decode u_credit_decode (
+    .core_clk      (core_clk),
+    .reset_n       (reset_n),
+    .line_valid    (present),
+    .line_has_data (line_has_data),
+    .line_length   (line_length),
+    .line_start    (present_start),
+    .line_end      (present_end),
+    .freed_data    (freed_data)
+  );
+
   rxdll_credit u_credit (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
     .freed_line        (retire),
     .freed_headers     (pop),
+    .freed_data        (freed_data),
     .tx_credit_valid   (tx_credit_valid),
-    .tx_credit_lines   (tx_credit_lines),
-    .tx_credit_headers (tx_credit_headers)
+    .tx_credit_headers (tx_credit_headers),
+    .tx_credit_data    (tx_credit_data)
   );
 
   assign buffer_empty = rel == wp;

@@ -10,16 +10,17 @@ module rxdll_verdict
 
   input  logic                      segment_valid,
   input  logic                      segment_carried,
-  input  logic                      segment_holds_tlp,
   input  logic [CHECKERS-1:0]       segment_active,
   input  logic [CHECKERS-1:0]       segment_ends,
   input  logic [CHECKERS-1:0]       segment_nullified,
+  input  logic [CHECKERS-1:0]       segment_aborted,
   input  logic [CHECKERS-1:0]       segment_continues,
   input  logic [CHECKERS*4-1:0]     segment_first_dw,
   input  logic [CHECKERS*4-1:0]     segment_last_dw,
   input  logic [CHECKERS*12-1:0]    segment_sequence,
   input  logic [2:0]                overflow_ends,
   input  logic [DWS-1:0]            overflow_nullified,
+  input  logic [DWS-1:0]            overflow_aborted,
   input  logic                      open_after,
   input  logic                      open_new,
   input  logic                      open_overflow,
@@ -38,7 +39,6 @@ module rxdll_verdict
   output logic                      verdict_hold,
   output logic                      verdict_rewind,
   output logic                      verdict_carried,
-  output logic                      verdict_holds_tlp,
   output logic [CHECKERS-1:0]       verdict_accept,
   output logic [CHECKERS*4-1:0]     verdict_first_dw,
   output logic [CHECKERS*4-1:0]     verdict_last_dw,
@@ -58,6 +58,7 @@ module rxdll_verdict
   output logic [2:0]                count_sequence_errors,
   output logic [2:0]                count_duplicates,
   output logic [2:0]                count_nullified,
+  output logic [2:0]                count_aborted,
   output logic [2:0]                count_checker_overflows,
   output logic [2:0]                count_hold_drops,
   output logic                      set_overflow
@@ -67,27 +68,31 @@ module rxdll_verdict
   // Edge 3: segment control
   // ==========================================================================
 
-  logic                      check_holds_tlp;
   logic [CHECKERS-1:0]       check_ends;
   logic [CHECKERS-1:0]       check_nullified;
+  logic [CHECKERS-1:0]       check_aborted;
   logic [CHECKERS*4-1:0]     check_first_dw;
   logic [CHECKERS*4-1:0]     check_last_dw;
   logic [CHECKERS*12-1:0]    check_sequence;
   logic [2:0]                check_overflow_failed;
   logic [2:0]                check_overflow_nullified;
+  logic [2:0]                check_overflow_aborted;
   logic                      check_open_after;
   logic                      check_open_new;
   logic                      check_open_overflow;
   logic [3:0]                check_open_first_dw;
   logic [7:0]                check_open_span;
 
-  // Nullified ends beyond the last checker
+  // Nullified and cut-off ends beyond the last checker
   logic [2:0] nullified_count;
+  logic [2:0] aborted_count;
 
   always_comb begin
     nullified_count = 3'd0;
+    aborted_count   = 3'd0;
     for (int p = 0; p < DWS; p++) begin
       nullified_count = nullified_count + {2'd0, overflow_nullified[p]};
+      aborted_count   = aborted_count + {2'd0, overflow_aborted[p]};
     end
   end
 
@@ -106,15 +111,16 @@ module rxdll_verdict
 
   always_ff @(posedge core_clk) begin
     check_carried            <= segment_carried;
-    check_holds_tlp          <= segment_holds_tlp;
     check_ends               <= segment_ends & segment_active;
     check_nullified          <= segment_nullified;
+    check_aborted            <= segment_aborted;
     check_continues          <= segment_continues;
     check_first_dw           <= segment_first_dw;
     check_last_dw            <= segment_last_dw;
     check_sequence           <= segment_sequence;
     check_overflow_failed    <= overflow_ends - nullified_count;
     check_overflow_nullified <= nullified_count;
+    check_overflow_aborted   <= aborted_count;
     check_open_after         <= open_after;
     check_open_new           <= open_new;
     check_open_overflow      <= open_overflow;
@@ -193,7 +199,9 @@ module rxdll_verdict
     for (int c = 0; c < CHECKERS; c++) begin
       failed = 1'b0;
       if (check_valid && check_ends[c] && !check_nullified[c]) begin
-        if (c == 0 && check_carried && carried_overflow) begin
+        if (check_aborted[c]) begin
+          failed = 1'b1;
+        end else if (c == 0 && check_carried && carried_overflow) begin
           failed = 1'b1;
         end else if (c == 0 && check_carried && carried_held) begin
           flowing_hold_drops = flowing_hold_drops + 3'd1;
@@ -227,17 +235,21 @@ module rxdll_verdict
 
   // Discards that do not depend on the check
   logic [2:0] nullified;
+  logic [2:0] aborted;
   logic [2:0] checker_overflows;
   logic [2:0] discards;
 
   always_comb begin
     nullified         = check_overflow_nullified;
-    checker_overflows = check_overflow_failed;
+    aborted           = check_overflow_aborted;
+    checker_overflows = check_overflow_failed - check_overflow_aborted;
     discards          = 3'd0;
     for (int c = 0; c < CHECKERS; c++) begin
       if (check_valid && check_ends[c]) begin
         if (check_nullified[c]) begin
           nullified = nullified + 3'd1;
+        end else if (check_aborted[c]) begin
+          aborted = aborted + 3'd1;
         end else if (c == 0 && check_carried && carried_overflow) begin
           checker_overflows = checker_overflows + 3'd1;
         end else begin
@@ -261,8 +273,8 @@ module rxdll_verdict
     if (hold) begin
       accept          = '0;
       accepted        = '0;
-      nak_next        = nak_scheduled | (discards != 3'd0) | (checker_overflows != 3'd0);
-      request         = ~nak_scheduled & ((discards != 3'd0) | (checker_overflows != 3'd0));
+      nak_next        = nak_scheduled | (discards != 3'd0) | (checker_overflows != 3'd0) | (aborted != 3'd0);
+      request         = ~nak_scheduled & ((discards != 3'd0) | (checker_overflows != 3'd0) | (aborted != 3'd0));
       lcrc_errors     = 3'd0;
       sequence_errors = 3'd0;
       duplicates      = 3'd0;
@@ -295,6 +307,7 @@ module rxdll_verdict
       count_sequence_errors   <= 3'd0;
       count_duplicates        <= 3'd0;
       count_nullified         <= 3'd0;
+      count_aborted           <= 3'd0;
       count_checker_overflows <= 3'd0;
       count_hold_drops        <= 3'd0;
       set_overflow            <= 1'b0;
@@ -309,6 +322,7 @@ module rxdll_verdict
       count_sequence_errors   <= sequence_errors;
       count_duplicates        <= duplicates;
       count_nullified         <= check_valid ? nullified : 3'd0;
+      count_aborted           <= check_valid ? aborted : 3'd0;
       count_checker_overflows <= check_valid ? checker_overflows : 3'd0;
       count_hold_drops        <= hold_drops;
       set_overflow            <= hold;
@@ -340,7 +354,6 @@ module rxdll_verdict
   always_ff @(posedge core_clk) begin
     verdict_hold          <= hold;
     verdict_carried       <= check_carried;
-    verdict_holds_tlp     <= check_holds_tlp;
     verdict_first_dw      <= check_first_dw;
     verdict_last_dw       <= check_last_dw;
     verdict_open_after    <= check_open_after;

@@ -12,7 +12,6 @@ module rxdll_write_control
   input  logic                            verdict_hold,
   input  logic                            verdict_rewind,
   input  logic                            verdict_carried,
-  input  logic                            verdict_holds_tlp,
   input  logic [CHECKERS-1:0]             verdict_accept,
   input  logic [CHECKERS*4-1:0]           verdict_first_dw,
   input  logic [CHECKERS*4-1:0]           verdict_last_dw,
@@ -51,12 +50,15 @@ module rxdll_write_control
 
   // A held beat is never written, not even at a rewind target. With the
   // buffer full that target can be the oldest line the reader still needs.
-  // A beat with no TLP DW is not written either, because its line would only
-  // retire, and a stream of such beats would keep a reader behind the writer
-  // from ever catching up.
+  // A beat that keeps nothing (no TLP accepted in it, none open after it)
+  // is not written either. Its line would only retire, and with the reader
+  // stalled a stream of such beats would fill the buffer.
+  logic keeps;
+
+  assign keeps         = (|verdict_accept) | verdict_open_after;
   assign write_pointer = verdict_rewind ? rewind_target : wp;
   assign write_line    = write_pointer[LINE_W-1:0];
-  assign write_enable  = verdict_valid & ~verdict_hold & verdict_holds_tlp;
+  assign write_enable  = verdict_valid & ~verdict_hold & keeps;
 
   assign wr_en_even = write_enable & ~write_line[0];
   assign wr_en_odd  = write_enable & write_line[0];
@@ -98,7 +100,7 @@ module rxdll_write_control
   logic [PTR_W-1:0] wp_next;
 
   always_comb begin
-    if (verdict_rewind && verdict_hold) begin
+    if (verdict_rewind && !write_enable) begin
       wp_next = rewind_target;
     end else if (verdict_rewind) begin
       wp_next = rewind_target_next;
