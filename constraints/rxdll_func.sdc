@@ -45,7 +45,7 @@ set ring [at_mean_arrival ring_clk]
 # core_clk: PCS, west edge
 # ----------------------------------------------------------------------------
 
-set pcs_inputs [get_ports {pcs_valid pcs_data[*] pcs_start[*] pcs_end[*] pcs_nullify[*]}]
+set pcs_inputs [get_ports {pcs_valid pcs_data[*] pcs_start[*] pcs_end[*] pcs_nullify[*] pcs_abort[*]}]
 set_input_delay {*}$core -max 355 $pcs_inputs
 set_input_delay {*}$core -min   0 $pcs_inputs
 
@@ -64,7 +64,7 @@ set_output_delay {*}$core -min   0 $reader_outputs
 # core_clk: transmit side, north edge
 # ----------------------------------------------------------------------------
 
-set transmit_outputs [get_ports {tx_acknak_valid tx_acknak_nak tx_acknak_seq[*] tx_credit_valid tx_credit_lines[*] tx_credit_headers[*]}]
+set transmit_outputs [get_ports {tx_acknak_valid tx_acknak_nak tx_acknak_seq[*] tx_credit_valid tx_credit_headers[*] tx_credit_data[*]}]
 set_output_delay {*}$core -max 400 $transmit_outputs
 set_output_delay {*}$core -min   0 $transmit_outputs
 

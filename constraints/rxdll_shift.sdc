@@ -47,8 +47,8 @@ set ring [at_mean_arrival ring_clk]
 
 # 40% of the period on each side. scan_in[24] and scan_out[24] belong to the
 # ring chain.
-set core_inputs  {core_rst_n scan_en test_mode pcs_valid pcs_data[*] pcs_start[*] pcs_end[*] pcs_nullify[*] rd_ready}
-set core_outputs {rd_valid rd_data[*] rd_start[*] rd_end[*] tx_acknak_valid tx_acknak_nak tx_acknak_seq[*] tx_credit_valid tx_credit_lines[*] tx_credit_headers[*]}
+set core_inputs  {core_rst_n scan_en test_mode pcs_valid pcs_data[*] pcs_start[*] pcs_end[*] pcs_nullify[*] pcs_abort[*] rd_ready}
+set core_outputs {rd_valid rd_data[*] rd_start[*] rd_end[*] tx_acknak_valid tx_acknak_nak tx_acknak_seq[*] tx_credit_valid tx_credit_headers[*] tx_credit_data[*]}
 for {set chain 0} {$chain < 24} {incr chain} {
   lappend core_inputs  "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"

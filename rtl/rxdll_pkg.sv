@@ -19,7 +19,7 @@ package rxdll_pkg;
 
   // Scan
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS  = 25;
+  localparam int TOP_SCAN_CHAINS  = 28;
 
   // LCRC: CRC-32, reflected form
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;

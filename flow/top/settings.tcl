@@ -27,7 +27,7 @@ set tap_distance          25
 set pin_layer_horizontal  M6
 set pin_layer_vertical    M7
 
-set beat_markers          {pcs_valid pcs_start* pcs_end* pcs_nullify*}
+set beat_markers          {pcs_valid pcs_start* pcs_end* pcs_nullify* pcs_abort*}
 set reader_controls       {rd_valid rd_ready rd_start* rd_end*}
 set north_pins            {tx_*}
 set south_pins            {core_rst_n ring_* scan_en test_mode scan_in* scan_out*}
