@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures ci signoff
+        early-top pictures bench-directed ci signoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -220,6 +220,24 @@ early-bank: $(BANK_DIR)/4_place.odb
 
 early-top: $(TOP_NETLIST)
 	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/early-top
+
+# The sign-off bench takes at most twelve runs, all listed in design.json.
+# These cases run on the same bench, built as the sign-off bench builds it.
+DIRECTED_CASES := rewind_staging reset_pulses
+DIRECTED_DIR   := $(BUILD)/bench/directed
+
+bench-directed:
+	@mkdir -p $(DIRECTED_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j $(THREADS) --top-module rxdll_tb \
+	  -Mdir $(DIRECTED_DIR)/obj -f tb/rxdll_tb.f > $(DIRECTED_DIR)/build.log 2>&1 || { tail -20 $(DIRECTED_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for case in $(DIRECTED_CASES); do \
+	  $(DIRECTED_DIR)/obj/Vrxdll_tb +test=$$case +period_ns=0.88888 > $(DIRECTED_DIR)/$$case.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(DIRECTED_DIR)/$$case.log && ! grep -q -E 'BENCH FAIL|%Error' $(DIRECTED_DIR)/$$case.log; then \
+	    echo "$$case: pass"; \
+	  else echo "$$case: FAIL, log in $(DIRECTED_DIR)/$$case.log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 CI_STEPS := test-model function-bank function-top four-state test-four-state place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \

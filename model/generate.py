@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from link_partner import LinkPartner
-from rxdll_model import COUNTERS, DWS, RxdllModel
+from rxdll_model import COUNTERS, DWS, LINES, PTR_MOD, RxdllModel, decode_segments
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -318,6 +318,179 @@ def case_gaps_random(model):
     return partner, {}
 
 
+# -----------------------------------------------------------------------------
+# Rewind with staged lines
+# -----------------------------------------------------------------------------
+
+# One rewind: W is accepted, then B repeats it from DW 0 of a line with a bad
+# LCRC, so that B's lines fill the staging window before its last beat. That
+# beat is written back at B's first line and also starts C, which commits in
+# c_beats beats, after a kept TLP K of kept DWs when kept is non-zero. With
+# lead lines of X between W and B, and rd_ready low from X's first beat for
+# lead + b_beats + stall cycles, older lines hold the head of the window.
+def rewind_group(b_beats, c_beats, b_end=5, kept=0, lead=0, stall=None):
+    b_length = DWS * (b_beats - 1) + b_end + 1
+    c_start = b_end + 1 + kept
+    if c_beats == 1:
+        c_length = DWS - c_start
+    else:
+        c_length = DWS - c_start + DWS * (c_beats - 2) + 10
+    script = [("align", 0), ("tlp", b_length, None), ("settle",), ("align", 0)]
+    if stall is not None:
+        script.append(("ready_low", lead + b_beats + stall))
+    if lead:
+        script += [("tlp", DWS * (lead - 1) + 8, None), ("align", 0)]
+    script.append(("dup", 1, "lcrc"))
+    if kept:
+        script.append(("tlp", kept, None))
+    script += [("tlp", c_length, None), ("align", 0), ("settle",)]
+    return script
+
+
+# Every DW of a kept TLP written over a stale line must differ from the DW it
+# replaces, or the data compare could not tell a stale line from a new one.
+def check_rewritten_lines(model, partner):
+    content = {}
+    stale = set()
+    pointer = 0
+    carry = False
+    for cycle, action, line in model.writes:
+        ctl, start, end, nullify, dws = partner.stim[cycle]
+        segments, carry_next = decode_segments(start, end, carry)
+        carry = carry_next
+        if action == "rewind":
+            stale.update((line + k) % PTR_MOD for k in range((pointer - line) % PTR_MOD))
+        if action in ("advance", "rewind"):
+            if line in stale:
+                for segment in segments:
+                    for dw in range(segment.first, segment.last + 1):
+                        if dws[dw] == content[line % LINES][dw]:
+                            raise RuntimeError(f"line {line} DW {dw} rewritten with its stale value")
+                stale.discard(line)
+            content[line % LINES] = dws
+            pointer = (line + 1) % PTR_MOD
+    if not any(action == "rewind" for _, action, _ in model.writes):
+        raise RuntimeError("no rewind in the case")
+
+
+def case_rewind_staging(model):
+    # B from DW 0 of line 10 for six beats, its last beat written back at
+    # line 10 and starting C, which ends in line 12
+    script = [("tlp", 60, None)] + rewind_group(6, 3)
+
+    # The same with the reader stalled until before the rewind, just after it,
+    # after C's commit and long after
+    for stall in (1, 5, 12, 30):
+        script += rewind_group(6, 3, stall=stall)
+
+    # B of 4 to 8 beats, C of 1 to 4 beats, with and without a kept TLP
+    # ending in the failing beat, the reader keeping up
+    ends = (5, 0, 9, 3, 7)
+    for b_beats in range(4, 9):
+        for c_beats in range(1, 5):
+            end = ends[(b_beats + c_beats) % len(ends)]
+            script += rewind_group(b_beats, c_beats, b_end=end)
+            script += rewind_group(b_beats, c_beats, b_end=min(end, 4), kept=5)
+
+    # Reader stalled, so that older lines keep the head at 0 to 4 lines
+    # before B's first line
+    for lead in range(1, 8):
+        script += rewind_group(6, 3, lead=lead, stall=12)
+        script += rewind_group(5, 2, b_end=2, kept=6, lead=lead, stall=4)
+    for b_beats in (4, 6, 8):
+        for c_beats in (1, 2, 4):
+            script += rewind_group(b_beats, c_beats, b_end=3, stall=8)
+    return LinkPartner(model, 13, script=script), {"cycle_limit": 12000, "check": check_rewritten_lines}
+
+
+# -----------------------------------------------------------------------------
+# Short core resets
+# -----------------------------------------------------------------------------
+
+# The bench's clocks, used to place each pulse against the ring_clk edges.
+# Stimulus cycle n starts at the core_clk edge (n + 8.5) periods after time 0
+# and its inputs change 50 ps later. ring_clk rises at 3.141 ns + k 10 ns.
+# The bench's 1 ps precision rounds the core half period to 444 ps.
+BENCH_CORE_PERIOD = 0.888
+BENCH_LEAD = 8.5
+BENCH_DRIVE_DELAY = 0.05
+BENCH_RING_PERIOD = 10.0
+BENCH_RING_PHASE = 3.141
+EDGE_MARGIN = 0.1
+PULSE_ROUND = 1000
+PULSE_TRAFFIC = 400
+
+# Width in core cycles, CONTROL writes before the pulse, access in flight
+# (none, read or write) and the ring edges between its acceptance and the
+# pin's fall, and where the pulse lies against the ring_clk edges:
+#   missed  no ring edge while the pin or the core reset is low
+#   seen    a ring edge samples the core reset
+#   inside  the request rises one or two core cycles after the pin falls,
+#           so the core half takes it in the first cycle of the reset
+#   after   the core half takes the request in the first cycle after it
+#   before  the core half takes the request in the cycle in which the pin
+#           falls, before the reset acts
+PULSE_PLANS = [
+    (width, writes, access, lead, place)
+    for width in (1, 2, 4, 5)
+    for writes, access, lead, place in ((1, "n", 0, "missed"), (2, "n", 0, "seen"),
+                                        (1, "w", 1, "inside"), (2, "r", 1, "inside"),
+                                        (3, "w", 2, "before"), (2, "r", 2, "before"),
+                                        (1, "w", 1, "after"), (2, "r", 1, "after"))
+] + [(17, 1, "n", 0, "seen"), (17, 2, "n", 0, "seen"), (17, 1, "w", 1, "inside"),
+     (17, 2, "r", 2, "before")]
+
+
+def core_edge(cycle):
+    return (cycle + BENCH_LEAD) * BENCH_CORE_PERIOD
+
+
+def ring_edge_after(time):
+    count = (time - BENCH_RING_PHASE) // BENCH_RING_PERIOD + 1
+    return BENCH_RING_PHASE + count * BENCH_RING_PERIOD
+
+
+def ring_edge_within(first, last):
+    return ring_edge_after(first) <= last
+
+
+def pulse_fits(low, width, place):
+    fall = core_edge(low) + BENCH_DRIVE_DELAY
+    margin = EDGE_MARGIN
+    if place == "missed":
+        return not ring_edge_within(fall - margin, core_edge(low + 3 + width) + margin)
+    if place == "seen":
+        return ring_edge_within(core_edge(low + 3) + margin, core_edge(low + 3 + width) - margin)
+    if place == "before":
+        request = ring_edge_after(fall) - BENCH_RING_PERIOD
+        return core_edge(low - 2) + margin <= request <= core_edge(low - 1) - margin
+    take = low + 1 if place == "inside" else low + width + 1
+    request = ring_edge_after(fall)
+    return core_edge(take) + margin <= request <= core_edge(take + 1) - margin
+
+
+def case_reset_pulses(model):
+    rng = random.Random(14)
+    script = []
+    pulses = []
+    options = {"cycle_limit": 40000, "ring_plan": []}
+    release = 8
+    for width, writes, access, lead, place in PULSE_PLANS:
+        script += [("wait_until", release + PULSE_TRAFFIC)]
+        script += [("tlp", rng.randint(18, 40), None) for _ in range(6)] + [("settle",)]
+        low = release + PULSE_ROUND
+        while not pulse_fits(low, width, place):
+            low += 1
+        pulses.append((low, low + width))
+        options["ring_plan"].append(f"{writes}{access}{lead}")
+        release = low + width
+    script += [("wait_until", release + PULSE_TRAFFIC)]
+    script += [("tlp", rng.randint(18, 40), None) for _ in range(6)] + [("settle",)]
+    partner = LinkPartner(model, 14, script=script)
+    partner.core_resets = pulses
+    return partner, options
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "lcrc_errors": case_lcrc_errors,
@@ -331,6 +504,8 @@ CASE_BUILDERS = {
     "ring_reset": case_ring_reset,
     "registers": case_registers,
     "gaps_random": case_gaps_random,
+    "rewind_staging": case_rewind_staging,
+    "reset_pulses": case_reset_pulses,
 }
 
 
@@ -344,6 +519,8 @@ def build_case(name, checkers=None):
     cycles = partner.run(options.get("cycle_limit", CYCLE_LIMIT))
     model.finish(IDLE_AFTER)
     problems = model.check_complete()
+    if "check" in options:
+        options["check"](model, partner)
     mode = "hold" if model.hold_risk else "exact"
     if mode == "exact" and problems:
         raise RuntimeError(f"{name}: " + "; ".join(problems))
@@ -373,6 +550,8 @@ def expect_text(model, options, cycles, mode, command):
     lines.append(f"X mode {mode}")
     if "figure" in options:
         lines.append(f"X figure {options['figure']}")
+    for plan in options.get("ring_plan", ()):
+        lines.append(f"X ring_plan {plan}")
     if mode == "hold":
         return "\n".join(lines) + "\n"
 

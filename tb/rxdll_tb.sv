@@ -164,6 +164,16 @@ module rxdll_tb;
   string        run_mode = "exact";
   string        figures_asked[$];
 
+  // One plan for each core reset after the first: CONTROL writes before it,
+  // the access in flight (n none, r read, w write) and the ring edges between
+  // that access's acceptance and the pin's fall
+  string        ring_plans[$];
+
+  // Edge times of the pulse runs come from the clock as simulated, because
+  // the time precision rounds each half period
+  real          cycle_zero_time = 0.0;
+  real          simulated_period = 0.0;
+
   logic [3:0]   stim_control[$];
   logic [15:0]  stim_start[$];
   logic [15:0]  stim_end[$];
@@ -326,6 +336,10 @@ module rxdll_tb;
             run_mode = words[2];
           end else if (ok && words[1] == "figure") begin
             figures_asked.push_back(words[2]);
+          end else if (ok && words[1] == "ring_plan") begin
+            ok = words[2].len() == 3 && words[2].getc(0) inside {"1", "2", "3"}
+                 && words[2].getc(1) inside {"n", "r", "w"} && words[2].getc(2) inside {"0", "1", "2"};
+            ring_plans.push_back(words[2]);
           end else begin
             ok = 1'b0;
           end
@@ -663,6 +677,8 @@ module rxdll_tb;
     forever begin
       @(posedge core_clk);
       cycle = cycle + 1;
+      if (cycle == 0) cycle_zero_time = $realtime;
+      if (cycle == 1) simulated_period = $realtime - cycle_zero_time;
       #(DRIVE_DELAY);
       drive_cycle(cycle);
       if (!traffic_done && cycle >= stim_control.size() + IDLE_CYCLES) begin
@@ -1137,6 +1153,192 @@ module rxdll_tb;
     else if (result !== CONTROL_RESET) fail($sformatf("ring: CONTROL %04h after the core reset", result));
   endtask
 
+  // ==========================================================================
+  // Short core resets
+  // ==========================================================================
+
+  logic [15:0] control_next = 16'h0020;
+  int          pulse_refused = 0;
+  int          pulse_old_value = 0;
+  int          pulse_late_write = 0;
+  int          pulse_unseen = 0;
+
+  function automatic real core_edge_time(input int n);
+    return cycle_zero_time + real'(n) * simulated_period;
+  endfunction
+
+  function automatic real ring_edge_after(input real moment);
+    return RING_PHASE + ($floor((moment - RING_PHASE) / RING_PERIOD) + 1.0) * RING_PERIOD;
+  endfunction
+
+  // Ring edges that can sample the core reset of pin window [low, high)
+  function automatic bit ring_sees_core_reset(input int low, input int high);
+    return ring_edge_after(core_edge_time(low + 3)) <= core_edge_time(high + 3);
+  endfunction
+
+  // A core-side access may be refused for a core reset only while the ring
+  // can still see that reset, up to its second edge after the reset ends
+  function automatic bit refusal_allowed(input int low, input int high, input real sampled);
+    return ring_sees_core_reset(low, high) && sampled <= ring_edge_after(core_edge_time(high + 3)) + RING_PERIOD;
+  endfunction
+
+  // CONTROL after a core reset
+  task automatic pulse_read_control(input int low, input int high, input logic [15:0] expected,
+                                    input logic [15:0] alternative, output logic [15:0] result);
+    bit  refused;
+    refused = 1'b1;
+    for (int k = 0; k < 4 && refused; k++) begin
+      real sampled;
+      sampled = ring_edge_after($realtime) + RING_PERIOD;
+      ring_access(1'b0, ADDR_CONTROL, 16'h0, result, refused);
+      if (refused && !refusal_allowed(low, high, sampled)) begin
+        fail($sformatf("ring: CONTROL read at %0.3f ns refused after the core reset of cycles %0d to %0d", sampled,
+                       low, high - 1));
+        return;
+      end
+    end
+    if (refused) fail($sformatf("ring: CONTROL still refused after the core reset at cycle %0d", low));
+    else if (result !== expected && result !== alternative) begin
+      fail($sformatf("ring: CONTROL %04h after the core reset at cycle %0d, expected %04h", result, low, expected));
+    end
+  endtask
+
+  task automatic pulse_round(input int index);
+    int          low;
+    int          high;
+    int          writes;
+    int          lead;
+    int          quiet_from;
+    byte         access;
+    bit          seen;
+    real         fall;
+    logic [15:0] written;
+    logic [15:0] sent;
+    logic [15:0] after;
+    logic [15:0] alternative;
+    logic [31:0] frames[$];
+    int          ids[$];
+    logic [31:0] answer;
+    string       outcome;
+    low = reset_low_from[index];
+    high = reset_high_from[index];
+    if (index > ring_plans.size()) begin
+      fail($sformatf("no ring plan for the core reset at cycle %0d", low));
+      return;
+    end
+    writes = int'(ring_plans[index - 1].getc(0)) - int'("0");
+    access = ring_plans[index - 1].getc(1);
+    lead = int'(ring_plans[index - 1].getc(2)) - int'("0");
+    fall = core_edge_time(low) + DRIVE_DELAY;
+    seen = ring_sees_core_reset(low, high);
+
+    // Writes of distinct values once the traffic and its ACKs are over,
+    // because CONTROL sets the ACK timing that the expected results assume
+    quiet_from = low;
+    while (quiet_from > 0 && !beat_valid(quiet_from)) quiet_from--;
+    ring_idle_until(quiet_from + 120, 60);
+    ring_expect(1'b0, ADDR_CONTROL, 16'h0, CONTROL_RESET, "CONTROL read before the writes");
+    written = CONTROL_RESET;
+    for (int k = 0; k < writes; k++) begin
+      written = control_next++;
+      ring_expect(1'b1, ADDR_CONTROL, written, written, "CONTROL write");
+    end
+    if (ring_edge_after($realtime) + real'(lead + 1) * RING_PERIOD >= fall) begin
+      fail($sformatf("ring writes ran into the core reset at cycle %0d", low));
+      return;
+    end
+
+    // Accesses over the pulse
+    alternative = CONTROL_RESET;
+    if (access == "n") begin
+
+      // Two requests in the first two ring cycles after the core domain
+      // leaves reset. The second is refused while the first is outstanding,
+      // else only for the reset as above.
+      real         sampled;
+      logic [31:0] second;
+      outcome = "no access in flight";
+      ring_idle_until(low - 20, 60);
+      while (core_edge_time(high + 4) > $realtime + RING_PERIOD / 2.0) @(negedge ring_clk);
+      sampled = ring_edge_after($realtime) + RING_PERIOD;
+      frames.push_back(request_frame(1'b0, ADDR_CONTROL, 16'h0));
+      frames.push_back(request_frame(1'b0, ADDR_ACCEPTED, 16'h0));
+      ring_send(frames, ids);
+      ring_wait_answer(ids[0], answer);
+      ring_wait_answer(ids[1], second);
+      access_count += 2;
+      refused_count += int'(answer[25]) + int'(second[25]);
+      if ({answer[27:26], answer[24]} != 3'b100 || {second[27:26], second[24]} != 3'b100) begin
+        fail($sformatf("ring cycle %0d: malformed answers %08h and %08h", ring_cycle, answer, second));
+      end
+      if (answer[25] && !refusal_allowed(low, high, sampled)) begin
+        fail($sformatf("ring: CONTROL read in the first ring cycle after the core reset at cycle %0d refused", low));
+      end else if (!answer[25] && answer[15:0] !== CONTROL_RESET) begin
+        fail($sformatf("ring: CONTROL %04h in the first ring cycle after the core reset at cycle %0d", answer[15:0], low));
+      end
+      if (!answer[25] && !second[25]) begin
+        fail("ring: second request served while the first was outstanding");
+      end else if (answer[25] && second[25] && !refusal_allowed(low, high, sampled + RING_PERIOD)) begin
+        fail($sformatf("ring: read in the second ring cycle after the core reset at cycle %0d refused", low));
+      end else if (!second[25] && second[15:0] !== 16'h0) begin
+        fail($sformatf("ring: ACCEPTED %04h before any traffic after the core reset at cycle %0d", second[15:0], low));
+      end
+      pulse_read_control(low, high, CONTROL_RESET, CONTROL_RESET, after);
+    end else begin
+
+      // Access accepted lead ring edges before the pin falls
+      ring_idle_until(low - 80, 60);
+      while (fall > $realtime + (real'(lead) + 1.5) * RING_PERIOD) @(negedge ring_clk);
+      sent = control_next++;
+      frames.push_back(request_frame(access == "w", ADDR_CONTROL, sent));
+      ring_send(frames, ids);
+      ring_wait_answer(ids[0], answer);
+      access_count++;
+      refused_count += int'(answer[25]);
+      if (answer[27:26] != {1'b1, access == "w"} || answer[24] !== 1'b0) begin
+        fail($sformatf("ring cycle %0d: malformed answer %08h", ring_cycle, answer));
+      end
+      if (answer[25]) begin
+        outcome = (access == "w") ? "write in flight refused" : "read in flight refused";
+        pulse_refused++;
+      end else if (access == "w") begin
+        outcome = "write in flight served";
+        alternative = sent;
+        if (answer[15:0] !== sent) fail($sformatf("ring: write in flight answered with %04h, sent %04h", answer[15:0], sent));
+      end else begin
+        outcome = $sformatf("read in flight served %04h", answer[15:0]);
+        if (answer[15:0] === written && written !== CONTROL_RESET) pulse_old_value++;
+        if (answer[15:0] !== written && answer[15:0] !== CONTROL_RESET) begin
+          fail($sformatf("ring: CONTROL read in flight over the core reset at cycle %0d gave %04h", low, answer[15:0]));
+        end
+      end
+      while (core_edge_time(high + 4) > $realtime + RING_PERIOD / 2.0) @(negedge ring_clk);
+      pulse_read_control(low, high, CONTROL_RESET, alternative, after);
+      if (after === sent && alternative === sent) begin
+        pulse_late_write++;
+        ring_expect(1'b1, ADDR_CONTROL, CONTROL_RESET, CONTROL_RESET, "CONTROL write back to its reset value");
+      end
+    end
+    if (!seen && high - low <= 5) pulse_unseen++;
+    if (!seen) outcome = {outcome, ", unseen by the ring"};
+    else outcome = {outcome, ", seen by the ring"};
+    $display("PULSE %0d: core_rst_n low in cycles %0d to %0d (%0.2f ns), %0d writes, %s, CONTROL %04h after",
+             index, low, high - 1, real'(high - low) * core_period, writes, outcome, after);
+  endtask
+
+  // The run must reach each outcome that it is built for
+  task automatic check_pulses();
+    if (ring_plans.size() != reset_high_from.size() - 1) begin
+      fail($sformatf("%0d ring plans for %0d core resets", ring_plans.size(), reset_high_from.size() - 1));
+    end
+    if (pulse_unseen == 0) fail("no short core reset went unseen by the ring");
+    if (pulse_refused == 0) fail("no access in flight was refused");
+    if (pulse_old_value == 0) fail("no read in flight returned the value written before the reset");
+    if (pulse_late_write == 0) fail("no write in flight landed after the reset");
+    $display("PULSES %0d unseen by the ring, %0d refused in flight, %0d old values, %0d late writes", pulse_unseen,
+             pulse_refused, pulse_old_value, pulse_late_write);
+  endtask
+
   task automatic register_round();
     logic [31:0] frames[$];
     int          ids[$];
@@ -1207,8 +1409,12 @@ module rxdll_tb;
         ring_index++;
         reset_rounds++;
       end else begin
-        ring_idle_until(reset_low_from[core_index] - 300, 60);
-        core_reset_round(core_index);
+        if (ring_plans.size() > 0) begin
+          pulse_round(core_index);
+        end else begin
+          ring_idle_until(reset_low_from[core_index] - 300, 60);
+          core_reset_round(core_index);
+        end
         core_index++;
         reset_rounds++;
       end
@@ -1260,6 +1466,7 @@ module rxdll_tb;
       fail($sformatf("%0d headers returned for %0d TLPs delivered", credit_headers, epoch_delivered));
     end
     if (pass_count == 0) fail("no ring frame passed through");
+    if (ring_plans.size() > 0) check_pulses();
 
     $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
              latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
