@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from link_partner import LinkPartner
-from rxdll_model import COUNTERS, DWS, RxdllModel
+from rxdll_model import ACCEPTED, COUNTERS, DWS, LINES, RxdllModel
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -21,6 +21,24 @@ FULL_AGAIN_FROM = 2200
 FULL_AGAIN_TLPS = 60
 FULL_AGAIN_UNTIL = 2800
 FULL_AGAIN_REPLAY = 3350
+
+# Credit account of the link partner: headers, data credits and the loop in
+# cycles from a return at the port to the partner's use of it (128 cycles is
+# 114 ns). The recommended advertisement needs 2.375 x 128 + 560 / 4 = 444
+# lines, the most that the buffer can give.
+HEADER_CREDITS = 128
+DATA_CREDITS = 560
+CREDIT_LOOP = 128
+
+# The reader bound's delay where it times the credit returns: the bound then
+# retires a line a cycle after the design does when the reader keeps up
+ACCOUNT_READER_DELAY = 2
+
+# Valid beats that keep nothing while the reader is stalled, and the
+# committed lines before them: the port register and skid take three, so the
+# fourth stays in the buffer and stops the reader
+DISCARD_BEATS = 600
+STALLED_LINES = 4
 
 
 # -----------------------------------------------------------------------------
@@ -70,9 +88,122 @@ def random_gaps(seed, chance):
 # Cases
 # -----------------------------------------------------------------------------
 
+def credit_account(model, headers=HEADER_CREDITS, data=DATA_CREDITS, loop=CREDIT_LOOP):
+    model.bound.delay = ACCOUNT_READER_DELAY
+    model.header_margin = 0
+    return headers, data, loop
+
+
 def case_workload(model):
     script = [("tlp", 18, None)] * 2400
-    return LinkPartner(model, 1, script=script), {"figure": "beats_per_cycle"}
+    account = credit_account(model)
+    partner = LinkPartner(model, 1, script=script, account=account)
+    return partner, {"figure": "beats_per_cycle", "account": account}
+
+
+# Memory reads alone in their beats free a line each and no data credit. 4 KB
+# writes then meet a stalled reader and wait for their data credits.
+def case_credit_account(model):
+    script = []
+    for group in range(8):
+        framed = 5 + group % 2
+        script += [("align", (3 * group) % (DWS - framed + 1))]
+        for _ in range(64):
+            script += [("tlp", framed, None), ("align", (3 * group) % (DWS - framed + 1))]
+    script += [("align", 0), ("ready_low", 400)]
+    script += [("tlp", 1030, None) for _ in range(8)]
+    script += [("tlp", 18, None) for _ in range(40)] + [("settle",)]
+    account = credit_account(model)
+    partner = LinkPartner(model, 15, script=script, account=account)
+    return partner, {"account": account, "cycle_limit": 6000, "no_hold": True}
+
+
+# A beat of TLPs that are all discarded, starting at DW 0 and ending with the
+# beat: short failed, nullified, duplicate and out-of-sequence TLPs, and
+# failed TLPs carried over two or three beats
+def discard_group(rng):
+    draw = rng.randrange(7)
+    if draw == 0:
+        items = [("bad", rng.randint(5, 16), 0, "lcrc")]
+    elif draw == 1:
+        items = [("tlp", rng.randint(5, 16), "nullify")]
+    elif draw == 2:
+        items = [("dup", rng.randint(1, 6), None)]
+    elif draw == 3:
+        items = [("bad", rng.randint(5, 16), 1, None)]
+    elif draw == 4:
+        items = [("bad", 5, 0, "lcrc"), ("tlp", 5, "nullify"), ("bad", 6, 2, None)]
+    elif draw == 5:
+        items = [("dup", 1, None), ("bad", rng.randint(5, 7), 0, "lcrc")]
+    else:
+        items = [("bad", rng.randint(17, 40), rng.randrange(2), "lcrc")]
+    return items + [("align", 0)]
+
+
+def case_stalled_discards(model):
+    rng = random.Random(13)
+    script = [("tlp", 18, None) for _ in range(6)] + [("settle",)]
+
+    # One committed line waits in the buffer through the discards
+    script += [("align", 0), ("ready_low", CYCLE_LIMIT)]
+    script += [("tlp", 12, None), ("align", 0)] * STALLED_LINES
+    # Each group would take a line of its own if it were stored
+    for _ in range(DISCARD_BEATS):
+        script += discard_group(rng)
+    script += [("set", "ready", lambda cycle: True)]
+    script += [("tlp", rng.randint(18, 40), None) for _ in range(24)] + [("settle",)]
+    partner = LinkPartner(model, 13, script=script)
+    return partner, {"no_hold": True, "check": check_stalled_discards}
+
+
+# Between the stalled line and the next accepted TLP every valid beat keeps
+# nothing, the reader stays stalled, and there are enough such beats
+def check_stalled_discards(model, partner):
+    accepted = [tlp for tlp in model.tlps if tlp.verdict == ACCEPTED]
+    stalled = accepted[5 + STALLED_LINES]
+    following = accepted[6 + STALLED_LINES]
+    first, last = stalled.end_cycle + 1, following.start_cycle - 1
+    valid = [cycle for cycle in range(first, last + 1) if partner.stim[cycle][0] & 1]
+    ready = [cycle for cycle in range(first, last + 1) if partner.stim[cycle][0] & 4]
+    kept = [tlp for tlp in model.tlps if first <= tlp.start_cycle <= last and tlp.accepted]
+    if len(valid) < DISCARD_BEATS or ready or kept:
+        raise RuntimeError(f"stalled_discards: {len(valid)} valid beats, rd_ready high in "
+                           f"{len(ready)} cycles, {len(kept)} TLPs kept while stalled")
+
+
+def case_cut_off(model):
+    rng = random.Random(14)
+    script = [("tlp", 18, None) for _ in range(6)] + [("settle",)]
+
+    # A's tail and B's start share a line and B is cut off after that beat,
+    # with the cut-off indication in the next beat and after a link outage
+    for gap in (0, 12):
+        script += [("align", 0), ("tlp", 20, None), ("cut", 40, 1, 5, gap), ("align", 0),
+                   ("settle",)]
+    script += [("align", 2), ("tlp", 9, None), ("cut", 24, 1, 9, 0), ("align", 0), ("settle",)]
+
+    # Cut-offs at several DWs of a beat of their own, and with a duplicate,
+    # TLPs out of sequence or the replay after them in the same beat
+    for start, beats, position in ((0, 1, 0), (3, 1, 15), (7, 2, 7), (11, 3, 3), (15, 1, 11),
+                                   (9, 2, 14), (1, 1, 1), (13, 2, 8)):
+        framed = beats * DWS - start + rng.randint(1, 30)
+        script += [("align", start), ("cut", framed, beats, position, 0), ("align", 0),
+                   ("settle",)]
+        if position < 11:
+            script += [("align", start), ("cut", framed, beats, position, 0), ("dup", 1, None),
+                       ("align", 0), ("settle",)]
+            script += [("align", start), ("cut", framed, beats, position, 0), ("tlp", 5, None),
+                       ("tlp", 18, None), ("settle",)]
+            script += [("tlp", 20, None), ("align", start), ("cut", framed, beats, position, 0),
+                       ("replay",), ("tlp", 18, None), ("settle",)]
+
+    # Cut-offs after a link outage and while NAK_SCHEDULED is set
+    script += [("align", 4), ("cut", 100, 3, 10, 30), ("tlp", 18, None), ("settle",)]
+    script += [("tlp", 24, "lcrc"), ("cut", 30, 2, 6, 0), ("tlp", 18, None), ("settle",)]
+    script += [("tlp", 20, "drop"), ("tlp", 18, None), ("cut", 50, 2, 2, 4), ("align", 0),
+               ("settle",)]
+    script += [("tlp", 18, None) for _ in range(6)] + [("settle",)]
+    return LinkPartner(model, 14, script=script), {"cycle_limit": 4000}
 
 
 def case_lcrc_errors(model):
@@ -247,7 +378,7 @@ def case_presentation(model):
 def case_buffer_full(model):
     stall_end = 1000
 
-    # 4 KB TLPs fill the lines long before the 64 commit queue entries
+    # 4 KB TLPs fill the lines long before the 128 commit queue entries
     script = [("tlp", 1026, None) for _ in range(10)]
     script += [("wait_until", 1700), ("replay_from", 6)]
     script += [("tlp", 18, None) for _ in range(40)] + [("tlp", 1026, None) for _ in range(2)]
@@ -331,6 +462,9 @@ CASE_BUILDERS = {
     "ring_reset": case_ring_reset,
     "registers": case_registers,
     "gaps_random": case_gaps_random,
+    "credit_account": case_credit_account,
+    "stalled_discards": case_stalled_discards,
+    "cut_off": case_cut_off,
 }
 
 
@@ -347,16 +481,23 @@ def build_case(name, checkers=None):
     mode = "hold" if model.hold_risk else "exact"
     if mode == "exact" and problems:
         raise RuntimeError(f"{name}: " + "; ".join(problems))
+
+    # A case made to show that no hold occurs is refused when one may occur
+    if options.get("no_hold") and mode == "hold":
+        raise RuntimeError(f"{name}: the reader bound reaches {model.bound.max_lines} lines "
+                           f"and {model.bound.max_headers} headers, so a hold may occur")
+    if "check" in options:
+        options["check"](model, partner)
     return model, partner, options, cycles, mode
 
 
 def stim_text(partner, command):
     lines = [f"# Generated by model/generate.py ({command}), do not edit"]
-    for ctl, start, end, nullify, dws in partner.stim:
+    for ctl, start, end, nullify, abort, dws in partner.stim:
         data = 0
         for position, dw in enumerate(dws):
             data |= dw << (32 * position)
-        lines.append(f"{ctl:x} {start:04x} {end:04x} {nullify:04x} {data:0128x}")
+        lines.append(f"{ctl:x} {start:04x} {end:04x} {nullify:04x} {abort:04x} {data:0128x}")
     return "\n".join(lines) + "\n"
 
 
@@ -373,6 +514,10 @@ def expect_text(model, options, cycles, mode, command):
     lines.append(f"X mode {mode}")
     if "figure" in options:
         lines.append(f"X figure {options['figure']}")
+    if "account" in options:
+        headers, data, loop = options["account"]
+        lines += [f"X header_credits {headers:x}", f"X data_credits {data:x}",
+                  f"X credit_loop {loop:x}"]
     if mode == "hold":
         return "\n".join(lines) + "\n"
 

@@ -5,7 +5,7 @@
 import random
 from collections import deque
 
-from rxdll_model import DWS, SEQ_MOD, lcrc_bytes, make_stp
+from rxdll_model import DWS, SEQ_MOD, data_credits, lcrc_bytes, make_stp
 
 INITIAL_CORE_RESET = 8
 INITIAL_RING_RESET = 40
@@ -24,24 +24,40 @@ def header_dw(fmt_type, length):
     return fmt_type | ((length >> 8) & 0x3) << 16 | (length & 0xFF) << 24
 
 
+# Memory reads for 5 and 6 framed DWs, memory writes with a 4-DW header above,
+# with an ECRC where the data would pass 4 KB
+def write_data(framed):
+    data = framed - 6
+    return (data - 1, True) if data > 1024 else (data, False)
+
+
+def first_header(framed):
+    if framed == 5:
+        return header_dw(0x00, 1)
+    if framed == 6:
+        return header_dw(0x20, 1)
+    data, digest = write_data(framed)
+    return header_dw(0x60, data % 1024) | int(digest) << 23
+
+
+def framed_credits(framed):
+    return data_credits(first_header(framed))
+
+
 def tlp_body(framed, rng):
-    count = framed - 2
     requester = rng.getrandbits(16)
     tag = rng.getrandbits(8)
     address = rng.getrandbits(62) << 2
-    if count == 3:
-        return [header_dw(0x00, 1), requester | tag << 16 | 0x0F << 24,
+    if framed == 5:
+        return [first_header(framed), requester | tag << 16 | 0x0F << 24,
                 address & 0xFFFFFFFC]
-    if count == 4:
-        return [header_dw(0x20, 1), requester | tag << 16 | 0x0F << 24,
+    if framed == 6:
+        return [first_header(framed), requester | tag << 16 | 0x0F << 24,
                 address >> 32, address & 0xFFFFFFFC]
-    data = count - 4
-    digest = data > 1024
-    if digest:
-        data -= 1
+    data, digest = write_data(framed)
     enables = 0xFF if data > 1 else 0x0F
-    header = [header_dw(0x60, data % 1024) | int(digest) << 23,
-              requester | tag << 16 | enables << 24, address >> 32, address & 0xFFFFFFFC]
+    header = [first_header(framed), requester | tag << 16 | enables << 24,
+              address >> 32, address & 0xFFFFFFFC]
     body = header + [rng.getrandbits(32) for _ in range(data)]
     return body + [rng.getrandbits(32)] if digest else body
 
@@ -55,6 +71,11 @@ class Packet:
     def framed(self):
         return len(self.body) + 2
 
+    @property
+    def data_credits(self):
+        return data_credits(self.body[0])
+
+    # Entries are (dw, start, end, nullify, abort), one a DW
     def frame(self, rng=None, corrupt=False, nullify=False):
         lcrc = lcrc_bytes(self.seq, self.body)
         dws = [make_stp(self.seq, self.framed)] + self.body + [lcrc]
@@ -63,9 +84,9 @@ class Packet:
         if corrupt:
             position = rng.randrange(1, len(dws))
             dws[position] ^= 1 << rng.randrange(32)
-        entries = [(dw, 0, 0, 0) for dw in dws]
-        entries[0] = (dws[0], 1, 0, 0)
-        entries[-1] = (dws[-1], 0, 1, int(nullify))
+        entries = [(dw, 0, 0, 0, 0) for dw in dws]
+        entries[0] = (dws[0], 1, 0, 0, 0)
+        entries[-1] = (dws[-1], 0, 1, int(nullify), 0)
         return entries
 
 
@@ -79,6 +100,11 @@ def in_window(later, earlier):
 
 # Items of a script:
 #   ("tlp", framed, fault)   fault None, "lcrc", "drop" or "nullify"
+#   ("cut", framed, beats, dw, gap)  a new TLP cut off after its beats-th
+#                            beat: gap cycles later the PCS ends it at DW dw
+#                            of a beat of don't-care DWs, with pcs_abort
+#   ("bad", framed, ahead, fault)  a TLP that is not kept and never replayed,
+#                            numbered NEXT_RCV_SEQ + ahead, fault None or "lcrc"
 #   ("dup", back, fault)     resend the accepted TLP NEXT_RCV_SEQ - back
 #   ("idle", count)          idle DWs
 #   ("align", position)      idle DWs up to that DW position
@@ -87,12 +113,19 @@ def in_window(later, earlier):
 #   ("reset_after_next", k, n)  core reset low for n cycles, from k cycles
 #                            after the next TLP ends
 #   ("replay_from", seq)     replay the buffer from seq on
+#   ("replay",)              replay the whole buffer now, as after a NAK
 #   ("ready_low", count)     rd_ready low for the next count cycles
 #   ("pause", count)         no valid beat for count cycles once the queue is sent
 #   ("set", name, value)     change a partner attribute (ready, gap, credits)
+#
+# credits = (lines, headers) keeps the lines and headers in use, as the
+# model's reader bound counts them, below those limits. account = (headers,
+# data, loop) keeps a PCIe credit account instead: every new TLP spends one
+# header and its data credits, and the model's credit returns come back loop
+# cycles after their cycle.
 class LinkPartner:
     def __init__(self, model, seed, script=(), source=None, ready=None, gap=None,
-                 credits=None, garbage=False, traffic_start=16, listen=True,
+                 credits=None, account=None, garbage=False, traffic_start=16, listen=True,
                  ring_resets=()):
         self.model = model
         self.rng = random.Random(seed)
@@ -101,6 +134,11 @@ class LinkPartner:
         self.ready = ready or (lambda cycle: True)
         self.gap = gap or (lambda cycle: False)
         self.credits = credits
+        self.account = account
+        self.spent_headers = 0
+        self.spent_data = 0
+        self.most_headers = 0
+        self.most_data = 0
         self.garbage = garbage
         self.traffic_start = traffic_start
         self.listen = listen
@@ -121,6 +159,11 @@ class LinkPartner:
         self.replay_queue = deque()
         self.pending_replay = None
         self.request_index = len(self.model.requests)
+        self.spent_headers = 0
+        self.spent_data = 0
+        self.return_index = len(self.model.returns)
+        self.returned_headers = 0
+        self.returned_data = 0
 
     # -------------------------------------------------------------------------
     # Run
@@ -130,9 +173,9 @@ class LinkPartner:
         for cycle in range(limit):
             if self._finished(cycle):
                 return cycle
-            ctl, start, end, nullify, dws = self._cycle(cycle)
-            self.model.step(ctl, start, end, nullify, dws)
-            self.stim.append((ctl, start, end, nullify, dws))
+            ctl, start, end, nullify, abort, dws = self._cycle(cycle)
+            self.model.step(ctl, start, end, nullify, abort, dws)
+            self.stim.append((ctl, start, end, nullify, abort, dws))
         raise RuntimeError(f"traffic did not settle within {limit} cycles")
 
     def _finished(self, cycle):
@@ -173,32 +216,33 @@ class LinkPartner:
 
     def _idle(self, count):
         if not self.garbage:
-            return [(0, 0, 0, 0)] * count
-        return [(self.rng.getrandbits(32), 0, 0, 0) for _ in range(count)]
+            return [(0, 0, 0, 0, 0)] * count
+        return [(self.rng.getrandbits(32), 0, 0, 0, 0) for _ in range(count)]
 
     def _idle_beat(self):
         if not self.garbage:
-            return 0, 0, 0, [0] * DWS
+            return 0, 0, 0, 0, [0] * DWS
         rng = self.rng
         return (rng.getrandbits(16), rng.getrandbits(16), rng.getrandbits(16),
-                [rng.getrandbits(32) for _ in range(DWS)])
+                rng.getrandbits(16), [rng.getrandbits(32) for _ in range(DWS)])
 
     # A complete TLP with sequence number 0, one cycle before the first
     # accepted beat after a core reset: the receiver must ignore it
     def _decoy(self):
         entries = Packet(0, tlp_body(7, self.rng)).frame()
-        entries += [(0, 0, 0, 0)] * (DWS - len(entries))
+        entries += [(0, 0, 0, 0, 0)] * (DWS - len(entries))
         return self._pack(entries)
 
     def _pack(self, entries):
-        start = end = nullify = 0
+        start = end = nullify = abort = 0
         dws = []
-        for position, (dw, is_start, is_end, is_nullify) in enumerate(entries):
+        for position, (dw, is_start, is_end, is_nullify, is_abort) in enumerate(entries):
             start |= is_start << position
             end |= is_end << position
             nullify |= is_nullify << position
+            abort |= is_abort << position
             dws.append(dw)
-        return start, end, nullify, dws
+        return start, end, nullify, abort, dws
 
     # -------------------------------------------------------------------------
     # ACK/NAK from the receiver
@@ -227,10 +271,10 @@ class LinkPartner:
             return None
         entries = [self.queue.popleft() for _ in range(min(DWS, len(self.queue)))]
         entries += self._idle(DWS - len(entries))
-        if any(is_start or is_end for _, is_start, is_end, _ in entries):
+        if any(entry[1] or entry[2] for entry in entries):
             self.last_tx = cycle
-        for _, _, is_end, _ in entries:
-            if is_end:
+        for entry in entries:
+            if entry[2]:
                 self.sent_ends.append(cycle)
         return self._pack(entries)
 
@@ -258,6 +302,35 @@ class LinkPartner:
                  + len(self.queue) // DWS + 1 + -(-framed // DWS) + 1)
         headers = self.model.bound.headers_in_use + len(self.sent_ends) + queued_ends + 1
         return lines <= line_limit and headers <= header_limit
+
+    # A new TLP spends a header and its data credits. Returns come from the
+    # model, whose reader bound retires no sooner than the design.
+    def _account_ok(self, framed, cycle):
+        if self.account is None:
+            return True
+        header_limit, data_limit, loop = self.account
+        returns = self.model.returns
+        while self.return_index < len(returns) and returns[self.return_index][0] + loop <= cycle:
+            _, headers, data = returns[self.return_index]
+            self.returned_headers += headers
+            self.returned_data += data
+            self.return_index += 1
+        return (self.spent_headers + 1 <= header_limit + self.returned_headers
+                and self.spent_data + framed_credits(framed) <= data_limit + self.returned_data)
+
+    def _spend(self, packet):
+        self.spent_headers += 1
+        self.spent_data += packet.data_credits
+        self.most_headers = max(self.most_headers, self.spent_headers - self.returned_headers)
+        self.most_data = max(self.most_data, self.spent_data - self.returned_data)
+
+    def _new_packet(self, framed):
+        packet = Packet(self.next_seq, tlp_body(framed, self.rng))
+        self.next_seq = (self.next_seq + 1) % SEQ_MOD
+        self.buffer.append(packet)
+        self.history[packet.seq] = packet
+        self._spend(packet)
+        return packet
 
     def _replay_timer(self, cycle):
         if (self.buffer and not self.queue and not self.replay_queue
@@ -299,16 +372,47 @@ class LinkPartner:
             _, framed, fault = item
             if not self._credit_ok(framed, cycle):
                 return False
-            self.script.popleft()
-            packet = Packet(self.next_seq, tlp_body(framed, self.rng))
             if fault == "nullify":
+                self.script.popleft()
+                packet = Packet(self.next_seq, tlp_body(framed, self.rng))
                 self._send(packet.frame(nullify=True), cycle)
                 return True
-            self.next_seq = (self.next_seq + 1) % SEQ_MOD
-            self.buffer.append(packet)
-            self.history[packet.seq] = packet
+            if not self._account_ok(framed, cycle):
+                return False
+            self.script.popleft()
+            packet = self._new_packet(framed)
             if fault != "drop":
                 self._send(packet.frame(self.rng, corrupt=fault == "lcrc"), cycle)
+            return True
+
+        if kind == "cut":
+            _, framed, beats, position, gap = item
+            sent = beats * DWS - len(self.queue) % DWS
+            if sent >= framed:
+                raise ValueError(f"a TLP of {framed} DWs is not cut off by {beats} beats")
+            if not self._credit_ok(framed, cycle) or not self._account_ok(framed, cycle):
+                return False
+            self.script.popleft()
+            packet = self._new_packet(framed)
+            self._send(packet.frame()[:sent], cycle)
+            ending = [(self.rng.getrandbits(32), 0, 0, 0, 0) for _ in range(position)]
+            ending.append((self.rng.getrandbits(32), 0, 1, 0, 1))
+            follow = [("pause", gap)] if gap else []
+            self.script.extendleft(reversed(follow + [("entries", ending)]))
+            return True
+
+        if kind == "entries":
+            self.script.popleft()
+            self._send(item[1], cycle)
+            return True
+
+        if kind == "bad":
+            _, framed, ahead, fault = item
+            if not self._credit_ok(framed, cycle):
+                return False
+            self.script.popleft()
+            packet = Packet((self.next_seq + ahead) % SEQ_MOD, tlp_body(framed, self.rng))
+            self._send(packet.frame(self.rng, corrupt=fault == "lcrc"), cycle)
             return True
 
         if kind == "dup":
@@ -346,6 +450,11 @@ class LinkPartner:
         if kind == "reset_after_next":
             self.script.popleft()
             self.reset_pending = (item[1], item[2])
+            return True
+
+        if kind == "replay":
+            self.script.popleft()
+            self.replay_queue = deque(self.buffer)
             return True
 
         if kind == "replay_from":

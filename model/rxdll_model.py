@@ -15,7 +15,7 @@ from pathlib import Path
 DWS = 16
 LINES = 512
 PTR_MOD = 1024
-COMMIT_DEPTH = 64
+COMMIT_DEPTH = 128
 SEQ_MOD = 4096
 COUNTER_MOD = 1 << 16
 
@@ -25,6 +25,11 @@ ACK_LATENCY_RESET = 0x10
 
 # Edges from a core_rst_n level at the pin to the core flops (2 sync + 1 pipe)
 RESET_LATENCY = 4
+
+# Cycles from a line's retire to the credit return that carries it
+RETURN_DELAY = 2
+RETURN_LINES = 4
+RETURN_HEADERS = 4
 
 # Reader bound: extra cycles allowed for every reader step, and the margins
 # below the hard limits at which a run is reported as one that may hold
@@ -36,6 +41,7 @@ PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "rxdll_pkg.sv"
 
 ACCEPTED = "accepted"
 NULLIFIED = "nullified"
+ABORTED = "aborted"
 OVERFLOW = "checker_overflow"
 HOLD_DROP = "hold_drop"
 LCRC_ERROR = "lcrc_error"
@@ -43,10 +49,10 @@ DUPLICATE = "duplicate"
 SEQUENCE_ERROR = "sequence_error"
 
 COUNTERS = ("ACCEPTED", "LCRC_ERRORS", "SEQUENCE_ERRORS", "DUPLICATES",
-            "NULLIFIED", "CHECKER_OVERFLOWS", "HOLD_DROPS")
+            "NULLIFIED", "CHECKER_OVERFLOWS", "HOLD_DROPS", "ABORTED")
 COUNTER_OF = {ACCEPTED: "ACCEPTED", LCRC_ERROR: "LCRC_ERRORS",
               SEQUENCE_ERROR: "SEQUENCE_ERRORS", DUPLICATE: "DUPLICATES",
-              NULLIFIED: "NULLIFIED", OVERFLOW: "CHECKER_OVERFLOWS",
+              NULLIFIED: "NULLIFIED", ABORTED: "ABORTED", OVERFLOW: "CHECKER_OVERFLOWS",
               HOLD_DROP: "HOLD_DROPS"}
 
 
@@ -126,6 +132,14 @@ def make_stp(seq, length):
     return (seq & 0xFF) << 24 | ((seq >> 8) & 0xF) << 20 | (length & 0x7FF) << 4 | 0xF
 
 
+# PCIe data credits of a TLP from its header DW 0 (Fmt bit 1 and Length)
+def data_credits(header):
+    if not (header >> 6) & 1:
+        return 0
+    length = ((header >> 16) & 0x3) << 8 | (header >> 24) & 0xFF
+    return -(-(length or 1024) // 4)
+
+
 def lcrc_register(framed):
     value = crc_dw_matrix(stp_word(framed[0]))
     for dw in framed[1:]:
@@ -198,6 +212,7 @@ class Tlp:
     overflow: bool = False
     held: bool = False
     nullified: bool = False
+    aborted: bool = False
     verdict: str = None
     end_cycle: int = None
     last_line: int = 0
@@ -209,6 +224,10 @@ class Tlp:
     @property
     def accepted(self):
         return self.verdict == ACCEPTED
+
+    @property
+    def data_credits(self):
+        return data_credits(self.dws[1]) if len(self.dws) > 1 else 0
 
     @property
     def first_presented_serial(self):
@@ -228,6 +247,7 @@ class Line:
     serial: int
     write_cycle: int
     tlps: list
+    number: int = 0
     early: bool = False
 
 
@@ -268,6 +288,12 @@ class ReaderBound:
         self.lines.append(line)
         self.max_lines = max(self.max_lines, len(self.lines))
 
+    # A rewind gives back the lines from its target up to the write pointer
+    def discard(self, target, wp):
+        span = (wp - target) % PTR_MOD
+        while self.lines and (self.lines[-1].number - target) % PTR_MOD < span:
+            self.lines.pop()
+
     def push(self, tlp):
         self.waiting.append(tlp)
         self.max_headers = max(self.max_headers, len(self.waiting))
@@ -275,31 +301,36 @@ class ReaderBound:
     def _known(self, tlp, cycle):
         return tlp.resolved is not None and cycle >= tlp.resolved + self.delay
 
+    # A TLP's header and data credits are freed with its last presented DW
     def _present(self, line, committed, cycle):
+        freed = []
         for tlp in committed:
             if tlp.last_presented_serial == line.serial and tlp.presented is None:
                 tlp.presented = cycle
+                freed.append(tlp)
         self.waiting = [tlp for tlp in self.waiting if tlp.presented is None]
+        return freed
 
+    # Lines retired and TLPs freed in this cycle
     def tick(self, cycle, ready):
         if not ready or not self.lines:
-            return None
+            return 0, []
         head = self.lines[0]
         if cycle < head.write_cycle + 5 + self.delay:
-            return None
+            return 0, []
         pending = [tlp for tlp in head.tlps if not self._known(tlp, cycle)]
         committed = [tlp for tlp in head.tlps if self._known(tlp, cycle) and tlp.accepted]
         if not pending:
-            self._present(head, committed, cycle)
+            freed = self._present(head, committed, cycle)
             self.lines.popleft()
-            return head
+            return 1, freed
         if committed and not head.early:
             first_here = any(tlp.first_presented_serial == head.serial for tlp in committed)
             long_pending = all(tlp.predicted_last_serial - head.serial > 7 for tlp in pending)
             if first_here or long_pending:
                 head.early = True
-                self._present(head, committed, cycle)
-        return None
+                return 0, self._present(head, committed, cycle)
+        return 0, []
 
 
 # -----------------------------------------------------------------------------
@@ -307,17 +338,21 @@ class ReaderBound:
 # -----------------------------------------------------------------------------
 
 class RxdllModel:
-    # ack_latency stands for the CONTROL field in force for the whole run
+    # ack_latency stands for the CONTROL field in force for the whole run.
+    # header_margin is 0 where the link partner keeps a true header credit
+    # account, which bounds the commit queue by itself.
     def __init__(self, checkers=None, ack_latency=ACK_LATENCY_RESET,
-                 held_cycles=(), reader_delay=READER_DELAY):
+                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN):
         self.checkers = package_checkers() if checkers is None else checkers
         self.ack_latency = ack_latency
         self.held_cycles = set(held_cycles)
+        self.header_margin = header_margin
         self.buffer = [[0] * DWS for _ in range(LINES)]
         self.bound = ReaderBound(reader_delay)
         self.cycle = 0
         self.reset_pins = []
         self.requests = []
+        self.returns = []
         self.delivered = []
         self.tlps = []
         self.reset_edges = []
@@ -346,6 +381,9 @@ class RxdllModel:
         self.to_push = []
         self.ack_pending = False
         self.ack_timer = 0
+        self.freed_lines = 0
+        self.freed_headers = 0
+        self.freed_data = 0
         self.bound.clear()
 
     def _in_reset(self, edge):
@@ -356,7 +394,7 @@ class RxdllModel:
     # One cycle of inputs, then the clock edge that ends it
     # -------------------------------------------------------------------------
 
-    def step(self, ctl, start=0, end=0, nullify=0, dws=None):
+    def step(self, ctl, start=0, end=0, nullify=0, abort=0, dws=None):
         cycle = self.cycle
         self.reset_pins.append((ctl >> 1) & 1)
         edge = cycle + 1
@@ -365,21 +403,37 @@ class RxdllModel:
             if not self._in_reset(edge - 1):
                 self._check_delivery(edge)
                 self.reset_edges.append(edge)
+                self.returns = [entry for entry in self.returns if entry[0] < edge]
             self._reset_core()
         else:
-            self.bound.tick(cycle, (ctl >> 2) & 1)
+            self._credit(cycle, *self.bound.tick(cycle, (ctl >> 2) & 1))
             self._verify_retired()
             self._acknak(edge)
             self._push(edge)
             self._verdict(edge)
             if ctl & 1:
-                self.pipeline.append((cycle, start, end, nullify, list(dws or [0] * DWS)))
+                self.pipeline.append((cycle, start, end, nullify, abort,
+                                      list(dws or [0] * DWS)))
 
         self.cycle += 1
 
     def finish(self, idle=300):
         for _ in range(idle):
             self.step(0xE)
+
+    # -------------------------------------------------------------------------
+    # Credit returns, as late as the reader bound's retires
+    # -------------------------------------------------------------------------
+
+    def _credit(self, cycle, lines, tlps):
+        self.freed_lines += lines
+        self.freed_headers += len(tlps)
+        self.freed_data += sum(tlp.data_credits for tlp in tlps)
+        if self.freed_lines >= RETURN_LINES or self.freed_headers >= RETURN_HEADERS:
+            self.returns.append((cycle + RETURN_DELAY, self.freed_headers, self.freed_data))
+            self.freed_lines = 0
+            self.freed_headers = 0
+            self.freed_data = 0
 
     # -------------------------------------------------------------------------
     # ACK/NAK scheduler (outputs registered at this edge)
@@ -430,10 +484,12 @@ class RxdllModel:
     def _judge(self, tlp):
         if tlp.nullified:
             verdict = NULLIFIED
-        elif tlp.held:
-            verdict = HOLD_DROP
+        elif tlp.aborted:
+            verdict = ABORTED
         elif tlp.overflow:
             verdict = OVERFLOW
+        elif tlp.held:
+            verdict = HOLD_DROP
         elif not self._lcrc_ok(tlp.dws):
             verdict = LCRC_ERROR
         elif tlp.seq == self.next_rcv_seq:
@@ -462,7 +518,7 @@ class RxdllModel:
             raise ModelError("word and byte forms of the LCRC disagree")
         return word
 
-    def _beat(self, edge, cycle, start, end, nullify, dws):
+    def _beat(self, edge, cycle, start, end, nullify, abort, dws):
         held = cycle in self.held_cycles
         segments, carry_out = decode_segments(start, end, self.carry)
         t0 = self.open if self.carry else None
@@ -485,15 +541,19 @@ class RxdllModel:
         for segment, tlp in members:
             if segment.ends:
                 tlp.nullified = bool((nullify >> segment.last) & 1)
+                tlp.aborted = bool((abort >> segment.last) & 1)
                 tlp.end_cycle = cycle
                 tlp.last_dw = segment.last
                 tlp.resolved = edge + 1
                 self._judge(tlp)
 
-        # Advance, rewind, hold or idle
+        # Advance, rewind, hold or skip
         self.overflow_status |= held
         rewind = t0 is not None and members[0][0].ends and not t0.accepted
         target = (t0.first_line + int(t0.shared)) % PTR_MOD if rewind else None
+        keeps = any(not segment.ends or tlp.accepted for segment, tlp in members)
+        if rewind:
+            self.bound.discard(target, self.wp)
 
         # A held beat is never written, also when T0 fails in it: the line
         # after the write pointer may be the oldest line the reader needs.
@@ -502,10 +562,13 @@ class RxdllModel:
             action = "hold"
             if rewind:
                 self.wp = target
-        elif not members:
-            # A beat with no DW of any TLP is not written and takes no line
+        elif not keeps:
+            # A beat that keeps no DW takes no line. When T0 fails in it the
+            # pointer still goes back to T0's target.
             line = None
-            action = "idle"
+            action = "back" if rewind else "skip"
+            if rewind:
+                self.wp = target
         elif rewind:
             line = target
             action = "rewind"
@@ -517,7 +580,7 @@ class RxdllModel:
             self.wp = (line + 1) % PTR_MOD
             self.buffer[line % LINES] = list(dws)
             self.serial += 1
-            self.bound.add_line(Line(self.serial, cycle, [tlp for _, tlp in members]))
+            self.bound.add_line(Line(self.serial, cycle, [tlp for _, tlp in members], line))
 
         # Line records and commit queue entries
         kept_before = False
@@ -582,7 +645,7 @@ class RxdllModel:
     @property
     def hold_risk(self):
         return (self.bound.max_lines + LINE_MARGIN >= LINES - 1
-                or self.bound.max_headers + HEADER_MARGIN >= COMMIT_DEPTH)
+                or self.bound.max_headers + self.header_margin > COMMIT_DEPTH)
 
     def registers(self):
         status = (int(self.overflow_status) | int(self.nak_scheduled) << 2
