@@ -12,14 +12,14 @@ package rxdll_pkg;
   localparam int LINE_W           = 9;
   localparam int PTR_W            = 10;
   localparam int SRAM_ADDR_W      = 8;
-  localparam int COMMIT_DEPTH     = 64;
+  localparam int COMMIT_DEPTH     = 128;
   localparam int DW_ADDR_W        = 13;
   localparam int STAGE_SLOTS      = 4;
   localparam int SEG_W            = $clog2(CHECKERS + 1);
 
   // Scan
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS  = 25;
+  localparam int TOP_SCAN_CHAINS  = 28;
 
   // LCRC: CRC-32, reflected form
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;
