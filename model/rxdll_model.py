@@ -26,8 +26,9 @@ ACK_LATENCY_RESET = 0x10
 # Edges from a core_rst_n level at the pin to the core flops (2 sync + 1 pipe)
 RESET_LATENCY = 4
 
-# Cycles from a line's retire to the credit return that carries it
-RETURN_DELAY = 2
+# Cycles from a line's retire to the credit return that carries it: the data
+# credits are decoded from the presented line in two more stages
+RETURN_DELAY = 3
 RETURN_LINES = 4
 RETURN_HEADERS = 4
 

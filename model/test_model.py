@@ -542,13 +542,13 @@ def test_return_on_four_lines_carries_the_long_tlp():
     assert [(headers, data) for _, headers, data in model.returns] == [(0, 0)] * 16 + [(4, 256)]
 
 
-# The design's return for a line of the beat in cycle c is in cycle c + 8
+# The design's return for a line of the beat in cycle c is in cycle c + 9
 # when the reader keeps up. The model's must not be earlier.
-def test_return_two_cycles_after_the_bound_retires():
+def test_return_three_cycles_after_the_bound_retires():
     frames = [packet(seq, 5).frame() for seq in range(4)]
     model = run(back_to_back(one_per_beat(frames)), reader_delay=2)
-    assert model.returns == [(FIRST + 3 + 5 + 2 + 2, 4, 0)]
-    assert model.returns[0][0] >= FIRST + 3 + 8
+    assert model.returns == [(FIRST + 3 + 5 + 2 + 3, 4, 0)]
+    assert model.returns[0][0] >= FIRST + 3 + 9
 
 
 def test_commit_depth_matches_package():
