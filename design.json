@@ -75,7 +75,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=gaps_random"
+      "+test=gaps_random",
+      "+test=credit_account",
+      "+test=stalled_discards",
+      "+test=cut_off"
     ]
   },
   "spec": "doc/specification.rst",

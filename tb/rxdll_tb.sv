@@ -17,12 +17,22 @@ module rxdll_tb;
   localparam int         LATENCY_BOUND    = 7;
   localparam int         VERDICT_EDGE     = 5;
   localparam int         CREDIT_SLACK     = 3;
-  localparam int         CREDIT_BATCH     = 4;
   localparam int         RESPONSE_TIMEOUT = 200;
   localparam int         PASS_INTERVAL    = 6;
   localparam int         MAX_REPORTED     = 40;
   localparam real        RING_PERIOD      = 10.0;
   localparam real        RING_PHASE       = 3.141;
+
+  // Lines that the port register, the skid and the line in flight can hold
+  // after the reader has freed their credits
+  localparam int         EAST_END_LINES   = 3;
+
+  // An epoch whose last transfer is this many cycles before its reset has
+  // returned all but the trigger's slack
+  localparam int         QUIET_CYCLES     = 20;
+
+  // The link's 504 Gb/s over the 576 Gb/s of one beat a cycle
+  localparam real        THROUGHPUT_FLOOR = 0.875;
 
   // Inputs change this long after the edge that starts their cycle, so that
   // no simulator can order them against the design's own flops
@@ -32,7 +42,7 @@ module rxdll_tb;
   localparam logic [7:0] ADDR_STATUS      = 8'h02;
   localparam logic [7:0] ADDR_ACCEPTED    = 8'h04;
   localparam logic [7:0] ADDR_HOLD_DROPS  = 8'h0A;
-  localparam logic [7:0] ADDR_UNMAPPED    = 8'h0B;
+  localparam logic [7:0] ADDR_UNMAPPED    = 8'h0C;
   localparam logic [15:0] ID_VALUE        = 16'h5244;
   localparam logic [15:0] CONTROL_RESET   = 16'h0010;
 
@@ -55,13 +65,14 @@ module rxdll_tb;
   logic [15:0]  pcs_start = '0;
   logic [15:0]  pcs_end = '0;
   logic [15:0]  pcs_nullify = '0;
+  logic [15:0]  pcs_abort = '0;
   logic         rd_ready = 1'b0;
   logic [3:0]   ring_node_id = 4'h6;
   logic         ring_in_valid = 1'b0;
   logic [31:0]  ring_in_data = '0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [24:0]  scan_in = '0;
+  logic [27:0]  scan_in = '0;
 
   logic         rd_valid;
   logic [511:0] rd_data;
@@ -71,11 +82,11 @@ module rxdll_tb;
   logic         tx_acknak_nak;
   logic [11:0]  tx_acknak_seq;
   logic         tx_credit_valid;
-  logic [6:0]   tx_credit_lines;
   logic [6:0]   tx_credit_headers;
+  logic [10:0]  tx_credit_data;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [24:0]  scan_out;
+  logic [27:0]  scan_out;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -109,6 +120,7 @@ module rxdll_tb;
     .pcs_start         (pcs_start),
     .pcs_end           (pcs_end),
     .pcs_nullify       (pcs_nullify),
+    .pcs_abort         (pcs_abort),
     .rd_valid          (rd_valid),
     .rd_ready          (rd_ready),
     .rd_data           (rd_data),
@@ -118,8 +130,8 @@ module rxdll_tb;
     .tx_acknak_nak     (tx_acknak_nak),
     .tx_acknak_seq     (tx_acknak_seq),
     .tx_credit_valid   (tx_credit_valid),
-    .tx_credit_lines   (tx_credit_lines),
     .tx_credit_headers (tx_credit_headers),
+    .tx_credit_data    (tx_credit_data),
     .ring_node_id      (ring_node_id),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
@@ -163,11 +175,15 @@ module rxdll_tb;
   int           seed = 1;
   string        run_mode = "exact";
   string        figures_asked[$];
+  int           header_credits = -1;
+  int           data_credits = -1;
+  int           credit_loop = -1;
 
   logic [3:0]   stim_control[$];
   logic [15:0]  stim_start[$];
   logic [15:0]  stim_end[$];
   logic [15:0]  stim_nullify[$];
+  logic [15:0]  stim_abort[$];
   logic [511:0] stim_data[$];
 
   tlp_record_t  expected_tlps[$];
@@ -230,6 +246,7 @@ module rxdll_tb;
     logic [15:0]  start_bits;
     logic [15:0]  end_bits;
     logic [15:0]  nullify_bits;
+    logic [15:0]  abort_bits;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -239,7 +256,7 @@ module rxdll_tb;
       if (line.len() > 0 && line.getc(0) == "#") continue;
       split_words(line, words);
       if (words.size() == 0) continue;
-      if (words.size() != 5 || words[4].len() != 128) begin
+      if (words.size() != 6 || words[5].len() != 128) begin
         fail($sformatf("%s: unparsed line %0d", path, stim_control.size()));
         break;
       end
@@ -251,11 +268,14 @@ module rxdll_tb;
       end_bits = value[15:0];
       if (!parse_hex(words[3], 4, value)) fail($sformatf("%s: bad NULLIFY field", path));
       nullify_bits = value[15:0];
-      if (!parse_hex(words[4], 128, value)) fail($sformatf("%s: bad DATA field", path));
+      if (!parse_hex(words[4], 4, value)) fail($sformatf("%s: bad ABORT field", path));
+      abort_bits = value[15:0];
+      if (!parse_hex(words[5], 128, value)) fail($sformatf("%s: bad DATA field", path));
       stim_control.push_back(control);
       stim_start.push_back(start_bits);
       stim_end.push_back(end_bits);
       stim_nullify.push_back(nullify_bits);
+      stim_abort.push_back(abort_bits);
       stim_data.push_back(value);
     end
     $fclose(file);
@@ -326,6 +346,12 @@ module rxdll_tb;
             run_mode = words[2];
           end else if (ok && words[1] == "figure") begin
             figures_asked.push_back(words[2]);
+          end else if (ok && words[1] == "header_credits") begin
+            ok = parse_int(words[2], header_credits);
+          end else if (ok && words[1] == "data_credits") begin
+            ok = parse_int(words[2], data_credits);
+          end else if (ok && words[1] == "credit_loop") begin
+            ok = parse_int(words[2], credit_loop);
           end else begin
             ok = 1'b0;
           end
@@ -350,6 +376,7 @@ module rxdll_tb;
       "NULLIFIED":         return 'h08;
       "CHECKER_OVERFLOWS": return 'h09;
       "HOLD_DROPS":        return 'h0A;
+      "ABORTED":           return 'h0B;
       default:             return -1;
     endcase
   endfunction
@@ -398,10 +425,6 @@ module rxdll_tb;
   int ring_low_from[$];
   int ring_high_from[$];
   int epoch_start;
-
-  // Lines the final epoch writes, net of rewinds, by beat cycle
-  int written_by_cycle[$];
-  int lines_consumed;
   int presented_lines;
 
   // TLPs of the final epoch as framed in the stream
@@ -411,6 +434,15 @@ module rxdll_tb;
   int          stream_seq[$];
   int          stream_end_cycle[$];
   bit          stream_nullified[$];
+  bit          stream_aborted[$];
+
+  // Latest cycle for the last DW of a kept TLP whose last line a cut-off
+  // TLP shares, by expected index
+  int          cutoff_deadline[int];
+
+  // New TLPs' spend, by cycle, counted from the start of each epoch
+  int          spent_headers_by_cycle[$];
+  longint      spent_data_by_cycle[$];
 
   task automatic find_reset_windows();
     bit core_previous;
@@ -434,54 +466,32 @@ module rxdll_tb;
     epoch_start = reset_high_from[$] + 3;
   endtask
 
-  // Follow the write pointer rules over the final epoch: which TLPs are kept,
-  // where each opens, and the rewinds. Kept TLPs are the expected ones with
-  // the same last cycle, sequence number and length.
+  // Follow the final epoch's TLPs: the lines with a presented DW and the
+  // kept TLPs whose last line a cut-off TLP shares. Kept TLPs are the
+  // expected ones with the same last cycle and sequence number.
   task automatic analyse_stream();
-    int  kept_keys[longint];
-    int  tlp_first_line[$];
-    int  tlp_shared[$];
+    int  kept_index[longint];
+    int  tlp_seq[$];
     int  tlp_begin_cycle[$];
     int  tlp_begin_dw[$];
-    int  tlp_dw_count[$];
-    int  tlp_seq[$];
+    int  tlp_shares_first[$];
+    int  tlp_shares_last[$];
     bit  beat_shown[int];
     int  open_tlp;
-    int  write_pointer;
-    int  written;
 
     foreach (expected_tlps[j]) begin
       longint key;
       key = longint'(expected_tlps[j].last_cycle) * 4096 + expected_tlps[j].seq;
-      if (kept_keys.exists(key)) kept_keys[key]++;
-      else kept_keys[key] = 1;
+      if (expected_tlps[j].last_cycle >= epoch_start && !kept_index.exists(key)) kept_index[key] = j;
     end
 
     open_tlp = -1;
-    write_pointer = 0;
-    written = 0;
-    for (int n = 0; n < stim_control.size(); n++) begin
-      int  t0;
-      bit  t0_ends;
-      bit  t0_kept;
-      bit  kept_end_seen;
-      int  opened;
-      int  line;
-      if (n < epoch_start || !beat_valid(n)) begin
-        written_by_cycle.push_back(written);
-        continue;
-      end
-
-      // A valid beat with no DW of any TLP takes no line
-      if (open_tlp < 0 && stim_start[n] == '0) begin
-        written_by_cycle.push_back(written);
-        continue;
-      end
-      t0 = open_tlp;
-      t0_ends = 1'b0;
-      t0_kept = 1'b0;
-      kept_end_seen = 1'b0;
-      opened = -1;
+    for (int n = (epoch_start > 0 ? epoch_start : 0); n < stim_control.size(); n++) begin
+      int first_kept;
+      int last_kept;
+      if (!beat_valid(n)) continue;
+      first_kept = -1;
+      last_kept = -1;
       for (int i = 0; i < 16; i++) begin
         if (stim_start[n][i]) begin
           logic [31:0] token;
@@ -493,52 +503,119 @@ module rxdll_tb;
           stream_count.push_back(0);
           stream_end_cycle.push_back(-1);
           stream_nullified.push_back(1'b0);
+          stream_aborted.push_back(1'b0);
           tlp_begin_cycle.push_back(n);
           tlp_begin_dw.push_back(i);
-          tlp_dw_count.push_back(0);
-          tlp_first_line.push_back(0);
-          tlp_shared.push_back(kept_end_seen);
-          opened = open_tlp;
+          tlp_shares_first.push_back(first_kept);
+          tlp_shares_last.push_back(last_kept);
         end
         if (open_tlp >= 0) begin
-          tlp_dw_count[open_tlp]++;
           stream_words.push_back(stim_data[n][32 * i +: 32]);
           stream_count[open_tlp]++;
         end
         if (stim_end[n][i] && open_tlp >= 0) begin
           longint key;
-          bit     kept;
           key = longint'(n) * 4096 + tlp_seq[open_tlp];
           stream_end_cycle[open_tlp] = n;
           stream_nullified[open_tlp] = stim_nullify[n][i];
-          kept = 1'b0;
-          if (!stim_nullify[n][i] && kept_keys.exists(key) && kept_keys[key] > 0) begin
-            kept = 1'b1;
-            kept_keys[key]--;
-          end
-          if (open_tlp == t0) begin
-            t0_ends = 1'b1;
-            t0_kept = kept;
-          end
-          if (kept) begin
-            kept_end_seen = 1'b1;
+          stream_aborted[open_tlp] = stim_abort[n][i] && !stim_nullify[n][i];
+          if (!stim_nullify[n][i] && !stim_abort[n][i] && kept_index.exists(key)) begin
+            if (first_kept < 0) first_kept = kept_index[key];
+            last_kept = kept_index[key];
+            kept_index.delete(key);
             mark_presented(beat_shown, open_tlp, n, i, tlp_begin_cycle, tlp_begin_dw);
           end
-          if (opened == open_tlp) opened = -1;
+
+          // The kept TLPs ahead in the cut-off TLP's first line wait for it alone
+          if (stream_aborted[open_tlp] && tlp_shares_first[open_tlp] >= 0) begin
+            for (int k = tlp_shares_first[open_tlp]; k <= tlp_shares_last[open_tlp]; k++) begin
+              cutoff_deadline[k] = n + LATENCY_BOUND + 1;
+            end
+          end
           open_tlp = -1;
         end
       end
-
-      if (t0 >= 0 && t0_ends && !t0_kept) line = tlp_first_line[t0] + tlp_shared[t0];
-      else line = write_pointer;
-      if (opened >= 0 && opened == open_tlp) tlp_first_line[opened] = line;
-      written += line + 1 - write_pointer;
-      write_pointer = line + 1;
-      written_by_cycle.push_back(written);
     end
-    lines_consumed = written;
     presented_lines = beat_shown.num();
   endtask
+
+  // Each new TLP (a sequence number's first appearance in its epoch, not
+  // nullified) spends a header and the data credits of its header DW 0 in
+  // the cycle of its STP beat
+  task automatic analyse_account();
+    int          spend_headers[$];
+    int          spend_data[$];
+    bit          seen[int];
+    int          open_cycle;
+    int          open_seq;
+    logic [31:0] open_header;
+    bit          header_seen;
+    int          next_epoch;
+    int          headers;
+    longint      data;
+
+    foreach (stim_control[n]) begin
+      spend_headers.push_back(0);
+      spend_data.push_back(0);
+    end
+    next_epoch = 0;
+    open_cycle = -1;
+    for (int n = 0; n < stim_control.size(); n++) begin
+      while (next_epoch < reset_high_from.size() && n >= reset_high_from[next_epoch] + 3) begin
+        seen.delete();
+        open_cycle = -1;
+        next_epoch++;
+      end
+      if (!beat_valid(n)) continue;
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] dw;
+        dw = stim_data[n][32 * i +: 32];
+        if (stim_start[n][i]) begin
+          open_cycle = n;
+          open_seq = {dw[23:20], dw[31:24]};
+          header_seen = 1'b0;
+        end else if (open_cycle >= 0 && !header_seen) begin
+          header_seen = 1'b1;
+          open_header = dw;
+        end
+        if (stim_end[n][i] && open_cycle >= 0) begin
+          if (!stim_nullify[n][i] && !seen.exists(open_seq)) begin
+            seen[open_seq] = 1'b1;
+            seen.delete((open_seq + 2048) % 4096);
+            spend_headers[open_cycle]++;
+            if (header_seen) spend_data[open_cycle] += tlp_data_credits(open_header);
+          end
+          open_cycle = -1;
+        end
+      end
+    end
+
+    // Running totals of each epoch
+    next_epoch = 0;
+    headers = 0;
+    data = 0;
+    for (int n = 0; n < stim_control.size(); n++) begin
+      while (next_epoch < reset_high_from.size() && n >= reset_high_from[next_epoch] + 3) begin
+        headers = 0;
+        data = 0;
+        next_epoch++;
+      end
+      headers += spend_headers[n];
+      data += spend_data[n];
+      spent_headers_by_cycle.push_back(headers);
+      spent_data_by_cycle.push_back(data);
+    end
+  endtask
+
+  // PCIe data credits from header DW 0: Fmt bit 1 says that data follows, and
+  // a Length of 0 means 1024 DWs
+  function automatic int tlp_data_credits(input logic [31:0] header);
+    int length;
+    if (!header[6]) return 0;
+    length = {header[17:16], header[31:24]};
+    if (length == 0) length = 1024;
+    return (length + 3) / 4;
+  endfunction
 
   // Beats that hold a presented DW of a kept TLP (STP and LCRC DWs excluded)
   function automatic void mark_presented(ref bit shown[int], input int tlp, input int last_cycle,
@@ -588,12 +665,44 @@ module rxdll_tb;
   int          latency_worst_index = -1;
   bit          latency_missed = 1'b0;
 
-  // Requests and credits
+  // Requests
   bit          acknak_seen[int];
   int          nak_count = 0;
-  int          credit_lines = 0;
+
+  // Credits of the current epoch: returned, delivered, and the data credits
+  // of the last TLPs delivered
+  bit          in_epoch = 1'b0;
+  int          epoch_input_start = 0;
   int          credit_headers = 0;
+  longint      credit_data = 0;
   int          epoch_delivered = 0;
+  longint      epoch_delivered_data = 0;
+  int          recent_credits[$];
+  int          epochs_balanced = 0;
+  int          epochs_unbalanced = 0;
+  int          total_returns = 0;
+
+  // Returns waiting for their TLPs to be delivered: the totals returned so
+  // far, and the transfer count by which the east end has passed them on
+  int          claim_headers[$];
+  longint      claim_data[$];
+  int          claim_transfers[$];
+  int          claim_cycle[$];
+  int          claims_cut = 0;
+
+  // Returns of the epoch with their cycles, for the link partner's account
+  int          return_cycle[$];
+  int          return_headers[$];
+  longint      return_data[$];
+  int          account_index = 0;
+  int          account_headers = 0;
+  longint      account_data = 0;
+  int          account_over = 0;
+  int          account_most_headers = 0;
+  longint      account_most_data = 0;
+
+  // Kept TLPs held to a cut-off deadline
+  int          cutoff_checked = 0;
 
   // ==========================================================================
   // Stimulus driver
@@ -614,6 +723,7 @@ module rxdll_tb;
       pcs_start   = stim_start[n];
       pcs_end     = stim_end[n];
       pcs_nullify = stim_nullify[n];
+      pcs_abort   = stim_abort[n];
       pcs_data    = stim_data[n];
     end else begin
       pcs_valid   = 1'b0;
@@ -623,6 +733,7 @@ module rxdll_tb;
       pcs_start   = '0;
       pcs_end     = '0;
       pcs_nullify = '0;
+      pcs_abort   = '0;
       pcs_data    = '0;
     end
   endtask
@@ -649,6 +760,7 @@ module rxdll_tb;
     if (failure_count > 0) finish_run();
     find_reset_windows();
     analyse_stream();
+    analyse_account();
     last_stim_cycle = stim_control.size() - 1;
     loaded = 1'b1;
     $display("RUN %s: %0d cycles, %0d TLPs, %0d requests, mode %s", test_name,
@@ -694,12 +806,17 @@ module rxdll_tb;
     if (loaded && cycle >= 0) begin
       check_reset_quiet();
       if (!core_in_reset(cycle)) begin
+        if (!in_epoch) open_epoch();
         if (rd_valid === 1'b1 && rd_ready === 1'b1) take_transfer();
         watch_acknak();
         watch_credits();
-      end else if (capturing) begin
-        capturing = 1'b0;
-        started_count = delivered_count;
+        watch_account();
+      end else begin
+        if (in_epoch) close_epoch(1'b0);
+        if (capturing) begin
+          capturing = 1'b0;
+          started_count = delivered_count;
+        end
       end
     end
   end
@@ -746,6 +863,7 @@ module rxdll_tb;
     if (capturing) capture_transfers++;
     if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
     last_transfer_cycle = cycle;
+    settle_claims();
   endtask
 
   task automatic compare_tlp();
@@ -753,7 +871,8 @@ module rxdll_tb;
     tlp_record_t record;
     index = delivered_count;
     delivered_count++;
-    if (cycle >= epoch_start) epoch_delivered++;
+    count_delivered_credits();
+    check_cutoff_deadline(index);
     if (run_mode == "hold") begin
       check_stream_tlp(index);
       return;
@@ -786,7 +905,7 @@ module rxdll_tb;
     found = 1'b0;
     foreach (stream_seq[t]) begin
       if (found) break;
-      if (stream_seq[t] != index % 4096 || stream_nullified[t] || stream_end_cycle[t] < 0) continue;
+      if (stream_seq[t] != index % 4096 || stream_nullified[t] || stream_aborted[t] || stream_end_cycle[t] < 0) continue;
       if (stream_count[t] - 2 != captured_dws.size()) continue;
       found = 1'b1;
       foreach (captured_dws[k]) begin
@@ -866,38 +985,184 @@ module rxdll_tb;
     acknak_seen[cycle] = 1'b1;
   endtask
 
-  // Credit returns of the final epoch against what it can have freed
-  task automatic watch_credits();
-    int written_limit;
-    int kept_limit;
-    if (tx_credit_valid !== 1'b1 || cycle < epoch_start + 1) return;
-    if (tx_credit_lines < CREDIT_BATCH && tx_credit_headers < CREDIT_BATCH) begin
-      fail($sformatf("cycle %0d: credit return of %0d lines and %0d headers, below a batch", cycle,
-                     tx_credit_lines, tx_credit_headers));
+  // ==========================================================================
+  // Credit checks
+  // ==========================================================================
+
+  // The data credits of a delivered TLP come from its first presented DW,
+  // which is its header DW 0
+  task automatic count_delivered_credits();
+    int credits;
+    credits = (captured_dws.size() > 0) ? tlp_data_credits(captured_dws[0]) : 0;
+    epoch_delivered++;
+    epoch_delivered_data += credits;
+    recent_credits.push_back(credits);
+    if (recent_credits.size() > CREDIT_SLACK) void'(recent_credits.pop_front());
+  endtask
+
+  task automatic open_epoch();
+    in_epoch = 1'b1;
+    epoch_input_start = 0;
+    foreach (reset_high_from[k]) begin
+      if (reset_high_from[k] + 3 <= cycle) epoch_input_start = reset_high_from[k] + 3;
     end
-    credit_lines += tx_credit_lines;
-    credit_headers += tx_credit_headers;
-    if (run_mode == "exact") begin
-      written_limit = written_by_cycle[clamp_cycle(cycle - VERDICT_EDGE)];
+    credit_headers = 0;
+    credit_data = 0;
+    epoch_delivered = 0;
+    epoch_delivered_data = 0;
+    recent_credits.delete();
+    claim_headers.delete();
+    claim_data.delete();
+    claim_transfers.delete();
+    claim_cycle.delete();
+    return_cycle.delete();
+    return_headers.delete();
+    return_data.delete();
+    account_index = 0;
+    account_headers = 0;
+    account_data = 0;
+  endtask
+
+  // At the end of an epoch every delivered TLP's credits are returned but
+  // for the last ones, fewer than the trigger's four headers. A reset that
+  // cuts an epoch during delivery can drop lines at the east end and a
+  // return in flight, so such an epoch is only counted.
+  task automatic close_epoch(input bit run_end);
+    int     unreturned;
+    longint held_back;
+    bit     quiet;
+    in_epoch = 1'b0;
+    quiet = run_end || (last_transfer_cycle < cycle - QUIET_CYCLES && ready_held(cycle - QUIET_CYCLES, cycle));
+    if (run_end) begin
+      settle_claims();
+      foreach (claim_headers[k]) begin
+        fail($sformatf("cycle %0d: %0d headers and %0d data credits returned, only %0d TLPs and %0d data credits delivered",
+                       claim_cycle[k], claim_headers[k], claim_data[k], epoch_delivered, epoch_delivered_data));
+      end
     end else begin
-      written_limit = 0;
-      for (int n = epoch_start; n <= clamp_cycle(cycle - VERDICT_EDGE); n++) written_limit += beat_valid(n);
+      claims_cut += claim_headers.size();
     end
+    claim_headers.delete();
+    claim_data.delete();
+    claim_transfers.delete();
+    claim_cycle.delete();
+    if (!quiet) begin
+      epochs_unbalanced++;
+      return;
+    end
+    epochs_balanced++;
+    unreturned = epoch_delivered - credit_headers;
+    if (unreturned < 0 || unreturned > CREDIT_SLACK || unreturned > recent_credits.size()) begin
+      fail($sformatf("cycle %0d: %0d headers returned for %0d TLPs delivered in the epoch", cycle, credit_headers,
+                     epoch_delivered));
+      return;
+    end
+    held_back = 0;
+    for (int k = recent_credits.size() - unreturned; k < recent_credits.size(); k++) held_back += recent_credits[k];
+    if (credit_data != epoch_delivered_data - held_back) begin
+      fail($sformatf("cycle %0d: %0d data credits returned for %0d delivered, %0d of them with the last %0d TLPs",
+                     cycle, credit_data, epoch_delivered_data, held_back, unreturned));
+    end
+  endtask
+
+  // A return may run ahead of the rd_ ports by the lines at the east end
+  // only, so it must be covered once that many more lines have gone out
+  task automatic settle_claims();
+    while (claim_headers.size() > 0) begin
+      if (epoch_delivered >= claim_headers[0] && epoch_delivered_data >= claim_data[0]) begin
+        // covered
+      end else if (transfer_count >= claim_transfers[0]) begin
+        if (claim_headers[0] > epoch_delivered) begin
+          fail($sformatf("cycle %0d: %0d headers returned by cycle %0d, %0d TLPs delivered %0d lines later",
+                         cycle, claim_headers[0], claim_cycle[0], epoch_delivered, EAST_END_LINES));
+        end else begin
+          fail($sformatf("cycle %0d: %0d data credits returned by cycle %0d, %0d delivered %0d lines later",
+                         cycle, claim_data[0], claim_cycle[0], epoch_delivered_data, EAST_END_LINES));
+        end
+      end else begin
+        break;
+      end
+      void'(claim_headers.pop_front());
+      void'(claim_data.pop_front());
+      void'(claim_transfers.pop_front());
+      void'(claim_cycle.pop_front());
+    end
+  endtask
+
+  task automatic watch_credits();
+    int kept_limit;
+    if (tx_credit_valid !== 1'b1) return;
+    if ($isunknown({tx_credit_headers, tx_credit_data})) begin
+      fail($sformatf("cycle %0d: unknown credit return", cycle));
+      return;
+    end
+
+    // Data credits are freed with their TLP's header, at most 256 a header
+    if (tx_credit_data > 256 * tx_credit_headers) begin
+      fail($sformatf("cycle %0d: %0d data credits returned with %0d headers", cycle, tx_credit_data,
+                     tx_credit_headers));
+    end
+    total_returns++;
+    credit_headers += tx_credit_headers;
+    credit_data += tx_credit_data;
+    return_cycle.push_back(cycle);
+    return_headers.push_back(credit_headers);
+    return_data.push_back(credit_data);
+    claim_headers.push_back(credit_headers);
+    claim_data.push_back(credit_data);
+    claim_transfers.push_back(transfer_count + EAST_END_LINES);
+    claim_cycle.push_back(cycle);
+    settle_claims();
+
+    // Headers returned against TLPs committed by now
     kept_limit = 0;
     if (run_mode == "exact") begin
       foreach (expected_tlps[j]) begin
-        if (expected_tlps[j].last_cycle >= epoch_start && expected_tlps[j].last_cycle + VERDICT_EDGE <= cycle) kept_limit++;
+        if (expected_tlps[j].last_cycle >= epoch_input_start && expected_tlps[j].last_cycle + VERDICT_EDGE <= cycle) kept_limit++;
       end
     end else begin
       foreach (stream_end_cycle[t]) begin
-        if (stream_end_cycle[t] >= 0 && stream_end_cycle[t] + VERDICT_EDGE <= cycle) kept_limit++;
+        if (stream_end_cycle[t] >= epoch_input_start && stream_end_cycle[t] + VERDICT_EDGE <= cycle) kept_limit++;
       end
-    end
-    if (credit_lines > written_limit) begin
-      fail($sformatf("cycle %0d: %0d lines returned, only %0d written", cycle, credit_lines, written_limit));
     end
     if (credit_headers > kept_limit) begin
       fail($sformatf("cycle %0d: %0d headers returned, only %0d committed", cycle, credit_headers, kept_limit));
+    end
+  endtask
+
+  // The stimulus may have no more credits outstanding than the design's own
+  // returns allow, each usable credit_loop cycles after its cycle
+  task automatic watch_account();
+    int     spent_headers;
+    longint spent_data;
+    if (header_credits < 0) return;
+    while (account_index < return_cycle.size() && return_cycle[account_index] + credit_loop <= cycle) begin
+      account_headers = return_headers[account_index];
+      account_data = return_data[account_index];
+      account_index++;
+    end
+    spent_headers = spent_headers_by_cycle[clamp_cycle(cycle)];
+    spent_data = spent_data_by_cycle[clamp_cycle(cycle)];
+    if (spent_headers - account_headers > account_most_headers) account_most_headers = spent_headers - account_headers;
+    if (spent_data - account_data > account_most_data) account_most_data = spent_data - account_data;
+    if (spent_headers > header_credits + account_headers || spent_data > data_credits + account_data) begin
+      if (account_over == 0) begin
+        fail($sformatf("cycle %0d: the stimulus has spent %0d headers and %0d data credits, the design's returns allow %0d and %0d",
+                       cycle, spent_headers, spent_data, header_credits + account_headers, data_credits + account_data));
+      end
+      account_over++;
+    end
+  endtask
+
+  // A kept TLP ahead of a cut-off TLP in its last line goes out once the
+  // cut-off is known, without waiting for the replay
+  task automatic check_cutoff_deadline(input int index);
+    if (run_mode != "exact" || !cutoff_deadline.exists(index) || index >= expected_tlps.size()) return;
+    if (!ready_held(expected_tlps[index].last_cycle, cutoff_deadline[index])) return;
+    cutoff_checked++;
+    if (cycle > cutoff_deadline[index]) begin
+      fail($sformatf("cycle %0d: TLP %0d ends after the cut-off of the TLP sharing its last line (deadline %0d)",
+                     cycle, index, cutoff_deadline[index]));
     end
   endtask
 
@@ -1237,9 +1502,6 @@ module rxdll_tb;
                          expected_acknak[n][11:0], n));
         end
       end
-      if (credit_lines > lines_consumed || credit_lines + CREDIT_SLACK < lines_consumed) begin
-        fail($sformatf("%0d lines returned for %0d lines used", credit_lines, lines_consumed));
-      end
       check_backlog();
     end else begin
 
@@ -1256,21 +1518,24 @@ module rxdll_tb;
       end
       $display("HOLD %0d TLPs delivered in sequence order, %0d NAKs", delivered_count, nak_count);
     end
-    if (credit_headers > epoch_delivered || credit_headers + CREDIT_SLACK < epoch_delivered) begin
-      fail($sformatf("%0d headers returned for %0d TLPs delivered", credit_headers, epoch_delivered));
-    end
+    if (in_epoch) close_epoch(1'b1);
+    if (total_returns == 0) fail("no credit return seen");
     if (pass_count == 0) fail("no ring frame passed through");
 
     $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
              latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
     $display("RING %0d accesses, %0d refused, %0d frames passed, %0d reset rounds", access_count, refused_count,
              pass_count, reset_rounds);
-    if (run_mode == "exact") begin
-      $display("CREDITS %0d lines for %0d used, %0d headers for %0d TLPs", credit_lines, lines_consumed,
-               credit_headers, epoch_delivered);
-    end else begin
-      $display("CREDITS %0d lines (not balanced in this mode), %0d headers for %0d TLPs", credit_lines,
-               credit_headers, epoch_delivered);
+    $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
+             credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
+             claims_cut);
+    if (header_credits >= 0) begin
+      $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
+               header_credits, data_credits, credit_loop, account_most_headers, account_most_data, account_over);
+    end
+    if (cutoff_deadline.num() > 0) begin
+      $display("CUTOFF %0d TLPs ahead of a cut-off TLP in their last line, %0d held to the deadline", cutoff_deadline.num(),
+               cutoff_checked);
     end
     print_figures();
   endtask
@@ -1309,9 +1574,16 @@ module rxdll_tb;
       else fail($sformatf("unknown figure %s", figures_asked[k]));
     end
     if (beats_asked) begin
-      if (transfer_count == 0) fail("no transfer to measure");
-      else $display("FIGURE beats_per_cycle %0.3f",
-                    real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1));
+      real beats_per_cycle;
+      if (transfer_count == 0) begin
+        fail("no transfer to measure");
+      end else begin
+        beats_per_cycle = real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1);
+        $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle);
+        if (beats_per_cycle < THROUGHPUT_FLOOR) begin
+          fail($sformatf("%0.3f beats per cycle, below the link's %0.3f", beats_per_cycle, THROUGHPUT_FLOOR));
+        end
+      end
     end
     if (presentations_asked) begin
       if (presented_lines == 0) fail("no presented line to measure");

@@ -44,13 +44,14 @@ module rxdll_four_state_tb;
   logic [15:0]  pcs_start     = 'x;
   logic [15:0]  pcs_end       = 'x;
   logic [15:0]  pcs_nullify   = 'x;
+  logic [15:0]  pcs_abort     = 'x;
   logic         rd_ready      = 1'bx;
   logic [3:0]   ring_node_id  = 'x;
   logic         ring_in_valid = 1'bx;
   logic [31:0]  ring_in_data  = 'x;
   logic         scan_en       = 1'bx;
   logic         test_mode     = 1'bx;
-  logic [24:0]  scan_in       = 'x;
+  logic [27:0]  scan_in       = 'x;
 
   logic         rd_valid;
   logic [511:0] rd_data;
@@ -60,11 +61,11 @@ module rxdll_four_state_tb;
   logic         tx_acknak_nak;
   logic [11:0]  tx_acknak_seq;
   logic         tx_credit_valid;
-  logic [6:0]   tx_credit_lines;
   logic [6:0]   tx_credit_headers;
+  logic [10:0]  tx_credit_data;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [24:0]  scan_out;
+  logic [27:0]  scan_out;
 
   rxdll dut (
     .core_clk          (core_clk),
@@ -76,6 +77,7 @@ module rxdll_four_state_tb;
     .pcs_start         (pcs_start),
     .pcs_end           (pcs_end),
     .pcs_nullify       (pcs_nullify),
+    .pcs_abort         (pcs_abort),
     .rd_valid          (rd_valid),
     .rd_ready          (rd_ready),
     .rd_data           (rd_data),
@@ -85,8 +87,8 @@ module rxdll_four_state_tb;
     .tx_acknak_nak     (tx_acknak_nak),
     .tx_acknak_seq     (tx_acknak_seq),
     .tx_credit_valid   (tx_credit_valid),
-    .tx_credit_lines   (tx_credit_lines),
     .tx_credit_headers (tx_credit_headers),
+    .tx_credit_data    (tx_credit_data),
     .ring_node_id      (ring_node_id),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
@@ -107,8 +109,8 @@ module rxdll_four_state_tb;
   localparam int OUTPUTS = 11;
 
   string names [OUTPUTS] = '{"rd_valid", "rd_start", "rd_end", "tx_acknak_valid", "tx_acknak_nak",
-                             "tx_acknak_seq", "tx_credit_valid", "tx_credit_lines",
-                             "tx_credit_headers", "ring_out_valid", "scan_out"};
+                             "tx_acknak_seq", "tx_credit_valid", "tx_credit_headers",
+                             "tx_credit_data", "ring_out_valid", "scan_out"};
   logic  unknown [OUTPUTS];
   bit    seen [OUTPUTS];
   bit    watching = 1'b0;
@@ -123,8 +125,8 @@ module rxdll_four_state_tb;
     unknown[4]  = $isunknown(tx_acknak_nak);
     unknown[5]  = $isunknown(tx_acknak_seq);
     unknown[6]  = $isunknown(tx_credit_valid);
-    unknown[7]  = $isunknown(tx_credit_lines);
-    unknown[8]  = $isunknown(tx_credit_headers);
+    unknown[7]  = $isunknown(tx_credit_headers);
+    unknown[8]  = $isunknown(tx_credit_data);
     unknown[9]  = $isunknown(ring_out_valid);
     unknown[10] = $isunknown(scan_out);
   end
