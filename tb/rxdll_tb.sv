@@ -529,7 +529,7 @@ module rxdll_tb;
           // The kept TLPs ahead in the cut-off TLP's first line wait for it alone
           if (stream_aborted[open_tlp] && tlp_shares_first[open_tlp] >= 0) begin
             for (int k = tlp_shares_first[open_tlp]; k <= tlp_shares_last[open_tlp]; k++) begin
-              cutoff_deadline[k] = n + LATENCY_BOUND + 1;
+              cutoff_deadline[k] = n + LATENCY_BOUND;
             end
           end
           open_tlp = -1;
