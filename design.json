@@ -75,10 +75,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=gaps_random",
-      "+test=credit_account",
-      "+test=stalled_discards",
-      "+test=cut_off"
+      "+test=gaps_random"
     ]
   },
   "spec": "doc/specification.rst",

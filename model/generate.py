@@ -103,8 +103,8 @@ def case_workload(model):
 
 # Memory reads alone in their beats free a line each and no data credit. 4 KB
 # writes then meet a stalled reader and wait for their data credits.
-def case_credit_account(model):
-    script = []
+def credit_account_script():
+    script = [("settle",), ("set", "gap", lambda cycle: False)]
     for group in range(8):
         framed = 5 + group % 2
         script += [("align", (3 * group) % (DWS - framed + 1))]
@@ -112,10 +112,7 @@ def case_credit_account(model):
             script += [("tlp", framed, None), ("align", (3 * group) % (DWS - framed + 1))]
     script += [("align", 0), ("ready_low", 400)]
     script += [("tlp", 1030, None) for _ in range(8)]
-    script += [("tlp", 18, None) for _ in range(40)] + [("settle",)]
-    account = credit_account(model)
-    partner = LinkPartner(model, 15, script=script, account=account)
-    return partner, {"account": account, "cycle_limit": 6000, "no_hold": True}
+    return script + [("tlp", 18, None) for _ in range(40)] + [("settle",)]
 
 
 # A beat of TLPs that are all discarded, starting at DW 0 and ending with the
@@ -140,28 +137,28 @@ def discard_group(rng):
     return items + [("align", 0)]
 
 
-def case_stalled_discards(model):
-    rng = random.Random(13)
-    script = [("tlp", 18, None) for _ in range(6)] + [("settle",)]
+def stalled_discards_script(rng):
+    script = [("settle",)] + [("tlp", 18, None) for _ in range(6)] + [("settle",)]
 
     # One committed line waits in the buffer through the discards
-    script += [("align", 0), ("ready_low", CYCLE_LIMIT)]
+    script += [("align", 0), ("mark", "stalled"), ("ready_low", CYCLE_LIMIT)]
     script += [("tlp", 12, None), ("align", 0)] * STALLED_LINES
+
     # Each group would take a line of its own if it were stored
+    script += [("mark", "discards")]
     for _ in range(DISCARD_BEATS):
         script += discard_group(rng)
     script += [("set", "ready", lambda cycle: True)]
-    script += [("tlp", rng.randint(18, 40), None) for _ in range(24)] + [("settle",)]
-    partner = LinkPartner(model, 13, script=script)
-    return partner, {"no_hold": True, "check": check_stalled_discards}
+    return script + [("tlp", rng.randint(18, 40), None) for _ in range(24)] + [("settle",)]
 
 
 # Between the stalled line and the next accepted TLP every valid beat keeps
 # nothing, the reader stays stalled, and there are enough such beats
 def check_stalled_discards(model, partner):
-    accepted = [tlp for tlp in model.tlps if tlp.verdict == ACCEPTED]
-    stalled = accepted[5 + STALLED_LINES]
-    following = accepted[6 + STALLED_LINES]
+    accepted = [tlp for tlp in model.tlps
+                if tlp.verdict == ACCEPTED and tlp.start_cycle >= partner.marks["stalled"]]
+    stalled = accepted[STALLED_LINES - 1]
+    following = accepted[STALLED_LINES]
     first, last = stalled.end_cycle + 1, following.start_cycle - 1
     valid = [cycle for cycle in range(first, last + 1) if partner.stim[cycle][0] & 1]
     ready = [cycle for cycle in range(first, last + 1) if partner.stim[cycle][0] & 4]
@@ -171,8 +168,7 @@ def check_stalled_discards(model, partner):
                            f"{len(ready)} cycles, {len(kept)} TLPs kept while stalled")
 
 
-def case_cut_off(model):
-    rng = random.Random(14)
+def cut_off_script(rng):
     script = [("tlp", 18, None) for _ in range(6)] + [("settle",)]
 
     # A's tail and B's start share a line and B is cut off after that beat,
@@ -202,8 +198,7 @@ def case_cut_off(model):
     script += [("tlp", 24, "lcrc"), ("cut", 30, 2, 6, 0), ("tlp", 18, None), ("settle",)]
     script += [("tlp", 20, "drop"), ("tlp", 18, None), ("cut", 50, 2, 2, 4), ("align", 0),
                ("settle",)]
-    script += [("tlp", 18, None) for _ in range(6)] + [("settle",)]
-    return LinkPartner(model, 14, script=script), {"cycle_limit": 4000}
+    return script + [("tlp", 18, None) for _ in range(6)] + [("settle",)]
 
 
 def case_lcrc_errors(model):
@@ -259,7 +254,11 @@ def case_lcrc_errors(model):
                    ("tlp", 24, None), ("tlp", 18, None), ("settle",)]
         script += [("align", 3), ("ready_low", stall), ("tlp", 15, "lcrc"), ("idle", opening - 2),
                    ("tlp", 40, None), ("tlp", 18, None), ("settle",)]
-    return LinkPartner(model, 2, script=script), {}
+
+    # A stalled reader and a long run of beats that keep nothing
+    script += stalled_discards_script(random.Random(13))
+    options = {"no_hold": True, "check": check_stalled_discards, "cycle_limit": 4000}
+    return LinkPartner(model, 2, script=script), options
 
 
 def case_sequence(model):
@@ -299,7 +298,10 @@ def case_sequence(model):
     script += [("tlp", 6, None), ("align", 0), ("idle", 16), ("settle",),
                ("align", 0), ("tlp", 7, None), ("dup", 2, None), ("align", 0), ("settle",)]
     script += [("tlp", 18, None) for _ in range(6)] + [("settle",)]
-    return LinkPartner(model, 3, script=script), {}
+
+    # TLPs cut off by the PCS
+    script += cut_off_script(random.Random(14))
+    return LinkPartner(model, 3, script=script), {"cycle_limit": 4000}
 
 
 def case_checker_overflow(model):
@@ -334,8 +336,12 @@ def case_backpressure(model):
     ready = lambda cycle: cycle not in low if cycle < last else tail(cycle)
     gap = lambda cycle: cycle % 8 == 7
     script = [("tlp", rng.choice((18, 18, 18, 24, 33)), None) for _ in range(1500)]
-    partner = LinkPartner(model, 5, script=script, ready=ready, gap=gap, credits=(300, 40))
-    return partner, {}
+
+    # The credit account's own traffic after the stalls
+    script += credit_account_script()
+    account = credit_account(model)
+    partner = LinkPartner(model, 5, script=script, ready=ready, gap=gap, account=account)
+    return partner, {"account": account, "cycle_limit": 8000, "no_hold": True}
 
 
 def case_backlog(model):
@@ -462,9 +468,6 @@ CASE_BUILDERS = {
     "ring_reset": case_ring_reset,
     "registers": case_registers,
     "gaps_random": case_gaps_random,
-    "credit_account": case_credit_account,
-    "stalled_discards": case_stalled_discards,
-    "cut_off": case_cut_off,
 }
 
 

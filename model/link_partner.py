@@ -114,6 +114,7 @@ def in_window(later, earlier):
 #                            after the next TLP ends
 #   ("replay_from", seq)     replay the buffer from seq on
 #   ("replay",)              replay the whole buffer now, as after a NAK
+#   ("mark", name)           note the cycle in which the script reaches this item
 #   ("ready_low", count)     rd_ready low for the next count cycles
 #   ("pause", count)         no valid beat for count cycles once the queue is sent
 #   ("set", name, value)     change a partner attribute (ready, gap, credits)
@@ -139,6 +140,7 @@ class LinkPartner:
         self.spent_data = 0
         self.most_headers = 0
         self.most_data = 0
+        self.marks = {}
         self.garbage = garbage
         self.traffic_start = traffic_start
         self.listen = listen
@@ -450,6 +452,11 @@ class LinkPartner:
         if kind == "reset_after_next":
             self.script.popleft()
             self.reset_pending = (item[1], item[2])
+            return True
+
+        if kind == "mark":
+            self.script.popleft()
+            self.marks[item[1]] = cycle
             return True
 
         if kind == "replay":

@@ -450,7 +450,7 @@ def test_rewind_that_keeps_writes_at_target():
 
 
 def test_stalled_discards_take_no_lines():
-    model, _, _, _, mode = generate.build_case("stalled_discards")
+    model, _, _, _, mode = generate.build_case("lcrc_errors")
     assert mode == "exact"
     assert model.bound.max_lines < 32
     assert model.registers()["HOLD_DROPS"] == 0
