@@ -104,7 +104,7 @@ def in_window(later, earlier):
 #                            beat: gap cycles later the PCS ends it at DW dw
 #                            of a beat of don't-care DWs, with pcs_abort
 #   ("bad", framed, ahead, fault)  a TLP that is not kept and never replayed,
-#                            numbered NEXT_RCV_SEQ + ahead, fault None or "lcrc"
+#                            numbered ahead after the next new TLP, fault None or "lcrc"
 #   ("dup", back, fault)     resend the accepted TLP NEXT_RCV_SEQ - back
 #   ("idle", count)          idle DWs
 #   ("align", position)      idle DWs up to that DW position
