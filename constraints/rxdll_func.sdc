@@ -72,10 +72,11 @@ set_output_delay {*}$core -min   0 $transmit_outputs
 # core_clk: scan and test, south edge
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 23 run on core_clk and chain 24 on ring_clk
+# The last chain runs on ring_clk and every other on core_clk
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_inputs  {scan_en test_mode}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_inputs  "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -98,10 +99,10 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min    0 $ring_outputs
 
-set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[24]}]
-set_input_delay  {*}$ring -min    0 [get_ports {scan_in[24]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[24]}]
-set_output_delay {*}$ring -min    0 [get_ports {scan_out[24]}]
+set_input_delay  {*}$ring -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay  {*}$ring -min    0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min    0 [get_ports "scan_out\[$ring_chain\]"]
 
 # ----------------------------------------------------------------------------
 # Resets

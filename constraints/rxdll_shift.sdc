@@ -45,11 +45,11 @@ set ring [at_mean_arrival ring_clk]
 # core_clk: every core port
 # ----------------------------------------------------------------------------
 
-# 40% of the period on each side. scan_in[24] and scan_out[24] belong to the
-# ring chain.
+# 40% of the period on each side. The last scan chain belongs to ring_clk.
+set ring_chain   [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_inputs  {core_rst_n scan_en test_mode pcs_valid pcs_data[*] pcs_start[*] pcs_end[*] pcs_nullify[*] rd_ready}
 set core_outputs {rd_valid rd_data[*] rd_start[*] rd_end[*] tx_acknak_valid tx_acknak_nak tx_acknak_seq[*] tx_credit_valid tx_credit_lines[*] tx_credit_headers[*]}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_inputs  "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
@@ -63,8 +63,10 @@ set_output_delay {*}$core -min    0 [get_ports $core_outputs]
 # ring_clk: every ring port
 # ----------------------------------------------------------------------------
 
-set ring_inputs  {ring_rst_n ring_node_id[*] ring_in_valid ring_in_data[*] scan_in[24]}
-set ring_outputs {ring_out_valid ring_out_data[*] scan_out[24]}
+set ring_inputs  {ring_rst_n ring_node_id[*] ring_in_valid ring_in_data[*]}
+set ring_outputs {ring_out_valid ring_out_data[*]}
+lappend ring_inputs  "scan_in\[$ring_chain\]"
+lappend ring_outputs "scan_out\[$ring_chain\]"
 
 set_input_delay  {*}$ring -max 4000 [get_ports $ring_inputs]
 set_input_delay  {*}$ring -min    0 [get_ports $ring_inputs]
