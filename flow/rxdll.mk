@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top stitch-top cts-top route-top eco-top gds-top \
-        final-top signoff-top
+        final-top eco-ready-top signoff-top
 
 TOP_RTL      ?= rtl/rxdll_pkg.sv $(filter-out rtl/rxdll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC      ?= constraints/rxdll_func.sdc
@@ -34,7 +34,8 @@ cts-top:       $(TOP_DIR)/6_cts.odb
 route-top:     $(TOP_DIR)/7_route.odb
 eco-top:       $(TOP_FINAL).def
 gds-top:       $(TOP_FINAL).gds
-final-top:     $(TOP_FINAL).gds $(TOP_DIR)/top_routed.png
+final-top:     $(TOP_FINAL).gds $(TOP_DIR)/top_routed.png eco-ready-top
+eco-ready-top: $(TOP_DIR)/eco_ready.log $(TOP_DIR)/eco_room.png
 
 # Synthesis
 $(TOP_SYNTH)/inputs.sha256: $(TOP_BANK_LEF) FORCE
@@ -124,6 +125,16 @@ $(TOP_FINAL).gds: $(TOP_DIR)/gds.sha256
 # Picture of the routed top for the run records
 $(TOP_DIR)/top_routed.png: $(TOP_FINAL).def
 	$(call picture,$(TOP_FINAL).def,$@,$(TOP_BANK_LEF),0.25)
+
+# Room for the credit return ECO on the final database, and a picture of it
+$(TOP_DIR)/eco_ready.log: $(TOP_FINAL).def flow/top/eco_ready.tcl $(TOP_TIMING)
+	$(call layout,flow/top/eco_ready.tcl,$(TOP_DIR)/eco_ready,IN=$(TOP_FINAL) $(TOP_SCENES))
+	@grep "^eco \|^eco_ready" $@
+
+$(TOP_DIR)/eco_room.png: $(TOP_FINAL).def flow/top/eco_picture.tcl
+	DEF=$(TOP_FINAL).def BANK_LEF=$(TOP_BANK_LEF) RESOLUTION=0.02 PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash flow/top/eco_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	convert $@ -colors 16 PNG8:$@
 
 # Sign-off of the top, after the bank's own run
 signoff-top:

@@ -87,6 +87,68 @@ if {[llength [$clock_port_net getITerms]] != 1} {
 puts "clock: register tree root [$register_root getName]"
 
 # ----------------------------------------------------------------------------
+# Clock leaf of the ECO group
+# ----------------------------------------------------------------------------
+
+# The group's flops move to a leaf buffer of their own, a copy of the leaf
+# that drove most of them, on that leaf's input net. The ECO's flops join
+# this leaf, and the buffer joins the group, so it stays inside the fence.
+set group [$block findGroup $eco_group]
+set group_flops {}
+set leaves [dict create]
+foreach inst [$group getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  lappend group_flops $inst
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaves [[$iterm getInst] getName] $inst
+    }
+  }
+}
+set old_leaf ""
+dict for {name flops} $leaves {
+  if {$old_leaf eq "" || [llength $flops] > [llength [dict get $leaves $old_leaf]]} {
+    set old_leaf $name
+  }
+}
+set old_leaf [$block findInst $old_leaf]
+
+set x 0
+set y 0
+foreach inst $group_flops {
+  set box [$inst getBBox]
+  incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $group_flops]}]
+  incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $group_flops]}]
+}
+set leaf_net [odb::dbNet_create $block $eco_clock_leaf]
+$leaf_net setSigType CLOCK
+set leaf [odb::dbInst_create $block [$old_leaf getMaster] ${eco_clock_leaf}_buffer]
+[$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
+[$leaf findITerm Y] connect $leaf_net
+$leaf setLocation $x $y
+$leaf setPlacementStatus PLACED
+$group addInst $leaf
+foreach inst $group_flops {
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leaf_net
+}
+
+# A leaf left without sinks goes.
+dict for {name flops} $leaves {
+  set inst [$block findInst $name]
+  set net  [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    puts "clock: leaf $name left without sinks, removed"
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "clock: [llength $group_flops] group flops moved from [dict size $leaves] leaves to [$leaf getName]"
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 
@@ -254,6 +316,8 @@ foreach name {clock_trunk clock_west clock_east clock_tap_0 clock_tap_1 clock_ta
   set_dont_touch [get_nets $name]
 }
 set_dont_touch [get_nets -of_objects [get_pins clock_trunk_buffer/A]]
+set_dont_touch [get_cells [$leaf getName]]
+set_dont_touch [get_nets $eco_clock_leaf]
 
 # Clock path to a bank pin
 estimate_parasitics -placement
@@ -303,6 +367,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end -dig
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_eco_room cts
+report_eco_leaf cts
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -101,3 +101,176 @@ proc report_port_registers {stage} {
     [llength $port] [tcl::mathfunc::min {*}$port] [tcl::mathfunc::max {*}$port] \
     [expr {max([tcl::mathfunc::max {*}$port] - $mean, $mean - [tcl::mathfunc::min {*}$port])}]]
 }
+
+# ----------------------------------------------------------------------------
+# ECO room
+# ----------------------------------------------------------------------------
+
+proc overlap {box x1 y1 x2 y2} {
+  set width  [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+  set height [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+
+# Cells in the ECO fence and in its ring, and the room left in the fence,
+# counted in gates of the top's mean size and in the group's flops. Fill
+# cells count as free. Returns the free area, the ECO's need and the mean
+# gate, in um2.
+proc report_eco_room {stage} {
+  global eco_group eco_gates eco_flops
+  set block  [ord::get_db_block]
+  set dbu2   [expr {double([$block getDefUnits]) ** 2}]
+  set region [$block findRegion $eco_group]
+  if {$region eq "NULL"} {
+    error "no region $eco_group"
+  }
+  set fence [lindex [$region getBoundaries] 0]
+  lassign [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] west south east north
+  set fence_area [expr {($east - $west) * double($north - $south)}]
+
+  set rings {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $east && [$box xMax] >= $west && [$box yMin] <= $north && [$box yMax] >= $south} {
+      lappend rings $box
+    }
+  }
+  set ring_area 0.0
+  foreach ring $rings {
+    set ring_area [expr {$ring_area + [$ring dx] * double([$ring dy])}]
+  }
+
+  set used      0.0
+  set ring_used 0.0
+  set members   0
+  set strangers 0
+  set outside   0
+  set gate_area 0.0
+  set gates     0
+  set flop_area 0.0
+  set flops     0
+  set sequential [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set box  [$inst getBBox]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    set name [$master getName]
+    if {![dict exists $sequential $name]} {
+      set cell [lindex [get_lib_cells -quiet $name] 0]
+      dict set sequential $name [expr {$cell ne "" && [get_property $cell is_sequential]}]
+    }
+    set in_group [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $eco_group}]
+    if {$in_group && [dict get $sequential $name]} {
+      set flop_area [expr {$flop_area + $area}]
+      incr flops
+    } elseif {[$master getType] eq "CORE" && ![dict get $sequential $name]} {
+      set gate_area [expr {$gate_area + $area}]
+      incr gates
+    }
+    set inside [overlap $box $west $south $east $north]
+    set used [expr {$used + $inside}]
+    if {$in_group} {
+      incr members
+      if {$inside < $area} {
+        incr outside
+      }
+    } elseif {$inside > 0} {
+      incr strangers
+    }
+    foreach ring $rings {
+      set ring_used [expr {$ring_used + [overlap $box [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]}]
+    }
+  }
+  set gate_area [expr {$gate_area / $gates / $dbu2}]
+  set flop_area [expr {$flops > 0 ? $flop_area / $flops / $dbu2 : 0.0}]
+  set free      [expr {($fence_area - $used) / $dbu2}]
+  set need      [expr {$eco_gates * $gate_area + $eco_flops * $flop_area}]
+
+  puts [format "eco %s: fence %.2f um2, %d group cells (%d not wholly inside), %d other cells inside, %.1f%% used" \
+    $stage [expr {$fence_area / $dbu2}] $members $outside $strangers [expr {100.0 * $used / $fence_area}]]
+  puts [format "eco %s: %.2f um2 free, %.0f gates of %.4f um2 or %.0f flops of %.4f um2; the ECO needs %.2f um2" \
+    $stage $free [expr {$free / $gate_area}] $gate_area [expr {$flop_area > 0 ? $free / $flop_area : 0}] $flop_area $need]
+  if {$ring_area > 0} {
+    puts [format "eco %s: ring %.2f um2, %.1f%% used" $stage [expr {$ring_area / $dbu2}] [expr {100.0 * $ring_used / $ring_area}]]
+  }
+  return [list $free $need $gate_area]
+}
+
+# Sinks of a clock net, and their worst slew in ps
+proc leaf_figures {net} {
+  set sinks 0
+  set slew  0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      set pin [get_pins [$iterm getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return [list $sinks $slew]
+}
+
+# Sinks and slew of the clock leaf of the ECO group's flops, now and with
+# eco_flops more flops of the group's size at the group's centre, on
+# placement estimates. Returns the sinks and the slew with the ECO, in ps.
+proc report_eco_leaf {stage} {
+  global eco_group eco_flops clock_leaf_fanout clock_leaf_slew
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [[$block findGroup $eco_group] getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set nets [dict create]
+  set x 0
+  set y 0
+  foreach inst $flops {
+    dict incr nets [[[$inst findITerm CLK] getNet] getName]
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $flops]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $flops]}]
+  }
+  if {[dict size $nets] != 1} {
+    puts "eco $stage: the group's flops hang on [dict size $nets] clock nets: $nets"
+  }
+  set net [$block findNet [lindex [dict keys $nets] 0]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+
+  lassign [leaf_figures $net] sinks slew
+  puts [format "eco %s: clock leaf %s (%s) drives %d sinks, %d of the group, slew %.1f ps" $stage \
+    [$driver getName] [[$driver getMaster] getName] $sinks [llength $flops] $slew]
+
+  # The leaf net is kept from repair, and is opened for the probes alone.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set master [[lindex $flops 0] getMaster]
+  set extra {}
+  for {set index 0} {$index < $eco_flops} {incr index} {
+    set inst [odb::dbInst_create $block $master eco_leaf_probe_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect $net
+    lappend extra $inst
+  }
+  estimate_parasitics -placement
+  lassign [leaf_figures $net] probe_sinks probe_slew
+  foreach inst $extra {
+    odb::dbInst_destroy $inst
+  }
+  $net setDoNotTouch $kept
+  estimate_parasitics -placement
+  lassign [leaf_figures $net] check_sinks estimate_slew
+
+  puts [format "eco %s: with %d more flops %d of %d sinks, slew %.1f ps (%.1f now, estimated) against %.1f ps" $stage \
+    $eco_flops $probe_sinks $clock_leaf_fanout $probe_slew $estimate_slew $clock_leaf_slew]
+  return [list $probe_sinks $probe_slew]
+}

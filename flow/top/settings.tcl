@@ -69,11 +69,10 @@ set scan_swap {
   DFFHQNx3_ASAP7_75t_SL   SDFHx3_ASAP7_75t_SL
 }
 
-# Chains 0 to 15 run through the bank pairs in the RTL. The top's own flops
-# are stitched after placement into eight core_clk chains and one ring_clk
-# chain.
-set scan_core_chains      {16 17 18 19 20 21 22 23}
-set scan_ring_chain       24
+# The RTL runs the first scan ports through the bank pairs and keeps the last
+# one for the ring_clk chain. The ports between them are the top's core_clk
+# chains, as many as the core flops need at scan_chain_limit a chain, with
+# room for the ECO's flops in each.
 set scan_chain_limit      700
 set scan_out_gate         AND2x2_ASAP7_75t_R
 set scan_port_buffer      BUFx2_ASAP7_75t_R
@@ -86,6 +85,20 @@ set place_density         0.60
 set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
 set setup_margin          0.0
 
+# The credit return ECO (about 100 gates and 10 flops) goes beside the credit
+# logic and the compare of wp and rel that feeds the full check. These cells
+# share a fenced region that the group and the ECO fill to
+# eco_region_density, inside a ring of eco_halo that is kept clear of cells
+# for the ECO's buffers.
+set eco_group             eco_credit
+set eco_credit_cells      u_reader.u_credit.*
+set eco_hold_register     {u_check.u_verdict.verdict_hold$*}
+set eco_pointer_registers {u_check.u_write_control.wp[* u_reader.u_read_control.rel[*}
+set eco_gates             100
+set eco_flops             10
+set eco_region_density    0.50
+set eco_halo              2.16
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -97,6 +110,13 @@ set clock_trunk_buffer    BUFx12f_ASAP7_75t_R
 set clock_buffer          BUFx12f_ASAP7_75t_R
 set clock_tree_buffers    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew        25
+
+# The tree builder's own leaf limits, as it reports them in the tree's
+# log. Named as options, they gave another tree. The credit flops get
+# a leaf buffer of their own, which the ECO's flops join.
+set clock_leaf_fanout     64
+set clock_leaf_slew       37.5
+set eco_clock_leaf        clock_eco_leaf
 
 # The early side, the top's registers or the banks, is delayed in steps of
 # one buffer until the mean arrivals are within the tolerance or cross.

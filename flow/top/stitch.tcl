@@ -79,18 +79,66 @@ dict for {clock flops} $domain_flops {
 }
 
 # ----------------------------------------------------------------------------
-# Units of one flop, or of a synchronizer pair
+# Units of one flop, of a synchronizer pair, or of the ECO group
 # ----------------------------------------------------------------------------
 
+# The group's flops in nearest-neighbour order from the westmost, placed at
+# their mean position
+proc group_unit {flops} {
+  set left [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
+  set order {}
+  set remaining [lmap entry $left {lindex $entry 1}]
+  set current [lindex $remaining 0]
+  while {[llength $remaining] > 0} {
+    lassign [centre $current] x y
+    set best 0
+    set best_distance -1
+    set position 0
+    foreach inst $remaining {
+      lassign [centre $inst] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    set current [lindex $remaining $best]
+    lappend order $current
+    set remaining [lreplace $remaining $best $best]
+  }
+  set x 0
+  set y 0
+  foreach inst $order {
+    lassign [centre $inst] inst_x inst_y
+    incr x [expr {$inst_x / [llength $order]}]
+    incr y [expr {$inst_y / [llength $order]}]
+  }
+  return [list [list $x $y] $order]
+}
+
 # A synchronizer's first stage is followed in its chain by its own second
-# stage, so its output feeds that flop alone and no chain ends on it.
+# stage, so its output feeds that flop alone and no chain ends on it. The
+# ECO group's flops form one unit, so that they lie side by side in one chain
+# and the ECO's flops can be stitched in beside them.
 proc chain_units {flops} {
+  global eco_group
   set names {}
   foreach inst $flops {
     dict set names [$inst getName] $inst
   }
   set units {}
   set taken {}
+  set group {}
+  foreach inst $flops {
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $eco_group} {
+      lappend group $inst
+      dict set taken [$inst getName] 1
+    }
+  }
+  if {[llength $group] > 0} {
+    lappend units [group_unit $group]
+  }
   foreach inst $flops {
     set name [$inst getName]
     if {[dict exists $taken $name]} {
@@ -218,11 +266,45 @@ proc stitch_chain {block index units} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ports
+# ----------------------------------------------------------------------------
+
+# Scan inputs that the RTL leaves without a load belong to the top's own
+# chains, the last of them to the ring_clk chain. The rest run through the
+# bank pairs. The core_clk chains must be as many as the core flops need at
+# scan_chain_limit a chain, less room for the ECO's flops, and the package's
+# TOP_SCAN_CHAINS sets the ports.
+set bank_ports {}
+set top_ports  {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend top_ports $index
+  } else {
+    lappend bank_ports $index
+  }
+}
+set top_ports       [lsort -integer $top_ports]
+set scan_ring_chain [lindex $top_ports end]
+set core_ports      [lrange $top_ports 0 end-1]
+
+set core_count [llength [dict get $domain_flops core_clk]]
+set chain_room [expr {$scan_chain_limit - $eco_flops}]
+set core_needed [expr {($core_count + $chain_room - 1) / $chain_room}]
+puts "stitch: [llength $bank_ports] bank chains, [llength $core_ports] core chains, ring chain $scan_ring_chain"
+if {[llength $core_ports] != $core_needed} {
+  error "$core_count core_clk flops need $core_needed chains of at most $chain_room flops, so TOP_SCAN_CHAINS\
+    must be [expr {[llength $bank_ports] + $core_needed + 1}], not [expr {[llength $bank_ports] + [llength $top_ports]}]"
+}
+
+# ----------------------------------------------------------------------------
 # Core chains in strips from west to east, and the ring chain
 # ----------------------------------------------------------------------------
 
 set core_units [lsort -integer -index {0 0} [chain_units [dict get $domain_flops core_clk]]]
-set core_count [llength [dict get $domain_flops core_clk]]
 set chains {}
 set strip {}
 set filled 0
@@ -230,8 +312,8 @@ set chain_position 0
 foreach unit $core_units {
   lappend strip $unit
   incr filled [llength [lindex $unit 1]]
-  set chain_index [lindex $scan_core_chains $chain_position]
-  if {$filled >= ($chain_position + 1) * $core_count / [llength $scan_core_chains]} {
+  set chain_index [lindex $core_ports $chain_position]
+  if {$filled >= ($chain_position + 1) * $core_count / [llength $core_ports]} {
     dict set chains $chain_index [stitch_chain $block $chain_index $strip]
     set strip {}
     incr chain_position
@@ -258,9 +340,18 @@ dict for {index order} $chains {
   set clock [expr {$index == $scan_ring_chain ? "ring_clk" : "core_clk"}]
   puts $list_file "# chain $index: scan_in\[$index\] -> [llength $order] flops -> scan_out\[$index\]"
   set position 0
+  set group {}
   foreach inst $order {
     puts $list_file "$index $position $clock [string map {\\ {}} [$inst getName]]"
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $eco_group} {
+      lappend group $position
+    }
     incr position
+  }
+  if {[llength $group] > 0} {
+    set line "ECO group $eco_group: chain $index, positions [lindex $group 0] to [lindex $group end], [llength $group] flops"
+    puts $list_file "# $line"
+    puts "stitch: $line"
   }
 }
 close $list_file
