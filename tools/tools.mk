@@ -21,6 +21,9 @@ synthesize = mkdir -p $2 && \
 # Layout
 # ----------------------------------------------------------------------------
 
+# Hooks that the top's layout scripts source through LAYOUT_HOOK
+TOP_HOOK := tools/laypnr/top_hooks.tcl
+
 # $(call layout,SCRIPT,OUT_PREFIX,VARIABLES)
 # A constraint whose object is not found is only a warning of the timer.
 layout = mkdir -p $(dir $2) && \
