@@ -14,7 +14,6 @@ TOP_DIR      := $(BUILD)/top
 TOP_NETLIST  := $(TOP_SYNTH)/rxdll.v
 TOP_LAYOUT   := $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_SDC)
 TOP_FINAL    := $(TOP_DIR)/final/rxdll
-TOP_HOOK     := tools/laypnr/top_hooks.tcl
 
 # The top reads the bank as its abstract and slow timing view.
 TOP_BANK_LEF ?= $(BANK_DIR)/rxdll_bank.lef

@@ -35,7 +35,7 @@ timing repair use SLVT cells: WNS went to +23.7 ps with 8.2% SLVT cells, within 
      - +14.7
      - 8.2%
 
-The placed netlist was proved equal to the RTL with scan held off (eqcheck, exit 0), and a copy
+The placed netlist was proved equal to the RTL with scan held off (equivalence proof, exit 0), and a copy
 with one XOR2 changed to XNOR2 failed the proof.
 
 .. image:: bank_b2_placed.png
