@@ -239,7 +239,7 @@ bench-directed:
 	done; \
 	test $$failed -eq 0
 
-CI_STEPS := test-model function-bank function-top four-state test-four-state place-bank equiv-bank \
+CI_STEPS := test-model function-bank function-top bench-directed four-state test-four-state place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \
             early-bank early-top
 

@@ -101,3 +101,73 @@ The following table lists every finding with its failing case, severity, fix and
      - The position factors move to the top, the outlines follow the first synthesis's counts,
        ``CHECKERS`` is set to come nearest the planned total, and no level is padded.
      - First synthesis's counts per level in the run records.
+
+2. Second review
+================
+
+A second review worked six more cases through the plan after the first full layout pass. The
+following table lists those that held for the plan, each with the bench run that shows it. The
+changes are in the specification, and the bench runs were seen to fail on the design before them.
+The sign-off takes at most twelve bench runs, so the scenarios of DR-12 to DR-14 run as parts of
+existing runs, and those of DR-16 and DR-17 as directed runs of their own (``make bench-directed``,
+part of the landing checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-12
+     - Every stored beat takes a line, and freed lines went back as data credits. 64 memory reads,
+       one per beat, spend no data credit but free 64 lines, so the link partner gains 256 data
+       credits it never spent, and after a few such groups it can overflow the buffer.
+     - Serious
+     - The block returns header and data credits in the link partner's units, the data credits
+       decoded from each TLP's first header DW. The transmit side's advertisement is bounded by the
+       worst-case lines per TLP.
+     - Bench run ``backpressure``, its last part (reads and 4 KB writes): the link partner keeps a
+       credit account, and the bench checks that no more data credits come back than the delivered
+       TLPs carried.
+   * - DR-13
+     - A TLP cut off by link recovery gets neither an end nor a nullify marker, so it never
+       resolves. A line shared with a committed TLP is held, and the reader stops until reset.
+     - Serious
+     - The PCS ends such a TLP with ``pcs_abort`` on its end marker. It fails on the NAK path and is
+       counted in ABORTED.
+     - Bench run ``sequence``, its cut-off part: TLPs cut off after one to three beats and within
+       one beat, ahead of kept TLPs in their last line.
+   * - DR-14
+     - A beat whose TLP DWs all belong to discarded TLPs still took a line. With the reader stalled
+       and one committed line outstanding, about 511 such beats fill the buffer, and the next TLP is
+       dropped although its credit was valid.
+     - Serious
+     - A beat is written only when a TLP is accepted in it or is still open after it.
+     - Bench run ``lcrc_errors``, its last part: more than 600 such beats with the reader stalled
+       and no hold.
+   * - DR-15
+     - 64 header credits let 64-byte TLPs use only 73 ns of the credit loop, so a loop of 200 ns
+       carries 184 Gb/s instead of 504.
+     - Serious
+     - The commit queue holds 128 entries, which with the storage's worst case sustains the link
+       rate over a loop of up to 143 ns. Longer loops stay a known limit of the specification.
+     - Bench run ``workload``: sustained rate with credits that return 114 ns late.
+   * - DR-16
+     - After a rewind, staged and fetched lines of the failed TLP stay in the staging queue and
+       reading resumes after them, so the next TLP is presented with the failed TLP's old data.
+     - Serious
+     - A rewind makes every fetched or staged line at or after its target stale, and fetching
+       restarts at the target (specification, section 7.1). The pipeline protocol model covers it.
+     - Directed run ``rewind_staging``: the plan's case with the staging queue full of the failed TLP's
+       lines, and variants of 4 to 8 beats.
+   * - DR-17
+     - With a toggle handshake, a core reset too short for the ring domain to see leaves the ring
+       toggle set, and the core repeats the last register write.
+     - Moderate
+     - A four-phase level handshake whose core half the core reset leaves alone (specification,
+       section 10.1), and a minimum core reset width of one clock edge (section 10.2).
+     - Directed run ``reset_pulses``: pulses of 1 to 17 cycles, between ring clock edges or across one,
+       after odd and even write counts.

@@ -193,6 +193,20 @@ def cut_off_script(rng):
             script += [("tlp", 20, None), ("align", start), ("cut", framed, beats, position, 0),
                        ("replay",), ("tlp", 18, None), ("settle",)]
 
+    # Short cut-offs that start and end in one beat: as the fourth end of a
+    # beat after ends at DW 1, 6 and 12, at the start of a beat, and ahead of
+    # a TLP that starts in the same beat
+    for extra in (0, 1):
+        script += [("align", 12), ("tlp", 6, None), ("tlp", 5, None), ("tlp", 6, None),
+                   ("cut_short", 20, 1, extra), ("align", 0), ("settle",)]
+    script += [("align", 12), ("tlp", 7, None), ("tlp", 5, None), ("tlp", 5, None),
+               ("cut_short", 24, 2, 0), ("align", 0), ("settle",)]
+    script += [("align", 0), ("cut_short", 30, 1, 0), ("tlp", 5, None), ("tlp", 5, None),
+               ("tlp", 6, None), ("align", 0), ("settle",)]
+    for start, sent, extra in ((3, 1, 0), (2, 1, 1), (4, 2, 0), (0, 3, 0)):
+        script += [("align", start), ("cut_short", 40, sent, extra), ("tlp", 8, None),
+                   ("align", 0), ("settle",)]
+
     # Cut-offs after a link outage and while NAK_SCHEDULED is set
     script += [("align", 4), ("cut", 100, 3, 10, 30), ("tlp", 18, None), ("settle",)]
     script += [("tlp", 24, "lcrc"), ("cut", 30, 2, 6, 0), ("tlp", 18, None), ("settle",)]

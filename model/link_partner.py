@@ -103,6 +103,8 @@ def in_window(later, earlier):
 #   ("cut", framed, beats, dw, gap)  a new TLP cut off after its beats-th
 #                            beat: gap cycles later the PCS ends it at DW dw
 #                            of a beat of don't-care DWs, with pcs_abort
+#   ("cut_short", framed, sent, extra)  a new TLP cut off after its first
+#                            sent DWs, ended extra DWs later in the same stream
 #   ("bad", framed, ahead, fault)  a TLP that is not kept and never replayed,
 #                            numbered ahead after the next new TLP, fault None or "lcrc"
 #   ("dup", back, fault)     resend the accepted TLP NEXT_RCV_SEQ - back
@@ -401,6 +403,19 @@ class LinkPartner:
             ending.append((self.rng.getrandbits(32), 0, 1, 0, 1))
             follow = [("pause", gap)] if gap else []
             self.script.extendleft(reversed(follow + [("entries", ending)]))
+            return True
+
+        if kind == "cut_short":
+            _, framed, sent, extra = item
+            if sent >= framed:
+                raise ValueError(f"a TLP of {framed} DWs is not cut off after {sent}")
+            if not self._credit_ok(framed, cycle) or not self._account_ok(framed, cycle):
+                return False
+            self.script.popleft()
+            packet = self._new_packet(framed)
+            ending = [(self.rng.getrandbits(32), 0, 0, 0, 0) for _ in range(extra)]
+            ending.append((self.rng.getrandbits(32), 0, 1, 0, 1))
+            self._send(packet.frame()[:sent] + ending, cycle)
             return True
 
         if kind == "entries":
