@@ -90,9 +90,11 @@ puts "clock: register tree root [$register_root getName]"
 # Clock leaf of the ECO group
 # ----------------------------------------------------------------------------
 
-# The group's flops move to a leaf buffer of their own, a copy of the leaf
-# that drove most of them, on that leaf's input net. The ECO's flops join
-# this leaf, and the buffer joins the group, so it stays inside the fence.
+# The group's flops move to leaf buffers of their own, copies of the leaf
+# that drove most of them, on that leaf's input net. One leaf for all 40
+# flops reached the tree's slew target with no room to spare, so the flops
+# are split by x over eco_clock_leaves leaves, and the ECO's flops join the
+# nearest. The buffers join the group, so they stay inside the fence.
 set group [$block findGroup $eco_group]
 set group_flops {}
 set leaves [dict create]
@@ -115,24 +117,36 @@ dict for {name flops} $leaves {
 }
 set old_leaf [$block findInst $old_leaf]
 
-set x 0
-set y 0
-foreach inst $group_flops {
+proc centre_x {inst} {
   set box [$inst getBBox]
-  incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $group_flops]}]
-  incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $group_flops]}]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set leaf_net [odb::dbNet_create $block $eco_clock_leaf]
-$leaf_net setSigType CLOCK
-set leaf [odb::dbInst_create $block [$old_leaf getMaster] ${eco_clock_leaf}_buffer]
-[$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
-[$leaf findITerm Y] connect $leaf_net
-$leaf setLocation $x $y
-$leaf setPlacementStatus PLACED
-$group addInst $leaf
-foreach inst $group_flops {
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $leaf_net
+set by_x [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $group_flops]
+set share [expr {([llength $by_x] + $eco_clock_leaves - 1) / $eco_clock_leaves}]
+set eco_leaf_buffers {}
+for {set index 0} {$index < $eco_clock_leaves} {incr index} {
+  set flops [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+  set x 0
+  set y 0
+  foreach inst $flops {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $flops]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $flops]}]
+  }
+  set leaf_net [odb::dbNet_create $block ${eco_clock_leaf}_$index]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block [$old_leaf getMaster] ${eco_clock_leaf}_${index}_buffer]
+  [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  $group addInst $leaf
+  lappend eco_leaf_buffers $leaf
+  foreach inst $flops {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  puts "clock: [llength $flops] group flops on [$leaf getName]"
 }
 
 # A leaf left without sinks goes.
@@ -146,7 +160,7 @@ dict for {name flops} $leaves {
     odb::dbNet_destroy $net
   }
 }
-puts "clock: [llength $group_flops] group flops moved from [dict size $leaves] leaves to [$leaf getName]"
+puts "clock: [llength $group_flops] group flops moved from [dict size $leaves] leaves to $eco_clock_leaves"
 
 # ----------------------------------------------------------------------------
 # Trunk
@@ -316,8 +330,10 @@ foreach name {clock_trunk clock_west clock_east clock_tap_0 clock_tap_1 clock_ta
   set_dont_touch [get_nets $name]
 }
 set_dont_touch [get_nets -of_objects [get_pins clock_trunk_buffer/A]]
-set_dont_touch [get_cells [$leaf getName]]
-set_dont_touch [get_nets $eco_clock_leaf]
+foreach leaf $eco_leaf_buffers {
+  set_dont_touch [get_cells [$leaf getName]]
+  set_dont_touch [get_nets [[[$leaf findITerm Y] getNet] getName]]
+}
 
 # Clock path to a bank pin
 estimate_parasitics -placement

@@ -23,7 +23,9 @@ set area   [list [expr {[$fence xMin] / double($dbu) - $margin}] [expr {[$fence 
 foreach inst [[$block findGroup $eco_group] getInsts] {
   gui::highlight_inst [$inst getName] 0
 }
-gui::highlight_inst ${eco_clock_leaf}_buffer 1
+for {set index 0} {$index < $eco_clock_leaves} {incr index} {
+  gui::highlight_inst ${eco_clock_leaf}_${index}_buffer 1
+}
 
 # Wires hide the cells, so nets are left out of the picture.
 save_image -area $area -resolution $::env(RESOLUTION) \

@@ -213,64 +213,69 @@ proc leaf_figures {net} {
   return [list $sinks $slew]
 }
 
-# Sinks and slew of the clock leaf of the ECO group's flops, now and with
-# eco_flops more flops of the group's size at the group's centre, on
-# placement estimates. Returns the sinks and the slew with the ECO, in ps.
+# Sinks and slew of each clock leaf of the ECO group's flops, now and with
+# its share of eco_flops more flops of the group's size at its flops' centre,
+# on placement estimates. Returns the worst leaf's sinks and slew with the
+# ECO, in ps.
 proc report_eco_leaf {stage} {
   global eco_group eco_flops clock_leaf_fanout clock_leaf_slew
   set block [ord::get_db_block]
-  set flops {}
+  set leaves [dict create]
+  set master ""
   foreach inst [[$block findGroup $eco_group] getInsts] {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-      lappend flops $inst
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      set master [$inst getMaster]
     }
   }
-  set nets [dict create]
-  set x 0
-  set y 0
-  foreach inst $flops {
-    dict incr nets [[[$inst findITerm CLK] getNet] getName]
-    set box [$inst getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $flops]}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $flops]}]
-  }
-  if {[dict size $nets] != 1} {
-    puts "eco $stage: the group's flops hang on [dict size $nets] clock nets: $nets"
-  }
-  set net [$block findNet [lindex [dict keys $nets] 0]]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set share [expr {($eco_flops + [dict size $leaves] - 1) / [dict size $leaves]}]
+  set worst_sinks 0
+  set worst_slew  0.0
+
+  dict for {name flops} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
+    set x 0
+    set y 0
+    foreach inst $flops {
+      set box [$inst getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $flops]}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $flops]}]
+    }
 
-  lassign [leaf_figures $net] sinks slew
-  puts [format "eco %s: clock leaf %s (%s) drives %d sinks, %d of the group, slew %.1f ps" $stage \
-    [$driver getName] [[$driver getMaster] getName] $sinks [llength $flops] $slew]
+    lassign [leaf_figures $net] sinks slew
+    puts [format "eco %s: clock leaf %s (%s) drives %d sinks, %d of the group, slew %.1f ps" $stage \
+      [$driver getName] [[$driver getMaster] getName] $sinks [llength $flops] $slew]
 
-  # The leaf net is kept from repair, and is opened for the probes alone.
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set master [[lindex $flops 0] getMaster]
-  set extra {}
-  for {set index 0} {$index < $eco_flops} {incr index} {
-    set inst [odb::dbInst_create $block $master eco_leaf_probe_$index]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm CLK] connect $net
-    lappend extra $inst
-  }
-  estimate_parasitics -placement
-  lassign [leaf_figures $net] probe_sinks probe_slew
-  foreach inst $extra {
-    odb::dbInst_destroy $inst
-  }
-  $net setDoNotTouch $kept
-  estimate_parasitics -placement
-  lassign [leaf_figures $net] check_sinks estimate_slew
+    # The leaf net is kept from repair, and is opened for the probes alone.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set extra {}
+    for {set index 0} {$index < $share} {incr index} {
+      set inst [odb::dbInst_create $block $master eco_leaf_probe_$index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm CLK] connect $net
+      lappend extra $inst
+    }
+    estimate_parasitics -placement
+    lassign [leaf_figures $net] probe_sinks probe_slew
+    foreach inst $extra {
+      odb::dbInst_destroy $inst
+    }
+    $net setDoNotTouch $kept
+    estimate_parasitics -placement
+    lassign [leaf_figures $net] check_sinks estimate_slew
 
-  puts [format "eco %s: with %d more flops %d of %d sinks, slew %.1f ps (%.1f now, estimated) against %.1f ps" $stage \
-    $eco_flops $probe_sinks $clock_leaf_fanout $probe_slew $estimate_slew $clock_leaf_slew]
-  return [list $probe_sinks $probe_slew]
+    puts [format "eco %s: with %d more flops %d of %d sinks, slew %.1f ps (%.1f now, estimated) against %.1f ps" \
+      $stage $share $probe_sinks $clock_leaf_fanout $probe_slew $estimate_slew $clock_leaf_slew]
+    set worst_sinks [expr {max($worst_sinks, $probe_sinks)}]
+    set worst_slew  [expr {max($worst_slew, $probe_slew)}]
+  }
+  return [list $worst_sinks $worst_slew]
 }

@@ -113,10 +113,11 @@ set clock_max_skew        25
 
 # The tree builder's own leaf limits, as it reports them in the tree's
 # log. Named as options, they gave another tree. The credit flops get
-# a leaf buffer of their own, which the ECO's flops join.
+# leaf buffers of their own, which the ECO's flops join.
 set clock_leaf_fanout     64
 set clock_leaf_slew       37.5
 set eco_clock_leaf        clock_eco_leaf
+set eco_clock_leaves      2
 
 # The early side, the top's registers or the banks, is delayed in steps of
 # one buffer until the mean arrivals are within the tolerance or cross.
