@@ -162,7 +162,7 @@ picture-bank: $(BANK_FINAL).gds
 
 # Full sign-off of the bank, one run at a time on this machine
 signoff-bank: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
-	signoff run signoff/rxdll_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rxdll_bank
+	signoff run signoff/rxdll_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_bank
 
 # The check must fail on the faulty layout, and on exactly the listed checks
 test-check-floorplan:
@@ -204,6 +204,7 @@ pictures: $(BANK_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS     ?= 8
+SIGNOFF_FLAGS    ?=
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 test-model:

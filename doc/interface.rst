@@ -42,6 +42,11 @@ The following table gives the PCS inputs. They are sampled at every rising edge 
      - in
      - 16
      - Bit i marks the TLP ending at DW i as nullified. Ignored where ``pcs_end`` bit i is low.
+   * - ``pcs_abort``
+     - in
+     - 16
+     - Bit i marks the TLP ending at DW i as cut off by the PCS. Ignored where ``pcs_end`` bit i is
+       low.
 
 The PCS cannot be stalled. Every valid beat is accepted unless the core domain is in reset
 (section 4).
@@ -119,18 +124,21 @@ cycle, and the transmit side must take every request.
      - out
      - 1
      - A credit return.
-   * - ``tx_credit_lines``
-     - out
-     - 7
-     - 64-byte lines freed since the last return.
    * - ``tx_credit_headers``
      - out
      - 7
-     - Headers freed since the last return.
+     - Header credits freed since the last return. Zero when ``tx_credit_valid`` is low.
+   * - ``tx_credit_data``
+     - out
+     - 11
+     - Data credits (16 bytes each) freed since the last return. Zero when ``tx_credit_valid`` is
+       low.
 
 The cycle of every ACK and NAK request is given in the specification, section 9. A credit return
-fires when 4 lines or 4 headers have been freed since the last one. The ports are 7 bits wide, wider
-than the base revision needs, so that a larger threshold fits later.
+fires when 4 lines or 4 headers have been freed since the last one, and the credits and the
+advertisement that keeps the buffer from overflowing are given in the specification, section 8.
+``tx_credit_headers`` is 7 bits wide, wider than the base revision needs, so that a larger
+threshold fits later.
 
 1.4 South edge
 --------------
@@ -310,6 +318,11 @@ as zero and ignore writes.
      - RO
      - 0x0000
      - TLPs discarded because a beat with one of their DWs was held.
+   * - 0x0B
+     - ABORTED
+     - RO
+     - 0x0000
+     - TLPs discarded because the PCS cut them off.
 
 Every register except ID is in the core domain and is reset by the core reset alone.
 
@@ -341,7 +354,9 @@ The following table gives the outcome wherever two requests can meet on one addr
    * - A NAK and an ACK in one cycle
      - The NAK is requested and the ACK is dropped.
    * - Lines and headers reaching 4 in one cycle
-     - One credit return carries both counts.
+     - One credit return carries the headers and data credits.
+   * - ``pcs_nullify`` and ``pcs_abort`` on one DW
+     - The TLP is nullified.
    * - A ring write of 1 to a STATUS bit and the core setting it in one cycle
      - The bit stays set.
    * - A ring write to CONTROL and the core reading it

@@ -28,8 +28,9 @@ the function, the pipeline, the floorplan, the clocking and the power plan.
 DW i of a beat is ``pcs_data[32i+31:32i]``. Byte 0 of a DW is bits 7 to 0 and is first on the
 wire. A framed TLP is an STP token DW, the TLP's DWs (header, data and ECRC) and the LCRC DW. The
 PCS marks the STP token DW with ``pcs_start``, the LCRC DW with ``pcs_end``, and qualifies
-``pcs_end`` with ``pcs_nullify`` where the TLP was ended by EDB. The PCS has already checked the
-frame CRC and parity of the token.
+``pcs_end`` with ``pcs_nullify`` where the TLP was ended by EDB, or with ``pcs_abort`` where the PCS
+cut the TLP off (the link left L0, or a framing error ended it early). The PCS has already checked
+the frame CRC and parity of the token.
 
 The following table gives the STP token fields that the block uses.
 
@@ -56,7 +57,9 @@ A TLP runs from its ``pcs_start`` DW to the next ``pcs_end`` DW. The smallest fr
 each other directly, may start at any DW and in the beat in which another ends, and may be
 separated by DWs that belong to no TLP. A beat with ``pcs_valid`` low carries nothing, also inside
 a TLP. The PCS delivers well-formed markers, so an end without a start or a start inside a TLP does
-not occur.
+not occur. A TLP whose LCRC DW never arrives is ended by the PCS on a valid beat, with ``pcs_end``
+and ``pcs_abort`` at any DW after the last one it delivered, before any other TLP starts. The DWs of
+that beat up to the marked DW are taken as the TLP's and are never presented.
 
 2.1 LCRC
 --------
@@ -171,8 +174,9 @@ as the earlier ones left it. The following table gives the rules, first match fi
      - Nullified (``pcs_nullify`` at its LCRC DW)
      - Discarded silently. The LCRC is not checked and the sequence state is unchanged.
    * - 2
-     - A checker overflow, a DW in a held beat, or marked for discard
-     - Discarded, NAK path
+     - Cut off (``pcs_abort`` at its LCRC DW), a checker overflow, a DW in a held beat, or marked
+       for discard
+     - Discarded, NAK path. The LCRC is not checked.
    * - 3
      - LCRC fails
      - Discarded, NAK path
@@ -190,7 +194,8 @@ On the NAK path a NAK is requested when NAK_SCHEDULED is clear, and NAK_SCHEDULE
 is requested for the beat whenever NAK_SCHEDULED goes from 0 to 1 at any point in DW order, also
 when a later TLP of the same beat is accepted and clears it again. TLPs that end beyond the last
 checker are judged after the checked ones. A TLP that falls under several counters is counted once,
-in this order: NULLIFIED, CHECKER_OVERFLOWS, HOLD_DROPS, LCRC_ERRORS, SEQUENCE_ERRORS.
+in this order: NULLIFIED, ABORTED, CHECKER_OVERFLOWS, HOLD_DROPS, LCRC_ERRORS, SEQUENCE_ERRORS. A DW
+with both ``pcs_nullify`` and ``pcs_abort`` ends a nullified TLP.
 
 6.2 Write pointer
 -----------------
@@ -198,24 +203,26 @@ in this order: NULLIFIED, CHECKER_OVERFLOWS, HOLD_DROPS, LCRC_ERRORS, SEQUENCE_E
 The buffer holds 512 lines of 64 bytes. Line n is stored in every bank's even SRAM when n is even
 and its odd SRAM otherwise, at address n/2 rounded down. Pointers are line numbers with a wrap bit.
 
-The write stage takes one of three actions for each valid beat. T0 is the TLP of segment 0 when the
-beat opens inside a TLP. Only T0 can have started in an earlier beat, so the earliest failed TLP of
-the beat decides through T0 alone.
+A valid beat keeps something when a TLP is accepted in it or a TLP is still open at its end. Only
+such a beat is written. T0 is the TLP of segment 0 when the beat opens inside a TLP. Only T0 can
+have started in an earlier beat, so the earliest failed TLP of the beat decides through T0 alone.
+The rewind target is T0's first line, or the line after it when that line also holds a DW of an
+earlier TLP that was kept. The write stage takes one of the following actions for each valid beat.
 
-1. Rewind. T0 ends in this beat and is not accepted. The beat is written at T0's first line, or at
-   the line after it when that line also holds a DW of an earlier TLP that was kept, and the write
-   pointer becomes that line plus one.
+1. Rewind. T0 ends in this beat and is not accepted. When the beat keeps something and is not held,
+   it is written at the rewind target and the write pointer becomes the target plus one. Otherwise
+   nothing is written and the write pointer becomes the target.
 2. Hold. The beat was judged held (section 6.3). Nothing is written.
-3. Advance. The beat is written at the write pointer, which moves on by one line.
+3. Advance. The beat keeps something. It is written at the write pointer, which moves on by one line.
+4. Skip. In every other case nothing is written and the write pointer stays.
 
-A valid beat that holds no DW of any TLP (every DW outside TLPs, no marker) is not written and the
-write pointer stays. Such beats lie only between TLPs, because a valid beat inside a TLP holds that
-TLP's DWs. Storing them would cost a line each and a retire slot of the reader, so that a reader that
-had fallen behind could not catch up while the PCS sent idle beats. A held beat of this kind still
-sets OVERFLOW.
+A beat that keeps nothing holds only DWs outside TLPs and DWs of discarded TLPs: failed, nullified,
+cut off, duplicates and checker overflows. Storing it would cost a line and a retire slot of the
+reader, so that a stalled reader and a stream of such beats could fill the buffer, and a reader that
+had fallen behind could not catch up. A held beat of this kind still sets OVERFLOW.
 
-A failed TLP that started in the beat does not rewind. Its DWs stay in the line and are never
-presented. A held beat is never written. When T0 fails in a held beat, the write pointer goes back to the
+A failed TLP that started in a beat that keeps something does not rewind. Its DWs stay in the line
+and are never presented. A held beat is never written. When T0 fails in a held beat, the write pointer goes back to the
 rewind target and nothing is written, and a TLP that opens in a held beat records the write pointer
 after that action as its first line and is discarded at its end. Writing the held beat at the
 rewind target could overwrite a line that the reader still needs when that target is a line that
@@ -241,10 +248,11 @@ is set. With the credits of section 8 a link partner never causes a hold.
 6.4 Commit queue
 ----------------
 
-The commit queue holds 64 entries, one for each accepted TLP, with the DW addresses (line and DW,
+The commit queue holds 128 entries, one for each accepted TLP, with the DW addresses (line and DW,
 13 bits) of its token DW and its LCRC DW. Up to ``CHECKERS`` entries are pushed in one cycle. The
-link's header credits are 64, so a link partner that keeps its credits never fills the queue. A
-push into a full queue is dropped and sets the HEADER_OVERFLOW status bit, a fatal link error.
+link's header credits are at most 128 (section 8), so a link partner that keeps its credits never
+fills the queue. A push into a full queue is dropped and sets the HEADER_OVERFLOW status bit, a fatal
+link error.
 
 7. Reader
 =========
@@ -315,15 +323,55 @@ still above the link rate.
 8. Credits
 ==========
 
-Line credits count 64-byte lines and header credits count commit queue entries. A line is freed
-when it is retired, and a header when its commit queue entry retires after its last presented DW
-has been presented. A discarded TLP never takes an entry.
+The block returns the link partner's flow-control credits. Every committed TLP frees one header
+credit and its data credits, counted as the PCI Express Base Specification counts them in units of
+16 bytes of payload. They are taken from the TLP's first header DW, which is its first presented DW:
+when Fmt bit 1 (bit 6 of the DW) is set, the TLP has ceil(Length/4) data credits, with Length in
+bits 17:16 and 31:24 and 0 meaning 1024 DWs, and otherwise none. A TLP's header and data credits are
+freed together, when its commit queue entry retires after its last presented DW has been presented.
+A discarded TLP never takes an entry and frees nothing.
 
-In the base revision a credit return fires for one cycle when the lines freed since the last return
-reach 4, or the headers freed reach 4. It carries both counts and clears them. At most 3 lines and 3
-headers wait unreturned, so neither kind starves. A TLP of n framed DWs can take ceil(n/16)+1
-lines, and the transmit side keeps the space it advertises to at most 510 lines, so a hold never
-occurs.
+A line is freed when it is retired. A credit return fires for one cycle when the lines freed since
+the last return reach 4, or the headers freed reach 4. It carries the headers and data credits freed
+since the last return and clears the three counts. The east end decodes the data credits from the
+presented line, so a return fires in the third cycle after the retire that completes it. At most 3
+lines and 3 headers, with the data credits of those headers, wait unreturned, so no kind starves.
+
+A TLP with d data credits has at most 7 + 4d framed DWs (a 4-DW header and an ECRC) and takes at most
+ceil((7+4d)/16)+1 lines, which is at most 2.375 + d/4. One TLP that holds no credit can be open at a
+time, such as a replayed duplicate or a nullified TLP, and it takes up to 66 lines before it is
+discarded. Of the 512 lines, 510 can hold data without a hold. The transmit side therefore
+advertises H header credits and D data credits with H at most 128 and 2.375H + D/4 at most 444, so
+that a hold never occurs.
+
+The credit loop is the time from a TLP's last beat on the ``pcs_`` ports until the link partner can
+spend its returned credits. At the link's 504 Gb/s a TLP of 64 bytes (18 framed DWs, 4 data credits)
+arrives every 1.143 ns and a 4 KB TLP (256 data credits) every 65.5 ns. The following table gives
+three advertisements and the longest credit loop at which each sustains the link rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Headers H
+     - Data credits D
+     - Loop, 64-byte TLPs
+     - Loop, 4 KB TLPs
+   * - 64
+     - 1168
+     - 73 ns
+     - 299 ns
+   * - 96
+     - 864
+     - 110 ns
+     - 221 ns
+   * - 128
+     - 560
+     - 146 ns
+     - 143 ns
+
+The bench's sustained workload runs with H = 128, D = 560 and returns that reach the link partner
+128 cycles (114 ns) after they leave the block (section 14 gives the figure).
 
 9. ACK and NAK
 ==============
@@ -398,8 +446,15 @@ synchronizer is bypassed, so the reset reaches the flops one cycle after the pin
 
 A core reset alone returns all core-domain state to its reset value: pointers, commit queue,
 sequence state, counters and the CONTROL and STATUS registers. SRAM contents are kept and never
-read before they are written. The ring node refuses core-side accesses from the cycle in which it
-sees the core reset until it sees its end, and an access in flight is answered as refused.
+read before they are written. The ring node refuses core-side accesses from the ring cycle in which
+it sees the core reset through its synchronizer until it sees the reset end, at most two
+``ring_clk`` edges after the core domain leaves reset. The core half answers an access that it takes
+while the core domain is in reset as refused. An access that it took before the reset is answered
+with its result, and a write made then is undone by the reset. The core reset leaves the handshake's
+acknowledge and armed flag alone, so a core reset of any length never makes the core perform an
+access that nobody issued. ``core_rst_n`` must be low across at least one rising edge of
+``core_clk`` to be seen. A shorter pulse can be missed, by the whole core domain at once, because
+one synchronizer feeds every core reset flop.
 
 A ring reset alone returns the ring node and the ring half of each handshake to reset. The core half
 is reset through a synchronizer and the core registers keep their values. Neither reset alone ever
@@ -430,7 +485,7 @@ The following table gives the two modes.
 
 All flops are scan flops. Each chain holds one clock domain and at most about 700 flops. Each bank
 has four chains on its own ports. The top joins chain j of banks 2i and 2i+1 into its chain 4i+j,
-adds eight core chains and one ``ring_clk`` chain, and gates every scan output with ``scan_en``.
+adds eleven core chains and one ``ring_clk`` chain, and gates every scan output with ``scan_en``.
 Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``. No chain ends on a
 synchronizer's first stage.
 
@@ -521,3 +576,10 @@ committed test.
   (run record "Top sign-off"); the cause is not traced.
 * One bit of the reader's fetch ranking can be inverted without any bench run showing it (the top's
   surviving mutant in the choice of the odd slot, run record "Top sign-off"); the cause is not traced.
+* The storage of 512 lines bounds the credits that can be advertised (section 8), so no
+  advertisement sustains the link rate for both 64-byte and 4 KB TLPs over a credit loop longer than
+  about 143 ns. Over a loop of 200 ns, 128 header credits carry 64-byte TLPs at 369 Gb/s, 73% of the
+  link rate. Only a separate header store would lift this.
+* A credit return does not say which flow-control type (posted, non-posted or completion) freed its
+  credits. A transmit side that advertises the three types separately cannot tell which type to
+  replenish from it.

@@ -137,4 +137,4 @@ $(TOP_DIR)/eco_room.png: $(TOP_FINAL).def flow/top/eco_picture.tcl
 
 # Sign-off of the top, after the bank's own run
 signoff-top:
-	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rxdll
+	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll
