@@ -90,8 +90,9 @@ puts "clock: register tree root [$register_root getName]"
 # Clock leaf of the ECO group
 # ----------------------------------------------------------------------------
 
-# The group's flops move to leaf buffers of their own, copies of the leaf
-# that drove most of them, on that leaf's input net. One leaf for all 40
+# The group's flops move to leaf buffers of their own, of the tree's
+# largest buffer, on the input net of the leaf that drove most of them. A
+# copy of that leaf was a BUFx8 in one run. One leaf for all 40
 # flops reached the tree's slew target with no room to spare, so the flops
 # are split by x over eco_clock_leaves leaves, and the ECO's flops join the
 # nearest. The buffers join the group, so they stay inside the fence.
@@ -135,7 +136,7 @@ for {set index 0} {$index < $eco_clock_leaves} {incr index} {
   }
   set leaf_net [odb::dbNet_create $block ${eco_clock_leaf}_$index]
   $leaf_net setSigType CLOCK
-  set leaf [odb::dbInst_create $block [$old_leaf getMaster] ${eco_clock_leaf}_${index}_buffer]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${eco_clock_leaf}_${index}_buffer]
   [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
   [$leaf findITerm Y] connect $leaf_net
   $leaf setLocation $x $y

@@ -177,6 +177,9 @@ set trial_gate ""
 set trial_flop ""
 foreach inst [$group getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
   set cell   [lindex [get_lib_cells [$master getName]] 0]
   if {[get_property $cell is_sequential]} {
     set trial_flop $master

@@ -222,6 +222,35 @@ foreach inst $group_insts {
   $group addInst $inst
 }
 
+# The ring stays empty, fill included, so the wells of the fence's rows reach
+# no tap outside it. Each row of the fence that holds no tap gets one at the
+# fence's west edge, in the group.
+lassign $fence_box west south east north
+set tapped_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= $west && [$cell xMax] <= $east} {
+      lappend tapped_rows [$cell yMin]
+    }
+  }
+}
+set tap [[ord::get_db] findMaster $tap_master]
+set fence_taps 0
+foreach row $rows {
+  set box [$row getBBox]
+  if {[$box yMin] < $south || [$box yMax] > $north || [$box yMin] in $tapped_rows} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $tap eco_fence_tap_$fence_taps]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $west [$box yMin]
+  $inst setPlacementStatus FIRM
+  $group addInst $inst
+  incr fence_taps
+}
+puts "eco: $fence_taps taps in the fence's rows"
+
 # Ring of blockages: south, north, west and east. A blockage with a density
 # limit was kept wholly clear by the placer all the same, so the ring is a
 # plain one, which the ECO removes.
