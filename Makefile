@@ -205,7 +205,7 @@ pictures: $(BANK_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 
 SIGNOFF_JOBS     ?= 8
 SIGNOFF_FLAGS    ?=
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 test-model:
 	python3 -m pytest -q model/test_model.py

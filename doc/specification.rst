@@ -541,6 +541,13 @@ grid, between the M5 supply straps. The top's die follows the bank outlines, wit
 and a 5 um margin, and its spine is sized from the top's synthesized cell area grown by the 1.45
 measured from synthesis to placement.
 
+The credit logic is placed ready for a functional ECO of about 100 gates and 10 flops. Its cells
+share a fenced region with the compare of the write and release pointers that feeds the hold
+decision. The region is sized so that the group and the ECO fill half of it, and a ring of
+2.16 um around it is kept clear of cells for the ECO's buffers. The group's 40 flops hang on two
+clock leaf buffers of their own, 20 on each, so that each leaf can take the ECO's flops within the
+tree's slew target, and they lie in one run of one core scan chain.
+
 13. Clock and power
 ===================
 
@@ -573,9 +580,15 @@ committed test.
 * A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.
 * The core can miss the ring domain's reset without any bench run showing it: the top's mutant that
   holds the ring-to-core reset synchronizer's first stage at 1 survives the ``ring_reset`` run
-  (run record "Top sign-off"); the cause is not traced.
+  (run record "Second review"). By reading the RTL, the core half's view of the ring reset decides
+  only a request that the node raises in the ring cycle in which the ring reset takes effect. Such a
+  request was issued by a frame, so serving it or not both meet section 10.2, and no bench run
+  places a request in that cycle. No proof was run.
 * One bit of the reader's fetch ranking can be inverted without any bench run showing it (the top's
-  surviving mutant in the choice of the odd slot, run record "Top sign-off"); the cause is not traced.
+  surviving mutant in the choice of the odd slot, run record "Second review"). By reading the RTL,
+  the mutant changes only which of two wanted lines of odd slots is fetched first. No bench run
+  checks the fetch order or the presentation rate in the cycles after a reader stall, which is where
+  two such lines are wanted at once. No simulation of the mutant was traced.
 * The storage of 512 lines bounds the credits that can be advertised (section 8), so no
   advertisement sustains the link rate for both 64-byte and 4 KB TLPs over a credit loop longer than
   about 143 ns. Over a loop of 200 ns, 128 header credits carry 64-byte TLPs at 369 Gb/s, 73% of the
