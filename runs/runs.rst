@@ -187,3 +187,47 @@ marks a figure that the stage does not produce.
      - 0
      - 30,820 cells in the spine
      - Top sign-off
+   * - T21
+     - top
+     - routed, ECO; readiness check failed (clock leaf)
+     - 3
+     - +23.8 func, +175.2 shift
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,208 cells in the spine
+     - Second review; ECO readiness
+   * - T22
+     - top
+     - routed, ECO, ECO room ready; full sign-off failed lvs (wells in the fence)
+     - 3
+     - +26.3 func, +182.5 shift
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,373 cells in the spine
+     - ECO readiness
+   * - B10
+     - bank
+     - signed off (SIGNOFF PASS), rebuilt from a clean checkout
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 571 cells + SRAMs
+     - ECO readiness
+   * - T23
+     - top
+     - routed, ECO, ECO room ready, taps in the fence
+     - 3
+     - +12.6 func, +160.9 shift
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 37,413 cells in the spine
+     - ECO readiness
