@@ -38,7 +38,7 @@ model:
 # property named beside it.
 LINK_MUTANTS     := 1:out.of.order.or.twice 2:not.delivered 3:liveness
 PIPELINE_MUTANTS := 1:overwritten.before.release 2:skid.overrun \
-                    3:below.the.release.pointer 4:buffer.drains \
+                    3:below.the.release.pointer|write.pointer.within.the.buffer 4:buffer.drains \
                     5:overwritten.before.release 6:overwritten.before.release
 
 # $(call mutant_check,MODEL,NUMBER,PATTERN)

@@ -13,7 +13,7 @@ const
   PTR_SPACE     : 6;
   CHECKERS      : 2;
   STAGE_SLOTS   : 2;
-  COMMIT_DEPTH  : 2;
+  COMMIT_DEPTH  : 4;
   SHORT         : 3;
   LONG          : 6;
   PRESENT_AHEAD : 1;
@@ -479,6 +479,8 @@ var
   kept_before  : boolean;
   t0_failed    : boolean;
   late_failed  : boolean;
+  keeps        : boolean;
+  open_end     : boolean;
   late_target  : ptr_t;
   write        : boolean;
   write_line   : ptr_t;
@@ -530,9 +532,11 @@ begin
   late_failed := false;
   undefine late_target;
   kept_before := false;
+  keeps := false;
   ends := 0;
   if s4_valid then
     carried := s4_beat[0].role = BODY | s4_beat[0].role = LCRC;
+    open_end := carried;
     segment := 0;
     if carried then
       tlp_discard := open_discard | s4_hold;
@@ -543,6 +547,7 @@ begin
           segment := segment + 1;
         end;
         tlp_discard := s4_hold;
+        open_end := true;
       end;
       if s4_beat[d].role != IDLE & segment >= CHECKERS then
         tlp_discard := true;
@@ -560,8 +565,14 @@ begin
         end;
         ends := ends + 1;
         kept_before := kept;
+        keeps := keeps | kept;
+        open_end := false;
       end;
     end;
+
+    -- A beat keeps something when a TLP is accepted in it or is open at its
+    -- end. Only such a beat is written.
+    keeps := keeps | open_end;
 
     -- write line
     if t0_failed then
@@ -573,14 +584,14 @@ begin
       write_line := target;
       -- A held beat is never written, so a rewind in it only moves the write
       -- pointer back. Writing it could hit the line the reader still needs.
-      write := !s4_hold | MUTANT = 6;
+      write := keeps & (!s4_hold | MUTANT = 6);
     elsif MUTANT = 1 & late_failed then
       target := late_target;
       write_line := target;
       write := true;
     elsif s4_hold then
       write := false;
-    else
+    elsif keeps then
       write_line := wp;
       write := true;
     end;
