@@ -145,7 +145,8 @@ part of the landing checks).
        and one committed line outstanding, about 511 such beats fill the buffer, and the next TLP is
        dropped although its credit was valid.
      - Serious
-     - A beat is written only when a TLP is accepted in it or is still open after it.
+     - A beat is written only when a TLP is accepted in it or is still open after it. The pipeline
+       protocol model takes the same rule.
      - Bench run ``lcrc_errors``, its last part: more than 600 such beats with the reader stalled
        and no hold.
    * - DR-15
