@@ -586,9 +586,11 @@ committed test.
   places a request in that cycle. No proof was run.
 * One bit of the reader's fetch ranking can be inverted without any bench run showing it (the top's
   surviving mutant in the choice of the odd slot, run record "Second review"). By reading the RTL,
-  the mutant changes only which of two wanted lines of odd slots is fetched first. No bench run
-  checks the fetch order or the presentation rate in the cycles after a reader stall, which is where
-  two such lines are wanted at once. No simulation of the mutant was traced.
+  the mutant changes only which of two wanted lines of odd slots is fetched first. A copy of the
+  design with the mutant, run on every bench case, changed the port's timing only in ``ring_reset``,
+  where 9 of 839 TLPs reached the port late enough to count as behind earlier lines. The bench bounds
+  the latency only of TLPs that are not behind earlier lines, and checks no presentation rate, so
+  no check fails.
 * The storage of 512 lines bounds the credits that can be advertised (section 8), so no
   advertisement sustains the link rate for both 64-byte and 4 KB TLPs over a credit loop longer than
   about 143 ns. Over a loop of 200 ns, 128 header credits carry 64-byte TLPs at 369 Gb/s, 73% of the

@@ -85,5 +85,10 @@ The three survivors stay listed:
   it in a presentation, and under the framing rules such an end always follows a presentation whose
   last TLP stays open, which loads the register with the right value. By this reasoning no legal
   stream shows the mutant; no proof was run.
-* survivor 6 and survivor 20 are the reader's fetch rank and the ring-to-core reset synchronizer
-  of the earlier record "Top sign-off"; their causes are still not traced.
+* survivor 6 is the reader's fetch rank of the earlier record "Top sign-off". A scratch copy of the
+  design with the mutant, run on all fourteen bench cases, gave the same logs but in
+  ``ring_reset``, where 9 TLPs moved from the latency check to those behind earlier lines
+  (``LATENCY checked 477`` against 468). No check bounds when such a TLP reaches the port.
+* survivor 20 is the ring-to-core reset synchronizer of the same record. By reading the RTL, it
+  decides only a request raised in the ring cycle in which the ring reset takes effect, whose
+  service the specification leaves open (section 10.2). No proof was run.
