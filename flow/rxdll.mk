@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top stitch-top cts-top route-top eco-top gds-top \
-        final-top eco-ready-top signoff-top
+        final-top eco-ready-top signoff-top power-sources check-power-sources
 
 TOP_RTL      ?= rtl/rxdll_pkg.sv $(filter-out rtl/rxdll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC      ?= constraints/rxdll_func.sdc
@@ -135,6 +135,20 @@ $(TOP_DIR)/eco_room.png: $(TOP_FINAL).def flow/top/eco_picture.tcl
 	  openroad -gui -exit -no_splash flow/top/eco_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	convert $@ -colors 16 PNG8:$@
 
+# Feed points of the drop analysis: the bump sites that the power grid stage
+# lists, kept in the sign-off configuration and compared with every layout
+TOP_SOURCES := signoff/rxdll.sources.toml
+
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP_DIR)/2_pdn.bumps --out $@
+
+power-sources: $(TOP_DIR)/power_sources.toml
+	cp $< $(TOP_SOURCES)
+
+check-power-sources: $(TOP_DIR)/power_sources.toml
+	@cmp -s $< $(TOP_SOURCES) || { echo "$(TOP_SOURCES) does not hold this layout's bump sites: make power-sources"; exit 1; }
+	@echo "power sources: $(TOP_SOURCES) holds this layout's bump sites"
+
 # Sign-off of the top, after the bank's own run
-signoff-top:
+signoff-top: check-power-sources
 	signoff run signoff/rxdll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll

@@ -2,7 +2,7 @@
 # rxdll.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/rxdll.limits.toml"
+include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -23,10 +23,14 @@ sdc  = ["constraints/rxdll_shift.sdc"]
 name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# The hardened bank: its own full run must pass on this GDS and RTL, and
+# gives each copy's power
 [[macro]]
-name = "rxdll_bank"
-lef  = "build/bank/rxdll_bank.lef"
-lib  = { slow = "build/bank/rxdll_bank_slow.lib", typical = "build/bank/rxdll_bank_typical.lib", fast = "build/bank/rxdll_bank_fast.lib" }
+name   = "rxdll_bank"
+lef    = "build/bank/rxdll_bank.lef"
+gds    = "build/bank/final/rxdll_bank.gds"
+lib    = { slow = "build/bank/rxdll_bank_slow.lib", typical = "build/bank/rxdll_bank_typical.lib", fast = "build/bank/rxdll_bank_fast.lib" }
+report = "build/signoff/rxdll_bank/report.json"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
