@@ -34,7 +34,13 @@ report_scenes routed
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+# Setup repair alone may swap to SLVT
+unset_dont_use $repair_dont_use
+set_dont_use $eco_setup_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $eco_setup_dont_use
+set_dont_use $repair_dont_use
 
 # Port buffers
 # Setup repair can rebuild the logic behind an input onto the port's own net

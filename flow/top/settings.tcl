@@ -142,4 +142,9 @@ set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # ----------------------------------------------------------------------------
 
 set eco_hold_margin       10
-set eco_setup_margin      0
+
+# The credit decode's adder tree ends the longest path (+12.6 ps at the flow's
+# own extraction of run T23, on LVT cells). Setup repair on the routed top may
+# take SLVT cells, so that the credit return ECO starts with margin there.
+set eco_setup_margin      40
+set eco_setup_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
