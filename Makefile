@@ -181,6 +181,7 @@ test-check-floorplan:
 -include flow/rxdll.mk
 include scan.mk
 include checks.mk
+include handoff.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
@@ -241,7 +242,7 @@ bench-directed:
 	test $$failed -eq 0
 
 CI_STEPS := test-model function-bank function-top bench-directed four-state test-four-state place-bank equiv-bank \
-            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \
+            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-pin-order \
             early-bank early-top
 
 # Every step runs, and the last line counts them.

@@ -1,0 +1,155 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels, by revision
+# ============================================================================
+
+.PHONY: handoff test-pin-order
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# base is the routed top of the flow. eco is the top after the credit return
+# ECO, whose final database, DEF, netlist and GDS are named below. The bank is
+# the same in both revisions.
+REVISION ?= base
+
+ECO_TOP_FINAL ?= $(BUILD)/eco/final/rxdll
+
+ifeq ($(REVISION),base)
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+else ifeq ($(REVISION),eco)
+HANDOFF_TOP_FINAL := $(ECO_TOP_FINAL)
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+
+HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_FINAL).odb
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_FINAL).def
+HANDOFF_TOP_V   ?= $(HANDOFF_TOP_FINAL).v
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_FINAL).gds
+
+# The final stages write their database, DEF and netlist together.
+$(TOP_FINAL).odb $(TOP_FINAL).v: $(TOP_FINAL).def ;
+$(BANK_FINAL).def $(BANK_FINAL).v: $(BANK_FINAL).odb ;
+
+HANDOFF      := $(BUILD)/handoff/$(REVISION)
+HANDOFF_WORK := $(BUILD)/handoff/work/$(REVISION)
+CORNERS      := slow typical fast
+BANK_LIBS     = $(foreach corner,$(CORNERS),$(BANK_DIR)/rxdll_bank_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Views of the flow, copied
+# ----------------------------------------------------------------------------
+
+HANDOFF_COPIES := $(HANDOFF)/gds/rxdll.gds $(HANDOFF)/gds/rxdll_bank.gds \
+                  $(HANDOFF)/netlist/rxdll.v $(HANDOFF)/netlist/rxdll_bank.v \
+                  $(HANDOFF)/lef/rxdll_bank.lef \
+                  $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_bank_$(corner).lib) \
+                  $(foreach sdc,rxdll_func rxdll_shift rxdll_bank_func rxdll_bank_shift,$(HANDOFF)/sdc/$(sdc).sdc) \
+                  $(HANDOFF)/sdc/rxdll_bank_views.sdc
+
+copy_view = mkdir -p $(dir $2) && cp $1 $2
+
+$(HANDOFF)/gds/rxdll.gds:          $(HANDOFF_TOP_GDS) ; @$(call copy_view,$<,$@)
+$(HANDOFF)/gds/rxdll_bank.gds:     $(BANK_FINAL).gds ; @$(call copy_view,$<,$@)
+$(HANDOFF)/netlist/rxdll.v:        $(HANDOFF_TOP_V) ; @$(call copy_view,$<,$@)
+$(HANDOFF)/netlist/rxdll_bank.v:   $(BANK_FINAL).v ; @$(call copy_view,$<,$@)
+$(HANDOFF)/lef/rxdll_bank.lef:     $(BANK_DIR)/rxdll_bank.lef ; @$(call copy_view,$<,$@)
+$(HANDOFF)/lib/rxdll_bank_%.lib:   $(BANK_DIR)/rxdll_bank.lef ; @$(call copy_view,$(BANK_DIR)/rxdll_bank_$*.lib,$@)
+$(HANDOFF)/sdc/%.sdc:              constraints/%.sdc ; @$(call copy_view,$<,$@)
+
+# The bank's views are written one corner a session, each from its own copy
+# of the SDC, and the copies must agree.
+$(HANDOFF)/sdc/rxdll_bank_views.sdc: $(BANK_DIR)/rxdll_bank.lef
+	@for corner in $(CORNERS); do \
+	  cmp -s $(BANK_DIR)/rxdll_bank_slow.sdc $(BANK_DIR)/rxdll_bank_$$corner.sdc || \
+	    { echo "handoff: the bank's view SDC of $$corner differs from that of slow"; exit 1; }; \
+	done
+	@$(call copy_view,$(BANK_DIR)/rxdll_bank_slow.sdc,$@)
+
+# ----------------------------------------------------------------------------
+# Parasitics and clock insertion of both levels, one session a corner
+# ----------------------------------------------------------------------------
+
+HANDOFF_PARASITICS := flow/handoff/parasitics.tcl $(FLOW_COMMON)
+
+$(HANDOFF_WORK)/rxdll_parasitics.sha256: $(HANDOFF_TOP_ODB) $(BANK_DIR)/rxdll_bank.lef FORCE
+	@$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_PARASITICS) $(TOP_SDC) $(BANK_LIBS))
+
+$(HANDOFF_WORK)/rxdll_bank_parasitics.sha256: $(BANK_FINAL).odb FORCE
+	@$(call stamp,$@,$(BANK_FINAL).odb $(HANDOFF_PARASITICS) $(BANK_SDC))
+
+$(HANDOFF)/spef/rxdll_%.spef: $(HANDOFF_WORK)/rxdll_parasitics.sha256
+	@mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
+	$(call layout,flow/handoff/parasitics.tcl,$(HANDOFF_WORK)/rxdll_parasitics_$*,IN=$(basename $(HANDOFF_TOP_ODB)) \
+	  CORNER=$* LEVEL=rxdll SDC=$(TOP_SDC) BLOCK_LIBS=$(BANK_DIR)/rxdll_bank_$*.lib SPEF=$@ \
+	  REPORT=$(HANDOFF)/reports/rxdll_clocks_$*.rpt)
+
+$(HANDOFF)/spef/rxdll_bank_%.spef: $(HANDOFF_WORK)/rxdll_bank_parasitics.sha256
+	@mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
+	$(call layout,flow/handoff/parasitics.tcl,$(HANDOFF_WORK)/rxdll_bank_parasitics_$*,IN=$(BANK_FINAL) \
+	  CORNER=$* LEVEL=rxdll_bank SDC=$(BANK_SDC) BLOCK_LIBS= SPEF=$@ \
+	  REPORT=$(HANDOFF)/reports/rxdll_bank_clocks_$*.rpt)
+
+# ----------------------------------------------------------------------------
+# Top abstract and timing views, one session a corner
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_WORK)/rxdll_abstract.sha256: $(HANDOFF_TOP_ODB) $(BANK_DIR)/rxdll_bank.lef FORCE
+	@$(call stamp,$@,$(HANDOFF_TOP_ODB) flow/top/abstract.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_SDC) $(BANK_LIBS))
+
+$(HANDOFF)/lib/rxdll_%.lib: $(HANDOFF)/spef/rxdll_%.spef $(HANDOFF_WORK)/rxdll_abstract.sha256
+	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef
+	$(call layout,flow/top/abstract.tcl,$(HANDOFF_WORK)/rxdll_abstract_$*,IN=$(basename $(HANDOFF_TOP_ODB)) \
+	  CORNER=$* SDC=$(TOP_SDC) BANK_LIB=$(BANK_DIR)/rxdll_bank_$*.lib SPEF=$< LIB=$@ \
+	  LEF=$(HANDOFF)/lef/rxdll.lef MODEL_SDC=$(HANDOFF_WORK)/rxdll_views_$*.sdc)
+
+# The LEF comes from the slow corner's session.
+$(HANDOFF)/lef/rxdll.lef: $(HANDOFF)/lib/rxdll_slow.lib
+	@test -s $@ || { echo "handoff: the slow session wrote no $@"; exit 1; }
+
+$(HANDOFF)/sdc/rxdll_views.sdc: $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_$(corner).lib)
+	@for corner in $(CORNERS); do \
+	  cmp -s $(HANDOFF_WORK)/rxdll_views_slow.sdc $(HANDOFF_WORK)/rxdll_views_$$corner.sdc || \
+	    { echo "handoff: the top's view SDC of $$corner differs from that of slow"; exit 1; }; \
+	done
+	@$(call copy_view,$(HANDOFF_WORK)/rxdll_views_slow.sdc,$@)
+
+# ----------------------------------------------------------------------------
+# Pin order along each edge
+# ----------------------------------------------------------------------------
+
+EDGES := west north east south
+
+$(foreach edge,$(EDGES),$(HANDOFF)/pins/rxdll_$(edge).pins) &: $(HANDOFF_TOP_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py --def $< --level rxdll --out $(HANDOFF)/pins
+
+$(foreach edge,$(EDGES),$(HANDOFF)/pins/rxdll_bank_$(edge).pins) &: $(BANK_FINAL).def scripts/pin_order.py
+	python3 scripts/pin_order.py --def $< --level rxdll_bank --out $(HANDOFF)/pins
+
+# The script must fail on a pin that lies on no edge of the die.
+test-pin-order:
+	@mkdir -p $(BUILD)/tests
+	@if python3 scripts/pin_order.py --def tests/cases/pin_order_bad.def --level bad --out $(BUILD)/tests/pin_order \
+	  > $(BUILD)/tests/pin_order_bad.log; then echo "pin_order passed a pin inside the die"; exit 1; fi
+	@grep '^pin_order: FAIL (pin inner_pin at .* lies on 0 edges, not one)' $(BUILD)/tests/pin_order_bad.log
+	@echo "pin_order fails the pin inside the die"
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS := $(HANDOFF_COPIES) \
+                 $(HANDOFF)/lef/rxdll.lef $(HANDOFF)/sdc/rxdll_views.sdc \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_$(corner).lib \
+                   $(HANDOFF)/spef/rxdll_$(corner).spef $(HANDOFF)/spef/rxdll_bank_$(corner).spef) \
+                 $(foreach edge,$(EDGES),$(HANDOFF)/pins/rxdll_$(edge).pins $(HANDOFF)/pins/rxdll_bank_$(edge).pins)
+
+# Every file of the folder is listed, so a stray file shows too.
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
+	@for file in $(HANDOFF_VIEWS); do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
+	cd $(HANDOFF) && find . -type f ! -name 'SHA256SUMS*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS.new
+	mv $@.new $@
+	@echo "handoff $(REVISION): $$(wc -l < $@) files in $(HANDOFF)"
+
+handoff: $(HANDOFF)/SHA256SUMS
