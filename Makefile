@@ -201,6 +201,20 @@ pictures: $(BANK_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	cp $(BUILD)/pictures/bank_placed.png $(BUILD)/pictures/top_placed.png runs/
 
 # ----------------------------------------------------------------------------
+# Cells of both synthesized levels by module, for the planned size
+# ----------------------------------------------------------------------------
+
+.PHONY: cell-counts
+
+cell-counts: $(BANK_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(BUILD)/size
+	python3 scripts/count_cells.py --netlist $(BANK_NETLIST) --top rxdll_bank --blocks fakeram_256x64 --depth 1 \
+	  > $(BUILD)/size/rxdll_bank.txt
+	python3 scripts/count_cells.py --netlist $(TOP_NETLIST) --top rxdll --blocks rxdll_bank --depth 2 \
+	  > $(BUILD)/size/rxdll.txt
+	@cat $(BUILD)/size/rxdll_bank.txt $(BUILD)/size/rxdll.txt
+
+# ----------------------------------------------------------------------------
 # Checks of every landing
 # ----------------------------------------------------------------------------
 

@@ -90,8 +90,8 @@ discarded as a checker overflow: it is counted and NAKed, and the link partner r
 64 bytes or more (18 framed DWs or more) holds at most two segments. With 3, TLPs of 32 bytes or
 more are enough. One beat per cycle is then accepted with no overflow, 576 Gb/s against the link's
 504. The value was set after the first synthesis of both levels: 39,949 cells in all with 2 and
-45,931 with 3, so 3 comes nearest the planned 172,000 (run record "First synthesis and the number
-of checkers").
+45,931 with 3, so 3 comes nearest the first estimate of 172,000 (run record "First synthesis and
+the number of checkers"). Section 12 gives the planned size that replaced that estimate.
 
 Every bank decodes segments itself with the same decoder as the top. A bank has no position input.
 The top connects each bank's ``lead_start`` and ``lead_end`` inputs to the beat's markers shifted
@@ -371,7 +371,7 @@ three advertisements and the longest credit loop at which each sustains the link
      - 143 ns
 
 The bench's sustained workload runs with H = 128, D = 560 and returns that reach the link partner
-128 cycles (114 ns) after they leave the block (section 14 gives the figure).
+128 cycles (114 ns) after they leave the block (section 15 gives the figure).
 
 9. ACK and NAK
 ==============
@@ -516,7 +516,151 @@ hold check removed, because the specification's longest bound on a crossing is 0
 pins have no input delay of their own clock beyond 0 and the same 888 ps bound, and keep their hold
 check. There is no other timing exception, and none on the write pointer loop.
 
-12. Floorplan
+12. Size
+========
+
+The planned size of each level is its synthesized size with ``CHECKERS`` = 3 (runs B10 and T23). It
+replaces the first estimate of about 20,000 cells for each bank, 12,000 for the top and 172,000 in
+all, which was made before the design review. The following table gives both, in standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Level
+     - First estimate
+     - Planned (synthesized)
+     - Difference
+   * - Bank, each
+     - 20,000
+     - 2,793 and two SRAMs
+     - -17,207
+   * - Top, own cells
+     - 12,000
+     - 28,372
+     - +16,372
+   * - In all
+     - 172,000
+     - 50,716 and 16 SRAMs
+     - -121,284
+
+The cells of each level are counted by function from its flat synthesized netlist
+(``make cell-counts``). A register counts in the module that its name gives. Every other cell counts
+in the module whose registers read its output, in the one that reads it most where there are
+several, and in the module that drives it where only ports and blocks read it.
+
+12.1 Bank
+---------
+
+The following table gives the bank's cells by function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Function
+     - Cells
+     - Registers
+     - Module
+   * - Column delay, SRAM write and fetch, staging queue
+     - 1,500
+     - 488
+     - ``store``
+   * - LCRC terms of three checkers
+     - 1,157
+     - 97
+     - ``lcrc``
+   * - Column and marker capture
+     - 136
+     - 128
+     - ``rxdll_bank``
+   * - Bank
+     - 2,793
+     - 713
+     -
+
+The bank holds only its column pipeline, its LCRC terms and its staging queue of four lines. Its
+share of the buffer lies in the two SRAMs, which count as two cells. The first estimate placed the
+position factors in every bank. They moved to the top (design review, DR-11), where the factors of
+all eight banks take 5,524 cells, about 690 a bank. The plan's own bank stages counted about 8,300
+cells in that review, so about 11,700 cells of the estimate had no function behind them. The plan
+does not divide its 8,300 cells by function, so the rest of the difference cannot be assigned.
+
+12.2 Top
+--------
+
+The following table gives the top's own cells by function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Function
+     - Cells
+     - Registers
+     - Module
+   * - Commit queue, 128 entries
+     - 10,104
+     - 3,459
+     - ``u_reader.u_commit_queue``
+   * - Port register and two-line skid
+     - 6,328
+     - 1,635
+     - ``u_reader.u_port``
+   * - Position factors and LCRC sums
+     - 5,524
+     - 896
+     - ``u_check.u_lcrc_combine``
+   * - Markers, STP fields and segment bounds
+     - 1,812
+     - 576
+     - ``u_check.u_framing``
+   * - Data credit decode
+     - 1,468
+     - 228
+     - ``u_reader.u_credit_decode``
+   * - Sequence check and verdict
+     - 1,095
+     - 187
+     - ``u_check.u_verdict``
+   * - Core registers and ring node
+     - 922
+     - 225
+     - ``u_registers``
+   * - Read control
+     - 556
+     - 51
+     - ``u_reader.u_read_control``
+   * - Write pointer and open-TLP record
+     - 270
+     - 64
+     - ``u_check.u_write_control``
+   * - Credit return
+     - 132
+     - 40
+     - ``u_reader.u_credit``
+   * - ACK and NAK requests
+     - 123
+     - 25
+     - ``u_acknak``
+   * - Reset synchronizers
+     - 38
+     - 18
+     - ``u_reset``
+   * - Top
+     - 28,372
+     - 7,404
+     -
+
+The commit queue's registers do not include its 128 clock gates. Four functions hold 23,424 cells,
+83% of the top, and account for the difference from the estimate. Each was sized after the estimate
+was made. The position factors of all eight banks moved into the top (design review, DR-11). The
+east end holds three 544-bit lines, because a two-line skid follows the port register (DR-1). The
+commit queue holds 128 entries of two 13-bit DW addresses, 3,328 registers, so that the link's
+header credits can reach 128 (section 8). Credits are returned as data credits decoded from each
+TLP's header (second review). The other eight functions take 4,948 cells.
+
+13. Floorplan
 =============
 
 The floorplan follows the data flow from west to east. Two rows of four banks lie on either side of
@@ -548,7 +692,7 @@ decision. The region is sized so that the group and the ECO fill half of it, and
 clock leaf buffers of their own, 20 on each, so that each leaf can take the ECO's flops within the
 tree's slew target, and they lie in one run of one core scan chain.
 
-13. Clock and power
+14. Clock and power
 ===================
 
 ``core_clk`` enters at the south edge's centre. The top's tree runs a trunk along the spine and taps
@@ -564,7 +708,7 @@ top's, because the drops of the two levels add. The top's M8 and M9 mesh is fed 
 supply pins. Each SRAM counts 6 mW. The SRAM views are typical only, so every figure that depends on
 them is an estimate.
 
-14. Known limits
+15. Known limits
 ================
 
 The following limits were found by probes, protocol models or reasoning, and are not covered by a
