@@ -97,7 +97,7 @@ test-check-flat-timing: flat-placed-inputs
 # Targets that the sign-off does not judge
 # ----------------------------------------------------------------------------
 
-# Limits from the specification (sections 12 and 13) and the requirements
+# Limits from the specification (sections 13 and 14) and the requirements
 # (SLVT share). The utilization band is the floorplan check's.
 TARGET_LIMITS := --utilization 56 --utilization-tolerance 3 --channel-max 12 --slvt-max 28 --ir-max 3
 TARGET_LEF    := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \

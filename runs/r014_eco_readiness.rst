@@ -3,7 +3,7 @@ ECO readiness
 =============
 
 The top's layout now leaves room for a functional ECO of the credit return, of about 100 gates and
-10 flops (specification, section 12). Placement fences the credit logic with the compare of the
+10 flops (specification, section 13). Placement fences the credit logic with the compare of the
 write and release pointers that feeds the hold decision, in a region that the group and the ECO fill
 to half, inside a ring of 2.16 um kept clear of cells. The clock tree gives the group's flops leaf
 buffers of their own, and stitching keeps the group's flops in one run of one core chain.
