@@ -46,7 +46,7 @@ HANDOFF_COPIES := $(HANDOFF)/gds/rxdll.gds $(HANDOFF)/gds/rxdll_bank.gds \
                   $(HANDOFF)/lef/rxdll_bank.lef \
                   $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_bank_$(corner).lib) \
                   $(foreach sdc,rxdll_func rxdll_shift rxdll_bank_func rxdll_bank_shift,$(HANDOFF)/sdc/$(sdc).sdc) \
-                  $(HANDOFF)/sdc/rxdll_bank_views.sdc
+                  $(HANDOFF)/sdc/rxdll_bank_views.sdc $(HANDOFF)/power/rxdll_bumps.txt
 
 copy_view = mkdir -p $(dir $2) && cp $1 $2
 
@@ -57,6 +57,10 @@ $(HANDOFF)/netlist/rxdll_bank.v:   $(BANK_FINAL).v ; @$(call copy_view,$<,$@)
 $(HANDOFF)/lef/rxdll_bank.lef:     $(BANK_DIR)/rxdll_bank.lef ; @$(call copy_view,$<,$@)
 $(HANDOFF)/lib/rxdll_bank_%.lib:   $(BANK_DIR)/rxdll_bank.lef ; @$(call copy_view,$(BANK_DIR)/rxdll_bank_$*.lib,$@)
 $(HANDOFF)/sdc/%.sdc:              constraints/%.sdc ; @$(call copy_view,$<,$@)
+
+# The ECO leaves the power grid alone, so both revisions take the bump sites
+# of the flow's grid.
+$(HANDOFF)/power/rxdll_bumps.txt:  $(TOP_DIR)/2_pdn.odb ; @$(call copy_view,$(TOP_DIR)/2_pdn.bumps,$@)
 
 # The bank's views are written one corner a session, each from its own copy
 # of the SDC, and the copies must agree.
