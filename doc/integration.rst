@@ -1,0 +1,552 @@
+=================================
+Narok-RXDLL integration notes
+=================================
+
+Narok-RXDLL is the receive data link layer of one x16 PCIe Gen5 port. It is delivered as a hard
+macro, ``rxdll``, of 270.05 x 192.78 um in ASAP7, which holds eight instances of the hard bank
+``rxdll_bank`` (57.51 x 61.02 um, two 256x64 SRAMs each) around a central spine. Its function, ports
+and registers are given in the specification and the interface specification. These notes give
+what the chip needs to place, route, time, test and power the macro, and the credits that its link
+partner may be given. The measured figures come from the routed top of run T23 with the bank of
+run B10.
+
+1. Hand-off views
+=================
+
+``make handoff`` builds the views of both levels under ``build/handoff/base/``, and ``make handoff
+REVISION=eco`` those of the ECO revision (section 8). A view is built again when the content of
+its inputs changes. The following table gives the views of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - View
+     - Top
+     - Bank
+     - Source
+   * - GDS
+     - ``gds/rxdll.gds``
+     - ``gds/rxdll_bank.gds``
+     - final layout, kit cells merged
+   * - LEF
+     - ``lef/rxdll.lef``
+     - ``lef/rxdll_bank.lef``
+     - abstract of the final database
+   * - Liberty
+     - ``lib/rxdll_CORNER.lib``
+     - ``lib/rxdll_bank_CORNER.lib``
+     - timing model, one session a corner
+   * - Netlist
+     - ``netlist/rxdll.v``
+     - ``netlist/rxdll_bank.v``
+     - final netlist of the layout
+   * - SPEF
+     - ``spef/rxdll_CORNER.spef``
+     - ``spef/rxdll_bank_CORNER.spef``
+     - extraction of the final database
+   * - SDC
+     - ``sdc/rxdll_func.sdc``, ``sdc/rxdll_shift.sdc``, ``sdc/rxdll_views.sdc``
+     - ``sdc/rxdll_bank_func.sdc``, ``sdc/rxdll_bank_shift.sdc``, ``sdc/rxdll_bank_views.sdc``
+     - constraints by mode, and those of the timing views
+   * - Pin order
+     - ``pins/rxdll_EDGE.pins``
+     - ``pins/rxdll_bank_EDGE.pins``
+     - pins of the final DEF
+   * - Clock insertion
+     - ``reports/rxdll_clocks_CORNER.rpt``
+     - ``reports/rxdll_bank_clocks_CORNER.rpt``
+     - timing of the final database
+   * - Bump sites
+     - ``power/rxdll_bumps.txt``
+     - none
+     - power grid
+
+``SHA256SUMS`` lists every file of the folder with its SHA-256 sum, in the format that
+``sha256sum -c`` reads. The top's GDS holds the bank's GDS in all eight places. The SRAMs are black
+boxes in both, because the kit has no layout for them. The netlists leave out tap and fill cells,
+and hold the scan chains.
+
+The following table gives the three corners. Both levels are closed at SS with 5% on-chip
+variation, and hold also at FF. The SRAM has a typical view only, which stands in at every corner,
+so every figure that depends on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Kit corner
+     - Supply
+     - Temperature
+     - Closed for
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+     - none
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+The kit's extraction rules hold a single RC model, so the three SPEF files of a level carry the
+same wires. The timing views of the top are written from ``rxdll_views.sdc``, the functional
+constraints with no driving cell on ``core_clk`` and ``ring_clk`` and no case analysis, so that the
+scan ports keep their arcs. A driving cell on a clock port would be counted into every arc of the
+view. The bank's views are written from ``rxdll_bank_views.sdc``, which drops every driving cell.
+The views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter than
+the design's own constraints.
+
+2. Ports and pins
+=================
+
+Pin positions are those of the pin shape's centre, in um from the macro's lower left corner. Each
+pin order file lists the pins of one edge in order, with the layer and both coordinates, and says
+so in its first line. The top's buses are not placed in bit order along an edge, so the order files,
+not the bit numbers, give the order.
+
+2.1 Top
+-------
+
+The top's pins lie on M6 on the west and east edges and on M7 on the north and south edges, so
+that their wires pass over the banks, which route on M1 to M5. The following table gives the port
+groups of each edge and the span that each takes along it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 8 24 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Note
+   * - West
+     - ``pcs_data[255:0]``
+     - 256
+     - y 33.42 to 66.06
+     - level with the south banks (``u_bank0`` to ``u_bank3``)
+   * - West
+     - ``pcs_valid``, ``pcs_start``, ``pcs_end``, ``pcs_nullify``, ``pcs_abort``
+     - 65
+     - y 72.34 to 117.78
+     - level with the spine
+   * - West
+     - ``pcs_data[511:256]``
+     - 256
+     - y 126.61 to 159.25
+     - level with the north banks (``u_bank4`` to ``u_bank7``)
+   * - East
+     - ``rd_data[255:0]``
+     - 256
+     - y 33.42 to 66.06
+     - level with the south banks
+   * - East
+     - ``rd_valid``, ``rd_ready``, ``rd_start``, ``rd_end``
+     - 34
+     - y 92.82 to 100.50
+     - level with the spine
+   * - East
+     - ``rd_data[511:256]``
+     - 256
+     - y 126.61 to 159.25
+     - level with the north banks
+   * - North
+     - ``tx_acknak_valid``, ``tx_acknak_nak``, ``tx_acknak_seq``
+     - 14
+     - x 90.13 to 91.79
+     -
+   * - North
+     - ``tx_credit_valid``, ``tx_credit_headers``, ``tx_credit_data``
+     - 19
+     - x 114.83 to 179.98
+     -
+   * - South
+     - ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``
+     - 72
+     - x 90.13 to 99.34
+     -
+   * - South
+     - ``core_rst_n``
+     - 1
+     - x 96.78
+     -
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 58
+     - x 99.47 to 179.98
+     -
+   * - South
+     - ``core_clk``
+     - 1
+     - x 135.06
+     - centre of the edge, below the clock trunk
+
+The following table gives the timing budgets of the ports in ``func``, counted from the mean clock
+arrival at the top's registers, and the loads and drivers that the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Budget outside the macro
+     - Constraint
+   * - ``pcs_`` inputs
+     - 355 ps
+     - driven by a BUFx2
+   * - ``rd_ready`` and every ``rd_`` output
+     - 445 ps
+     - input driven by a BUFx2, outputs load 20 fF
+   * - ``tx_`` outputs
+     - 400 ps
+     - load 10 fF
+   * - Ring ports, on ``ring_clk``
+     - 4 ns
+     - inputs driven by a BUFx2, outputs load 10 fF
+   * - Scan ports, on the clock of their chain
+     - 40% of the period
+     - inputs driven by a BUFx2, outputs load 10 fF
+   * - ``core_rst_n``, ``ring_rst_n``
+     - at their clock's edge, within 888 ps
+     - driven by a BUFx2
+
+2.2 Bank
+--------
+
+The bank's pins lie on M4 on the west and east edges and on M5 on the north edge. In the top, the
+south banks stand as drawn and the north banks are mirrored about the x axis, so that the north
+edge of every bank faces the spine. The following table gives the port groups of each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 20 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Note
+   * - West
+     - ``pcs_column[63:0]``
+     - 64
+     - y 47.00 to 53.05
+     - in bit order, bit 0 lowest
+   * - West
+     - ``pcs_valid``, ``pcs_start``, ``pcs_end``, ``lead_start``, ``lead_end``
+     - 65
+     - y 53.15 to 60.44
+     -
+   * - East
+     - ``rd_column[63:0]``
+     - 64
+     - y 47.00 to 53.05
+     - in bit order, bit 0 lowest
+   * - North
+     - ``core_clk``, ``core_rst_n``, ``lcrc_term``, SRAM write and fetch controls, staging and
+       select controls, ``scan_en``, ``scan_out``
+     - 141
+     - x 13.02 to 36.16
+     - ``core_clk`` at x 28.62
+   * - North
+     - ``scan_in[3:2]`` and ``scan_in[1:0]``
+     - 4
+     - x 0.54 to 0.64 and 56.60 to 56.70
+     - at the corners
+   * - South
+     - none
+     - 0
+     -
+     -
+
+3. Clocks
+=========
+
+The following table gives the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``core_clk``
+     - 888.88 ps
+     - 10 ns
+     - enters at the south edge's centre
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``; its period must exceed four ``core_clk`` periods
+
+The top's tree runs a trunk along the spine from ``core_clk`` and taps each bank's clock pin. The
+top's own registers are balanced to the banks' registers, whose insertion the bank's timing view
+gives. Crossings between the clocks are bounded inside the macro to one ``core_clk`` period, so the
+chip needs no timing relation between them beyond the ratio of their periods.
+
+The following table gives the insertion delay of each clock, from the port to the clock pins of the
+registers, as minimum, mean and maximum of the late rising edge over the clock pins. It was measured
+with the layout tool's timing on the final databases and their extracted wires, with the
+functional constraints, which drive each input port with a BUFx2 (run T23, bank run B10). The last
+row adds the bank's own mean insertion to the mean arrival at its pin. The bank's own figure was
+measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, 7,333 top registers
+     - 404.0, 422.6, 438.4
+     - 280.1, 291.3, 300.7
+     - 210.2, 217.1, 223.1
+   * - ``core_clk``, 8 bank clock pins
+     - 200.4, 200.8, 201.3
+     - 137.6, 138.0, 138.3
+     - 101.7, 102.1, 102.4
+   * - ``core_clk`` inside a bank, 713 registers
+     - 186.2, 191.4, 197.2
+     - 132.5, 135.2, 140.6
+     - 99.5, 103.7, 108.8
+   * - ``core_clk`` inside a bank, 2 SRAMs
+     - 201.0
+     - 142.6
+     - 109.8
+   * - ``core_clk``, bank registers from the top's port (mean)
+     - 392.2
+     - 273.2
+     - 205.8
+   * - ``ring_clk``, 71 top registers
+     - 142.5, 145.3, 146.1
+     - 96.0, 98.4, 99.0
+     - 69.6, 71.9, 72.6
+
+The top's Liberty views give the insertion of each clock as a table over the input slew at the port
+(``max_clock_tree_path``). The chip's clock tree should balance against those tables, not against
+the figures above, which include the BUFx2.
+
+4. Resets
+=========
+
+The following table gives the resets. Each is synchronized inside the macro, so it may be asserted
+and released at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Reset
+     - Active
+     - Minimum width
+     - Latency
+   * - ``core_rst_n``
+     - low
+     - low across at least one rising edge of ``core_clk``; a shorter pulse can be missed
+     - low in cycle a: core domain in reset from edge a+4; high from cycle c: the beat in cycle c+3
+       is the first one accepted
+   * - ``ring_rst_n``
+     - low
+     - low for at least one ``ring_clk`` cycle
+     - as ``core_rst_n``, in ``ring_clk`` cycles
+
+Each reset goes through a two-flop synchronizer and one pipeline flop of its own domain. Either
+reset alone leaves the other domain running. In ``test_mode`` the synchronizers are bypassed, and a
+reset reaches the flops one cycle after the pin.
+
+5. Scan and test
+================
+
+Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The chains are
+shifted in the ``shift`` mode, with both clocks at 10 ns and ``scan_en`` and ``test_mode`` at 1. The
+following table gives the chains of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Level
+     - Chains
+     - Flops
+     - Path
+   * - Bank
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - 178, 178, 178, 179
+     - within the bank
+   * - Top
+     - 0 to 15
+     - 356 (chain 4i+3: 358)
+     - chain 4i+j: chain j of bank 2i, then of bank 2i+1
+   * - Top
+     - 16 to 26
+     - 666 or 667
+     - top's own ``core_clk`` flops
+   * - Top
+     - 27
+     - 71
+     - ``ring_clk`` flops
+
+``test_mode`` bypasses the reset synchronizers. Each ``scan_out`` bit is the last flop's output
+ANDed with ``scan_en``, so it is 0 in functional mode. The kit's scan flop has only an inverting
+output, and each scan input takes the previous flop's inverted output, so every link of a chain
+inverts. The chain description for test generation must give that inversion. No chain ends on a
+synchronizer's first stage. Chain 17 holds the credit logic's 40 flops at positions 512 to 551.
+
+6. Power
+========
+
+The following table gives the supply pins of each level and the share of the static IR drop limit
+of 3% per rail that each level may take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 15 35
+
+   * - Level
+     - Supply pins
+     - IR share
+     - Measured
+   * - Bank
+     - ``VDD``, ``VSS``: M5 straps at a 2.592 um pitch
+     - 0.6%
+     - 0.190% (run B10)
+   * - Top
+     - ``VDD``, ``VSS``: M8 and M9 mesh, 1.6 um straps at a 10 um pitch
+     - 2.4%
+     - not measured (open in the sign-off)
+
+The drops of the two levels add, because the top's M8 mesh feeds each bank's M5 straps where they
+cross. The top's share assumes bumps on a 40 um grid, VDD and VSS alternating, each counted as a
+16 um pad footprint on the M9 straps under it. ``power/rxdll_bumps.txt`` lists the feed points. A
+chip that feeds the mesh otherwise must check the top's drop again. The bank draws 20.6 mW on the
+bench's sustained workload (run B10), with each SRAM counted as 6 mW, an estimate.
+
+7. Credits
+==========
+
+The macro returns the link partner's flow-control credits on ``tx_credit_valid``,
+``tx_credit_headers`` and ``tx_credit_data``. A return fires when 4 lines or 4 headers have been
+freed since the last one, and the transmit side must take every return. Data credits are counted in
+units of 16 bytes of payload, and one header credit is freed for each TLP.
+
+The transmit side advertises H header credits and D data credits. They must keep H at most 128 and
+2.375H + D/4 at most 444 lines, which keeps the buffer from ever holding a beat (specification,
+section 8). The credit loop is the time from a TLP's last beat on the ``pcs_`` ports until the link
+partner can spend the credits that it freed. Its part inside the macro is the TLP's presentation to
+the reader and the return, which fires in the third cycle after the retire that completes the 4
+lines or headers.
+
+At the link's 504 Gb/s a 64-byte TLP (18 framed DWs, 4 data credits) arrives every 1.143 ns and a
+4 KB TLP (1,031 framed DWs, 256 data credits) every 65.46 ns. A loop of L ns is sustained for
+64-byte TLPs with H of at least L/1.143 and for 4 KB TLPs with D of at least 256L/65.46, that is
+3.911L, which also covers the 3.5L that 64-byte TLPs need. The following table gives the credits
+that each loop needs for both and the lines that they take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Loop (ns)
+     - Headers H
+     - Data credits D
+     - 2.375H + D/4
+     - Both sustained
+   * - 50
+     - 44
+     - 196
+     - 153.5
+     - yes
+   * - 73
+     - 64
+     - 286
+     - 223.5
+     - yes
+   * - 100
+     - 88
+     - 392
+     - 307.0
+     - yes
+   * - 110
+     - 97
+     - 431
+     - 338.1
+     - yes
+   * - 120
+     - 105
+     - 470
+     - 366.9
+     - yes
+   * - 130
+     - 114
+     - 509
+     - 398.0
+     - yes
+   * - 140
+     - 123
+     - 548
+     - 429.1
+     - yes
+   * - 143
+     - 126
+     - 560
+     - 439.3
+     - yes
+   * - 145
+     - 127
+     - 568
+     - 443.6
+     - yes
+   * - 146
+     - 128
+     - 571
+     - 446.8
+     - no, over 444
+   * - 200
+     - 175
+     - 783
+     - 611.4
+     - no, H over 128
+
+Lines left over by a row may go to more data credits. The longest loop that sustains both is 145
+ns, with H = 127 and D = 568. The specification's known limit of about 143 ns is its row H = 128,
+D = 560. Over a longer loop one kind gives way. With H = 128, 64-byte TLPs run at 146 ns / L of the
+link rate (73% at 200 ns). With H = 7 and D = 1,709, 4 KB TLPs are sustained up to 437 ns.
+
+8. Revisions
+============
+
+The macro has two revisions. The bank is the same in both.
+
+8.1 Base
+--------
+
+The base revision returns credits at 4 lines or 4 headers. CONTROL[11:8] is reserved, reads 0 and
+ignores writes. Its views are built with::
+
+    make handoff
+
+8.2 Credit return ECO
+---------------------
+
+The ECO revision changes the credit return logic of the routed top, inside the fence that the
+layout keeps for it. Its views are built with::
+
+    make handoff REVISION=eco
+
+``ECO_TOP_FINAL`` names the path of the ECO's final database, DEF, netlist and GDS without their
+extensions, and ``HANDOFF_TOP_ODB``, ``HANDOFF_TOP_DEF``, ``HANDOFF_TOP_V`` and ``HANDOFF_TOP_GDS``
+name each file apart where they differ. To use the ECO, the transmit side must accept coalesced
+UpdateFC returns, which carry the credits of more than 4 lines or headers, and must program the
+return threshold in CONTROL[11:8]. The ECO's figures are given with its specification.
