@@ -199,12 +199,12 @@ The following table gives the clocks, resets, ring and scan ports.
      - Bypasses the reset synchronizers.
    * - ``scan_in``
      - in
-     - 25
-     - Scan chain inputs. Bits 0 to 15 run through the banks, 16 to 23 through the top's core flops,
-       24 through the ring domain.
+     - 28
+     - Scan chain inputs. Bits 0 to 15 run through the banks, 16 to 26 through the top's core flops,
+       27 through the ring domain.
    * - ``scan_out``
      - out
-     - 25
+     - 28
      - Scan chain outputs, zero while ``scan_en`` is low.
 
 2. Register ring
