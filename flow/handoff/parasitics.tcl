@@ -33,7 +33,7 @@ read_spef $::env(SPEF)
 proc spread {label pins} {
   set times {}
   foreach pin $pins {
-    lappend times [expr {[get_property $pin arrival_max_rise]}]
+    lappend times [get_property $pin arrival_max_rise]
   }
   if {[llength $times] == 0} {
     return
@@ -61,6 +61,9 @@ foreach clock [all_clocks] {
     } elseif {![string match ICG* $master]} {
       lappend registers $pin
     }
+  }
+  if {[llength $registers] == 0 && [dict size $macros] == 0} {
+    error "clock $name reaches no register"
   }
   set line [spread registers $registers]
   if {$line ne ""} {
