@@ -90,8 +90,8 @@ discarded as a checker overflow: it is counted and NAKed, and the link partner r
 64 bytes or more (18 framed DWs or more) holds at most two segments. With 3, TLPs of 32 bytes or
 more are enough. One beat per cycle is then accepted with no overflow, 576 Gb/s against the link's
 504. The value was set after the first synthesis of both levels: 39,949 cells in all with 2 and
-45,931 with 3, so 3 comes nearest the first estimate of 172,000 (run record "First synthesis and
-the number of checkers"). Section 12 gives the planned size that replaced that estimate.
+45,931 with 3, so 3 comes nearest the requirements' estimate of 172,000 (run record "First
+synthesis and the number of checkers"). Section 12 gives the planned size that replaced it.
 
 Every bank decodes segments itself with the same decoder as the top. A bank has no position input.
 The top connects each bank's ``lead_start`` and ``lead_end`` inputs to the beat's markers shifted
@@ -520,15 +520,16 @@ check. There is no other timing exception, and none on the write pointer loop.
 ========
 
 The planned size of each level is its synthesized size with ``CHECKERS`` = 3 (runs B10 and T23). It
-replaces the first estimate of about 20,000 cells for each bank, 12,000 for the top and 172,000 in
-all, which was made before the design review. The following table gives both, in standard cells.
+replaces the requirements' estimate of about 20,000 cells for each bank, 12,000 for the top and
+172,000 in all, which came before the design review. The following table gives both, in standard
+cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 22 30 26
 
    * - Level
-     - First estimate
+     - Estimate
      - Planned (synthesized)
      - Difference
    * - Bank, each
@@ -580,10 +581,10 @@ The following table gives the bank's cells by function.
      -
 
 The bank holds only its column pipeline, its LCRC terms and its staging queue of four lines. Its
-share of the buffer lies in the two SRAMs, which count as two cells. The first estimate placed the
+share of the buffer lies in the two SRAMs, which count as two cells. The estimate placed the
 position factors in every bank. They moved to the top (design review, DR-11), where the factors of
 all eight banks take 5,524 cells, about 690 a bank. The plan's own bank stages counted about 8,300
-cells in that review, so about 11,700 cells of the estimate had no function behind them. The plan
+cells in that review, so about 11,700 cells of the estimate stood for no stage of the plan. The plan
 does not divide its 8,300 cells by function, so the rest of the difference cannot be assigned.
 
 12.2 Top
