@@ -581,7 +581,7 @@ The following table gives the bank's cells by function.
      -
 
 The bank holds only its column pipeline, its LCRC terms and its staging queue of four lines. Its
-share of the buffer lies in the two SRAMs, which count as two cells. The estimate placed the
+share of the buffer lies in the two SRAMs, which count as two cells. The plan placed the
 position factors in every bank. They moved to the top (design review, DR-11), where the factors of
 all eight banks take 5,524 cells, about 690 a bank. The plan's own bank stages counted about 8,300
 cells in that review, so about 11,700 cells of the estimate stood for no stage of the plan. The plan
