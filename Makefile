@@ -182,6 +182,7 @@ test-check-floorplan:
 include scan.mk
 include checks.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records
