@@ -5,13 +5,11 @@ cells = 40000                         # twice the top's 20,000 with the position
 
 [limits]
 ir_drop_pct = 2.4                     # top's share of the 3% static drop per rail
+                                      # SRAM power, 6 mW each, enters with each bank's own run
 
 [routing]
 top_layer = "M7"                      # signals on M1 to M7
 top_supply_layer = "M9"               # M8 and M9 for power
-
-[power]
-macro_mw.fakeram_256x64 = 6.0         # each SRAM
 
 [timing]
 max_delay_ns = 0.888                  # longest bound on a crossing or an asynchronous input
@@ -87,3 +85,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_beats_per_cycle"      # FIGURE beats_per_cycle of the sustained workload
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: eight banks, 10 um channels, the spine
+max = 52100

@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                      # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"               # 56% of cells and both SRAMs at RTL freeze, (570.5 + 1404.5) / 0.56
+max = 3530
