@@ -137,13 +137,14 @@ diff -ruN a/rtl/rxdll_credit.sv b/rtl/rxdll_credit.sv
        data_waiting      <= data_sum;
        tx_credit_valid   <= 1'b0;
        tx_credit_headers <= 7'd0;
-@@ -75,4 +87,13 @@
+@@ -75,4 +87,14 @@
      end
    end
  
-+  // Idle timer: cycles since the oldest waiting credit was counted
++  // Idle timer: cycles since the oldest waiting credit was counted. A return
++  // empties the counts, so the timer clears in the cycle after it.
 +  always_ff @(posedge core_clk) begin
-+    if (!reset_n || fire || !waiting) begin
++    if (!reset_n || !waiting) begin
 +      idle_timer <= 6'd0;
 +    end else begin
 +      idle_timer <= idle_timer + 6'd1;
