@@ -2,7 +2,7 @@
 # eco.mk : credit return ECO built from the frozen base
 # ============================================================================
 
-.PHONY: eco-source eco-lint eco-test-model eco-function eco-directed eco-figures
+.PHONY: eco-source eco-lint eco-test-model eco-function eco-directed eco-figures eco-faults
 
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
@@ -95,3 +95,31 @@ eco-figures: $(ECO_BENCH)/eco/Vrxdll_tb $(ECO_BENCH)/base/Vrxdll_tb
 	  echo "$$(basename $$log .log): $$(grep -h '^FIGURE beats_per_cycle\|^FIGURE credit_returns' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Faults that the patched bench must catch
+# ----------------------------------------------------------------------------
+
+# Each patch in eco/faults plants a bug in the patched RTL. A run of the
+# bench must count failed checks on it; a crash or a build failure is no catch.
+ECO_FAULTS      := $(sort $(wildcard eco/faults/*.patch))
+ECO_FAULT_CASES := idle_timer threshold_least threshold_greatest field_write workload backpressure \
+                   registers core_reset ring_reset
+
+eco-faults: $(ECO_SRC)/patched
+	@missed=0; \
+	for fault in $(ECO_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(ECO_BUILD)/fault/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	  patch -p1 -s -d $$dir < $$fault || exit 1; \
+	  (cd $$dir && $(ECO_VERILATE) -Mdir obj -f tb/rxdll_tb.f > build.log 2>&1) || { tail -20 $$dir/build.log; exit 1; }; \
+	  caught=""; \
+	  for case in $(ECO_FAULT_CASES); do \
+	    (cd $(ECO_SRC) && $(abspath $(ECO_BUILD))/fault/$$name/obj/Vrxdll_tb +test=$$case +period_ns=0.88888) \
+	      > $$dir/$$case.log 2>&1; \
+	    if grep -q -E '^[0-9]+ checks failed' $$dir/$$case.log; then caught=$$case; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught: $$(grep -m1 'CHECK FAILED' $$dir/$$caught.log | cut -d: -f2-)"; \
+	  else echo "$$name: NOT caught"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0
