@@ -134,11 +134,12 @@ cycle, and the transmit side must take every request.
      - Data credits (16 bytes each) freed since the last return. Zero when ``tx_credit_valid`` is
        low.
 
-The cycle of every ACK and NAK request is given in the specification, section 9. A credit return
-fires when 4 lines or 4 headers have been freed since the last one, and the credits and the
-advertisement that keeps the buffer from overflowing are given in the specification, section 8.
-``tx_credit_headers`` is 7 bits wide, wider than the base revision needs, so that a larger
-threshold fits later.
+The cycle of every ACK and NAK request is given in the specification, section 9. In revision A a
+credit return fires when 4 lines or 4 headers have been freed since the last one. In revision B it
+fires when the lines or headers freed reach the CONTROL threshold, or when the idle timer expires.
+The credits, both return rules and the advertisement that keeps the buffer from overflowing are given
+in the specification, section 8. ``tx_credit_headers`` is 7 bits wide, which revision A does not
+need, so that it holds the largest return of revision B.
 
 1.4 South edge
 --------------
@@ -269,9 +270,11 @@ as zero and ignore writes.
    * - 0x01
      - CONTROL
      - RW
-     - 0x0010
+     - 0x0010 (A), 0x0110 (B)
      - [7:0] ``ack_latency``, the AckNak latency in units of 4 cycles (0 requests the ACK at once).
-       [11:8] reserved for the credit threshold, reads 0 and ignores writes. [15:12] reserved, 0.
+       [11:8] in revision A reserved, reads 0 and ignores writes. In revision B ``credit_threshold``,
+       the credit return threshold in units of four lines (0 returns whatever waits at once), reset
+       value 1. [15:12] reserved, 0.
    * - 0x02
      - STATUS
      - RO, W1C
@@ -326,6 +329,27 @@ as zero and ignore writes.
 
 Every register except ID is in the core domain and is reset by the core reset alone.
 
+2.3 Revisions
+-------------
+
+The block exists as revision A, the base design, and revision B, which adds the credit return
+threshold and idle timer of the specification, section 8.2. ID reads 0x5244 in both. Integration
+tells them apart by CONTROL, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Revision A
+     - Revision B
+   * - CONTROL read after the core reset
+     - 0x0010
+     - 0x0110
+   * - CONTROL read after a write of 0x0F10
+     - 0x0010
+     - 0x0F10
+
 3. Requests that meet
 =====================
 
@@ -353,8 +377,14 @@ The following table gives the outcome wherever two requests can meet on one addr
        set.
    * - A NAK and an ACK in one cycle
      - The NAK is requested and the ACK is dropped.
-   * - Lines and headers reaching 4 in one cycle
+   * - Lines and headers reaching 4 in one cycle (4T in revision B)
      - One credit return carries the headers and data credits.
+   * - Revision B: the threshold and the idle timer reached in one cycle
+     - One credit return carries the headers and data credits. The timer starts again from 0 with
+       the next freed line or header.
+   * - Revision B: a ring write of CONTROL and a return decision in one cycle
+     - The decision uses the old threshold. The new one applies from the next cycle, with the counts
+       kept.
    * - ``pcs_nullify`` and ``pcs_abort`` on one DW
      - The TLP is nullified.
    * - A ring write of 1 to a STATUS bit and the core setting it in one cycle

@@ -22,6 +22,11 @@ buffer pointers and presents committed lines. No data moves between columns on t
 The port interface and the registers are given in the interface specification. This document gives
 the function, the pipeline, the floorplan, the clocking and the power plan.
 
+The block is delivered in two revisions. Revision A is the base design. Revision B is revision A
+with the credit return ECO, which gathers freed credits up to a programmable threshold and returns
+them at the latest when an idle timer expires (section 8.2). Everything else is the same in both.
+The interface specification, section 2.3, gives how integration tells them apart.
+
 2. Framing
 ==========
 
@@ -329,13 +334,95 @@ credit and its data credits, counted as the PCI Express Base Specification count
 when Fmt bit 1 (bit 6 of the DW) is set, the TLP has ceil(Length/4) data credits, with Length in
 bits 17:16 and 31:24 and 0 meaning 1024 DWs, and otherwise none. A TLP's header and data credits are
 freed together, when its commit queue entry retires after its last presented DW has been presented.
-A discarded TLP never takes an entry and frees nothing.
+A discarded TLP never takes an entry and frees nothing. A line is freed when it is retired.
 
-A line is freed when it is retired. A credit return fires for one cycle when the lines freed since
-the last return reach 4, or the headers freed reach 4. It carries the headers and data credits freed
-since the last return and clears the three counts. The east end decodes the data credits from the
-presented line, so a return fires in the third cycle after the retire that completes it. At most 3
-lines and 3 headers, with the data credits of those headers, wait unreturned, so no kind starves.
+8.1 Credit return, revision A
+-----------------------------
+
+A credit return fires for one cycle when the lines freed since the last return reach 4, or the
+headers freed reach 4. It carries the headers and data credits freed since the last return and
+clears the three counts. The east end decodes the data credits from the presented line, so a return
+fires in the third cycle after the retire that completes it. At most 3 lines and 3 headers, with the
+data credits of those headers, wait unreturned, so no kind starves.
+
+8.2 Credit return, revision B
+-----------------------------
+
+Revision B gathers more freed space into each return, which cuts the link's UpdateFC traffic. The
+threshold T is the CONTROL field ``credit_threshold`` (bits 11:8), in units of four lines. Its reset
+value is 1, the four lines of revision A. A threshold of 0 returns whenever anything freed waits, so
+nothing is gathered.
+
+The block keeps registered counts of the lines and the headers freed since the last return and of
+the data credits of those headers. A return fires for one cycle when something waits and either
+count, as registered at the edge before, has reached 4T, or when the idle timer expires. It carries
+the headers and data credits waiting and those freed in the same cycle, and clears the counts.
+Because the decision uses registered counts, the return that a retire completes fires in the fourth
+cycle after that retire, one cycle later than in revision A. Headers count against the same 4T as
+lines, so headers freed with little space, such as memory reads three to a line, reach the threshold
+before their lines do. A return carries at most 65 headers, which ``tx_credit_headers`` holds.
+
+The idle timer is a 6-bit count of ``core_clk`` cycles. It is held at 0 while nothing waits. It
+starts when a freed line or header is first counted after a return or a reset, and counts every cycle
+from then on. Credits freed while it runs do not restart it, so it times the oldest waiting credit. A
+return takes everything that waits, which stops the timer and clears it, so it starts again from 0
+with the next freed line or header. It fires when it holds 63 and something waits. Every freed header
+and data credit therefore leaves the block at the latest in the 67th cycle after the retire that
+frees it, whatever the threshold and the traffic, so no kind of credit starves. Seen at the ports,
+the credits of a TLP leave within 66 cycles of the transfer of its last line on the ``rd_`` ports.
+
+A CONTROL write of the threshold in traffic keeps the counts and the timer. The new threshold
+applies from the cycle after the write reaches the core domain, so a threshold at or below a waiting
+count fires a return in that cycle, and a higher one lets the counts grow on.
+
+The core reset clears the counts and the timer and sets the field to 1. The ring reset leaves the field, the counts and the timer alone, as it leaves every core-domain
+register (section 10.2).
+
+The return rate and the throughput of the bench's sustained workload, 64-byte TLPs with H = 128,
+D = 560 and a credit loop of 128 cycles (section 8.3), were measured by ``make eco-figures``, which
+runs the bench's ``workload`` case on revision A and the ``workload``, ``workload_threshold_2`` and
+``workload_threshold_4`` cases on revision B. The following table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 22 22
+
+   * - Revision
+     - CONTROL
+     - Bench run
+     - Returns per 1,000 cycles
+     - Beats per cycle
+   * - A
+     - 0x0010
+     - ``workload``
+     - 249.6
+     - 1.000
+   * - B
+     - 0x0110
+     - ``workload``
+     - 199.6
+     - 1.000
+   * - B
+     - 0x0210
+     - ``workload_threshold_2``
+     - 110.4
+     - 0.996
+   * - B
+     - 0x0410
+     - ``workload_threshold_4``
+     - 56.7
+     - 0.964
+
+At its reset value revision B returns a fifth less often than revision A and keeps one beat a cycle,
+because each return also takes the frees of its own cycle. The workload's link partner already
+spends all 128 header credits, so a larger threshold holds back headers that it needs, and the
+throughput falls as the threshold rises. A threshold above 1 therefore suits a link whose credit
+loop is shorter than the longest loop of section 8.3 for its advertisement. The link partner of these
+runs spends only credits that the reference model has returned, and the model returns each credit
+as late as the rule allows, so the throughput at thresholds above 1 is a lower bound.
+
+8.3 Advertisement
+-----------------
 
 A TLP with d data credits has at most 7 + 4d framed DWs (a 4-DW header and an ECRC) and takes at most
 ceil((7+4d)/16)+1 lines, which is at most 2.375 + d/4. One TLP that holds no credit can be open at a
@@ -410,8 +497,9 @@ stable while the toggle crosses. A second request for this node while one is out
 core-side access while the core domain is in reset, is answered at once with the refused bit set.
 
 The handshake is four-phase on two levels: a request level from the ring node to the core half and
-an acknowledge level back, each through ``rxdll_sync``. The address, the write flag and the 8 write
-data bits that a register can hold go into the core domain without synchronizers, and the read data
+an acknowledge level back, each through ``rxdll_sync``. The address, the write flag and the write
+data bits that a register can hold (8 in revision A, 12 in revision B) go into the core domain
+without synchronizers, and the read data
 and refused flag come back the same way. Each set of fields is held stable for as long as its level
 is high. A reset can only pull a level low, and only a rising request starts an access. The core
 half performs an access only when it sees the request high, its own acknowledge low and its armed
@@ -598,3 +686,18 @@ committed test.
 * A credit return does not say which flow-control type (posted, non-posted or completion) freed its
   credits. A transmit side that advertises the three types separately cannot tell which type to
   replenish from it.
+* In both revisions a return that the line count fires inside a long TLP carries no header and no
+  data credit, because a TLP frees its credits only with its last presented DW. At the reset
+  threshold a 4 KB TLP gives about 13 such empty returns. By reading the RTL, firing only when a
+  header waits would remove them, but the line count would then need to saturate. The revision B
+  bench times 218 such returns in ``backlog``.
+* The testbench sees a freed line only as a transfer on the ``rd_`` ports. It times a return of lines
+  alone only inside a long TLP that goes out a line a cycle while no beat is written, and elsewhere
+  bounds the line count only through the link partner's credit account in ``workload`` and
+  ``backpressure``. A fault that fires returns one line late passed ``idle_timer``,
+  ``threshold_least``, ``threshold_greatest``, ``field_write`` and ``workload``, and was caught by
+  ``backpressure`` (``make eco-faults``).
+* The reference model of revision B returns each credit as late as the threshold and the idle timer
+  allow, which is never sooner than the design, but it does not group credits into returns as the
+  design does. The bench therefore checks the design's returns against the bounds of section 8.2 and
+  the link partner's account, not return by return.

@@ -231,3 +231,6 @@ marks a figure that the stage does not produce.
      - 0
      - 37,413 cells in the spine
      - ECO readiness
+
+Revision B, the credit return ECO, has no flow run yet. Its function checks, directed runs and
+return figures are given in the run record "Credit return ECO".
