@@ -509,7 +509,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          if (beats_per_cycle < THROUGHPUT_FLOOR) begin
            fail($sformatf("%0.3f beats per cycle, below the link's %0.3f", beats_per_cycle, THROUGHPUT_FLOOR));
          end
-@@ -1799,6 +2072,18 @@
+@@ -1799,15 +2072,28 @@
      $display("FIGURE cycles %0d", cycle + 1);
    endtask
  
@@ -528,3 +528,14 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    task automatic finish_run();
      if (finished) return;
      finished = 1'b1;
+     if (failure_count == 0) begin
+       $display("BENCH PASS");
+     end else begin
++      // The verdict goes out first, because the simulator stops at the first $error
+       $display("%0d checks failed", failure_count);
+-      foreach (failures[k]) $error("%s", failures[k]);
+       $display("BENCH FAIL");
++      foreach (failures[k]) $error("%s", failures[k]);
+     end
+     $finish;
+   endtask
