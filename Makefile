@@ -183,6 +183,7 @@ include scan.mk
 include checks.mk
 include handoff.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records
