@@ -29,8 +29,41 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer $spine_strap_layer -width $spine_strap_width \
   -spacing $spine_strap_spacing -pitch $spine_strap_pitch -offset $spine_strap_offset
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+
+# M8 pairs straddle the midpoints of the banks' M5 supply straps in both bank
+# rows: the pitch divides the rows' distance, and the first strap of each pair
+# lies half a pair below the lower row's midpoint.
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set middle -1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "VDD"} {
+      set box [$iterm getBBox]
+      set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  lappend middles [format %.3f $middle]
+}
+set middles [lsort -real -unique $middles]
+if {[llength $middles] != 2} {
+  error "expected the banks in two rows, found strap midpoints at $middles"
+}
+set row_distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
+set m8_pitch     [expr {$row_distance / round($row_distance / $mesh_pitch)}]
+set pair_half    [expr {($mesh_width + $mesh_spacing) / 2.0}]
+set m8_offset    [expr {fmod([lindex $middles 0] - $pair_half - $core_y0, $m8_pitch)}]
+puts "pdn: bank strap midpoints at $middles um, M8 pairs every [format %.4f $m8_pitch] um"
+
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+  -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers [list M2 $spine_strap_layer]
@@ -60,9 +93,7 @@ pdngen
 # Bumps sit on a 40 um grid over the die, VDD and VSS alternating as on a
 # checkerboard. Each one feeds the M9 straps of its net under its footprint,
 # listed as feed points for the drop analysis.
-set block [ord::get_db_block]
 set die   [$block getDieArea]
-set dbu   [$block getDefUnits]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
@@ -105,6 +136,28 @@ close $sites
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Each bank row's strap midpoint must lie between the straps of one M8 pair.
+foreach middle $middles {
+  set nearest {}
+  foreach net_name {VDD VSS} {
+    set best 1e9
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+          continue
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set best [expr {min($best, abs($centre - $middle))}]
+      }
+    }
+    lappend nearest $best
+  }
+  if {[tcl::mathfunc::max {*}$nearest] > $pair_half + 0.01} {
+    error "the M8 straps nearest the bank strap midpoint $middle lie [join $nearest { and }] um from it"
+  }
+  puts "pdn: M8 VDD and VSS straps at [join $nearest { and }] um from the bank strap midpoint $middle"
+}
 
 write_db  $::env(OUT).odb
 write_def $::env(OUT).def

@@ -46,12 +46,20 @@ set spine_strap_spacing   0.072
 set spine_strap_pitch     5.184
 set spine_strap_offset    1.296
 
-set mesh_width            1.6
-set mesh_pitch            10.0
+# M8 and M9 carry power alone, as dense as their 1 um spacing beside long
+# edges allows (M8.S.8, M9.S.8): a VDD and VSS pair every 6 um. The drop
+# analysis feeds each bank's M5 straps at their midpoints, so the M8 pairs
+# are spaced to straddle the midpoints of both bank rows (pdn.tcl).
+set mesh_width            1.9
+set mesh_spacing          1.1
+set mesh_pitch            6.0
 set mesh_offset           2.5
 set stack_via_rows        7
+
+# Bumps of 24 um on a 40 um grid. With 16 um pads the drop reached 2.75% on
+# VDD (run T24's grid); each pad then fed too few M9 straps.
 set bump_pitch            40.0
-set bump_size             16.0
+set bump_size             24.0
 
 # ----------------------------------------------------------------------------
 # Scan
