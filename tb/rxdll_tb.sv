@@ -50,6 +50,10 @@ module rxdll_tb;
   // its reset value, so the ring writes never move the ACK timing.
   localparam logic [15:0] CONTROL_WRITE   = 16'h0F10;
 
+  // A write that must never take effect, with an ACK latency that would move
+  // every later ACK if it did
+  localparam logic [15:0] CONTROL_DROPPED = 16'h0021;
+
   // ==========================================================================
   // Clocks and pins
   // ==========================================================================
@@ -1209,6 +1213,7 @@ module rxdll_tb;
   int            access_count = 0;
   int            refused_count = 0;
   int            reset_rounds = 0;
+  int            dropped_count = 0;
   int            accepted_read = -1;
 
   always @(posedge ring_clk) begin
@@ -1364,6 +1369,25 @@ module rxdll_tb;
     end
   endtask
 
+  // A CONTROL write taken one ring cycle before the ring reset takes effect,
+  // so that the node raises its request in that reset's own cycle. The
+  // request is dropped: no answer, and no write in the core.
+  task automatic ring_write_into_reset(input int low_from);
+    real         sampled_low;
+    logic [31:0] frames[$];
+    int          ids[$];
+    sampled_low = ring_edge_after(core_edge_time(low_from) + DRIVE_DELAY);
+    while (ring_edge_after($realtime) < sampled_low) @(negedge ring_clk);
+    if (ring_edge_after($realtime) != sampled_low || ring_in_reset()) begin
+      fail($sformatf("ring write into the ring reset at cycle %0d could not be placed", low_from));
+      return;
+    end
+    frames.push_back(request_frame(1'b1, ADDR_CONTROL, CONTROL_DROPPED));
+    ring_send(frames, ids);
+    foreach (outstanding[k]) if (outstanding[k].id == ids[0]) outstanding.delete(k);
+    dropped_count++;
+  endtask
+
   task automatic ring_reset_round(input int index);
     int low_from;
     int high_from;
@@ -1373,7 +1397,8 @@ module rxdll_tb;
     writes = (index % 2 == 1) ? 1 : 2;
     if (cycle > low_from - 250) fail($sformatf("no room for ring writes before the ring reset at cycle %0d", low_from));
     else ring_writes_before(low_from, writes);
-    ring_idle_until(low_from, 60);
+    ring_idle_until(low_from - 20, 60);
+    ring_write_into_reset(low_from);
 
     // Access in the first ring cycle the node accepts after the reset
     while (!(ring_samples[0] && !ring_samples[1] && cycle >= high_from)) begin
@@ -1731,8 +1756,8 @@ module rxdll_tb;
 
     $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
              latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
-    $display("RING %0d accesses, %0d refused, %0d frames passed, %0d reset rounds", access_count, refused_count,
-             pass_count, reset_rounds);
+    $display("RING %0d accesses, %0d refused, %0d dropped by a ring reset, %0d frames passed, %0d reset rounds",
+             access_count, refused_count, dropped_count, pass_count, reset_rounds);
     $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
              credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
              claims_cut);
