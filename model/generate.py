@@ -728,6 +728,9 @@ def expect_text(model, options, cycles, mode, command):
         lines.append(f"T {index:x} {tlp.seq:x} {tlp.end_cycle:x} {len(body):x} {words}")
     for cycle, nak, seq in model.requests:
         lines.append(f"A {cycle:x} {nak:x} {seq:x}")
+    for cycle, action, line in model.writes:
+        if action in ("advance", "rewind"):
+            lines.append(f"W {cycle:x} {line:x}")
     for register in COUNTERS + ("NEXT_RCV_SEQ", "STATUS"):
         lines.append(f"R {register} {counts[register]:x}")
     return "\n".join(lines) + "\n"

@@ -16,6 +16,11 @@ module rxdll_tb;
   localparam int         DRAIN_CYCLES     = 4000;
   localparam int         LATENCY_BOUND    = 7;
   localparam int         VERDICT_EDGE     = 5;
+  localparam int         WRITE_EDGE       = 5;
+
+  // A line waiting in the staging window is fetched in its SRAM's first free
+  // cycle, up to three cycles before the line ahead of it goes out
+  localparam int         PACE_LEAD        = 3;
   localparam int         CREDIT_SLACK     = 3;
   localparam int         RESPONSE_TIMEOUT = 200;
   localparam int         PASS_INTERVAL    = 6;
@@ -203,6 +208,7 @@ module rxdll_tb;
   tlp_record_t  expected_tlps[$];
   logic [31:0]  expected_dws[$];
   logic [12:0]  expected_acknak[int];
+  int           written_line[int];
   int           expected_registers[string];
   string        expected_register_order[$];
 
@@ -345,6 +351,15 @@ module rxdll_tb;
           if (ok) ok = !expected_acknak.exists(cycle_number);
           if (ok) expected_acknak[cycle_number] = {nak[0], sequence_number[11:0]};
         end
+        "W": begin
+          int cycle_number;
+          int line;
+          ok = words.size() == 3;
+          if (ok) ok = parse_int(words[1], cycle_number);
+          if (ok) ok = parse_int(words[2], line) && line < 1024;
+          if (ok) ok = !written_line.exists(cycle_number);
+          if (ok) written_line[cycle_number] = line;
+        end
         "R": begin
           ok = words.size() == 3 && register_address(words[1]) >= 0;
           if (ok) ok = parse_int(words[2], number);
@@ -458,6 +473,9 @@ module rxdll_tb;
   // TLP shares, by expected index
   int          cutoff_deadline[int];
 
+  // SRAM write edges that take a fetch from the reader
+  bit          doubled_write[int];
+
   // New TLPs' spend, by cycle, counted from the start of each epoch
   int          spent_headers_by_cycle[$];
   longint      spent_data_by_cycle[$];
@@ -555,6 +573,16 @@ module rxdll_tb;
       end
     end
     presented_lines = beat_shown.num();
+  endtask
+
+  // Edges at which an SRAM is written for the second cycle running. Writes
+  // that advance alternate between the SRAMs, so only a rewind does this.
+  task automatic find_doubled_writes();
+    foreach (written_line[n]) begin
+      if (written_line.exists(n - 1) && written_line[n - 1] % 2 == written_line[n] % 2) begin
+        doubled_write[n + WRITE_EDGE] = 1'b1;
+      end
+    end
   endtask
 
   // Each new TLP (a sequence number's first appearance in its epoch, not
@@ -683,6 +711,11 @@ module rxdll_tb;
   int          latency_worst_index = -1;
   bit          latency_missed = 1'b0;
 
+  // Middle lines of TLPs held to the pace of one line a cycle
+  int          pace_checked = 0;
+  int          pace_stretched = 0;
+  int          pace_worst = 0;
+
   // Requests
   bit          acknak_seen[int];
   int          nak_count = 0;
@@ -779,6 +812,7 @@ module rxdll_tb;
     find_reset_windows();
     analyse_stream();
     analyse_account();
+    find_doubled_writes();
     last_stim_cycle = stim_control.size() - 1;
     loaded = 1'b1;
     $display("RUN %s: %0d cycles, %0d TLPs, %0d requests, mode %s", test_name,
@@ -853,7 +887,10 @@ module rxdll_tb;
 
   task automatic take_transfer();
     bit stray;
+    bit middle;
     stray = 1'b0;
+    middle = capturing && rd_end === '0;
+    if (middle) check_line_pace();
     transfer_count++;
     if (first_transfer_cycle < 0) first_transfer_cycle = cycle;
     for (int i = 0; i < 16; i++) begin
@@ -967,6 +1004,27 @@ module rxdll_tb;
         fail($sformatf("cycle %0d: TLP %0d first line %0d cycles after its last beat %0d", cycle, index,
                        cycle - last_cycle, last_cycle));
       end
+    end
+  endtask
+
+  // A line that neither starts nor ends a TLP follows the line before it in
+  // the next cycle, one cycle later for each fetch that a rewind took
+  task automatic check_line_pace();
+    int allowed;
+    int gap;
+    if (run_mode != "exact" || last_transfer_cycle < 0) return;
+    if (!ready_held(last_transfer_cycle - PACE_LEAD, cycle)) return;
+    allowed = 1;
+    for (int e = last_transfer_cycle - PACE_LEAD; e < cycle; e++) begin
+      if (doubled_write.exists(e)) allowed++;
+    end
+    gap = cycle - last_transfer_cycle;
+    pace_checked++;
+    if (allowed > 1) pace_stretched++;
+    if (gap > pace_worst) pace_worst = gap;
+    if (gap > allowed) begin
+      fail($sformatf("cycle %0d: line %0d cycles after the line before it in TLP %0d, at most %0d", cycle, gap,
+                     started_count - 1, allowed));
     end
   endtask
 
@@ -1756,6 +1814,10 @@ module rxdll_tb;
 
     $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
              latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
+    if (run_mode == "exact") begin
+      $display("PACE %0d lines inside TLPs checked, worst gap %0d, %0d with rewind fetches allowed for", pace_checked,
+               pace_worst, pace_stretched);
+    end
     $display("RING %0d accesses, %0d refused, %0d dropped by a ring reset, %0d frames passed, %0d reset rounds",
              access_count, refused_count, dropped_count, pass_count, reset_rounds);
     $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
