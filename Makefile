@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed ci signoff
+        early-top pictures bench-directed proof-credit-decode ci signoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -240,7 +240,17 @@ bench-directed:
 	done; \
 	test $$failed -eq 0
 
-CI_STEPS := test-model function-bank function-top bench-directed four-state test-four-state place-bank equiv-bank \
+# The credit decode reads its carried data credits only where a register
+# loaded by every start would hold the same value, under legal presentations.
+PROOF_DIR := $(BUILD)/formal/credit_decode_carry
+
+proof-credit-decode:
+	@mkdir -p $(dir $(PROOF_DIR))
+	sby -f -d $(PROOF_DIR) tests/formal/credit_decode_carry.sby > $(PROOF_DIR).log 2>&1 || { tail -5 $(PROOF_DIR).log; exit 1; }
+	@tail -1 $(PROOF_DIR).log
+
+CI_STEPS := test-model function-bank function-top bench-directed proof-credit-decode four-state test-four-state \
+            place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \
             early-bank early-top
 
