@@ -375,6 +375,10 @@ The following table gives the outcome wherever two requests can meet on one addr
      - Accepted (specification, section 10.2).
    * - A ring frame in the first ring cycle after the ring reset ends
      - Taken and answered.
+   * - A request for this node taken one ring cycle before the ring reset takes effect
+     - Dropped, neither answered nor refused. The core half does not perform it, unless metastability
+       makes it see the request one ``core_clk`` cycle before the reset, when it performs it once
+       (specification, section 10.2).
 
 4. Resets
 =========

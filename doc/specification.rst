@@ -278,6 +278,17 @@ window and no older line of the same SRAM is wanted.
 A rewind makes every fetched or staged line at or after its target stale. Fetching restarts at the
 target. A rewind never reaches below the release pointer.
 
+The fetch order bounds the pace at which a reader that has fallen behind catches up. Writes that
+advance alternate between the SRAMs, so each SRAM is free at least every other cycle, and fetching
+the oldest wanted line of each parity first stages the lines in write order at one line per cycle.
+Only a rewind writes one SRAM at two consecutive edges, and each such edge takes one fetch from that
+SRAM. With ``rd_ready`` high from three cycles before line n of a committed TLP is transferred, line
+n+1 of the same TLP, unless it is the TLP's last line, is therefore transferred at most 1 + r cycles
+after line n. Here r counts the edges at which an SRAM is written for the second cycle running, from
+the third edge before line n's transfer to the edge before line n+1's. A TLP's first line waits for
+its verdict and its last line can wait for the verdict of a TLP that starts in it (section 7.2), so
+neither is held to this pace. The testbench checks the bound on every run.
+
 7.2 Presentation
 ----------------
 
@@ -461,6 +472,17 @@ is reset through a synchronizer and the core registers keep their values. Neithe
 produces a transfer that nobody issued, after any number of accesses, and an access in the first
 ring cycle after a reset ends is served, or refused while the core domain is still in reset.
 
+A request for this node that the node takes in the ring cycle before the ring reset takes effect
+raises its request level at the edge at which the reset takes effect. Such a request is dropped. The
+reset clears the node's record before the core half can answer, so the node sends neither a response
+nor a refusal, and the ring master must treat it as lost. The request level and the ring reset leave
+the ring domain at the same edge and reach the core half through synchronizers of equal depth. The
+core half sees the reset no later than the request and does not perform the access, and a write
+leaves its register unchanged. Only when metastability resolves the request's synchronizer one
+``core_clk`` cycle ahead of the reset's does the core half perform the access once, so that a
+write can take effect without an answer. The ``ring_reset`` bench run places a CONTROL write in
+that cycle at both of its ring resets.
+
 11. Modes and clocks
 ====================
 
@@ -573,24 +595,24 @@ committed test.
 * A line that holds nothing to present (only a TLP's STP token, or only an earlier TLP's LCRC DW)
   still takes one reader cycle to retire. When the reader is already one line behind, the next TLP's
   first line then reaches the port 8 cycles after its last beat. A probe with ``rd_ready`` high
-  found two such TLPs in some thousand.
+  found two such TLPs in some thousand. Each such line adds a cycle: a random stream with failed
+  TLPs, outside the committed runs, retired two of them in a row, and three TLPs in a row then
+  reached the port 9 cycles after their last beats (run record "Release bench").
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.
 * A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.
-* The core can miss the ring domain's reset without any bench run showing it: the top's mutant that
-  holds the ring-to-core reset synchronizer's first stage at 1 survives the ``ring_reset`` run
-  (run record "Second review"). By reading the RTL, the core half's view of the ring reset decides
-  only a request that the node raises in the ring cycle in which the ring reset takes effect. Such a
-  request was issued by a frame, so serving it or not both meet section 10.2, and no bench run
-  places a request in that cycle. No proof was run.
-* One bit of the reader's fetch ranking can be inverted without any bench run showing it (the top's
-  surviving mutant in the choice of the odd slot, run record "Second review"). By reading the RTL,
-  the mutant changes only which of two wanted lines of odd slots is fetched first. A copy of the
-  design with the mutant, run on every bench case, changed the port's timing only in ``ring_reset``,
-  where 9 of 839 TLPs reached the port late enough to count as behind earlier lines. The bench bounds
-  the latency only of TLPs that are not behind earlier lines, and checks no presentation rate, so
-  no check fails.
+* Six of the bank's 30 sign-off mutants are not reachable from the top's ports under legal streams,
+  so the design's own bench catches 24 of them (80.0%) and a release, which counts no other bench,
+  fails the bank's bar of 85% (run record "Release bench"). Three of them change how a staging store
+  names its slot, for the other parity than its SRAM, which the reader never issues because slot k
+  holds the line whose two low bits are k. One drops the reset of the read-back flag, which adds one
+  SRAM read at the start of a core reset whose data no output uses, since every line is read again
+  before it is presented. Two are in the bank's own view of the markers. One needs STP tokens in two
+  adjacent DWs. The other puts the bank's first DW into the segment of a TLP whose STP token is three
+  DWs ahead of it, when a marker lies between them. Under the framing rules only a cut-off TLP can
+  end one or two DWs after its token, the bank's DW then holds no TLP, and its term joins only the
+  cut-off TLP's checker, whose LCRC is never checked. The bank-level bench catches four of the six.
 * The storage of 512 lines bounds the credits that can be advertised (section 8), so no
   advertisement sustains the link rate for both 64-byte and 4 KB TLPs over a credit loop longer than
   about 143 ns. Over a loop of 200 ns, 128 header credits carry 64-byte TLPs at 369 Gb/s, 73% of the
