@@ -287,7 +287,8 @@ n+1 of the same TLP, unless it is the TLP's last line, is therefore transferred 
 after line n. Here r counts the edges at which an SRAM is written for the second cycle running, from
 the third edge before line n's transfer to the edge before line n+1's. A TLP's first line waits for
 its verdict and its last line can wait for the verdict of a TLP that starts in it (section 7.2), so
-neither is held to this pace. The testbench checks the bound on every run.
+neither is held to this pace. The testbench checks the bound in every run but the one that fills
+the buffer, whose timing depends on replays.
 
 7.2 Presentation
 ----------------

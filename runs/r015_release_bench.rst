@@ -122,7 +122,7 @@ takes a second edge in a row.
 
 The bench learns the SRAM writes from the reference model, which now writes one ``W`` record for
 every written beat into each case's expected results, and checks every line between a TLP's first
-and last line in every run. On the RTL the worst gap is 2 cycles, in ``ring_reset`` and
+and last line in every run but ``buffer_full``, whose expected results hold no timing. On the RTL the worst gap is 2 cycles, in ``ring_reset`` and
 ``registers``, both where an SRAM was written three times in a row. A scratch copy with the mutant
 fails ``ring_reset`` and ``registers``, where the RTL reports::
 
