@@ -61,7 +61,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
              ok = 1'b0;
            end
          end
-+        "W": begin
++        "C": begin
 +          int write_cycle;
 +          int write_value;
 +          ok = words.size() == 3;

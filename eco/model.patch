@@ -147,7 +147,7 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    if options.get("isolated_returns"):
 +        lines.append("X isolated_returns 1")
 +    for cycle, value in options.get("control_writes", ()):
-+        lines.append(f"W {cycle:x} {value:x}")
++        lines.append(f"C {cycle:x} {value:x}")
      if mode == "hold":
          return "\n".join(lines) + "\n"
  
