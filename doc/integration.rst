@@ -423,13 +423,13 @@ of 3% per rail that each level may take.
      - 0.6%
      - 0.190% (run B10)
    * - Top
-     - ``VDD``, ``VSS``: M8 and M9 mesh, 1.6 um straps at a 10 um pitch
+     - ``VDD``, ``VSS``: M8 and M9 mesh, a pair of 1.9 um straps in every 6 um (M8 every 6.07 um)
      - 2.4%
-     - not measured (open in the sign-off)
+     - 1.95% VDD, 2.05% VSS (run T25)
 
 The drops of the two levels add, because the top's M8 mesh feeds each bank's M5 straps where they
 cross. The top's share assumes bumps on a 40 um grid, VDD and VSS alternating, each counted as a
-16 um pad footprint on the M9 straps under it. ``power/rxdll_bumps.txt`` lists the feed points. A
+24 um pad footprint on the M9 straps under it. ``power/rxdll_bumps.txt`` lists the feed points. A
 chip that feeds the mesh otherwise must check the top's drop again. The bank draws 20.6 mW on the
 bench's sustained workload (run B10), with each SRAM counted as 6 mW, an estimate.
 
