@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed proof-credit-decode ci signoff
+        early-top pictures bench-directed bench-bank proof-credit-decode ci signoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -253,6 +253,28 @@ bench-directed:
 	  if grep -q '^BENCH PASS' $(DIRECTED_DIR)/$$case.log && ! grep -q -E 'BENCH FAIL|%Error' $(DIRECTED_DIR)/$$case.log; then \
 	    echo "$$case: pass"; \
 	  else echo "$$case: FAIL, log in $(DIRECTED_DIR)/$$case.log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The bank unit test alone on one bank, with the tests and seeds of its
+# sign-off runs
+BANK_TESTS      := random:1 dense:2 reset:3
+BANK_BENCH_DIR  := $(BUILD)/bench/bank
+BANK_BENCH_SRCS := $(BANK_RTL) tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/INVx1_ASAP7_75t_R.sv \
+                   tb/AO22x1_ASAP7_75t_R.sv tb/rxdll_bank_unit.sv tests/bank/rxdll_bank_tb.sv
+
+bench-bank:
+	@mkdir -p $(BANK_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j $(THREADS) --top-module rxdll_bank_tb \
+	  -Mdir $(BANK_BENCH_DIR)/obj $(BANK_BENCH_SRCS) > $(BANK_BENCH_DIR)/build.log 2>&1 || \
+	  { tail -20 $(BANK_BENCH_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for entry in $(BANK_TESTS); do \
+	  test=$${entry%%:*}; seed=$${entry##*:}; log=$(BANK_BENCH_DIR)/$$test.log; \
+	  $(BANK_BENCH_DIR)/obj/Vrxdll_bank_tb +test=$$test +seed=$$seed +period_ns=0.88888 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+	    echo "$$test: pass"; \
+	  else echo "$$test: FAIL, log in $$log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 

@@ -138,5 +138,5 @@ load_ff   = 10.0
 # the top's reader never issues.
 [[extra_bench]]
 top      = "rxdll_bank_tb"
-files    = ["tests/bank/rxdll_bank_tb.sv"]
+files    = ["tb/rxdll_bank_unit.sv", "tests/bank/rxdll_bank_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=dense +seed=2", "+test=reset +seed=3"]
