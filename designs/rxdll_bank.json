@@ -44,6 +44,7 @@
       "rtl/rxdll_sync.sv",
       "rtl/rxdll_verdict.sv",
       "rtl/rxdll_write_control.sv",
+      "tb/rxdll_bank_unit.sv",
       "tb/rxdll_tb.sv"
     ],
     "inc": [],
@@ -54,16 +55,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lcrc_errors",
+      "+test=lcrc_errors +bank_unit=random",
       "+test=sequence +test_mode",
       "+test=checker_overflow",
       "+test=backpressure",
       "+test=backlog",
       "+test=presentation",
       "+test=buffer_full",
-      "+test=core_reset",
+      "+test=core_reset +bank_unit=reset +bank_seed=3",
       "+test=ring_reset",
-      "+test=registers",
+      "+test=registers +bank_unit=dense +bank_seed=2",
       "+test=gaps_random"
     ]
   },

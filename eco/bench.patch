@@ -1,7 +1,7 @@
 diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -44,11 +44,28 @@
+@@ -49,11 +49,28 @@
    localparam logic [7:0] ADDR_HOLD_DROPS  = 8'h0A;
    localparam logic [7:0] ADDR_UNMAPPED    = 8'h0C;
    localparam logic [15:0] ID_VALUE        = 16'h5244;
@@ -31,9 +31,9 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +  // with rd_ready high and no beat written, for lines to retire a cycle each
 +  localparam int         LINE_SETTLE      = 16;
  
-   // ==========================================================================
-   // Clocks and pins
-@@ -179,6 +196,15 @@
+   // A write that must never take effect, with an ACK latency that would move
+   // every later ACK if it did
+@@ -226,6 +243,15 @@
    int           data_credits = -1;
    int           credit_loop = -1;
  
@@ -49,7 +49,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // One plan for each core reset after the first: CONTROL writes before it,
    // the access in flight (n none, r read, w write) and the ring edges between
    // that access's acceptance and the pin's fall
-@@ -366,10 +392,25 @@
+@@ -423,10 +449,25 @@
              ok = parse_int(words[2], data_credits);
            end else if (ok && words[1] == "credit_loop") begin
              ok = parse_int(words[2], credit_loop);
@@ -75,7 +75,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          default: ok = 1'b0;
        endcase
        if (!ok) fail($sformatf("%s: unparsed line %0d", path, line_number));
-@@ -422,6 +463,13 @@
+@@ -479,6 +520,13 @@
      return !core_pin(cycle_number - 4);
    endfunction
  
@@ -89,7 +89,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    function automatic bit ready_held(input int first, input int last);
      for (int n = first; n <= last; n++) begin
        if (!ready_pin(n)) return 1'b0;
-@@ -718,6 +766,30 @@
+@@ -793,6 +841,30 @@
    // Kept TLPs held to a cut-off deadline
    int          cutoff_checked = 0;
  
@@ -120,7 +120,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // ==========================================================================
    // Stimulus driver
    // ==========================================================================
-@@ -767,6 +839,12 @@
+@@ -846,6 +918,12 @@
      // With the synchronizers bypassed the design must behave the same, only
      // leaving reset earlier
      if ($test$plusargs("test_mode")) test_mode = 1'b1;
@@ -133,7 +133,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      void'($urandom(seed));
  
      load_stimulus({case_dir, "/", test_name, ".stim"});
-@@ -826,6 +904,7 @@
+@@ -908,6 +986,7 @@
          if (rd_valid === 1'b1 && rd_ready === 1'b1) take_transfer();
          watch_acknak();
          watch_credits();
@@ -141,7 +141,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          watch_account();
        end else begin
          if (in_epoch) close_epoch(1'b0);
-@@ -879,6 +958,12 @@
+@@ -964,6 +1043,12 @@
      if (capturing) capture_transfers++;
      if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
      last_transfer_cycle = cycle;
@@ -154,7 +154,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      settle_claims();
    endtask
  
-@@ -1037,6 +1122,78 @@
+@@ -1143,6 +1228,78 @@
      account_index = 0;
      account_headers = 0;
      account_data = 0;
@@ -233,7 +233,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // At the end of an epoch every delivered TLP's credits are returned but
-@@ -1048,7 +1205,12 @@
+@@ -1154,7 +1311,12 @@
      longint held_back;
      bit     quiet;
      in_epoch = 1'b0;
@@ -247,7 +247,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (run_end) begin
        settle_claims();
        foreach (claim_headers[k]) begin
-@@ -1068,6 +1230,15 @@
+@@ -1174,6 +1336,15 @@
      end
      epochs_balanced++;
      unreturned = epoch_delivered - credit_headers;
@@ -263,7 +263,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (unreturned < 0 || unreturned > CREDIT_SLACK || unreturned > recent_credits.size()) begin
        fail($sformatf("cycle %0d: %0d headers returned for %0d TLPs delivered in the epoch", cycle, credit_headers,
                       epoch_delivered));
-@@ -1119,6 +1290,8 @@
+@@ -1225,6 +1396,8 @@
                       tx_credit_headers));
      end
      total_returns++;
@@ -272,7 +272,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      credit_headers += tx_credit_headers;
      credit_data += tx_credit_data;
      return_cycle.push_back(cycle);
-@@ -1146,6 +1319,68 @@
+@@ -1252,6 +1425,68 @@
      end
    endtask
  
@@ -341,7 +341,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // The stimulus may have no more credits outstanding than the design's own
    // returns allow, each usable credit_loop cycles after its cycle
    task automatic watch_account();
-@@ -1251,6 +1486,7 @@
+@@ -1358,6 +1593,7 @@
        foreach (outstanding[k]) begin
          if (outstanding[k].frame[23:16] == frame[23:16] && outstanding[k].frame[26] == frame[26]) begin
            answers[outstanding[k].id] = frame;
@@ -349,7 +349,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
            outstanding.delete(k);
            return;
          end
-@@ -1271,6 +1507,7 @@
+@@ -1378,6 +1614,7 @@
        #(DRIVE_DELAY);
        ring_in_valid = 1'b1;
        ring_in_data = frames[k];
@@ -357,7 +357,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        if (frames[k][31:28] == ring_node_id) begin
          ring_request_t request;
          request.id = next_request_id++;
-@@ -1384,7 +1621,8 @@
+@@ -1511,7 +1748,8 @@
        end
      end
      @(negedge ring_clk);
@@ -367,7 +367,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    task automatic core_reset_round(input int index);
-@@ -1415,7 +1653,7 @@
+@@ -1542,7 +1780,7 @@
        if (refused) repeat (4) @(negedge ring_clk);
      end
      if (refused) fail("ring: CONTROL still refused long after the core reset");
@@ -376,7 +376,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1502,8 +1740,8 @@
+@@ -1629,8 +1867,8 @@
      quiet_from = low;
      while (quiet_from > 0 && !beat_valid(quiet_from)) quiet_from--;
      ring_idle_until(quiet_from + 120, 60);
@@ -387,7 +387,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      for (int k = 0; k < writes; k++) begin
        written = control_next++;
        ring_expect(1'b1, ADDR_CONTROL, written, written, "CONTROL write");
-@@ -1514,7 +1752,7 @@
+@@ -1641,7 +1879,7 @@
      end
  
      // Accesses over the pulse
@@ -396,7 +396,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (access == "n") begin
  
        // Two requests in the first two ring cycles after the core domain
-@@ -1538,7 +1776,7 @@
+@@ -1665,7 +1903,7 @@
        end
        if (answer[25] && !refusal_allowed(low, high, sampled)) begin
          fail($sformatf("ring: CONTROL read in the first ring cycle after the core reset at cycle %0d refused", low));
@@ -405,7 +405,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          fail($sformatf("ring: CONTROL %04h in the first ring cycle after the core reset at cycle %0d", answer[15:0], low));
        end
        if (!answer[25] && !second[25]) begin
-@@ -1548,7 +1786,7 @@
+@@ -1675,7 +1913,7 @@
        end else if (!second[25] && second[15:0] !== 16'h0) begin
          fail($sformatf("ring: ACCEPTED %04h before any traffic after the core reset at cycle %0d", second[15:0], low));
        end
@@ -414,7 +414,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end else begin
  
        // Access accepted lead ring edges before the pin falls
-@@ -1572,16 +1810,16 @@
+@@ -1699,16 +1937,16 @@
          if (answer[15:0] !== sent) fail($sformatf("ring: write in flight answered with %04h, sent %04h", answer[15:0], sent));
        end else begin
          outcome = $sformatf("read in flight served %04h", answer[15:0]);
@@ -435,7 +435,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        end
      end
      if (!seen && high - low <= 5) pulse_unseen++;
-@@ -1614,7 +1852,7 @@
+@@ -1741,7 +1979,7 @@
      ring_expect(1'b1, ADDR_UNMAPPED, 16'hA5C3, 16'hA5C3, "unmapped write");
      ring_expect(1'b0, ADDR_UNMAPPED, 16'h0, 16'h0, "unmapped read after a write");
      ring_expect(1'b1, ADDR_CONTROL, CONTROL_WRITE, CONTROL_WRITE, "CONTROL write");
@@ -444,7 +444,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      ring_expect(1'b1, ADDR_STATUS, 16'h0, 16'h0, "STATUS write of zero");
  
      // Second request while the first is outstanding
-@@ -1649,6 +1887,32 @@
+@@ -1776,6 +2014,32 @@
      end
    endtask
  
@@ -477,7 +477,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    task automatic ring_master();
      int ring_index;
      int core_index;
-@@ -1658,8 +1922,10 @@
+@@ -1785,8 +2049,10 @@
        return;
      end
      ring_wait_ready();
@@ -488,7 +488,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
  
      // Resets after the first, in time order
      ring_index = 1;
-@@ -1736,6 +2002,12 @@
+@@ -1867,6 +2133,12 @@
      $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
               credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
               claims_cut);
@@ -501,7 +501,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
                 header_credits, data_credits, credit_loop, account_most_headers, account_most_data, account_over);
-@@ -1787,6 +2059,7 @@
+@@ -1918,6 +2190,7 @@
        end else begin
          beats_per_cycle = real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1);
          $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle);
@@ -509,7 +509,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          if (beats_per_cycle < THROUGHPUT_FLOOR) begin
            fail($sformatf("%0.3f beats per cycle, below the link's %0.3f", beats_per_cycle, THROUGHPUT_FLOOR));
          end
-@@ -1799,15 +2072,28 @@
+@@ -1930,6 +2203,18 @@
      $display("FIGURE cycles %0d", cycle + 1);
    endtask
  
@@ -528,14 +528,3 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    task automatic finish_run();
      if (finished) return;
      finished = 1'b1;
-     if (failure_count == 0) begin
-       $display("BENCH PASS");
-     end else begin
-+      // The verdict goes out first, because the simulator stops at the first $error
-       $display("%0d checks failed", failure_count);
--      foreach (failures[k]) $error("%s", failures[k]);
-       $display("BENCH FAIL");
-+      foreach (failures[k]) $error("%s", failures[k]);
-     end
-     $finish;
-   endtask

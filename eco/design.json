@@ -56,6 +56,7 @@
   "bench": {
     "top": "rxdll_tb",
     "files": [
+      "build/eco/src/tb/rxdll_bank_unit.sv",
       "build/eco/src/tb/rxdll_tb.sv"
     ],
     "inc": [],

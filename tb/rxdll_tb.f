@@ -28,4 +28,5 @@ tb/fakeram_256x64.sv
 tb/ICGx1_ASAP7_75t_R.sv
 tb/INVx1_ASAP7_75t_R.sv
 tb/AO22x1_ASAP7_75t_R.sv
+tb/rxdll_bank_unit.sv
 tb/rxdll_tb.sv

@@ -153,6 +153,44 @@ module rxdll_tb;
   );
 
   // ==========================================================================
+  // Bank unit test
+  // ==========================================================================
+
+  // A bank of the bench's own, outside dut, takes the stores, selects and
+  // markers that the top's reader and framing never issue. It runs beside
+  // the top's traffic in the runs that give +bank_unit=TEST, and stands idle
+  // with its clock stopped in all others.
+  localparam int BANK_UNIT_CYCLES = 30000;
+
+  string bank_unit_test = "";
+  int    bank_unit_seed = 1;
+  logic  bank_unit_start = 1'b0;
+  logic  bank_unit_done;
+  logic  bank_unit_failed;
+
+  rxdll_bank_unit bank_unit (
+    .start      (bank_unit_start),
+    .test_name  (bank_unit_test),
+    .seed       (bank_unit_seed),
+    .run_cycles (BANK_UNIT_CYCLES),
+    .done       (bank_unit_done),
+    .failed     (bank_unit_failed)
+  );
+
+  initial begin
+    if ($value$plusargs("bank_unit=%s", bank_unit_test)) begin
+      void'($value$plusargs("bank_seed=%d", bank_unit_seed));
+      bank_unit_start = 1'b1;
+    end
+  end
+
+  task automatic wait_bank_unit();
+    if (!bank_unit_start) return;
+    wait (bank_unit_done);
+    if (bank_unit_failed) fail($sformatf("bank unit test %s failed", bank_unit_test));
+  endtask
+
+  // ==========================================================================
   // Failure reporting
   // ==========================================================================
 
@@ -765,6 +803,10 @@ module rxdll_tb;
   bit ring_done = 1'b0;
   int last_stim_cycle;
 
+  // The core monitors stop once the final checks have been made, since the
+  // cycle count no longer advances while the bank unit test runs on
+  bit traffic_closed = 1'b0;
+
   task automatic drive_cycle(input int n);
     if (n >= 0 && n < stim_control.size()) begin
       pcs_valid   = stim_control[n][0];
@@ -839,6 +881,8 @@ module rxdll_tb;
       if (ring_done) break;
     end
     final_checks();
+    traffic_closed = 1'b1;
+    wait_bank_unit();
     finish_run();
   end
 
@@ -857,7 +901,7 @@ module rxdll_tb;
   // ==========================================================================
 
   always @(negedge core_clk) begin
-    if (loaded && cycle >= 0) begin
+    if (loaded && cycle >= 0 && !traffic_closed) begin
       check_reset_quiet();
       if (!core_in_reset(cycle)) begin
         if (!in_epoch) open_epoch();
@@ -1892,9 +1936,10 @@ module rxdll_tb;
     if (failure_count == 0) begin
       $display("BENCH PASS");
     end else begin
+      // The verdict goes out first, because the simulator stops at the first $error
       $display("%0d checks failed", failure_count);
-      foreach (failures[k]) $error("%s", failures[k]);
       $display("BENCH FAIL");
+      foreach (failures[k]) $error("%s", failures[k]);
     end
     $finish;
   endtask
