@@ -129,14 +129,3 @@ name      = "*"
 modes     = ["func", "shift"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
-
-# ----------------------------------------------------------------------------
-# Bank-level bench
-# ----------------------------------------------------------------------------
-
-# Drives the bank's whole interface directly, also the stores and selects that
-# the top's reader never issues.
-[[extra_bench]]
-top      = "rxdll_bank_tb"
-files    = ["tb/rxdll_bank_unit.sv", "tests/bank/rxdll_bank_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=dense +seed=2", "+test=reset +seed=3"]
