@@ -836,17 +836,19 @@ committed test.
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.
 * A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.
-* Six of the bank's 30 sign-off mutants are not reachable from the top's ports under legal streams,
-  so the design's own bench catches 24 of them (80.0%) and a release, which counts no other bench,
-  fails the bank's bar of 85% (run record "Release bench"). Three of them change how a staging store
-  names its slot, for the other parity than its SRAM, which the reader never issues because slot k
-  holds the line whose two low bits are k. One drops the reset of the read-back flag, which adds one
-  SRAM read at the start of a core reset whose data no output uses, since every line is read again
-  before it is presented. Two are in the bank's own view of the markers. One needs STP tokens in two
-  adjacent DWs. The other puts the bank's first DW into the segment of a TLP whose STP token is three
-  DWs ahead of it, when a marker lies between them. Under the framing rules only a cut-off TLP can
-  end one or two DWs after its token, the bank's DW then holds no TLP, and its term joins only the
-  cut-off TLP's checker, whose LCRC is never checked. The bank-level bench catches four of the six.
+* One of the bank's 30 sign-off mutants survives the design's own bench, which catches 29 (96.7%,
+  run V6 of the run record "Release bench"). It counts an STP token at DW 7 of the bank's marker
+  view as a further segment begin, which changes the bank's own DWs only when DW 8 of the view also
+  holds an STP token. A TLP ends at least one DW after its token and no TLP starts inside another,
+  so no legal stream holds STP tokens in adjacent DWs, at the top's ports or at the bank's. Five
+  other bank mutants are caught only by the bank unit test of the testbench, which drives one bank
+  at its whole interface. Three change a staging store into a slot of the other parity than its
+  SRAM, which the reader never issues because slot k holds the line whose two low bits are k. One
+  drops the reset of the read-back flag, which adds one SRAM read at the start of a core reset whose
+  data no output uses. One puts the bank's first DW into the segment of a TLP whose STP token is
+  three DWs ahead of it, past a marker between them, which only a TLP cut off within two DWs of its
+  token can show, and then only in the term of a checker whose LCRC is never checked. By the
+  reasoning of the run record, these five change nothing at the top's ports.
 * The storage of 512 lines bounds the credits that can be advertised (section 8), so no
   advertisement sustains the link rate for both 64-byte and 4 KB TLPs over a credit loop longer than
   about 143 ns. Over a loop of 200 ns, 128 header credits carry 64-byte TLPs at 369 Gb/s, 73% of the

@@ -187,6 +187,7 @@ The mutants 0, 1, 12, 18, 24 and 26 were also run on the directed cases ``reset_
 ``rewind_staging`` with the sign-off's mutant build, and survived. With the bank-level bench the
 bank catches 28 of 30 (V3, as in the run record "Bank sign-off"), and only survivors 0 and 24
 remain.
+Section 5 brings this stimulus into the design's own bench.
 
 4. Checks
 =========
@@ -202,3 +203,173 @@ The bank's release bar stays unmet: its own bench catches 24 of 30 (80.0%) again
 bench survivor 0 stays listed, answered by the proof above, and the pace bound of section 7.1 is
 checked by the bench but not proved. The full ``--release`` runs of both levels need their layouts
 and were not run.
+
+5. Bank unit test in the design's bench
+=======================================
+
+The bank-level bench now forms the module ``rxdll_bank_unit`` in ``tb/``, with a start input and
+done and failed outputs. The top's testbench instantiates one of its own as ``bank_unit``, outside
+``dut``, and the sign-off instruments every copy of ``rxdll_bank`` for mutants, so the unit test
+judges the bank's mutants under the design's own bench. The standalone bank bench is a wrapper of
+the same module and runs with ``make bench-bank``.
+
+5.1 Runs
+--------
+
+Three of the twelve sign-off runs carry the unit test, selected by a plusarg added to the run's
+string. Both design descriptions keep the same list of twelve runs. The following table gives the
+three runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Sign-off run
+     - Unit test, seed
+     - Stimulus at the bank
+   * - ``test=lcrc_errors,bank_unit=random``
+     - ``random``, 1
+     - TLPs of 2 to 1031 DWs
+   * - ``test=registers,bank_unit=dense,bank_seed=2``
+     - ``dense``, 2
+     - mostly TLPs of 5 to 7 DWs
+   * - ``test=core_reset,bank_unit=reset,bank_seed=3``
+     - ``reset``, 3
+     - core reset pulses of 1 to 4 cycles
+
+Each unit test runs 30,000 cycles on a clock of its own beside the top's traffic. After its final
+checks the top's run waits for it, with the core monitors stopped because the cycle count no longer
+advances. A failed unit test fails the run with ``bank unit test NAME failed`` and BENCH FAIL. In
+the other nine runs the unit's clock stands still and its inputs are constant, so the workload run,
+which gives the bank's power and the top's power and IR drop, is unchanged. The unit test keeps its
+own random generator, so the ring draws of the top's bench do not move its stimulus. It showed the
+same counts of stores, checked selects, reset pulses and cut-off TLPs in the top's runs as in ``make
+bench-bank``.
+
+The base bench printed its failed checks with ``$error`` ahead of its verdict, and the simulator
+stops at the first ``$error``, so a failed run ended without BENCH FAIL. The verdict now goes out
+first, as revision B's bench already did, and the bench patch of revision B lost that hunk. ``make
+eco-directed`` passes its six runs on the patched bench.
+
+5.2 Cut-off TLPs
+----------------
+
+Run V5 took the bank-level bench's stimulus as it stood and left survivors 0 and 24, as V3 did.
+That stimulus drew no TLP shorter than 5 DWs. The PCS ends a TLP whose LCRC DW never arrives on any
+DW after its token (specification, section 2), so a TLP of 2 to 4 DWs is legal at the bank's markers,
+and it is the only way for two markers to fall within three DWs. The unit test now draws 4% of its
+TLPs that way. Mutant 24 then adds the bank's first DW to the cut-off TLP's term at ``lcrc_term``.
+On the sign-off's mutant build of V5 it failed all three unit tests, for example::
+
+    ERROR cycle 4338: lcrc_term 27b6b5eb7d6004d000000000, expected 27b6b5eb0000000000000000
+
+5.3 Results
+-----------
+
+V5 and V6 ran the bank's function checks on a copy of its configuration without the bank-level
+bench, V5 on the unit test before the cut-off TLPs and V6 on the final bench. V7 ran the committed
+configuration of the same revision, which still held the bank-level bench as an extra bench. V8 is
+``make function-top`` and V9 ``make function-bank`` on the final revision. The following table gives
+the figures against V2 of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - Bank, V2
+     - Bank, V5
+     - Bank, V6
+     - Bank, V7
+     - Top, V2
+     - Top, V8
+   * - Mutants caught (bar 85%)
+     - 24 of 30
+     - 28 of 30
+     - 29 of 30
+     - 29 of 30
+     - 29 of 30
+     - 29 of 30
+   * - Control mutants caught (bar 70%)
+     - 16 of 20
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - Lines and branches covered (bar 90%)
+     - 99.0%, 97.4%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - 99.5%, 98.8%
+     - 99.6%, 99.2%
+   * - Survivors
+     - 0, 1, 12, 18, 24, 26
+     - 0, 24
+     - 0
+     - 0
+     - 0
+     - 0
+
+V6 ends as follows::
+
+    PASS  bench        15 of 15 items passed, 103 s
+    PASS  coverage     3 of 3 items passed, 103 s
+    PASS  mutants      2 of 2 items passed, 199 s
+            note: survivor 0 (all): rtl/rxdll_segment_decode.sv:72: lcrc.lead_decode.ahead[39] stuck at
+            1 in 'begins & ahead[k-1]', in the logic of lcrc.lead_decode.ahead (Yosys's $and, pin B, bit
+            7 of 8)
+
+with the mutant item ``96.667 % (at least 85), 29 of 30 caught (7 others proved equivalent)``. The
+``core_reset`` run caught mutant 1 and the ``registers`` run mutants 12, 18, 24 and 26. V7 reports
+the same figures and adds::
+
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+
+V9 repeats V6's figures on the committed configuration. The top's survivor 0 of V8 is its survivor
+0 of section 2.3. The top's coverage rose because the
+bank's modules count once for all copies, the unit's included.
+
+5.4 Survivor 0
+--------------
+
+Survivor 0 stays. Neither the bank-level bench nor the unit test reaches it, because it changes the
+bank's DWs only with STP tokens in two adjacent DWs of the bank's view (section 3). A TLP ends at
+least one DW after its token, and no TLP starts inside another, so such markers are not legal input
+at the bank either, and the interface specifies no result for them. The unit test keeps to legal
+markers.
+
+5.5 A failed unit test
+----------------------
+
+A scratch copy of the RTL outside the repository with the change of survivor 12 (the odd store's
+slot bit 0 held at 1) in every bank ran through the top's bench. The ``workload`` run passed, since
+the top never issues such a store, and ``core_reset`` with the unit test failed::
+
+    ERROR cycle 37: rd_column 1f2d9b334f7fff88 with rd_select 3, expected d32775938b662e75
+    bank unit test reset: 20 errors
+    CHECK FAILED at 2088182: bank unit test reset failed
+    1 checks failed
+    BENCH FAIL
+
+The runs ``registers`` and ``lcrc_errors`` with their unit tests failed the same way.
+
+5.6 Bank-level bench
+--------------------
+
+The bank-level bench is no longer an extra bench of the bank's configuration. Its three runs drive
+the same tests with the same seeds and stimulus as the three unit tests in the top's bench, and V7,
+which still held it, gave the same figures and survivor as V6. The committed configuration is now
+the one that V6 ran.
+
+5.7 Checks
+----------
+
+``make bench-directed`` (both directed cases), ``make bench-bank`` (all three tests) and ``make
+eco-directed`` pass on the final revision, and every one of the twelve runs passes on the RTL in
+V6 to V9. The following were not run. The gate-level simulation of the full sign-off will run the
+unit test on the bank's netlist as well, and the build holds no netlist to try it on. The
+``--release`` runs need the layouts of both levels. Revision B's function checks (``make
+eco-function``) were not run; its run list carries no unit test. The rest of ``make ci`` was not
+run, since nothing that it reads changed.
