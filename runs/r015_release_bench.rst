@@ -368,8 +368,15 @@ the one that V6 ran.
 
 ``make bench-directed`` (both directed cases), ``make bench-bank`` (all three tests) and ``make
 eco-directed`` pass on the final revision, and every one of the twelve runs passes on the RTL in
-V6 to V9. The following were not run. The gate-level simulation of the full sign-off will run the
-unit test on the bank's netlist as well, and the build holds no netlist to try it on. The
-``--release`` runs need the layouts of both levels. Revision B's function checks (``make
-eco-function``) were not run; its run list carries no unit test. The rest of ``make ci`` was not
-run, since nothing that it reads changed.
+V6 to V9. The sign-off's gate-level simulation runs the unit test on the bank's netlist as well.
+Run V10 tried it with ``--only gatesim`` after ``make synth-bank``. Every run, the three with the
+unit test included, passed on the synthesized netlist from three random starts and from all ones.
+The item of the final netlist failed, since the build holds no layout of the bank::
+
+    ERROR gatesim      12 of 13 items passed, 79 s
+            error final/build: files.def: there is no file build/bank/final/rxdll_bank.def
+
+The gate-level simulation on the final netlist was therefore not run. The ``--release`` runs need
+the layouts of both levels and were not run. Revision B's function checks (``make eco-function``)
+were not run either. Its bench holds the unit test, but its run list carries none. The rest of
+``make ci`` was not run, since nothing that it reads changed.
