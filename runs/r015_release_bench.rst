@@ -14,7 +14,7 @@ For the bank a copy of its configuration without the bank-level bench stood in f
 view, kept in ``build/`` and not committed. Run V1 is a clean copy of the revision before this
 record, V2 the revision with the changes below. V3 and V4 are ``make function-bank`` and ``make
 function-top`` on the final revision, as ``make ci`` runs them, the bank's with its bank-level
-bench.
+bench. Section 5 brings the bank-level bench into the top's testbench, with runs V5 to V10.
 
 1. Results
 ==========
@@ -240,8 +240,9 @@ three runs.
 Each unit test runs 30,000 cycles on a clock of its own beside the top's traffic. After its final
 checks the top's run waits for it, with the core monitors stopped because the cycle count no longer
 advances. A failed unit test fails the run with ``bank unit test NAME failed`` and BENCH FAIL. In
-the other nine runs the unit's clock stands still and its inputs are constant, so the workload run,
-which gives the bank's power and the top's power and IR drop, is unchanged. The unit test keeps its
+the other nine runs the unit's clock stands still and its inputs are constant, so nothing in the
+unit's bank switches in the workload run, which gives the bank's power and the top's power and IR
+drop. No power figure was measured in this record. The unit test keeps its
 own random generator, so the ring draws of the top's bench do not move its stimulus. It showed the
 same counts of stores, checked selects, reset pulses and cut-off TLPs in the top's runs as in ``make
 bench-bank``.
@@ -259,7 +260,8 @@ That stimulus drew no TLP shorter than 5 DWs. The PCS ends a TLP whose LCRC DW n
 DW after its token (specification, section 2), so a TLP of 2 to 4 DWs is legal at the bank's markers,
 and it is the only way for two markers to fall within three DWs. The unit test now draws 4% of its
 TLPs that way. Mutant 24 then adds the bank's first DW to the cut-off TLP's term at ``lcrc_term``.
-On the sign-off's mutant build of V5 it failed all three unit tests, for example::
+The bench with cut-off TLPs, built on V5's mutant netlist, failed all three unit tests with mutant
+24 and passed them with no mutant on, for example::
 
     ERROR cycle 4338: lcrc_term 27b6b5eb7d6004d000000000, expected 27b6b5eb0000000000000000
 
@@ -267,7 +269,8 @@ On the sign-off's mutant build of V5 it failed all three unit tests, for example
 -----------
 
 V5 and V6 ran the bank's function checks on a copy of its configuration without the bank-level
-bench, V5 on the unit test before the cut-off TLPs and V6 on the final bench. V7 ran the committed
+bench, V5 on the unit test before the cut-off TLPs, a state of the working copy that was not
+committed, and V6 on the final bench. V7 ran the committed
 configuration of the same revision, which still held the bank-level bench as an extra bench. V8 is
 ``make function-top`` and V9 ``make function-bank`` on the final revision. The following table gives
 the figures against V2 of section 1.
