@@ -231,6 +231,39 @@ marks a figure that the stage does not produce.
      - 0
      - 37,413 cells in the spine
      - ECO readiness
+   * - B11
+     - bank
+     - signed off (SIGNOFF PASS), the layout of B10 run again for the top's levels check
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 571 cells + SRAMs
+     - Top power and IR drop
+   * - T24
+     - top
+     - routed, ECO with SLVT setup repair; sign-off: IR drop 4.93% on VDD
+     - 3
+     - +40.1 func, +160.9 shift
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 37,414 cells in the spine
+     - Top power and IR drop
+   * - T25
+     - top
+     - routed, ECO, dense M8 and M9 mesh, 24 um pads; sign-off: IR drop 1.95% and 2.05%
+     - 3
+     - +40.7 func, +177.4 shift
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 37,608 cells in the spine
+     - Top power and IR drop
 
 Revision B, the credit return ECO, has no flow run yet. Its function checks, directed runs and
 return figures are given in the run record "Credit return ECO".
