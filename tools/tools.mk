@@ -39,11 +39,12 @@ layout = mkdir -p $(dir $2) && \
 EQUIV_LIBERTY = $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
                 $(KIT_LIBERTY)/fakeram_256x64.lib
 
-# $(call prove,TOP,NETLIST,WORK_DIR,RTL,CLOCKS,HINTS)
+# $(call prove,TOP,NETLIST,WORK_DIR,RTL,CLOCKS,HINTS[,BLACKBOXES])
 # Scan is held off and the scan outputs are compared on neither side.
+# Hardened blocks named in BLACKBOXES are compared at their pins.
 PROVE_FILES := tools/eqcheck/prove.py tools/eqcheck/netlist.yaml.in
 
 prove = python3 tools/eqcheck/prove.py --top $1 --netlist $2 --work $3 --rtl $4 \
   --liberty $(EQUIV_LIBERTY) --clock $5 --hold scan_en=0 --remove-port scan_out \
-  --hints $6 --threads $(THREADS) > $3.log 2>&1; \
+  --hints $6 $(if $7,--blackbox $7) --threads $(THREADS) > $3.log 2>&1; \
   status=$$?; tail -3 $3.log; exit $$status

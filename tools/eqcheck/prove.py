@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="input=value pairs")
     parser.add_argument("--remove-port", nargs="*", default=[])
+    parser.add_argument("--blackbox", nargs="*", default=[], help="hardened modules compared at their pins")
     parser.add_argument("--hints", nargs="*", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600")
@@ -60,6 +61,8 @@ def main():
         reference += ["--lib", liberty]
     for port in args.remove_port:
         reference += ["--remove-port", port]
+    for module in args.blackbox:
+        reference += ["--blackbox", module]
     reference += rtl
     with open(os.path.join(work, "ref.log"), "w") as log:
         status = subprocess.call(reference, cwd=work, stdout=log, stderr=subprocess.STDOUT)
@@ -96,6 +99,10 @@ def main():
     job = job.replace("@THREADS@", args.threads)
     job = job.replace("@BUDGET@", args.budget)
     job = "\n".join(line for line in job.split("\n") if not line.startswith("#"))
+    # With several clocks eqcheck needs control_rule off, so glitches on
+    # clocks and crossings are left to the sign-off's own checks.
+    if len(args.clock) > 1:
+        job = job.rstrip("\n") + "\ncontrol_rule: off\n"
     open(os.path.join(work, "job.yaml"), "w").write(job)
 
     status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=work)
