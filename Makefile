@@ -183,6 +183,7 @@ include scan.mk
 include checks.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include flow/top_eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records
