@@ -181,6 +181,7 @@ test-check-floorplan:
 -include flow/rxdll.mk
 include scan.mk
 include checks.mk
+include handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include flow/top_eco.mk
@@ -200,6 +201,20 @@ pictures: $(BANK_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(call picture,$(BANK_DIR)/4_place.def,$(BUILD)/pictures/bank_placed.png,,0.08)
 	$(call picture,$(TOP_DIR)/4_place.def,$(BUILD)/pictures/top_placed.png,$(TOP_BANK_LEF),0.25)
 	cp $(BUILD)/pictures/bank_placed.png $(BUILD)/pictures/top_placed.png runs/
+
+# ----------------------------------------------------------------------------
+# Cells of both synthesized levels by module, for the planned size
+# ----------------------------------------------------------------------------
+
+.PHONY: cell-counts
+
+cell-counts: $(BANK_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(BUILD)/size
+	python3 scripts/count_cells.py --netlist $(BANK_NETLIST) --top rxdll_bank --blocks fakeram_256x64 --depth 1 \
+	  > $(BUILD)/size/rxdll_bank.txt
+	python3 scripts/count_cells.py --netlist $(TOP_NETLIST) --top rxdll --blocks rxdll_bank --depth 2 \
+	  > $(BUILD)/size/rxdll.txt
+	@cat $(BUILD)/size/rxdll_bank.txt $(BUILD)/size/rxdll.txt
 
 # ----------------------------------------------------------------------------
 # Checks of every landing
@@ -243,7 +258,7 @@ bench-directed:
 	test $$failed -eq 0
 
 CI_STEPS := test-model function-bank function-top bench-directed four-state test-four-state place-bank equiv-bank \
-            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets \
+            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-pin-order \
             early-bank early-top
 
 # Every step runs, and the last line counts them.
