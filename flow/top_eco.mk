@@ -86,7 +86,7 @@ $(ECO_TOP_DIR)/equiv.sha256: $(ECO_TOP_FINAL).def FORCE
 
 $(ECO_TOP_DIR)/equiv.pass: $(ECO_TOP_DIR)/equiv.sha256
 	@rm -f $@
-	$(call prove,rxdll,$(ECO_TOP_FINAL).v,$(ECO_TOP_DIR)/equiv,$(ECO_TOP_RTL),core_clk ring_clk,$(ECO_TOP_SYNTH)/stages $(TOP_SYNTH)/stages,rxdll_bank)
+	$(call prove,rxdll,$(ECO_TOP_FINAL).v,$(ECO_TOP_DIR)/equiv,$(ECO_TOP_RTL),core_clk ring_clk,$(ECO_TOP_SYNTH)/stages,rxdll_bank)
 	@cp $(ECO_TOP_DIR)/equiv.sha256 $@
 
 # Shift through every chain of the ECO layout, with the bank's final netlist

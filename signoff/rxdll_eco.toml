@@ -2,7 +2,7 @@
 # rxdll_eco.toml : sign-off of the top level, credit return ECO revision
 # ============================================================================
 
-include  = "signoff/rxdll.limits.toml"
+include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml"]
 patience = 4
 
 # ----------------------------------------------------------------------------
@@ -20,3 +20,100 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Layout of the ECO revision
+# ----------------------------------------------------------------------------
+
+# The netlist is the patched RTL's, synthesized as the base top's. The
+# layout is the routed base with the ECO's cones copied in.
+[files]
+synth = "build/eco/synth/rxdll.v"
+def   = "build/eco/top/final/rxdll.def"
+gds   = "build/eco/top/final/rxdll.gds"
+
+# Only the cells and flops that the ECO adds or removes may differ from the
+# routed base in placement and in the clock tree. The banks, the pins and the
+# tree's buffers stay where they are.
+[frozen]
+start  = "build/top/final/rxdll.def"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+reason = "credit return ECO: the new registers join the credit group's clock leaves, and the changed cones are copied in and the old ones swept"
+except = [
+  # registers of the new count bits, the idle timer and CONTROL[11:8], on the credit clock leaves
+  "u_reader.u_credit.lines_waiting[2]$_DFF_P_", "u_reader.u_credit.lines_waiting[3]$_DFF_P_",
+  "u_reader.u_credit.lines_waiting[4]$_DFF_P_", "u_reader.u_credit.lines_waiting[5]$_DFF_P_",
+  "u_reader.u_credit.headers_waiting[2]$_DFF_P_", "u_reader.u_credit.headers_waiting[3]$_DFF_P_",
+  "u_reader.u_credit.headers_waiting[4]$_DFF_P_", "u_reader.u_credit.headers_waiting[5]$_DFF_P_",
+  "u_reader.u_credit.idle_timer*",
+  "u_registers.u_core_registers.credit_threshold*",
+  # gates of the replaced cones of the credit registers and of the CONTROL read data, swept
+  "_33777_", "_33778_", "_33780_", "_33781_", "_33785_", "_33787_",
+  "_33791_", "_33793_", "_33797_", "_33799_", "_33802_", "_33806_",
+  "_33809_", "_34321_", "_34322_", "_34323_", "_34324_", "_34325_",
+  "_34326_", "_34327_", "_34328_", "_34329_", "_34330_", "_34331_",
+  "_34332_", "_34333_", "_34782_", "_34783_", "_34784_", "_34785_",
+  "_34786_", "_35316_", "_35317_", "_35318_", "_35319_", "_35320_",
+  "_35321_", "_35322_", "_35323_", "_35324_", "_35325_", "_35326_",
+  "_35327_", "_35328_", "_35329_", "_35330_", "_35331_", "_35332_",
+  "_35333_", "_35334_", "_35335_", "_47462_", "_47463_", "_47464_",
+  "_47465_", "_47466_",
+  # ties of the header credit bits 3 to 5, which now carry the count
+  "u_reader.u_credit.tx_credit_headers[3]$_DFF_P__5939", "u_reader.u_credit.tx_credit_headers[4]$_DFF_P__5941",
+  "u_reader.u_credit.tx_credit_headers[5]$_DFF_P__5938",
+]
+
+# At most 2% of the top's 28,372 cells may move, and the ECO may add about
+# twice the planned 100 gates and 10 flops.
+[[goal]]
+figure = "cells_moved"
+max    = 567
+
+[[goal]]
+figure = "cells_added"
+max    = 220
+
+# ----------------------------------------------------------------------------
+# Modes, the hardened bank and crossings, as the base top's
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxdll_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxdll_shift.sdc"]
+
+[[macro]]
+name   = "rxdll_bank"
+lef    = "build/bank/rxdll_bank.lef"
+gds    = "build/bank/final/rxdll_bank.gds"
+lib    = { slow = "build/bank/rxdll_bank_slow.lib", typical = "build/bank/rxdll_bank_typical.lib", fast = "build/bank/rxdll_bank_fast.lib" }
+report = "build/signoff/rxdll_bank/report.json"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_core_registers.access_acknowledge", "u_registers.u_ring_node.access_request"]
+reason = "the request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_ring_node.access_address", "u_registers.u_ring_node.access_data", "u_registers.u_ring_node.access_write"]
+reason = "access fields held stable while the request level is high; the core samples them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_core_registers.access_read_data", "u_registers.u_core_registers.access_refused"]
+reason = "answer fields held stable while the acknowledge level is high; the ring node samples them only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "reset pins, asserted asynchronously, reach only their two-flop synchronizers in functional mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_reset_n", "u_reset.ring_reset_n"]
+reason = "each domain's reset reaches the other domain only through a two-flop synchronizer, which resets that domain's half of the handshake"
