@@ -16,6 +16,11 @@ module rxdll_tb;
   localparam int         DRAIN_CYCLES     = 4000;
   localparam int         LATENCY_BOUND    = 7;
   localparam int         VERDICT_EDGE     = 5;
+  localparam int         WRITE_EDGE       = 5;
+
+  // A line waiting in the staging window is fetched in its SRAM's first free
+  // cycle, up to three cycles before the line ahead of it goes out
+  localparam int         PACE_LEAD        = 3;
   localparam int         CREDIT_SLACK     = 3;
   localparam int         RESPONSE_TIMEOUT = 200;
   localparam int         PASS_INTERVAL    = 6;
@@ -49,6 +54,10 @@ module rxdll_tb;
   // Writing the reserved credit-threshold field as well leaves CONTROL at
   // its reset value, so the ring writes never move the ACK timing.
   localparam logic [15:0] CONTROL_WRITE   = 16'h0F10;
+
+  // A write that must never take effect, with an ACK latency that would move
+  // every later ACK if it did
+  localparam logic [15:0] CONTROL_DROPPED = 16'h0021;
 
   // ==========================================================================
   // Clocks and pins
@@ -199,6 +208,7 @@ module rxdll_tb;
   tlp_record_t  expected_tlps[$];
   logic [31:0]  expected_dws[$];
   logic [12:0]  expected_acknak[int];
+  int           written_line[int];
   int           expected_registers[string];
   string        expected_register_order[$];
 
@@ -341,6 +351,15 @@ module rxdll_tb;
           if (ok) ok = !expected_acknak.exists(cycle_number);
           if (ok) expected_acknak[cycle_number] = {nak[0], sequence_number[11:0]};
         end
+        "W": begin
+          int cycle_number;
+          int line;
+          ok = words.size() == 3;
+          if (ok) ok = parse_int(words[1], cycle_number);
+          if (ok) ok = parse_int(words[2], line) && line < 1024;
+          if (ok) ok = !written_line.exists(cycle_number);
+          if (ok) written_line[cycle_number] = line;
+        end
         "R": begin
           ok = words.size() == 3 && register_address(words[1]) >= 0;
           if (ok) ok = parse_int(words[2], number);
@@ -454,6 +473,9 @@ module rxdll_tb;
   // TLP shares, by expected index
   int          cutoff_deadline[int];
 
+  // SRAM write edges that take a fetch from the reader
+  bit          doubled_write[int];
+
   // New TLPs' spend, by cycle, counted from the start of each epoch
   int          spent_headers_by_cycle[$];
   longint      spent_data_by_cycle[$];
@@ -551,6 +573,16 @@ module rxdll_tb;
       end
     end
     presented_lines = beat_shown.num();
+  endtask
+
+  // Edges at which an SRAM is written for the second cycle running. Writes
+  // that advance alternate between the SRAMs, so only a rewind does this.
+  task automatic find_doubled_writes();
+    foreach (written_line[n]) begin
+      if (written_line.exists(n - 1) && written_line[n - 1] % 2 == written_line[n] % 2) begin
+        doubled_write[n + WRITE_EDGE] = 1'b1;
+      end
+    end
   endtask
 
   // Each new TLP (a sequence number's first appearance in its epoch, not
@@ -679,6 +711,11 @@ module rxdll_tb;
   int          latency_worst_index = -1;
   bit          latency_missed = 1'b0;
 
+  // Middle lines of TLPs held to the pace of one line a cycle
+  int          pace_checked = 0;
+  int          pace_stretched = 0;
+  int          pace_worst = 0;
+
   // Requests
   bit          acknak_seen[int];
   int          nak_count = 0;
@@ -775,6 +812,7 @@ module rxdll_tb;
     find_reset_windows();
     analyse_stream();
     analyse_account();
+    find_doubled_writes();
     last_stim_cycle = stim_control.size() - 1;
     loaded = 1'b1;
     $display("RUN %s: %0d cycles, %0d TLPs, %0d requests, mode %s", test_name,
@@ -849,7 +887,10 @@ module rxdll_tb;
 
   task automatic take_transfer();
     bit stray;
+    bit middle;
     stray = 1'b0;
+    middle = capturing && rd_end === '0;
+    if (middle) check_line_pace();
     transfer_count++;
     if (first_transfer_cycle < 0) first_transfer_cycle = cycle;
     for (int i = 0; i < 16; i++) begin
@@ -963,6 +1004,27 @@ module rxdll_tb;
         fail($sformatf("cycle %0d: TLP %0d first line %0d cycles after its last beat %0d", cycle, index,
                        cycle - last_cycle, last_cycle));
       end
+    end
+  endtask
+
+  // A line that neither starts nor ends a TLP follows the line before it in
+  // the next cycle, one cycle later for each fetch that a rewind took
+  task automatic check_line_pace();
+    int allowed;
+    int gap;
+    if (run_mode != "exact" || last_transfer_cycle < 0) return;
+    if (!ready_held(last_transfer_cycle - PACE_LEAD, cycle)) return;
+    allowed = 1;
+    for (int e = last_transfer_cycle - PACE_LEAD; e < cycle; e++) begin
+      if (doubled_write.exists(e)) allowed++;
+    end
+    gap = cycle - last_transfer_cycle;
+    pace_checked++;
+    if (allowed > 1) pace_stretched++;
+    if (gap > pace_worst) pace_worst = gap;
+    if (gap > allowed) begin
+      fail($sformatf("cycle %0d: line %0d cycles after the line before it in TLP %0d, at most %0d", cycle, gap,
+                     started_count - 1, allowed));
     end
   endtask
 
@@ -1209,6 +1271,7 @@ module rxdll_tb;
   int            access_count = 0;
   int            refused_count = 0;
   int            reset_rounds = 0;
+  int            dropped_count = 0;
   int            accepted_read = -1;
 
   always @(posedge ring_clk) begin
@@ -1364,6 +1427,25 @@ module rxdll_tb;
     end
   endtask
 
+  // A CONTROL write taken one ring cycle before the ring reset takes effect,
+  // so that the node raises its request in that reset's own cycle. The
+  // request is dropped: no answer, and no write in the core.
+  task automatic ring_write_into_reset(input int low_from);
+    real         sampled_low;
+    logic [31:0] frames[$];
+    int          ids[$];
+    sampled_low = ring_edge_after(core_edge_time(low_from) + DRIVE_DELAY);
+    while (ring_edge_after($realtime) < sampled_low) @(negedge ring_clk);
+    if (ring_edge_after($realtime) != sampled_low || ring_in_reset()) begin
+      fail($sformatf("ring write into the ring reset at cycle %0d could not be placed", low_from));
+      return;
+    end
+    frames.push_back(request_frame(1'b1, ADDR_CONTROL, CONTROL_DROPPED));
+    ring_send(frames, ids);
+    foreach (outstanding[k]) if (outstanding[k].id == ids[0]) outstanding.delete(k);
+    dropped_count++;
+  endtask
+
   task automatic ring_reset_round(input int index);
     int low_from;
     int high_from;
@@ -1373,7 +1455,8 @@ module rxdll_tb;
     writes = (index % 2 == 1) ? 1 : 2;
     if (cycle > low_from - 250) fail($sformatf("no room for ring writes before the ring reset at cycle %0d", low_from));
     else ring_writes_before(low_from, writes);
-    ring_idle_until(low_from, 60);
+    ring_idle_until(low_from - 20, 60);
+    ring_write_into_reset(low_from);
 
     // Access in the first ring cycle the node accepts after the reset
     while (!(ring_samples[0] && !ring_samples[1] && cycle >= high_from)) begin
@@ -1731,8 +1814,12 @@ module rxdll_tb;
 
     $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
              latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
-    $display("RING %0d accesses, %0d refused, %0d frames passed, %0d reset rounds", access_count, refused_count,
-             pass_count, reset_rounds);
+    if (run_mode == "exact") begin
+      $display("PACE %0d lines inside TLPs checked, worst gap %0d, %0d with rewind fetches allowed for", pace_checked,
+               pace_worst, pace_stretched);
+    end
+    $display("RING %0d accesses, %0d refused, %0d dropped by a ring reset, %0d frames passed, %0d reset rounds",
+             access_count, refused_count, dropped_count, pass_count, reset_rounds);
     $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
              credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
              claims_cut);
