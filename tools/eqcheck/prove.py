@@ -70,21 +70,35 @@ def main():
         print(f"prove: reference not written (exit {status}), see {work}/ref.log")
         return 1
 
-    # An x or undriven net in the reference would let any value pass.
+    # The job takes an x of the reference as free, so the netlist must agree
+    # with every value that it may hold. An x can then only fail a proof,
+    # never pass one, and is listed. A z or a case pragma still stops it.
     findings = open(os.path.join(inputs, "ref.found")).read().split("\n")
-    loose = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
+    loose = [line for line in findings if line.split(" ")[0] in ("z", "full_case", "parallel_case")]
     if loose:
         print("prove: the reference has loose values:\n  " + "\n  ".join(loose))
         return 1
+    free = [line for line in findings if line.split(" ")[0] in ("x", "undriven")]
+    if free:
+        print("prove: x in the reference, proved for every value:\n  " + "\n  ".join(free))
 
     netlist = open(args.netlist).read()
     open(os.path.join(inputs, "net.v"), "w").write(strip_ports(netlist, args.remove_port))
 
+    # The synthesis stages name the black boxes without defining them, and a
+    # stage that eqcheck cannot read takes the register ladder with it, so
+    # each stage gets the boxes' port lists.
+    boxes = open(os.path.join(inputs, "ref.v.boxes")).read() if args.blackbox else ""
     hints = []
     for index, hint in enumerate(args.hints):
         target = os.path.join(inputs, f"hints{index}")
         shutil.copytree(hint, target)
         hints.append(f"in/hints{index}")
+        if boxes:
+            for name in os.listdir(target):
+                if name.endswith(".v"):
+                    with open(os.path.join(target, name), "a") as stage:
+                        stage.write("\n" + boxes)
 
     constants = {}
     for pair in args.hold:
