@@ -71,7 +71,7 @@ $(ECO_TOP_FINAL).gds: $(ECO_TOP_DIR)/gds.sha256
 
 # Picture of the fence with the ECO's cells
 $(ECO_TOP_DIR)/eco_picture.png: $(ECO_TOP_FINAL).def flow/top/eco_function_picture.tcl
-	DEF=$(ECO_TOP_FINAL).def BANK_LEF=$(TOP_BANK_LEF) REPORT=$(ECO_TOP_DIR)/eco_function.rpt RESOLUTION=0.02 PNG=$@ QT_QPA_PLATFORM=offscreen \
+	DEF=$(ECO_TOP_FINAL).def BANK_LEF=$(TOP_BANK_LEF) REPORT=$(ECO_TOP_DIR)/eco_function.rpt RESOLUTION=0.03 PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash flow/top/eco_function_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	convert $@ -colors 16 PNG8:$@
 

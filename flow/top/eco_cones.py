@@ -238,14 +238,16 @@ def main():
     patched = Netlist(args.patched, masters, functions, args.top, starts)
     layout_nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", open(args.layout).read(), re.M))
 
-    # Gate outputs of the base that survive in the layout, by signature
+    # Gate outputs of the base that survive in the layout, by signature and
+    # start points. Patterns alone took a hold term that differed only on a
+    # register write for the reset alone, so the start points must agree too.
     reusable = {}
     for net in sorted(base.driver):
         name, pin = base.driver[net]
         if net in layout_nets and not base.holds_state(name):
             vector = base.signature(net)
             if not rare(vector):
-                reusable.setdefault(vector, net)
+                reusable.setdefault((vector, base.supports[net]), net)
 
     # Patterns alone miss a change that needs many inputs at once, such as a
     # new field behind an address decode, so a net that depends on a new
@@ -287,7 +289,8 @@ def main():
     net_count = 0
 
     def memo_key(net):
-        return net if rare(patched.signature(net)) or fresh(net) else patched.signature(net)
+        vector = patched.signature(net)
+        return net if rare(vector) or fresh(net) else (vector, patched.supports[net])
 
     def new_net():
         nonlocal net_count
@@ -310,12 +313,12 @@ def main():
             raise ChainError(f"net {net} of the patched netlist is constant or undriven")
         elif rare(vector) or fresh(net):
             token = None
-        elif vector in reusable:
-            token = "net " + tcl_word(reusable[vector])
-        elif vector ^ MASK in reusable:
+        elif (vector, patched.supports[net]) in reusable:
+            token = "net " + tcl_word(reusable[(vector, patched.supports[net])])
+        elif (vector ^ MASK, patched.supports[net]) in reusable:
             output = new_net()
             cell = f"{args.prefix}{len(cells)}"
-            cells.append((cell, args.inverter, [("A", "net " + tcl_word(reusable[vector ^ MASK])),
+            cells.append((cell, args.inverter, [("A", "net " + tcl_word(reusable[(vector ^ MASK, patched.supports[net])])),
                                                 ("Y", "new " + tcl_word(output))], "inverter"))
             made[cell] = (cell, {None: output})
             token = "new " + tcl_word(output)
