@@ -231,6 +231,17 @@ marks a figure that the stage does not produce.
      - 0
      - 37,413 cells in the spine
      - ECO readiness
+   * - E1
+     - top
+     - revision B as a functional ECO on the routed top of revision A
+     - 3
+     - +40.7 func, +164.1 shift
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 37,699 cells in the spine
+     - Credit return ECO (layout)
 
-Revision B, the credit return ECO, has no flow run yet. Its function checks, directed runs and
-return figures are given in the run record "Credit return ECO".
+Revision B's function checks, directed runs and return figures are given in the run record
+"Credit return ECO" of its RTL, and its layout in the record of run E1.
