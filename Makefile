@@ -184,6 +184,7 @@ include checks.mk
 include handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include flow/top_eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records

@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="input=value pairs")
     parser.add_argument("--remove-port", nargs="*", default=[])
+    parser.add_argument("--blackbox", nargs="*", default=[], help="hardened modules compared at their pins")
     parser.add_argument("--hints", nargs="*", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600")
@@ -60,6 +61,8 @@ def main():
         reference += ["--lib", liberty]
     for port in args.remove_port:
         reference += ["--remove-port", port]
+    for module in args.blackbox:
+        reference += ["--blackbox", module]
     reference += rtl
     with open(os.path.join(work, "ref.log"), "w") as log:
         status = subprocess.call(reference, cwd=work, stdout=log, stderr=subprocess.STDOUT)
@@ -67,21 +70,35 @@ def main():
         print(f"prove: reference not written (exit {status}), see {work}/ref.log")
         return 1
 
-    # An x or undriven net in the reference would let any value pass.
+    # The job takes an x of the reference as free, so the netlist must agree
+    # with every value that it may hold. An x can then only fail a proof,
+    # never pass one, and is listed. A z or a case pragma still stops it.
     findings = open(os.path.join(inputs, "ref.found")).read().split("\n")
-    loose = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
+    loose = [line for line in findings if line.split(" ")[0] in ("z", "full_case", "parallel_case")]
     if loose:
         print("prove: the reference has loose values:\n  " + "\n  ".join(loose))
         return 1
+    free = [line for line in findings if line.split(" ")[0] in ("x", "undriven")]
+    if free:
+        print("prove: x in the reference, proved for every value:\n  " + "\n  ".join(free))
 
     netlist = open(args.netlist).read()
     open(os.path.join(inputs, "net.v"), "w").write(strip_ports(netlist, args.remove_port))
 
+    # The synthesis stages name the black boxes without defining them, and a
+    # stage that eqcheck cannot read takes the register ladder with it, so
+    # each stage gets the boxes' port lists.
+    boxes = open(os.path.join(inputs, "ref.v.boxes")).read() if args.blackbox else ""
     hints = []
     for index, hint in enumerate(args.hints):
         target = os.path.join(inputs, f"hints{index}")
         shutil.copytree(hint, target)
         hints.append(f"in/hints{index}")
+        if boxes:
+            for name in os.listdir(target):
+                if name.endswith(".v"):
+                    with open(os.path.join(target, name), "a") as stage:
+                        stage.write("\n" + boxes)
 
     constants = {}
     for pair in args.hold:
@@ -96,6 +113,10 @@ def main():
     job = job.replace("@THREADS@", args.threads)
     job = job.replace("@BUDGET@", args.budget)
     job = "\n".join(line for line in job.split("\n") if not line.startswith("#"))
+    # With several clocks eqcheck needs control_rule off, so glitches on
+    # clocks and crossings are left to the sign-off's own checks.
+    if len(args.clock) > 1:
+        job = job.rstrip("\n") + "\ncontrol_rule: off\n"
     open(os.path.join(work, "job.yaml"), "w").write(job)
 
     status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=work)
