@@ -10,7 +10,8 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed bench-bank proof-credit-decode ci signoff
+        early-top pictures bench-directed bench-bank proof-credit-decode ci signoff layouts \
+        bank-signoff-and-layouts top-signoffs
 
 include tools/tools.mk
 include tools/sim.mk
@@ -308,13 +309,27 @@ ci:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Both levels from the sources to GDS, the sign-off runs and the project's own
-# checks on the final netlists. A step that fails does not stop the later ones
-# that do not need it, and the last line counts them.
-SIGNOFF_STEPS := final-bank signoff-bank final-top signoff-top flat-timing check-targets \
-                 scan-shift-bank scan-shift-top four-state
+# Both levels and both revisions from the sources to GDS, the sign-off runs
+# and the project's own checks on the final netlists. The bank's sign-off runs
+# beside the layouts of the top, and the two revisions' sign-offs beside each
+# other, each with half the cores. A step that fails does not stop the later
+# ones that do not need it, and the last line counts them.
+SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timing eco-flat-timing \
+                 check-targets eco-check-targets scan-shift-bank scan-shift-top eco-scan-shift eco-equiv four-state
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
+HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+
+# The routed base comes first, since the ECO is a stage on it.
+layouts:
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-gds eco-picture
+
+bank-signoff-and-layouts:
+	$(MAKE) --no-print-directory -j2 signoff-bank layouts SIGNOFF_JOBS=$(HALF_JOBS)
+
+top-signoffs:
+	$(MAKE) --no-print-directory -j2 signoff-top eco-signoff SIGNOFF_JOBS=$(HALF_JOBS)
 
 signoff:
 	@passed=0; failed=0; \

@@ -2,7 +2,8 @@
 # top_eco.mk : credit return ECO on the routed top
 # ============================================================================
 
-.PHONY: eco-synth eco-plan eco-layout eco-gds eco-picture eco-equiv eco-scan-shift eco-flat-timing eco-signoff
+.PHONY: eco-synth eco-plan eco-layout eco-gds eco-picture eco-equiv eco-scan-shift eco-flat-timing eco-signoff \
+        eco-check-targets
 
 ECO_TOP_RTL     = $(ECO_SRC)/rtl/rxdll_pkg.sv $(filter-out $(ECO_SRC)/rtl/rxdll_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_TOP_SYNTH   := $(ECO_BUILD)/synth
@@ -101,3 +102,7 @@ eco-flat-timing:
 
 eco-signoff: $(ECO_TOP_FINAL).gds
 	signoff run signoff/rxdll_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco
+
+# The targets that the sign-off does not judge, on the ECO revision's run
+eco-check-targets:
+	@$(MAKE) --no-print-directory check-targets SIGNOFF_TOP=$(BUILD)/signoff/rxdll_eco CHECKS=$(ECO_BUILD)/checks
