@@ -1,6 +1,6 @@
-=================
-Credit return ECO
-=================
+============================
+Credit return ECO, layout
+============================
 
 Run E1 is revision B (specification, section 8.2) built as a functional ECO on the routed top of
 revision A, as ``make final-top`` builds it with the power grid of 24 um bump pads (the base below). The ECO's layout stage, ``make eco-layout``, takes the patched RTL's synthesized netlist,
