@@ -9,7 +9,7 @@ ECO_TOP_SYNTH   := $(ECO_BUILD)/synth
 ECO_TOP_NETLIST := $(ECO_TOP_SYNTH)/rxdll.v
 ECO_TOP_DIR     := $(ECO_BUILD)/top
 ECO_TOP_PLAN    := $(ECO_TOP_DIR)/plan.tcl
-ECO_TOP_FINAL   := $(ECO_TOP_DIR)/final/rxdll
+ECO_TOP_FINAL   := $(ECO_BUILD)/final/rxdll
 ECO_TOP_PREFIX  := credit_eco_
 
 eco-synth:   $(ECO_TOP_NETLIST)

@@ -29,8 +29,8 @@ reason = "scan chains are stitched after global placement"
 # layout is the routed base with the ECO's cones copied in.
 [files]
 synth = "build/eco/synth/rxdll.v"
-def   = "build/eco/top/final/rxdll.def"
-gds   = "build/eco/top/final/rxdll.gds"
+def   = "build/eco/final/rxdll.def"
+gds   = "build/eco/final/rxdll.gds"
 
 # Only the cells and flops that the ECO adds or removes may differ from the
 # routed base in placement and in the clock tree. The banks, the pins and the
