@@ -13,7 +13,7 @@
 # the same in both revisions.
 REVISION ?= base
 
-ECO_TOP_FINAL ?= $(BUILD)/eco/top/final/rxdll
+ECO_TOP_FINAL ?= $(BUILD)/eco/final/rxdll
 
 ifeq ($(REVISION),base)
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
