@@ -527,26 +527,47 @@ link rate (73% at 200 ns). With H = 7 and D = 1,709, 4 KB TLPs are sustained up 
 8. Revisions
 ============
 
-The macro has two revisions. The bank is the same in both.
+The macro ships in two revisions. Revision A is the base design. Revision B is revision A with the
+credit return ECO (specification, section 8.2), built as a functional ECO on revision A's routed
+top. The bank, the outline, the pins, the pin order and the clock tree are the same in both. ID
+reads 0x5244 in both, and CONTROL tells them apart: it reads 0x0010 after the core reset in
+revision A and 0x0110 in revision B, and only revision B reads back a write to bits 11:8
+(interface specification, section 2.3).
 
-8.1 Base
---------
+``make signoff`` builds both revisions from a clean checkout and signs both off. Their views are
+built with::
 
-The base revision returns credits at 4 lines or 4 headers. CONTROL[11:8] is reserved, reads 0 and
-ignores writes. Its views are built with::
-
-    make handoff
-
-8.2 Credit return ECO
----------------------
-
-The ECO revision changes the credit return logic of the routed top, inside the fence that the
-layout keeps for it. Its views are built with::
-
+    make handoff REVISION=base
     make handoff REVISION=eco
 
-``ECO_TOP_FINAL`` names the path of the ECO's final database, DEF, netlist and GDS without their
-extensions, and ``HANDOFF_TOP_ODB``, ``HANDOFF_TOP_DEF``, ``HANDOFF_TOP_V`` and ``HANDOFF_TOP_GDS``
-name each file apart where they differ. To use the ECO, the transmit side must accept coalesced
-UpdateFC returns, which carry the credits of more than 4 lines or headers, and must program the
-return threshold in CONTROL[11:8]. The ECO's figures are given with its specification.
+The following table gives what differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Credit return
+     - at 4 lines or 4 headers freed
+     - at 4T lines or 4T headers freed, T in CONTROL[11:8] (reset 1), or when the 6-bit idle timer
+       expires
+   * - Longest wait of a freed credit
+     - unbounded while fewer than 4 lines and 4 headers are freed
+     - 67 cycles after the retire that frees it
+   * - Returns per 1,000 cycles, sustained 64-byte workload
+     - 249.6
+     - 199.6 at T = 1, 110.4 at T = 2
+   * - Layout
+     - run T25
+     - run E1: 132 cells and 18 flops added, 59 removed, no other cell moved
+   * - Build
+     - ``make final-top``
+     - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on
+       revision A's routed top)
+
+To use revision B the transmit side must take returns that carry up to 65 headers with their data
+credits, program CONTROL[11:8] for the UpdateFC rate that it wants, and keep the
+credits that it advertises within section 7 at the chosen threshold, since up to 4T lines and 4T
+headers may wait in the block. Until that change is approved, revision A is the one to integrate.
