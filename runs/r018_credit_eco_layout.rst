@@ -169,14 +169,12 @@ two threads::
     prove: x in the reference, proved for every value:
       x Index in rxdll
       x Const in rxdll
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-    registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden
-    powers up in whatever state serves; control_rule: off (glitches on clocks and resets are not
-    looked for); boxes, compared at their pins alone: 8
-    prove: rxdll: equivalent (eqcheck exit 0)
+    prove: rxdll: equivalent
 
-The two x values come from the top's RTL of both revisions, and the job takes them as free. With
-``control_rule: off`` glitches on the clocks and resets are not looked for by this proof. Before the
+The two x values come from the top's RTL of both revisions, and the job takes them as free. The
+checker's certificate was accepted, with registers free (not paired one to one), ``scan_en`` held
+at 0, and the eight banks compared at their pins alone. Glitches on the clocks and resets are not
+looked for by this proof. Before the
 banks' port lists were given to the synthesis stages, the same proof ended in no answer after 15
 minutes, and so did a run on the first layout, whose CONTROL[11:8] hold term was wrong.
 
