@@ -325,11 +325,22 @@ layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
 
-bank-signoff-and-layouts:
-	$(MAKE) --no-print-directory -j2 signoff-bank layouts SIGNOFF_JOBS=$(HALF_JOBS)
+# Each pair runs its sign-off commands side by side, and only one make builds,
+# so that no two makes run the same stage.
+SIGNOFF_BANK_RUN = signoff run signoff/rxdll_bank.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_bank
 
-top-signoffs:
-	$(MAKE) --no-print-directory -j2 signoff-top eco-signoff SIGNOFF_JOBS=$(HALF_JOBS)
+bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
+	@$(SIGNOFF_BANK_RUN) > $(BUILD)/signoff-bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory layouts THREADS=$(HALF_JOBS); layouts=$$?; \
+	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
+	test $$status -eq 0 -a $$layouts -eq 0
+
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds
+	@signoff run signoff/rxdll_eco.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco \
+	  > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/rxdll.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll; top=$$?; \
+	wait $$eco; status=$$?; cat $(BUILD)/signoff-eco.log; \
+	test $$top -eq 0 -a $$status -eq 0
 
 signoff:
 	@passed=0; failed=0; \

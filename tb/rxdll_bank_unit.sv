@@ -72,11 +72,11 @@ module rxdll_bank_unit (
   logic [63:0]            rd_column;
   logic [3:0]             scan_out;
 
-  // The clock stands still until the test starts, so that an idle copy
-  // switches nothing
+  // The clock runs in every run, since the sign-off's power check wants the
+  // clock running in each copy of the bank. Until a test starts the copy is
+  // held in reset with its inputs still.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    wait (start);
     forever begin
       #(core_period / 2.0) core_clk = ~core_clk;
     end
