@@ -11,7 +11,7 @@ export THREADS
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
         early-top pictures bench-directed bench-bank proof-credit-decode ci signoff layouts \
-        bank-signoff-and-layouts top-signoffs
+        bank-signoff-and-layouts top-signoffs flat-timings
 
 include tools/tools.mk
 include tools/sim.mk
@@ -314,7 +314,7 @@ ci:
 # beside the layouts of the top, and the two revisions' sign-offs beside each
 # other, each with half the cores. A step that fails does not stop the later
 # ones that do not need it, and the last line counts them.
-SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timing eco-flat-timing \
+SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
                  check-targets eco-check-targets scan-shift-bank scan-shift-top eco-scan-shift eco-equiv four-state
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
@@ -341,6 +341,12 @@ top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds
 	signoff run signoff/rxdll.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll; top=$$?; \
 	wait $$eco; status=$$?; cat $(BUILD)/signoff-eco.log; \
 	test $$top -eq 0 -a $$status -eq 0
+
+flat-timings:
+	@$(MAKE) --no-print-directory eco-flat-timing > $(BUILD)/flat-timing-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory flat-timing; base=$$?; \
+	wait $$eco; status=$$?; cat $(BUILD)/flat-timing-eco.log; \
+	test $$base -eq 0 -a $$status -eq 0
 
 signoff:
 	@passed=0; failed=0; \
