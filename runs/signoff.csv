@@ -2,18 +2,19 @@ name,figure,value
 rxdll,bench_beats_per_cycle,1
 rxdll,bench_cycles,3966
 rxdll,bench_presentations_per_line,1.01
-rxdll,cell_area_um2,6099.63
+rxdll,cell_area_um2,6125.25
 rxdll,core_area_um2,15163.8
 rxdll,die_area_um2,52061
 rxdll,excepted_endpoints,192
 rxdll,exceptions,13
-rxdll,hold_slack_ns,0.009972
+rxdll,hold_slack_ns,0.009899
 rxdll,max_delays_ns,0.888
 rxdll,period_ns,0.88888
-rxdll,setup_slack_ns,0.023199
+rxdll,power_mw,183.733
+rxdll,setup_slack_ns,0.044833
 rxdll,synth_cells,28372
 rxdll,timed_endpoints,33614
-rxdll,wire_length_um,477403
+rxdll,wire_length_um,477305
 rxdll_bank,bench_beats_per_cycle,1
 rxdll_bank,bench_cycles,3966
 rxdll_bank,bench_presentations_per_line,1.01
@@ -29,3 +30,20 @@ rxdll_bank,setup_slack_ns,0.016754
 rxdll_bank,synth_cells,2793
 rxdll_bank,timed_endpoints,3480
 rxdll_bank,wire_length_um,22221
+rxdll_eco,bench_beats_per_cycle,1
+rxdll_eco,bench_credit_returns_per_1000_cycles,199.6
+rxdll_eco,bench_cycles,3966
+rxdll_eco,bench_presentations_per_line,1.01
+rxdll_eco,cell_area_um2,6138.91
+rxdll_eco,core_area_um2,15163.8
+rxdll_eco,die_area_um2,52061
+rxdll_eco,excepted_endpoints,208
+rxdll_eco,exceptions,13
+rxdll_eco,hold_slack_ns,0.009899
+rxdll_eco,max_delays_ns,0.888
+rxdll_eco,period_ns,0.88888
+rxdll_eco,power_mw,183.775
+rxdll_eco,setup_slack_ns,0.044799
+rxdll_eco,synth_cells,28581
+rxdll_eco,timed_endpoints,33692
+rxdll_eco,wire_length_um,478593
