@@ -331,7 +331,7 @@ SIGNOFF_BANK_RUN = signoff run signoff/rxdll_bank.toml -j $(HALF_JOBS) $(SIGNOFF
 
 bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	@$(SIGNOFF_BANK_RUN) > $(BUILD)/signoff-bank.log 2>&1 & bank=$$!; \
-	$(MAKE) --no-print-directory layouts THREADS=$(HALF_JOBS); layouts=$$?; \
+	$(MAKE) --no-print-directory layouts; layouts=$$?; \
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
