@@ -7,8 +7,8 @@ macro, ``rxdll``, of 270.05 x 192.78 um in ASAP7, which holds eight instances of
 ``rxdll_bank`` (57.51 x 61.02 um, two 256x64 SRAMs each) around a central spine. Its function, ports
 and registers are given in the specification and the interface specification. These notes give
 what the chip needs to place, route, time, test and power the macro, and the credits that its link
-partner may be given. The measured figures come from the routed top of run T23 with the bank of
-run B10.
+partner may be given. The measured figures come from the routed top of revision A's run T25 with
+the bank of run B11, unless a figure names another run.
 
 1. Hand-off views
 =================
@@ -297,7 +297,8 @@ chip needs no timing relation between them beyond the ratio of their periods.
 The following table gives the insertion delay of each clock, from the port to the clock pins of the
 registers, as minimum, mean and maximum of the late rising edge over the clock pins. It was measured
 with the layout tool's timing on the final databases and their extracted wires, with the
-functional constraints, which drive each input port with a BUFx2 (run T23, bank run B10). The last
+functional constraints, which drive each input port with a BUFx2 (revision A's run T25, bank run
+B11). Revision B's run E1 gives the same figures within 4 ps, with 7,351 top registers. The last
 row adds the bank's own mean insertion to the mean arrival at its pin. The bank's own figure was
 measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is an estimate.
 
@@ -310,13 +311,13 @@ measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, 7,333 top registers
-     - 404.0, 422.6, 438.4
-     - 280.1, 291.3, 300.7
-     - 210.2, 217.1, 223.1
+     - 399.2, 421.3, 440.9
+     - 276.9, 290.0, 300.1
+     - 208.3, 216.1, 222.9
    * - ``core_clk``, 8 bank clock pins
-     - 200.4, 200.8, 201.3
-     - 137.6, 138.0, 138.3
-     - 101.7, 102.1, 102.4
+     - 203.5, 204.4, 205.2
+     - 139.3, 140.1, 140.7
+     - 102.5, 103.2, 103.7
    * - ``core_clk`` inside a bank, 713 registers
      - 186.2, 191.4, 197.2
      - 132.5, 135.2, 140.6
@@ -326,13 +327,13 @@ measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is
      - 142.6
      - 109.8
    * - ``core_clk``, bank registers from the top's port (mean)
-     - 392.2
-     - 273.2
-     - 205.8
+     - 395.8
+     - 275.3
+     - 206.9
    * - ``ring_clk``, 71 top registers
-     - 142.5, 145.3, 146.1
-     - 96.0, 98.4, 99.0
-     - 69.6, 71.9, 72.6
+     - 164.9, 166.8, 168.2
+     - 112.1, 113.7, 114.3
+     - 82.4, 83.8, 84.6
 
 The top's Liberty views give the insertion of each clock as a table over the input slew at the port
 (``max_clock_tree_path``). The chip's clock tree should balance against those tables, not against
@@ -421,7 +422,7 @@ of 3% per rail that each level may take.
    * - Bank
      - ``VDD``, ``VSS``: M5 straps at a 2.592 um pitch
      - 0.6%
-     - 0.190% (run B10)
+     - 0.184% VDD, 0.190% VSS (run B11)
    * - Top
      - ``VDD``, ``VSS``: M8 and M9 mesh, a pair of 1.9 um straps in every 6 um (M8 every 6.07 um)
      - 2.4%
@@ -431,7 +432,8 @@ The drops of the two levels add, because the top's M8 mesh feeds each bank's M5 
 cross. The top's share assumes bumps on a 40 um grid, VDD and VSS alternating, each counted as a
 24 um pad footprint on the M9 straps under it. ``power/rxdll_bumps.txt`` lists the feed points. A
 chip that feeds the mesh otherwise must check the top's drop again. The bank draws 20.6 mW on the
-bench's sustained workload (run B10), with each SRAM counted as 6 mW, an estimate.
+bench's sustained workload (run B11), with each SRAM counted as 6 mW, an estimate. The top draws
+183.7 mW in all on the same workload, banks included (run T25), and revision B 183.8 mW (run E1).
 
 7. Credits
 ==========
