@@ -275,6 +275,39 @@ marks a figure that the stage does not produce.
      - 0
      - 37,699 cells in the spine
      - Credit return ECO (layout)
+   * - B12
+     - bank
+     - release 1.0 from a clean checkout: SIGNOFF PASS with the release bars, DEF equal to B11's
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 571 cells + SRAMs
+     - Release 1.0
+   * - T26
+     - top
+     - release 1.0, revision A: SIGNOFF PASS with the release bars, DEF equal to T25's
+     - 3
+     - +40.7 func, +177.4 shift
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 37,608 cells in the spine
+     - Release 1.0
+   * - E2
+     - top
+     - release 1.0, revision B: SIGNOFF PASS with the release bars, DEF equal to E1's
+     - 3
+     - +40.7 func, +164.1 shift
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 37,699 cells in the spine
+     - Release 1.0
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1.
