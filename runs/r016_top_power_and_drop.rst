@@ -133,8 +133,8 @@ again) judged in ``levels``, and the die area within its goal::
             fail setup_slack_ns: 0.044833, recorded as 0.023199 (within 0.0178)
 
 Power and IR drop were still listed in ``signoff/pending`` during that run, and the sign-off failed
-them for passing under a pending row. The rows are gone, and the record figures are renewed by the
-release run. The drop analysis is the sign-off's, with ideal supplies at the bump sites. A chip
+them for passing under a pending row. The rows are gone, and the record figures were renewed by a
+``--record`` run on the same layout before release 1.0 (run record "Release 1.0"). The drop analysis is the sign-off's, with ideal supplies at the bump sites. A chip
 whose package feeds the mesh otherwise must judge the top's drop again.
 
 .. image:: top_routed.png

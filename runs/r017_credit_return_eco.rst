@@ -44,7 +44,8 @@ register arrival inside the credit unit is given.
 The change adds 92 cells, 18 of them flops, against a plan of about 100 gates and 10 flops and a
 limit of 20 flops. Of these, 14 flops and 10.1 um2 fall in the credit unit's fenced region, where
 the run record "ECO readiness" found 54.1 um2 free. The fence's clock leaves were sized for 10 more
-flops, so their slew with 14 is not yet estimated. The threshold's 4 flops sit in the core registers,
+flops. The layout put the 14 on both leaves, 29 sinks each, and the sign-off's clock checks pass
+(run record "Credit return ECO, layout"). The threshold's 4 flops sit in the core registers,
 outside the fence. The return decision uses only registered counts, so nothing was added behind the
 data credit adder that ends the top's worst path.
 

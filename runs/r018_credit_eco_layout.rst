@@ -213,3 +213,6 @@ stage's report (260), which compares only the wire length of each net.
 The first sign-off run of the ECO, on the earlier grid, failed ``equiv`` and ``rtl`` on the four
 CONTROL[11:8] registers (section 1) while its ``gatesim`` passed, so the sign-off bench does not
 write that field.
+
+The full run of revision B with the release bars, after the figures were recorded, ended in SIGNOFF
+PASS with 31 checks passed (run E2, run record "Release 1.0").
