@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD   ?= build
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 .DELETE_ON_ERROR:

@@ -89,3 +89,11 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"               # outline at RTL freeze: eight banks, 10 um channels, the spine
 max = 52100
+
+[[goal]]
+figure = "bench_beats_per_cycle_32"   # FIGURE beats_per_cycle_32: back-to-back 32-byte TLPs, three checkers
+min = 1.0
+
+[[goal]]
+figure = "bench_max_commit_latency"   # FIGURE commit_latency of every run: last beat in to first line out, cycles
+max = 7
