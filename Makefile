@@ -185,6 +185,7 @@ include checks.mk
 include handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include eco/c/revision_c.mk
 include flow/top_eco.mk
 
 # ----------------------------------------------------------------------------
