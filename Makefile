@@ -310,21 +310,24 @@ ci:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Both levels and both revisions from the sources to GDS, the sign-off runs
+# Both levels and every revision from the sources to GDS, the sign-off runs
 # and the project's own checks on the final netlists. The bank's sign-off runs
-# beside the layouts of the top, and the two revisions' sign-offs beside each
-# other, each with half the cores. A step that fails does not stop the later
+# beside the layouts of the top, and the three revisions' sign-offs beside
+# each other, each with half the sign-off jobs. A step that fails does not stop the later
 # ones that do not need it, and the last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
-                 check-targets eco-check-targets scan-shift-bank scan-shift-top eco-scan-shift eco-equiv four-state
+                 check-targets eco-check-targets rev-c-check-targets scan-shift-bank scan-shift-top eco-scan-shift \
+                 rev-c-scan-shift eco-equiv rev-c-equiv four-state rev-c-four-state
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-# The routed base comes first, since the ECO is a stage on it.
+# The routed base comes first, since revision B is a stage on it, and
+# revision B before revision C, which is a stage on revision B.
 layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
+	$(MAKE) --no-print-directory rev-c-gds rev-c-picture
 
 # Each pair runs its sign-off commands side by side, and only one make builds,
 # so that no two makes run the same stage.
@@ -336,18 +339,23 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
-top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_TOP_FINAL).gds
 	@signoff run signoff/rxdll_eco.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco \
 	  > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/rxdll_rev_c.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_rev_c \
+	  > $(BUILD)/signoff-rev-c.log 2>&1 & rev_c=$$!; \
 	signoff run signoff/rxdll.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll; top=$$?; \
 	wait $$eco; status=$$?; cat $(BUILD)/signoff-eco.log; \
-	test $$top -eq 0 -a $$status -eq 0
+	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/signoff-rev-c.log; \
+	test $$top -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
 
 flat-timings:
 	@$(MAKE) --no-print-directory eco-flat-timing > $(BUILD)/flat-timing-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory rev-c-flat-timing > $(BUILD)/flat-timing-rev-c.log 2>&1 & rev_c=$$!; \
 	$(MAKE) --no-print-directory flat-timing; base=$$?; \
 	wait $$eco; status=$$?; cat $(BUILD)/flat-timing-eco.log; \
-	test $$base -eq 0 -a $$status -eq 0
+	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/flat-timing-rev-c.log; \
+	test $$base -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
 
 signoff:
 	@passed=0; failed=0; \

@@ -8,19 +8,22 @@
 # Revision
 # ----------------------------------------------------------------------------
 
-# base is the routed top of the flow. eco is the top after the credit return
-# ECO, whose final database, DEF, netlist and GDS are named below. The bank is
-# the same in both revisions.
+# base is the routed top of the flow (revision A). eco is the top after the
+# credit return ECO (revision B), and c the top after revision C's ECO on
+# revision B's routed top. The bank is the same in every revision.
 REVISION ?= base
 
-ECO_TOP_FINAL ?= $(BUILD)/eco/final/rxdll
+ECO_TOP_FINAL   ?= $(BUILD)/eco/final/rxdll
+REV_C_TOP_FINAL ?= $(BUILD)/rev_c/final/rxdll
 
 ifeq ($(REVISION),base)
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
 else ifeq ($(REVISION),eco)
 HANDOFF_TOP_FINAL := $(ECO_TOP_FINAL)
+else ifeq ($(REVISION),c)
+HANDOFF_TOP_FINAL := $(REV_C_TOP_FINAL)
 else
-$(error REVISION is base or eco, not $(REVISION))
+$(error REVISION is base, eco or c, not $(REVISION))
 endif
 
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_FINAL).odb

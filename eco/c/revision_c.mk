@@ -2,7 +2,8 @@
 # revision_c.mk : revision C built from revision B's patched copy
 # ============================================================================
 
-.PHONY: rev-c-source rev-c-lint rev-c-test-model rev-c-function rev-c-directed rev-c-faults rev-c-figures
+.PHONY: rev-c-source rev-c-lint rev-c-test-model rev-c-function rev-c-directed rev-c-faults rev-c-figures \
+        rev-c-four-state
 
 REV_C_BUILD   := $(BUILD)/rev_c
 REV_C_SRC     := $(REV_C_BUILD)/src
@@ -70,3 +71,19 @@ rev-c-directed: $(REV_C_BENCH)/obj/Vrxdll_tb
 	@failed=0; \
 	$(foreach case,$(REV_C_DIRECTED),$(call rev_c_run,$(case),);) \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset, on the bench of the base
+# ----------------------------------------------------------------------------
+
+REV_C_FOUR_STATE_DIR := $(CHECKS)/four_state_rev_c
+REV_C_FOUR_STATE_RTL := $(REV_C_SRC)/rtl/rxdll_pkg.sv \
+                        $(filter-out $(REV_C_SRC)/rtl/rxdll_pkg.sv,$(addprefix $(REV_C_SRC)/,$(sort $(wildcard rtl/*.sv))))
+
+rev-c-four-state: $(REV_C_SRC)/patched
+	@mkdir -p $(REV_C_FOUR_STATE_DIR)
+	@printf '%s\n' $(REV_C_FOUR_STATE_RTL) $(FOUR_STATE_MODEL) > $(REV_C_FOUR_STATE_DIR)/files.f
+	@$(call simulate,$(FOUR_STATE_TOP),$(REV_C_FOUR_STATE_DIR)/files.f,$(REV_C_FOUR_STATE_DIR)/run.log); \
+	status=$$?; grep 'four_state' $(REV_C_FOUR_STATE_DIR)/run.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(REV_C_FOUR_STATE_DIR)/run.log; exit 1; fi
+	@$(call require_pass,four_state: PASS,$(REV_C_FOUR_STATE_DIR)/run.log)
