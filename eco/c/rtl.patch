@@ -195,98 +195,55 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    // Staging slot k holds the line of the window [rel, rel+3] with low bits k
    logic [3:0]        staged;
  
-+  // Mark k is set when the line of [rel, rel+7] with low bits k is written,
-+  // final and has nothing to present
++  // Mark k is set once the line of [rel, rel+7] with low bits k is final and
++  // has nothing to present
 +  logic [7:0]        empty_mark;
 +
    assign head      = rel[LINE_W-1:0];
    assign head_slot = rel[1:0];
  
-@@ -112,9 +118,8 @@
-   // The line on rd_column was selected a cycle ahead. Whether it goes out is
-   // decided now, against the same commit window and open record as its mask,
-   // so a TLP resolved at this edge is already included.
--  logic [4:0]        wp_at;
-+  logic [6:0]        wp_at;
-   logic head_written;
--  logic after_written;
-   logic committed_head;
-   logic first_in_head;
-   logic pending_head;
-@@ -127,13 +132,12 @@
- 
-   // Where wp lies against the head, by equality rather than a subtract
-   always_comb begin
--    for (int j = 0; j < 5; j++) begin
-+    for (int j = 0; j < 7; j++) begin
-       wp_at[j] = wp == rel + PTR_W'(j);
-     end
-   end
- 
-   assign head_written   = ~wp_at[0];
--  assign after_written  = ~wp_at[0] & ~wp_at[1];
-   assign committed_head = window_valid[0] & (continuing | first_at_head[0]);
-   assign first_in_head  = |(window_valid[CHECKERS-1:0] & first_at_head[CHECKERS-1:0]);
-   assign pending_head   = open_valid & (open_first_line == head);
-@@ -189,8 +193,26 @@
+@@ -189,8 +195,21 @@
      end
    end
  
 -  // At most one line retires per cycle, with or without a presentation
 -  assign retire = head_written & ~pending_head & (confirm | ~committed_head);
-+  // The head line retires with or without a presentation, and up to two
-+  // marked lines after it retire with it. No more than two empty lines
-+  // follow each other, since a kept line holds an accepted TLP or one left
-+  // open.
++  // The head line retires with or without a presentation, and the marked
++  // lines right after it retire with it. At most two empty lines follow
++  // each other, since a kept line holds an accepted TLP or one left open.
 +  logic       retire;
 +  logic [2:0] head_index;
 +  logic       skip_one;
 +  logic       skip_two;
-+  logic       retire_two;
-+  logic       retire_three;
 +  logic [1:0] advance;
 +
 +  assign retire       = head_written & ~pending_head & (confirm | ~committed_head);
 +  assign head_index   = head[2:0];
 +  assign skip_one     = empty_mark[head_index + 3'd1];
 +  assign skip_two     = skip_one & empty_mark[head_index + 3'd2];
-+  assign retire_two   = retire & skip_one;
-+  assign retire_three = retire & skip_two;
 +  assign advance      = 2'd1 + 2'(skip_one) + 2'(skip_two);
 +  assign retire_count = retire ? advance : 2'd0;
  
    // The first entry that survives the pops spans into the next line when
    // it covers part of the head line
-@@ -206,28 +228,6 @@
-   end
+@@ -214,11 +233,14 @@
+   logic       candidate;
+   logic [1:0] candidate_slot;
+   logic       continuing_next;
++  logic       next_written;
++
++  assign next_written = ~wp_at[1] & (~skip_one | ~wp_at[2]) & (~skip_two | ~wp_at[3]);
  
-   // ==========================================================================
--  // Line selected for the next cycle
--  // ==========================================================================
--
--  // Any written head line is selected, since a verdict at the next edge may
--  // make it presentable
--  logic       candidate;
--  logic [1:0] candidate_slot;
--  logic       continuing_next;
--
--  always_comb begin
--    if (retire) begin
+   always_comb begin
+     if (retire) begin
 -      candidate       = after_written;
 -      candidate_slot  = head_slot + 2'd1;
--      continuing_next = survivor_spans;
--    end else begin
--      candidate       = head_written;
--      candidate_slot  = head_slot;
--      continuing_next = continuing & ~confirm;
--    end
--  end
--
--  // ==========================================================================
-   // Reads acting this cycle and their stores
-   // ==========================================================================
- 
-@@ -235,10 +235,14 @@
++      candidate       = after_written & next_written;
++      candidate_slot  = head_slot + advance;
+       continuing_next = survivor_spans;
+     end else begin
+       candidate       = head_written;
+@@ -235,10 +257,14 @@
    logic       readback_odd;
    logic [1:0] even_slot;
    logic [1:0] odd_slot;
@@ -302,7 +259,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [3:0] freed;
  
    assign readback_even = follow_q & wrote & ~wrote_line[0];
-@@ -246,27 +250,44 @@
+@@ -246,26 +272,42 @@
    assign even_slot     = readback_even ? wrote_line[1:0] : fetch_even_slot_q;
    assign odd_slot      = readback_odd ? wrote_line[1:0] : fetch_odd_slot_q;
  
@@ -319,7 +276,6 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  assign target_in_marks  = ~|target_distance[LINE_W-1:4] & (target_distance[3:0] >= {2'b00, retired_q})
 +                          & (target_distance[3:0] <= {2'b00, retired_q} + 4'd7);
  
-+  // Slots that the head's retire frees, with the marked lines after it
    always_comb begin
      for (int k = 0; k < 4; k++) begin
        slot_offset[k] = 2'(k) - head_slot;
@@ -334,215 +290,58 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    // A readback may land outside the window, where its slot belongs to
    // another line. The line read back after a rewind is the target itself
 -  // and stays good.
--  assign stage_even_store = (readback_even ? target_in_window : fetch_even_q)
--                          & ~(rewound & target_in_window & (slot_offset[even_slot] > target_offset[1:0]))
--                          & ~freed[even_slot];
--  assign stage_odd_store  = (readback_odd ? target_in_window : fetch_odd_q)
--                          & ~(rewound & target_in_window & (slot_offset[odd_slot] > target_offset[1:0]))
--                          & ~freed[odd_slot];
 +  // and stays good. A rewind that wrote nothing leaves the target's old
 +  // content, so a read of the target is dropped as well.
 +  logic even_beyond;
 +  logic odd_beyond;
-+  logic even_fetched;
-+  logic odd_fetched;
 +
 +  assign even_beyond      = (slot_offset[even_slot] > target_offset[1:0])
 +                          | (~wrote & (slot_offset[even_slot] == target_offset[1:0]));
 +  assign odd_beyond       = (slot_offset[odd_slot] > target_offset[1:0])
 +                          | (~wrote & (slot_offset[odd_slot] == target_offset[1:0]));
-+  assign even_fetched     = (readback_even ? target_in_window : fetch_even_q) & ~(rewound & target_in_window & even_beyond);
-+  assign odd_fetched      = (readback_odd ? target_in_window : fetch_odd_q) & ~(rewound & target_in_window & odd_beyond);
-+  assign stage_even_store = even_fetched & ~(retire & covered[even_slot]);
-+  assign stage_odd_store  = odd_fetched & ~(retire & covered[odd_slot]);
+   assign stage_even_store = (readback_even ? target_in_window : fetch_even_q)
+-                          & ~(rewound & target_in_window & (slot_offset[even_slot] > target_offset[1:0]))
++                          & ~(rewound & target_in_window & even_beyond)
+                           & ~freed[even_slot];
+   assign stage_odd_store  = (readback_odd ? target_in_window : fetch_odd_q)
+-                          & ~(rewound & target_in_window & (slot_offset[odd_slot] > target_offset[1:0]))
++                          & ~(rewound & target_in_window & odd_beyond)
+                           & ~freed[odd_slot];
    assign stage_even_slot  = even_slot;
    assign stage_odd_slot   = odd_slot;
+@@ -311,23 +353,26 @@
+   logic [3:0]         written;
+   logic [3:0]         wanted;
+   logic [2:0]         rank [4];
++  logic [3:0]         marked;
+   logic               pick_even;
+   logic               pick_odd;
  
-@@ -274,111 +295,211 @@
-   // Staging slots
-   // ==========================================================================
- 
-+  // Slots that keep or receive their line unless the retire frees them
-   logic [3:0] stored;
-+  logic [3:0] kept;
-+  logic [3:0] arriving;
-   logic [3:0] staged_next;
--  logic [3:0] reading;
- 
-   always_comb begin
-     for (int k = 0; k < 4; k++) begin
--      stored[k]       = (even_read_ok & (even_slot_q == 2'(k))) | (odd_read_ok & (odd_slot_q == 2'(k)));
--      staged_next[k]  = (staged[k] | stored[k]) & ~stale[k] & ~freed[k];
--      reading[k]      = (stage_even_store & (even_slot == 2'(k))) | (stage_odd_store & (odd_slot == 2'(k)));
-+      stored[k]      = (even_read_ok & (even_slot_q == 2'(k))) | (odd_read_ok & (odd_slot_q == 2'(k)));
-+      kept[k]        = (staged[k] | stored[k]) & ~stale[k];
-+      arriving[k]    = (even_fetched & (even_slot == 2'(k))) | (odd_fetched & (odd_slot == 2'(k)));
-+      staged_next[k] = kept[k] & ~freed[k];
-     end
-   end
- 
-   // ==========================================================================
--  // Issue for the next cycle
-+  // Next cycle, for the head staying (0) and retiring (1)
-   // ==========================================================================
- 
--  logic room;
--  logic from_slot;
--  logic from_sram;
--  logic issue;
-+  // The retire is the latest signal of the cycle. The line to issue, the
-+  // fetches and the readback are worked out for both outcomes from earlier
-+  // signals, and the retire selects one at the end.
-+  logic [3:1] line_written;
-+  logic       next_written;
-+  logic [1:0] next_slot;
- 
--  // Lines issued now and last cycle may both still arrive at the east end
--  assign room      = ({1'b0, occupancy} + {2'b00, issue_q}) <= 3'd2;
--  assign from_slot = staged_next[candidate_slot];
--  assign from_sram = reading[candidate_slot];
--  assign issue     = candidate & room & (from_slot | from_sram);
--  assign rd_select = from_slot ? {1'b0, candidate_slot} : {2'b10, candidate_slot[0]};
-+  assign line_written[1] = ~|wp_at[1:0];
-+  assign line_written[2] = ~|wp_at[2:0];
-+  assign line_written[3] = ~|wp_at[3:0];
- 
--  // ==========================================================================
--  // Fetches and readback for the next cycle
--  // ==========================================================================
-+  assign next_written = skip_two ? line_written[3] : (skip_one ? line_written[2] : line_written[1]);
-+  assign next_slot    = head_slot + (skip_two ? 2'd3 : (skip_one ? 2'd2 : 2'd1));
- 
--  logic [LINE_W-3:0]  window_base;
--  logic [LINE_W-3:0]  window_base_next;
--  logic [3:0]         written;
--  logic [3:0]         wanted;
--  logic [2:0]         rank [4];
--  logic               pick_even;
--  logic               pick_odd;
-+  // --------------------------------------------------------------------------
-+  // Line issued for the next cycle
-+  // --------------------------------------------------------------------------
- 
--  assign window_base      = head[LINE_W-1:2];
--  assign window_base_next = window_base + 1'b1;
-+  // Any written head line is selected, since a verdict at the next edge may
-+  // make it presentable. Lines issued now and last cycle may both still
-+  // arrive at the east end.
-+  logic       room;
-+  logic       outcome_candidate [2];
-+  logic [1:0] outcome_slot [2];
-+  logic [1:0] outcome_source;
-+  logic [1:0] outcome_issue;
-+  logic [1:0] candidate_slot;
-+  logic       continuing_next;
-+  logic       from_slot;
-+  logic       issue;
+   assign window_base      = head[LINE_W-1:2];
+   assign window_base_next = window_base + 1'b1;
  
 -  // Lines written and not staged, in the window after this cycle's retire.
 -  // A read in flight is asked again only when the write at the next edge
 -  // takes its SRAM.
--  logic [1:0] write_next;
-+  assign room                 = ({1'b0, occupancy} + {2'b00, issue_q}) <= 3'd2;
-+  assign outcome_candidate[0] = head_written;
-+  assign outcome_candidate[1] = next_written;
-+  assign outcome_slot[0]      = head_slot;
-+  assign outcome_slot[1]      = next_slot;
-+
-+  always_comb begin
-+    for (int o = 0; o < 2; o++) begin
-+      outcome_source[o] = kept[outcome_slot[o]];
-+      outcome_issue[o]  = outcome_candidate[o] & room & (kept[outcome_slot[o]] | arriving[outcome_slot[o]]);
-+    end
-+  end
- 
--  assign write_next = {wr_en_odd, wr_en_even};
-+  assign candidate_slot  = retire ? outcome_slot[1] : outcome_slot[0];
-+  assign continuing_next = retire ? survivor_spans : continuing & ~confirm;
-+  assign from_slot       = retire ? outcome_source[1] : outcome_source[0];
-+  assign issue           = retire ? outcome_issue[1] : outcome_issue[0];
-+  assign rd_select       = from_slot ? {1'b0, candidate_slot} : {2'b10, candidate_slot[0]};
-+
-+  // --------------------------------------------------------------------------
-+  // Fetches
-+  // --------------------------------------------------------------------------
-+
-+  // Lines written, not staged and not marked empty, in the window after the
-+  // retire. A freed slot takes the line four lines on. A read in flight is
++  // Lines written, not staged and not marked, in the window after this
++  // cycle's retire. Of the slots freed, only the head's is asked for at
++  // once, so the fetch address keeps its two bases. A read in flight is
 +  // asked again only when the write at the next edge takes its SRAM.
-+  logic [LINE_W-3:0] window_base;
-+  logic [LINE_W-3:0] window_base_next;
-+  logic [LINE_W-3:0] window_base_after;
-+  logic [1:0]        write_next;
-+  logic [3:0]        wanted_stay;
-+  logic [3:0]        wanted_moved;
-+  logic [3:0]        wanted [2];
-+  logic [2:0]        rank [2][4];
-+  logic [LINE_W-3:0] slot_base [2][4];
-+  logic [1:0]        outcome_pick_even;
-+  logic [1:0]        outcome_pick_odd;
-+  logic [SRAM_ADDR_W-1:0] outcome_even_addr [2];
-+  logic [SRAM_ADDR_W-1:0] outcome_odd_addr [2];
-+  logic              pick_even;
-+  logic              pick_odd;
-+
-+  assign window_base       = head[LINE_W-1:2];
-+  assign window_base_next  = window_base + 1'b1;
-+  assign window_base_after = window_base + (LINE_W-2)'(2);
-+  assign write_next        = {wr_en_odd, wr_en_even};
+   logic [1:0] write_next;
+ 
+   assign write_next = {wr_en_odd, wr_en_even};
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
 -      written[k]   = freed[k] ? ~|wp_at : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
 -      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
--      rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
-+      logic [2:0] index;
-+      index           = head_index + {1'b0, slot_offset[k]};
-+      wanted_stay[k]  = ~|(wp_at[3:0] & ~(4'hE << slot_offset[k])) & ~empty_mark[index]
-+                      & ~kept[k] & ~(arriving[k] & ~write_next[k[0]]);
-+      wanted_moved[k] = ~|(wp_at & ~(7'h7E << slot_offset[k] << 4)) & ~empty_mark[index ^ 3'd4];
-+      wanted[0][k]    = wanted_stay[k];
-+      wanted[1][k]    = covered[k] ? wanted_moved[k] : wanted_stay[k];
-+      rank[0][k]      = {1'b0, slot_offset[k]};
-+      rank[1][k]      = {covered[k], slot_offset[k]};
-+      slot_base[0][k] = (2'(k) < head_slot) ? window_base_next : window_base;
-+      case ({2'(k) < head_slot, covered[k]})
-+        2'b00:   slot_base[1][k] = window_base;
-+        2'b11:   slot_base[1][k] = window_base_after;
-+        default: slot_base[1][k] = window_base_next;
-+      endcase
++      marked[k]    = empty_mark[{head_index[2] ^ (2'(k) < head_slot), 2'(k)}];
++      written[k]   = freed[k] ? (slot_offset[k] == 2'd0) & ~|wp_at[4:0] : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
++      wanted[k]    = written[k] & (freed[k] | ~marked[k]) & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
+       rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
      end
    end
- 
-   // Oldest wanted line of each parity
--  assign pick_even = wanted[2] & (~wanted[0] | (rank[2] < rank[0]));
--  assign pick_odd  = wanted[3] & (~wanted[1] | (rank[3] < rank[1]));
-+  always_comb begin
-+    for (int o = 0; o < 2; o++) begin
-+      outcome_pick_even[o] = wanted[o][2] & (~wanted[o][0] | (rank[o][2] < rank[o][0]));
-+      outcome_pick_odd[o]  = wanted[o][3] & (~wanted[o][1] | (rank[o][3] < rank[o][1]));
-+      outcome_even_addr[o] = {outcome_pick_even[o] ? slot_base[o][2] : slot_base[o][0], outcome_pick_even[o]};
-+      outcome_odd_addr[o]  = {outcome_pick_odd[o] ? slot_base[o][3] : slot_base[o][1], outcome_pick_odd[o]};
-+    end
-+  end
- 
--  assign rd_fetch_even      = wanted[0] | wanted[2];
--  assign rd_fetch_odd       = wanted[1] | wanted[3];
--  assign rd_fetch_even_addr = {((pick_even ? 2'd2 : 2'd0) < head_slot || freed[pick_even ? 2 : 0])
--                               ? window_base_next : window_base, pick_even};
--  assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < head_slot || freed[pick_odd ? 3 : 1])
--                               ? window_base_next : window_base, pick_odd};
-+  assign pick_even          = retire ? outcome_pick_even[1] : outcome_pick_even[0];
-+  assign pick_odd           = retire ? outcome_pick_odd[1] : outcome_pick_odd[0];
-+  assign rd_fetch_even      = retire ? (wanted[1][0] | wanted[1][2]) : (wanted[0][0] | wanted[0][2]);
-+  assign rd_fetch_odd       = retire ? (wanted[1][1] | wanted[1][3]) : (wanted[0][1] | wanted[0][3]);
-+  assign rd_fetch_even_addr = retire ? outcome_even_addr[1] : outcome_even_addr[0];
-+  assign rd_fetch_odd_addr  = retire ? outcome_odd_addr[1] : outcome_odd_addr[0];
-+
-+  // --------------------------------------------------------------------------
-+  // Readback
-+  // --------------------------------------------------------------------------
- 
+@@ -346,39 +391,73 @@
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -558,59 +357,63 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // rewind they are stale. Only a compare and a few gates follow the write
 +  // line, since the path goes on across the spine to the bank registers.
 +  logic [LINE_W-1:0] window_line [8];
-+  logic [4:0]        wanted_at [2];
-+  logic [6:0]        follow_at [2];
++  logic [4:0]        wanted_at;
++  logic [6:0]        follow_at;
 +  logic [7:0]        write_at;
-+  logic [1:0]        outcome_follow;
++  logic              retire_two;
++  logic              retire_three;
  
    always_comb begin
 -    for (int j = 0; j < 5; j++) begin
 +    for (int j = 0; j < 8; j++) begin
        window_line[j] = head + LINE_W'(j);
-+      write_at[j]    = write_line == window_line[j];
      end
 -    for (int j = 0; j < 3; j++) begin
--      wanted_at[j] = wanted[head_slot + 2'(j)];
-+    for (int o = 0; o < 2; o++) begin
-+      for (int j = 0; j < 5; j++) begin
-+        wanted_at[o][j] = wanted[o][head_slot + 2'(j)];
-+      end
++    for (int j = 0; j < 5; j++) begin
+       wanted_at[j] = wanted[head_slot + 2'(j)];
      end
    end
  
 -  // Position j counts from the head before this cycle's retire
--  assign follow_at[0] = ~retire;
++  // Position j counts from the head before this cycle's retire. The window
++  // after it runs from the lines retired to three lines beyond them.
++  assign retire_two   = retire & skip_one;
++  assign retire_three = retire & skip_two;
++
+   assign follow_at[0] = ~retire;
 -  assign follow_at[1] = 1'b1;
 -  assign follow_at[2] = retire | ~wanted_at[0];
 -  assign follow_at[3] = ~wanted_at[1];
 -  assign follow_at[4] = retire & ~wanted_at[2];
-+  // Position j counts from the head before the retire. The window after it
-+  // runs from the lines retired to three lines beyond them. Position 7 only
-+  // places a mark.
-+  assign follow_at[0] = {3'b000, ~wanted_at[0][1], ~wanted_at[0][0], 2'b11};
-+  assign follow_at[1] = {skip_two & ~wanted_at[1][4], skip_one & ~wanted_at[1][3], skip_two | ~wanted_at[1][2],
-+                         skip_one | ~wanted_at[1][1], ~skip_two, ~skip_one, 1'b0};
++  assign follow_at[1] = ~retire_two;
++  assign follow_at[2] = ~retire_three & (retire | ~wanted_at[0]);
++  assign follow_at[3] = retire_two | ~wanted_at[1];
++  assign follow_at[4] = retire & (retire_three | ~wanted_at[2]);
++  assign follow_at[5] = retire_two & ~wanted_at[3];
++  assign follow_at[6] = retire_three & ~wanted_at[4];
  
++  // Position 7 only places a mark
    always_comb begin
 -    for (int j = 0; j < 5; j++) begin
--      write_at[j] = write_line == window_line[j];
-+    for (int o = 0; o < 2; o++) begin
-+      outcome_follow[o] = |(write_at[6:0] & follow_at[o]);
++    for (int j = 0; j < 8; j++) begin
+       write_at[j] = write_line == window_line[j];
      end
    end
  
 -  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at & follow_at);
-+  assign rd_follow = (wr_en_even | wr_en_odd) & (retire ? outcome_follow[1] : outcome_follow[0]);
++  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at[6:0] & follow_at);
 +
 +  // ==========================================================================
 +  // Empty line marks
 +  // ==========================================================================
 +
-+  // Marks are set from the write stage's report of this cycle, so that a
-+  // line made final at the next edge is skipped from that edge on. A line
-+  // beyond the marks' window is not marked and retires at the head alone.
-+  // A rewind clears the marks from its target on, as it does staged lines.
++  // The write stage reports a line in the cycle before it becomes final, so
++  // the mark is set by the edge from which the line may be skipped. A line
++  // more than seven lines ahead of the head then is not marked and retires
++  // at the head alone. Marks are cleared as their lines retire, and from a
++  // rewind's target on, as staged lines are.
 +  logic [LINE_W-1:0] open_offset;
++  logic [7:0]        marking;
 +  logic [7:0]        empty_mark_next;
 +
 +  assign open_offset = open_first_line - head;
@@ -619,22 +422,18 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +    for (int i = 0; i < 8; i++) begin
 +      logic [2:0] offset;
 +      offset             = 3'(i) - head_index;
-+      empty_mark_next[i] = empty_mark[i]
-+                         & ~((offset == 3'd0) & retire) & ~((offset == 3'd1) & retire_two)
-+                         & ~((offset == 3'd2) & retire_three)
-+                         & ~(rewound & target_in_marks & (offset >= target_offset));
-+      if (written_empty && |write_at && write_line[2:0] == 3'(i)) begin
-+        empty_mark_next[i] = 1'b1;
-+      end
-+      if (open_line_empty && open_offset < LINE_W'(8) && open_first_line[2:0] == 3'(i)) begin
-+        empty_mark_next[i] = 1'b1;
++      marking[i]         = (written_empty & |write_at & (write_line[2:0] == 3'(i)))
++                         | (open_line_empty & (open_offset < LINE_W'(8)) & (open_first_line[2:0] == 3'(i)));
++      empty_mark_next[i] = (empty_mark[i] & ~(rewound & target_in_marks & (offset >= target_offset))) | marking[i];
++      if ((offset == 3'd0) | ((offset == 3'd1) & skip_one) | ((offset == 3'd2) & skip_two)) begin
++        empty_mark_next[i] = empty_mark_next[i] & ~retire;
 +      end
 +    end
 +  end
  
    // ==========================================================================
    // Registers
-@@ -399,11 +520,12 @@
+@@ -399,11 +478,12 @@
        wr_en_even_q <= 1'b0;
        wr_en_odd_q  <= 1'b0;
        staged       <= '0;
@@ -650,7 +449,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        end
        continuing   <= continuing_next;
        issue_q      <= issue;
-@@ -415,10 +537,13 @@
+@@ -415,10 +495,13 @@
        wr_en_even_q <= wr_en_even;
        wr_en_odd_q  <= wr_en_odd;
        staged       <= staged_next;
