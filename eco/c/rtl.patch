@@ -243,12 +243,14 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        continuing_next = survivor_spans;
      end else begin
        candidate       = head_written;
-@@ -235,10 +257,14 @@
+@@ -235,10 +257,16 @@
    logic       readback_odd;
    logic [1:0] even_slot;
    logic [1:0] odd_slot;
 -  logic [LINE_W-1:0] target_offset;
-+  logic [LINE_W-1:0] target_distance;
++  logic [LINE_W-1:0] write_distance;
++  logic [3:0] target_distance;
++  logic       target_near;
 +  logic [1:0] retired_q;
 +  logic [2:0] target_offset;
    logic       target_in_window;
@@ -259,7 +261,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [3:0] freed;
  
    assign readback_even = follow_q & wrote & ~wrote_line[0];
-@@ -246,26 +272,42 @@
+@@ -246,26 +274,43 @@
    assign even_slot     = readback_even ? wrote_line[1:0] : fetch_even_slot_q;
    assign odd_slot      = readback_odd ? wrote_line[1:0] : fetch_odd_slot_q;
  
@@ -270,11 +272,12 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // stale. The target's distance from the head is registered with the
 +  // write, against the head before that cycle's retire, so only small
 +  // compares remain here.
++  assign write_distance   = write_line - head;
 +  assign target_offset    = target_distance[2:0] - {1'b0, retired_q};
-+  assign target_in_window = ~|target_distance[LINE_W-1:3] & (target_distance[2:0] >= {1'b0, retired_q})
++  assign target_in_window = target_near & ~target_distance[3] & (target_distance[2:0] >= {1'b0, retired_q})
 +                          & (target_distance[2:0] <= {1'b0, retired_q} + 3'd3);
-+  assign target_in_marks  = ~|target_distance[LINE_W-1:4] & (target_distance[3:0] >= {2'b00, retired_q})
-+                          & (target_distance[3:0] <= {2'b00, retired_q} + 4'd7);
++  assign target_in_marks  = target_near & (target_distance >= {2'b00, retired_q})
++                          & (target_distance <= {2'b00, retired_q} + 4'd7);
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
@@ -309,7 +312,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
                            & ~freed[odd_slot];
    assign stage_even_slot  = even_slot;
    assign stage_odd_slot   = odd_slot;
-@@ -311,23 +353,26 @@
+@@ -311,23 +356,26 @@
    logic [3:0]         written;
    logic [3:0]         wanted;
    logic [2:0]         rank [4];
@@ -341,7 +344,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
      end
    end
-@@ -346,39 +391,73 @@
+@@ -346,39 +394,73 @@
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -433,7 +436,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
  
    // ==========================================================================
    // Registers
-@@ -399,11 +478,12 @@
+@@ -399,11 +481,12 @@
        wr_en_even_q <= 1'b0;
        wr_en_odd_q  <= 1'b0;
        staged       <= '0;
@@ -449,7 +452,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        end
        continuing   <= continuing_next;
        issue_q      <= issue;
-@@ -415,10 +495,13 @@
+@@ -415,10 +498,14 @@
        wr_en_even_q <= wr_en_even;
        wr_en_odd_q  <= wr_en_odd;
        staged       <= staged_next;
@@ -458,7 +461,8 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    end
  
    always_ff @(posedge core_clk) begin
-+    target_distance   <= write_line - head;
++    target_distance   <= write_distance[3:0];
++    target_near       <= ~|write_distance[LINE_W-1:4];
 +    retired_q         <= retire_count;
      from_sram_q       <= ~from_slot;
      from_odd_q        <= candidate_slot[0];
