@@ -125,7 +125,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  # Memory reads alone in their beats free a line each and no data credit. 4 KB
  # writes then meet a stalled reader and wait for their data credits.
  def credit_account_script():
-@@ -662,6 +764,12 @@
+@@ -690,6 +792,12 @@
      "gaps_random": case_gaps_random,
      "rewind_staging": case_rewind_staging,
      "reset_pulses": case_reset_pulses,
@@ -138,7 +138,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  }
  
  
-@@ -719,6 +827,12 @@
+@@ -751,6 +859,12 @@
          headers, data, loop = options["account"]
          lines += [f"X header_credits {headers:x}", f"X data_credits {data:x}",
                    f"X credit_loop {loop:x}"]
@@ -175,9 +175,9 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
 +RETURN_UNIT = 4
 +RETURN_TIMER = 63
  
- # Reader bound: extra cycles allowed for every reader step, and the margins
- # below the hard limits at which a run is reported as one that may hold
-@@ -339,13 +342,15 @@
+ # Rules for the OVERFLOW status bit: the released design sets it for every
+ # held beat, and the specification only for a held beat that holds a DW of
+@@ -345,14 +348,16 @@
  # -----------------------------------------------------------------------------
  
  class RxdllModel:
@@ -188,16 +188,17 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
 +    # for the whole run. header_margin is 0 where the link partner keeps a
 +    # true header credit account, which bounds the commit queue by itself.
      def __init__(self, checkers=None, ack_latency=ACK_LATENCY_RESET,
--                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN):
+-                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
 +                 credit_threshold=CREDIT_THRESHOLD_RESET, held_cycles=(),
-+                 reader_delay=READER_DELAY, header_margin=HEADER_MARGIN):
++                 reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
+                  overflow_rule=OVERFLOW_ANY_HELD):
          self.checkers = package_checkers() if checkers is None else checkers
          self.ack_latency = ack_latency
 +        self.credit_threshold = credit_threshold
          self.held_cycles = set(held_cycles)
+         self.overflow_rule = overflow_rule
          self.header_margin = header_margin
-         self.buffer = [[0] * DWS for _ in range(LINES)]
-@@ -382,9 +387,7 @@
+@@ -390,9 +395,7 @@
          self.to_push = []
          self.ack_pending = False
          self.ack_timer = 0
@@ -208,7 +209,7 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
          self.bound.clear()
  
      def _in_reset(self, edge):
-@@ -423,18 +426,37 @@
+@@ -431,18 +434,37 @@
              self.step(0xE)
  
      # -------------------------------------------------------------------------
@@ -258,7 +259,7 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -528,27 +528,44 @@
+@@ -553,27 +553,44 @@
          0, 0, 1, 3, 256, 256]
  
  

@@ -32,6 +32,12 @@ RETURN_DELAY = 3
 RETURN_LINES = 4
 RETURN_HEADERS = 4
 
+# Rules for the OVERFLOW status bit: the released design sets it for every
+# held beat, and the specification only for a held beat that holds a DW of
+# a TLP
+OVERFLOW_ANY_HELD = "any_held_beat"
+OVERFLOW_HELD_TLP = "held_tlp_dw"
+
 # Reader bound: extra cycles allowed for every reader step, and the margins
 # below the hard limits at which a run is reported as one that may hold
 READER_DELAY = 16
@@ -343,10 +349,12 @@ class RxdllModel:
     # header_margin is 0 where the link partner keeps a true header credit
     # account, which bounds the commit queue by itself.
     def __init__(self, checkers=None, ack_latency=ACK_LATENCY_RESET,
-                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN):
+                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
+                 overflow_rule=OVERFLOW_ANY_HELD):
         self.checkers = package_checkers() if checkers is None else checkers
         self.ack_latency = ack_latency
         self.held_cycles = set(held_cycles)
+        self.overflow_rule = overflow_rule
         self.header_margin = header_margin
         self.buffer = [[0] * DWS for _ in range(LINES)]
         self.bound = ReaderBound(reader_delay)
@@ -549,7 +557,10 @@ class RxdllModel:
                 self._judge(tlp)
 
         # Advance, rewind, hold or skip
-        self.overflow_status |= held
+        if self.overflow_rule == OVERFLOW_HELD_TLP:
+            self.overflow_status |= held and bool(members)
+        else:
+            self.overflow_status |= held
         rewind = t0 is not None and members[0][0].ends and not t0.accepted
         target = (t0.first_line + int(t0.shared)) % PTR_MOD if rewind else None
         keeps = any(not segment.ends or tlp.accepted for segment, tlp in members)

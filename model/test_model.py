@@ -11,7 +11,7 @@ import generate
 from link_partner import LinkPartner, Packet, header_dw, tlp_body
 from rxdll_model import (ABORTED, ACCEPTED, COMMIT_DEPTH, DUPLICATE, DWS, HOLD_DROP,
                          LCRC_ERROR, LCRC_RESIDUE, LCRC_STP_SEED, NULLIFIED, OVERFLOW,
-                         SEQUENCE_ERROR, RxdllModel, crc_bit_step, data_credits,
+                         OVERFLOW_HELD_TLP, SEQUENCE_ERROR, RxdllModel, crc_bit_step, data_credits,
                          decode_segments, lcrc_bytes, lcrc_register, lcrc_word_ok, make_stp,
                          package_checkers, package_value, stp_word)
 
@@ -253,6 +253,31 @@ def test_hold_discards_and_keeps_pointer():
     assert verdicts(model) == [(0, ACCEPTED), (1, HOLD_DROP), (2, SEQUENCE_ERROR)]
     assert [action for _, action, _ in model.writes][:4] == ["advance", "advance", "hold", "rewind"]
     assert model.registers()["HOLD_DROPS"] == 1
+    assert model.registers()["STATUS"] & 1
+
+
+# A valid beat of idle DWs between two TLPs, held
+def held_idle_beat(**options):
+    stream = packet(0, 18).frame() + [IDLE] * 14 + [IDLE] * DWS + packet(1, 18).frame()
+    return run(back_to_back(stream), held_cycles={FIRST + 2}, **options)
+
+
+def test_held_idle_beat_sets_overflow_by_the_released_rule():
+    model = held_idle_beat()
+    assert model.registers()["STATUS"] & 1
+    assert model.registers()["HOLD_DROPS"] == 0
+
+
+def test_held_idle_beat_leaves_overflow_by_the_specified_rule():
+    model = held_idle_beat(overflow_rule=OVERFLOW_HELD_TLP)
+    assert not model.registers()["STATUS"] & 1
+    assert verdicts(model) == [(0, ACCEPTED), (1, ACCEPTED)]
+    assert held_idle_beat(overflow_rule=OVERFLOW_HELD_TLP).writes == held_idle_beat().writes
+
+
+def test_held_tlp_beat_sets_overflow_by_the_specified_rule():
+    stream = packet(0, 18).frame() + packet(1, 40).frame() + packet(2, 18).frame()
+    model = run(back_to_back(stream), held_cycles={FIRST + 2}, overflow_rule=OVERFLOW_HELD_TLP)
     assert model.registers()["STATUS"] & 1
 
 
