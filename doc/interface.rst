@@ -90,8 +90,10 @@ The following table gives the reader stream. A line is transferred at a rising e
 Every committed TLP is delivered once, in sequence-number order, and no discarded TLP is delivered.
 A line may be presented twice when a TLP that shares it is still pending (specification, section
 7.2). Each DW is shown in exactly one presentation. The first line of a TLP whose last beat is on the
-``pcs_`` ports in cycle 0 is presented by cycle 7 when ``rd_ready`` has been high since cycle 0 and no
-line of an earlier TLP is still waiting.
+``pcs_`` ports in cycle 0 is transferred by cycle 7, its deadline, when ``rd_ready`` is high in every
+cycle from cycle 0 to the deadline and no line ahead of it is still being transferred in the deadline
+cycle or later. A line ahead that is late only because an earlier TLP missed its own deadline does
+not lift the bound.
 
 1.3 North edge, transmit side
 -----------------------------

@@ -155,9 +155,13 @@ edge k. The following table gives each stage.
      - Port register at the east end
 
 Two latencies are fixed. A beat that holds a DW of a TLP reaches its SRAM at edge 5, within the
-limit of 5 cycles. The first
-line of a TLP whose last beat is in cycle 0 reaches the ``rd_`` ports by cycle 7 when ``rd_ready``
-is high and no line of an earlier TLP is still waiting, within the limit of 7 cycles.
+limit of 5 cycles. The first line of a TLP whose last beat is in cycle 0 is transferred on the
+``rd_`` ports by cycle 7, its deadline, within the limit of 7 cycles. The bound holds when
+``rd_ready`` is high in every cycle from cycle 0 to the deadline and no line ahead of the TLP's
+first line is still being transferred in the deadline cycle or later. A line ahead that is late
+only because an earlier TLP missed its own deadline does not lift the bound. The commit latency is
+the number of cycles from the last beat to the first line's transfer, and the testbench reports the
+worst one of the TLPs held to the bound in each run.
 
 6. Verdict and storage
 ======================

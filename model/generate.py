@@ -386,13 +386,41 @@ def case_backlog(model):
     return partner, {"cycle_limit": 14000}
 
 
+# The throughput segment's 32-byte TLPs arrive 1.6 a cycle, so the 128
+# header credits cover a loop of about 80 cycles with the returns' own delay.
+# A loop of 32 cycles leaves the link partner never waiting for a credit.
+SEGMENT_TLPS = 2000
+SEGMENT_LOOP = 32
+SEGMENT_PAUSE = 60
+
+
 def case_presentation(model):
     script = [("tlp", 10, None) for _ in range(80)] + [("settle",)]
     for position in (0, 7):
         script += [("align", position), ("tlp", 18, None), ("tlp", 1026, None),
                    ("tlp", 18, None), ("settle",)]
-    partner = LinkPartner(model, 7, script=script)
-    return partner, {"figure": "presentations_per_line"}
+
+    # Back-to-back 32-byte TLPs for the throughput figure. The reader bound
+    # still holds the long TLPs' lines when the traffic settles, and a pause
+    # lets it drain, or its returns would stall the link partner.
+    script += [("pause", SEGMENT_PAUSE), ("align", 0), ("mark", "segment")]
+    script += [("tlp", 10, None) for _ in range(SEGMENT_TLPS)] + [("settle",)]
+    account = credit_account(model, loop=SEGMENT_LOOP)
+    partner = LinkPartner(model, 7, script=script, account=account)
+    options = {"figure": ("presentations_per_line", "beats_per_cycle_32"), "account": account,
+               "segment": SEGMENT_TLPS, "check": check_segment}
+    return partner, options
+
+
+# The segment is the last TLPs delivered, all 32 bytes, and the link partner
+# never waited for a credit
+def check_segment(model, partner):
+    segment = model.delivered[-SEGMENT_TLPS:]
+    if partner.account_stalls:
+        raise RuntimeError(f"presentation: the link partner waited for credits in "
+                           f"{len(partner.account_stalls)} cycles, first {partner.account_stalls[0]}")
+    if any(len(tlp.dws) != 10 or tlp.start_cycle < partner.marks["segment"] for tlp in segment):
+        raise RuntimeError("presentation: the segment holds other TLPs")
 
 
 def case_buffer_full(model):
@@ -711,8 +739,12 @@ def expect_text(model, options, cycles, mode, command):
         lines.append(f"# {len(model.delivered)} TLPs delivered, "
                      f"{len(model.requests)} ACK/NAK requests")
     lines.append(f"X mode {mode}")
-    if "figure" in options:
-        lines.append(f"X figure {options['figure']}")
+    figures = options.get("figure", ())
+    for figure in (figures,) if isinstance(figures, str) else figures:
+        lines.append(f"X figure {figure}")
+    if "segment" in options:
+        first = len(model.delivered) - options["segment"]
+        lines += [f"X segment_first {first:x}", f"X segment_last {len(model.delivered) - 1:x}"]
     for plan in options.get("ring_plan", ()):
         lines.append(f"X ring_plan {plan}")
     if "account" in options:

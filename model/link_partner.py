@@ -142,6 +142,7 @@ class LinkPartner:
         self.spent_data = 0
         self.most_headers = 0
         self.most_data = 0
+        self.account_stalls = []
         self.marks = {}
         self.garbage = garbage
         self.traffic_start = traffic_start
@@ -319,8 +320,11 @@ class LinkPartner:
             self.returned_headers += headers
             self.returned_data += data
             self.return_index += 1
-        return (self.spent_headers + 1 <= header_limit + self.returned_headers
-                and self.spent_data + framed_credits(framed) <= data_limit + self.returned_data)
+        if (self.spent_headers + 1 <= header_limit + self.returned_headers
+                and self.spent_data + framed_credits(framed) <= data_limit + self.returned_data):
+            return True
+        self.account_stalls.append(cycle)
+        return False
 
     def _spend(self, packet):
         self.spent_headers += 1

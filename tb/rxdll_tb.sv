@@ -226,6 +226,10 @@ module rxdll_tb;
   int           data_credits = -1;
   int           credit_loop = -1;
 
+  // Expected indices of the first and last TLP of the 32-byte segment
+  int           segment_first = -1;
+  int           segment_last = -1;
+
   // One plan for each core reset after the first: CONTROL writes before it,
   // the access in flight (n none, r read, w write) and the ring edges between
   // that access's acceptance and the pin's fall
@@ -423,6 +427,10 @@ module rxdll_tb;
             ok = parse_int(words[2], data_credits);
           end else if (ok && words[1] == "credit_loop") begin
             ok = parse_int(words[2], credit_loop);
+          end else if (ok && words[1] == "segment_first") begin
+            ok = parse_int(words[2], segment_first);
+          end else if (ok && words[1] == "segment_last") begin
+            ok = parse_int(words[2], segment_last);
           end else begin
             ok = 1'b0;
           end
@@ -749,6 +757,12 @@ module rxdll_tb;
   int          latency_worst_index = -1;
   bit          latency_missed = 1'b0;
 
+  // Transfers of the 32-byte segment, from its first line to its last
+  int          segment_start_cycle = -1;
+  int          segment_start_transfers = 0;
+  int          segment_end_cycle = -1;
+  int          segment_end_transfers = 0;
+
   // Middle lines of TLPs held to the pace of one line a cycle
   int          pace_checked = 0;
   int          pace_stretched = 0;
@@ -946,6 +960,10 @@ module rxdll_tb;
         captured_dws.delete();
         capture_transfers = 0;
         first_line_cycle[started_count] = cycle;
+        if (started_count == segment_first) begin
+          segment_start_cycle = cycle;
+          segment_start_transfers = transfer_count - 1;
+        end
         check_first_line(started_count);
         started_count++;
       end
@@ -972,6 +990,10 @@ module rxdll_tb;
     tlp_record_t record;
     index = delivered_count;
     delivered_count++;
+    if (index == segment_last) begin
+      segment_end_cycle = cycle;
+      segment_end_transfers = transfer_count;
+    end
     count_delivered_credits();
     check_cutoff_deadline(index);
     if (run_mode == "hold") begin
@@ -1856,8 +1878,15 @@ module rxdll_tb;
     if (pass_count == 0) fail("no ring frame passed through");
     if (ring_plans.size() > 0) check_pulses();
 
-    $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
-             latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
+    if (run_mode != "exact") begin
+      $display("LATENCY not measured: %s is not an exact-mode run, so it gives no commit latency figure", test_name);
+    end else if (latency_checked == 0) begin
+      $display("LATENCY checked 0, so no commit latency figure: rd_ready low %0d, behind earlier lines %0d",
+               latency_exempt_ready, latency_exempt_waiting);
+    end else begin
+      $display("LATENCY checked %0d, worst %0d (TLP %0d), rd_ready low %0d, behind earlier lines %0d",
+               latency_checked, latency_worst, latency_worst_index, latency_exempt_ready, latency_exempt_waiting);
+    end
     if (run_mode == "exact") begin
       $display("PACE %0d lines inside TLPs checked, worst gap %0d, %0d with rewind fetches allowed for", pace_checked,
                pace_worst, pace_stretched);
@@ -1904,11 +1933,14 @@ module rxdll_tb;
   task automatic print_figures();
     bit beats_asked;
     bit presentations_asked;
+    bit segment_asked;
     beats_asked = test_name == "workload";
     presentations_asked = test_name == "presentation";
+    segment_asked = 1'b0;
     foreach (figures_asked[k]) begin
       if (figures_asked[k] == "beats_per_cycle") beats_asked = 1'b1;
       else if (figures_asked[k] == "presentations_per_line") presentations_asked = 1'b1;
+      else if (figures_asked[k] == "beats_per_cycle_32") segment_asked = 1'b1;
       else fail($sformatf("unknown figure %s", figures_asked[k]));
     end
     if (beats_asked) begin
@@ -1927,7 +1959,26 @@ module rxdll_tb;
       if (presented_lines == 0) fail("no presented line to measure");
       else $display("FIGURE presentations_per_line %0.2f", real'(transfer_count) / real'(presented_lines));
     end
+    if (segment_asked) print_segment();
+    if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);
     $display("FIGURE cycles %0d", cycle + 1);
+  endtask
+
+  // Transfers a cycle from the segment's first transfer to its last
+  task automatic print_segment();
+    int transfers;
+    int span;
+    if (segment_first < 0 || segment_last < segment_first) begin
+      fail("the case names no 32-byte segment to measure");
+    end else if (segment_start_cycle < 0 || segment_end_cycle < 0) begin
+      fail($sformatf("TLPs %0d to %0d of the 32-byte segment not all delivered", segment_first, segment_last));
+    end else begin
+      transfers = segment_end_transfers - segment_start_transfers;
+      span = segment_end_cycle - segment_start_cycle + 1;
+      $display("SEGMENT TLPs %0d to %0d, %0d transfers in cycles %0d to %0d", segment_first, segment_last, transfers,
+               segment_start_cycle, segment_end_cycle);
+      $display("FIGURE beats_per_cycle_32 %0.3f", real'(transfers) / real'(span));
+    end
   endtask
 
   task automatic finish_run();
