@@ -20,7 +20,7 @@ $(ECO_BUILD)/source.sha256: FORCE
 # The credit rule changes only the cases whose link partner keeps a credit
 # account, and the ECO adds its own cases. The others stay as committed.
 ECO_CASES := workload backpressure threshold_least threshold_greatest idle_timer field_write \
-             workload_threshold_2 workload_threshold_4
+             workload_threshold_2 workload_threshold_4 credit_wrap
 
 $(ECO_SRC)/patched: $(ECO_BUILD)/source.sha256
 	rm -rf $(ECO_SRC)

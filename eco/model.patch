@@ -1,13 +1,14 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -9,13 +9,18 @@
+@@ -9,14 +9,18 @@
  from pathlib import Path
  
  from link_partner import LinkPartner
--from rxdll_model import ACCEPTED, COUNTERS, DWS, LINES, PTR_MOD, RxdllModel, decode_segments
-+from rxdll_model import (ACCEPTED, ACK_LATENCY_RESET, COUNTERS, DWS, LINES, PTR_MOD, RxdllModel,
-+                         decode_segments)
+-from rxdll_model import (ACCEPTED, COUNTERS, DWS, LINES, OVERFLOW_HELD_TLP, PTR_MOD, RxdllModel,
+-                         decode_segments)
++from rxdll_model import (ACCEPTED, ACK_LATENCY_RESET, COUNTERS, DWS, LINES, OVERFLOW_HELD_TLP,
++                         PTR_MOD, RxdllModel, decode_segments)
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
@@ -21,7 +22,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  # Second buffer fill of the buffer_full case, in stimulus cycles
  FULL_AGAIN_FROM = 2200
  FULL_AGAIN_TLPS = 60
-@@ -101,6 +106,103 @@
+@@ -102,6 +106,128 @@
      return partner, {"figure": "beats_per_cycle", "account": account}
  
  
@@ -122,23 +123,49 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    return partner, dict(options, control_writes=writes, cycle_limit=8000)
 +
 +
++# Sustained memory reads of 5 and 6 framed DWs, mostly three to a beat, at
++# the threshold of 15. Headers freed three a line, now and then one or two,
++# reach the return's 60 with up to 62 waiting, and the frees of the firing
++# cycle add three more, so a return can fall due with 64 or 65 headers. The
++# link partner spends only what the model returns.
++CREDIT_WRAP_BEATS = 1500
++
++
++def case_credit_wrap(model):
++    options = set_threshold(model, 15)
++    rng = random.Random(24)
++    script = [("wait_until", CONTROL_WRITTEN_BY)]
++    for _ in range(CREDIT_WRAP_BEATS):
++        reads = rng.choices((1, 2, 3), weights=(1, 1, 8))[0]
++        sizes = [5, 5, 6] if reads == 3 else [rng.choice((5, 6)) for _ in range(reads)]
++        rng.shuffle(sizes)
++        script += [("align", 0)] + [("tlp", size, None) for size in sizes]
++    script += [("align", 0), ("settle",)]
++    account = credit_account(model)
++    partner = LinkPartner(model, 24, script=script, account=account)
++    about = ("Memory reads of 5 and 6 framed DWs at CONTROL[11:8] = 15: the link partner's account "
++             "shows the header credits that never return")
++    return partner, dict(options, account=account, cycle_limit=12000, about=about)
++
++
  # Memory reads alone in their beats free a line each and no data credit. 4 KB
  # writes then meet a stalled reader and wait for their data credits.
  def credit_account_script():
-@@ -690,6 +792,12 @@
-     "gaps_random": case_gaps_random,
-     "rewind_staging": case_rewind_staging,
-     "reset_pulses": case_reset_pulses,
+@@ -797,6 +923,13 @@
+     "latency_two_empty_lines": discard_stream_case(2795, 30, LATENCY_TWO_EMPTY_LINES),
+     "stale_rewind_target": discard_stream_case(1936, 30, STALE_REWIND_TARGET),
+     "held_idle": case_held_idle,
 +    "threshold_least": case_threshold_least,
 +    "threshold_greatest": case_threshold_greatest,
 +    "idle_timer": case_idle_timer,
 +    "field_write": case_field_write,
 +    "workload_threshold_2": workload_at(2),
 +    "workload_threshold_4": workload_at(4),
++    "credit_wrap": case_credit_wrap,
  }
  
  
-@@ -751,6 +859,12 @@
+@@ -863,6 +996,12 @@
          headers, data, loop = options["account"]
          lines += [f"X header_credits {headers:x}", f"X data_credits {data:x}",
                    f"X credit_loop {loop:x}"]
@@ -177,28 +204,34 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
  
  # Rules for the OVERFLOW status bit: the released design sets it for every
  # held beat, and the specification only for a held beat that holds a DW of
-@@ -345,14 +348,16 @@
+@@ -345,17 +348,19 @@
  # -----------------------------------------------------------------------------
  
  class RxdllModel:
 -    # ack_latency stands for the CONTROL field in force for the whole run.
 -    # header_margin is 0 where the link partner keeps a true header credit
--    # account, which bounds the commit queue by itself.
+-    # account, which bounds the commit queue by itself. buffer_lines above
+-    # LINES keeps lines that share an SRAM address apart, for a case whose
+-    # stalled reader has taken the oldest ones to its port before they are
+-    # written over.
 +    # ack_latency and credit_threshold stand for the CONTROL fields in force
 +    # for the whole run. header_margin is 0 where the link partner keeps a
 +    # true header credit account, which bounds the commit queue by itself.
++    # buffer_lines above LINES keeps lines that share an SRAM address apart,
++    # for a case whose stalled reader has taken the oldest ones to its port
++    # before they are written over.
      def __init__(self, checkers=None, ack_latency=ACK_LATENCY_RESET,
 -                 held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
 +                 credit_threshold=CREDIT_THRESHOLD_RESET, held_cycles=(),
 +                 reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
-                  overflow_rule=OVERFLOW_ANY_HELD):
+                  overflow_rule=OVERFLOW_ANY_HELD, buffer_lines=LINES):
          self.checkers = package_checkers() if checkers is None else checkers
          self.ack_latency = ack_latency
 +        self.credit_threshold = credit_threshold
          self.held_cycles = set(held_cycles)
          self.overflow_rule = overflow_rule
          self.header_margin = header_margin
-@@ -390,9 +395,7 @@
+@@ -394,9 +399,7 @@
          self.to_push = []
          self.ack_pending = False
          self.ack_timer = 0
@@ -209,7 +242,7 @@ diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
          self.bound.clear()
  
      def _in_reset(self, edge):
-@@ -431,18 +434,37 @@
+@@ -435,18 +438,37 @@
              self.step(0xE)
  
      # -------------------------------------------------------------------------

@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 from link_partner import LinkPartner
-from rxdll_model import ACCEPTED, COUNTERS, DWS, LINES, PTR_MOD, RxdllModel, decode_segments
+from rxdll_model import (ACCEPTED, COUNTERS, DWS, LINES, OVERFLOW_HELD_TLP, PTR_MOD, RxdllModel,
+                         decode_segments)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -448,6 +449,68 @@ def case_buffer_full(model):
     return partner, {"cycle_limit": 3800}
 
 
+# -----------------------------------------------------------------------------
+# Held beat that holds no TLP
+# -----------------------------------------------------------------------------
+
+# With rd_ready low from the start the port register, the skid and the line
+# in flight take the first three lines, so the beat after 514 written lines
+# is checked with 511 lines in use and held. The TLPs fill exactly those
+# lines, and only the valid beats of idle DWs after them are held.
+HELD_IDLE_PORT_LINES = 3
+HELD_IDLE_FILL = LINES - 1 + HELD_IDLE_PORT_LINES
+HELD_IDLE_BEATS = 4
+HELD_IDLE_RELEASE = 800
+
+
+def held_idle_partner(model):
+    script = [("align", 0)]
+    script += [("tlp", DWS * 64, None) for _ in range(HELD_IDLE_FILL // 64)]
+    script += [("tlp", DWS * (HELD_IDLE_FILL % 64), None)]
+    script += [("idle", DWS) for _ in range(HELD_IDLE_BEATS)]
+    script += [("wait_until", HELD_IDLE_RELEASE + 600)] + [("tlp", 18, None) for _ in range(8)]
+    script += [("settle",)]
+    return LinkPartner(model, 15, script=script, ready=lambda cycle: cycle >= HELD_IDLE_RELEASE)
+
+
+# Beats that the design holds: (wp - rel) at a beat's hold decision counts the
+# lines written by beats two or more cycles before it
+def held_beats(model, partner):
+    held = set()
+    for cycle, stim in enumerate(partner.stim):
+        if not stim[0] & 1 or cycle >= HELD_IDLE_RELEASE:
+            continue
+        written = sum(1 for when, action, _ in model.writes
+                      if when <= cycle - 2 and action in ("advance", "rewind"))
+        if written - HELD_IDLE_PORT_LINES >= LINES - 1:
+            held.add(cycle)
+    return held
+
+
+def case_held_idle(model):
+    probe = RxdllModel(checkers=model.checkers, buffer_lines=PTR_MOD)
+    probe_partner = held_idle_partner(probe)
+    probe_partner.run(CYCLE_LIMIT)
+    model.held_cycles = held_beats(probe, probe_partner)
+    model.overflow_rule = OVERFLOW_HELD_TLP
+    model.buffer_lines = PTR_MOD
+    model.buffer = [[0] * DWS for _ in range(PTR_MOD)]
+    about = (f"Valid beats of idle DWs held in cycles {min(model.held_cycles)} to {max(model.held_cycles)} "
+             "with the buffer full: OVERFLOW stays clear, as the specification requires")
+    return held_idle_partner(model), {"check": check_held_idle, "held_known": True, "about": about}
+
+
+# Some beat is held, and none that holds a DW of a TLP
+def check_held_idle(model, partner):
+    if not model.held_cycles:
+        raise RuntimeError("held_idle: no beat is held")
+    if model.held_cycles != held_beats(model, partner):
+        raise RuntimeError("held_idle: the held beats moved between the two passes")
+    for tlp in model.tlps:
+        if tlp.held or any(tlp.start_cycle <= cycle <= tlp.end_cycle for cycle in model.held_cycles):
+            raise RuntimeError(f"held_idle: TLP {tlp.seq} has a DW in a held beat")
+
+
 def case_core_reset(model):
     # Each reset follows 300 cycles of traffic and lasts 120 cycles, so that the
     # bench can make ring writes before it and a refused access during it.
@@ -495,6 +558,45 @@ def case_gaps_random(model):
     partner = LinkPartner(model, 12, script=script, ready=random_ready(121, 0.8),
                           gap=random_gaps(122, 0.15), credits=(300, 40), garbage=True)
     return partner, {}
+
+
+# -----------------------------------------------------------------------------
+# Random streams of discarded TLPs
+# -----------------------------------------------------------------------------
+
+# Random streams with failed, nullified and duplicate TLPs and bursts of
+# carried failures, rd_ready high throughout
+DISCARD_FAULTS = {"lcrc": 0.06, "drop": 0.02, "nullify": 0.06}
+
+
+def discard_stream(rng, count):
+    script = [("tlp", 18, None) for _ in range(4)]
+    for _ in range(count):
+        if rng.random() < 0.05:
+            burst = rng.randint(2, 3)
+            script += [("bad", rng.randint(17, 40), rng.randrange(2), "lcrc") for _ in range(burst)]
+        else:
+            script += list(random_stream(rng, 1, mixed_size, DISCARD_FAULTS, 0.04))
+    return script + [("settle",)]
+
+
+def discard_stream_case(seed, count, about=None):
+    def case(model):
+        script = discard_stream(random.Random(seed), count)
+        return LinkPartner(model, seed, script=script), {"about": about} if about else {}
+    return case
+
+
+# Seeds found by running such streams on the bench. Each case holds the
+# following, with rd_ready high.
+LATENCY_LCRC_LINE = ("TLP 24 first line 8 cycles after its last beat: the line ahead of it holds only "
+                     "TLP 23's LCRC DW and a duplicate's start")
+LATENCY_REWIND_FETCH = ("TLPs 16 to 18 first lines 8 cycles after their last beats: a rewind's write "
+                        "takes the head's read, then a line holds only a failed TLP's end and TLP 16's token")
+STALE_REWIND_TARGET = ("TLPs 22 and 23 delivered with DW 0 of the line written before: a failed TLP rewinds to "
+                       "line 152, reopens there and fails again in a beat that keeps nothing")
+LATENCY_TWO_EMPTY_LINES = ("TLP 24 first line 9 cycles after its last beat: two lines ahead of it hold only "
+                           "TLP 23's LCRC DW, a failed TLP's start and end and TLP 24's token")
 
 
 # -----------------------------------------------------------------------------
@@ -690,6 +792,11 @@ CASE_BUILDERS = {
     "gaps_random": case_gaps_random,
     "rewind_staging": case_rewind_staging,
     "reset_pulses": case_reset_pulses,
+    "latency_lcrc_line": discard_stream_case(185, 30, LATENCY_LCRC_LINE),
+    "latency_rewind_fetch": discard_stream_case(10592, 40, LATENCY_REWIND_FETCH),
+    "latency_two_empty_lines": discard_stream_case(2795, 30, LATENCY_TWO_EMPTY_LINES),
+    "stale_rewind_target": discard_stream_case(1936, 30, STALE_REWIND_TARGET),
+    "held_idle": case_held_idle,
 }
 
 
@@ -705,7 +812,8 @@ def build_case(name, checkers=None):
     problems = model.check_complete()
     if "check" in options:
         options["check"](model, partner)
-    mode = "hold" if model.hold_risk else "exact"
+    # A case that knows its held beats keeps exact timing
+    mode = "hold" if model.hold_risk and not options.get("held_known") else "exact"
     if mode == "exact" and problems:
         raise RuntimeError(f"{name}: " + "; ".join(problems))
 
@@ -718,8 +826,10 @@ def build_case(name, checkers=None):
     return model, partner, options, cycles, mode
 
 
-def stim_text(partner, command):
+def stim_text(partner, command, about=None):
     lines = [f"# Generated by model/generate.py ({command}), do not edit"]
+    if about:
+        lines.append(f"# {about}")
     for ctl, start, end, nullify, abort, dws in partner.stim:
         data = 0
         for position, dw in enumerate(dws):
@@ -730,9 +840,11 @@ def stim_text(partner, command):
 
 def expect_text(model, options, cycles, mode, command):
     counts = model.registers()
-    lines = [f"# Generated by model/generate.py ({command}), do not edit",
-             f"# {cycles} stimulus cycles, CHECKERS {model.checkers}, reader bound "
-             f"{model.bound.max_lines} lines and {model.bound.max_headers} headers"]
+    lines = [f"# Generated by model/generate.py ({command}), do not edit"]
+    if "about" in options:
+        lines.append(f"# {options['about']}")
+    lines.append(f"# {cycles} stimulus cycles, CHECKERS {model.checkers}, reader bound "
+                 f"{model.bound.max_lines} lines and {model.bound.max_headers} headers")
     if mode == "hold":
         lines.append("# Lines in use can reach the hold limit, so the outcome depends on the reader")
     else:
@@ -786,7 +898,7 @@ def main():
         if arguments.checkers is not None:
             command += f" --checkers {arguments.checkers}"
         model, partner, options, cycles, mode = build_case(name, arguments.checkers)
-        stim = stim_text(partner, command)
+        stim = stim_text(partner, command, options.get("about"))
         expect = expect_text(model, options, cycles, mode, command)
         (arguments.out / f"{name}.stim").write_text(stim)
         (arguments.out / f"{name}.expect").write_text(expect)

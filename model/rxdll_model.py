@@ -347,16 +347,20 @@ class ReaderBound:
 class RxdllModel:
     # ack_latency stands for the CONTROL field in force for the whole run.
     # header_margin is 0 where the link partner keeps a true header credit
-    # account, which bounds the commit queue by itself.
+    # account, which bounds the commit queue by itself. buffer_lines above
+    # LINES keeps lines that share an SRAM address apart, for a case whose
+    # stalled reader has taken the oldest ones to its port before they are
+    # written over.
     def __init__(self, checkers=None, ack_latency=ACK_LATENCY_RESET,
                  held_cycles=(), reader_delay=READER_DELAY, header_margin=HEADER_MARGIN,
-                 overflow_rule=OVERFLOW_ANY_HELD):
+                 overflow_rule=OVERFLOW_ANY_HELD, buffer_lines=LINES):
         self.checkers = package_checkers() if checkers is None else checkers
         self.ack_latency = ack_latency
         self.held_cycles = set(held_cycles)
         self.overflow_rule = overflow_rule
         self.header_margin = header_margin
-        self.buffer = [[0] * DWS for _ in range(LINES)]
+        self.buffer_lines = buffer_lines
+        self.buffer = [[0] * DWS for _ in range(buffer_lines)]
         self.bound = ReaderBound(reader_delay)
         self.cycle = 0
         self.reset_pins = []
@@ -590,7 +594,7 @@ class RxdllModel:
         self.writes.append((cycle, action, self.wp if line is None else line))
         if line is not None:
             self.wp = (line + 1) % PTR_MOD
-            self.buffer[line % LINES] = list(dws)
+            self.buffer[line % self.buffer_lines] = list(dws)
             self.serial += 1
             self.bound.add_line(Line(self.serial, cycle, [tlp for _, tlp in members], line))
 
@@ -624,7 +628,7 @@ class RxdllModel:
         line = tlp.first_line
         dw = tlp.first_dw
         while True:
-            dws.append(self.buffer[line % LINES][dw])
+            dws.append(self.buffer[line % self.buffer_lines][dw])
             if line == tlp.last_line and dw == tlp.last_dw:
                 return dws
             if len(dws) > 2048:
