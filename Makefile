@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed directed-misses bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings
 
 include tools/tools.mk
@@ -258,6 +258,44 @@ bench-directed:
 	  else echo "$$case: FAIL, log in $(DIRECTED_DIR)/$$case.log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Listed misses of both revisions
+# ----------------------------------------------------------------------------
+
+# Cases that the released RTL fails, run on both revisions. A failure must
+# have its row in signoff/pending, as revision_a:NAME or revision_b:NAME, and
+# the target fails only where a result and the list disagree. A run without
+# a verdict or without a failed check disagrees with both. credit_wrap runs
+# on revision B alone: its link partner spends credits that revision B's idle
+# timer returns, while revision A may hold back up to three headers.
+MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target held_idle
+MISS_DIR   := $(BUILD)/bench/misses
+PENDING    ?= signoff/pending
+
+$(MISS_DIR)/base/Vrxdll_tb: $(ECO_SRC)/patched
+	@mkdir -p $(MISS_DIR)
+	$(ECO_VERILATE) -Mdir $(MISS_DIR)/base -f tb/rxdll_tb.f > $(MISS_DIR)/base.log 2>&1 || \
+	  { tail -20 $(MISS_DIR)/base.log; exit 1; }
+
+# $(call miss_run,REVISION,NAME,BENCH,DIRECTORY,PLUSARGS)
+miss_run = log=$(MISS_DIR)/$1_$2.log; \
+  (cd $4 && $(abspath $3) +test=$2 $5 +period_ns=0.88888) > $$log 2>&1; \
+  if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|CHECK FAILED|%Error' $$log; then result=pass; \
+  elif grep -q '^BENCH FAIL' $$log && grep -q '^CHECK FAILED' $$log; then result=FAIL; \
+  else result="no verdict"; fi; \
+  if grep -q '^$1:$2 ' $(PENDING); then listed=FAIL; else listed=pass; fi; \
+  if [ "$$result" = $$listed ]; then echo "$1 $2: $$result, as listed"; \
+  else echo "$1 $2: $$result, but $(PENDING) says $$listed (log in $$log)"; differ=1; fi; \
+  grep -m 3 '^CHECK FAILED' $$log | sed 's/^/    /'; \
+  grep -E '^(ACCOUNT|CREDITS) ' $$log | sed 's/^/    /'
+
+directed-misses: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb
+	@differ=0; \
+	$(foreach case,$(MISS_CASES),$(call miss_run,revision_a,$(case),$(MISS_DIR)/base/Vrxdll_tb,.,);) \
+	echo "revision_a credit_wrap: not run, the case needs revision B's idle timer"; \
+	$(foreach case,$(MISS_CASES) credit_wrap,$(call miss_run,revision_b,$(case),$(ECO_BENCH)/eco/Vrxdll_tb,$(ECO_SRC),);) \
+	test $$differ -eq 0
 
 # The bank unit test alone on one bank, with the tests and seeds of its
 # sign-off runs
