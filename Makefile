@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed directed-misses bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed directed-misses trace-reader bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings
 
 include tools/tools.mk
@@ -296,6 +296,20 @@ directed-misses: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb
 	echo "revision_a credit_wrap: not run, the case needs revision B's idle timer"; \
 	$(foreach case,$(MISS_CASES) credit_wrap,$(call miss_run,revision_b,$(case),$(ECO_BENCH)/eco/Vrxdll_tb,$(ECO_SRC),);) \
 	test $$differ -eq 0
+
+# Cycle trace of the reader on a case of revision A, with what each line
+# written in the window holds: make trace-reader CASE=NAME FROM=CYCLE TO=CYCLE
+TRACE_DIR := $(BUILD)/bench/trace
+
+$(TRACE_DIR)/obj/Vreader_trace: $(ECO_SRC)/patched tests/trace/reader_trace.sv
+	@mkdir -p $(TRACE_DIR)
+	$(ECO_VERILATE:rxdll_tb=reader_trace) -Mdir $(TRACE_DIR)/obj -f tb/rxdll_tb.f tests/trace/reader_trace.sv \
+	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+
+trace-reader: $(TRACE_DIR)/obj/Vreader_trace
+	python3 tests/trace/line_contents.py $(CASE) $(FROM) $(TO)
+	$(TRACE_DIR)/obj/Vreader_trace +test=$(CASE) +period_ns=0.88888 +trace_from=$(FROM) +trace_to=$(TO) | \
+	  grep -E '^(TRACE|CHECK FAILED)'
 
 # The bank unit test alone on one bank, with the tests and seeds of its
 # sign-off runs
