@@ -832,19 +832,28 @@ VDD (run T24). The grid above gives 1.95% on VDD and 2.05% on VSS (run T25). Eac
 15. Known limits
 ================
 
-The following limits were found by probes, protocol models or reasoning, and are not covered by a
-committed test.
+The following limits were found by probes, protocol models or reasoning. The first four fail
+committed cases, which ``make directed-misses`` runs on both revisions, and ``signoff/pending``
+lists them. The others are not covered by a committed test.
 
 * A line that holds nothing to present (only a TLP's STP token, or only an earlier TLP's LCRC DW)
-  still takes one reader cycle to retire. When the reader is already one line behind, the next TLP's
-  first line then reaches the port 8 cycles after its last beat. A probe with ``rd_ready`` high
-  found two such TLPs in some thousand. Each such line adds a cycle: a random stream with failed
-  TLPs, outside the committed runs, retired two of them in a row, and three TLPs in a row then
-  reached the port 9 cycles after their last beats (run record "Release bench").
+  still takes one reader cycle to retire. When the reader has no slack, the next TLP's first line
+  then reaches the port 8 cycles after its last beat, and 9 after two such lines in a row. Of 3,999
+  random streams of 30 TLPs with failed, nullified and duplicate TLPs, 38 missed the bound, 37 of
+  them by one cycle. The cases ``latency_lcrc_line``, ``latency_rewind_fetch`` and
+  ``latency_two_empty_lines`` hold such streams. A reader that retires, in one cycle, the line it
+  finishes and up to two lines with nothing to present behind it meets the bound in all three (run
+  record "Latency and credit cases").
+* After a rewind that writes nothing (section 6.2), the old copy of the target line can stay staged
+  and is presented in place of the line written there next. Two of the 3,999 streams delivered a TLP
+  with a wrong DW this way, and the case ``stale_rewind_target`` holds one of them.
+* A held beat that holds no DW of any TLP still sets OVERFLOW. The case ``held_idle`` holds one.
+* In revision B a return that falls due with 64 or 65 headers carries 0 or 1, because the sum of the
+  waiting and the newly freed headers has 6 bits. At a threshold of 15, memory reads three to a line
+  reach it, and the lost header credits never return. The case ``credit_wrap`` shows it.
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.
-* A held beat that holds no DW of any TLP still sets OVERFLOW. No committed run reaches that case.
 * One of the bank's 30 sign-off mutants survives the design's own bench, which catches 29 (96.7%,
   run V6 of the run record "Release bench"). It counts an STP token at DW 7 of the bank's marker
   view as a further segment begin, which changes the bank's own DWs only when DW 8 of the view also

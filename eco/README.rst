@@ -26,8 +26,8 @@ root. The following table gives what each patch changes.
      - ``rxdll_model``: each freed credit is returned as late as the threshold and the timer allow,
        which is never sooner than the design. ``generate``: the threshold of a case, its CONTROL
        writes, and the cases ``threshold_least``, ``threshold_greatest``, ``idle_timer``,
-       ``field_write``, ``workload_threshold_2`` and ``workload_threshold_4``. ``test_model``: the
-       return tests of revision B.
+       ``field_write``, ``workload_threshold_2``, ``workload_threshold_4`` and ``credit_wrap``.
+       ``test_model``: the return tests of revision B.
    * - ``bench.patch``
      - ``rxdll_tb``: CONTROL of revision B, CONTROL writes before and during the traffic, the return
        bounds at the threshold and the idle timer, the spacing of returns below the threshold's

@@ -310,4 +310,6 @@ marks a figure that the stage does not produce.
      - Release 1.0
 
 Revision B's function checks, directed runs and return figures are given in the run record
-"Credit return ECO" of its RTL, and its layout in the record of run E1.
+"Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
+revisions' sign-off runs and the cases that the released RTL fails are given in the run record
+"Latency and credit cases".
