@@ -44,7 +44,7 @@ The following table gives the bench figures of both revisions.
      - 1.00 (1.01 before the segment)
      - 1.00
    * - Simulation time of the twelve runs
-     - 7.0 s
+     - 7.2 s
      - 2.5 s
 
 Both runs end with these goal items::
@@ -343,9 +343,11 @@ neither a listed miss nor a pass.
 8. Checks
 =========
 
-``make test-model`` (64 tests), ``make eco-test-model`` (65), ``make eco-directed`` (six runs),
+``make test-model`` (64 tests), ``make eco-test-model`` (65), ``make bench-directed`` (both
+runs), ``make eco-directed`` (six runs),
 ``make eco-figures`` (the same four figures as before, 1.000 and 249.6 returns per 1,000 cycles on
 revision A) and ``make eco-faults`` (all six faults caught) pass on the final revision. Every
-released case regenerates to the same files. The patches of revision B changed only in their
+released case regenerates to the same files, and revision B's generator makes every case, with the
+same ``presentation`` stimulus as revision A's. The patches of revision B changed only in their
 context and hunk positions, and the model patch gained the ``credit_wrap`` case. The full sign-off of either revision, its gate-level simulation, coverage and mutants were
-not run, and ``make bench-directed`` and the rest of ``make ci`` were not run either.
+not run, and neither was the rest of ``make ci``.
