@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed directed-misses trace-reader bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings
 
 include tools/tools.mk
@@ -259,6 +259,58 @@ bench-directed:
 	done; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Listed misses of both revisions
+# ----------------------------------------------------------------------------
+
+# Cases that the released RTL fails, run on both revisions. A failure must
+# have its row in signoff/pending, as revision_a:NAME or revision_b:NAME, and
+# the target fails only where a result and the list disagree. A run without
+# a verdict or without a failed check disagrees with both. credit_wrap runs
+# on revision B alone: its link partner spends credits that revision B's idle
+# timer returns, while revision A may hold back up to three headers.
+MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target held_idle
+MISS_DIR   := $(BUILD)/bench/misses
+PENDING    ?= signoff/pending
+
+$(MISS_DIR)/base/Vrxdll_tb: $(ECO_SRC)/patched
+	@mkdir -p $(MISS_DIR)
+	$(ECO_VERILATE) -Mdir $(MISS_DIR)/base -f tb/rxdll_tb.f > $(MISS_DIR)/base.log 2>&1 || \
+	  { tail -20 $(MISS_DIR)/base.log; exit 1; }
+
+# $(call miss_run,REVISION,NAME,BENCH,DIRECTORY,PLUSARGS)
+miss_run = log=$(MISS_DIR)/$1_$2.log; \
+  (cd $4 && $(abspath $3) +test=$2 $5 +period_ns=0.88888) > $$log 2>&1; \
+  if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|CHECK FAILED|%Error' $$log; then result=pass; \
+  elif grep -q '^BENCH FAIL' $$log && grep -q '^CHECK FAILED' $$log; then result=FAIL; \
+  else result="no verdict"; fi; \
+  if grep -q '^$1:$2 ' $(PENDING); then listed=FAIL; else listed=pass; fi; \
+  if [ "$$result" = $$listed ]; then echo "$1 $2: $$result, as listed"; \
+  else echo "$1 $2: $$result, but $(PENDING) says $$listed (log in $$log)"; differ=1; fi; \
+  grep -m 3 '^CHECK FAILED' $$log | sed 's/^/    /'; \
+  grep -E '^(ACCOUNT|CREDITS) ' $$log | sed 's/^/    /'
+
+directed-misses: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb
+	@differ=0; \
+	$(foreach case,$(MISS_CASES),$(call miss_run,revision_a,$(case),$(MISS_DIR)/base/Vrxdll_tb,.,);) \
+	echo "revision_a credit_wrap: not run, the case needs revision B's idle timer"; \
+	$(foreach case,$(MISS_CASES) credit_wrap,$(call miss_run,revision_b,$(case),$(ECO_BENCH)/eco/Vrxdll_tb,$(ECO_SRC),);) \
+	test $$differ -eq 0
+
+# Cycle trace of the reader on a case of revision A, with what each line
+# written in the window holds: make trace-reader CASE=NAME FROM=CYCLE TO=CYCLE
+TRACE_DIR := $(BUILD)/bench/trace
+
+$(TRACE_DIR)/obj/Vreader_trace: $(ECO_SRC)/patched tests/trace/reader_trace.sv
+	@mkdir -p $(TRACE_DIR)
+	$(ECO_VERILATE:rxdll_tb=reader_trace) -Mdir $(TRACE_DIR)/obj -f tb/rxdll_tb.f tests/trace/reader_trace.sv \
+	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+
+trace-reader: $(TRACE_DIR)/obj/Vreader_trace
+	python3 tests/trace/line_contents.py $(CASE) $(FROM) $(TO)
+	$(TRACE_DIR)/obj/Vreader_trace +test=$(CASE) +period_ns=0.88888 +trace_from=$(FROM) +trace_to=$(TO) | \
+	  grep -E '^(TRACE|CHECK FAILED)'
+
 # The bank unit test alone on one bank, with the tests and seeds of its
 # sign-off runs
 BANK_TESTS      := random:1 dense:2 reset:3
@@ -310,21 +362,24 @@ ci:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Both levels and both revisions from the sources to GDS, the sign-off runs
+# Both levels and every revision from the sources to GDS, the sign-off runs
 # and the project's own checks on the final netlists. The bank's sign-off runs
-# beside the layouts of the top, and the two revisions' sign-offs beside each
-# other, each with half the cores. A step that fails does not stop the later
+# beside the layouts of the top, and the three revisions' sign-offs beside
+# each other, each with half the sign-off jobs. A step that fails does not stop the later
 # ones that do not need it, and the last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
-                 check-targets eco-check-targets scan-shift-bank scan-shift-top eco-scan-shift eco-equiv four-state
+                 check-targets eco-check-targets rev-c-check-targets scan-shift-bank scan-shift-top eco-scan-shift \
+                 rev-c-scan-shift eco-equiv rev-c-equiv four-state rev-c-four-state
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-# The routed base comes first, since the ECO is a stage on it.
+# The routed base comes first, since revision B is a stage on it, and
+# revision B before revision C, which is a stage on revision B.
 layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
+	$(MAKE) --no-print-directory rev-c-gds rev-c-picture
 
 # Each pair runs its sign-off commands side by side, and only one make builds,
 # so that no two makes run the same stage.
@@ -336,18 +391,23 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
-top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_TOP_FINAL).gds
 	@signoff run signoff/rxdll_eco.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco \
 	  > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/rxdll_rev_c.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_rev_c \
+	  > $(BUILD)/signoff-rev-c.log 2>&1 & rev_c=$$!; \
 	signoff run signoff/rxdll.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll; top=$$?; \
 	wait $$eco; status=$$?; cat $(BUILD)/signoff-eco.log; \
-	test $$top -eq 0 -a $$status -eq 0
+	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/signoff-rev-c.log; \
+	test $$top -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
 
 flat-timings:
 	@$(MAKE) --no-print-directory eco-flat-timing > $(BUILD)/flat-timing-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory rev-c-flat-timing > $(BUILD)/flat-timing-rev-c.log 2>&1 & rev_c=$$!; \
 	$(MAKE) --no-print-directory flat-timing; base=$$?; \
 	wait $$eco; status=$$?; cat $(BUILD)/flat-timing-eco.log; \
-	test $$base -eq 0 -a $$status -eq 0
+	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/flat-timing-rev-c.log; \
+	test $$base -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
 
 signoff:
 	@passed=0; failed=0; \
