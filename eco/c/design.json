@@ -66,16 +66,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/rev_c/src/tests/cases",
-      "+test=lcrc_errors +cases=build/rev_c/src/tests/cases",
+      "+test=lcrc_errors +bank_unit=random +cases=build/rev_c/src/tests/cases",
       "+test=sequence +test_mode +cases=build/rev_c/src/tests/cases",
       "+test=checker_overflow +cases=build/rev_c/src/tests/cases",
       "+test=backpressure +cases=build/rev_c/src/tests/cases",
       "+test=backlog +cases=build/rev_c/src/tests/cases",
       "+test=presentation +cases=build/rev_c/src/tests/cases",
       "+test=buffer_full +cases=build/rev_c/src/tests/cases",
-      "+test=core_reset +cases=build/rev_c/src/tests/cases",
+      "+test=core_reset +bank_unit=reset +bank_seed=3 +cases=build/rev_c/src/tests/cases",
       "+test=ring_reset +cases=build/rev_c/src/tests/cases",
-      "+test=registers +cases=build/rev_c/src/tests/cases",
+      "+test=registers +bank_unit=dense +bank_seed=2 +cases=build/rev_c/src/tests/cases",
       "+test=gaps_random +cases=build/rev_c/src/tests/cases"
     ]
   },

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: rev-c-source rev-c-lint rev-c-test-model rev-c-function rev-c-directed rev-c-faults rev-c-figures \
-        rev-c-four-state
+        rev-c-four-state rev-c-model rev-c-model-mutants
 
 REV_C_BUILD   := $(BUILD)/rev_c
 REV_C_SRC     := $(REV_C_BUILD)/src
@@ -65,7 +65,11 @@ rev_c_run = (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1
   if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error' $$log; then echo "$1: pass"; \
   else echo "$1: FAIL, log in $$log"; failed=1; fi
 
-REV_C_DIRECTED ?=
+# The cases of revision C's changes on their own, as they run inside four of
+# the sign-off runs, and the directed runs of revision B
+REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target \
+                  held_idle credit_wrap rewind_empty_line rewind_staging threshold_least threshold_greatest \
+                  idle_timer field_write core_reset ring_reset
 
 rev-c-directed: $(REV_C_BENCH)/obj/Vrxdll_tb
 	@failed=0; \
@@ -87,3 +91,105 @@ rev-c-four-state: $(REV_C_SRC)/patched
 	status=$$?; grep 'four_state' $(REV_C_FOUR_STATE_DIR)/run.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(REV_C_FOUR_STATE_DIR)/run.log; exit 1; fi
 	@$(call require_pass,four_state: PASS,$(REV_C_FOUR_STATE_DIR)/run.log)
+
+# ----------------------------------------------------------------------------
+# Faults that the bench of revision C must catch
+# ----------------------------------------------------------------------------
+
+# Each patch in eco/c/faults plants a bug in revision C's RTL. The sign-off
+# runs come first, then the cases of revision C's changes on their own. A
+# case judges the faults only when it passes on revision C itself. A run must
+# count failed checks on the fault; a crash or a build failure is no catch.
+REV_C_FAULTS      := $(sort $(wildcard eco/c/faults/*.patch))
+REV_C_FAULT_CASES := workload lcrc_errors sequence checker_overflow backpressure backlog presentation \
+                     buffer_full core_reset ring_reset registers gaps_random latency_lcrc_line \
+                     latency_rewind_fetch latency_two_empty_lines stale_rewind_target held_idle credit_wrap \
+                     rewind_empty_line idle_timer threshold_least threshold_greatest field_write
+
+rev-c-faults: $(REV_C_BENCH)/obj/Vrxdll_tb
+	@test -n "$(REV_C_FAULTS)" || { echo "rev-c-faults: no fault in eco/c/faults"; exit 1; }
+	@mkdir -p $(REV_C_BUILD)/fault/clean; \
+	judges=""; unjudged=0; \
+	for case in $(REV_C_FAULT_CASES); do \
+	  log=$(REV_C_BUILD)/fault/clean/$$case.log; \
+	  (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$$case +period_ns=0.88888) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error' $$log; then judges="$$judges $$case"; \
+	  else echo "$$case: fails on revision C itself, so it judges no fault, log in $$log"; unjudged=1; fi; \
+	done; \
+	missed=0; \
+	for fault in $(REV_C_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(REV_C_BUILD)/fault/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(REV_C_SRC)/rtl $(REV_C_SRC)/tb $$dir/; \
+	  patch -p1 -s -d $$dir < $$fault || exit 1; \
+	  (cd $$dir && $(ECO_VERILATE) -Mdir obj -f tb/rxdll_tb.f > build.log 2>&1) || { tail -20 $$dir/build.log; exit 1; }; \
+	  caught=""; \
+	  for case in $$judges; do \
+	    (cd $(REV_C_SRC) && $(abspath $(REV_C_BUILD))/fault/$$name/obj/Vrxdll_tb +test=$$case +period_ns=0.88888) \
+	      > $$dir/$$case.log 2>&1; \
+	    if grep -q -E '^[0-9]+ checks failed' $$dir/$$case.log; then caught=$$case; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught: $$(grep -m1 'CHECK FAILED' $$dir/$$caught.log | cut -d: -f2-)"; \
+	  else echo "$$name: NOT caught"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0 -a $$unjudged -eq 0
+
+# ----------------------------------------------------------------------------
+# Figures of revision C
+# ----------------------------------------------------------------------------
+
+# The sustained workload at three thresholds, and the 32-byte segment of
+# presentation, with the commit latency of each run
+REV_C_FIGURES      := workload workload_threshold_2 workload_threshold_4 presentation
+REV_C_FIGURE_LINES := beats_per_cycle|credit_returns_per_1000_cycles|beats_per_cycle_32|commit_latency
+
+rev-c-figures: $(REV_C_BENCH)/obj/Vrxdll_tb
+	@failed=0; \
+	$(foreach case,$(REV_C_FIGURES),$(call rev_c_run,$(case),);) \
+	for case in $(REV_C_FIGURES); do \
+	  figures=$$(grep -h -E '^FIGURE ($(REV_C_FIGURE_LINES)) ' $(REV_C_BENCH)/$$case.log | cut -d' ' -f2- | tr '\n' ' '); \
+	  if [ -z "$$figures" ]; then echo "$$case: no figure in $(REV_C_BENCH)/$$case.log"; failed=1; fi; \
+	  echo "$$case: $$figures"; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Pipeline protocol model of revision C
+# ----------------------------------------------------------------------------
+
+# The patched copy's pipeline model holds revision C's reader. The link
+# model is the base's, which make model runs.
+REV_C_MODEL_DIR     := $(BUILD)/model/murphi/rev_c
+REV_C_MODEL_LIMIT   := 1800
+REV_C_RUMUR_FLAGS   := --threads 4 --pack-state off --deadlock-detection stuck
+REV_C_MODEL_MUTANTS := $(PIPELINE_MUTANTS) 7:write.pointer.within.the.buffer 8:skip.mark.outside.the.written.lines
+
+# $(call rev_c_model_run,NAME,SOURCE,LOG): generate, compile and run one verifier
+rev_c_model_run = \
+  rumur $(REV_C_RUMUR_FLAGS) $2 -o $(REV_C_MODEL_DIR)/$1.c > $(REV_C_MODEL_DIR)/$1.gen.log 2>&1 && \
+  cc -O2 -mcx16 -o $(REV_C_MODEL_DIR)/$1 $(REV_C_MODEL_DIR)/$1.c -lpthread && \
+  { timeout $(REV_C_MODEL_LIMIT) $(REV_C_MODEL_DIR)/$1 > $3 2>&1; status=$$?; }
+
+rev-c-model: $(REV_C_SRC)/patched
+	@mkdir -p $(REV_C_MODEL_DIR)
+	@$(call rev_c_model_run,pipeline,$(REV_C_SRC)/model/murphi/pipeline.m,$(REV_C_MODEL_DIR)/pipeline.log) || exit 1; \
+	grep -E 'states, .* rules fired' $(REV_C_MODEL_DIR)/pipeline.log; \
+	if [ $$status -eq 124 ]; then echo "pipeline: time-out after $(REV_C_MODEL_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(REV_C_MODEL_DIR)/pipeline.log; then \
+	  grep -v Undefined $(REV_C_MODEL_DIR)/pipeline.log | grep -E -A2 'failed|violated|undefined value|deadlock'; \
+	  echo "pipeline: FAIL, trace in $(REV_C_MODEL_DIR)/pipeline.log"; exit 1; fi; \
+	echo "pipeline: pass"
+
+# Each wrong rule must fail with the property named beside it
+rev-c-model-mutants: $(REV_C_SRC)/patched
+	@mkdir -p $(REV_C_MODEL_DIR)
+	@missed=0; \
+	for entry in $(foreach mutant,$(REV_C_MODEL_MUTANTS),'$(mutant)'); do \
+	  number=$${entry%%:*}; pattern=$${entry#*:}; name=pipeline_$$number; \
+	  sed -e "s/^\(  MUTANT *: *\)0;/\1$$number;/" $(REV_C_SRC)/model/murphi/pipeline.m > $(REV_C_MODEL_DIR)/$$name.m; \
+	  $(call rev_c_model_run,$$name,$(REV_C_MODEL_DIR)/$$name.m,$(REV_C_MODEL_DIR)/$$name.log) || exit 1; \
+	  if [ $$status -eq 124 ]; then echo "pipeline mutant $$number: time-out"; missed=1; \
+	  elif [ $$status -eq 0 ] || ! grep -E -q "$$pattern" $(REV_C_MODEL_DIR)/$$name.log; then \
+	    echo "pipeline mutant $$number: not caught by '$$pattern'"; missed=1; \
+	  else echo "pipeline mutant $$number: caught ($$pattern), $$(grep -E -o '[0-9]+ states' $(REV_C_MODEL_DIR)/$$name.log | tail -1)"; fi; \
+	done; \
+	test $$missed -eq 0

@@ -1,0 +1,11 @@
+--- a/rtl/rxdll_read_control.sv
++++ b/rtl/rxdll_read_control.sv
+@@ -231,7 +231,7 @@
+   assign open_at_two   = open_valid & (open_first_line == head_after_two);
+   assign empty_one     = after_written & ~pending_head & ~open_at_after & ~|covers_one
+                        & ~(window_valid[WINDOW-1] & last_at_head[WINDOW-1]);
+-  assign empty_two     = after_written & ~wp_at[2] & ~pending_head & ~open_at_after & ~open_at_two & ~|covers_two
++  assign empty_two     = after_written & ~pending_head & ~open_at_after & ~open_at_two & ~|covers_two
+                        & ~(window_valid[WINDOW-1] & (last_at_head[WINDOW-1] | last_at_after[WINDOW-1]));
+ 
+   assign retire       = head_written & ~pending_head & (confirm | ~committed_head);
