@@ -224,6 +224,222 @@ diff -ruN a/model/link_partner.py b/model/link_partner.py
          if kind == "wait_until":
              if cycle >= item[1]:
                  self.script.popleft()
+diff -ruN a/model/murphi/README.rst b/model/murphi/README.rst
+--- a/model/murphi/README.rst
++++ b/model/murphi/README.rst
+@@ -318,3 +318,89 @@
+    rest of the beat with idle DWs. Without this, the model's link partner
+    could not end a TLP while the reader waited for the same header, which
+    no real link partner does.
++
++7. Revision C
++=============
++
++In revision C's patched copy ``pipeline.m`` holds revision C's reader and
++four buffer lines. ``make rev-c-model`` runs it, and ``make
++rev-c-model-mutants`` runs its wrong rules. The link model is the same in
++both revisions.
++
++7.1 Reader
++----------
++
++The head line retires by its own rule, and up to two lines after it retire
++at the same edge when each is written, final and holds nothing to present. A
++line is final once the open TLP's token lies beyond it, because a rewind
++targets the line of the failed TLP's token or the line after it. It holds
++nothing to present when no committed TLP has a presented DW in it. The reader
++decides this at every edge from the registered state, as the RTL does, so it
++keeps no mark that a rewind would have to clear. The properties are those of
++section 1.2, now with up to three lines retired at one edge.
++
++7.2 Size and reach
++------------------
++
++Three retires at one edge need the head and two lines with nothing to present
++behind it written while the next beat is not held, which three lines cannot
++hold. The buffer is therefore four lines, in a pointer space of eight. The
++other sizes are those of section 2.
++
++Runs of copies of the model with one added assertion showed the following
++reached: two retires at one edge with three lines, three retires with four
++lines, and a rewind onto a line that holds only the failed TLP's STP token.
++
++The model leaves out the commit queue window of the RTL, which judges a line
++from the first four entries and counts it as used when all four end before
++it. The model's commit queue holds four entries, so its window is the whole
++queue. It also leaves out a line that holds an earlier TLP's LCRC DW at DW 0
++and a token at DW 15, which its lines of four DWs and TLPs of three and six
++DWs cannot form, and the SRAM read in flight at a rewind that writes nothing,
++because a fetch and its staging store are one edge.
++
++7.3 Results and wrong rules
++---------------------------
++
++The run below was made with rumur 2025.02.02 and four threads by ``make
++rev-c-model``, whose limit is 1,800 s.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 22 18 18 42
++
++   * - Run
++     - States
++     - Time
++     - Result
++   * - pipeline, four lines
++     - 4,891,694
++     - 310 s
++     - No error found
++
++``make rev-c-model-mutants`` runs wrong rules 1 to 6 of section 5 on the
++four-line model and the three below. Each was caught by the property named
++beside it.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 10 45 45
++
++   * - Variant
++     - Wrong rule
++     - Result
++   * - pipeline 1 to 6
++     - As in section 5
++     - As in section 5; 2,571, 5,089, 36, 168, 10,173 and 209,590 states
++   * - pipeline 7
++     - A line that holds only the open TLP's STP token is taken as final
++     - Write pointer within the buffer, 2,938 states: the line retires and the
++       TLP's rewind then targets a released line
++   * - pipeline 8
++     - A line is taken as holding nothing to present when its DW 0 holds
++       nothing to present
++     - Buffer drains, 147 states: a committed TLP's DWs retire unpresented
++       and its entry never leaves the commit queue
++   * - pipeline 9
++     - The line at the write pointer is retired with the head
++     - Write pointer within the buffer, 170 states
+diff -ruN a/model/murphi/pipeline.m b/model/murphi/pipeline.m
+--- a/model/murphi/pipeline.m
++++ b/model/murphi/pipeline.m
+@@ -9,8 +9,8 @@
+ 
+ const
+   DWS           : 4;
+-  LINES         : 3;
+-  PTR_SPACE     : 6;
++  LINES         : 4;
++  PTR_SPACE     : 8;
+   CHECKERS      : 2;
+   STAGE_SLOTS   : 2;
+   COMMIT_DEPTH  : 4;
+@@ -21,10 +21,14 @@
+   PLACES        : 3;
+   IDS           : 4;
+   QUIET_LIMIT   : 2;
++  RETIRES       : 3;
+ 
+   -- 0 design rules, 1 rewind by the earliest failed TLP (DR-8 before its fix),
+   -- 2 one-line skid, 3 retire lines with pending DWs, 4 retire only presented
+-  -- lines, 5 hold judged one line late, 6 a rewind in a held beat writes it
++  -- lines, 5 hold judged one line late, 6 a rewind in a held beat writes it,
++  -- 7 a line that holds only the open TLP's STP token is skipped, 8 a line is
++  -- skipped when its DW 0 has nothing to present, 9 the line at the write
++  -- pointer is skipped
+   MUTANT        : 0;
+ 
+ type
+@@ -340,6 +344,19 @@
+          & distance((open_first.line + span) % PTR_SPACE, line) < LINES + 2;
+ end;
+ 
++-- A line after the head retires with the line before it when it is final,
++-- that is when the open TLP's token lies beyond it, since a rewind never
++-- targets a line before that token, and when no committed TLP has a
++-- presented DW in it
++function skipped(line : ptr_t) : boolean;
++begin
++  if MUTANT = 8 then
++    return !committed(line, 0) & pending_from(line) = DWS;
++  end;
++  return !unpresented(line, 0, DWS)
++         & (pending_from(line) = DWS | (MUTANT = 7 & pending_from(line) = DWS - 1));
++end;
++
+ function drained() : boolean;
+ begin
+   return rel = wp & commit_count = 0 & port_count = 0 & !flight_valid
+@@ -506,6 +523,9 @@
+   old_wp       : ptr_t;
+   old_rel      : ptr_t;
+   moved        : boolean;
++  line         : ptr_t;
++  retired      : 0..RETIRES;
++  written      : 0..LINES;
+ begin
+   old_wp := wp;
+   old_rel := rel;
+@@ -729,7 +749,9 @@
+     port_count := port_count + 1;
+   end;
+ 
+-  -- Reader: retire the head line
++  -- Reader: retire the head line, and with it up to RETIRES - 1 lines after
++  -- it that are final and hold nothing to present
++  retired := 0;
+   if rel != wp then
+     upto := pending_from(rel);
+     if MUTANT = 3 then
+@@ -737,20 +759,41 @@
+     end;
+     if upto = DWS & !unpresented(rel, head_done, DWS)
+        & (MUTANT != 4 | head_done = DWS) then
+-      -- A released line holds no value for the model, so reading one before it
+-      -- is written again stops the check.
+-      undefine buffer[rel % LINES];
+-      if distance(fetch, rel) > 0 then
+-        undefine stage[rel % STAGE_SLOTS];
++      retired := 1;
++    end;
++  end;
++  written := distance(wp, rel);
++  if MUTANT = 9 & written < LINES then
++    written := written + 1;
++  end;
++  for k : 1..RETIRES-1 do
++    line := (rel + k) % PTR_SPACE;
++    if retired = k & k < written then
++      if skipped(line) then
++        retired := k + 1;
+       end;
+-      rel := next_ptr(rel);
+-      moved := true;
+-      head_done := 0;
+-      if distance(fetch, old_rel) = 0 then
+-        fetch := rel;
++    end;
++  end;
++
++  -- A released line holds no value for the model, so reading one before it
++  -- is written again stops the check.
++  for k : 0..RETIRES-1 do
++    if k < retired then
++      line := (rel + k) % PTR_SPACE;
++      undefine buffer[line % LINES];
++      if distance(fetch, rel) > k then
++        undefine stage[line % STAGE_SLOTS];
+       end;
+     end;
+   end;
++  if retired > 0 then
++    rel := (rel + retired) % PTR_SPACE;
++    moved := true;
++    head_done := 0;
++    if distance(fetch, old_rel) < retired then
++      fetch := rel;
++    end;
++  end;
+ 
+   -- Reader: issue the head line
+   issue := false;
 diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
 --- a/model/rxdll_model.py
 +++ b/model/rxdll_model.py

@@ -161,7 +161,8 @@ rev-c-figures: $(REV_C_BENCH)/obj/Vrxdll_tb
 REV_C_MODEL_DIR     := $(BUILD)/model/murphi/rev_c
 REV_C_MODEL_LIMIT   := 1800
 REV_C_RUMUR_FLAGS   := --threads 4 --pack-state off --deadlock-detection stuck
-REV_C_MODEL_MUTANTS := $(PIPELINE_MUTANTS) 7:write.pointer.within.the.buffer 8:skip.mark.outside.the.written.lines
+REV_C_MODEL_MUTANTS := $(PIPELINE_MUTANTS) 7:write.pointer.within.the.buffer 8:buffer.drains \
+                       9:write.pointer.within.the.buffer
 
 # $(call rev_c_model_run,NAME,SOURCE,LOG): generate, compile and run one verifier
 rev_c_model_run = \
