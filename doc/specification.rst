@@ -228,7 +228,8 @@ earlier TLP that was kept. The write stage takes one of the following actions fo
 A beat that keeps nothing holds only DWs outside TLPs and DWs of discarded TLPs: failed, nullified,
 cut off, duplicates and checker overflows. Storing it would cost a line and a retire slot of the
 reader, so that a stalled reader and a stream of such beats could fill the buffer, and a reader that
-had fallen behind could not catch up. A held beat of this kind still sets OVERFLOW.
+had fallen behind could not catch up. In revisions A and B a held beat of this kind still sets
+OVERFLOW. In revision C it sets OVERFLOW only when it holds a DW of a TLP (section 6.3).
 
 A failed TLP that started in a beat that keeps something does not rewind. Its DWs stay in the line
 and are never presented. A held beat is never written. When T0 fails in a held beat, the write pointer goes back to the
@@ -236,6 +237,11 @@ rewind target and nothing is written, and a TLP that opens in a held beat record
 after that action as its first line and is discarded at its end. Writing the held beat at the
 rewind target could overwrite a line that the reader still needs when that target is a line that
 was itself never written, which the pipeline's protocol model found.
+
+The rewind target can be a line that holds nothing but T0's STP token at DW 15, with DWs outside
+TLPs or of discarded TLPs before it. Such a line has nothing to present whatever T0's verdict. The
+reader of revision C still keeps it until T0 is judged, because the rewind may write the beat over
+it (section 7.2).
 
 The open-TLP record holds the first DW address of the TLP that continues past the last written beat
 and the line of its LCRC DW as predicted from its STP length: the first line plus (first DW + length
@@ -253,6 +259,12 @@ A beat is held when the line after the write pointer would reach the release poi
 one beat ahead of the write, which keeps it exact while the beat ahead writes one more line. A held
 beat is not written. Every TLP with a DW in it is discarded at its end, and the OVERFLOW status bit
 is set. With the credits of section 8 a link partner never causes a hold.
+
+In revision C OVERFLOW is set only when the held beat holds a DW of a TLP, discarded or not. A held
+beat of DWs outside TLPs loses nothing and leaves OVERFLOW clear. HOLD_DROPS counts as in the other
+revisions. The release pointer of revision C can move on by up to three lines in a cycle
+(section 7.2). A move between the decision and the write only adds room, so the decision stays
+safe.
 
 6.4 Commit queue
 ----------------
@@ -287,6 +299,10 @@ window and no older line of the same SRAM is wanted.
 A rewind makes every fetched or staged line at or after its target stale. Fetching restarts at the
 target. A rewind never reaches below the release pointer.
 
+In revision C the release pointer can move on by up to three lines in a cycle (section 7.2). The
+staging window, the slots that are freed and the fetch addresses follow it by the number of lines
+retired in the cycle.
+
 The fetch order bounds the pace at which a reader that has fallen behind catches up. Writes that
 advance alternate between the SRAMs, so each SRAM is free at least every other cycle, and fetching
 the oldest wanted line of each parity first stages the lines in write order at one line per cycle.
@@ -319,9 +335,23 @@ when the pending TLP commits. A second presentation shows only the DWs that the 
 edge before) are chosen one cycle ahead, and the rules are judged in the cycle of the mask, from the
 same commit queue window and open-TLP record. A line is retired when it holds no pending DW and all its committed
 DWs have been presented. A line with only discarded or unframed DWs is retired without a
-presentation. At most one line is retired per cycle. Masks come from the commit queue and the
-open-TLP record as registered by the edge before the port register's, so a TLP that shares a line
-and ends in the next valid beat is committed in time and the line goes out once.
+presentation. In revisions A and B at most one line is retired per cycle. Masks come from the
+commit queue and the open-TLP record as registered by the edge before the port register's, so a TLP
+that shares a line and ends in the next valid beat is committed in time and the line goes out once.
+
+In revision C a line that holds nothing to present costs the reader no cycle. Such a line holds
+only an accepted TLP's LCRC DW at DW 0, only a TLP's STP token at DW 15, or both, and otherwise
+discarded or unframed DWs. The one or two lines after the head line retire in the same cycle as the
+head when each is written, final and holds nothing to present, so up to three lines retire in a
+cycle. A line is final once the open TLP's token lies beyond it, because a rewind targets the line
+of the failed TLP's token or the line after it. A line that holds only an STP token is therefore not
+final until that TLP is judged. The reader decides both in the cycle of the retire, from the commit
+queue window, the open-TLP record and the write pointer, so it keeps no mark that a rewind would
+have to clear. A line counts as holding something to present when all four entries of the window
+end before it, since the entries after them are not seen. A run of such lines is at most two long,
+because a kept line holds an accepted TLP or one left open, and a TLP that ends at DW 0 has DWs to
+present in the line before. A line that retires with the head is not fetched, and neither is the
+open TLP's first line while it holds only its token at DW 15.
 
 7.3 East end
 ------------
@@ -395,7 +425,7 @@ The core reset clears the counts and the timer and sets the field to 1. The ring
 register (section 10.2).
 
 The return rate and the throughput of the bench's sustained workload, 64-byte TLPs with H = 128,
-D = 560 and a credit loop of 128 cycles (section 8.3), were measured by ``make eco-figures``, which
+D = 560 and a credit loop of 128 cycles (section 8.4), were measured by ``make eco-figures``, which
 runs the bench's ``workload`` case on revision A and the ``workload``, ``workload_threshold_2`` and
 ``workload_threshold_4`` cases on revision B. The following table gives them.
 
@@ -433,11 +463,54 @@ At its reset value revision B returns a fifth less often than revision A and kee
 because each return also takes the frees of its own cycle. The workload's link partner already
 spends all 128 header credits, so a larger threshold holds back headers that it needs, and the
 throughput falls as the threshold rises. A threshold above 1 therefore suits a link whose credit
-loop is shorter than the longest loop of section 8.3 for its advertisement. The link partner of these
+loop is shorter than the longest loop of section 8.4 for its advertisement. The link partner of these
 runs spends only credits that the reference model has returned, and the model returns each credit
 as late as the rule allows, so the throughput at thresholds above 1 is a lower bound.
 
-8.3 Advertisement
+8.3 Credit return, revision C
+-----------------------------
+
+Revision C returns credits by the rule of revision B, with the same threshold field, reset value
+and idle timer. Its reader frees up to three lines in a cycle (section 7.2), and the credit unit
+adds the lines freed in a cycle as a count. A return still fires in the fourth cycle after the
+retire that completes it.
+
+Every count and sum of the credit unit is sized from its largest value. A count registered below
+4T can grow by three in a cycle, and a return carries the headers freed in its own cycle as well.
+The following table gives the largest values at T = 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Count
+     - Largest value
+     - Bits
+   * - Lines freed in a cycle
+     - 3
+     - 2
+   * - Lines waiting, registered
+     - 62
+     - 6
+   * - Headers waiting, registered
+     - 62
+     - 6
+   * - Headers returned, waiting and freed in the cycle
+     - 65
+     - 7
+   * - Data credits waiting and returned
+     - 1,766
+     - 11
+
+The data credits are bounded by the most that an advertisement of section 8.4 allows with at least
+one header credit. Revision B sums the waiting and the newly freed headers in 6 bits, so that a
+return that falls due with 64 or 65 headers carries 0 or 1 (section 15).
+
+Every line of the sustained workload holds DWs to present, so revision C returns its credits as
+revision B does. ``make rev-c-figures`` gave 199.6, 110.4 and 56.7 returns per 1,000 cycles at
+thresholds of 1, 2 and 4, at 1.000, 0.996 and 0.964 beats per cycle, the figures of section 8.2.
+
+8.4 Advertisement
 -----------------
 
 A TLP with d data credits has at most 7 + 4d framed DWs (a 4-DW header and an ECRC) and takes at most
@@ -833,21 +906,24 @@ VDD (run T24). The grid above gives 1.95% on VDD and 2.05% on VSS (run T25). Eac
 ================
 
 The following limits were found by probes, protocol models or reasoning. The first four fail
-committed cases, which ``make directed-misses`` runs on both revisions, and ``signoff/pending``
-lists them. The others are not covered by a committed test.
+committed cases, which ``make directed-misses`` runs on revisions A and B, and ``signoff/pending``
+lists them. Revision C passes the same cases in ``make rev-c-directed`` and in its sign-off runs.
+The others are not covered by a committed test.
 
-* A line that holds nothing to present (only a TLP's STP token, or only an earlier TLP's LCRC DW)
-  still takes one reader cycle to retire. When the reader has no slack, the next TLP's first line
-  then reaches the port 8 cycles after its last beat, and 9 after two such lines in a row. Of 3,999
-  random streams of 30 TLPs with failed, nullified and duplicate TLPs, 38 missed the bound, 37 of
-  them by one cycle. The cases ``latency_lcrc_line``, ``latency_rewind_fetch`` and
-  ``latency_two_empty_lines`` hold such streams. A reader that retires, in one cycle, the line it
-  finishes and up to two lines with nothing to present behind it meets the bound in all three (run
-  record "Latency and credit cases").
-* After a rewind that writes nothing (section 6.2), the old copy of the target line can stay staged
-  and is presented in place of the line written there next. Two of the 3,999 streams delivered a TLP
-  with a wrong DW this way, and the case ``stale_rewind_target`` holds one of them.
-* A held beat that holds no DW of any TLP still sets OVERFLOW. The case ``held_idle`` holds one.
+* In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
+  earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
+  next TLP's first line then reaches the port 8 cycles after its last beat, and 9 after two such
+  lines in a row. Of 3,999 random streams of 30 TLPs with failed, nullified and duplicate TLPs, 38
+  missed the bound, 37 of them by one cycle. The cases ``latency_lcrc_line``,
+  ``latency_rewind_fetch`` and ``latency_two_empty_lines`` hold such streams. A reader that retires,
+  in one cycle, the line it finishes and up to two lines with nothing to present behind it meets the
+  bound in all three (run record "Latency and credit cases").
+* In revisions A and B, after a rewind that writes nothing (section 6.2), the old copy of the target
+  line can stay staged and is presented in place of the line written there next. Two of the 3,999
+  streams delivered a TLP with a wrong DW this way, and the case ``stale_rewind_target`` holds one
+  of them.
+* In revisions A and B a held beat that holds no DW of any TLP still sets OVERFLOW. The case
+  ``held_idle`` holds one.
 * In revision B a return that falls due with 64 or 65 headers carries 0 or 1, because the sum of the
   waiting and the newly freed headers has 6 bits. At a threshold of 15, memory reads three to a line
   reach it, and the lost header credits never return. The case ``credit_wrap`` shows it.

@@ -1,0 +1,126 @@
+==========
+Revision C
+==========
+
+Revision C is revision B with three changes of the specification. A line that holds nothing to
+present retires with the line before it, up to three lines a cycle, so that a TLP's first line meets
+the 7-cycle bound behind such lines (sections 5 and 7.2). The credit unit adds the lines freed in a
+cycle as a count, and every count is sized from its largest value, the headers of a return to 7
+bits (section 8.3). A held beat sets OVERFLOW only when it holds a DW of a TLP (section 6.3).
+CONTROL reads 0x0110 after the core reset and ID reads 0x5244, as in revision B.
+
+Revision C is kept as patches against revision B's patched copy. ``make rev-c-source`` copies the
+base, applies ``eco/*.patch`` and then ``eco/c/*.patch`` in name order with ``patch -p1``, and
+generates every case into ``build/rev_c/src``. The following table gives what each patch changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Patch
+     - Change
+   * - ``bench.patch``
+     - ``rxdll_tb``: returns as soon as three lines freed a cycle allow, and at most 2T + 1 headers
+       a return in the run of line pairs, where every TLP frees a line to present and a line that
+       holds only its LCRC DW.
+   * - ``model.patch``
+     - ``rxdll_model``: OVERFLOW by the specification's rule in every case. ``link_partner``: the
+       ``line_align`` item. ``generate``: the case ``rewind_empty_line``, the run of line pairs and
+       the four sign-off runs that hold the new cases. ``test_model``: the tests of these.
+       ``murphi/pipeline.m``: revision C's reader on four buffer lines, and ``murphi/README.rst``
+       its section 7.
+   * - ``rtl.patch``
+     - ``rxdll_read_control``: the one or two lines after the head that are final and hold nothing
+       to present retire with it, and are not fetched. ``rxdll_credit``: line counts of up to three a
+       cycle and a 7-bit header sum. ``rxdll_verdict``: OVERFLOW only for a held beat with a DW of a
+       TLP. ``rxdll_write_control``: the report of a first line that holds only its token. A rewind
+       that writes nothing no longer keeps a staged copy of its target.
+
+The bench takes twelve runs, so the cases of revision C's changes run inside four of the sign-off
+runs of ``eco/c/design.json``, after the host's own stimulus. Each stream starts on a line that is a
+multiple of eight, as it does alone, so that it meets the same SRAMs and staging slots. The
+following table gives the runs and what they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Sign-off run
+     - Cases added
+   * - ``lcrc_errors``
+     - The streams of ``latency_lcrc_line`` and ``latency_two_empty_lines``
+   * - ``sequence``
+     - The streams of ``latency_rewind_fetch`` and ``stale_rewind_target``
+   * - ``checker_overflow``
+     - ``held_idle`` ahead of the run, then ``rewind_empty_line`` and 120 line pairs
+   * - ``registers``
+     - The memory reads of ``credit_wrap``, after the run has written CONTROL[11:8] = 15
+
+The make targets, from the repository's root, are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Result
+   * - ``rev-c-source``
+     - The patched copy in ``build/rev_c/src`` with every case generated again
+   * - ``rev-c-lint``
+     - Lint of the patched top with every warning enabled
+   * - ``rev-c-test-model``
+     - The reference model's tests in the patched copy
+   * - ``rev-c-function``
+     - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
+   * - ``rev-c-directed``
+     - The cases of revision C's changes alone, ``rewind_staging`` and the directed runs of
+       revision B
+   * - ``rev-c-figures``
+     - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
+       throughput, the return rate and the commit latency of each
+   * - ``rev-c-faults``
+     - Each bug of ``eco/c/faults`` planted in the patched RTL, and the first run that catches it
+   * - ``rev-c-model``, ``rev-c-model-mutants``
+     - The pipeline protocol model of revision C, and its wrong rules
+   * - ``rev-c-four-state``
+     - The four-state simulation after reset of the patched RTL
+
+``make rev-c-faults`` first runs every listed case on revision C itself, and a case that fails there
+judges no fault and fails the target. The following table gives the run that first caught each
+planted fault, the sign-off runs being tried first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Fault
+     - Caught by
+     - First failed check
+   * - ``header_sum_six_bits``
+     - ``registers``
+     - 474 headers returned, 535 delivered by cycle 2146, threshold 15
+   * - ``lines_counted_once``
+     - ``checker_overflow``
+     - return of 4 headers where each TLP frees two lines, threshold 1
+   * - ``one_retire_a_cycle``
+     - ``lcrc_errors``
+     - TLP 236 first line 8 cycles after its last beat 2702
+   * - ``overflow_every_hold``
+     - ``checker_overflow``
+     - STATUS gave 0009, expected 0008
+   * - ``second_line_unwritten``
+     - ``lcrc_errors``
+     - unexpected NAK seq 11
+   * - ``stale_target_read``
+     - ``sequence``
+     - TLP 194 (seq 194) DW 0 is 02f61c88, expected 03000060
+   * - ``token_line_final``
+     - ``lcrc_errors``
+     - ACCEPTED gave 0050, expected 0119
+
+An eighth fault, which dropped the reader's rule that a line counts as holding something to present
+when all four entries of the commit queue window end before it, was caught by no case. By reasoning,
+that rule never acts: a line holds one beat, and a beat commits at most three TLPs, one for each
+checker, so at most three entries end in the head line, and a fourth that ended in the line after
+it would have to start in the head line as a fourth segment, which the checkers discard. The fault
+was left out of ``eco/c/faults``.
