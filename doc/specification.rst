@@ -905,10 +905,10 @@ VDD (run T24). The grid above gives 1.95% on VDD and 2.05% on VSS (run T25). Eac
 15. Known limits
 ================
 
-The following limits were found by probes, protocol models or reasoning. The first four fail
-committed cases, which ``make directed-misses`` runs on revisions A and B, and ``signoff/pending``
-lists them. Revision C passes the same cases in ``make rev-c-directed`` and in its sign-off runs.
-The others are not covered by a committed test.
+The following limits were found by probes, protocol models or reasoning. The first five fail
+committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` runs the first four on
+revisions A and B, and revision C passes them in ``make rev-c-directed`` and in its sign-off runs.
+``make rev-c-directed`` runs the fifth on revision C. The others are not covered by a committed test.
 
 * In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
   earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
@@ -927,6 +927,12 @@ The others are not covered by a committed test.
 * In revision B a return that falls due with 64 or 65 headers carries 0 or 1, because the sum of the
   waiting and the newly freed headers has 6 bits. At a threshold of 15, memory reads three to a line
   reach it, and the lost header credits never return. The case ``credit_wrap`` shows it.
+* After ``rd_ready`` is low for a few cycles in a stream of TLPs that each hold one line to present
+  and one line with only their LCRC DW, every line to present lies in the same SRAM, which a write
+  takes every other cycle. The reader then presents a TLP every two cycles, as fast as they arrive,
+  and never catches up, so first lines miss the bound while no line ahead is being transferred in
+  their deadline cycle. The revision C case ``line_pairs_stalled`` reaches 15 cycles. Revision B's
+  RTL, run on revision C's bench, reached 12 in the same case. Revision A was not run on it.
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.

@@ -25,8 +25,9 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
        holds only its LCRC DW.
    * - ``model.patch``
      - ``rxdll_model``: OVERFLOW by the specification's rule in every case. ``link_partner``: the
-       ``line_align`` item. ``generate``: the case ``rewind_empty_line``, the run of line pairs and
-       the four sign-off runs that hold the new cases. ``test_model``: the tests of these.
+       ``line_align`` item. ``generate``: the cases ``rewind_empty_line`` and
+       ``line_pairs_stalled``, the run of line pairs and the four sign-off runs that hold the new
+       cases. ``test_model``: the tests of these.
        ``murphi/pipeline.m``: revision C's reader on four buffer lines, and ``murphi/README.rst``
        its section 7.
    * - ``rtl.patch``
@@ -73,8 +74,9 @@ The make targets, from the repository's root, are the following.
    * - ``rev-c-function``
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
    * - ``rev-c-directed``
-     - The cases of revision C's changes alone, ``rewind_staging`` and the directed runs of
-       revision B
+     - The cases of revision C's changes alone, ``line_pairs_stalled``, ``rewind_staging`` and the
+       directed runs of revision B. A case listed in ``signoff/pending`` as ``revision_c:NAME``
+       must fail and every other case must pass.
    * - ``rev-c-figures``
      - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
        throughput, the return rate and the commit latency of each
@@ -124,3 +126,9 @@ that rule never acts: a line holds one beat, and a beat commits at most three TL
 checker, so at most three entries end in the head line, and a fourth that ended in the line after
 it would have to start in the head line as a fourth segment, which the checkers discard. The fault
 was left out of ``eco/c/faults``.
+
+``line_pairs_stalled`` fails on revision C and stays in as a listed miss (specification,
+section 15). After short stalls of ``rd_ready`` the first lines of its TLPs reach the ``rd_`` ports
+up to 15 cycles after their last beats, because every line to present lies in the even SRAM, which a
+write takes every other cycle. Revision B's RTL on the same bench reached 12 cycles. The sign-off run
+``checker_overflow`` holds the line pairs without the stalls.

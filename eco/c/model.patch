@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -903,6 +903,172 @@
+@@ -903,6 +903,187 @@
      return partner, options
  
  
@@ -79,6 +79,21 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    for _ in range(LINE_PAIR_TLPS):
 +        script += [("tlp", DWS + 1, None), ("align", 0)]
 +    return script + [("settle",)]
++
++
++# Line pairs after short stalls of rd_ready. Each TLP's first line is then
++# read from its SRAM in the cycle of the write to the same SRAM, so revision
++# C's reader presents one TLP every two cycles, as fast as they arrive, and
++# does not catch up (listed miss)
++def case_line_pairs_stalled(model):
++    script = [("align", 0)]
++    for index in range(80):
++        if index >= 20 and index % 10 == 0:
++            script.append(("ready_low", index // 10))
++        script += [("tlp", DWS + 1, None), ("align", 0)]
++    about = ("TLPs of 17 framed DWs from DW 0, a line to present and a line with only the LCRC DW "
++             "each, with rd_ready low for 2 to 7 cycles before every tenth from the twentieth")
++    return LinkPartner(model, 17, script=script + [("settle",)]), {"about": about}
 +
 +
 +# The bench checks the returns from the first TLP's end until the timer has
@@ -174,17 +189,18 @@ diff -ruN a/model/generate.py b/model/generate.py
  CASE_BUILDERS = {
      "workload": case_workload,
      "lcrc_errors": case_lcrc_errors,
-@@ -930,7 +1096,9 @@
+@@ -930,7 +1111,10 @@
      "workload_threshold_2": workload_at(2),
      "workload_threshold_4": workload_at(4),
      "credit_wrap": case_credit_wrap,
 +    "rewind_empty_line": case_rewind_empty_line,
++    "line_pairs_stalled": case_line_pairs_stalled,
  }
 +CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
  
  # -----------------------------------------------------------------------------
-@@ -1000,6 +1168,9 @@
+@@ -1000,6 +1184,9 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")

@@ -66,14 +66,29 @@ rev_c_run = (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1
   else echo "$1: FAIL, log in $$log"; failed=1; fi
 
 # The cases of revision C's changes on their own, as they run inside four of
-# the sign-off runs, and the directed runs of revision B
+# the sign-off runs, line_pairs_stalled, rewind_staging and the directed runs
+# of revision B. A case must pass unless signoff/pending lists it as
+# revision_c:NAME, and then it must fail. A run without a verdict or without
+# a failed check disagrees with both.
 REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target \
-                  held_idle credit_wrap rewind_empty_line rewind_staging threshold_least threshold_greatest \
-                  idle_timer field_write core_reset ring_reset
+                  held_idle credit_wrap rewind_empty_line line_pairs_stalled rewind_staging threshold_least \
+                  threshold_greatest idle_timer field_write core_reset ring_reset
+
+# $(call rev_c_listed_run,NAME)
+rev_c_listed_run = log=$(REV_C_BENCH)/$1.log; \
+  (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1 +period_ns=0.88888) > $$log 2>&1; \
+  if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|CHECK FAILED|%Error' $$log; then result=pass; \
+  elif grep -q '^BENCH FAIL' $$log && grep -q '^CHECK FAILED' $$log; then result=FAIL; \
+  else result="no verdict"; fi; \
+  if grep -q '^revision_c:$1 ' $(PENDING); then listed=FAIL; else listed=pass; fi; \
+  if [ "$$result" = pass ] && [ $$listed = pass ]; then echo "$1: pass"; \
+  elif [ "$$result" = $$listed ]; then echo "$1: FAIL, as listed"; \
+  else echo "$1: $$result, but $(PENDING) says $$listed, log in $$log"; failed=1; fi; \
+  if [ "$$result" != pass ]; then grep -m 3 '^CHECK FAILED' $$log | sed 's/^/    /'; fi
 
 rev-c-directed: $(REV_C_BENCH)/obj/Vrxdll_tb
 	@failed=0; \
-	$(foreach case,$(REV_C_DIRECTED),$(call rev_c_run,$(case),);) \
+	$(foreach case,$(REV_C_DIRECTED),$(call rev_c_listed_run,$(case));) \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
