@@ -57,6 +57,12 @@ following table gives the runs and what they hold.
    * - ``registers``
      - The memory reads of ``credit_wrap``, after the run has written CONTROL[11:8] = 15
 
+The four runs were also built once with revision B's RTL in place of revision C's, a probe that no
+target repeats. Each failed as its cases fail alone: ``lcrc_errors`` with first lines 8 and 9 cycles
+after their last beats, ``sequence`` with three first lines at 8 cycles and two TLPs with a wrong
+DW 0, ``checker_overflow`` with STATUS 0009 against 0008, and ``registers`` with 474 headers
+returned where 535 had been delivered.
+
 The make targets, from the repository's root, are the following.
 
 .. list-table::
@@ -132,3 +138,30 @@ section 15). After short stalls of ``rd_ready`` the first lines of its TLPs reac
 up to 15 cycles after their last beats, because every line to present lies in the even SRAM, which a
 write takes every other cycle. Revision B's RTL on the same bench reached 12 cycles. The sign-off run
 ``checker_overflow`` holds the line pairs without the stalls.
+
+``make rev-c-function`` with four threads ran the sign-off's lock, design, bench, coverage and
+mutant checks of revision C into ``build/signoff/rev-c-function``, with the RTL patch of the first
+table. The following table gives its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - lock, design
+     - Pass
+   * - bench
+     - Pass, all twelve runs, 7.1 s of simulation in all
+   * - coverage
+     - Pass, 99.6% of lines (845 of 848) and 99.2% of branches (263 of 265)
+   * - mutants
+     - Pass, 28 of 30 caught (93.3%) and 20 of 20 in control logic
+
+Survivor 0 is revision A's credit decode mutant of the run record "Second review". Survivor 27 reads
+the wrong staging slot for the line three past the head when the reader decides whether to read back
+the line written five past the head at an edge that retires two lines. A probe of the unchanged
+design counted the edges at which the right and the wrong slot differ in that case, and found none
+in ``registers``, ``lcrc_errors``, ``backpressure``, ``gaps_random``, ``rewind_staging`` and
+``line_pairs_stalled``. The mutant can therefore change only the order of reads in a state that the
+bench does not reach, and no run was found that shows it.
