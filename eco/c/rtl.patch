@@ -9,16 +9,15 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
    logic [CHECKERS-1:0]          cq_push;
    logic [CHECKERS*DW_ADDR_W-1:0] cq_push_first;
    logic [CHECKERS*DW_ADDR_W-1:0] cq_push_last;
-@@ -92,6 +93,8 @@
+@@ -92,6 +93,7 @@
    logic                         open_valid;
    logic [DW_ADDR_W-1:0]         open_first;
    logic [LINE_W-1:0]            open_last_line;
-+  logic                         written_empty;
 +  logic                         open_line_empty;
    logic [PTR_W-1:0]             rel;
  
    logic [11:0]                  next_rcv_seq;
-@@ -410,6 +413,7 @@
+@@ -410,6 +412,7 @@
      .wr_en_even              (wr_en_even),
      .wr_en_odd               (wr_en_odd),
      .wr_addr                 (wr_addr),
@@ -26,20 +25,18 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
      .cq_push                 (cq_push),
      .cq_push_first           (cq_push_first),
      .cq_push_last            (cq_push_last),
-@@ -420,6 +424,8 @@
+@@ -420,6 +423,7 @@
      .open_valid              (open_valid),
      .open_first              (open_first),
      .open_last_line          (open_last_line),
-+    .written_empty           (written_empty),
 +    .open_line_empty         (open_line_empty),
      .next_rcv_seq            (next_rcv_seq),
      .nak_scheduled           (nak_scheduled),
      .nak_request             (nak_request),
-@@ -450,12 +456,14 @@
+@@ -450,12 +454,13 @@
      .open_valid          (open_valid),
      .open_first          (open_first),
      .open_last_line      (open_last_line),
-+    .written_empty       (written_empty),
 +    .open_line_empty     (open_line_empty),
      .cq_push             (cq_push),
      .cq_push_first       (cq_push_first),
@@ -62,16 +59,15 @@ diff -ruN a/rtl/rxdll_check.sv b/rtl/rxdll_check.sv
    output logic [CHECKERS-1:0]             cq_push,
    output logic [CHECKERS*DW_ADDR_W-1:0]   cq_push_first,
    output logic [CHECKERS*DW_ADDR_W-1:0]   cq_push_last,
-@@ -31,6 +32,8 @@
+@@ -31,6 +32,7 @@
    output logic                            open_valid,
    output logic [DW_ADDR_W-1:0]            open_first,
    output logic [LINE_W-1:0]               open_last_line,
-+  output logic                            written_empty,
 +  output logic                            open_line_empty,
  
    output logic [11:0]                     next_rcv_seq,
    output logic                            nak_scheduled,
-@@ -214,6 +217,7 @@
+@@ -214,6 +216,7 @@
      .wr_en_even            (wr_en_even),
      .wr_en_odd             (wr_en_odd),
      .wr_addr               (wr_addr),
@@ -79,13 +75,12 @@ diff -ruN a/rtl/rxdll_check.sv b/rtl/rxdll_check.sv
      .cq_push               (cq_push),
      .cq_push_first         (cq_push_first),
      .cq_push_last          (cq_push_last),
-@@ -223,7 +227,9 @@
+@@ -223,7 +226,8 @@
      .rewound               (rewound),
      .open_valid            (open_valid),
      .open_first            (open_first),
 -    .open_last_line        (open_last_line)
 +    .open_last_line        (open_last_line),
-+    .written_empty         (written_empty),
 +    .open_line_empty       (open_line_empty)
    );
  
@@ -173,7 +168,7 @@ diff -ruN a/rtl/rxdll_credit.sv b/rtl/rxdll_credit.sv
 diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 --- a/rtl/rxdll_read_control.sv
 +++ b/rtl/rxdll_read_control.sv
-@@ -16,13 +16,15 @@
+@@ -16,13 +16,14 @@
    input  logic [LINE_W-1:0]                 open_last_line,
    input  logic                              wr_en_even,
    input  logic                              wr_en_odd,
@@ -183,7 +178,6 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    input  logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_first,
    input  logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_last,
    input  logic [1:0]                        occupancy,
-+  input  logic                              written_empty,
 +  input  logic                              open_line_empty,
    output logic [SEG_W-1:0]                  pop,
 -  output logic                              retire,
@@ -191,42 +185,88 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    output logic                              present,
    output logic [DWS-1:0]                    present_mask,
    output logic [DWS-1:0]                    present_start,
-@@ -74,6 +76,10 @@
-   // Staging slot k holds the line of the window [rel, rel+3] with low bits k
-   logic [3:0]        staged;
+@@ -50,6 +51,7 @@
+   logic [LINE_W-1:0] head;
+   logic [LINE_W-1:0] head_before;
+   logic [LINE_W-1:0] head_after;
++  logic [LINE_W-1:0] head_after_two;
+   logic [1:0]        head_slot;
+   logic              continuing;
  
-+  // Mark k is set once the line of [rel, rel+7] with low bits k is final and
-+  // has nothing to present
-+  logic [7:0]        empty_mark;
-+
-   assign head      = rel[LINE_W-1:0];
-   assign head_slot = rel[1:0];
+@@ -82,7 +84,10 @@
+   // ==========================================================================
  
-@@ -189,8 +195,21 @@
+   logic [WINDOW-1:0] first_at_head;
++  logic [WINDOW-1:0] first_at_after;
++  logic [WINDOW-1:0] first_at_two;
+   logic [WINDOW-1:0] last_at_head;
++  logic [WINDOW-1:0] last_at_after;
+   logic [WINDOW-1:0] stp_at_end;
+   logic [WINDOW-1:0] lcrc_at_start;
+   logic [3:0]        first_dw [WINDOW];
+@@ -101,7 +106,10 @@
+       stp_at_end[e]    = &first_dw[e];
+       lcrc_at_start[e] = ~|last_dw[e];
+       first_at_head[e] = stp_at_end[e] ? (first_line == head_before) : (first_line == head);
++      first_at_after[e] = stp_at_end[e] ? (first_line == head) : (first_line == head_after);
++      first_at_two[e]  = stp_at_end[e] ? (first_line == head_after) : (first_line == head_after_two);
+       last_at_head[e]  = lcrc_at_start[e] ? (last_line == head_after) : (last_line == head);
++      last_at_after[e] = lcrc_at_start[e] ? (last_line == head_after_two) : (last_line == head_after);
+     end
+   end
+ 
+@@ -189,8 +197,48 @@
      end
    end
  
 -  // At most one line retires per cycle, with or without a presentation
 -  assign retire = head_written & ~pending_head & (confirm | ~committed_head);
-+  // The head line retires with or without a presentation, and the marked
-+  // lines right after it retire with it. At most two empty lines follow
-+  // each other, since a kept line holds an accepted TLP or one left open.
-+  logic       retire;
-+  logic [2:0] head_index;
-+  logic       skip_one;
-+  logic       skip_two;
-+  logic [1:0] advance;
++  // The head line retires with or without a presentation, and the one or
++  // two lines after it retire with it when they are final and hold nothing
++  // to present. At most two such lines follow each other, since a kept line
++  // holds an accepted TLP or one left open.
++  //
++  // A line is final once it is written and the open TLP's token lies beyond
++  // it, since a rewind never targets a line before that token. It holds
++  // nothing to present when no commit window entry starts at or before it
++  // and ends at or after it. A window whose four entries all end before the
++  // line leaves the next entries unknown, so the line counts as used then.
++  logic              retire;
++  logic [WINDOW-1:0] covers_one;
++  logic [WINDOW-1:0] covers_two;
++  logic              open_at_after;
++  logic              open_at_two;
++  logic              empty_one;
++  logic              empty_two;
++  logic              skip_one;
++  logic              skip_two;
++  logic [1:0]        advance;
++
++  always_comb begin
++    for (int e = 0; e < WINDOW; e++) begin
++      logic starts_by_one;
++      starts_by_one  = (e == 0 && continuing) | first_at_head[e] | first_at_after[e];
++      covers_one[e]  = window_valid[e] & ~last_at_head[e] & starts_by_one;
++      covers_two[e]  = window_valid[e] & ~last_at_head[e] & ~last_at_after[e] & (starts_by_one | first_at_two[e]);
++    end
++  end
++
++  assign open_at_after = open_valid & (open_first_line == head_after);
++  assign open_at_two   = open_valid & (open_first_line == head_after_two);
++  assign empty_one     = after_written & ~pending_head & ~open_at_after & ~|covers_one
++                       & ~(window_valid[WINDOW-1] & last_at_head[WINDOW-1]);
++  assign empty_two     = after_written & ~wp_at[2] & ~pending_head & ~open_at_after & ~open_at_two & ~|covers_two
++                       & ~(window_valid[WINDOW-1] & (last_at_head[WINDOW-1] | last_at_after[WINDOW-1]));
 +
 +  assign retire       = head_written & ~pending_head & (confirm | ~committed_head);
-+  assign head_index   = head[2:0];
-+  assign skip_one     = empty_mark[head_index + 3'd1];
-+  assign skip_two     = skip_one & empty_mark[head_index + 3'd2];
++  assign skip_one     = empty_one;
++  assign skip_two     = empty_one & empty_two;
 +  assign advance      = 2'd1 + 2'(skip_one) + 2'(skip_two);
 +  assign retire_count = retire ? advance : 2'd0;
  
    // The first entry that survives the pops spans into the next line when
    // it covers part of the head line
-@@ -214,11 +233,14 @@
+@@ -214,11 +262,14 @@
    logic       candidate;
    logic [1:0] candidate_slot;
    logic       continuing_next;
@@ -243,7 +283,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        continuing_next = survivor_spans;
      end else begin
        candidate       = head_written;
-@@ -235,10 +257,16 @@
+@@ -235,10 +286,15 @@
    logic       readback_odd;
    logic [1:0] even_slot;
    logic [1:0] odd_slot;
@@ -252,16 +292,15 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  logic [3:0] target_distance;
 +  logic       target_near;
 +  logic [1:0] retired_q;
-+  logic [2:0] target_offset;
++  logic [1:0] target_offset;
    logic       target_in_window;
-+  logic       target_in_marks;
    logic [1:0] slot_offset [4];
    logic [3:0] stale;
 +  logic [3:0] covered;
    logic [3:0] freed;
  
    assign readback_even = follow_q & wrote & ~wrote_line[0];
-@@ -246,26 +274,43 @@
+@@ -246,26 +302,41 @@
    assign even_slot     = readback_even ? wrote_line[1:0] : fetch_even_slot_q;
    assign odd_slot      = readback_odd ? wrote_line[1:0] : fetch_odd_slot_q;
  
@@ -273,17 +312,16 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // write, against the head before that cycle's retire, so only small
 +  // compares remain here.
 +  assign write_distance   = write_line - head;
-+  assign target_offset    = target_distance[2:0] - {1'b0, retired_q};
++  assign target_offset    = target_distance[1:0] - retired_q;
 +  assign target_in_window = target_near & ~target_distance[3] & (target_distance[2:0] >= {1'b0, retired_q})
 +                          & (target_distance[2:0] <= {1'b0, retired_q} + 3'd3);
-+  assign target_in_marks  = target_near & (target_distance >= {2'b00, retired_q})
-+                          & (target_distance <= {2'b00, retired_q} + 4'd7);
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
        slot_offset[k] = 2'(k) - head_slot;
-       stale[k]       = rewound & target_in_window & (slot_offset[k] >= target_offset[1:0]);
+-      stale[k]       = rewound & target_in_window & (slot_offset[k] >= target_offset[1:0]);
 -      freed[k]       = retire & (2'(k) == head_slot);
++      stale[k]       = rewound & target_in_window & (slot_offset[k] >= target_offset);
 +      covered[k]     = (slot_offset[k] == 2'd0) | ((slot_offset[k] == 2'd1) & skip_one)
 +                     | ((slot_offset[k] == 2'd2) & skip_two);
 +      freed[k]       = retire & covered[k];
@@ -298,10 +336,10 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  logic even_beyond;
 +  logic odd_beyond;
 +
-+  assign even_beyond      = (slot_offset[even_slot] > target_offset[1:0])
-+                          | (~wrote & (slot_offset[even_slot] == target_offset[1:0]));
-+  assign odd_beyond       = (slot_offset[odd_slot] > target_offset[1:0])
-+                          | (~wrote & (slot_offset[odd_slot] == target_offset[1:0]));
++  assign even_beyond      = (slot_offset[even_slot] > target_offset)
++                          | (~wrote & (slot_offset[even_slot] == target_offset));
++  assign odd_beyond       = (slot_offset[odd_slot] > target_offset)
++                          | (~wrote & (slot_offset[odd_slot] == target_offset));
    assign stage_even_store = (readback_even ? target_in_window : fetch_even_q)
 -                          & ~(rewound & target_in_window & (slot_offset[even_slot] > target_offset[1:0]))
 +                          & ~(rewound & target_in_window & even_beyond)
@@ -312,39 +350,55 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
                            & ~freed[odd_slot];
    assign stage_even_slot  = even_slot;
    assign stage_odd_slot   = odd_slot;
-@@ -311,23 +356,26 @@
+@@ -311,6 +382,10 @@
    logic [3:0]         written;
    logic [3:0]         wanted;
    logic [2:0]         rank [4];
-+  logic [3:0]         marked;
++  logic [3:0]         skipped;
++  logic [3:0]         open_empty_at;
++  logic               open_in_base;
++  logic               open_in_base_next;
    logic               pick_even;
    logic               pick_odd;
  
-   assign window_base      = head[LINE_W-1:2];
+@@ -318,17 +393,30 @@
    assign window_base_next = window_base + 1'b1;
  
--  // Lines written and not staged, in the window after this cycle's retire.
+   // Lines written and not staged, in the window after this cycle's retire.
 -  // A read in flight is asked again only when the write at the next edge
 -  // takes its SRAM.
-+  // Lines written, not staged and not marked, in the window after this
-+  // cycle's retire. Of the slots freed, only the head's is asked for at
-+  // once, so the fetch address keeps its two bases. A read in flight is
-+  // asked again only when the write at the next edge takes its SRAM.
++  // Of the slots freed, only the head's is asked for at once, so the fetch
++  // address keeps its two bases. A read in flight is asked again only when
++  // the write at the next edge takes its SRAM.
++  //
++  // Lines with nothing to present are not asked for, since such a read
++  // would delay the next line of the same SRAM: the two lines after the
++  // head when final and empty, and the open TLP's first line when it holds
++  // only its token at DW 15, which is empty at an accept and written again
++  // at a rewind.
    logic [1:0] write_next;
  
-   assign write_next = {wr_en_odd, wr_en_even};
+-  assign write_next = {wr_en_odd, wr_en_even};
++  assign write_next        = {wr_en_odd, wr_en_even};
++  assign open_in_base      = open_first_line[LINE_W-1:2] == window_base;
++  assign open_in_base_next = open_first_line[LINE_W-1:2] == window_base_next;
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
 -      written[k]   = freed[k] ? ~|wp_at : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
 -      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
-+      marked[k]    = empty_mark[{head_index[2] ^ (2'(k) < head_slot), 2'(k)}];
-+      written[k]   = freed[k] ? (slot_offset[k] == 2'd0) & ~|wp_at[4:0] : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
-+      wanted[k]    = written[k] & (freed[k] | ~marked[k]) & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
-       rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
+-      rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
++      skipped[k]       = ((slot_offset[k] == 2'd1) & empty_one) | ((slot_offset[k] == 2'd2) & empty_two);
++      open_empty_at[k] = open_valid & open_line_empty & (open_first_line[1:0] == 2'(k))
++                       & ((2'(k) < head_slot) ? open_in_base_next : open_in_base);
++      written[k]       = freed[k] ? (slot_offset[k] == 2'd0) & ~|wp_at[4:0] : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
++      wanted[k]        = written[k] & (freed[k] | ~(skipped[k] | open_empty_at[k])) & ~staged_next[k]
++                       & ~(reading[k] & ~write_next[k[0]]);
++      rank[k]          = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
      end
    end
-@@ -346,39 +394,73 @@
+ 
+@@ -346,34 +434,39 @@
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -359,16 +413,16 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -  assign write_line = {wr_addr, wr_en_odd};
 +  // rewind they are stale. Only a compare and a few gates follow the write
 +  // line, since the path goes on across the spine to the bank registers.
-+  logic [LINE_W-1:0] window_line [8];
++  logic [LINE_W-1:0] window_line [7];
 +  logic [4:0]        wanted_at;
 +  logic [6:0]        follow_at;
-+  logic [7:0]        write_at;
++  logic [6:0]        write_at;
 +  logic              retire_two;
 +  logic              retire_three;
  
    always_comb begin
 -    for (int j = 0; j < 5; j++) begin
-+    for (int j = 0; j < 8; j++) begin
++    for (int j = 0; j < 7; j++) begin
        window_line[j] = head + LINE_W'(j);
      end
 -    for (int j = 0; j < 3; j++) begin
@@ -395,69 +449,35 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  assign follow_at[5] = retire_two & ~wanted_at[3];
 +  assign follow_at[6] = retire_three & ~wanted_at[4];
  
-+  // Position 7 only places a mark
    always_comb begin
 -    for (int j = 0; j < 5; j++) begin
-+    for (int j = 0; j < 8; j++) begin
++    for (int j = 0; j < 7; j++) begin
        write_at[j] = write_line == window_line[j];
      end
    end
- 
--  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at & follow_at);
-+  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at[6:0] & follow_at);
-+
-+  // ==========================================================================
-+  // Empty line marks
-+  // ==========================================================================
-+
-+  // The write stage reports a line in the cycle before it becomes final, so
-+  // the mark is set by the edge from which the line may be skipped. A line
-+  // more than seven lines ahead of the head then is not marked and retires
-+  // at the head alone. Marks are cleared as their lines retire, and from a
-+  // rewind's target on, as staged lines are.
-+  logic [LINE_W-1:0] open_offset;
-+  logic [7:0]        marking;
-+  logic [7:0]        empty_mark_next;
-+
-+  assign open_offset = open_first_line - head;
-+
-+  always_comb begin
-+    for (int i = 0; i < 8; i++) begin
-+      logic [2:0] offset;
-+      offset             = 3'(i) - head_index;
-+      marking[i]         = (written_empty & |write_at & (write_line[2:0] == 3'(i)))
-+                         | (open_line_empty & (open_offset < LINE_W'(8)) & (open_first_line[2:0] == 3'(i)));
-+      empty_mark_next[i] = (empty_mark[i] & ~(rewound & target_in_marks & (offset >= target_offset))) | marking[i];
-+      if ((offset == 3'd0) | ((offset == 3'd1) & skip_one) | ((offset == 3'd2) & skip_two)) begin
-+        empty_mark_next[i] = empty_mark_next[i] & ~retire;
-+      end
-+    end
-+  end
- 
-   // ==========================================================================
-   // Registers
-@@ -399,11 +481,12 @@
-       wr_en_even_q <= 1'b0;
-       wr_en_odd_q  <= 1'b0;
+@@ -389,6 +482,7 @@
+       rel          <= '0;
+       head_before  <= '1;
+       head_after   <= LINE_W'(1);
++      head_after_two <= LINE_W'(2);
+       continuing   <= 1'b0;
+       issue_q      <= 1'b0;
+       follow_q     <= 1'b0;
+@@ -401,9 +495,10 @@
        staged       <= '0;
-+      empty_mark   <= '0;
      end else begin
        if (retire) begin
 -        rel         <= rel + PTR_W'(1);
 -        head_before <= head;
 -        head_after  <= head_after + LINE_W'(1);
 +        rel         <= rel + PTR_W'(advance);
-+        head_before <= skip_two ? head_after + LINE_W'(1) : (skip_one ? head_after : head);
-+        head_after  <= head_after + LINE_W'(advance);
++        head_before    <= skip_two ? head_after_two : (skip_one ? head_after : head);
++        head_after     <= head_after + LINE_W'(advance);
++        head_after_two <= head_after_two + LINE_W'(advance);
        end
        continuing   <= continuing_next;
        issue_q      <= issue;
-@@ -415,10 +498,14 @@
-       wr_en_even_q <= wr_en_even;
-       wr_en_odd_q  <= wr_en_odd;
-       staged       <= staged_next;
-+      empty_mark   <= empty_mark_next;
-     end
+@@ -419,6 +514,9 @@
    end
  
    always_ff @(posedge core_clk) begin
@@ -470,11 +490,10 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
 --- a/rtl/rxdll_reader.sv
 +++ b/rtl/rxdll_reader.sv
-@@ -18,12 +18,14 @@
+@@ -18,12 +18,13 @@
    input  logic [DW_ADDR_W-1:0]          open_first,
    /* verilator lint_on UNUSEDSIGNAL */
    input  logic [LINE_W-1:0]             open_last_line,
-+  input  logic                          written_empty,
 +  input  logic                          open_line_empty,
    input  logic [CHECKERS-1:0]           cq_push,
    input  logic [CHECKERS*DW_ADDR_W-1:0] cq_push_first,
@@ -486,7 +505,7 @@ diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
    input  logic [BANKS*64-1:0]           rd_column,
    input  logic                          rd_ready,
    input  logic [3:0]                    credit_threshold,
-@@ -53,7 +55,7 @@
+@@ -53,7 +54,7 @@
    logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_first;
    logic [(CHECKERS+1)*DW_ADDR_W-1:0] window_last;
    logic [SEG_W-1:0]                  pop;
@@ -495,7 +514,7 @@ diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
    logic                              present;
    logic [DWS-1:0]                    present_mask;
    logic [DWS-1:0]                    present_start;
-@@ -86,13 +88,15 @@
+@@ -86,13 +87,14 @@
      .open_last_line     (open_last_line),
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
@@ -505,7 +524,6 @@ diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
      .window_first       (window_first),
      .window_last        (window_last),
      .occupancy          (occupancy),
-+    .written_empty      (written_empty),
 +    .open_line_empty    (open_line_empty),
      .pop                (pop),
 -    .retire             (retire),
@@ -513,7 +531,7 @@ diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
      .present            (present),
      .present_mask       (present_mask),
      .present_start      (present_start),
-@@ -153,7 +157,7 @@
+@@ -153,7 +155,7 @@
      .core_clk          (core_clk),
      .reset_n           (reset_n),
      .credit_threshold  (credit_threshold),
@@ -561,18 +579,17 @@ diff -ruN a/rtl/rxdll_write_control.sv b/rtl/rxdll_write_control.sv
    output logic [CHECKERS-1:0]             cq_push,
    output logic [CHECKERS*DW_ADDR_W-1:0]   cq_push_first,
    output logic [CHECKERS*DW_ADDR_W-1:0]   cq_push_last,
-@@ -34,7 +35,9 @@
+@@ -34,7 +35,8 @@
    output logic                            rewound,
    output logic                            open_valid,
    output logic [DW_ADDR_W-1:0]            open_first,
 -  output logic [LINE_W-1:0]               open_last_line
 +  output logic [LINE_W-1:0]               open_last_line,
-+  output logic                            written_empty,
 +  output logic                            open_line_empty
  );
  
    // ==========================================================================
-@@ -45,7 +48,6 @@
+@@ -45,7 +47,6 @@
    logic [PTR_W-1:0]   rewind_target;
    logic [PTR_W-1:0]   rewind_target_next;
    logic [PTR_W-1:0]   write_pointer;
@@ -580,7 +597,7 @@ diff -ruN a/rtl/rxdll_write_control.sv b/rtl/rxdll_write_control.sv
    logic               write_enable;
  
    // A held beat is never written, not even at a rewind target. With the
-@@ -94,6 +96,23 @@
+@@ -94,6 +95,16 @@
    end
  
    // ==========================================================================
@@ -588,30 +605,22 @@ diff -ruN a/rtl/rxdll_write_control.sv b/rtl/rxdll_write_control.sv
 +  // ==========================================================================
 +
 +  // An accepted TLP presents DWs in the line unless only its LCRC DW, at
-+  // DW 0, is there. A line is reported once no rewind can reach it: the
-+  // line written now when no TLP stays open, and otherwise the open TLP's
-+  // first line at that TLP's verdict.
++  // DW 0, is there
 +  logic accepted_presents;
-+  logic open_empty_if_accepted;
-+  logic open_empty_if_failed;
 +
 +  assign accepted_presents = (verdict_accept[0] & (|verdict_last_dw[3:0])) | (|verdict_accept[CHECKERS-1:1]);
-+  assign written_empty     = write_enable & ~accepted_presents & ~verdict_open_after;
-+  assign open_line_empty   = verdict_valid & verdict_carried
-+                           & ((verdict_accept[0] & open_empty_if_accepted) | (verdict_rewind & open_empty_if_failed));
 +
 +  // ==========================================================================
    // Edge 5: pointer, open TLP record
    // ==========================================================================
  
-@@ -139,6 +158,10 @@
+@@ -139,6 +150,9 @@
        open_last_line     <= write_line + LINE_W'(verdict_open_span);
        rewind_target      <= write_pointer + PTR_W'(verdict_shared);
        rewind_target_next <= write_pointer + PTR_W'(verdict_shared) + PTR_W'(1);
-+      // The token alone at DW 15, or a kept TLP's LCRC DW that the rewind
-+      // target leaves behind
-+      open_empty_if_accepted <= ~accepted_presents & (&verdict_open_first_dw);
-+      open_empty_if_failed   <= (|verdict_accept) & ~accepted_presents;
++      // The token at DW 15 and no presented DW of a kept TLP: the line shows
++      // nothing whatever the verdict, unless a rewind writes it again
++      open_line_empty    <= ~accepted_presents & (&verdict_open_first_dw);
      end
    end
  
