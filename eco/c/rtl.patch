@@ -398,7 +398,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
      end
    end
  
-@@ -346,34 +434,39 @@
+@@ -346,35 +434,46 @@
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -413,7 +413,6 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -  assign write_line = {wr_addr, wr_en_odd};
 +  // rewind they are stale. Only a compare and a few gates follow the write
 +  // line, since the path goes on across the spine to the bank registers.
-+  logic [LINE_W-1:0] window_line [7];
 +  logic [4:0]        wanted_at;
 +  logic [6:0]        follow_at;
 +  logic [6:0]        write_at;
@@ -421,41 +420,53 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  logic              retire_three;
  
    always_comb begin
--    for (int j = 0; j < 5; j++) begin
-+    for (int j = 0; j < 7; j++) begin
-       window_line[j] = head + LINE_W'(j);
-     end
+     for (int j = 0; j < 5; j++) begin
+-      window_line[j] = head + LINE_W'(j);
+-    end
 -    for (int j = 0; j < 3; j++) begin
-+    for (int j = 0; j < 5; j++) begin
        wanted_at[j] = wanted[head_slot + 2'(j)];
      end
    end
  
 -  // Position j counts from the head before this cycle's retire
-+  // Position j counts from the head before this cycle's retire. The window
-+  // after it runs from the lines retired to three lines beyond them.
-+  assign retire_two   = retire & skip_one;
-+  assign retire_three = retire & skip_two;
-+
-   assign follow_at[0] = ~retire;
+-  assign follow_at[0] = ~retire;
 -  assign follow_at[1] = 1'b1;
 -  assign follow_at[2] = retire | ~wanted_at[0];
 -  assign follow_at[3] = ~wanted_at[1];
 -  assign follow_at[4] = retire & ~wanted_at[2];
++  // Position j counts from the head before this cycle's retire. The window
++  // after it runs from the lines retired to three lines beyond them.
++  assign retire_two   = retire & skip_one;
++  assign retire_three = retire & skip_two;
+ 
+-  always_comb begin
+-    for (int j = 0; j < 5; j++) begin
+-      write_at[j] = write_line == window_line[j];
++  assign follow_at[0] = ~retire;
 +  assign follow_at[1] = ~retire_two;
 +  assign follow_at[2] = ~retire_three & (retire | ~wanted_at[0]);
 +  assign follow_at[3] = retire_two | ~wanted_at[1];
 +  assign follow_at[4] = retire & (retire_three | ~wanted_at[2]);
 +  assign follow_at[5] = retire_two & ~wanted_at[3];
 +  assign follow_at[6] = retire_three & ~wanted_at[4];
- 
-   always_comb begin
--    for (int j = 0; j < 5; j++) begin
++
++  // The write line is matched by its block of eight lines and its place in
++  // the block, so no adder follows the head on the way to the compare
++  logic write_in_block;
++  logic write_in_block_after;
++
++  assign write_in_block       = write_line[LINE_W-1:3] == head[LINE_W-1:3];
++  assign write_in_block_after = write_line[LINE_W-1:3] == head_block_after;
++
++  always_comb begin
 +    for (int j = 0; j < 7; j++) begin
-       write_at[j] = write_line == window_line[j];
++      logic [3:0] place;
++      place       = {1'b0, head[2:0]} + 4'(j);
++      write_at[j] = (write_line[2:0] == place[2:0]) & (place[3] ? write_in_block_after : write_in_block);
      end
    end
-@@ -389,6 +482,7 @@
+ 
+@@ -389,6 +488,7 @@
        rel          <= '0;
        head_before  <= '1;
        head_after   <= LINE_W'(1);
@@ -463,7 +474,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        continuing   <= 1'b0;
        issue_q      <= 1'b0;
        follow_q     <= 1'b0;
-@@ -401,9 +495,10 @@
+@@ -401,9 +501,10 @@
        staged       <= '0;
      end else begin
        if (retire) begin
@@ -477,7 +488,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        end
        continuing   <= continuing_next;
        issue_q      <= issue;
-@@ -419,6 +514,9 @@
+@@ -419,6 +520,9 @@
    end
  
    always_ff @(posedge core_clk) begin
