@@ -204,14 +204,29 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [WINDOW-1:0] stp_at_end;
    logic [WINDOW-1:0] lcrc_at_start;
    logic [3:0]        first_dw [WINDOW];
-@@ -101,7 +106,10 @@
-       stp_at_end[e]    = &first_dw[e];
-       lcrc_at_start[e] = ~|last_dw[e];
-       first_at_head[e] = stp_at_end[e] ? (first_line == head_before) : (first_line == head);
+@@ -94,14 +99,17 @@
+     for (int e = 0; e < WINDOW; e++) begin
+       logic [LINE_W-1:0] first_line;
+       logic [LINE_W-1:0] last_line;
+-      first_line       = window_first[e*DW_ADDR_W + 4 +: LINE_W];
+-      last_line        = window_last[e*DW_ADDR_W + 4 +: LINE_W];
+-      first_dw[e]      = window_first[e*DW_ADDR_W +: 4];
+-      last_dw[e]       = window_last[e*DW_ADDR_W +: 4];
+-      stp_at_end[e]    = &first_dw[e];
+-      lcrc_at_start[e] = ~|last_dw[e];
+-      first_at_head[e] = stp_at_end[e] ? (first_line == head_before) : (first_line == head);
+-      last_at_head[e]  = lcrc_at_start[e] ? (last_line == head_after) : (last_line == head);
++      first_line        = window_first[e*DW_ADDR_W + 4 +: LINE_W];
++      last_line         = window_last[e*DW_ADDR_W + 4 +: LINE_W];
++      first_dw[e]       = window_first[e*DW_ADDR_W +: 4];
++      last_dw[e]        = window_last[e*DW_ADDR_W +: 4];
++      stp_at_end[e]     = &first_dw[e];
++      lcrc_at_start[e]  = ~|last_dw[e];
++      first_at_head[e]  = stp_at_end[e] ? (first_line == head_before) : (first_line == head);
 +      first_at_after[e] = stp_at_end[e] ? (first_line == head) : (first_line == head_after);
-+      first_at_two[e]  = stp_at_end[e] ? (first_line == head_after) : (first_line == head_after_two);
-       last_at_head[e]  = lcrc_at_start[e] ? (last_line == head_after) : (last_line == head);
-+      last_at_after[e] = lcrc_at_start[e] ? (last_line == head_after_two) : (last_line == head_after);
++      first_at_two[e]   = stp_at_end[e] ? (first_line == head_after) : (first_line == head_after_two);
++      last_at_head[e]   = lcrc_at_start[e] ? (last_line == head_after) : (last_line == head);
++      last_at_after[e]  = lcrc_at_start[e] ? (last_line == head_after_two) : (last_line == head_after);
      end
    end
  
@@ -466,29 +481,68 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
      end
    end
  
-@@ -389,6 +488,7 @@
-       rel          <= '0;
-       head_before  <= '1;
-       head_after   <= LINE_W'(1);
+@@ -386,39 +485,44 @@
+ 
+   always_ff @(posedge core_clk) begin
+     if (!reset_n) begin
+-      rel          <= '0;
+-      head_before  <= '1;
+-      head_after   <= LINE_W'(1);
+-      continuing   <= 1'b0;
+-      issue_q      <= 1'b0;
+-      follow_q     <= 1'b0;
+-      fetch_even_q <= 1'b0;
+-      fetch_odd_q  <= 1'b0;
+-      even_store_q <= 1'b0;
+-      odd_store_q  <= 1'b0;
+-      wr_en_even_q <= 1'b0;
+-      wr_en_odd_q  <= 1'b0;
+-      staged       <= '0;
++      rel            <= '0;
++      head_before    <= '1;
++      head_after     <= LINE_W'(1);
 +      head_after_two <= LINE_W'(2);
-       continuing   <= 1'b0;
-       issue_q      <= 1'b0;
-       follow_q     <= 1'b0;
-@@ -401,9 +501,10 @@
-       staged       <= '0;
++      continuing     <= 1'b0;
++      issue_q        <= 1'b0;
++      follow_q       <= 1'b0;
++      fetch_even_q   <= 1'b0;
++      fetch_odd_q    <= 1'b0;
++      even_store_q   <= 1'b0;
++      odd_store_q    <= 1'b0;
++      wr_en_even_q   <= 1'b0;
++      wr_en_odd_q    <= 1'b0;
++      staged         <= '0;
      end else begin
        if (retire) begin
 -        rel         <= rel + PTR_W'(1);
 -        head_before <= head;
 -        head_after  <= head_after + LINE_W'(1);
-+        rel         <= rel + PTR_W'(advance);
++        rel            <= rel + PTR_W'(advance);
 +        head_before    <= skip_two ? head_after_two : (skip_one ? head_after : head);
 +        head_after     <= head_after + LINE_W'(advance);
 +        head_after_two <= head_after_two + LINE_W'(advance);
        end
-       continuing   <= continuing_next;
-       issue_q      <= issue;
-@@ -419,6 +520,9 @@
+-      continuing   <= continuing_next;
+-      issue_q      <= issue;
+-      follow_q     <= rd_follow;
+-      fetch_even_q <= rd_fetch_even;
+-      fetch_odd_q  <= rd_fetch_odd;
+-      even_store_q <= stage_even_store;
+-      odd_store_q  <= stage_odd_store;
+-      wr_en_even_q <= wr_en_even;
+-      wr_en_odd_q  <= wr_en_odd;
+-      staged       <= staged_next;
++      continuing     <= continuing_next;
++      issue_q        <= issue;
++      follow_q       <= rd_follow;
++      fetch_even_q   <= rd_fetch_even;
++      fetch_odd_q    <= rd_fetch_odd;
++      even_store_q   <= stage_even_store;
++      odd_store_q    <= stage_odd_store;
++      wr_en_even_q   <= wr_en_even;
++      wr_en_odd_q    <= wr_en_odd;
++      staged         <= staged_next;
+     end
    end
  
    always_ff @(posedge core_clk) begin
