@@ -1,7 +1,9 @@
 name,figure,value
 rxdll,bench_beats_per_cycle,1
+rxdll,bench_beats_per_cycle_32,1
+rxdll,bench_commit_latency,6
 rxdll,bench_cycles,3966
-rxdll,bench_presentations_per_line,1.01
+rxdll,bench_presentations_per_line,1
 rxdll,cell_area_um2,6125.25
 rxdll,core_area_um2,15163.8
 rxdll,die_area_um2,52061
@@ -31,9 +33,11 @@ rxdll_bank,synth_cells,2793
 rxdll_bank,timed_endpoints,3480
 rxdll_bank,wire_length_um,22221
 rxdll_eco,bench_beats_per_cycle,1
+rxdll_eco,bench_beats_per_cycle_32,1
+rxdll_eco,bench_commit_latency,6
 rxdll_eco,bench_credit_returns_per_1000_cycles,199.6
 rxdll_eco,bench_cycles,3966
-rxdll_eco,bench_presentations_per_line,1.01
+rxdll_eco,bench_presentations_per_line,1
 rxdll_eco,cell_area_um2,6138.91
 rxdll_eco,core_area_um2,15163.8
 rxdll_eco,die_area_um2,52061
