@@ -152,7 +152,7 @@ table. The following table gives its results.
    * - lock, design
      - Pass
    * - bench
-     - Pass, all twelve runs, 7.1 s of simulation in all
+     - Pass, all twelve runs, 7.6 s of simulation in all
    * - coverage
      - Pass, 99.6% of lines (845 of 848) and 99.2% of branches (263 of 265)
    * - mutants
