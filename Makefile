@@ -269,7 +269,7 @@ bench-directed:
 # a verdict or without a failed check disagrees with both. credit_wrap runs
 # on revision B alone: its link partner spends credits that revision B's idle
 # timer returns, while revision A may hold back up to three headers.
-MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target held_idle
+MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace stale_rewind_target held_idle
 MISS_DIR   := $(BUILD)/bench/misses
 PENDING    ?= signoff/pending
 

@@ -172,3 +172,81 @@ part of the landing checks).
        section 10.1), and a minimum core reset width of one clock edge (section 10.2).
      - Directed run ``reset_pulses``: pulses of 1 to 17 cycles, between ring clock edges or across one,
        after odd and even write counts.
+
+3. Revision C review
+====================
+
+A review of the plan for revision C gave the failing cases below, after release 1.0. DR-21 was found
+by the random streams that were searched for DR-18 to DR-20. Revisions A and B keep their RTL and fail
+DR-18 to DR-23, which stand as listed misses in ``signoff/pending`` and run with ``make
+directed-misses``. The cases are committed with the generator's seeds and traced in the
+run record "Latency and credit cases". Revision C takes their stimulus into its own sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-18
+     - A line that holds only a TLP's LCRC DW and a discarded TLP's start takes a reader cycle of its
+       own, so the next TLP's first line reaches the ``rd_`` ports 8 cycles after its last beat.
+     - Serious
+     - Revision C retires a final line with nothing to present in the same cycle as the line before
+       it, up to three lines a cycle (specification, section 7.2).
+     - Case ``latency_lcrc_line``, in revision C's ``lcrc_errors`` run
+   * - DR-19
+     - Two such lines in a row, the second rewritten by a rewind with the next TLP's token at DW 15,
+       put a first line 9 cycles after its last beat.
+     - Serious
+     - As DR-18. The second line is final only with the verdict of the TLP whose token it holds, and
+       retires in that cycle with the line ahead of it.
+     - Case ``latency_two_empty_lines``, in revision C's ``lcrc_errors`` run, where three lines
+       retire in one cycle
+   * - DR-20
+     - A rewind's SRAM write takes the head's read, and a token-only line then costs a further
+       cycle, so three TLPs in a row reach the port 8 cycles after their last beats.
+     - Serious
+     - As DR-18, and a line that holds only the open TLP's token is not fetched.
+     - Case ``latency_rewind_fetch``, in revision C's ``sequence`` run
+   * - DR-21
+     - After a rewind that writes nothing, a fetch of the target line that is in flight is kept, and
+       the next TLP written there is presented with the old DW 0.
+     - Serious
+     - Revision C drops that fetch as it drops the staged lines at and after the target.
+     - Case ``stale_rewind_target``, in revision C's ``sequence`` run
+   * - DR-22
+     - At CONTROL[11:8] = 15, memory reads free up to three headers a line, so revision B's 6-bit
+       header sum reaches 64 or 65 and wraps, and those header credits are never returned.
+     - Serious
+     - Revision C takes the lines freed in a cycle as a count and sizes every count and sum from
+       its largest value, headers to 7 bits (specification, section 8.2).
+     - Case ``credit_wrap``, in revision C's ``registers`` run, through the link partner's credit
+       account
+   * - DR-23
+     - A held beat that holds no DW of any TLP sets OVERFLOW although nothing was lost.
+     - Moderate
+     - Revision C sets OVERFLOW only for a held beat that holds a DW of a TLP.
+     - Case ``held_idle``, in revision C's ``checker_overflow`` run
+   * - DR-24
+     - No sign-off run measures the throughput of 32-byte TLPs with three checkers.
+     - Moderate
+     - The ``presentation`` run of every revision ends with 2,000 back-to-back 32-byte TLPs on a
+       short credit loop and prints ``beats_per_cycle_32``, a locked goal of at least 1.0.
+     - Bench run ``presentation``
+   * - DR-25
+     - A line marked to skip could be rewritten by a later rewind and then skipped with new data.
+     - Serious
+     - A line is skipped only when it is final: no TLP whose rewind could target it is still open.
+       Revision C decides this every cycle from the open-TLP record and keeps no mark.
+     - Case ``rewind_empty_line`` (rewinds onto lines that hold only a token), in revision C's
+       ``checker_overflow`` run
+   * - DR-26
+     - ``make signoff`` ran the layouts at four threads while the records were made at eight, so it
+       did not rebuild the recorded layouts.
+     - Moderate
+     - The Makefile's default thread count is 8.
+     - Release 1.1 run from a clean checkout

@@ -905,10 +905,11 @@ VDD (run T24). The grid above gives 1.95% on VDD and 2.05% on VSS (run T25). Eac
 15. Known limits
 ================
 
-The following limits were found by probes, protocol models or reasoning. The first five fail
-committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` runs the first four on
-revisions A and B, and revision C passes them in ``make rev-c-directed`` and in its sign-off runs.
-``make rev-c-directed`` runs the fifth on revision C. The others are not covered by a committed test.
+The following limits were found by probes, protocol models or reasoning. The first six fail
+committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` runs the first four and
+the sixth on revisions A and B. Revision C passes the first four in ``make rev-c-directed`` and in its
+sign-off runs, and fails the fifth and the sixth in ``make rev-c-directed``. The others are not
+covered by a committed test.
 
 * In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
   earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
@@ -933,6 +934,13 @@ revisions A and B, and revision C passes them in ``make rev-c-directed`` and in 
   and never catches up, so first lines miss the bound while no line ahead is being transferred in
   their deadline cycle. The revision C case ``line_pairs_stalled`` reaches 15 cycles. Revision B's
   RTL, run on revision C's bench, reached 12 in the same case. Revision A was not run on it.
+* A line can enter the staging window only when the line four ahead of it retires, and its read
+  then waits for a cycle in which its SRAM is not written. In the case ``latency_fetch_pace`` the
+  line ahead of TLP 11's first line holds nothing to present and retires with the line before it in
+  revision C, but TLP 11's first line then meets a write to its SRAM and reaches the port 8 cycles
+  after its last beat, in all three revisions. The staging queue and the SRAM port lie in the bank,
+  so only a new bank could lift this. ``make directed-misses`` and ``make rev-c-directed`` run the
+  case.
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.

@@ -597,6 +597,8 @@ STALE_REWIND_TARGET = ("TLPs 22 and 23 delivered with DW 0 of the line written b
                        "line 152, reopens there and fails again in a beat that keeps nothing")
 LATENCY_TWO_EMPTY_LINES = ("TLP 24 first line 9 cycles after its last beat: two lines ahead of it hold only "
                            "TLP 23's LCRC DW, a failed TLP's start and end and TLP 24's token")
+LATENCY_FETCH_PACE = ("TLP 11 first line 8 cycles after its last beat: once the line ahead of it, which holds "
+                      "nothing to present, retires, its own read meets a write to the same SRAM")
 
 
 # -----------------------------------------------------------------------------
@@ -795,6 +797,7 @@ CASE_BUILDERS = {
     "latency_lcrc_line": discard_stream_case(185, 30, LATENCY_LCRC_LINE),
     "latency_rewind_fetch": discard_stream_case(10592, 40, LATENCY_REWIND_FETCH),
     "latency_two_empty_lines": discard_stream_case(2795, 30, LATENCY_TWO_EMPTY_LINES),
+    "latency_fetch_pace": discard_stream_case(202, 30, LATENCY_FETCH_PACE),
     "stale_rewind_target": discard_stream_case(1936, 30, STALE_REWIND_TARGET),
     "held_idle": case_held_idle,
 }

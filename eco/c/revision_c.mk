@@ -70,7 +70,7 @@ rev_c_run = (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1
 # of revision B. A case must pass unless signoff/pending lists it as
 # revision_c:NAME, and then it must fail. A run without a verdict or without
 # a failed check disagrees with both.
-REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines stale_rewind_target \
+REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace stale_rewind_target \
                   held_idle credit_wrap rewind_empty_line line_pairs_stalled rewind_staging threshold_least \
                   threshold_greatest idle_timer field_write core_reset ring_reset
 
