@@ -137,11 +137,12 @@ cycle, and the transmit side must take every request.
        low.
 
 The cycle of every ACK and NAK request is given in the specification, section 9. In revision A a
-credit return fires when 4 lines or 4 headers have been freed since the last one. In revision B it
-fires when the lines or headers freed reach the CONTROL threshold, or when the idle timer expires.
-The credits, both return rules and the advertisement that keeps the buffer from overflowing are given
-in the specification, section 8. ``tx_credit_headers`` is 7 bits wide, which revision A does not
-need, so that it holds the largest return of revision B.
+credit return fires when 4 lines or 4 headers have been freed since the last one. In revisions B
+and C it fires when the lines or headers freed reach the CONTROL threshold, or when the idle timer
+expires. The credits, the return rules and the advertisement that keeps the buffer from overflowing
+are given in the specification, section 8. ``tx_credit_headers`` is 7 bits wide, which revision A
+does not need, so that it holds the largest return of revisions B and C. Revision B's return can
+lose header credits at a threshold of 15 (specification, section 15), and revision C's cannot.
 
 1.4 South edge
 --------------
@@ -272,16 +273,18 @@ as zero and ignore writes.
    * - 0x01
      - CONTROL
      - RW
-     - 0x0010 (A), 0x0110 (B)
+     - 0x0010 (A), 0x0110 (B, C)
      - [7:0] ``ack_latency``, the AckNak latency in units of 4 cycles (0 requests the ACK at once).
-       [11:8] in revision A reserved, reads 0 and ignores writes. In revision B ``credit_threshold``,
+       [11:8] in revision A reserved, reads 0 and ignores writes. In revisions B and C
+       ``credit_threshold``,
        the credit return threshold in units of four lines (0 returns whatever waits at once), reset
        value 1. [15:12] reserved, 0.
    * - 0x02
      - STATUS
      - RO, W1C
      - 0x0000
-     - [0] OVERFLOW, a beat was held (W1C). [1] HEADER_OVERFLOW, a commit was dropped (W1C).
+     - [0] OVERFLOW, a beat was held (W1C). In revision C only a held beat that holds a DW of a
+       TLP sets it. [1] HEADER_OVERFLOW, a commit was dropped (W1C).
        [2] NAK_SCHEDULED (RO). [3] buffer empty (RO). Other bits 0.
    * - 0x03
      - NEXT_RCV_SEQ
@@ -334,22 +337,28 @@ Every register except ID is in the core domain and is reset by the core reset al
 2.3 Revisions
 -------------
 
-The block exists as revision A, the base design, and revision B, which adds the credit return
-threshold and idle timer of the specification, section 8.2. ID reads 0x5244 in both. Integration
-tells them apart by CONTROL, as the following table gives.
+The block exists as revision A, the base design, revision B, which adds the credit return threshold
+and idle timer of the specification, section 8.2, and revision C, which is revision B with the
+reader, credit count and OVERFLOW fixes of the specification, sections 6.3, 7.2 and 8.3. ID reads
+0x5244 in all three. Integration tells revision A from the others by CONTROL, as the following table
+gives. Revisions B and C read the same at every register, so the revision of a hand-off is named by
+its views (integration notes, section 8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Access
      - Revision A
      - Revision B
+     - Revision C
    * - CONTROL read after the core reset
      - 0x0010
      - 0x0110
+     - 0x0110
    * - CONTROL read after a write of 0x0F10
      - 0x0010
+     - 0x0F10
      - 0x0F10
 
 3. Requests that meet
@@ -379,12 +388,14 @@ The following table gives the outcome wherever two requests can meet on one addr
        set.
    * - A NAK and an ACK in one cycle
      - The NAK is requested and the ACK is dropped.
-   * - Lines and headers reaching 4 in one cycle (4T in revision B)
+   * - Lines and headers reaching 4 in one cycle (4T in revisions B and C)
      - One credit return carries the headers and data credits.
-   * - Revision B: the threshold and the idle timer reached in one cycle
+   * - Revision C: up to three lines retired in one cycle
+     - The credit unit counts them together in that cycle's return decision.
+   * - Revisions B and C: the threshold and the idle timer reached in one cycle
      - One credit return carries the headers and data credits. The timer starts again from 0 with
        the next freed line or header.
-   * - Revision B: a ring write of CONTROL and a return decision in one cycle
+   * - Revisions B and C: a ring write of CONTROL and a return decision in one cycle
      - The decision uses the old threshold. The new one applies from the next cycle, with the counts
        kept.
    * - ``pcs_nullify`` and ``pcs_abort`` on one DW

@@ -22,10 +22,13 @@ buffer pointers and presents committed lines. No data moves between columns on t
 The port interface and the registers are given in the interface specification. This document gives
 the function, the pipeline, the floorplan, the clocking and the power plan.
 
-The block is delivered in two revisions. Revision A is the base design. Revision B is revision A
+The block is delivered in three revisions. Revision A is the base design. Revision B is revision A
 with the credit return ECO, which gathers freed credits up to a programmable threshold and returns
-them at the latest when an idle timer expires (section 8.2). Everything else is the same in both.
-The interface specification, section 2.3, gives how integration tells them apart.
+them at the latest when an idle timer expires (section 8.2). Revision C is revision B with a second
+functional ECO: a line with nothing to present costs the reader no cycle (section 7.2), the credit
+counts are sized from their largest values (section 8.3), and only a held beat that holds a DW of a
+TLP sets OVERFLOW (section 6.3). Revision C is the revision to use. The interface specification,
+section 2.3, gives how integration tells them apart.
 
 2. Framing
 ==========
