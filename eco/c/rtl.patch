@@ -185,7 +185,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    output logic                              present,
    output logic [DWS-1:0]                    present_mask,
    output logic [DWS-1:0]                    present_start,
-@@ -50,6 +51,7 @@
+@@ -50,9 +51,16 @@
    logic [LINE_W-1:0] head;
    logic [LINE_W-1:0] head_before;
    logic [LINE_W-1:0] head_after;
@@ -193,7 +193,33 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [1:0]        head_slot;
    logic              continuing;
  
-@@ -82,7 +84,10 @@
++  // The fetch window trails the head by the lines skipped at the last edge
++  logic [PTR_W-1:0]  fetch_rel;
++  logic [LINE_W-1:0] fetch_head;
++  logic [1:0]        fetch_slot;
++  logic [1:0]        skipped_q;
++
+   // Line on rd_column this cycle
+   logic              issue_q;
+   logic              from_sram_q;
+@@ -71,18 +79,24 @@
+   logic              wr_en_even_q;
+   logic              wr_en_odd_q;
+ 
+-  // Staging slot k holds the line of the window [rel, rel+3] with low bits k
++  // Staging slot k holds the line of the window [fetch_rel, fetch_rel+3]
++  // with low bits k
+   logic [3:0]        staged;
+ 
+-  assign head      = rel[LINE_W-1:0];
+-  assign head_slot = rel[1:0];
++  assign head       = rel[LINE_W-1:0];
++  assign head_slot  = rel[1:0];
++  assign fetch_head = fetch_rel[LINE_W-1:0];
++  assign fetch_slot = fetch_rel[1:0];
+ 
+   // ==========================================================================
+   // Commit window against the head line
    // ==========================================================================
  
    logic [WINDOW-1:0] first_at_head;
@@ -204,7 +230,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [WINDOW-1:0] stp_at_end;
    logic [WINDOW-1:0] lcrc_at_start;
    logic [3:0]        first_dw [WINDOW];
-@@ -94,14 +99,17 @@
+@@ -94,14 +108,17 @@
      for (int e = 0; e < WINDOW; e++) begin
        logic [LINE_W-1:0] first_line;
        logic [LINE_W-1:0] last_line;
@@ -230,7 +256,25 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
      end
    end
  
-@@ -189,8 +197,48 @@
+@@ -112,7 +129,7 @@
+   // The line on rd_column was selected a cycle ahead. Whether it goes out is
+   // decided now, against the same commit window and open record as its mask,
+   // so a TLP resolved at this edge is already included.
+-  logic [4:0]        wp_at;
++  logic [3:0]        wp_at;
+   logic head_written;
+   logic after_written;
+   logic committed_head;
+@@ -127,7 +144,7 @@
+ 
+   // Where wp lies against the head, by equality rather than a subtract
+   always_comb begin
+-    for (int j = 0; j < 5; j++) begin
++    for (int j = 0; j < 4; j++) begin
+       wp_at[j] = wp == rel + PTR_W'(j);
+     end
+   end
+@@ -189,8 +206,48 @@
      end
    end
  
@@ -281,7 +325,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
  
    // The first entry that survives the pops spans into the next line when
    // it covers part of the head line
-@@ -214,11 +262,14 @@
+@@ -214,11 +271,14 @@
    logic       candidate;
    logic [1:0] candidate_slot;
    logic       continuing_next;
@@ -298,7 +342,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
        continuing_next = survivor_spans;
      end else begin
        candidate       = head_written;
-@@ -235,10 +286,15 @@
+@@ -235,9 +295,14 @@
    logic       readback_odd;
    logic [1:0] even_slot;
    logic [1:0] odd_slot;
@@ -310,36 +354,41 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  logic [1:0] target_offset;
    logic       target_in_window;
    logic [1:0] slot_offset [4];
++  logic [1:0] leaving;
    logic [3:0] stale;
-+  logic [3:0] covered;
    logic [3:0] freed;
  
-   assign readback_even = follow_q & wrote & ~wrote_line[0];
-@@ -246,26 +302,41 @@
+@@ -246,26 +311,46 @@
    assign even_slot     = readback_even ? wrote_line[1:0] : fetch_even_slot_q;
    assign odd_slot      = readback_odd ? wrote_line[1:0] : fetch_odd_slot_q;
  
 -  // A rewind makes every staged or fetched line at or after its target stale
 -  assign target_offset    = wrote_line - head;
 -  assign target_in_window = target_offset < LINE_W'(4);
++  // Lines skipped at the last edge leave the fetch window at this one, with
++  // the head when it retires. A skip decided now stays off the paths to the
++  // banks, which then may spend a read on a line that is never presented.
++  // The head's retire comes last in each term below, as it does in the
++  // decode of the lines leaving.
++  assign leaving = skipped_q + 2'(retire);
++
 +  // A rewind makes every staged or fetched line at or after its target
-+  // stale. The target's distance from the head is registered with the
-+  // write, against the head before that cycle's retire, so only small
++  // stale. The target's distance from the fetch window is registered with
++  // the write, against the window before that cycle's edge, so only small
 +  // compares remain here.
-+  assign write_distance   = write_line - head;
++  assign write_distance   = write_line - fetch_head;
 +  assign target_offset    = target_distance[1:0] - retired_q;
 +  assign target_in_window = target_near & ~target_distance[3] & (target_distance[2:0] >= {1'b0, retired_q})
 +                          & (target_distance[2:0] <= {1'b0, retired_q} + 3'd3);
  
    always_comb begin
      for (int k = 0; k < 4; k++) begin
-       slot_offset[k] = 2'(k) - head_slot;
+-      slot_offset[k] = 2'(k) - head_slot;
 -      stale[k]       = rewound & target_in_window & (slot_offset[k] >= target_offset[1:0]);
 -      freed[k]       = retire & (2'(k) == head_slot);
++      slot_offset[k] = 2'(k) - fetch_slot;
 +      stale[k]       = rewound & target_in_window & (slot_offset[k] >= target_offset);
-+      covered[k]     = (slot_offset[k] == 2'd0) | ((slot_offset[k] == 2'd1) & skip_one)
-+                     | ((slot_offset[k] == 2'd2) & skip_two);
-+      freed[k]       = retire & covered[k];
++      freed[k]       = (slot_offset[k] < skipped_q) | (retire & (slot_offset[k] == skipped_q));
      end
    end
  
@@ -365,24 +414,27 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
                            & ~freed[odd_slot];
    assign stage_even_slot  = even_slot;
    assign stage_odd_slot   = odd_slot;
-@@ -311,6 +382,10 @@
+@@ -311,24 +396,50 @@
    logic [3:0]         written;
    logic [3:0]         wanted;
    logic [2:0]         rank [4];
-+  logic [3:0]         skipped;
++  logic [4:0]         fetch_wp_at;
++  logic [3:0]         empty_now;
 +  logic [3:0]         open_empty_at;
 +  logic               open_in_base;
 +  logic               open_in_base_next;
    logic               pick_even;
    logic               pick_odd;
  
-@@ -318,17 +393,30 @@
+-  assign window_base      = head[LINE_W-1:2];
++  assign window_base      = fetch_head[LINE_W-1:2];
    assign window_base_next = window_base + 1'b1;
  
-   // Lines written and not staged, in the window after this cycle's retire.
+-  // Lines written and not staged, in the window after this cycle's retire.
 -  // A read in flight is asked again only when the write at the next edge
 -  // takes its SRAM.
-+  // Of the slots freed, only the head's is asked for at once, so the fetch
++  // Lines written and not staged, in the fetch window after this edge. Of
++  // the slots freed, only the first is asked for at once, so the fetch
 +  // address keeps its two bases. A read in flight is asked again only when
 +  // the write at the next edge takes its SRAM.
 +  //
@@ -390,10 +442,17 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // would delay the next line of the same SRAM: the two lines after the
 +  // head when final and empty, and the open TLP's first line when it holds
 +  // only its token at DW 15, which is empty at an accept and written again
-+  // at a rewind.
++  // at a rewind. The emptiness only masks a request and never moves the
++  // window, so it stays as shallow as the head's own retire.
    logic [1:0] write_next;
  
 -  assign write_next = {wr_en_odd, wr_en_even};
++  always_comb begin
++    for (int j = 0; j < 5; j++) begin
++      fetch_wp_at[j] = wp == fetch_rel + PTR_W'(j);
++    end
++  end
++
 +  assign write_next        = {wr_en_odd, wr_en_even};
 +  assign open_in_base      = open_first_line[LINE_W-1:2] == window_base;
 +  assign open_in_base_next = open_first_line[LINE_W-1:2] == window_base_next;
@@ -403,17 +462,28 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -      written[k]   = freed[k] ? ~|wp_at : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
 -      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
 -      rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
-+      skipped[k]       = ((slot_offset[k] == 2'd1) & empty_one) | ((slot_offset[k] == 2'd2) & empty_two);
++      empty_now[k]     = ((2'(k) - head_slot == 2'd1) & empty_one) | ((2'(k) - head_slot == 2'd2) & empty_two);
 +      open_empty_at[k] = open_valid & open_line_empty & (open_first_line[1:0] == 2'(k))
-+                       & ((2'(k) < head_slot) ? open_in_base_next : open_in_base);
-+      written[k]       = freed[k] ? (slot_offset[k] == 2'd0) & ~|wp_at[4:0] : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
-+      wanted[k]        = written[k] & (freed[k] | ~(skipped[k] | open_empty_at[k])) & ~staged_next[k]
++                       & ((2'(k) < fetch_slot) ? open_in_base_next : open_in_base);
++      written[k]       = freed[k] ? (slot_offset[k] == 2'd0) & ~|fetch_wp_at
++                                  : ~|(fetch_wp_at[3:0] & ~(4'hE << slot_offset[k]));
++      wanted[k]        = written[k] & (freed[k] | ~(empty_now[k] | open_empty_at[k])) & ~staged_next[k]
 +                       & ~(reading[k] & ~write_next[k[0]]);
 +      rank[k]          = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
      end
    end
  
-@@ -346,35 +434,46 @@
+@@ -338,43 +449,58 @@
+ 
+   assign rd_fetch_even      = wanted[0] | wanted[2];
+   assign rd_fetch_odd       = wanted[1] | wanted[3];
+-  assign rd_fetch_even_addr = {((pick_even ? 2'd2 : 2'd0) < head_slot || freed[pick_even ? 2 : 0])
++  assign rd_fetch_even_addr = {((pick_even ? 2'd2 : 2'd0) < fetch_slot || freed[pick_even ? 2 : 0])
+                                ? window_base_next : window_base, pick_even};
+-  assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < head_slot || freed[pick_odd ? 3 : 1])
++  assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < fetch_slot || freed[pick_odd ? 3 : 1])
+                                ? window_base_next : window_base, pick_odd};
+ 
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -431,15 +501,17 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  logic [4:0]        wanted_at;
 +  logic [6:0]        follow_at;
 +  logic [6:0]        write_at;
-+  logic              retire_two;
-+  logic              retire_three;
++  logic              leaving_one;
++  logic              leaving_two;
++  logic              leaving_three;
  
    always_comb begin
      for (int j = 0; j < 5; j++) begin
 -      window_line[j] = head + LINE_W'(j);
 -    end
 -    for (int j = 0; j < 3; j++) begin
-       wanted_at[j] = wanted[head_slot + 2'(j)];
+-      wanted_at[j] = wanted[head_slot + 2'(j)];
++      wanted_at[j] = wanted[fetch_slot + 2'(j)];
      end
    end
  
@@ -449,39 +521,43 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -  assign follow_at[2] = retire | ~wanted_at[0];
 -  assign follow_at[3] = ~wanted_at[1];
 -  assign follow_at[4] = retire & ~wanted_at[2];
-+  // Position j counts from the head before this cycle's retire. The window
-+  // after it runs from the lines retired to three lines beyond them.
-+  assign retire_two   = retire & skip_one;
-+  assign retire_three = retire & skip_two;
- 
+-
 -  always_comb begin
 -    for (int j = 0; j < 5; j++) begin
 -      write_at[j] = write_line == window_line[j];
-+  assign follow_at[0] = ~retire;
-+  assign follow_at[1] = ~retire_two;
-+  assign follow_at[2] = ~retire_three & (retire | ~wanted_at[0]);
-+  assign follow_at[3] = retire_two | ~wanted_at[1];
-+  assign follow_at[4] = retire & (retire_three | ~wanted_at[2]);
-+  assign follow_at[5] = retire_two & ~wanted_at[3];
-+  assign follow_at[6] = retire_three & ~wanted_at[4];
++  // Position j counts from the fetch window before this edge. The window
++  // after it runs from the lines leaving to three lines beyond them.
++  assign leaving_one   = retire | (|skipped_q);
++  assign leaving_two   = skipped_q[1] | (retire & skipped_q[0]);
++  assign leaving_three = retire & skipped_q[1];
++
++  assign follow_at[0] = ~leaving_one;
++  assign follow_at[1] = ~leaving_two;
++  assign follow_at[2] = ~leaving_three & (leaving_one | ~wanted_at[0]);
++  assign follow_at[3] = leaving_two | ~wanted_at[1];
++  assign follow_at[4] = leaving_one & (leaving_three | ~wanted_at[2]);
++  assign follow_at[5] = leaving_two & ~wanted_at[3];
++  assign follow_at[6] = leaving_three & ~wanted_at[4];
 +
 +  // The write line is matched by its block of eight lines and its place in
-+  // the block, so no adder follows the head on the way to the compare
-+  logic write_in_block;
-+  logic write_in_block_after;
++  // the block, so no adder follows the window on the way to the compare
++  logic [LINE_W-4:0] fetch_block_after;
++  logic              write_in_block;
++  logic              write_in_block_after;
 +
-+  assign write_in_block       = write_line[LINE_W-1:3] == head[LINE_W-1:3];
-+  assign write_in_block_after = write_line[LINE_W-1:3] == head_block_after;
++  assign fetch_block_after    = fetch_head[LINE_W-1:3] + 1'b1;
++  assign write_in_block       = write_line[LINE_W-1:3] == fetch_head[LINE_W-1:3];
++  assign write_in_block_after = write_line[LINE_W-1:3] == fetch_block_after;
 +
 +  always_comb begin
 +    for (int j = 0; j < 7; j++) begin
 +      logic [3:0] place;
-+      place       = {1'b0, head[2:0]} + 4'(j);
++      place       = {1'b0, fetch_head[2:0]} + 4'(j);
 +      write_at[j] = (write_line[2:0] == place[2:0]) & (place[3] ? write_in_block_after : write_in_block);
      end
    end
  
-@@ -386,39 +485,44 @@
+@@ -386,39 +512,48 @@
  
    always_ff @(posedge core_clk) begin
      if (!reset_n) begin
@@ -502,6 +578,8 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +      head_before    <= '1;
 +      head_after     <= LINE_W'(1);
 +      head_after_two <= LINE_W'(2);
++      fetch_rel      <= '0;
++      skipped_q      <= 2'd0;
 +      continuing     <= 1'b0;
 +      issue_q        <= 1'b0;
 +      follow_q       <= 1'b0;
@@ -532,6 +610,8 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -      wr_en_even_q <= wr_en_even;
 -      wr_en_odd_q  <= wr_en_odd;
 -      staged       <= staged_next;
++      fetch_rel      <= rel + PTR_W'(retire);
++      skipped_q      <= retire_count - 2'(retire);
 +      continuing     <= continuing_next;
 +      issue_q        <= issue;
 +      follow_q       <= rd_follow;
@@ -548,7 +628,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    always_ff @(posedge core_clk) begin
 +    target_distance   <= write_distance[3:0];
 +    target_near       <= ~|write_distance[LINE_W-1:4];
-+    retired_q         <= retire_count;
++    retired_q         <= leaving;
      from_sram_q       <= ~from_slot;
      from_odd_q        <= candidate_slot[0];
      fetch_even_slot_q <= pick_even ? 2'd2 : 2'd0;
