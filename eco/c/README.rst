@@ -32,7 +32,10 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
        its section 7.
    * - ``rtl.patch``
      - ``rxdll_read_control``: the one or two lines after the head that are final and hold nothing
-       to present retire with it, and are not fetched. ``rxdll_credit``: line counts of up to three a
+       to present retire with it, and are not fetched. The fetch window and the staging slots
+       follow the head's own retire at once and the skipped lines one cycle later, through a
+       registered skip count, so that the skip count stays out of ``rd_follow``, the fetch
+       addresses and the stores. ``rxdll_credit``: line counts of up to three a
        cycle and a 7-bit header sum. ``rxdll_verdict``: OVERFLOW only for a held beat with a DW of a
        TLP. ``rxdll_write_control``: the report of a first line that holds only its token. A rewind
        that writes nothing no longer keeps a staged copy of its target.
