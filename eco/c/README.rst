@@ -155,16 +155,14 @@ table. The following table gives its results.
    * - lock, design
      - Pass
    * - bench
-     - Pass, all twelve runs, 7.6 s of simulation in all
+     - Pass, all twelve runs, 8.4 s of simulation in all
    * - coverage
-     - Pass, 99.6% of lines (845 of 848) and 99.2% of branches (263 of 265)
+     - Pass, 99.6% of lines and 99.2% of branches
    * - mutants
-     - Pass, 28 of 30 caught (93.3%) and 20 of 20 in control logic
+     - Pass, 29 of 30 caught (96.7%) and 19 of 20 in control logic
 
-Survivor 0 is revision A's credit decode mutant of the run record "Second review". Survivor 27 reads
-the wrong staging slot for the line three past the head when the reader decides whether to read back
-the line written five past the head at an edge that retires two lines. A probe of the unchanged
-design counted the edges at which the right and the wrong slot differ in that case, and found none
-in ``registers``, ``lcrc_errors``, ``backpressure``, ``gaps_random``, ``rewind_staging`` and
-``line_pairs_stalled``. The mutant can therefore change only the order of reads in a state that the
-bench does not reach, and no run was found that shows it.
+Survivor 0 is revision A's credit decode mutant of the run record "Second review". Survivor 104
+holds ``open_in_base`` of the read control at 1, so that the open TLP's first line counts as
+holding only its token when its low bits match a slot of the current block of four lines although
+it lies in another block. No test yet catches it, and it stays open. The earlier survivor 27 read
+logic that the trailing fetch window removed.
