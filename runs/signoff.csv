@@ -18,8 +18,10 @@ rxdll,synth_cells,28372
 rxdll,timed_endpoints,33614
 rxdll,wire_length_um,477305
 rxdll_bank,bench_beats_per_cycle,1
+rxdll_bank,bench_beats_per_cycle_32,1
+rxdll_bank,bench_commit_latency,6
 rxdll_bank,bench_cycles,3966
-rxdll_bank,bench_presentations_per_line,1.01
+rxdll_bank,bench_presentations_per_line,1
 rxdll_bank,cell_area_um2,570.53
 rxdll_bank,core_area_um2,3478.2
 rxdll_bank,die_area_um2,3509.26
