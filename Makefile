@@ -187,6 +187,7 @@ include model/murphi/model.mk
 include eco/eco.mk
 include eco/c/revision_c.mk
 include flow/top_eco.mk
+include flow/top_rev_c.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records

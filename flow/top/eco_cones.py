@@ -12,12 +12,13 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from scan_shift import ChainError, Parser, model_ports  # noqa: E402
+from scan_shift import ChainError, Parser, kind_of, model_ports  # noqa: E402
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SIZE_SUFFIX = re.compile(r"(x\d+(p\d+)?f?|xp\d+)$")
 STATE = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 CLOCK_PINS = {"CLK"}
+TREE_PINS = {"CLK", "SE"}
 
 # Signatures are simulated over WIDTH patterns in blocks of one-bit
 # probabilities, so that wide ANDs and ORs still toggle. A net that is 1 in
@@ -214,6 +215,62 @@ class Netlist:
 
 
 # ----------------------------------------------------------------------------
+# Module of each cell
+# ----------------------------------------------------------------------------
+
+def module_of(name):
+    """Module path of a register name; generate blocks fold into their module"""
+    parts = re.split(r"\.(?![^\[]*\])", name.lstrip("\\").split("$")[0])
+    return ".".join(part for part in parts[:-1] if not part.startswith("g_"))
+
+
+def owners(netlist):
+    """Module of each gate, as the cell counts take it: registers by name, a
+    gate by the modules that read its output, the majority where several do,
+    else by those that drive it. Cells of the clock and scan enable trees,
+    and the cells at the ports, belong to no module, since they stay where
+    they are."""
+    fixed = set()
+    for name, (master, connections) in netlist.cells.items():
+        for pin, (direction, bit) in connections.items():
+            if (bit in netlist.inputs or bit in netlist.outputs) and not netlist.holds_state(name):
+                fixed.add(name)
+            if direction == "output" and any(load_pin in TREE_PINS for _, load_pin in netlist.loads.get(bit, [])):
+                fixed.add(name)
+    owner = {}
+    for name in netlist.cells:
+        if netlist.holds_state(name) and VT_SUFFIX.search(netlist.cells[name][0]) and name not in fixed:
+            owner[name] = module_of(name)
+    pending = sorted(name for name in netlist.cells if name not in owner and name not in fixed
+                     and not netlist.holds_state(name))
+    for side in ("loads", "drivers"):
+        changed = True
+        while changed and pending:
+            changed = False
+            left = []
+            for name in pending:
+                votes = {}
+                for pin, (direction, bit) in sorted(netlist.cells[name][1].items()):
+                    if side == "loads" and direction == "output":
+                        others = [load for load, _ in netlist.loads.get(bit, [])]
+                    elif side == "drivers" and direction != "output" and bit in netlist.driver:
+                        others = [netlist.driver[bit][0]]
+                    else:
+                        others = []
+                    for other in others:
+                        if other in owner:
+                            votes[owner[other]] = votes.get(owner[other], 0) + 1
+                if votes:
+                    best = max(votes.values())
+                    owner[name] = sorted(module for module, count in votes.items() if count == best)[0]
+                    changed = True
+                else:
+                    left.append(name)
+            pending = left
+    return {name: module for name, module in owner.items() if name not in fixed}
+
+
+# ----------------------------------------------------------------------------
 # ECO plan
 # ----------------------------------------------------------------------------
 
@@ -228,6 +285,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--group", required=True, help="instance pattern of the fenced group's registers")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--reuse", choices=("base", "layout"), default="base",
+                        help="netlist whose gate outputs the cones may reuse: the base's synthesized netlist, "
+                             "whose net names the layout keeps, or the layout netlist itself")
+    parser.add_argument("--group-by-name", action="store_true",
+                        help="a new register counts as one of the group's only where its name matches the group")
+    parser.add_argument("--replace-group", help="module whose cells of the layout the stage may place again")
     parser.add_argument("--out", required=True, help="Tcl file of the plan")
     args = parser.parse_args()
 
@@ -242,12 +305,35 @@ def main():
     # start points. Patterns alone took a hold term that differed only on a
     # register write for the reset alone, so the start points must agree too.
     reusable = {}
-    for net in sorted(base.driver):
-        name, pin = base.driver[net]
-        if net in layout_nets and not base.holds_state(name):
-            vector = base.signature(net)
-            if not rare(vector):
-                reusable.setdefault((vector, base.supports[net]), net)
+    if args.reuse == "base":
+        for net in sorted(base.driver):
+            name, pin = base.driver[net]
+            if net in layout_nets and not base.holds_state(name):
+                vector = base.signature(net)
+                if not rare(vector):
+                    reusable.setdefault((vector, base.supports[net]), net)
+
+    # A base that is itself an ECO keeps the names of neither synthesis, so
+    # its layout netlist is simulated instead. Of nets with the same patterns
+    # a gate's output is taken before a buffer's, which may be a hold buffer
+    # or a repair buffer far from the cone.
+    layout = None
+    if args.reuse == "layout" or args.replace_group:
+        layout = Netlist(args.layout, masters, functions, args.top, starts)
+    if args.reuse == "layout":
+        buffered = {}
+        for net in sorted(layout.driver):
+            name, pin = layout.driver[net]
+            if layout.holds_state(name):
+                continue
+            vector = layout.signature(net)
+            if rare(vector):
+                continue
+            key = (vector, layout.supports[net])
+            buffer = kind_of(layout.cells[name][0]) == "buffer"
+            if key not in reusable or (buffered[key] and not buffer):
+                reusable[key] = net
+                buffered[key] = buffer
 
     # Patterns alone miss a change that needs many inputs at once, such as a
     # new field behind an address decode, so a net that depends on a new
@@ -386,7 +472,14 @@ def main():
     in_group = {}
     for cell in order:
         ends = ends_of[cell]
-        in_group[cell] = bool(ends) and all(group.match(end) or end in added_names for end in ends)
+        in_group[cell] = bool(ends) and all(group.match(end) or (end in added_names and not args.group_by_name)
+                                            for end in ends)
+
+    replace_cells = []
+    if args.replace_group:
+        owner = owners(layout)
+        replace_cells = sorted(name for name, module in owner.items()
+                               if module == args.replace_group or module.startswith(args.replace_group + "."))
 
     with open(args.out, "w") as out:
         out.write(f"# ECO plan of {os.path.basename(args.patched)} against {os.path.basename(args.base)},\n")
@@ -407,9 +500,17 @@ def main():
         for name, pin, token in reconnect:
             out.write(f"  {{{tcl_word(name)} {pin} {{{token}}}}}\n")
         out.write("}\n")
+        if args.replace_group:
+            out.write(f"\n# cells of {args.replace_group} in the layout, which the stage may place again\n")
+            out.write("set eco_replace_cells {\n")
+            for name in replace_cells:
+                out.write(f"  {tcl_word(db_name(name))}\n")
+            out.write("}\n")
 
     print(f"eco_cones: {len(changed)} changed ends, {len(added_state)} registers added, {len(removed_state)} removed, "
           f"{len(cells)} cells copied ({sum(in_group.values())} in the group)")
+    if args.replace_group:
+        print(f"eco_cones: {len(replace_cells)} cells of {args.replace_group} in the layout may be placed again")
     return 0
 
 

@@ -1,10 +1,24 @@
 # ============================================================================
-# eco_function.tcl : credit return ECO on the routed top
+# eco_function.tcl : functional ECO on a routed top
 # ============================================================================
 
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/scenes.tcl
+
+# A revision's own settings follow the top's. Without them the stage lays
+# the credit return ECO (revision B) as it was first built.
+set eco_flop_home         group
+set eco_replace           0
+set eco_replace_module    ""
+set eco_route_setup_limit ""
+set eco_route_hold_limit  ""
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
+if {[info exists ::env(REPLACE)]} {
+  set eco_replace $::env(REPLACE)
+}
 
 set_thread_count $::env(THREADS)
 read_corners
@@ -33,6 +47,35 @@ set_extraction_rules_file $kit_platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_scenes base
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
+
+# With PLAN_REPORT set the stage is a trial for the plan. It records the
+# slack at every changed end now, lays the cones as the stage does, records
+# the slack again on placement estimates before any repair, and stops.
+set trial [info exists ::env(PLAN_REPORT)]
+
+# Setup slack at the slow corner and hold slack at the fast one, of each
+# end that exists, in ps
+proc end_slacks {ends} {
+  set slacks [dict create]
+  foreach entry $ends {
+    lassign $entry name pin
+    set sta_pin [get_pins -quiet "[string map {\\ {}} $name]/$pin"]
+    if {$sta_pin eq ""} {
+      continue
+    }
+    set values {}
+    foreach {scene delay} {slow max fast min} {
+      set paths [find_timing_paths -to $sta_pin -path_delay $delay -scenes $scene]
+      lappend values [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    }
+    dict set slacks "[string map {\\ {}} $name]/$pin" $values
+  }
+  return $slacks
+}
+if {$trial} {
+  source $::env(PLAN)
+  set base_slacks [end_slacks $eco_ends]
+}
 
 # Places, wires and names of the base, to count what the ECO changes
 set base_places [dict create]
@@ -157,16 +200,70 @@ proc source_net {token} {
 # New registers
 # ----------------------------------------------------------------------------
 
-# Scan twins as the base swapped them, at the fence's centre in the group.
-# Each joins the clock leaf that has fewer sinks, and scan_en as the group's
-# flops do.
+# Scan twins as the base swapped them. A new flop's home is the fenced
+# group, or with eco_flop_home set to module, the flops of its own module:
+# the group where those are the group's, else a place among them. It joins
+# the clock leaves, the scan_en net and the scan run of its home.
+set removed_registers [dict create]
+foreach name $eco_removed_registers {
+  dict set removed_registers $name 1
+}
 set group_flops {}
 foreach inst [$group getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $removed_registers [$inst getName]]} {
     lappend group_flops $inst
   }
 }
 set scan_enable [[[lindex $group_flops 0] findITerm SE] getNet]
+
+proc module_of {name} {
+  regsub {\$.*$} [string map {\\ {}} $name] {} base
+  if {[regexp {^(.*)\.[^.]*$} $base -> module]} {
+    return $module
+  }
+  return ""
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set base_flops [dict create]
+if {$eco_flop_home eq "module"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $removed_registers [$inst getName]]} {
+      dict lappend base_flops [module_of [$inst getName]] $inst
+    }
+  }
+}
+set home_of    [dict create]
+set home_flops [dict create group $group_flops]
+foreach entry $eco_added_registers {
+  set name [lindex $entry 0]
+  set home group
+  if {$eco_flop_home eq "module"} {
+    set module [module_of $name]
+    if {![dict exists $base_flops $module]} {
+      error "register $name has no flop of its module $module to join"
+    }
+    foreach inst [dict get $base_flops $module] {
+      if {[$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne $eco_group} {
+        set home $module
+        dict set home_flops $module [dict get $base_flops $module]
+        break
+      }
+    }
+  }
+  dict set home_of $name $home
+}
+
 set leaf_nets {}
 for {set index 0} {$index < $eco_clock_leaves} {incr index} {
   lappend leaf_nets [$block findNet ${eco_clock_leaf}_$index]
@@ -189,11 +286,19 @@ foreach entry $eco_added_registers {
     error "register $name is a $master, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_swap $master]] $name]
-  $inst setLocation $fence_x $fence_y
+  set home [dict get $home_of $name]
+  if {$home eq "group"} {
+    $inst setLocation $fence_x $fence_y
+    $group addInst $inst
+    set enable $scan_enable
+  } else {
+    set peers [dict get $home_flops $home]
+    $inst setLocation {*}[centre $peers]
+    set enable [[[lindex $peers 0] findITerm SE] getNet]
+  }
   $inst setPlacementStatus PLACED
-  $group addInst $inst
-  [$inst findITerm SE] connect $scan_enable
-  touch $scan_enable
+  [$inst findITerm SE] connect $enable
+  touch $enable
   [$inst findITerm QN] connect [odb::dbNet_create $block ${eco_prefix}net_q_[llength $new_flops]]
   lappend new_flops $inst
 }
@@ -375,50 +480,187 @@ puts "eco_function: [llength $new_flops] registers and [llength $new_cells] gate
 # Placement
 # ----------------------------------------------------------------------------
 
+# With eco_replace set, cells of the replaced module are placed again with
+# the new ones: each goes to the mean place of the pins that it meets, in
+# rounds, while every other cell stays. The module's repair buffers took it
+# past the 2% that may move, so only its eco_replace_limit cells nearest the
+# new ones by connection are taken, in rings of the cells that share a net.
+# A net of more than eco_relax_fanout pins pulls nothing, since its pins are
+# spread wide.
+set replaced [dict create]
+if {$eco_replace} {
+  set members [dict create]
+  foreach name $eco_replace_cells {
+    if {[$block findInst $name] ne "NULL"} {
+      dict set members $name 1
+    }
+  }
+  set ring [concat $new_cells $new_flops]
+  while {[llength $ring] > 0 && [dict size $replaced] < $eco_replace_limit} {
+    set next {}
+    foreach inst $ring {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_relax_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {[dict exists $members $name] && ![dict exists $replaced $name]} {
+            lappend next [$other getInst]
+            dict set replaced $name 1
+          }
+        }
+      }
+    }
+    set ring [lsort -unique $next]
+  }
+  if {[dict size $replaced] > $eco_replace_limit} {
+    set replaced [lrange $replaced 0 [expr {2 * $eco_replace_limit - 1}]]
+  }
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $replaced $name] || ![dict exists $base_places $name]} {
+      lappend movable $inst
+    }
+  }
+  proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  for {set round 0} {$round < $eco_relax_rounds} {incr round} {
+    set places {}
+    foreach inst $movable {
+      set x 0.0
+      set y 0.0
+      set weight 0.0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+          continue
+        }
+        set others [$net getITerms]
+        if {[llength $others] > $eco_relax_fanout || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        set share [expr {1.0 / max(1, [llength $others] + [llength [$net getBTerms]] - 1)}]
+        foreach other $others {
+          if {[$other getInst] ne $inst && [[$other getMTerm] getName] ni {SI}} {
+            lassign [pin_centre $other] other_x other_y
+            set x [expr {$x + $share * $other_x}]
+            set y [expr {$y + $share * $other_y}]
+            set weight [expr {$weight + $share}]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set x [expr {$x + $share * ([$box xMin] + [$box xMax]) / 2.0}]
+          set y [expr {$y + $share * ([$box yMin] + [$box yMax]) / 2.0}]
+          set weight [expr {$weight + $share}]
+        }
+      }
+      if {$weight > 0} {
+        lappend places $inst [expr {round($x / $weight)}] [expr {round($y / $weight)}]
+      }
+    }
+    foreach {inst x y} $places {
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    }
+  }
+  puts "eco_function: [dict size $replaced] cells of $eco_replace_module placed again with [expr {[llength $movable] - [dict size $replaced]}] new ones"
+}
+
 # The base's cells are locked while the new ones are legalized, so that only
-# these move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# these move, and the replaced cells where eco_replace is set.
+proc lock_base {} {
+  global base_places replaced
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name] && ![dict exists $replaced $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
+set locked [lock_base]
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock $locked
 
 # ----------------------------------------------------------------------------
 # Clock leaves and scan chain
 # ----------------------------------------------------------------------------
 
-# The new flops join the leaves from west to east, so that the leaves end
-# with the same number of sinks, or one apart.
+# The group's new flops join its leaves from west to east, so that the
+# leaves end with the same number of sinks, or one apart. Any other new flop
+# joins the leaf of the nearest flop of its home that has room.
 proc centre_x {inst} {
   set box [$inst getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set by_x [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $new_flops]
-set total [expr {[llength $by_x]}]
-foreach net $leaf_nets {
-  incr total [sinks $net]
-}
-set target [expr {($total + [llength $leaf_nets] - 1) / [llength $leaf_nets]}]
-set leaf 0
+set group_new {}
 foreach inst $by_x {
-  while {[sinks [lindex $leaf_nets $leaf]] >= $target} {
-    incr leaf
+  if {[dict get $home_of [$inst getName]] eq "group"} {
+    lappend group_new $inst
   }
-  connect_kept [$inst findITerm CLK] [lindex $leaf_nets $leaf]
 }
-foreach net $leaf_nets {
-  puts "eco_function: clock leaf [$net getName] drives [sinks $net] sinks"
+if {[llength $group_new] > 0} {
+  set total [llength $group_new]
+  foreach net $leaf_nets {
+    incr total [sinks $net]
+  }
+  set target [expr {($total + [llength $leaf_nets] - 1) / [llength $leaf_nets]}]
+  set leaf 0
+  foreach inst $group_new {
+    while {[sinks [lindex $leaf_nets $leaf]] >= $target} {
+      incr leaf
+    }
+    connect_kept [$inst findITerm CLK] [lindex $leaf_nets $leaf]
+  }
+  foreach net $leaf_nets {
+    puts "eco_function: clock leaf [$net getName] drives [sinks $net] sinks"
+  }
 }
 
-# The new flops go into the group's run of its chain behind its last flop,
-# in order from west to east. The last flop's link to the next one stays,
-# hold buffers included, and now ends at the first new flop.
+proc distance {a b} {
+  lassign [$a getLocation] a_x a_y
+  lassign [$b getLocation] b_x b_y
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+foreach inst $by_x {
+  set home [dict get $home_of [$inst getName]]
+  if {$home eq "group"} {
+    continue
+  }
+  set peers [lsort -command [list apply {{flop a b} {expr {[distance $flop $a] - [distance $flop $b]}}} $inst] \
+    [dict get $home_flops $home]]
+  set leaf ""
+  foreach peer $peers {
+    set net [[$peer findITerm CLK] getNet]
+    if {[sinks $net] < $clock_leaf_fanout} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "no clock leaf of $home has room for [$inst getName]"
+  }
+  connect_kept [$inst findITerm CLK] $leaf
+  puts "eco_function: [$inst getName] joins clock leaf [$leaf getName], now [sinks $leaf] sinks"
+}
+
+# The new flops go into their home's longest run of its chain behind its
+# last flop, in order from west to east. The last flop's link to the next
+# one stays, hold buffers included, and now ends at the first new flop.
 proc scan_next {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
   while {[llength $nets] > 0} {
@@ -441,92 +683,218 @@ proc scan_next {inst} {
   error "no scan link after [$inst getName]"
 }
 
-set in_group [dict create]
-foreach inst $group_flops {
-  dict set in_group [$inst getName] 1
-}
-set tail ""
-foreach inst $group_flops {
-  set next [scan_next $inst]
-  if {![dict exists $in_group [[$next getInst] getName]]} {
-    if {$tail ne ""} {
-      error "the group's flops lie in more than one run"
-    }
-    set tail $inst
-    set tail_next $next
+# Last flop of the longest run of the given flops, the link after it, and
+# the number of runs
+proc run_tail {flops} {
+  set members [dict create]
+  foreach inst $flops {
+    dict set members [$inst getName] 1
   }
+  set before [dict create]
+  set tails {}
+  foreach inst $flops {
+    set next [scan_next $inst]
+    set next_name [[$next getInst] getName]
+    if {[dict exists $members $next_name]} {
+      dict set before $next_name $inst
+    } else {
+      lappend tails [list $inst $next]
+    }
+  }
+  set best ""
+  set best_length 0
+  foreach entry $tails {
+    set length 1
+    set inst [lindex $entry 0]
+    while {[dict exists $before [$inst getName]]} {
+      set inst [dict get $before [$inst getName]]
+      incr length
+    }
+    if {$length > $best_length} {
+      set best $entry
+      set best_length $length
+    }
+  }
+  return [concat $best [llength $tails] $best_length]
 }
-set link [$tail_next getNet]
-foreach inst $by_x {
-  reconnect [$inst findITerm SI] $link
-  set link [[$inst findITerm QN] getNet]
+
+foreach home [dict keys $home_flops] {
+  set flops {}
+  foreach inst $by_x {
+    if {[dict get $home_of [$inst getName]] eq $home} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  lassign [run_tail [dict get $home_flops $home]] tail tail_next runs length
+  set link [$tail_next getNet]
+  foreach inst $flops {
+    reconnect [$inst findITerm SI] $link
+    set link [[$inst findITerm QN] getNet]
+  }
+  reconnect $tail_next $link
+  puts "eco_function: [llength $flops] flops stitched after [$tail getName], before [[$tail_next getInst] getName],\
+    at the end of a run of $length of $runs runs of $home"
 }
-reconnect $tail_next $link
-puts "eco_function: [llength $by_x] flops stitched after [$tail getName], before [[$tail_next getInst] getName]"
 
 # ----------------------------------------------------------------------------
 # Repair of the ECO's nets
 # ----------------------------------------------------------------------------
 
 # Every other cell and net is kept from repair, so that it resizes and
-# buffers only the new cells and the nets that the ECO touched.
+# buffers only the new cells, the replaced ones and the nets that the ECO
+# touched.
 set new_names [dict create]
 foreach inst [concat $new_cells $new_flops] {
   dict set new_names [$inst getName] 1
 }
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
+foreach name [dict keys $replaced] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    touch [$iterm getNet]
   }
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+proc hold_others {} {
+  global new_names replaced touched
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $new_names $name] && ![dict exists $replaced $name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
+set held [hold_others]
 
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes eco_placed
+write_db $::env(OUT)_placed.odb
+
+if {$trial} {
+  set trial_slacks [end_slacks $eco_ends]
+
+  # Room among the replaced module's registers, fill counted as free,
+  # against the area of the new cells. Its buffers to the banks spread over
+  # the spine and are left out of the window.
+  set box_x1 1e12
+  set box_y1 1e12
+  set box_x2 -1e12
+  set box_y2 -1e12
+  set module_flops 0
+  foreach name $eco_replace_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $base_places $name] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      incr module_flops
+      set box [$inst getBBox]
+      set box_x1 [expr {min($box_x1, [$box xMin])}]
+      set box_y1 [expr {min($box_y1, [$box yMin])}]
+      set box_x2 [expr {max($box_x2, [$box xMax])}]
+      set box_y2 [expr {max($box_y2, [$box yMax])}]
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_area [expr {$row_area + [overlap [$row getBBox] $box_x1 $box_y1 $box_x2 $box_y2]}]
+  }
+  set used_area 0.0
+  set new_area  0.0
+  set new_inside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set inside [overlap [$inst getBBox] $box_x1 $box_y1 $box_x2 $box_y2]
+    set used_area [expr {$used_area + $inside}]
+    if {![dict exists $base_places [$inst getName]]} {
+      set new_area [expr {$new_area + [$master getWidth] * double([$master getHeight])}]
+      if {$inside > 0} {
+        incr new_inside
+      }
+    }
+  }
+  set dbu2 [expr {double($dbu) * $dbu}]
+
+  set report [open $::env(PLAN_REPORT) w]
+  puts $report "# Trial of [file tail $::env(PLAN)] on [file tail $::env(IN)].odb, written by flow/top/eco_function.tcl"
+  puts $report [format "plan: %d changed ends, %d registers and %d gates added, %d cells removed" \
+    [llength $eco_ends] [llength $new_flops] [llength $new_cells] [llength $removed]]
+  puts $report [format "room: %.2f to %.2f um by %.2f to %.2f um around the %d registers of %s, rows %.1f um2,\
+    cells %.1f um2 before the ECO (%.1f%%), %.1f um2 free; the new cells take %.1f um2, %d of them inside" \
+    [microns $box_x1] [microns $box_x2] [microns $box_y1] [microns $box_y2] $module_flops \
+    $eco_replace_module [expr {$row_area / $dbu2}] [expr {($used_area / $dbu2) - ($new_area / $dbu2)}] \
+    [expr {100.0 * ($used_area - $new_area) / $row_area}] [expr {($row_area - $used_area + $new_area) / $dbu2}] \
+    [expr {$new_area / $dbu2}] $new_inside]
+  foreach scene $timing_scenes {
+    set handle [sta::find_scene $scene]
+    puts $report [format "timing %-10s setup WNS %8.1f ps, hold WNS %7.1f ps, placed, before repair" $scene \
+      [expr {[sta::worst_slack_scene $handle max] * 1e12}] [expr {[sta::worst_slack_scene $handle min] * 1e12}]]
+  }
+  puts $report "# end, setup slack at SS now and placed, hold slack at FF now and placed, in ps"
+  set rows {}
+  dict for {pin values} $trial_slacks {
+    lassign $values setup hold
+    set before [expr {[dict exists $base_slacks $pin] ? [dict get $base_slacks $pin] : {new new}}]
+    lappend rows [list $pin [lindex $before 0] $setup [lindex $before 1] $hold]
+  }
+  foreach row [lsort -real -index 2 [lmap row $rows {expr {[lindex $row 2] eq "" ? [lreplace $row 2 2 1e9] : $row}}]] {
+    lassign $row pin base_setup setup base_hold hold
+    set text {}
+    foreach value [list $base_setup $setup $base_hold $hold] {
+      lappend text [expr {[string is double -strict $value] && $value < 1e8 ? [format %.1f $value] : ($value eq "new" ? "new" : "-")}]
+    }
+    puts $report [format "end %-70s %8s %8s %8s %8s" $pin {*}$text]
+  }
+  close $report
+  puts "eco_function: trial figures in [file tail $::env(PLAN_REPORT)]"
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+  if {[llength $new_cells] > 0} {
+    report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells ${eco_prefix}*]] \
+      -group_path_count 5 -digits 1
+  }
+  exit
+}
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+release $held
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_base]
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock $locked
 
 # Cells that repair added take the ECO's prefix.
 set repair_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_places $name] && ![dict exists $new_names $name]} {
-    $inst rename ${eco_prefix}buffer_$repair_cells
-    dict set new_names [$inst getName] 1
-    incr repair_cells
+proc name_repair_cells {} {
+  global base_places new_names repair_cells eco_prefix
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_places $name] && ![dict exists $new_names $name]} {
+      $inst rename ${eco_prefix}buffer_$repair_cells
+      dict set new_names [$inst getName] 1
+      incr repair_cells
+    }
   }
 }
+name_repair_cells
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -572,6 +940,34 @@ dict for {name flag} $touched {
 puts "eco_function: wires of $unrouted nets removed"
 
 global_route -end_incremental
+
+# Worst setup and hold slack over every scene, in ps
+proc worst_slacks {} {
+  global timing_scenes
+  set setup 1e9
+  set hold  1e9
+  foreach name $timing_scenes {
+    set scene [sta::find_scene $name]
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e12)}]
+    set hold  [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e12)}]
+  }
+  return [list $setup $hold]
+}
+
+# Detailed routing starts only when timing at global route is within the
+# revision's limits. Otherwise the stage stops here with its database, and
+# the fallback is to place the replaced module again.
+estimate_parasitics -global_routing
+report_scenes eco_global_route
+write_db $::env(OUT)_global_route.odb
+lassign [worst_slacks] global_setup global_hold
+set judgement [format "eco_function: at global route setup WNS %.1f ps, hold WNS %.1f ps, %s" \
+  $global_setup $global_hold [expr {$eco_replace ? "with $eco_replace_module placed again" : "with the base locked"}]]
+puts $judgement
+if {$eco_route_setup_limit ne "" && ($global_setup < $eco_route_setup_limit || $global_hold < $eco_route_hold_limit)} {
+  error "timing at global route is short of $eco_route_setup_limit ps setup and $eco_route_hold_limit ps hold:\
+    detailed routing is not started"
+}
 
 detailed_route -output_drc $::env(OUT).drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
@@ -645,6 +1041,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set report [open $::env(REPORT) w]
 puts $report "# ECO of [file tail $::env(PLAN)] on [file tail $::env(IN)].odb, written by flow/top/eco_function.tcl"
+puts $report $judgement
 puts $report [format "eco_function: %d cells added (%d gates, of them %d repair buffers, and %d flops), %d removed;\
   %d of %d cells moved (%.2f%%, at most %.3f um); %d nets rerouted; %d group cells outside the fence" \
   [expr {$added_gates + $added_flops}] $added_gates $repair_cells $added_flops [llength $removed] \
@@ -664,11 +1061,15 @@ close $report
 puts "eco_function: figures in [file tail $::env(REPORT)]"
 
 # Worst paths through the ECO's cells
-set eco_pins [get_pins -of_objects [get_cells ${eco_prefix}*]]
-report_checks -path_delay max -scenes slow -through $eco_pins -group_path_count 5 -digits 1
-report_checks -path_delay min -scenes fast -through $eco_pins -group_path_count 5 -digits 1
-set new_ends {}
-foreach inst $new_flops {
-  lappend new_ends [get_pins [string map {\\ {}} [$inst getName]]/D]
+if {[llength $new_cells] > 0} {
+  set eco_pins [get_pins -of_objects [get_cells ${eco_prefix}*]]
+  report_checks -path_delay max -scenes slow -through $eco_pins -group_path_count 5 -digits 1
+  report_checks -path_delay min -scenes fast -through $eco_pins -group_path_count 5 -digits 1
 }
-report_checks -path_delay max -scenes slow -to $new_ends -group_path_count 5 -format end -digits 1
+if {[llength $new_flops] > 0} {
+  set new_ends {}
+  foreach inst $new_flops {
+    lappend new_ends [get_pins [string map {\\ {}} [$inst getName]]/D]
+  }
+  report_checks -path_delay max -scenes slow -to $new_ends -group_path_count 5 -format end -digits 1
+}
