@@ -16,11 +16,14 @@ REV_C_SETTINGS    := flow/top/rev_c_settings.tcl
 REV_C_SIGNOFF     := $(BUILD)/signoff/rxdll_rev_c
 
 # Fallback: 1 places the read control again with the new cells, every other
-# cell held. The stage judges timing at global route either way.
-REV_C_REPLACE ?= 0
+# cell held, and 0 locks every cell of revision B. The plan's trials decide
+# it, and the stage judges timing at global route either way. With the
+# base locked, revision C missed setup at global route (run record
+# "Revision C ECO plan").
+REV_C_REPLACE ?= 1
 
 rev-c-synth:   $(REV_C_TOP_NETLIST)
-rev-c-plan:    $(REV_C_TOP_DIR)/plan.rpt
+rev-c-plan:    $(REV_C_TOP_DIR)/plan.rpt $(REV_C_TOP_DIR)/plan_replace.rpt
 rev-c-layout:  $(REV_C_TOP_FINAL).def
 rev-c-gds:     $(REV_C_TOP_FINAL).gds
 rev-c-picture: $(REV_C_TOP_DIR)/rev_c_picture.png
@@ -57,7 +60,8 @@ $(REV_C_TOP_PLAN): $(REV_C_TOP_DIR)/plan.sha256
 	  > $(REV_C_TOP_DIR)/plan.log 2>&1 || { cat $(REV_C_TOP_DIR)/plan.log; exit 1; }
 	@cat $(REV_C_TOP_DIR)/plan.log
 
-# The trial lays the cones with the base locked and stops before repair.
+# Each trial lays the cones as the stage does and stops at global route,
+# once with the base locked and once with the fallback.
 REV_C_LAYOUT := $(ECO_TOP_FINAL).odb flow/top/eco_function.tcl $(REV_C_SETTINGS) $(TOP_TIMING)
 REV_C_RUN     = IN=$(ECO_TOP_FINAL) PLAN=$(REV_C_TOP_PLAN) PREFIX=$(REV_C_TOP_PREFIX) ECO_SETTINGS=$(REV_C_SETTINGS) \
                 $(TOP_SCENES)
@@ -69,6 +73,10 @@ $(REV_C_TOP_DIR)/plan.rpt: $(REV_C_TOP_DIR)/trial.sha256
 	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/trial,$(REV_C_RUN) REPLACE=0 PLAN_REPORT=$@)
 	@grep -v '^end ' $@
 
+$(REV_C_TOP_DIR)/plan_replace.rpt: $(REV_C_TOP_DIR)/trial.sha256
+	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/trial_replace,$(REV_C_RUN) REPLACE=1 PLAN_REPORT=$@)
+	@grep -v '^end ' $@
+
 # ----------------------------------------------------------------------------
 # Layout on revision B's routed top, and its GDS
 # ----------------------------------------------------------------------------
@@ -78,14 +86,18 @@ $(REV_C_TOP_DIR)/layout.sha256: $(REV_C_TOP_PLAN) FORCE
 	@mkdir -p $(REV_C_TOP_DIR) && echo "REPLACE=$(REV_C_REPLACE)" > $(REV_C_TOP_DIR)/options.new && \
 	  { cmp -s $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options && rm $(REV_C_TOP_DIR)/options.new || \
 	    mv $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options; }
-	@$(call stamp,$@,$(REV_C_TOP_PLAN) $(REV_C_LAYOUT) $(REV_C_TOP_DIR)/options flow/top/eco_frozen.py)
+	@$(call stamp,$@,$(REV_C_TOP_PLAN) $(REV_C_LAYOUT) $(REV_C_TOP_DIR)/options flow/top/eco_fix.tcl \
+	  flow/top/eco_frozen.py)
 
-# The stage writes the exceptions of the sign-off's frozen start, from the
-# start's DEF and its own.
+# The ECO, then repair of its own cells where the routed wires still miss,
+# then the exceptions of the sign-off's frozen start, from the start's DEF
+# and the stage's own
 $(REV_C_TOP_FINAL).def: $(REV_C_TOP_DIR)/layout.sha256
 	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/eco_function,$(REV_C_RUN) REPLACE=$(REV_C_REPLACE) \
 	  FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
-	@grep '^eco_function: ' $(REV_C_TOP_DIR)/eco_function.rpt
+	$(call layout,flow/top/eco_fix.tcl,$(REV_C_TOP_DIR)/eco_fix,IN=$(REV_C_TOP_DIR)/eco_function PREFIX=$(REV_C_TOP_PREFIX) \
+	  ECO_SETTINGS=$(REV_C_SETTINGS) $(TOP_SCENES) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
+	@grep '^eco_function: \|^eco_fix: ' $(REV_C_TOP_DIR)/eco_function.rpt
 	python3 flow/top/eco_frozen.py --start $(ECO_TOP_FINAL).def --final $@ --out $(REV_C_TOP_DIR)/frozen.toml
 
 $(REV_C_TOP_DIR)/gds.sha256: $(REV_C_TOP_FINAL).def $(TOP_BANK_GDS) FORCE
@@ -100,7 +112,7 @@ $(REV_C_TOP_FINAL).gds: $(REV_C_TOP_DIR)/gds.sha256
 # Picture of the reader's end of the spine with the ECO's cells
 $(REV_C_TOP_DIR)/rev_c_picture.png: $(REV_C_TOP_FINAL).def flow/top/eco_function_picture.tcl
 	DEF=$(REV_C_TOP_FINAL).def BANK_LEF=$(TOP_BANK_LEF) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt PLAN=$(REV_C_TOP_PLAN) \
-	  AREA=added RESOLUTION=0.05 PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  AREA=added RESOLUTION=0.08 PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash flow/top/eco_function_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	convert $@ -colors 16 PNG8:$@
 

@@ -271,6 +271,62 @@ def owners(netlist):
 
 
 # ----------------------------------------------------------------------------
+# Buffer trees of the layout
+# ----------------------------------------------------------------------------
+
+def tree_leaves(netlist, net, parity=0):
+    """Loads below a net through buffers and inverters, with the number of
+    inverters on the way, modulo 2. An output port is a load of its own."""
+    found = []
+    for name, pin in netlist.loads.get(net, []):
+        kind = kind_of(netlist.cells[name][0])
+        if kind in ("buffer", "inverter"):
+            output = [bit for _, (direction, bit) in netlist.cells[name][1].items() if direction == "output"][0]
+            found += tree_leaves(netlist, output, parity ^ (kind == "inverter"))
+        else:
+            found.append((name.lstrip("\\"), pin, parity))
+    if net in netlist.outputs:
+        found.append(("port", net, parity))
+    return found
+
+
+def lift_ends(netlist, ends):
+    """Changed ends of the same new net that the layout feeds through one
+    buffer tree are taken at the top of that tree, so that the tree stays.
+    ends maps (instance, pin) to the new source. A net is taken when every
+    load below it is a changed end of that source, each through an even
+    number of inverters; the walk goes on through a net whose loads all see
+    an odd number. Returns (instance, pin, source) for each pin to reconnect."""
+    cells = {name.lstrip("\\"): name for name in netlist.cells}
+    lifted = set()
+    for (name, pin), token in ends.items():
+        if name not in cells:
+            lifted.add((db_name(name), pin, token))
+            continue
+        net = netlist.cells[cells[name]][1][pin][1]
+        top = None
+        while net in netlist.driver:
+            driver = netlist.driver[net][0]
+            if kind_of(netlist.cells[driver][0]) not in ("buffer", "inverter"):
+                break
+            net = [bit for _, (direction, bit) in netlist.cells[driver][1].items() if direction != "output"][0]
+            leaves = tree_leaves(netlist, net)
+            if not all(ends.get((leaf, leaf_pin)) == token for leaf, leaf_pin, _ in leaves):
+                break
+            parities = {parity for _, _, parity in leaves}
+            if parities == {0}:
+                top = net
+            elif parities != {1}:
+                break
+        if top is None:
+            lifted.add((db_name(cells[name]), pin, token))
+        else:
+            for load, load_pin in netlist.loads[top]:
+                lifted.add((db_name(load), load_pin, token))
+    return sorted(lifted)
+
+
+# ----------------------------------------------------------------------------
 # ECO plan
 # ----------------------------------------------------------------------------
 
@@ -315,13 +371,40 @@ def main():
 
     # A base that is itself an ECO keeps the names of neither synthesis, so
     # its layout netlist is simulated instead. Of nets with the same patterns
-    # a gate's output is taken before a buffer's, which may be a hold buffer
-    # or a repair buffer far from the cone.
+    # the one with the fewest buffers and inverters behind its last gate is
+    # taken: the others are copies that repair carried towards distant
+    # loads, or hold buffers. A gate whose output follows one of its inputs,
+    # such as an AND of one net with itself, counts as a buffer.
     layout = None
     if args.reuse == "layout" or args.replace_group:
         layout = Netlist(args.layout, masters, functions, args.top, starts)
     if args.reuse == "layout":
-        buffered = {}
+        depth = {}
+
+        def passed_input(net):
+            """Input whose value or complement a net's driver passes on"""
+            if net not in layout.driver or layout.holds_state(layout.driver[net][0]):
+                return None
+            vector = layout.signature(net)
+            for pin, source in layout.inputs_of(layout.driver[net][0]):
+                if layout.signature(source) in (vector, vector ^ MASK):
+                    return source
+            return None
+
+        def buffer_depth(net):
+            chain = []
+            while net not in depth:
+                source = passed_input(net)
+                if source is None:
+                    depth[net] = 0
+                    break
+                chain.append(net)
+                net = source
+            for count, bit in enumerate(reversed(chain), start=1):
+                depth[bit] = depth[net] + count
+            return depth[chain[0]] if chain else depth[net]
+
+        ranks = {}
         for net in sorted(layout.driver):
             name, pin = layout.driver[net]
             if layout.holds_state(name):
@@ -330,10 +413,10 @@ def main():
             if rare(vector):
                 continue
             key = (vector, layout.supports[net])
-            buffer = kind_of(layout.cells[name][0]) == "buffer"
-            if key not in reusable or (buffered[key] and not buffer):
+            rank = buffer_depth(net)
+            if key not in reusable or rank < ranks[key]:
                 reusable[key] = net
-                buffered[key] = buffer
+                ranks[key] = rank
 
     # Patterns alone miss a change that needs many inputs at once, such as a
     # new field behind an address decode, so a net that depends on a new
@@ -481,6 +564,12 @@ def main():
         replace_cells = sorted(name for name, module in owner.items()
                                if module == args.replace_group or module.startswith(args.replace_group + "."))
 
+    # Against a layout netlist, the ends are taken above the buffer trees that
+    # repair built for them.
+    lifted = reconnect
+    if args.reuse == "layout":
+        lifted = lift_ends(layout, {(name.replace("\\", ""), pin): token for name, pin, token in reconnect})
+
     with open(args.out, "w") as out:
         out.write(f"# ECO plan of {os.path.basename(args.patched)} against {os.path.basename(args.base)},\n")
         out.write("# written by flow/top/eco_cones.py.\n")
@@ -497,9 +586,14 @@ def main():
             pin_text = " ".join(f"{pin} {{{token}}}" for pin, token in pins)
             out.write(f"  {{{cell} {master} {int(in_group[cell])} {{{pin_text}}} {tcl_word(original.lstrip(chr(92)))}}}\n")
         out.write("}\n\n# instance pin source\nset eco_ends {\n")
-        for name, pin, token in reconnect:
+        for name, pin, token in lifted:
             out.write(f"  {{{tcl_word(name)} {pin} {{{token}}}}}\n")
         out.write("}\n")
+        if args.reuse == "layout":
+            out.write("\n# changed ends, where the ends above are taken above buffer trees\nset eco_changed_ends {\n")
+            for name, pin, token in reconnect:
+                out.write(f"  {{{tcl_word(name)} {pin}}}\n")
+            out.write("}\n")
         if args.replace_group:
             out.write(f"\n# cells of {args.replace_group} in the layout, which the stage may place again\n")
             out.write("set eco_replace_cells {\n")
@@ -509,6 +603,8 @@ def main():
 
     print(f"eco_cones: {len(changed)} changed ends, {len(added_state)} registers added, {len(removed_state)} removed, "
           f"{len(cells)} cells copied ({sum(in_group.values())} in the group)")
+    if args.reuse == "layout":
+        print(f"eco_cones: {len(reconnect)} changed ends taken at {len(lifted)} pins above the layout's buffer trees")
     if args.replace_group:
         print(f"eco_cones: {len(replace_cells)} cells of {args.replace_group} in the layout may be placed again")
     return 0

@@ -11,6 +11,8 @@ source flow/top/scenes.tcl
 set eco_flop_home         group
 set eco_replace           0
 set eco_replace_module    ""
+set eco_relax_rounds      0
+set eco_repair_slvt       0
 set eco_route_setup_limit ""
 set eco_route_hold_limit  ""
 if {[info exists ::env(ECO_SETTINGS)]} {
@@ -50,7 +52,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digi
 
 # With PLAN_REPORT set the stage is a trial for the plan. It records the
 # slack at every changed end now, lays the cones as the stage does, records
-# the slack again on placement estimates before any repair, and stops.
+# the slack again on placement estimates before repair, and at global route
+# after repair, and stops there.
 set trial [info exists ::env(PLAN_REPORT)]
 
 # Setup slack at the slow corner and hold slack at the fast one, of each
@@ -74,7 +77,8 @@ proc end_slacks {ends} {
 }
 if {$trial} {
   source $::env(PLAN)
-  set base_slacks [end_slacks $eco_ends]
+  set changed_ends [expr {[info exists eco_changed_ends] ? $eco_changed_ends : $eco_ends}]
+  set base_slacks [end_slacks $changed_ends]
 }
 
 # Places, wires and names of the base, to count what the ECO changes
@@ -422,7 +426,20 @@ foreach name $eco_removed_registers {
     }
   }
   lappend removed [$inst getName]
+
+  # Its clock leaf is opened for the removal alone.
+  set kept {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
   odb::dbInst_destroy $inst
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
 }
 
 # Gates of the base whose outputs no longer reach anything go, back from
@@ -480,13 +497,13 @@ puts "eco_function: [llength $new_flops] registers and [llength $new_cells] gate
 # Placement
 # ----------------------------------------------------------------------------
 
-# With eco_replace set, cells of the replaced module are placed again with
-# the new ones: each goes to the mean place of the pins that it meets, in
-# rounds, while every other cell stays. The module's repair buffers took it
-# past the 2% that may move, so only its eco_replace_limit cells nearest the
-# new ones by connection are taken, in rings of the cells that share a net.
+# With eco_relax_rounds set, the new cells are placed again in rounds, each
+# at the mean place of the pins that it meets, while every other cell stays.
 # A net of more than eco_relax_fanout pins pulls nothing, since its pins are
-# spread wide.
+# spread wide. With eco_replace set as well, cells of the replaced module
+# move with them. The module's repair buffers took it past the 2% that may
+# move, so only its eco_replace_limit cells nearest the new ones by
+# connection are taken, in rings of the cells that share a net.
 set replaced [dict create]
 if {$eco_replace} {
   set members [dict create]
@@ -518,6 +535,8 @@ if {$eco_replace} {
   if {[dict size $replaced] > $eco_replace_limit} {
     set replaced [lrange $replaced 0 [expr {2 * $eco_replace_limit - 1}]]
   }
+}
+if {$eco_relax_rounds > 0} {
   set movable {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -569,7 +588,8 @@ if {$eco_replace} {
       $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
     }
   }
-  puts "eco_function: [dict size $replaced] cells of $eco_replace_module placed again with [expr {[llength $movable] - [dict size $replaced]}] new ones"
+  puts "eco_function: [expr {[llength $movable] - [dict size $replaced]}] new cells and [dict size $replaced] cells of\
+    the base placed again in $eco_relax_rounds rounds"
 }
 
 # The base's cells are locked while the new ones are legalized, so that only
@@ -786,105 +806,42 @@ report_scenes eco_placed
 write_db $::env(OUT)_placed.odb
 
 if {$trial} {
-  set trial_slacks [end_slacks $eco_ends]
-
-  # Room among the replaced module's registers, fill counted as free,
-  # against the area of the new cells. Its buffers to the banks spread over
-  # the spine and are left out of the window.
-  set box_x1 1e12
-  set box_y1 1e12
-  set box_x2 -1e12
-  set box_y2 -1e12
-  set module_flops 0
-  foreach name $eco_replace_cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [dict exists $base_places $name] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
-      incr module_flops
-      set box [$inst getBBox]
-      set box_x1 [expr {min($box_x1, [$box xMin])}]
-      set box_y1 [expr {min($box_y1, [$box yMin])}]
-      set box_x2 [expr {max($box_x2, [$box xMax])}]
-      set box_y2 [expr {max($box_y2, [$box yMax])}]
-    }
-  }
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set row_area [expr {$row_area + [overlap [$row getBBox] $box_x1 $box_y1 $box_x2 $box_y2]}]
-  }
-  set used_area 0.0
-  set new_area  0.0
-  set new_inside 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
-      continue
-    }
-    set inside [overlap [$inst getBBox] $box_x1 $box_y1 $box_x2 $box_y2]
-    set used_area [expr {$used_area + $inside}]
-    if {![dict exists $base_places [$inst getName]]} {
-      set new_area [expr {$new_area + [$master getWidth] * double([$master getHeight])}]
-      if {$inside > 0} {
-        incr new_inside
-      }
-    }
-  }
-  set dbu2 [expr {double($dbu) * $dbu}]
-
-  set report [open $::env(PLAN_REPORT) w]
-  puts $report "# Trial of [file tail $::env(PLAN)] on [file tail $::env(IN)].odb, written by flow/top/eco_function.tcl"
-  puts $report [format "plan: %d changed ends, %d registers and %d gates added, %d cells removed" \
-    [llength $eco_ends] [llength $new_flops] [llength $new_cells] [llength $removed]]
-  puts $report [format "room: %.2f to %.2f um by %.2f to %.2f um around the %d registers of %s, rows %.1f um2,\
-    cells %.1f um2 before the ECO (%.1f%%), %.1f um2 free; the new cells take %.1f um2, %d of them inside" \
-    [microns $box_x1] [microns $box_x2] [microns $box_y1] [microns $box_y2] $module_flops \
-    $eco_replace_module [expr {$row_area / $dbu2}] [expr {($used_area / $dbu2) - ($new_area / $dbu2)}] \
-    [expr {100.0 * ($used_area - $new_area) / $row_area}] [expr {($row_area - $used_area + $new_area) / $dbu2}] \
-    [expr {$new_area / $dbu2}] $new_inside]
-  foreach scene $timing_scenes {
-    set handle [sta::find_scene $scene]
-    puts $report [format "timing %-10s setup WNS %8.1f ps, hold WNS %7.1f ps, placed, before repair" $scene \
-      [expr {[sta::worst_slack_scene $handle max] * 1e12}] [expr {[sta::worst_slack_scene $handle min] * 1e12}]]
-  }
-  puts $report "# end, setup slack at SS now and placed, hold slack at FF now and placed, in ps"
-  set rows {}
-  dict for {pin values} $trial_slacks {
-    lassign $values setup hold
-    set before [expr {[dict exists $base_slacks $pin] ? [dict get $base_slacks $pin] : {new new}}]
-    lappend rows [list $pin [lindex $before 0] $setup [lindex $before 1] $hold]
-  }
-  foreach row [lsort -real -index 2 [lmap row $rows {expr {[lindex $row 2] eq "" ? [lreplace $row 2 2 1e9] : $row}}]] {
-    lassign $row pin base_setup setup base_hold hold
-    set text {}
-    foreach value [list $base_setup $setup $base_hold $hold] {
-      lappend text [expr {[string is double -strict $value] && $value < 1e8 ? [format %.1f $value] : ($value eq "new" ? "new" : "-")}]
-    }
-    puts $report [format "end %-70s %8s %8s %8s %8s" $pin {*}$text]
-  }
-  close $report
-  puts "eco_function: trial figures in [file tail $::env(PLAN_REPORT)]"
-  report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
-  if {[llength $new_cells] > 0} {
-    report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells ${eco_prefix}*]] \
-      -group_path_count 5 -digits 1
-  }
-  exit
+  set placed_slacks [end_slacks $changed_ends]
 }
 
+# With eco_repair_slvt set, setup repair may take SLVT cells, as the base's
+# last repair on routed wires does. The base's cells are locked through the
+# repair as well, which otherwise shifts neighbours by a site or two to make
+# room for larger cells.
 global_route -start_incremental
+set locked [lock_base]
 repair_design
+if {$eco_repair_slvt} {
+  unset_dont_use $repair_dont_use
+  set_dont_use $eco_setup_dont_use
+}
 repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_repair_slvt} {
+  unset_dont_use $eco_setup_dont_use
+  set_dont_use $repair_dont_use
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 release $held
 
-set locked [lock_base]
 detailed_placement
 unlock $locked
 
-# Cells that repair added take the ECO's prefix.
+# Cells that repair added take the ECO's prefix. Repair may also have
+# removed some of the new cells.
 set repair_cells 0
 proc name_repair_cells {} {
   global base_places new_names repair_cells eco_prefix
+  foreach name [dict keys $new_names] {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      dict unset new_names $name
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $base_places $name] && ![dict exists $new_names $name]} {
@@ -961,6 +918,96 @@ estimate_parasitics -global_routing
 report_scenes eco_global_route
 write_db $::env(OUT)_global_route.odb
 lassign [worst_slacks] global_setup global_hold
+if {$trial} {
+  set routed_slacks [end_slacks $changed_ends]
+
+  # Room among the replaced module's registers, fill counted as free,
+  # against the area of the new cells. Its buffers to the banks spread over
+  # the spine and are left out of the window.
+  set box_x1 1e12
+  set box_y1 1e12
+  set box_x2 -1e12
+  set box_y2 -1e12
+  set module_flops 0
+  foreach name $eco_replace_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $base_places $name] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      incr module_flops
+      set box [$inst getBBox]
+      set box_x1 [expr {min($box_x1, [$box xMin])}]
+      set box_y1 [expr {min($box_y1, [$box yMin])}]
+      set box_x2 [expr {max($box_x2, [$box xMax])}]
+      set box_y2 [expr {max($box_y2, [$box yMax])}]
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_area [expr {$row_area + [overlap [$row getBBox] $box_x1 $box_y1 $box_x2 $box_y2]}]
+  }
+  set used_area 0.0
+  set new_area  0.0
+  set new_inside 0
+  set new_inside_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set inside [overlap [$inst getBBox] $box_x1 $box_y1 $box_x2 $box_y2]
+    set used_area [expr {$used_area + $inside}]
+    if {![dict exists $base_places [$inst getName]]} {
+      set new_area [expr {$new_area + [$master getWidth] * double([$master getHeight])}]
+      if {$inside > 0} {
+        incr new_inside
+        set new_inside_area [expr {$new_inside_area + $inside}]
+      }
+    }
+  }
+  set dbu2 [expr {double($dbu) * $dbu}]
+
+  set report [open $::env(PLAN_REPORT) w]
+  puts $report "# Trial of [file tail $::env(PLAN)] on [file tail $::env(IN)].odb, written by flow/top/eco_function.tcl"
+  puts $report [format "plan: %d changed ends, %d registers and %d gates added, %d cells removed, %d repair buffers" \
+    [llength $changed_ends] [llength $new_flops] [llength $new_cells] [llength $removed] $repair_cells]
+  puts $report [format "room: %.2f to %.2f um by %.2f to %.2f um around the %d registers of %s, rows %.1f um2,\
+    cells %.1f um2 before the ECO (%.1f%%), %.1f um2 free; the new cells take %.1f um2, %d of them inside" \
+    [microns $box_x1] [microns $box_x2] [microns $box_y1] [microns $box_y2] $module_flops \
+    $eco_replace_module [expr {$row_area / $dbu2}] [expr {($used_area - $new_inside_area) / $dbu2}] \
+    [expr {100.0 * ($used_area - $new_inside_area) / $row_area}] [expr {($row_area - $used_area + $new_inside_area) / $dbu2}] \
+    [expr {$new_area / $dbu2}] $new_inside]
+  foreach scene $timing_scenes {
+    set handle [sta::find_scene $scene]
+    puts $report [format "timing %-10s setup WNS %8.1f ps, hold WNS %7.1f ps, at global route after repair" $scene \
+      [expr {[sta::worst_slack_scene $handle max] * 1e12}] [expr {[sta::worst_slack_scene $handle min] * 1e12}]]
+  }
+  puts $report "# end; setup slack at SS now, placed before repair, at global route after repair; hold slack at FF the same, in ps"
+  proc slack_text {slacks pin index} {
+    if {![dict exists $slacks $pin]} {
+      return new
+    }
+    set value [lindex [dict get $slacks $pin] $index]
+    return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+  }
+  set rows {}
+  dict for {pin values} $routed_slacks {
+    set setup [lindex $values 0]
+    lappend rows [list $pin [expr {$setup eq "" ? 1e9 : $setup}]]
+  }
+  foreach row [lsort -real -index 1 $rows] {
+    set pin [lindex $row 0]
+    puts $report [format "end %-64s %8s %8s %8s %8s %8s %8s" $pin \
+      [slack_text $base_slacks $pin 0] [slack_text $placed_slacks $pin 0] [slack_text $routed_slacks $pin 0] \
+      [slack_text $base_slacks $pin 1] [slack_text $placed_slacks $pin 1] [slack_text $routed_slacks $pin 1]]
+  }
+  close $report
+  puts "eco_function: trial figures in [file tail $::env(PLAN_REPORT)]"
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+  if {[llength $new_cells] > 0} {
+    report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells ${eco_prefix}*]] \
+      -group_path_count 5 -digits 1
+  }
+  exit
+}
 set judgement [format "eco_function: at global route setup WNS %.1f ps, hold WNS %.1f ps, %s" \
   $global_setup $global_hold [expr {$eco_replace ? "with $eco_replace_module placed again" : "with the base locked"}]]
 puts $judgement

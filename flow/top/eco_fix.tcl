@@ -1,0 +1,187 @@
+# ============================================================================
+# eco_fix.tcl : last timing misses of a functional ECO on routed wires
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+source flow/top/scenes.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
+
+set_thread_count $::env(THREADS)
+read_corners
+read_db $::env(IN).odb
+set ::clock_tree_built 1
+read_modes
+set_kit_rc
+
+set_dont_use $repair_dont_use
+source $::env(LAYOUT_HOOK)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+set block      [ord::get_db_block]
+set eco_prefix $::env(PREFIX)
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The views were written before this extraction, which drops the router's
+# patches from the database, so nothing is written unless repair follows and
+# the router runs again.
+set_extraction_rules_file $kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_scenes routed
+
+set setup 1e9
+set hold  1e9
+foreach name $timing_scenes {
+  set scene [sta::find_scene $name]
+  set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e12)}]
+  set hold  [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e12)}]
+}
+set report [open $::env(REPORT) a]
+if {$setup >= 0 && $hold >= 0} {
+  puts $report [format "eco_fix: routed setup WNS %.1f ps, hold WNS %.1f ps, no repair" $setup $hold]
+  close $report
+  puts "eco_fix: no setup or hold miss on routed wires, so the layout stays as it is"
+  exit
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair of the ECO's cells
+# ----------------------------------------------------------------------------
+
+# Only the ECO's own cells, named by its prefix, and their nets may change.
+# Every other cell and net is held, and every other cell keeps its place.
+set own [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ${eco_prefix}* [$inst getName]]} {
+    dict set own [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+set free_nets [dict create]
+foreach name [dict keys $own] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set free_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin 0
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && ![dict exists $own [$inst getName]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Cells that repair added take the ECO's prefix, and every net of a cell that
+# was added, resized or moved is routed again.
+set added   0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    $inst rename ${eco_prefix}fix_$added
+    incr added
+  } elseif {![dict exists $own $name] ||
+            [dict get $own $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco_fix: $added cells added and $changed of the ECO's cells resized or moved"
+
+global_route -end_incremental
+
+detailed_route -output_drc $::env(OUT).drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+set drc [open $::env(OUT).drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+puts "eco_fix: $violations routing violations left"
+
+set antenna_violations [check_antennas]
+puts "eco_fix: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  error "antenna violations left after the reroute"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checkpoint and final views
+# ----------------------------------------------------------------------------
+
+write_db $::env(OUT).odb
+
+set final $::env(FINAL)
+write_db      $final.odb
+write_def     $final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $final.v
+
+extract_parasitics -for_timing
+report_scenes fixed
+set setup_after 1e9
+set hold_after  1e9
+foreach name $timing_scenes {
+  set scene [sta::find_scene $name]
+  set setup_after [expr {min($setup_after, [sta::worst_slack_scene $scene max] * 1e12)}]
+  set hold_after  [expr {min($hold_after, [sta::worst_slack_scene $scene min] * 1e12)}]
+}
+puts $report [format "eco_fix: routed setup WNS %.1f ps, hold WNS %.1f ps; after %d cells added and %d resized or\
+  moved, setup WNS %.1f ps, hold WNS %.1f ps; %d routing violations" $setup $hold $added $changed $setup_after \
+  $hold_after $violations]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
