@@ -22,6 +22,10 @@ REV_C_SIGNOFF     := $(BUILD)/signoff/rxdll_rev_c
 # "Revision C ECO plan").
 REV_C_REPLACE ?= 1
 
+# A setup limit in ps at global route, below which detailed routing is not
+# started, in place of the settings' own. Empty keeps the settings' limit.
+REV_C_ROUTE_SETUP_LIMIT ?=
+
 rev-c-synth:   $(REV_C_TOP_NETLIST)
 rev-c-plan:    $(REV_C_TOP_DIR)/plan.rpt $(REV_C_TOP_DIR)/plan_replace.rpt
 rev-c-layout:  $(REV_C_TOP_FINAL).def
@@ -83,7 +87,8 @@ $(REV_C_TOP_DIR)/plan_replace.rpt: $(REV_C_TOP_DIR)/trial.sha256
 
 # The fallback's setting is part of the stage's inputs.
 $(REV_C_TOP_DIR)/layout.sha256: $(REV_C_TOP_PLAN) FORCE
-	@mkdir -p $(REV_C_TOP_DIR) && echo "REPLACE=$(REV_C_REPLACE)" > $(REV_C_TOP_DIR)/options.new && \
+	@mkdir -p $(REV_C_TOP_DIR) && \
+	  printf 'REPLACE=%s\nROUTE_SETUP_LIMIT=%s\n' "$(REV_C_REPLACE)" "$(REV_C_ROUTE_SETUP_LIMIT)" > $(REV_C_TOP_DIR)/options.new && \
 	  { cmp -s $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options && rm $(REV_C_TOP_DIR)/options.new || \
 	    mv $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options; }
 	@$(call stamp,$@,$(REV_C_TOP_PLAN) $(REV_C_LAYOUT) $(REV_C_TOP_DIR)/options flow/top/eco_fix.tcl \
@@ -94,7 +99,7 @@ $(REV_C_TOP_DIR)/layout.sha256: $(REV_C_TOP_PLAN) FORCE
 # and the stage's own
 $(REV_C_TOP_FINAL).def: $(REV_C_TOP_DIR)/layout.sha256
 	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/eco_function,$(REV_C_RUN) REPLACE=$(REV_C_REPLACE) \
-	  FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
+	  ROUTE_SETUP_LIMIT=$(REV_C_ROUTE_SETUP_LIMIT) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
 	$(call layout,flow/top/eco_fix.tcl,$(REV_C_TOP_DIR)/eco_fix,IN=$(REV_C_TOP_DIR)/eco_function PREFIX=$(REV_C_TOP_PREFIX) \
 	  ECO_SETTINGS=$(REV_C_SETTINGS) $(TOP_SCENES) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
 	@grep '^eco_function: \|^eco_fix: ' $(REV_C_TOP_DIR)/eco_function.rpt

@@ -71,23 +71,36 @@ foreach name [dict keys $own] {
     }
   }
 }
-set held {}
+# They are released by name, since repair may remove a net when it removes
+# a buffer.
+set held_cells {}
+set held_nets  {}
 foreach inst [$block getInsts] {
   if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend held $inst
+    lappend held_cells [$inst getName]
   }
 }
 foreach net [$block getNets] {
   if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
     $net setDoNotTouch 1
-    lappend held $net
+    lappend held_nets [$net getName]
   }
 }
 
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] 1
+}
+
+# Every other cell is locked through the repair as well, which otherwise
+# shifts neighbours to make room for larger cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $own [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
 }
 
 remove_fillers
@@ -98,21 +111,25 @@ if {$setup < 0} {
 if {$hold < 0} {
   repair_timing -hold -hold_margin 0
 }
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]] && ![dict exists $own [$inst getName]] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
   }
 }
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Cells that repair added take the ECO's prefix, and every net of a cell that
@@ -138,6 +155,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_fix: $added cells added and $changed of the ECO's cells resized or moved"
+if {$added == 0 && $changed == 0} {
+  puts $report [format "eco_fix: routed setup WNS %.1f ps, hold WNS %.1f ps; repair changed nothing" $setup $hold]
+  close $report
+  puts "eco_fix: repair changed nothing, so the layout stays as it is"
+  exit
+}
 
 global_route -end_incremental
 

@@ -12,6 +12,7 @@ set eco_flop_home         group
 set eco_replace           0
 set eco_replace_module    ""
 set eco_relax_rounds      0
+set eco_replace_density   0
 set eco_repair_slvt       0
 set eco_route_setup_limit ""
 set eco_route_hold_limit  ""
@@ -20,6 +21,9 @@ if {[info exists ::env(ECO_SETTINGS)]} {
 }
 if {[info exists ::env(REPLACE)]} {
   set eco_replace $::env(REPLACE)
+}
+if {[info exists ::env(ROUTE_SETUP_LIMIT)] && $::env(ROUTE_SETUP_LIMIT) ne ""} {
+  set eco_route_setup_limit $::env(ROUTE_SETUP_LIMIT)
 }
 
 set_thread_count $::env(THREADS)
@@ -611,7 +615,12 @@ proc unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+# With eco_replace_density set, the global placer spreads the moving cells
+# to that density before they are legalized.
 set locked [lock_base]
+if {$eco_replace && $eco_replace_density > 0} {
+  global_placement -incremental -density $eco_replace_density
+}
 detailed_placement
 unlock $locked
 
@@ -775,27 +784,41 @@ foreach name [dict keys $replaced] {
     touch [$iterm getNet]
   }
 }
+# Held cells and nets are released by name, since repair may remove a net
+# when it removes a buffer.
 proc hold_others {} {
   global new_names replaced touched
-  set held {}
+  set cells {}
+  set nets  {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $new_names $name] && ![dict exists $replaced $name] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
-      lappend held $inst
+      lappend cells $name
     }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
       $net setDoNotTouch 1
-      lappend held $net
+      lappend nets [$net getName]
     }
   }
-  return $held
+  return [list $cells $nets]
 }
 proc release {held} {
-  foreach object $held {
-    $object setDoNotTouch 0
+  set block [ord::get_db_block]
+  lassign $held cells nets
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
   }
 }
 set held [hold_others]

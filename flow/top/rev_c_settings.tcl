@@ -24,6 +24,10 @@ set eco_relax_fanout      16
 set eco_replace_module    u_reader.u_read_control
 set eco_replace_limit     556
 
+# The fallback's cells are then spread by the global placer to about the
+# density around the reader (60%).
+set eco_replace_density   0.65
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
