@@ -414,12 +414,14 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
                            & ~freed[odd_slot];
    assign stage_even_slot  = even_slot;
    assign stage_odd_slot   = odd_slot;
-@@ -311,24 +396,50 @@
+@@ -309,76 +394,151 @@
+   logic [LINE_W-3:0]  window_base;
+   logic [LINE_W-3:0]  window_base_next;
    logic [3:0]         written;
-   logic [3:0]         wanted;
+-  logic [3:0]         wanted;
++  logic [3:0]         fetchable;
    logic [2:0]         rank [4];
 +  logic [4:0]         fetch_wp_at;
-+  logic [3:0]         empty_now;
 +  logic [3:0]         open_empty_at;
 +  logic               open_in_base;
 +  logic               open_in_base_next;
@@ -442,8 +444,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // would delay the next line of the same SRAM: the two lines after the
 +  // head when final and empty, and the open TLP's first line when it holds
 +  // only its token at DW 15, which is empty at an accept and written again
-+  // at a rewind. The emptiness only masks a request and never moves the
-+  // window, so it stays as shallow as the head's own retire.
++  // at a rewind.
    logic [1:0] write_next;
  
 -  assign write_next = {wr_en_odd, wr_en_even};
@@ -462,28 +463,26 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -      written[k]   = freed[k] ? ~|wp_at : ~|(wp_at[3:0] & ~(4'hE << slot_offset[k]));
 -      wanted[k]    = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
 -      rank[k]      = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
-+      empty_now[k]     = ((2'(k) - head_slot == 2'd1) & empty_one) | ((2'(k) - head_slot == 2'd2) & empty_two);
 +      open_empty_at[k] = open_valid & open_line_empty & (open_first_line[1:0] == 2'(k))
 +                       & ((2'(k) < fetch_slot) ? open_in_base_next : open_in_base);
 +      written[k]       = freed[k] ? (slot_offset[k] == 2'd0) & ~|fetch_wp_at
 +                                  : ~|(fetch_wp_at[3:0] & ~(4'hE << slot_offset[k]));
-+      wanted[k]        = written[k] & (freed[k] | ~(empty_now[k] | open_empty_at[k])) & ~staged_next[k]
-+                       & ~(reading[k] & ~write_next[k[0]]);
++      fetchable[k]     = written[k] & ~staged_next[k] & ~(reading[k] & ~write_next[k[0]]);
 +      rank[k]          = freed[k] ? 3'd4 : {1'b0, slot_offset[k]};
      end
    end
  
-@@ -338,43 +449,58 @@
- 
-   assign rd_fetch_even      = wanted[0] | wanted[2];
-   assign rd_fetch_odd       = wanted[1] | wanted[3];
+-  // Oldest wanted line of each parity
+-  assign pick_even = wanted[2] & (~wanted[0] | (rank[2] < rank[0]));
+-  assign pick_odd  = wanted[3] & (~wanted[1] | (rank[3] < rank[1]));
+-
+-  assign rd_fetch_even      = wanted[0] | wanted[2];
+-  assign rd_fetch_odd       = wanted[1] | wanted[3];
 -  assign rd_fetch_even_addr = {((pick_even ? 2'd2 : 2'd0) < head_slot || freed[pick_even ? 2 : 0])
-+  assign rd_fetch_even_addr = {((pick_even ? 2'd2 : 2'd0) < fetch_slot || freed[pick_even ? 2 : 0])
-                                ? window_base_next : window_base, pick_even};
+-                               ? window_base_next : window_base, pick_even};
 -  assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < head_slot || freed[pick_odd ? 3 : 1])
-+  assign rd_fetch_odd_addr  = {((pick_odd ? 2'd3 : 2'd1) < fetch_slot || freed[pick_odd ? 3 : 1])
-                                ? window_base_next : window_base, pick_odd};
- 
+-                               ? window_base_next : window_base, pick_odd};
+-
    // A readback takes the place of the fetch on its SRAM. It is asked for
    // when the line written at the next edge lands in the window and no older
    // line of that SRAM is wanted. Newer lines do not count, because after a
@@ -496,54 +495,31 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 -  logic [4:0]        write_at;
 -
 -  assign write_line = {wr_addr, wr_en_odd};
-+  // rewind they are stale. Only a compare and a few gates follow the write
-+  // line, since the path goes on across the spine to the bank registers.
-+  logic [4:0]        wanted_at;
-+  logic [6:0]        follow_at;
-+  logic [6:0]        write_at;
-+  logic              leaving_one;
-+  logic              leaving_two;
-+  logic              leaving_three;
- 
-   always_comb begin
-     for (int j = 0; j < 5; j++) begin
+-
+-  always_comb begin
+-    for (int j = 0; j < 5; j++) begin
 -      window_line[j] = head + LINE_W'(j);
 -    end
 -    for (int j = 0; j < 3; j++) begin
 -      wanted_at[j] = wanted[head_slot + 2'(j)];
-+      wanted_at[j] = wanted[fetch_slot + 2'(j)];
-     end
-   end
- 
--  // Position j counts from the head before this cycle's retire
--  assign follow_at[0] = ~retire;
--  assign follow_at[1] = 1'b1;
--  assign follow_at[2] = retire | ~wanted_at[0];
--  assign follow_at[3] = ~wanted_at[1];
--  assign follow_at[4] = retire & ~wanted_at[2];
--
--  always_comb begin
--    for (int j = 0; j < 5; j++) begin
--      write_at[j] = write_line == window_line[j];
++  // rewind they are stale. Only a compare and a few gates follow the write
++  // line, since the path goes on across the spine to the bank registers.
++  logic              leaving_one;
++  logic              leaving_two;
++  logic              leaving_three;
++
 +  // Position j counts from the fetch window before this edge. The window
 +  // after it runs from the lines leaving to three lines beyond them.
 +  assign leaving_one   = retire | (|skipped_q);
 +  assign leaving_two   = skipped_q[1] | (retire & skipped_q[0]);
 +  assign leaving_three = retire & skipped_q[1];
 +
-+  assign follow_at[0] = ~leaving_one;
-+  assign follow_at[1] = ~leaving_two;
-+  assign follow_at[2] = ~leaving_three & (leaving_one | ~wanted_at[0]);
-+  assign follow_at[3] = leaving_two | ~wanted_at[1];
-+  assign follow_at[4] = leaving_one & (leaving_three | ~wanted_at[2]);
-+  assign follow_at[5] = leaving_two & ~wanted_at[3];
-+  assign follow_at[6] = leaving_three & ~wanted_at[4];
-+
 +  // The write line is matched by its block of eight lines and its place in
 +  // the block, so no adder follows the window on the way to the compare
 +  logic [LINE_W-4:0] fetch_block_after;
 +  logic              write_in_block;
 +  logic              write_in_block_after;
++  logic [6:0]        write_at;
 +
 +  assign fetch_block_after    = fetch_head[LINE_W-1:3] + 1'b1;
 +  assign write_in_block       = write_line[LINE_W-1:3] == fetch_head[LINE_W-1:3];
@@ -557,7 +533,86 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
      end
    end
  
-@@ -386,39 +512,48 @@
+-  // Position j counts from the head before this cycle's retire
+-  assign follow_at[0] = ~retire;
+-  assign follow_at[1] = 1'b1;
+-  assign follow_at[2] = retire | ~wanted_at[0];
+-  assign follow_at[3] = ~wanted_at[1];
+-  assign follow_at[4] = retire & ~wanted_at[2];
++  // Requests for each outcome of the emptiness decision
++  //
++  // The emptiness of the two lines after the head comes from the commit
++  // window compares late in the cycle. The requests, the address bases and
++  // the readback are therefore formed for each of its four outcomes, bit 0
++  // for the line after the head and bit 1 for the one after that, and the
++  // decision selects among them last, one multiplexer ahead of the spine.
++  logic [3:0] fetch_even_for;
++  logic [3:0] fetch_odd_for;
++  logic [3:0] pick_even_for;
++  logic [3:0] pick_odd_for;
++  logic [3:0] even_base_next_for;
++  logic [3:0] odd_base_next_for;
++  logic [3:0] follow_for;
++
++  always_comb begin
++    for (int outcome = 0; outcome < 4; outcome++) begin
++      logic [1:0] empty_now;
++      logic [3:0] wanted;
++      logic [4:0] wanted_at;
++      logic [6:0] follow_at;
++
++      empty_now = 2'(outcome);
++      for (int k = 0; k < 4; k++) begin
++        logic masked;
++        masked    = ((2'(k) - head_slot == 2'd1) & empty_now[0]) | ((2'(k) - head_slot == 2'd2) & empty_now[1])
++                  | open_empty_at[k];
++        wanted[k] = fetchable[k] & (freed[k] | ~masked);
++      end
+ 
+-  always_comb begin
+-    for (int j = 0; j < 5; j++) begin
+-      write_at[j] = write_line == window_line[j];
++      // Oldest wanted line of each parity
++      fetch_even_for[outcome]     = wanted[0] | wanted[2];
++      fetch_odd_for[outcome]      = wanted[1] | wanted[3];
++      pick_even_for[outcome]      = wanted[2] & (~wanted[0] | (rank[2] < rank[0]));
++      pick_odd_for[outcome]       = wanted[3] & (~wanted[1] | (rank[3] < rank[1]));
++      even_base_next_for[outcome] = ((pick_even_for[outcome] ? 2'd2 : 2'd0) < fetch_slot)
++                                  || freed[pick_even_for[outcome] ? 2 : 0];
++      odd_base_next_for[outcome]  = ((pick_odd_for[outcome] ? 2'd3 : 2'd1) < fetch_slot)
++                                  || freed[pick_odd_for[outcome] ? 3 : 1];
++
++      // Readback
++      for (int j = 0; j < 5; j++) begin
++        wanted_at[j] = wanted[fetch_slot + 2'(j)];
++      end
++      follow_at[0] = ~leaving_one;
++      follow_at[1] = ~leaving_two;
++      follow_at[2] = ~leaving_three & (leaving_one | ~wanted_at[0]);
++      follow_at[3] = leaving_two | ~wanted_at[1];
++      follow_at[4] = leaving_one & (leaving_three | ~wanted_at[2]);
++      follow_at[5] = leaving_two & ~wanted_at[3];
++      follow_at[6] = leaving_three & ~wanted_at[4];
++      follow_for[outcome] = |(write_at & follow_at);
+     end
+   end
+ 
+-  assign rd_follow = (wr_en_even | wr_en_odd) & |(write_at & follow_at);
++  // Late select
++  logic [1:0] emptiness;
++
++  assign emptiness          = {empty_two, empty_one};
++  assign pick_even          = pick_even_for[emptiness];
++  assign pick_odd           = pick_odd_for[emptiness];
++  assign rd_fetch_even      = fetch_even_for[emptiness];
++  assign rd_fetch_odd       = fetch_odd_for[emptiness];
++  assign rd_fetch_even_addr = {even_base_next_for[emptiness] ? window_base_next : window_base, pick_even};
++  assign rd_fetch_odd_addr  = {odd_base_next_for[emptiness] ? window_base_next : window_base, pick_odd};
++  assign rd_follow          = (wr_en_even | wr_en_odd) & follow_for[emptiness];
+ 
+   // ==========================================================================
+   // Registers
+@@ -386,39 +546,48 @@
  
    always_ff @(posedge core_clk) begin
      if (!reset_n) begin
