@@ -35,9 +35,12 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
        to present retire with it, and are not fetched. The fetch window and the staging slots
        follow the head's own retire at once and the skipped lines one cycle later, through a
        registered skip count, so that the skip count stays out of ``rd_follow``, the fetch
-       addresses and the stores. ``rxdll_credit``: line counts of up to three a
-       cycle and a 7-bit header sum. ``rxdll_verdict``: OVERFLOW only for a held beat with a DW of a
-       TLP. ``rxdll_write_control``: the report of a first line that holds only its token. A rewind
+       addresses and the stores. The fetch requests, their addresses and ``rd_follow`` are formed
+       for each of the four outcomes of the two lines' emptiness, which selects among them last, so
+       that the commit window compares stay out of the priority and address logic.
+       ``rxdll_credit``: line counts of up to three a cycle and a 7-bit header sum.
+       ``rxdll_verdict``: OVERFLOW only for a held beat with a DW of a TLP.
+       ``rxdll_write_control``: the report of a first line that holds only its token. A rewind
        that writes nothing no longer keeps a staged copy of its target.
 
 The bench takes twelve runs, so the cases of revision C's changes run inside four of the sign-off
