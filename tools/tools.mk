@@ -24,6 +24,9 @@ synthesize = mkdir -p $2 && \
 # Hooks that the top's layout scripts source through LAYOUT_HOOK
 TOP_HOOK := tools/laypnr/top_hooks.tcl
 
+# Revision C's ECO adds its own repair settings to the top's
+REV_C_HOOK := tools/laypnr/rev_c_hooks.tcl
+
 # $(call layout,SCRIPT,OUT_PREFIX,VARIABLES)
 # A constraint whose object is not found is only a warning of the timer.
 layout = mkdir -p $(dir $2) && \
