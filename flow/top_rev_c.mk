@@ -66,9 +66,9 @@ $(REV_C_TOP_PLAN): $(REV_C_TOP_DIR)/plan.sha256
 
 # Each trial lays the cones as the stage does and stops at global route,
 # once with the base locked and once with the fallback.
-REV_C_LAYOUT := $(ECO_TOP_FINAL).odb flow/top/eco_function.tcl $(REV_C_SETTINGS) $(TOP_TIMING)
+REV_C_LAYOUT := $(ECO_TOP_FINAL).odb flow/top/eco_function.tcl $(REV_C_SETTINGS) $(TOP_TIMING) $(REV_C_HOOK)
 REV_C_RUN     = IN=$(ECO_TOP_FINAL) PLAN=$(REV_C_TOP_PLAN) PREFIX=$(REV_C_TOP_PREFIX) ECO_SETTINGS=$(REV_C_SETTINGS) \
-                $(TOP_SCENES)
+                $(TOP_SCENES) LAYOUT_HOOK=$(REV_C_HOOK)
 
 $(REV_C_TOP_DIR)/trial.sha256: $(REV_C_TOP_PLAN) FORCE
 	@$(call stamp,$@,$(REV_C_TOP_PLAN) $(REV_C_LAYOUT))
@@ -101,7 +101,8 @@ $(REV_C_TOP_FINAL).def: $(REV_C_TOP_DIR)/layout.sha256
 	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/eco_function,$(REV_C_RUN) REPLACE=$(REV_C_REPLACE) \
 	  ROUTE_SETUP_LIMIT=$(REV_C_ROUTE_SETUP_LIMIT) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
 	$(call layout,flow/top/eco_fix.tcl,$(REV_C_TOP_DIR)/eco_fix,IN=$(REV_C_TOP_DIR)/eco_function PREFIX=$(REV_C_TOP_PREFIX) \
-	  ECO_SETTINGS=$(REV_C_SETTINGS) $(TOP_SCENES) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
+	  ECO_SETTINGS=$(REV_C_SETTINGS) $(TOP_SCENES) LAYOUT_HOOK=$(REV_C_HOOK) FINAL=$(REV_C_TOP_FINAL) \
+	  REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
 	@grep '^eco_function: \|^eco_fix: ' $(REV_C_TOP_DIR)/eco_function.rpt
 	python3 flow/top/eco_frozen.py --start $(ECO_TOP_FINAL).def --final $@ --out $(REV_C_TOP_DIR)/frozen.toml
 
