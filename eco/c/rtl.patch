@@ -545,7 +545,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // window compares late in the cycle. The requests, the address bases and
 +  // the readback are therefore formed for each of its four outcomes, bit 0
 +  // for the line after the head and bit 1 for the one after that, and the
-+  // decision selects among them last, one multiplexer ahead of the spine.
++  // decision selects among them last.
 +  logic [3:0] fetch_even_for;
 +  logic [3:0] fetch_odd_for;
 +  logic [3:0] pick_even_for;
