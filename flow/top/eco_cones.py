@@ -12,12 +12,13 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from scan_shift import ChainError, Parser, model_ports  # noqa: E402
+from scan_shift import ChainError, Parser, kind_of, model_ports  # noqa: E402
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SIZE_SUFFIX = re.compile(r"(x\d+(p\d+)?f?|xp\d+)$")
 STATE = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 CLOCK_PINS = {"CLK"}
+TREE_PINS = {"CLK", "SE"}
 
 # Signatures are simulated over WIDTH patterns in blocks of one-bit
 # probabilities, so that wide ANDs and ORs still toggle. A net that is 1 in
@@ -214,6 +215,118 @@ class Netlist:
 
 
 # ----------------------------------------------------------------------------
+# Module of each cell
+# ----------------------------------------------------------------------------
+
+def module_of(name):
+    """Module path of a register name; generate blocks fold into their module"""
+    parts = re.split(r"\.(?![^\[]*\])", name.lstrip("\\").split("$")[0])
+    return ".".join(part for part in parts[:-1] if not part.startswith("g_"))
+
+
+def owners(netlist):
+    """Module of each gate, as the cell counts take it: registers by name, a
+    gate by the modules that read its output, the majority where several do,
+    else by those that drive it. Cells of the clock and scan enable trees,
+    and the cells at the ports, belong to no module, since they stay where
+    they are."""
+    fixed = set()
+    for name, (master, connections) in netlist.cells.items():
+        for pin, (direction, bit) in connections.items():
+            if (bit in netlist.inputs or bit in netlist.outputs) and not netlist.holds_state(name):
+                fixed.add(name)
+            if direction == "output" and any(load_pin in TREE_PINS for _, load_pin in netlist.loads.get(bit, [])):
+                fixed.add(name)
+    owner = {}
+    for name in netlist.cells:
+        if netlist.holds_state(name) and VT_SUFFIX.search(netlist.cells[name][0]) and name not in fixed:
+            owner[name] = module_of(name)
+    pending = sorted(name for name in netlist.cells if name not in owner and name not in fixed
+                     and not netlist.holds_state(name))
+    for side in ("loads", "drivers"):
+        changed = True
+        while changed and pending:
+            changed = False
+            left = []
+            for name in pending:
+                votes = {}
+                for pin, (direction, bit) in sorted(netlist.cells[name][1].items()):
+                    if side == "loads" and direction == "output":
+                        others = [load for load, _ in netlist.loads.get(bit, [])]
+                    elif side == "drivers" and direction != "output" and bit in netlist.driver:
+                        others = [netlist.driver[bit][0]]
+                    else:
+                        others = []
+                    for other in others:
+                        if other in owner:
+                            votes[owner[other]] = votes.get(owner[other], 0) + 1
+                if votes:
+                    best = max(votes.values())
+                    owner[name] = sorted(module for module, count in votes.items() if count == best)[0]
+                    changed = True
+                else:
+                    left.append(name)
+            pending = left
+    return {name: module for name, module in owner.items() if name not in fixed}
+
+
+# ----------------------------------------------------------------------------
+# Buffer trees of the layout
+# ----------------------------------------------------------------------------
+
+def tree_leaves(netlist, net, parity=0):
+    """Loads below a net through buffers and inverters, with the number of
+    inverters on the way, modulo 2. An output port is a load of its own."""
+    found = []
+    for name, pin in netlist.loads.get(net, []):
+        kind = kind_of(netlist.cells[name][0])
+        if kind in ("buffer", "inverter"):
+            output = [bit for _, (direction, bit) in netlist.cells[name][1].items() if direction == "output"][0]
+            found += tree_leaves(netlist, output, parity ^ (kind == "inverter"))
+        else:
+            found.append((name.lstrip("\\"), pin, parity))
+    if net in netlist.outputs:
+        found.append(("port", net, parity))
+    return found
+
+
+def lift_ends(netlist, ends):
+    """Changed ends of the same new net that the layout feeds through one
+    buffer tree are taken at the top of that tree, so that the tree stays.
+    ends maps (instance, pin) to the new source. A net is taken when every
+    load below it is a changed end of that source, each through an even
+    number of inverters; the walk goes on through a net whose loads all see
+    an odd number. Returns (instance, pin, source) for each pin to reconnect."""
+    cells = {name.lstrip("\\"): name for name in netlist.cells}
+    lifted = set()
+    for (name, pin), token in ends.items():
+        if name not in cells:
+            lifted.add((db_name(name), pin, token))
+            continue
+        net = netlist.cells[cells[name]][1][pin][1]
+        top = None
+        while net in netlist.driver:
+            driver = netlist.driver[net][0]
+            if kind_of(netlist.cells[driver][0]) not in ("buffer", "inverter"):
+                break
+            net = [bit for _, (direction, bit) in netlist.cells[driver][1].items() if direction != "output"][0]
+            leaves = tree_leaves(netlist, net)
+            if not all(ends.get((leaf, leaf_pin)) == token for leaf, leaf_pin, _ in leaves):
+                break
+            parities = {parity for _, _, parity in leaves}
+            if parities == {0}:
+                top = net
+            elif parities != {1}:
+                break
+        if top is None:
+            lifted.add((db_name(cells[name]), pin, token))
+        else:
+            for load, load_pin in netlist.loads[top]:
+                lifted.add((db_name(load), load_pin, token))
+    return sorted(lifted)
+
+
+# ----------------------------------------------------------------------------
 # ECO plan
 # ----------------------------------------------------------------------------
 
@@ -228,6 +341,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--group", required=True, help="instance pattern of the fenced group's registers")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--reuse", choices=("base", "layout"), default="base",
+                        help="netlist whose gate outputs the cones may reuse: the base's synthesized netlist, "
+                             "whose net names the layout keeps, or the layout netlist itself")
+    parser.add_argument("--group-by-name", action="store_true",
+                        help="a new register counts as one of the group's only where its name matches the group")
+    parser.add_argument("--replace-group", help="module whose cells of the layout the stage may place again")
     parser.add_argument("--out", required=True, help="Tcl file of the plan")
     args = parser.parse_args()
 
@@ -242,12 +361,62 @@ def main():
     # start points. Patterns alone took a hold term that differed only on a
     # register write for the reset alone, so the start points must agree too.
     reusable = {}
-    for net in sorted(base.driver):
-        name, pin = base.driver[net]
-        if net in layout_nets and not base.holds_state(name):
-            vector = base.signature(net)
-            if not rare(vector):
-                reusable.setdefault((vector, base.supports[net]), net)
+    if args.reuse == "base":
+        for net in sorted(base.driver):
+            name, pin = base.driver[net]
+            if net in layout_nets and not base.holds_state(name):
+                vector = base.signature(net)
+                if not rare(vector):
+                    reusable.setdefault((vector, base.supports[net]), net)
+
+    # A base that is itself an ECO keeps the names of neither synthesis, so
+    # its layout netlist is simulated instead. Of nets with the same patterns
+    # the one with the fewest buffers and inverters behind its last gate is
+    # taken: the others are copies that repair carried towards distant
+    # loads, or hold buffers. A gate whose output follows one of its inputs,
+    # such as an AND of one net with itself, counts as a buffer.
+    layout = None
+    if args.reuse == "layout" or args.replace_group:
+        layout = Netlist(args.layout, masters, functions, args.top, starts)
+    if args.reuse == "layout":
+        depth = {}
+
+        def passed_input(net):
+            """Input whose value or complement a net's driver passes on"""
+            if net not in layout.driver or layout.holds_state(layout.driver[net][0]):
+                return None
+            vector = layout.signature(net)
+            for pin, source in layout.inputs_of(layout.driver[net][0]):
+                if layout.signature(source) in (vector, vector ^ MASK):
+                    return source
+            return None
+
+        def buffer_depth(net):
+            chain = []
+            while net not in depth:
+                source = passed_input(net)
+                if source is None:
+                    depth[net] = 0
+                    break
+                chain.append(net)
+                net = source
+            for count, bit in enumerate(reversed(chain), start=1):
+                depth[bit] = depth[net] + count
+            return depth[chain[0]] if chain else depth[net]
+
+        ranks = {}
+        for net in sorted(layout.driver):
+            name, pin = layout.driver[net]
+            if layout.holds_state(name):
+                continue
+            vector = layout.signature(net)
+            if rare(vector):
+                continue
+            key = (vector, layout.supports[net])
+            rank = buffer_depth(net)
+            if key not in reusable or rank < ranks[key]:
+                reusable[key] = net
+                ranks[key] = rank
 
     # Patterns alone miss a change that needs many inputs at once, such as a
     # new field behind an address decode, so a net that depends on a new
@@ -386,7 +555,20 @@ def main():
     in_group = {}
     for cell in order:
         ends = ends_of[cell]
-        in_group[cell] = bool(ends) and all(group.match(end) or end in added_names for end in ends)
+        in_group[cell] = bool(ends) and all(group.match(end) or (end in added_names and not args.group_by_name)
+                                            for end in ends)
+
+    replace_cells = []
+    if args.replace_group:
+        owner = owners(layout)
+        replace_cells = sorted(name for name, module in owner.items()
+                               if module == args.replace_group or module.startswith(args.replace_group + "."))
+
+    # Against a layout netlist, the ends are taken above the buffer trees that
+    # repair built for them.
+    lifted = reconnect
+    if args.reuse == "layout":
+        lifted = lift_ends(layout, {(name.replace("\\", ""), pin): token for name, pin, token in reconnect})
 
     with open(args.out, "w") as out:
         out.write(f"# ECO plan of {os.path.basename(args.patched)} against {os.path.basename(args.base)},\n")
@@ -404,12 +586,27 @@ def main():
             pin_text = " ".join(f"{pin} {{{token}}}" for pin, token in pins)
             out.write(f"  {{{cell} {master} {int(in_group[cell])} {{{pin_text}}} {tcl_word(original.lstrip(chr(92)))}}}\n")
         out.write("}\n\n# instance pin source\nset eco_ends {\n")
-        for name, pin, token in reconnect:
+        for name, pin, token in lifted:
             out.write(f"  {{{tcl_word(name)} {pin} {{{token}}}}}\n")
         out.write("}\n")
+        if args.reuse == "layout":
+            out.write("\n# changed ends, where the ends above are taken above buffer trees\nset eco_changed_ends {\n")
+            for name, pin, token in reconnect:
+                out.write(f"  {{{tcl_word(name)} {pin}}}\n")
+            out.write("}\n")
+        if args.replace_group:
+            out.write(f"\n# cells of {args.replace_group} in the layout, which the stage may place again\n")
+            out.write("set eco_replace_cells {\n")
+            for name in replace_cells:
+                out.write(f"  {tcl_word(db_name(name))}\n")
+            out.write("}\n")
 
     print(f"eco_cones: {len(changed)} changed ends, {len(added_state)} registers added, {len(removed_state)} removed, "
           f"{len(cells)} cells copied ({sum(in_group.values())} in the group)")
+    if args.reuse == "layout":
+        print(f"eco_cones: {len(reconnect)} changed ends taken at {len(lifted)} pins above the layout's buffer trees")
+    if args.replace_group:
+        print(f"eco_cones: {len(replace_cells)} cells of {args.replace_group} in the layout may be placed again")
     return 0
 
 
