@@ -529,47 +529,93 @@ link rate (73% at 200 ns). With H = 7 and D = 1,709, 4 KB TLPs are sustained up 
 8. Revisions
 ============
 
-The macro ships in two revisions. Revision A is the base design. Revision B is revision A with the
+The macro ships in three revisions. Revision A is the base design. Revision B is revision A with the
 credit return ECO (specification, section 8.2), built as a functional ECO on revision A's routed
-top. The bank, the outline, the pins, the pin order and the clock tree are the same in both. ID
-reads 0x5244 in both, and CONTROL tells them apart: it reads 0x0010 after the core reset in
-revision A and 0x0110 in revision B, and only revision B reads back a write to bits 11:8
-(interface specification, section 2.3).
+top. Revision C is revision B with a second functional ECO, built on revision B's routed top: lines
+with nothing to present cost the reader no cycle (specification, section 7.2), the credit counts are
+sized from their largest values (section 8.3), and only a held beat that holds a DW of a TLP sets
+OVERFLOW (section 6.3). It also drops a staged copy of a rewind's target when the rewind writes
+nothing, which revisions A and B present in place of the next TLP's first line (section 15).
+Revision C is the revision to integrate. The bank, the outline, the pins, the pin order and the
+clock trunk are the same in all three. ID reads 0x5244 in all three. CONTROL reads 0x0010 after the
+core reset in revision A and 0x0110 in revisions B and C, and only revisions B and C read back a
+write to bits 11:8 (interface specification, section 2.3). Revisions B and C read the same at every
+register, so a hand-off names its revision in its views.
 
-``make signoff`` builds both revisions from a clean checkout and signs both off. Their views are
+``make signoff`` builds every revision from a clean checkout and signs each off. Their views are
 built with::
 
     make handoff REVISION=base
     make handoff REVISION=eco
+    make handoff REVISION=c
 
 The following table gives what differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Item
      - Revision A
      - Revision B
+     - Revision C
    * - Credit return
      - at 4 lines or 4 headers freed
      - at 4T lines or 4T headers freed, T in CONTROL[11:8] (reset 1), or when the 6-bit idle timer
        expires
+     - as revision B
+   * - Largest return
+     - 7 headers
+     - 65 headers due, but a return due with 64 or 65 carries 0 or 1 (see below)
+     - 65 headers, carried in full
    * - Longest wait of a freed credit
      - unbounded while fewer than 4 lines and 4 headers are freed
      - 67 cycles after the retire that frees it
+     - as revision B
    * - Returns per 1,000 cycles, sustained 64-byte workload
      - 249.6
      - 199.6 at T = 1, 110.4 at T = 2
+     - as revision B (``make rev-c-figures``)
+   * - First line at the ``rd_`` ports, worst in the sign-off runs (limit 7 cycles)
+     - 7
+     - 7
+     - 7
+   * - Misses of the 7-cycle bound in committed cases (``signoff/pending``)
+     - 4 cases, up to 9 cycles (``line_pairs_stalled`` not run)
+     - 4 cases, up to 9 cycles, and 12 cycles in revision C's case ``line_pairs_stalled``
+     - 2 cases, 8 cycles (``latency_fetch_pace``) and 15 cycles (``line_pairs_stalled``)
+   * - Wrong data after a rewind that writes nothing
+     - yes (case ``stale_rewind_target``)
+     - yes
+     - no
    * - Layout
      - run T25
      - run E1: 132 cells and 18 flops added, 59 removed, no other cell moved
+     - run C5: 2,188 cells added (1,663 of them repair buffers, and 34 flops), 567 removed, and 434
+       cells of the read control moved
    * - Build
      - ``make final-top``
      - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on
        revision A's routed top)
+     - ``make rev-c-gds`` (the patches of ``eco/`` and then of ``eco/c/``, then the ECO stage on
+       revision B's routed top)
 
-To use revision B the transmit side must take returns that carry up to 65 headers with their data
-credits, program CONTROL[11:8] for the UpdateFC rate that it wants, and keep the
-credits that it advertises within section 7 at the chosen threshold, since up to 4T lines and 4T
-headers may wait in the block. Until that change is approved, revision A is the one to integrate.
+Revision B has a credit fault. Its return adds the waiting headers and the headers freed in the
+cycle of the return in a 6-bit sum. At CONTROL[11:8] of 15 (a return at 60 headers), memory reads of
+5 or 6 framed DWs free up to three headers a line, so a return can fall due with 64 or 65 headers,
+and it then carries 0 or 1. Those header credits are never returned, and the link partner's credits
+run down until it stops. A return falls due with at most 4T + 5 headers (61 at T = 14), so revision B
+is safe with CONTROL[11:8] at 14 or below. Revision C sums in 7
+bits and carries every return in full.
+
+To use revision B or C the transmit side must take returns that carry up to 65 headers with their
+data credits, program CONTROL[11:8] for the UpdateFC rate that it wants, and keep the credits that it
+advertises within section 7 at the chosen threshold, since up to 4T lines and 4T headers may wait in
+the block.
+
+The ``presentation`` run of every revision ends with 2,000 back-to-back 32-byte TLPs (10 framed DWs,
+2 data credits each) on a credit loop of 32 cycles (28.4 ns), and each revision carries them at
+1.000 beats a cycle. At the link's 504 Gb/s such a TLP arrives every 0.635 ns, so 128 header credits
+carry 32-byte TLPs at the link rate over a credit loop of up to 128 x 0.635 = 81.3 ns, with at least
+256 data credits (2.375 x 128 + 256 / 4 = 368 lines, within the 444 of section 7). The threshold of
+revisions B and C holds up to 4T headers back, 2.5 ns of that loop at T = 1.

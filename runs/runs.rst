@@ -308,6 +308,130 @@ marks a figure that the stage does not produce.
      - 0
      - 37,699 cells in the spine
      - Release 1.0
+   * - L1
+     - top
+     - revision A, sign-off bench and goals with the 32-byte segment and the commit latency
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Latency and credit cases
+   * - L2
+     - top
+     - revision B, the same as L1
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Latency and credit cases
+   * - L3
+     - top
+     - ``make directed-misses``: the failing cases on revisions A and B, each as listed
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Latency and credit cases
+   * - L4
+     - top
+     - revision A, full sign-off on the released layout with the new bench: FAIL on ``levels`` (the
+       bank's GDS was streamed again, so no run of its own had judged it) and ``record`` (two new
+       figures not recorded)
+     - 3
+     - +44.8
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, layout
+   * - L5, L6
+     - top
+     - revisions A and B, ``--record`` runs of the bench alone, writing the new figures
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, layout
+   * - V9
+     - top
+     - revision C, version 3 of its RTL: sign-off lock, design, bench, coverage and mutants
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, RTL
+   * - C1
+     - top
+     - revision C, RTL version 1, on revision B's routed top, read control placed again, routed
+     - 3
+     - +8.4
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 400 cells moved
+     - Revision C ECO, plan
+   * - C2
+     - top
+     - revision C, RTL version 2, read control placed again, routed past the stage's limit
+     - 3
+     - -40.9
+     - -858.1
+     - +10.3
+     - none
+     - 0
+     - 473 cells moved
+     - Revision C ECO, plan
+   * - C3
+     - top
+     - revision C, RTL version 3, read control placed again, stopped at global route
+     - 3
+     - -32.2
+     - -842.8
+     - +10.1
+     - none
+     - 
+     - 
+     - Revision C, layout
+   * - C4
+     - top
+     - revision C, RTL version 3, read control spread to 65% density, routed past the stage's limit
+     - 3
+     - -33.6
+     - -868.7
+     - +10.4
+     - none
+     - 
+     - 467 cells moved
+     - Revision C, layout
+   * - C5
+     - top
+     - revision C, RTL version 4, read control placed again, repair priced at 20 area units a period,
+       routed
+     - 3
+     - +8.2
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 434 cells moved
+     - Revision C, layout
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both

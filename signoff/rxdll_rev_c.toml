@@ -2,7 +2,7 @@
 # rxdll_rev_c.toml : sign-off of the top level, revision C
 # ============================================================================
 
-include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml"]
+include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml", "signoff/rxdll_rev_c_layout.toml"]
 patience = 4
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,9 @@ reason = "scan chains are stitched after global placement"
 # Layout of revision C
 # ----------------------------------------------------------------------------
 
-# The layout's files, its frozen cells and its cell goals go here.
+# The layout's files, its frozen cells and its cell goals are in
+# signoff/rxdll_rev_c_layout.toml, whose frozen exceptions the layout stage
+# writes.
 
 # ----------------------------------------------------------------------------
 # Modes, the hardened bank and crossings, as the base top's

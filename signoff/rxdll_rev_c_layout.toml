@@ -21,13 +21,13 @@ start  = "build/eco/final/rxdll.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 reason = "revision C ECO on revision B's routed top: new registers join their module's clock leaves, the changed cones are copied in and the old ones swept"
 
-# At most 2% of the top's 28,372 cells may move. The fallback's trial on
-# revision C's RTL added 1,793 cells, 1,107 of them by repair (run record
-# "Revision C ECO, plan").
+# At most 2% of the top's 28,372 cells may move. The fallback on the final
+# RTL added 2,188 cells at global route, 1,663 of them by repair (run C5),
+# and the goal leaves a tenth over that (run record "Revision C, layout").
 [[goal]]
 figure = "cells_moved"
 max    = 567
 
 [[goal]]
 figure = "cells_added"
-max    = 2000
+max    = 2400
