@@ -542,8 +542,9 @@ core reset in revision A and 0x0110 in revisions B and C, and only revisions B a
 write to bits 11:8 (interface specification, section 2.3). Revisions B and C read the same at every
 register, so a hand-off names its revision in its views.
 
-``make signoff`` builds every revision from a clean checkout and signs each off. Their views are
-built with::
+``make signoff`` builds every revision from a clean checkout and signs each off. Revision C's
+sign-off is still open (scan enable slew at the credit unit and six undecided registers of the
+equivalence check, run C6), and its views have not been built. The views are built with::
 
     make handoff REVISION=base
     make handoff REVISION=eco

@@ -432,8 +432,44 @@ marks a figure that the stage does not produce.
      - 0
      - 434 cells moved
      - Revision C, layout
+   * - B13
+     - bank
+     - sign-off of the released bank again, after its GDS was streamed again and its bench gained the
+       32-byte segment: SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Revision C, layout
+   * - C6
+     - top
+     - revision C, full sign-off of run C5 with ``--record``: FAIL on scan enable slew and six
+       undecided registers; power, IR drop and levels did not run
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, layout
+   * - C7
+     - top
+     - revision C, power, IR drop and levels of run C5 alone
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, layout
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
 revisions' sign-off runs and the cases that the released RTL fails are given in the run record
-"Latency and credit cases".
+"Latency and credit cases". Revision C's RTL versions are given in the run record "Revision C, RTL",
+its plan in "Revision C ECO, plan" and its layout and sign-off in "Revision C, layout".

@@ -146,8 +146,11 @@ write takes every other cycle. Revision B's RTL on the same bench reached 12 cyc
 ``checker_overflow`` holds the line pairs without the stalls.
 
 ``make rev-c-function`` with four threads ran the sign-off's lock, design, bench, coverage and
-mutant checks of revision C into ``build/signoff/rev-c-function``, with the RTL patch of the first
-table. The following table gives its results.
+mutant checks of revision C into ``build/signoff/rev-c-function``, with version 3 of the RTL patch
+(run V9, run record "Revision C, RTL"). The following table gives its results. Version 4, the patch
+of the first table, was judged by the full sign-off of run C6 instead: 99.7% of lines, 99.2% of
+branches, and 28 of 30 mutants (survivors 0 and 30), 20 of 20 in control logic (run record
+"Revision C, layout").
 
 .. list-table::
    :header-rows: 1
