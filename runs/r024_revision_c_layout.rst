@@ -72,6 +72,14 @@ Run C5's report gives::
     434 of 37571 cells moved (1.16%, at most 76.356 um); 3517 nets rerouted; 0 group cells outside the fence
     eco_fix: routed setup WNS 8.2 ps, hold WNS 10.4 ps, no repair
 
+.. image:: rev_c_eco.png
+   :width: 640
+   :alt: Revision C's cells and the read control's replaced cells, highlighted on revision B's routed spine, run C5
+
+The picture (``make rev-c-picture``) highlights on revision B's spine the cells that run C5 added,
+the read control's cells that it placed again, and the credit unit's fence in the west. The two
+clusters lie in the middle of the spine and east of it.
+
 The worst routed ends are ``u_bank2/rd_fetch_odd_addr[1]`` at +8.2 ps, ``u_bank0/rd_fetch_even_addr[4]``
 at +10.1 ps and ``u_bank7/rd_follow`` at +12.7 ps. The routed layout has no routing or antenna
 violation. Small changes of the RTL moved the flow's result by about 25 ps either way, so the margin
