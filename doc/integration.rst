@@ -544,7 +544,8 @@ register, so a hand-off names its revision in its views.
 
 ``make signoff`` builds every revision from a clean checkout and signs each off. Revision C's
 sign-off is still open (scan enable slew at the credit unit and six undecided registers of the
-equivalence check, run C6), and its views have not been built. The views are built with::
+equivalence check, run C6), so its views (39 files from run C5's layout) are not signed-off views.
+The views are built with::
 
     make handoff REVISION=base
     make handoff REVISION=eco

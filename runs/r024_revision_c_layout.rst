@@ -185,8 +185,9 @@ The following table gives the project's own checks on run C5's layout.
   enable in the stage, then a new layout and sign-off.
 * The equivalence of the layout netlist: the sign-off's six undecided registers, and the project's
   proof, which may need the stages of all three syntheses as hints.
-* A full sign-off run that passes, release 1.1 from a clean checkout, and the hand-off views of
-  revision C (``make handoff REVISION=c``), which were not built.
+* A full sign-off run that passes, and release 1.1 from a clean checkout. The hand-off views of
+  revision C were built from run C5's layout (``make handoff REVISION=c``, 39 files with their
+  manifest), but they are not signed off.
 * The plan's trials (``make rev-c-plan``) were not run again on version 4. Its figures at global
   route come from run C5.
 * Mutant survivor 30 has no test.
