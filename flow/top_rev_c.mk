@@ -100,7 +100,7 @@ $(REV_C_TOP_DIR)/layout.sha256: $(REV_C_TOP_PLAN) FORCE
 $(REV_C_TOP_FINAL).def: $(REV_C_TOP_DIR)/layout.sha256
 	$(call layout,flow/top/eco_function.tcl,$(REV_C_TOP_DIR)/eco_function,$(REV_C_RUN) REPLACE=$(REV_C_REPLACE) \
 	  ROUTE_SETUP_LIMIT=$(REV_C_ROUTE_SETUP_LIMIT) FINAL=$(REV_C_TOP_FINAL) REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
-	$(call layout,flow/top/eco_fix.tcl,$(REV_C_TOP_DIR)/eco_fix,IN=$(REV_C_TOP_DIR)/eco_function PREFIX=$(REV_C_TOP_PREFIX) \
+	$(call layout,flow/top/eco_fix.tcl,$(REV_C_TOP_DIR)/eco_fix,IN=$(REV_C_TOP_DIR)/eco_function PLAN=$(REV_C_TOP_PLAN) PREFIX=$(REV_C_TOP_PREFIX) \
 	  ECO_SETTINGS=$(REV_C_SETTINGS) $(TOP_SCENES) LAYOUT_HOOK=$(REV_C_HOOK) FINAL=$(REV_C_TOP_FINAL) \
 	  REPORT=$(REV_C_TOP_DIR)/eco_function.rpt)
 	@grep '^eco_function: \|^eco_fix: ' $(REV_C_TOP_DIR)/eco_function.rpt

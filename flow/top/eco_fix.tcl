@@ -41,8 +41,72 @@ foreach name $timing_scenes {
   set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e12)}]
   set hold  [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e12)}]
 }
+# ----------------------------------------------------------------------------
+# Scan enable of the new flops
+# ----------------------------------------------------------------------------
+
+# The ECO's new flops joined the scan enable branch of their module's flops,
+# which the base had buffered for its own loads. Both modes hold scan_en by
+# case analysis, so the flow's timer reads no slew on that tree and repair
+# leaves it alone (run C6: 36 loads on one BUFx2 branch, 0.342 ns at SS).
+# Each base branch that new flops joined therefore gets a buffer of its
+# driver's master, beside the driver and in its group, fed from the
+# driver's input net, which takes the new flops' SE pins, so that no base
+# branch carries more loads than it did in the base. Branches that the
+# ECO's own buffers drive were sized by its repair for the new flops.
+set added_registers {}
+if {[info exists ::env(PLAN)]} {
+  source $::env(PLAN)
+  foreach entry $eco_added_registers {
+    lappend added_registers [lindex $entry 0]
+  }
+}
+set enable_groups [dict create]
+foreach name $added_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_fix: new register $name is not in the layout"
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    error "eco_fix: new register $name has no scan enable"
+  }
+  dict lappend enable_groups [$net getName] $inst
+}
+set enable_branches {}
+dict for {name flops} $enable_groups {
+  set net    [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco_fix: scan enable net $name of new flops has no cell driver"
+  }
+  set driver_inst [$driver getInst]
+  if {[string match ${eco_prefix}* [$driver_inst getName]]} {
+    # The ECO's own buffer, which its repair sized for these loads
+    continue
+  }
+  set driver_input {}
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend driver_input $iterm
+    }
+  }
+  if {[llength $driver_input] != 1} {
+    error "eco_fix: driver [$driver_inst getName] of scan enable net $name is not a buffer"
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  lappend enable_branches [list $name [$driver_inst getName] [[$driver_inst getMaster] getName] \
+    [[[lindex $driver_input 0] getNet] getName] $flops $loads]
+  puts "eco_fix: scan enable branch $name, driven by [$driver_inst getName], has $loads loads, [llength $flops] of them new flops"
+}
+
 set report [open $::env(REPORT) a]
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [llength $enable_branches] == 0} {
   puts $report [format "eco_fix: routed setup WNS %.1f ps, hold WNS %.1f ps, no repair" $setup $hold]
   close $report
   puts "eco_fix: no setup or hold miss on routed wires, so the layout stays as it is"
@@ -93,8 +157,10 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] 1
 }
 
-# Every other cell is locked through the repair as well, which otherwise
-# shifts neighbours to make room for larger cells.
+# Fill goes first, since a locked filler stays, and leaves the legalizer no
+# free site. Every other cell is locked through the repair as well, which
+# otherwise shifts neighbours to make room for larger cells.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $own [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -103,8 +169,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
 global_route -start_incremental
+
+# The new flops' SE pins move to a buffer of their own, placed at the
+# branch's driver and legalized beside it; the branch that they leave is
+# routed again.
+# The held cells and nets are let go for the edit and held again after it.
+set branch_index   0
+set enable_buffers [dict create]
+foreach branch $enable_branches {
+  lassign $branch name driver master feed flops loads
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${eco_prefix}scan_enable_$branch_index]
+  set output [odb::dbNet_create $block ${eco_prefix}scan_enable_net_$branch_index]
+  set old_net  [$block findNet $name]
+  set feed_net [$block findNet $feed]
+  set old_hold  [$old_net isDoNotTouch]
+  set feed_hold [$feed_net isDoNotTouch]
+  $old_net setDoNotTouch 0
+  $feed_net setDoNotTouch 0
+  foreach flop $flops {
+    set flop_hold [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    set pin [$flop findITerm SE]
+    $pin disconnect
+    $pin connect $output
+    $flop setDoNotTouch $flop_hold
+  }
+  set driver_inst [$block findInst $driver]
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[$driver_inst getGroup] ne "NULL"} {
+    [$driver_inst getGroup] addInst $buffer
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  if {[$old_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$old_net getWire]
+  }
+  $old_net setDoNotTouch $old_hold
+  $feed_net setDoNotTouch $feed_hold
+  $buffer setDoNotTouch 1
+  dict set enable_buffers [$buffer getName] 1
+  puts "eco_fix: new flops of $name ([llength $flops] of $loads loads) moved to ${eco_prefix}scan_enable_$branch_index ($master), fed by $feed"
+  incr branch_index
+}
+global_connect
+
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
@@ -138,7 +253,10 @@ set added   0
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
+  if {[dict exists $enable_buffers $name]} {
+    $inst setDoNotTouch 0
+    incr added
+  } elseif {![dict exists $base_cells $name]} {
     $inst rename ${eco_prefix}fix_$added
     incr added
   } elseif {![dict exists $own $name] ||
@@ -205,6 +323,11 @@ foreach name $timing_scenes {
 puts $report [format "eco_fix: routed setup WNS %.1f ps, hold WNS %.1f ps; after %d cells added and %d resized or\
   moved, setup WNS %.1f ps, hold WNS %.1f ps; %d routing violations" $setup $hold $added $changed $setup_after \
   $hold_after $violations]
+foreach branch $enable_branches {
+  lassign $branch name driver master feed flops loads
+  puts $report [format "eco_fix: scan enable branch %s (%d loads, driven by %s) gave its new flops (%d) to a %s of their own" \
+    $name $loads $driver [llength $flops] $master]
+}
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
