@@ -345,7 +345,7 @@ proof-credit-decode:
 
 CI_STEPS := test-model function-bank function-top bench-directed proof-credit-decode four-state test-four-state \
             place-bank equiv-bank \
-            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-pin-order \
+            check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-pin-order \
             early-bank early-top
 
 # Every step runs, and the last line counts them.
@@ -370,7 +370,7 @@ ci:
 # ones that do not need it, and the last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
                  check-targets eco-check-targets rev-c-check-targets scan-shift-bank scan-shift-top eco-scan-shift \
-                 rev-c-scan-shift eco-equiv rev-c-equiv four-state rev-c-four-state
+                 rev-c-scan-shift eco-equiv rev-c-equiv rev-c-same-cone four-state rev-c-four-state
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))

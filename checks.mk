@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: flat-timing flat-placed-inputs test-check-flat-timing check-targets check-targets-placed \
-        test-check-targets four-state test-four-state
+        test-check-targets test-check-same-cone four-state test-four-state
 
 include tools/sim.mk
 
@@ -146,6 +146,33 @@ test-check-targets:
 	@$(call require_pass,check_targets: FAIL .cannot run: missing folder,$(TARGETS_BAD)_missing.log)
 	@echo "check_targets fails the faulty layouts on the $$(wc -l < $(TARGETS_BAD).failed) expected checks,"\
 	  "a faulty bank DEF and missing IR files"
+
+# ----------------------------------------------------------------------------
+# Registers' input cones carried over from a proved netlist
+# ----------------------------------------------------------------------------
+
+CHECK_SAME_CONE := python3 scripts/check_same_cone.py
+SAME_CONE_CASE  := tests/cases/same_cone
+SAME_CONE_BAD   := $(CHECKS)/same_cone_bad
+
+# A changed gate in the cone fails, and so does a changed module source; a
+# resized cell outside the cone does not count.
+test-check-same-cone:
+	@mkdir -p $(dir $(SAME_CONE_BAD))
+	@$(CHECK_SAME_CONE) --netlist $(SAME_CONE_CASE)_reference.v --reference $(SAME_CONE_CASE)_reference.v \
+	  --registers '^r1$$' --source $(SAME_CONE_CASE)_reference.v --reference-source $(SAME_CONE_CASE)_reference.v \
+	  > $(SAME_CONE_BAD)_good.log || { cat $(SAME_CONE_BAD)_good.log; exit 1; }
+	@$(call require_pass,PASS same cone: 1 registers. 2 gates,$(SAME_CONE_BAD)_good.log)
+	@if $(CHECK_SAME_CONE) --netlist $(SAME_CONE_CASE)_bad.v --reference $(SAME_CONE_CASE)_reference.v \
+	  --registers '^r1$$' --source $(SAME_CONE_CASE)_reference.v --reference-source $(SAME_CONE_CASE)_reference.v \
+	  > $(SAME_CONE_BAD).log; then echo "check_same_cone passed a changed gate"; exit 1; fi
+	@$(call require_pass,FAIL same cone: 1 differences,$(SAME_CONE_BAD).log)
+	@grep -q '^check_same_cone: cell g1: NOR2xp33' $(SAME_CONE_BAD).log || { cat $(SAME_CONE_BAD).log; exit 1; }
+	@if $(CHECK_SAME_CONE) --netlist $(SAME_CONE_CASE)_reference.v --reference $(SAME_CONE_CASE)_reference.v \
+	  --registers '^r1$$' --source $(SAME_CONE_CASE)_bad.v --reference-source $(SAME_CONE_CASE)_reference.v \
+	  > $(SAME_CONE_BAD)_source.log; then echo "check_same_cone passed a changed source"; exit 1; fi
+	@$(call require_pass,FAIL same cone: 1 differences,$(SAME_CONE_BAD)_source.log)
+	@echo "check_same_cone passes the reference and fails a changed gate and a changed source"
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: rev-c-synth rev-c-plan rev-c-layout rev-c-gds rev-c-picture rev-c-equiv rev-c-scan-shift \
-        rev-c-flat-timing rev-c-signoff rev-c-check-targets
+        rev-c-flat-timing rev-c-signoff rev-c-check-targets rev-c-same-cone
 
 REV_C_TOP_RTL      = $(REV_C_SRC)/rtl/rxdll_pkg.sv $(filter-out $(REV_C_SRC)/rtl/rxdll_pkg.sv,$(sort $(wildcard $(REV_C_SRC)/rtl/*.sv)))
 REV_C_TOP_SYNTH   := $(REV_C_BUILD)/synth
@@ -135,6 +135,16 @@ $(REV_C_TOP_DIR)/equiv.pass: $(REV_C_TOP_DIR)/equiv.sha256
 	@rm -f $@
 	$(call prove,rxdll,$(REV_C_TOP_FINAL).v,$(REV_C_TOP_DIR)/equiv,$(REV_C_TOP_RTL),core_clk ring_clk,$(REV_C_TOP_SYNTH)/stages,rxdll_bank)
 	@cp $(REV_C_TOP_DIR)/equiv.sha256 $@
+
+# The credit decode's data sum, which revision C does not change, keeps
+# revision B's cells and nets in the layout, and its source is the same, so
+# its equivalence rests on revision B's proof of that cone.
+REV_C_SAME_CONE := '^u_reader\.u_credit_decode\.freed_data\['
+
+rev-c-same-cone: $(REV_C_TOP_FINAL).def $(REV_C_SRC)/patched $(ECO_SRC)/patched
+	@python3 scripts/check_same_cone.py --netlist $(REV_C_TOP_FINAL).v --reference $(ECO_TOP_FINAL).v \
+	  --registers $(REV_C_SAME_CONE) --source $(REV_C_SRC)/rtl/rxdll_credit_decode.sv \
+	  --reference-source $(ECO_SRC)/rtl/rxdll_credit_decode.sv
 
 # Shift through every chain of revision C's layout, the changed ones
 # included, with the bank's final netlist
