@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -903,6 +903,187 @@
+@@ -905,6 +905,225 @@
      return partner, options
  
  
@@ -106,6 +106,44 @@ diff -ruN a/model/generate.py b/model/generate.py
 +
 +
 +# -----------------------------------------------------------------------------
++# Line triples after stalls
++# -----------------------------------------------------------------------------
++
++# TLPs of 33 framed DWs from DW 0: two lines to present and a line that holds
++# only the LCRC DW. While rd_ready is low the head waits on a first line with
++# the second line after it empty, and the even SRAM's fetch of the line after
++# that lies in the next block of four lines, past the fetch window's slot.
++LINE_TRIPLE_TLPS = 60
++LINE_TRIPLE_EVERY = 5
++LINE_TRIPLE_STALLS = tuple(range(1, 13))
++
++
++def line_triple_script():
++    script = [("align", 0)]
++    for index in range(LINE_TRIPLE_TLPS):
++        if index % LINE_TRIPLE_EVERY == LINE_TRIPLE_EVERY - 1:
++            stall = LINE_TRIPLE_STALLS[index // LINE_TRIPLE_EVERY % len(LINE_TRIPLE_STALLS)]
++            script.append(("ready_low", stall))
++        script += [("tlp", 2 * DWS + 1, None), ("align", 0)]
++    return script + [("settle",)]
++
++
++def case_line_triples_stalled(model):
++    about = ("TLPs of 33 framed DWs from DW 0, two lines to present and a line with only the LCRC DW "
++             "each, with rd_ready low for 1 to 12 cycles before every fifth, so that a stalled head's "
++             "even fetch reads a line of the next block of four")
++    return LinkPartner(model, 18, script=line_triple_script()), {"about": about,
++                                                                 "check": check_line_triples}
++
++
++# Every TLP must leave its third line with only the LCRC DW
++def check_line_triples(model, partner):
++    triples = [tlp for tlp in model.tlps if len(tlp.dws) == 2 * DWS + 1 and tlp.first_dw == 0]
++    if len(triples) != len(model.tlps) or len(triples) < LINE_TRIPLE_TLPS:
++        raise RuntimeError("line_triples_stalled holds other TLPs")
++
++
++# -----------------------------------------------------------------------------
 +# Revision C's sign-off runs
 +# -----------------------------------------------------------------------------
 +
@@ -180,7 +218,7 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "lcrc_errors": folded(case_lcrc_errors, [discard_stream_script(185, 30),
 +                                             discard_stream_script(2795, 30)]),
 +    "sequence": folded(case_sequence, [discard_stream_script(10592, 40),
-+                                       discard_stream_script(1936, 30)]),
++                                       discard_stream_script(1936, 30), line_triple_script]),
 +    "checker_overflow": case_checker_overflow_folded,
 +    "registers": folded(case_registers, [credit_wrap_script]),
 +}
@@ -189,18 +227,19 @@ diff -ruN a/model/generate.py b/model/generate.py
  CASE_BUILDERS = {
      "workload": case_workload,
      "lcrc_errors": case_lcrc_errors,
-@@ -930,7 +1111,10 @@
+@@ -933,7 +1152,11 @@
      "workload_threshold_2": workload_at(2),
      "workload_threshold_4": workload_at(4),
      "credit_wrap": case_credit_wrap,
 +    "rewind_empty_line": case_rewind_empty_line,
 +    "line_pairs_stalled": case_line_pairs_stalled,
++    "line_triples_stalled": case_line_triples_stalled,
  }
 +CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
  
  # -----------------------------------------------------------------------------
-@@ -1000,6 +1184,9 @@
+@@ -1003,6 +1226,9 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")
@@ -566,7 +605,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert model.registers()["HOLD_DROPS"] == 0
  
  
-@@ -737,6 +759,32 @@
+@@ -737,6 +759,39 @@
      assert cycles > 200
  
  
@@ -594,6 +633,13 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    model.tlps = [tlp for tlp in model.tlps if tlp.accepted]
 +    with pytest.raises(RuntimeError, match="rewind_empty_line"):
 +        generate.check_rewind_empty_line(model, partner)
++
++
++def test_line_triples_check_refuses_other_tlps():
++    model, partner = generate.build_case("line_triples_stalled")[:2]
++    model.tlps[10].first_dw = 1
++    with pytest.raises(RuntimeError, match="line_triples_stalled"):
++        generate.check_line_triples(model, partner)
 +
 +
  def test_partner_replays_spend_nothing():
