@@ -25,9 +25,9 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
        holds only its LCRC DW.
    * - ``model.patch``
      - ``rxdll_model``: OVERFLOW by the specification's rule in every case. ``link_partner``: the
-       ``line_align`` item. ``generate``: the cases ``rewind_empty_line`` and
-       ``line_pairs_stalled``, the run of line pairs and the four sign-off runs that hold the new
-       cases. ``test_model``: the tests of these.
+       ``line_align`` item. ``generate``: the cases ``rewind_empty_line``, ``line_pairs_stalled``
+       and ``line_triples_stalled``, the run of line pairs and the four sign-off runs that hold the
+       new cases. ``test_model``: the tests of these.
        ``murphi/pipeline.m``: revision C's reader on four buffer lines, and ``murphi/README.rst``
        its section 7.
    * - ``rtl.patch``
@@ -57,7 +57,8 @@ following table gives the runs and what they hold.
    * - ``lcrc_errors``
      - The streams of ``latency_lcrc_line`` and ``latency_two_empty_lines``
    * - ``sequence``
-     - The streams of ``latency_rewind_fetch`` and ``stale_rewind_target``
+     - The streams of ``latency_rewind_fetch``, ``stale_rewind_target`` and
+       ``line_triples_stalled``
    * - ``checker_overflow``
      - ``held_idle`` ahead of the run, then ``rewind_empty_line`` and 120 line pairs
    * - ``registers``
@@ -86,9 +87,9 @@ The make targets, from the repository's root, are the following.
    * - ``rev-c-function``
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
    * - ``rev-c-directed``
-     - The cases of revision C's changes alone, ``line_pairs_stalled``, ``rewind_staging`` and the
-       directed runs of revision B. A case listed in ``signoff/pending`` as ``revision_c:NAME``
-       must fail and every other case must pass.
+     - The cases of revision C's changes alone, ``line_pairs_stalled``, ``line_triples_stalled``,
+       ``rewind_staging`` and the directed runs of revision B. A case listed in
+       ``signoff/pending`` as ``revision_c:NAME`` must fail and every other case must pass.
    * - ``rev-c-figures``
      - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
        throughput, the return rate and the commit latency of each
@@ -113,6 +114,9 @@ planted fault, the sign-off runs being tried first.
    * - ``header_sum_six_bits``
      - ``registers``
      - 474 headers returned, 535 delivered by cycle 2146, threshold 15
+   * - ``even_base_low_bit``
+     - ``sequence``
+     - TLP 240 (seq 240) DW 0 is 00000000, expected 1b000060
    * - ``lines_counted_once``
      - ``checker_overflow``
      - return of 4 headers where each TLP frees two lines, threshold 1
