@@ -467,9 +467,22 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision C, layout
+   * - V10
+     - top
+     - revision C, version 4 of its RTL with the case ``line_triples_stalled``: sign-off lock,
+       design, bench, coverage and mutants
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, mutants
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
 revisions' sign-off runs and the cases that the released RTL fails are given in the run record
 "Latency and credit cases". Revision C's RTL versions are given in the run record "Revision C, RTL",
-its plan in "Revision C ECO, plan" and its layout and sign-off in "Revision C, layout".
+its plan in "Revision C ECO, plan", its layout and sign-off in "Revision C, layout" and the case
+that catches mutant survivor 30 in "Revision C, mutants".

@@ -151,28 +151,37 @@ write takes every other cycle. Revision B's RTL on the same bench reached 12 cyc
 
 ``make rev-c-function`` with four threads ran the sign-off's lock, design, bench, coverage and
 mutant checks of revision C into ``build/signoff/rev-c-function``, with version 3 of the RTL patch
-(run V9, run record "Revision C, RTL"). The following table gives its results. Version 4, the patch
-of the first table, was judged by the full sign-off of run C6 instead: 99.7% of lines, 99.2% of
-branches, and 28 of 30 mutants (survivors 0 and 30), 20 of 20 in control logic (run record
-"Revision C, layout").
+(run V9, run record "Revision C, RTL") and with version 4 and the case ``line_triples_stalled``
+(run V10, run record "Revision C, mutants"). Before that case, the full sign-off of run C6 judged
+version 4 at 99.7% of lines, 99.2% of branches, and 28 of 30 mutants (survivors 0 and 30), 20 of 20
+in control logic (run record "Revision C, layout"). The following table gives the results of both
+runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 42 42
 
    * - Check
-     - Result
+     - V9
+     - V10
    * - lock, design
+     - Pass
      - Pass
    * - bench
      - Pass, all twelve runs, 8.4 s of simulation in all
+     - Pass, all twelve runs, 8.0 s of simulation in all
    * - coverage
      - Pass, 99.6% of lines and 99.2% of branches
+     - Pass, 99.7% of lines and 99.2% of branches
    * - mutants
      - Pass, 29 of 30 caught (96.7%) and 19 of 20 in control logic
+     - Pass, 29 of 30 caught (96.7%) and 20 of 20 in control logic, one more proved equivalent
 
-Survivor 0 is revision A's credit decode mutant of the run record "Second review". Survivor 104
-holds ``open_in_base`` of the read control at 1, so that the open TLP's first line counts as
-holding only its token when its low bits match a slot of the current block of four lines although
-it lies in another block. No test yet catches it, and it stays open. The earlier survivor 27 read
-logic that the trailing fetch window removed.
+Survivor 30 of run C6 read the even SRAM's line from the wrong block of four lines in one outcome of
+the late select. ``line_triples_stalled`` reaches that fetch and shows the stale line as a wrong DW
+0, and the ``sequence`` run catches the mutant. Survivor 0 is revision A's credit decode mutant of
+the run record "Second review", which no legal stream can show (run record "Revision C, mutants").
+Survivor 104 of run V9 holds ``open_in_base`` of the read control at 1, so that the open TLP's first
+line counts as holding only its token when its low bits match a slot of the current block of four
+lines although it lies in another block. No test yet catches it, and it stays open. The earlier
+survivor 27 read logic that the trailing fetch window removed.
