@@ -59,7 +59,7 @@ rxdll_rev_c,bench_commit_latency,6
 rxdll_rev_c,bench_credit_returns_per_1000_cycles,199.6
 rxdll_rev_c,bench_cycles,3966
 rxdll_rev_c,bench_presentations_per_line,1
-rxdll_rev_c,cell_area_um2,6310.94
+rxdll_rev_c,cell_area_um2,6311.19
 rxdll_rev_c,core_area_um2,15163.8
 rxdll_rev_c,die_area_um2,52061
 rxdll_rev_c,excepted_endpoints,208
@@ -67,7 +67,8 @@ rxdll_rev_c,exceptions,13
 rxdll_rev_c,hold_slack_ns,0.010008
 rxdll_rev_c,max_delays_ns,0.888
 rxdll_rev_c,period_ns,0.88888
-rxdll_rev_c,setup_slack_ns,0.020985
+rxdll_rev_c,power_mw,184.309
+rxdll_rev_c,setup_slack_ns,0.020984
 rxdll_rev_c,synth_cells,28825
 rxdll_rev_c,timed_endpoints,33822
-rxdll_rev_c,wire_length_um,492600
+rxdll_rev_c,wire_length_um,492622
