@@ -543,8 +543,10 @@ write to bits 11:8 (interface specification, section 2.3). Revisions B and C rea
 register, so a hand-off names its revision in its views.
 
 ``make signoff`` builds every revision from a clean checkout and signs each off. Revision C's
-sign-off is still open (scan enable slew at the credit unit and six undecided registers of the
-equivalence check, run C6), so its views (39 files from run C5's layout) are not signed-off views.
+sign-off (run C11) passes every check but one: the equivalence check leaves six registers of the
+credit decode's data-credit sum undecided, a cone that the layout keeps from revision B and that a
+project check finds unchanged (run record "Revision C, sign-off"). Its views (39 files from run C8's
+layout) are therefore not signed-off views.
 The views are built with::
 
     make handoff REVISION=base
@@ -593,8 +595,8 @@ The following table gives what differs.
    * - Layout
      - run T25
      - run E1: 132 cells and 18 flops added, 59 removed, no other cell moved
-     - run C5: 2,188 cells added (1,663 of them repair buffers, and 34 flops), 567 removed, and 434
-       cells of the read control moved
+     - run C8: 2,191 cells added (1,663 of them repair buffers, 34 flops and 3 scan enable
+       buffers), 689 removed, 311 resized, and 434 cells of the read control moved (the sign-off's counts, run C11)
    * - Build
      - ``make final-top``
      - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on

@@ -479,10 +479,68 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision C, mutants
+   * - C8
+     - top
+     - revision C, layout stage of run C5 with scan enable buffers for the new flops, routed
+     - 3
+     - +8.2
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 434 cells moved
+     - Revision C, sign-off
+   * - C9
+     - top
+     - revision C, sign-off electrical and timing groups of run C8: scan enable slew 0.312 ns
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 
+     - 
+     - Revision C, sign-off
+   * - C10
+     - top
+     - revision C, sign-off equiv of run C8 at patience 16: the same six registers undecided
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, sign-off
+   * - C11
+     - top
+     - revision C, full sign-off of run C8 with ``--record``: SIGNOFF OPEN, 29 checks passed, equiv
+       open as a 'tool:' row
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, sign-off
+   * - C12
+     - top
+     - revision C, the plan's two trials on version 4 of the RTL, four threads, to global route:
+       base locked, and the read control placed again
+     - 3
+     - -101.9 locked, +18.5 placed again
+     - 
+     - +7.4, +10.4
+     - 
+     - 
+     - 
+     - Revision C, sign-off
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
 revisions' sign-off runs and the cases that the released RTL fails are given in the run record
 "Latency and credit cases". Revision C's RTL versions are given in the run record "Revision C, RTL",
-its plan in "Revision C ECO, plan", its layout and sign-off in "Revision C, layout" and the case
-that catches mutant survivor 30 in "Revision C, mutants".
+its plan in "Revision C ECO, plan", its first layout and sign-off in "Revision C, layout", the case
+that catches mutant survivor 30 in "Revision C, mutants", and its last layout and sign-off in
+"Revision C, sign-off".
