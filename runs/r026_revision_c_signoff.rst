@@ -15,13 +15,12 @@ the cause and fix of the first, the attempts on the second, and the full sign-of
 
 The ECO's new flops join the scan enable net of their module's flops. In the credit unit that is
 ``net1277``, a BUFx2 branch that the base had sized for its own loads. Revision B left 33 loads on
-it. Revision C removed some of them and added four new flops, which left 36 loads and 47.6 fF, and
+it. Revision C removed one of them and added four new flops, which left 36 loads and 47.6 fF, and
 the slew at SS rose to 0.342 ns against the limit of 0.32 ns.
 
-Both modes hold ``scan_en`` by case analysis (0 in func, 1 in shift), and the router's timer then
-reads a nominal slew on the whole enable tree (68 ps at SS on ``net1277``, against the sign-off's
-0.342 ns). The stage's repair therefore never saw the fault, and no margin or corner setting could
-have shown it.
+Both modes hold ``scan_en`` by case analysis (0 in func, 1 in shift), and the layout tool's timer
+then reads a nominal slew on the whole enable tree (68 ps at SS on ``net1277``, against the
+sign-off's 0.342 ns), so the stage's repair never saw the fault.
 
 1.2 Fix
 -------
@@ -40,7 +39,7 @@ with this step::
 The step was the first of ``eco_fix.tcl`` to legalize cells, and it showed that the script locked
 the fill before removing it, which leaves the legalizer no free site (DPL-0038). Fill is now
 removed first. In run C9 (``--only electrical,timing``) the worst scan enable slew is 0.312 ns at
-SS on ``net1277``, with 32 loads left. That is 8 ps under the limit, as in revision B.
+SS on ``net1277``, with 32 loads left, one fewer than in revision B. That is 8 ps under the limit.
 
 2. Equivalence of the credit decode's data sum
 ==============================================
@@ -49,8 +48,8 @@ The six undecided registers, ``u_reader.u_credit_decode.freed_data[5]`` to ``[10
 of the data credits of up to 17 TLPs a presentation. The credit decode is the same source in all
 three revisions, and the layout keeps revision A's cells for it, which revision B's sign-off proved
 against its own synthesis. Revision C's synthesis of the same source built the sum as another adder
-tree (110 full adders and 33 XOR2x2 against 118 full adders and no XOR2x2). The check compares the
-layout with that synthesis. The following attempts were made.
+tree (110 full adders and 33 XOR2x2 cells in its cone, against 117 full adders in the layout's).
+The check compares the layout with that synthesis. The following attempts were made.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +60,8 @@ layout with that synthesis. The following attempts were made.
    * - Sign-off ``--only equiv`` at patience 16, four times the configured patience (run C10)
      - the same six registers undecided after 302 s; the check's SAT search still stops at 50,000
        conflicts, so patience does not reach it
-   * - The check's own miter of the cone (2,610 AND nodes) in ABC: ``&fraig -x -C 1000000`` and
-       ``&sat``, ``iprove``, ``dprove``
+   * - The check's own miter of the cone in run C6 (2,610 AND nodes) in ABC, by hand: ``&fraig -x
+       -C 1000000`` and ``&sat``, ``iprove``, ``dprove``
      - no answer from any of the three in 25 minutes each
    * - The project's proof against the patched RTL with the stages of all three syntheses as hints
      - no answer in 3,000 s: no relation between the registers was found
@@ -72,10 +71,9 @@ layout with that synthesis. The following attempts were made.
 
 The two proofs ran by hand on run C8's netlist, with the job of ``make rev-c-equiv`` changed as
 the table says, and neither change was kept. Copying revision C's synthesis of the cone into the
-layout was not tried. The plan builds the
-ECO's cones from the layout's own nets wherever a net of the same function exists, so it would not
-take that structure, and the cone holds 1,026 cells, which is more than the 209 that the goal on
-added cells leaves.
+layout was not tried. The plan builds the ECO's cones from the layout's own nets wherever a net of
+the same function exists, so it would not take that structure, and the cone holds 1,026 cells, more
+than the 209 that the goal on added cells leaves.
 
 The sign-off's check cannot decide this cone, so ``signoff/pending`` holds it as a 'tool:' row.
 ``make rev-c-same-cone`` stands in. It checks that the cone behind ``freed_data`` holds the same
@@ -88,11 +86,9 @@ decided by revision C's check. A faulty netlist and a changed source make the ch
 3. Full sign-off (run C11)
 ==========================
 
-Run C11 is ``signoff run signoff/rxdll_rev_c.toml --record`` on run C8's layout.
-
-It ended in SIGNOFF OPEN with 29 checks passed, the
-equiv check open under its 'tool:' row, and antenna, rebuilt, faults and record not applicable. The
-following table gives its figures against run C6.
+Run C11 is ``signoff run signoff/rxdll_rev_c.toml --record`` on run C8's layout. It ended in
+SIGNOFF OPEN with 29 checks passed, the equiv check open under its 'tool:' row, and antenna,
+rebuilt, faults and record not applicable. The following table gives its figures against run C6.
 
 .. list-table::
    :header-rows: 1
