@@ -177,14 +177,65 @@ after run C11.
        eight threads, which therefore takes the fallback
 
 
-5. Open
+5. Release-mode run
+===================
+
+From a clean clone of commit 1664c19, with an empty home folder and no file outside the checkout but
+the locked limits, ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` built both
+levels and all three revisions from the sources to GDS and ran the sign-off with the release bars
+on the bank (run B14) and on revisions A, B and C of the top (runs T27, E3 and C13), then every
+project check. Its DEFs of the bank and of all three revisions are identical to those of the
+working build (runs B13, T25, E1 and C8), byte for byte. It ended as follows::
+
+    SIGNOFF PASS rxdll_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxdll: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rxdll_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL rxdll_rev_c (not signed off): 30 passed; failed: equiv; not applicable: antenna, rebuilt, faults
+
+The release bars allow no open row, so revision C's 'tool:' row fails its run, and every other check
+of revision C passes, the record check among them. The project's checks gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Flat timing with the bank, func and shift (all three revisions)
+     - PASS. Revision A: func +43.93 ps, hold +9.90 ps; shift +205.68 ps, hold +10.93 ps. Revision
+       B: +43.89 ps, +9.90 ps; +178.20 ps, +10.93 ps. Revision C: +20.04 ps to
+       ``u_bank0/store.fetch_even_addr[4]``, hold +10.01 ps; shift +178.31 ps, hold +10.41 ps
+   * - Targets (all three revisions)
+     - PASS; IR drop added per rail 2.138% on VDD and 2.243% on VSS; SLVT 0.1% of revision A's and
+       B's top cells, 5.5% of revision C's
+   * - Scan shift
+     - PASS: bank 4 chains, 2,942 bits; revision A 28 chains, 86,344 bits; revision B 89,332 bits;
+       revision C 90,948 bits
+   * - Revision B's layout netlist against its patched RTL (``make eco-equiv``)
+     - equivalent
+   * - Revision C's layout netlist against its patched RTL (``make rev-c-equiv``)
+     - no answer within its 3,600 s budget (failed)
+   * - Same cone (``make rev-c-same-cone``)
+     - PASS, 1,026 gates
+   * - Four-state simulation, revisions A and C
+     - PASS, no unknown control output in 444 core cycles
+
+``make signoff`` ended ``14 passed, 2 failed`` after 164 minutes: the step of the tops' sign-offs,
+with revision C's, and ``rev-c-equiv``.
+
+Release 1.1 is therefore not named. Revisions A and B stay as released in 1.0.
+
+6. Open
 =======
 
 * The sign-off's equiv check of revision C, open as a 'tool:' row. The project's proof of the layout
   netlist against the patched RTL (``make rev-c-equiv``) gives no answer either, so the data-credit
   sum's six high bits rest on ``make rev-c-same-cone`` and revision B's proofs.
-* The scan enable branch of the credit unit stays 8 ps under its slew limit, as in revision B.
-* Revision C is not signed off, and release 1.1 has not been made.
+* The scan enable branch of the credit unit stays 8 ps under its slew limit, with one load fewer
+  than in revision B.
+* Revision C is not signed off, and release 1.1 has not been named. The hand-off views of revision
+  C were built in the working build from run C8's layout, which the release-mode run rebuilt byte
+  for byte, but they are not signed-off views.
 
 .. image:: rev_c_eco.png
    :width: 480

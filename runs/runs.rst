@@ -536,6 +536,52 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision C, sign-off
+   * - B14
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 1664c19: SIGNOFF PASS,
+       29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Revision C, sign-off
+   * - T27
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.8 func, +205.7 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, sign-off
+   * - E3
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +44.8 func, +178.2 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, sign-off
+   * - C13
+     - top
+     - revision C in the same run: SIGNOFF FAIL, 30 checks passed, equiv failed, since the release
+       bars allow no open row
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, sign-off
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
