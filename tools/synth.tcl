@@ -81,7 +81,16 @@ if {[llength $kept_cells] > 0} {
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort high -stages $out_dir/stages
+# A functional ECO's synthesis builds the operators as the synthesis of the
+# revision under it did (SYNTH_LIKE, that run's choices), where they are the
+# same and lead to the same registers, so that the unchanged logic keeps its
+# structure and the layout can be proved against the new netlist.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like_options [list -like $::env(SYNTH_LIKE)]
+}
+
+synthesize -effort high -stages $out_dir/stages {*}$like_options
 
 # ----------------------------------------------------------------------------
 # Reports and netlist
@@ -94,3 +103,7 @@ report_checks -path_count 20 -format end
 report_checks -path_count 5
 
 write_netlist $out_dir/$top.v
+
+# How each operator was built, for the -like synthesis of a later ECO. It
+# does not change the netlist.
+report_choices > $out_dir/choices.txt

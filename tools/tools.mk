@@ -8,14 +8,25 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLOCKS)
-# BLOCKS holds pairs of a hardened module and its slow Liberty view. A
+# $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLOCKS[,LIKE])
+# BLOCKS holds pairs of a hardened module and its slow Liberty view. LIKE,
+# if given, is a choices file of an earlier synthesis (report_choices, or
+# tools/select_choices.py's selection from one) whose operators an ECO's
+# synthesis builds alike (synthesize -like). A
 # constraint that fails or names nothing is only a warning (SDC-002) in
 # gatesyn, and its run record still passes, so the log is searched for it.
 synthesize = mkdir -p $2 && \
-  SYNTH_TOP=$1 SYNTH_OUT=$2 SYNTH_SDC=$3 SYNTH_SOURCES="$4" SYNTH_BLOCKS="$5" \
+  SYNTH_TOP=$1 SYNTH_OUT=$2 SYNTH_SDC=$3 SYNTH_SOURCES="$4" SYNTH_BLOCKS="$5" SYNTH_LIKE="$6" \
   gatesyn --run-record $2/synth.run.json tools/synth.tcl > $2/synth.log 2>&1 || { tail -20 $2/synth.log; exit 1; }; \
-  if grep 'SDC-002' $2/synth.log; then echo "synthesis: constraints not applied in full"; exit 1; fi
+  if grep 'SDC-002' $2/synth.log; then echo "synthesis: constraints not applied in full"; exit 1; fi \
+  $(if $6,; $(call like_followed,$2/synth.log,$6))
+
+# $(call like_followed,LOG,LIKE)
+# FLOW-063 counts the operators that were built as the choices file tells.
+# Each operator that the file names has to be among them, or the step fails.
+like_followed = count=$$(grep -v '^cover ' $2 | cut -d' ' -f1 | sort -u | wc -l) && \
+  grep "FLOW-063\] $$count of " $1 || \
+  { echo "synthesis: not every operator of $2 was built alike"; grep 'FLOW-063' $1; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout
