@@ -44,6 +44,38 @@ $(REV_C_TOP_NETLIST): $(REV_C_TOP_SYNTH)/inputs.sha256
 	$(call synthesize,rxdll,$(REV_C_TOP_SYNTH),$(TOP_SDC),$(REV_C_TOP_RTL),rxdll_bank $(TOP_BANK_LIB))
 
 # ----------------------------------------------------------------------------
+# The sign-off's synthesis: the same RTL, with the credit decode's data sum
+# built as revision B's synthesis built it
+# ----------------------------------------------------------------------------
+
+# Built anew, the credit decode's data sum (11 bits, a sum of 17 rows, whose
+# source revision C does not change) comes out as another adder tree than
+# the one that the layout keeps from revision B, and the sign-off's equiv
+# left six of its registers undecided against that netlist (run record
+# "Revision C, sign-off"). This second synthesis of the same RTL builds that
+# one operator as revision B's synthesis did, from the lines of revision B's
+# choices file that name it, and every other operator anew. It is the
+# sign-off's files.synth and guides make rev-c-equiv. The ECO is still
+# planned from the first synthesis: planned from this one, it ended 35 ps
+# short at global route (run record "Revision C, equivalence").
+REV_C_LIKE_OPERATORS := ceafa51bd033f691
+REV_C_LIKE_SYNTH     := $(REV_C_BUILD)/synth_like
+REV_C_LIKE_NETLIST   := $(REV_C_LIKE_SYNTH)/rxdll.v
+REV_C_SYNTH_LIKE     := $(REV_C_LIKE_SYNTH)/like.txt
+
+rev-c-synth: $(REV_C_LIKE_NETLIST)
+
+$(REV_C_SYNTH_LIKE): $(ECO_TOP_NETLIST) tools/select_choices.py
+	@mkdir -p $(dir $@)
+	python3 tools/select_choices.py --choices $(ECO_TOP_SYNTH)/choices.txt --operators $(REV_C_LIKE_OPERATORS) --out $@
+
+$(REV_C_LIKE_SYNTH)/inputs.sha256: $(REV_C_SRC)/patched $(TOP_BANK_LEF) $(REV_C_SYNTH_LIKE) FORCE
+	@$(call stamp,$@,$(REV_C_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON) $(TOP_BANK_LIB) $(REV_C_SYNTH_LIKE))
+
+$(REV_C_LIKE_NETLIST): $(REV_C_LIKE_SYNTH)/inputs.sha256
+	$(call synthesize,rxdll,$(REV_C_LIKE_SYNTH),$(TOP_SDC),$(REV_C_TOP_RTL),rxdll_bank $(TOP_BANK_LIB),$(REV_C_SYNTH_LIKE))
+
+# ----------------------------------------------------------------------------
 # Plan: changed cones, and a trial of them on revision B's routed top
 # ----------------------------------------------------------------------------
 
@@ -128,12 +160,12 @@ $(REV_C_TOP_DIR)/rev_c_picture.png: $(REV_C_TOP_FINAL).def flow/top/eco_function
 
 # The layout netlist against the patched RTL. The banks are compared at
 # their pins, and both clocks are listed.
-$(REV_C_TOP_DIR)/equiv.sha256: $(REV_C_TOP_FINAL).def FORCE
-	@$(call stamp,$@,$(REV_C_TOP_FINAL).v $(REV_C_TOP_RTL) $(PROVE_FILES))
+$(REV_C_TOP_DIR)/equiv.sha256: $(REV_C_TOP_FINAL).def $(REV_C_LIKE_NETLIST) FORCE
+	@$(call stamp,$@,$(REV_C_TOP_FINAL).v $(REV_C_TOP_RTL) $(PROVE_FILES) $(REV_C_LIKE_NETLIST))
 
 $(REV_C_TOP_DIR)/equiv.pass: $(REV_C_TOP_DIR)/equiv.sha256
 	@rm -f $@
-	$(call prove,rxdll,$(REV_C_TOP_FINAL).v,$(REV_C_TOP_DIR)/equiv,$(REV_C_TOP_RTL),core_clk ring_clk,$(REV_C_TOP_SYNTH)/stages,rxdll_bank)
+	$(call prove,rxdll,$(REV_C_TOP_FINAL).v,$(REV_C_TOP_DIR)/equiv,$(REV_C_TOP_RTL),core_clk ring_clk,$(REV_C_LIKE_SYNTH)/stages,rxdll_bank)
 	@cp $(REV_C_TOP_DIR)/equiv.sha256 $@
 
 # The credit decode's data sum, which revision C does not change, keeps
@@ -157,7 +189,7 @@ rev-c-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=signoff SIGNOFF_TOP=$(REV_C_SIGNOFF) \
 	  FLAT_DIR=$(REV_C_BUILD)/flat
 
-rev-c-signoff: $(REV_C_TOP_FINAL).gds
+rev-c-signoff: $(REV_C_TOP_FINAL).gds $(REV_C_LIKE_NETLIST)
 	signoff run signoff/rxdll_rev_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REV_C_SIGNOFF)
 
 # The targets that the sign-off does not judge, on revision C's run

@@ -6,10 +6,12 @@
 # DEF and its own (make rev-c-layout).
 include = ["build/rev_c/top/frozen.toml"]
 
-# The netlist is the patched RTL's, synthesized as the base top's. The
-# layout is revision B's routed top with revision C's cones copied in.
+# The netlist is the patched RTL's, synthesized as the base top's, with the
+# credit decode's data sum built as revision B's synthesis built it (make
+# rev-c-synth; flow/top_rev_c.mk gives the reason). The layout is revision
+# B's routed top with the changed cones of the first synthesis copied in.
 [files]
-synth = "build/rev_c/synth/rxdll.v"
+synth = "build/rev_c/synth_like/rxdll.v"
 def   = "build/rev_c/final/rxdll.def"
 gds   = "build/rev_c/final/rxdll.gds"
 
