@@ -62,3 +62,28 @@ prove = python3 tools/eqcheck/prove.py --top $1 --netlist $2 --work $3 --rtl $4 
   --liberty $(EQUIV_LIBERTY) --clock $5 --hold scan_en=0 --remove-port scan_out \
   --hints $6 $(if $7,--blackbox $7) --threads $(THREADS) > $3.log 2>&1; \
   status=$$?; tail -3 $3.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Test of the choices file's selection and of its use
+# ----------------------------------------------------------------------------
+
+# like_followed passes a log that counts every operator that the file names
+# and fails one that counts fewer, or none; select_choices.py fails on an
+# operator that the file lacks. The logs and the file are written by hand.
+LIKE_CASE := tests/cases/like
+
+.PHONY: test-like-followed
+test-like-followed:
+	@mkdir -p $(BUILD)/checks
+	@{ $(call like_followed,$(LIKE_CASE)_followed_good.log,$(LIKE_CASE)_choices.txt); } > /dev/null || \
+	  { echo "like_followed failed a log that counts every operator"; exit 1; }
+	@if ( $(call like_followed,$(LIKE_CASE)_followed_bad.log,$(LIKE_CASE)_choices.txt) ) > /dev/null; then \
+	  echo "like_followed passed a log that counts too few operators"; exit 1; fi
+	@if ( $(call like_followed,$(LIKE_CASE)_followed_missing.log,$(LIKE_CASE)_choices.txt) ) > /dev/null; then \
+	  echo "like_followed passed a log without the count"; exit 1; fi
+	@python3 tools/select_choices.py --choices $(LIKE_CASE)_choices.txt --operators 0123456789abcdef \
+	  --out $(BUILD)/checks/like_good.txt > /dev/null
+	@grep -c . $(BUILD)/checks/like_good.txt | grep -qx 3 || { echo "select_choices kept the wrong lines"; exit 1; }
+	@if python3 tools/select_choices.py --choices $(LIKE_CASE)_choices.txt --operators 0123456789abcde0 \
+	  --out $(BUILD)/checks/like_bad.txt 2> /dev/null; then echo "select_choices passed a missing operator"; exit 1; fi
+	@echo "like_followed and select_choices pass the good cases and fail a short count, a missing count and a missing operator"
