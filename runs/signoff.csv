@@ -69,6 +69,6 @@ rxdll_rev_c,max_delays_ns,0.888
 rxdll_rev_c,period_ns,0.88888
 rxdll_rev_c,power_mw,184.309
 rxdll_rev_c,setup_slack_ns,0.020984
-rxdll_rev_c,synth_cells,28825
+rxdll_rev_c,synth_cells,28951
 rxdll_rev_c,timed_endpoints,33822
 rxdll_rev_c,wire_length_um,492622
