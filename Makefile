@@ -376,11 +376,12 @@ SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
 # The routed base comes first, since revision B is a stage on it, and
-# revision B before revision C, which is a stage on revision B.
+# revision B before revision C, which is a stage on revision B. Revision C's
+# sign-off synthesis is built here too, since its sign-off reads it.
 layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
-	$(MAKE) --no-print-directory rev-c-gds rev-c-picture
+	$(MAKE) --no-print-directory rev-c-gds rev-c-picture rev-c-synth
 
 # Each pair runs its sign-off commands side by side, and only one make builds,
 # so that no two makes run the same stage.
@@ -392,7 +393,7 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
-top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_TOP_FINAL).gds
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_TOP_FINAL).gds $(REV_C_LIKE_NETLIST)
 	@signoff run signoff/rxdll_eco.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco \
 	  > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/rxdll_rev_c.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_rev_c \
