@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -905,6 +905,225 @@
+@@ -905,6 +905,264 @@
      return partner, options
  
  
@@ -144,6 +144,45 @@ diff -ruN a/model/generate.py b/model/generate.py
 +
 +
 +# -----------------------------------------------------------------------------
++# Token lines after stalls
++# -----------------------------------------------------------------------------
++
++# TLPs of 98 framed DWs whose STP token stands alone at DW 15, so that the
++# token line holds nothing to present and six lines to present follow it.
++# After a stall the reader is several lines behind, so the open TLP's token
++# line lies a block of four lines or more past the fetch window while a
++# middle line with the same two low bits still waits for its fetch.
++TOKEN_LINE_TLPS = 60
++TOKEN_LINE_EVERY = 5
++TOKEN_LINE_STALLS = tuple(range(1, 13))
++
++
++def token_line_script():
++    script = [("align", DWS - 1)]
++    for index in range(TOKEN_LINE_TLPS):
++        if index % TOKEN_LINE_EVERY == TOKEN_LINE_EVERY - 1:
++            stall = TOKEN_LINE_STALLS[index // TOKEN_LINE_EVERY % len(TOKEN_LINE_STALLS)]
++            script.append(("ready_low", stall))
++        script += [("tlp", 6 * DWS + 2, None), ("align", DWS - 1)]
++    return script + [("align", 0), ("settle",)]
++
++
++def case_token_lines_stalled(model):
++    about = ("TLPs of 98 framed DWs with the STP token alone at DW 15, a line with only the token and "
++             "six lines to present each, with rd_ready low for 1 to 12 cycles before every fifth, so "
++             "that a middle line is fetched while the open TLP's token line lies in a later block")
++    return LinkPartner(model, 19, script=token_line_script()), {"about": about,
++                                                               "check": check_token_lines}
++
++
++# Every TLP must open at DW 15 and span six lines after its token line
++def check_token_lines(model, partner):
++    tokens = [tlp for tlp in model.tlps if len(tlp.dws) == 6 * DWS + 2 and tlp.first_dw == DWS - 1]
++    if len(tokens) != len(model.tlps) or len(tokens) < TOKEN_LINE_TLPS:
++        raise RuntimeError("token_lines_stalled holds other TLPs")
++
++
++# -----------------------------------------------------------------------------
 +# Revision C's sign-off runs
 +# -----------------------------------------------------------------------------
 +
@@ -216,7 +255,7 @@ diff -ruN a/model/generate.py b/model/generate.py
 +
 +SIGNOFF_FOLDS = {
 +    "lcrc_errors": folded(case_lcrc_errors, [discard_stream_script(185, 30),
-+                                             discard_stream_script(2795, 30)]),
++                                             discard_stream_script(2795, 30), token_line_script]),
 +    "sequence": folded(case_sequence, [discard_stream_script(10592, 40),
 +                                       discard_stream_script(1936, 30), line_triple_script]),
 +    "checker_overflow": case_checker_overflow_folded,
@@ -227,19 +266,20 @@ diff -ruN a/model/generate.py b/model/generate.py
  CASE_BUILDERS = {
      "workload": case_workload,
      "lcrc_errors": case_lcrc_errors,
-@@ -933,7 +1152,11 @@
+@@ -933,7 +1191,12 @@
      "workload_threshold_2": workload_at(2),
      "workload_threshold_4": workload_at(4),
      "credit_wrap": case_credit_wrap,
 +    "rewind_empty_line": case_rewind_empty_line,
 +    "line_pairs_stalled": case_line_pairs_stalled,
 +    "line_triples_stalled": case_line_triples_stalled,
++    "token_lines_stalled": case_token_lines_stalled,
  }
 +CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
  
  # -----------------------------------------------------------------------------
-@@ -1003,6 +1226,9 @@
+@@ -1003,6 +1266,9 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")
@@ -605,7 +645,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert model.registers()["HOLD_DROPS"] == 0
  
  
-@@ -737,6 +759,39 @@
+@@ -737,6 +759,46 @@
      assert cycles > 200
  
  
@@ -640,6 +680,13 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    model.tlps[10].first_dw = 1
 +    with pytest.raises(RuntimeError, match="line_triples_stalled"):
 +        generate.check_line_triples(model, partner)
++
++
++def test_token_lines_check_refuses_other_tlps():
++    model, partner = generate.build_case("token_lines_stalled")[:2]
++    model.tlps[10].first_dw = 0
++    with pytest.raises(RuntimeError, match="token_lines_stalled"):
++        generate.check_token_lines(model, partner)
 +
 +
  def test_partner_replays_spend_nothing():

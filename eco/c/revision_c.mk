@@ -71,8 +71,8 @@ rev_c_run = (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1
 # revision_c:NAME, and then it must fail. A run without a verdict or without
 # a failed check disagrees with both.
 REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace stale_rewind_target \
-                  held_idle credit_wrap rewind_empty_line line_pairs_stalled line_triples_stalled rewind_staging \
-                  threshold_least threshold_greatest idle_timer field_write core_reset ring_reset
+                  held_idle credit_wrap rewind_empty_line line_pairs_stalled line_triples_stalled token_lines_stalled \
+                  rewind_staging threshold_least threshold_greatest idle_timer field_write core_reset ring_reset
 
 # $(call rev_c_listed_run,NAME)
 rev_c_listed_run = log=$(REV_C_BENCH)/$1.log; \
@@ -119,8 +119,8 @@ REV_C_FAULTS      := $(sort $(wildcard eco/c/faults/*.patch))
 REV_C_FAULT_CASES := workload lcrc_errors sequence checker_overflow backpressure backlog presentation \
                      buffer_full core_reset ring_reset registers gaps_random latency_lcrc_line \
                      latency_rewind_fetch latency_two_empty_lines stale_rewind_target held_idle credit_wrap \
-                     rewind_empty_line line_triples_stalled idle_timer threshold_least threshold_greatest \
-                     field_write
+                     rewind_empty_line line_triples_stalled token_lines_stalled idle_timer threshold_least \
+                     threshold_greatest field_write
 
 rev-c-faults: $(REV_C_BENCH)/obj/Vrxdll_tb
 	@test -n "$(REV_C_FAULTS)" || { echo "rev-c-faults: no fault in eco/c/faults"; exit 1; }
