@@ -25,9 +25,9 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
        holds only its LCRC DW.
    * - ``model.patch``
      - ``rxdll_model``: OVERFLOW by the specification's rule in every case. ``link_partner``: the
-       ``line_align`` item. ``generate``: the cases ``rewind_empty_line``, ``line_pairs_stalled``
-       and ``line_triples_stalled``, the run of line pairs and the four sign-off runs that hold the
-       new cases. ``test_model``: the tests of these.
+       ``line_align`` item. ``generate``: the cases ``rewind_empty_line``, ``line_pairs_stalled``,
+       ``line_triples_stalled`` and ``token_lines_stalled``, the run of line pairs and the four
+       sign-off runs that hold the new cases. ``test_model``: the tests of these.
        ``murphi/pipeline.m``: revision C's reader on four buffer lines, and ``murphi/README.rst``
        its section 7.
    * - ``rtl.patch``
@@ -55,7 +55,8 @@ following table gives the runs and what they hold.
    * - Sign-off run
      - Cases added
    * - ``lcrc_errors``
-     - The streams of ``latency_lcrc_line`` and ``latency_two_empty_lines``
+     - The streams of ``latency_lcrc_line``, ``latency_two_empty_lines`` and
+       ``token_lines_stalled``
    * - ``sequence``
      - The streams of ``latency_rewind_fetch``, ``stale_rewind_target`` and
        ``line_triples_stalled``
@@ -64,8 +65,8 @@ following table gives the runs and what they hold.
    * - ``registers``
      - The memory reads of ``credit_wrap``, after the run has written CONTROL[11:8] = 15
 
-The four runs were also built once with revision B's RTL in place of revision C's, a probe that no
-target repeats. Each failed as its cases fail alone: ``lcrc_errors`` with first lines 8 and 9 cycles
+The four runs were also built once with revision B's RTL in place of revision C's, before
+``token_lines_stalled`` joined ``lcrc_errors``, a probe that no target repeats. Each failed as its cases fail alone: ``lcrc_errors`` with first lines 8 and 9 cycles
 after their last beats, ``sequence`` with three first lines at 8 cycles and two TLPs with a wrong
 DW 0, ``checker_overflow`` with STATUS 0009 against 0008, and ``registers`` with 474 headers
 returned where 535 had been delivered.
@@ -88,7 +89,7 @@ The make targets, from the repository's root, are the following.
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
    * - ``rev-c-directed``
      - The cases of revision C's changes alone, ``line_pairs_stalled``, ``line_triples_stalled``,
-       ``rewind_staging`` and the directed runs of revision B. A case listed in
+       ``token_lines_stalled``, ``rewind_staging`` and the directed runs of revision B. A case listed in
        ``signoff/pending`` as ``revision_c:NAME`` must fail and every other case must pass.
    * - ``rev-c-figures``
      - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
@@ -115,14 +116,17 @@ planted fault, the sign-off runs being tried first.
      - ``registers``
      - 474 headers returned, 535 delivered by cycle 2146, threshold 15
    * - ``even_base_low_bit``
-     - ``sequence``
-     - TLP 240 (seq 240) DW 0 is 00000000, expected 1b000060
+     - ``lcrc_errors``
+     - TLP 283 (seq 283) DW 0 is ce6ab997, expected 5c000060
    * - ``lines_counted_once``
      - ``checker_overflow``
      - return of 4 headers where each TLP frees two lines, threshold 1
    * - ``one_retire_a_cycle``
      - ``lcrc_errors``
      - TLP 236 first line 8 cycles after its last beat 2702
+   * - ``open_in_base_stuck``
+     - ``lcrc_errors``
+     - line 7 cycles after the line before it in TLP 286, at most 1
    * - ``overflow_every_hold``
      - ``checker_overflow``
      - STATUS gave 0009, expected 0008
@@ -134,9 +138,9 @@ planted fault, the sign-off runs being tried first.
      - TLP 194 (seq 194) DW 0 is 02f61c88, expected 03000060
    * - ``token_line_final``
      - ``lcrc_errors``
-     - ACCEPTED gave 0050, expected 0119
+     - ACCEPTED gave 0050, expected 0156
 
-An eighth fault, which dropped the reader's rule that a line counts as holding something to present
+A further fault, which dropped the reader's rule that a line counts as holding something to present
 when all four entries of the commit queue window end before it, was caught by no case. By reasoning,
 that rule never acts: a line holds one beat, and a beat commits at most three TLPs, one for each
 checker, so at most three entries end in the head line, and a fourth that ended in the line after
@@ -149,32 +153,38 @@ up to 15 cycles after their last beats, because every line to present lies in th
 write takes every other cycle. Revision B's RTL on the same bench reached 12 cycles. The sign-off run
 ``checker_overflow`` holds the line pairs without the stalls.
 
-``make rev-c-function`` with four threads ran the sign-off's lock, design, bench, coverage and
-mutant checks of revision C into ``build/signoff/rev-c-function``, with version 3 of the RTL patch
-(run V9, run record "Revision C, RTL") and with version 4 and the case ``line_triples_stalled``
-(run V10, run record "Revision C, mutants"). Before that case, the full sign-off of run C6 judged
-version 4 at 99.7% of lines, 99.2% of branches, and 28 of 30 mutants (survivors 0 and 30), 20 of 20
-in control logic (run record "Revision C, layout"). The following table gives the results of both
-runs.
+``make rev-c-function`` ran the sign-off's lock, design, bench, coverage and mutant checks of
+revision C into ``build/signoff/rev-c-function``, with four threads on version 3 of the RTL patch
+(run V9, run record "Revision C, RTL") and on version 4 with the case ``line_triples_stalled``
+(run V10, run record "Revision C, mutants"), and with two threads on version 4 with the case
+``token_lines_stalled`` as well (run V12, same record). Before ``line_triples_stalled``, the full
+sign-off of run C6 judged version 4 at 99.7% of lines, 99.2% of branches, and 28 of 30 mutants
+(survivors 0 and 30), 20 of 20 in control logic (run record "Revision C, layout"). The following
+table gives the results of the three runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 13 29 29 29
 
    * - Check
      - V9
      - V10
+     - V12
    * - lock, design
+     - Pass
      - Pass
      - Pass
    * - bench
      - Pass, all twelve runs, 8.4 s of simulation in all
      - Pass, all twelve runs, 8.0 s of simulation in all
+     - Pass, all twelve runs, 6.8 s of simulation in all
    * - coverage
      - Pass, 99.6% of lines and 99.2% of branches
      - Pass, 99.7% of lines and 99.2% of branches
+     - Pass, 99.7% of lines (876 of 879) and 99.2% of branches (263 of 265)
    * - mutants
      - Pass, 29 of 30 caught (96.7%) and 19 of 20 in control logic
+     - Pass, 29 of 30 caught (96.7%) and 20 of 20 in control logic, one more proved equivalent
      - Pass, 29 of 30 caught (96.7%) and 20 of 20 in control logic, one more proved equivalent
 
 Survivor 30 of run C6 read the even SRAM's line from the wrong block of four lines in one outcome of
@@ -183,5 +193,9 @@ the late select. ``line_triples_stalled`` reaches that fetch and shows the stale
 the run record "Second review", which no legal stream can show (run record "Revision C, mutants").
 Survivor 104 of run V9 holds ``open_in_base`` of the read control at 1, so that the open TLP's first
 line counts as holding only its token when its low bits match a slot of the current block of four
-lines although it lies in another block. No test yet catches it, and it stays open. The earlier
-survivor 27 read logic that the trailing fetch window removed.
+lines although it lies in another block, and the line of that slot is not fetched.
+``token_lines_stalled`` opens every TLP with its token alone at DW 15 and stalls ``rd_ready``, so
+that such a line is a middle line of a TLP and reaches the port late. The draws of version 4 do not
+hold the mutant, and its planted copy ``open_in_base_stuck`` is caught by the ``lcrc_errors`` run
+(run V11 of ``make rev-c-faults``), so the survivor is no longer open. The earlier survivor 27 read
+logic that the trailing fetch window removed.
