@@ -5,7 +5,8 @@ Revision C, mutants
 Run C6's mutant check left two survivors of revision C's RTL (run record "Revision C, layout"). This
 record gives the cause of each, the case that now catches survivor 30 and the reasoning and proof
 that settle survivor 0. No RTL changed. Run V10 is ``make rev-c-function THREADS=4`` with the new
-case.
+case. Section 3 gives survivor 104 of run V9's draw, its case and the runs V11 (planted faults) and
+V12 (``make rev-c-function THREADS=2 SIGNOFF_JOBS=2``).
 
 1. Survivor 30
 ==============
@@ -82,10 +83,93 @@ carried register at all of its reads (2,400 in ``workload``, 232 in ``sequence``
 not committed. The survivor stays listed, because the sign-off's own equivalence proof has
 no such assumption.
 
-3. Checks
+3. Survivor 104
+===============
+
+3.1 Cause
+---------
+
+The mutant of run V9 holds ``open_in_base`` of the read control at 1. The read control does not
+fetch the open TLP's first line while that line holds only its STP token at DW 15, and it finds the
+line's staging slot by the line's two low bits and its block of four lines. For a slot at or after
+the fetch window's own slot the block is compared with the window's base block. The mutant drops
+that compare, so a line of the base block in the slot of the token line's low bits is not fetched
+although the token line lies in a later block. The line is fetched only after the verdict on the
+open TLP's last beat moves the open-TLP record on.
+
+A legal stream shows this only when three conditions meet. The open TLP opens with its token alone
+at DW 15. The reader is a block of four lines or more behind the write pointer, so that the token
+line lies past the fetch window while a line of the window's base block with the same low bits was
+not read back at its write and still waits for its fetch. That line is a middle line of a committed
+TLP and ``rd_ready`` is high, so its late transfer breaks the pace of one line a cycle (specification,
+section 7.1). A first line behind a backlog is exempt from the 7-cycle bound, a last line is not
+held to the pace, and a line that is not fetched is not presented, so the data stay right.
+
+3.2 Case
+--------
+
+``token_lines_stalled`` holds 60 TLPs of 98 framed DWs. Each opens with its token alone at DW 15 of
+a line that holds nothing to present and has six lines to present after it, so a TLP takes seven
+lines and stays open for seven beats. ``rd_ready`` is low for 1 to 12 cycles before every fifth TLP.
+The reader falls behind during each stall and while the head waits for each TLP's verdict, when
+the TLP's fifth and sixth lines are written outside the staging window. The link partner's seed is
+19. The case runs alone among the directed and fault cases and as the third stream of the sign-off
+run ``lcrc_errors``, from a line that is a multiple of eight. The generator refuses the case if any
+TLP has another shape.
+
+The mutation was planted by hand in a copy of the patched RTL as the fault ``open_in_base_stuck`` of
+``eco/c/faults``. Run V11 is ``make rev-c-faults``, first with this fault alone before the case and
+then with all nine faults after it. The following table gives the runs of both copies. In every
+failing run the bench reports lines such as ``cycle 66: line 7 cycles after the line before it in
+TLP 4, at most 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Run
+     - Revision C
+     - With the fault
+   * - Twelve sign-off runs and twelve directed cases, before the case (run V11)
+     - Pass
+     - Pass, the fault is not caught
+   * - ``token_lines_stalled`` alone
+     - Pass, worst line gap 1
+     - Fail, five middle lines 7, 7, 7, 7 and 3 cycles after the line before them, in TLPs 4, 18,
+       21, 34 and 37
+   * - ``lcrc_errors``
+     - Pass, worst line gap 1 in 804 lines
+     - Fail, the same five lines in TLPs 286, 300, 303, 316 and 319
+
+``make rev-c-faults`` runs the sign-off runs without their bank unit and test mode options. The
+twelve were therefore also run with the options of ``eco/c/design.json``, on the build with the fault
+and the cases as they were before the new stream, and all twelve passed.
+
+Run V12's draw, on version 4 of the RTL, holds no mutant of ``open_in_base``, and V9's was drawn on
+version 3. Number 104 of run V12 is a mutant of the write control, which ``sequence`` catches. The
+planted fault is therefore what shows that the sign-off runs catch this mutation. The new stream
+also shows fault ``even_base_low_bit`` as a wrong DW 0 (TLP 283), so ``lcrc_errors`` now catches that
+fault before ``sequence`` is tried.
+
+3.3 Streams that revision C fails
+---------------------------------
+
+The case was chosen among streams of the same form with 1 to 7 lines to present per TLP, and one
+that mixes 2 to 6, none of them committed. With 4 and 6 lines and with the mix, revision C passed
+and the fault failed the pace, with 6 lines five times, so 6 lines were kept. With 1 and 2 lines
+neither failed. With 3, 5 and 7 lines, so that every TLP's first line lies in the same SRAM,
+revision C itself misses the 7-cycle bound by one cycle after the stalls, for example ``TLP 14 first
+line 8 cycles after its last beat 76`` with 3 lines. Without the stalls these three streams pass,
+and the fault gave the same failures as revision C. The cause was not traced. It resembles the
+listed miss ``latency_fetch_pace``, where a first line enters the staging window only when the line
+four ahead of it retires and then meets a write to its SRAM, but no run here showed that it is the
+same. These streams have no case and are not listed in ``signoff/pending``.
+
+4. Checks
 =========
 
-The following table gives the checks run on this revision.
+The following table gives the checks run on this revision, first with ``line_triples_stalled`` and
+then with ``token_lines_stalled`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +191,22 @@ The following table gives the checks run on this revision.
      - 71 tests pass, among them the refusal of a case whose TLP starts at DW 1
    * - ``make proof-credit-decode``
      - Pass
+   * - ``make rev-c-directed``, with ``token_lines_stalled``
+     - All cases as listed, ``latency_fetch_pace`` (8 cycles) and ``line_pairs_stalled`` (8 cycles
+       at its first miss) failing as listed misses, ``token_lines_stalled`` passing
+   * - ``make rev-c-function THREADS=2 SIGNOFF_JOBS=2`` (run V12)
+     - Lock, design, bench, coverage and mutants pass, 9 minutes. Bench, 16 of 16 items, all twelve
+       runs, 6.8 s of simulation in all. Coverage, 99.7% of lines (876 of 879) and 99.2% of
+       branches (263 of 265). Mutants, 29 of 30 caught (96.7%) with one more proved equivalent, and
+       20 of 20 in control logic, survivor 0 alone
+   * - ``make rev-c-faults THREADS=2`` (run V11)
+     - Every case passes on revision C, and each of the nine faults is caught, ``open_in_base_stuck``
+       and ``even_base_low_bit`` by ``lcrc_errors``, the other seven by the same runs as before
+   * - ``make rev-c-test-model``, with ``token_lines_stalled``
+     - 72 tests pass, among them the refusal of a case whose TLP opens at DW 0
 
 The full sign-off, the layout and the hand-off views were not run again, because no RTL changed.
+``make proof-credit-decode`` was not run again. Revision C's sign-off configuration includes the
+layout's frozen exceptions (``build/rev_c/top/frozen.toml``), which only the layout stage writes. The
+layout was not built for run V12, so that file was taken from the last build of the layout stage.
+Only the frozen check reads it, and run V12 did not run that check.

@@ -582,11 +582,35 @@ marks a figure that the stage does not produce.
      - 0
      - 52,061 die
      - Revision C, sign-off
+   * - V11
+     - top
+     - revision C, planted faults of ``make rev-c-faults``: ``open_in_base_stuck`` alone before the
+       case ``token_lines_stalled``, not caught; all nine faults with the case, each caught
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, mutants
+   * - V12
+     - top
+     - revision C, version 4 of its RTL with the case ``token_lines_stalled``: sign-off lock, design,
+       bench, coverage and mutants
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, mutants
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
 revisions' sign-off runs and the cases that the released RTL fails are given in the run record
 "Latency and credit cases". Revision C's RTL versions are given in the run record "Revision C, RTL",
-its plan in "Revision C ECO, plan", its first layout and sign-off in "Revision C, layout", the case
-that catches mutant survivor 30 in "Revision C, mutants", and its last layout and sign-off in
+its plan in "Revision C ECO, plan", its first layout and sign-off in "Revision C, layout", the cases
+that catch mutant survivors 30 and 104 in "Revision C, mutants", and its last layout and sign-off in
 "Revision C, sign-off".
