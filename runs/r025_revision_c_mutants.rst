@@ -101,9 +101,10 @@ A legal stream shows this only when three conditions meet. The open TLP opens wi
 at DW 15. The reader is a block of four lines or more behind the write pointer, so that the token
 line lies past the fetch window while a line of the window's base block with the same low bits was
 not read back at its write and still waits for its fetch. That line is a middle line of a committed
-TLP and ``rd_ready`` is high, so its late transfer breaks the pace of one line a cycle (specification,
-section 7.1). A first line behind a backlog is exempt from the 7-cycle bound, a last line is not
-held to the pace, and a line that is not fetched is not presented, so the data stay right.
+TLP and ``rd_ready`` is high, so its late transfer breaks the pace of one line a cycle
+(specification, section 7.1). A first line behind a backlog is exempt from the 7-cycle bound, a last
+line is not held to the pace, and a line that is not fetched is not presented, so the data stay
+right.
 
 3.2 Case
 --------

@@ -66,10 +66,11 @@ following table gives the runs and what they hold.
      - The memory reads of ``credit_wrap``, after the run has written CONTROL[11:8] = 15
 
 The four runs were also built once with revision B's RTL in place of revision C's, before
-``token_lines_stalled`` joined ``lcrc_errors``, a probe that no target repeats. Each failed as its cases fail alone: ``lcrc_errors`` with first lines 8 and 9 cycles
-after their last beats, ``sequence`` with three first lines at 8 cycles and two TLPs with a wrong
-DW 0, ``checker_overflow`` with STATUS 0009 against 0008, and ``registers`` with 474 headers
-returned where 535 had been delivered.
+``token_lines_stalled`` joined ``lcrc_errors``, a probe that no target repeats. Each failed as its
+cases fail alone: ``lcrc_errors`` with first lines 8 and 9 cycles after their last beats,
+``sequence`` with three first lines at 8 cycles and two TLPs with a wrong DW 0, ``checker_overflow``
+with STATUS 0009 against 0008, and ``registers`` with 474 headers returned where 535 had been
+delivered.
 
 The make targets, from the repository's root, are the following.
 
@@ -89,8 +90,9 @@ The make targets, from the repository's root, are the following.
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
    * - ``rev-c-directed``
      - The cases of revision C's changes alone, ``line_pairs_stalled``, ``line_triples_stalled``,
-       ``token_lines_stalled``, ``rewind_staging`` and the directed runs of revision B. A case listed in
-       ``signoff/pending`` as ``revision_c:NAME`` must fail and every other case must pass.
+       ``token_lines_stalled``, ``rewind_staging`` and the directed runs of revision B. A case
+       listed in ``signoff/pending`` as ``revision_c:NAME`` must fail and every other case must
+       pass.
    * - ``rev-c-figures``
      - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
        throughput, the return rate and the commit latency of each
@@ -195,7 +197,7 @@ Survivor 104 of run V9 holds ``open_in_base`` of the read control at 1, so that 
 line counts as holding only its token when its low bits match a slot of the current block of four
 lines although it lies in another block, and the line of that slot is not fetched.
 ``token_lines_stalled`` opens every TLP with its token alone at DW 15 and stalls ``rd_ready``, so
-that such a line is a middle line of a TLP and reaches the port late. The draws of version 4 do not
-hold the mutant, and its planted copy ``open_in_base_stuck`` is caught by the ``lcrc_errors`` run
+that such a line is a middle line of a TLP and reaches the port late. Run V12's draw does not hold
+the mutant, and its planted copy ``open_in_base_stuck`` is caught by the ``lcrc_errors`` run
 (run V11 of ``make rev-c-faults``), so the survivor is no longer open. The earlier survivor 27 read
 logic that the trailing fetch window removed.
