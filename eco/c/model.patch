@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -905,6 +905,264 @@
+@@ -905,6 +905,286 @@
      return partner, options
  
  
@@ -157,13 +157,13 @@ diff -ruN a/model/generate.py b/model/generate.py
 +TOKEN_LINE_STALLS = tuple(range(1, 13))
 +
 +
-+def token_line_script():
++def token_line_script(lines=6):
 +    script = [("align", DWS - 1)]
 +    for index in range(TOKEN_LINE_TLPS):
 +        if index % TOKEN_LINE_EVERY == TOKEN_LINE_EVERY - 1:
 +            stall = TOKEN_LINE_STALLS[index // TOKEN_LINE_EVERY % len(TOKEN_LINE_STALLS)]
 +            script.append(("ready_low", stall))
-+        script += [("tlp", 6 * DWS + 2, None), ("align", DWS - 1)]
++        script += [("tlp", lines * DWS + 2, None), ("align", DWS - 1)]
 +    return script + [("align", 0), ("settle",)]
 +
 +
@@ -175,11 +175,33 @@ diff -ruN a/model/generate.py b/model/generate.py
 +                                                               "check": check_token_lines}
 +
 +
-+# Every TLP must open at DW 15 and span six lines after its token line
-+def check_token_lines(model, partner):
-+    tokens = [tlp for tlp in model.tlps if len(tlp.dws) == 6 * DWS + 2 and tlp.first_dw == DWS - 1]
++# Every TLP must open at DW 15 and span the given lines after its token line
++def check_token_line_shape(model, lines, name):
++    tokens = [tlp for tlp in model.tlps if len(tlp.dws) == lines * DWS + 2 and tlp.first_dw == DWS - 1]
 +    if len(tokens) != len(model.tlps) or len(tokens) < TOKEN_LINE_TLPS:
-+        raise RuntimeError("token_lines_stalled holds other TLPs")
++        raise RuntimeError(f"{name} holds other TLPs")
++
++
++def check_token_lines(model, partner):
++    check_token_line_shape(model, 6, "token_lines_stalled")
++
++
++# Three lines to present after each token line, so that every TLP takes four
++# lines and its first line lies in the odd SRAM. The odd lines to present
++# then need every read that the odd SRAM has free between its writes, and
++# after a stall a first line enters the staging window too late for the
++# read before its SRAM's next write. Revision C misses the 7-cycle bound by
++# one cycle (listed miss).
++def case_token_lines_3_stalled(model):
++    about = ("TLPs of 50 framed DWs with the STP token alone at DW 15, a line with only the token and "
++             "three lines to present each, so that every first line lies in the odd SRAM, with rd_ready "
++             "low for 1 to 12 cycles before every fifth")
++    return LinkPartner(model, 19, script=token_line_script(3)), {"about": about,
++                                                                "check": check_token_lines_3}
++
++
++def check_token_lines_3(model, partner):
++    check_token_line_shape(model, 3, "token_lines_3_stalled")
 +
 +
 +# -----------------------------------------------------------------------------
@@ -266,7 +288,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  CASE_BUILDERS = {
      "workload": case_workload,
      "lcrc_errors": case_lcrc_errors,
-@@ -933,7 +1191,12 @@
+@@ -933,7 +1213,13 @@
      "workload_threshold_2": workload_at(2),
      "workload_threshold_4": workload_at(4),
      "credit_wrap": case_credit_wrap,
@@ -274,12 +296,13 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "line_pairs_stalled": case_line_pairs_stalled,
 +    "line_triples_stalled": case_line_triples_stalled,
 +    "token_lines_stalled": case_token_lines_stalled,
++    "token_lines_3_stalled": case_token_lines_3_stalled,
  }
 +CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
  
  # -----------------------------------------------------------------------------
-@@ -1003,6 +1266,9 @@
+@@ -1003,6 +1289,9 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")
@@ -645,7 +668,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert model.registers()["HOLD_DROPS"] == 0
  
  
-@@ -737,6 +759,46 @@
+@@ -737,6 +759,54 @@
      assert cycles > 200
  
  
@@ -687,6 +710,14 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    model.tlps[10].first_dw = 0
 +    with pytest.raises(RuntimeError, match="token_lines_stalled"):
 +        generate.check_token_lines(model, partner)
++
++
++def test_token_lines_3_check_refuses_other_tlps():
++    model, partner = generate.build_case("token_lines_3_stalled")[:2]
++    generate.check_token_lines_3(model, partner)
++    model.tlps[10].dws = model.tlps[10].dws[:-DWS]
++    with pytest.raises(RuntimeError, match="token_lines_3_stalled holds other TLPs"):
++        generate.check_token_lines_3(model, partner)
 +
 +
  def test_partner_replays_spend_nothing():
