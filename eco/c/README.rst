@@ -26,8 +26,9 @@ generates every case into ``build/rev_c/src``. The following table gives what ea
    * - ``model.patch``
      - ``rxdll_model``: OVERFLOW by the specification's rule in every case. ``link_partner``: the
        ``line_align`` item. ``generate``: the cases ``rewind_empty_line``, ``line_pairs_stalled``,
-       ``line_triples_stalled`` and ``token_lines_stalled``, the run of line pairs and the four
-       sign-off runs that hold the new cases. ``test_model``: the tests of these.
+       ``line_triples_stalled``, ``token_lines_stalled`` and ``token_lines_3_stalled``, the run of
+       line pairs and the four sign-off runs that hold the new cases. ``test_model``: the tests of
+       these.
        ``murphi/pipeline.m``: revision C's reader on four buffer lines, and ``murphi/README.rst``
        its section 7.
    * - ``rtl.patch``
@@ -90,9 +91,9 @@ The make targets, from the repository's root, are the following.
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_c.toml``
    * - ``rev-c-directed``
      - The cases of revision C's changes alone, ``line_pairs_stalled``, ``line_triples_stalled``,
-       ``token_lines_stalled``, ``rewind_staging`` and the directed runs of revision B. A case
-       listed in ``signoff/pending`` as ``revision_c:NAME`` must fail and every other case must
-       pass.
+       ``token_lines_stalled``, ``token_lines_3_stalled``, ``rewind_staging`` and the directed runs
+       of revision B. A case listed in ``signoff/pending`` as ``revision_c:NAME`` must fail and
+       every other case must pass.
    * - ``rev-c-figures``
      - The workload at three thresholds and the 32-byte segment of ``presentation``, with the
        throughput, the return rate and the commit latency of each
@@ -154,6 +155,16 @@ section 15). After short stalls of ``rd_ready`` the first lines of its TLPs reac
 up to 15 cycles after their last beats, because every line to present lies in the even SRAM, which a
 write takes every other cycle. Revision B's RTL on the same bench reached 12 cycles. The sign-off run
 ``checker_overflow`` holds the line pairs without the stalls.
+
+``token_lines_3_stalled`` also fails on revision C and stays in as a listed miss. It is
+``token_lines_stalled`` with three lines to present after each token line in place of six, so that
+every TLP takes four lines and two of its three lines to present lie in the odd SRAM. After the
+stalls of ``rd_ready`` the first lines of TLPs 14, 15 and 16 reach the ``rd_`` ports 8 cycles after
+their last beats. A first line enters the staging window only when the line four ahead of it
+retires, and its read then meets a write to the odd SRAM, as in ``latency_fetch_pace`` (run record
+"Revision C, mutants", specification, section 15). The case runs in ``make rev-c-directed`` alone
+and in no sign-off run, and ``make rev-c-faults`` does not run it. It was not run on revision B's
+RTL.
 
 ``make rev-c-function`` ran the sign-off's lock, design, bench, coverage and mutant checks of
 revision C into ``build/signoff/rev-c-function``, with four threads on version 3 of the RTL patch

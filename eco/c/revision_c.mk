@@ -72,7 +72,8 @@ rev_c_run = (cd $(REV_C_SRC) && $(abspath $(REV_C_BENCH))/obj/Vrxdll_tb +test=$1
 # a failed check disagrees with both.
 REV_C_DIRECTED := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace stale_rewind_target \
                   held_idle credit_wrap rewind_empty_line line_pairs_stalled line_triples_stalled token_lines_stalled \
-                  rewind_staging threshold_least threshold_greatest idle_timer field_write core_reset ring_reset
+                  token_lines_3_stalled rewind_staging threshold_least threshold_greatest idle_timer field_write \
+                  core_reset ring_reset
 
 # $(call rev_c_listed_run,NAME)
 rev_c_listed_run = log=$(REV_C_BENCH)/$1.log; \
