@@ -911,8 +911,8 @@ VDD (run T24). The grid above gives 1.95% on VDD and 2.05% on VSS (run T25). Eac
 The following limits were found by probes, protocol models or reasoning. The first six fail
 committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` runs the first four and
 the sixth on revisions A and B. Revision C passes the first four in ``make rev-c-directed`` and in its
-sign-off runs, and fails the fifth and the sixth in ``make rev-c-directed``. The others are not
-covered by a committed test.
+sign-off runs, and fails the fifth and the sixth, the sixth in two cases, in ``make rev-c-directed``.
+The others are not covered by a committed test.
 
 * In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
   earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
@@ -941,9 +941,15 @@ covered by a committed test.
   then waits for a cycle in which its SRAM is not written. In the case ``latency_fetch_pace`` the
   line ahead of TLP 11's first line holds nothing to present and retires with the line before it in
   revision C, but TLP 11's first line then meets a write to its SRAM and reaches the port 8 cycles
-  after its last beat, in all three revisions. The staging queue and the SRAM port lie in the bank,
-  so only a new bank could lift this. ``make directed-misses`` and ``make rev-c-directed`` run the
-  case.
+  after its last beat, in all three revisions. The revision C case ``token_lines_3_stalled`` meets
+  the same limit after ``rd_ready`` is low for a few cycles. Each of its TLPs takes four lines, a
+  line with only its STP token and three lines to present, two of them in the odd SRAM, which a
+  write takes every other cycle. TLP 14's first line enters the staging window only when the line
+  four ahead of it retires, meets a write to the odd SRAM and reaches the port 8 cycles after its
+  last beat, and TLPs 15 and 16 keep the delay (run record "Revision C, mutants"). Revisions A and B
+  were not run on this case. The staging queue and the SRAM port lie in the bank, so only a new
+  bank could lift this. ``make directed-misses`` runs ``latency_fetch_pace``, and
+  ``make rev-c-directed`` runs both cases.
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.

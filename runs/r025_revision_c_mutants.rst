@@ -6,7 +6,8 @@ Run C6's mutant check left two survivors of revision C's RTL (run record "Revisi
 record gives the cause of each, the case that now catches survivor 30 and the reasoning and proof
 that settle survivor 0. No RTL changed. Run V10 is ``make rev-c-function THREADS=4`` with the new
 case. Section 3 gives survivor 104 of run V9's draw, its case and the runs V11 (planted faults) and
-V12 (``make rev-c-function THREADS=2 SIGNOFF_JOBS=2``).
+V12 (``make rev-c-function THREADS=2 SIGNOFF_JOBS=2``), and in section 3.3 the case
+``token_lines_3_stalled``, which revision C fails, with a trace of its first miss.
 
 1. Survivor 30
 ==============
@@ -156,15 +157,121 @@ fault before ``sequence`` is tried.
 ---------------------------------
 
 The case was chosen among streams of the same form with 1 to 7 lines to present per TLP, and one
-that mixes 2 to 6, none of them committed. With 4 and 6 lines and with the mix, revision C passed
-and the fault failed the pace, with 6 lines five times, so 6 lines were kept. With 1 and 2 lines
-neither failed. With 3, 5 and 7 lines, so that every TLP's first line lies in the same SRAM,
-revision C itself misses the 7-cycle bound by one cycle after the stalls, for example ``TLP 14 first
-line 8 cycles after its last beat 76`` with 3 lines. Without the stalls these three streams pass,
-and the fault gave the same failures as revision C. The cause was not traced. It resembles the
-listed miss ``latency_fetch_pace``, where a first line enters the staging window only when the line
-four ahead of it retires and then meets a write to its SRAM, but no run here showed that it is the
-same. These streams have no case and are not listed in ``signoff/pending``.
+that mixes 2 to 6. With 4 and 6 lines and with the mix, revision C passed and the fault failed the
+pace, with 6 lines five times, so 6 lines were kept. With 1 and 2 lines neither failed. With 3, 5
+and 7 lines every TLP takes an even number of lines, so every token line lies in the even SRAM and
+every first line in the odd SRAM. Revision C itself then misses the 7-cycle bound by one cycle after
+the stalls, and the fault gave the same failures. Without the stalls the three streams pass, the
+one with 3 lines with all 60 TLPs held to the bound and a worst commit latency of 7.
+
+The stream with 3 lines is now the case ``token_lines_3_stalled``. It has the stalls and the link
+partner's seed (19) of ``token_lines_stalled``, and 60 TLPs of 50 framed DWs, each taking a token
+line and three lines to present, two of them in the odd SRAM. The generator refuses the case if
+any TLP has another shape, and a model test shows the refusal. The case runs alone in ``make
+rev-c-directed``, and in no sign-off run. The bench reports::
+
+    CHECK FAILED at 82584: cycle 84: TLP 14 first line 8 cycles after its last beat 76
+    CHECK FAILED at 86136: cycle 88: TLP 15 first line 8 cycles after its last beat 80
+    CHECK FAILED at 89688: cycle 92: TLP 16 first line 8 cycles after its last beat 84
+    LATENCY checked 11, worst 8 (TLP 14), rd_ready low 37, behind earlier lines 12
+    FIGURE commit_latency 8
+
+The first miss was traced on a copy of revision C's bench with a monitor of the read control (head,
+fetch window, fetch requests, SRAM write enables, staging stores, presentations), which is not
+committed, and ``tests/trace/line_contents.py`` in the patched copy. A beat of cycle c is written at
+edge c + 5. A fetch asked for in cycle t reads its SRAM at edge t + 2 unless a write takes the SRAM
+at that edge, and the line can then be transferred in cycle t + 3. TLP 14 opens at DW 15 of line 56,
+which also holds TLP 13's LCRC DW, fills lines 57 to 59 and ends at DW 0 of line 60 in the beat of
+cycle 76, so its first line 57 must be transferred by cycle 83. Lines 53, 55 and 57 lie in the odd
+SRAM, which is written at edges 78 (line 57), 80, 82 and 84 and is free at edges 79, 81 and 83.
+``rd_ready`` is low in cycles 73 to 75, so the port register and the skid fill and the head stays
+at line 51 until cycle 78. The following table gives the reader's cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Cycle
+     - Head
+     - Fetch window
+     - Reader
+   * - 77
+     - 51
+     - 51 to 54
+     - nothing presented; line 57 is written at edge 78 outside the window and is not read back
+   * - 78
+     - 51
+     - 51 to 54
+     - line 51 presented, retired with line 52 (TLP 13's token line); line 55, which takes line
+       51's slot, asked for, its read at edge 80 taken by the write of line 59
+   * - 79
+     - 53
+     - 52 to 55
+     - line 53 presented and retired; line 55 asked for again, for edge 81
+   * - 80
+     - 54
+     - 54 to 57
+     - line 54 presented and retired; line 57 in the window, asked for, its read at edge 82 taken
+       by the write of line 61
+   * - 81
+     - 55
+     - 55 to 58
+     - line 55 presented from the read at edge 81, retired with line 56 (TLP 14's token line);
+       line 57 asked for again, for edge 83
+   * - 82
+     - 57
+     - 56 to 59
+     - line 57 issued from the odd SRAM, not presented, since the write took the read
+   * - 83
+     - 57
+     - 57 to 60
+     - line 57 presented from the read at edge 83
+   * - 84
+     - 58
+     - 58 to 61
+     - TLP 14's first line transferred, 8 cycles after 76
+
+Line 57 enters the staging window only when line 53, four lines ahead of it, retires at edge 80,
+and its first read then meets a write to the odd SRAM. That is the cause of the listed miss
+``latency_fetch_pace``, where TLP 11's first line, line 56, meets a write to the even SRAM in the
+same way after the line ahead of it retired with the line before it, and the even line 54 takes the
+SRAM's free edge before it. Both are set by the bank's one access per SRAM and cycle and its four
+staging lines. Here line 57 needs a read by edge 82, and edge 82 is a write. Edge 81 goes to line
+55, which the head presents in that cycle, and at edge 79, the only free edge before it, lines 55
+and 57 both lie outside the window, which the stall holds at lines 51 to 54. The top's rule that of
+two slots freed in a cycle only the first is asked for at once delays the request for line 57 from
+cycle 79 to cycle 80 but costs nothing, because a request in cycle 79 would have met line 55's
+retry for edge 81, and the older line is fetched first. By reasoning, a fifth staging line would
+let line 55 be read at edge 79 and line 57 at edge 81. That was not built.
+
+TLPs 15 and 16 follow every four cycles and keep the cycle of delay. Two of each TLP's three lines
+to present lie in the odd SRAM, which is free at two edges in four while beats arrive back to back,
+so by reasoning the reader cannot fetch ahead to win the cycle back. The later TLPs were not traced.
+The streams with 5 and 7 lines were traced at their first misses, and neither shows a different
+cause. With 5 lines TLP 9's first line 55 enters the window when line 51 retires at edge 80, and its
+read at edge 82 meets the write of line 61, so it is transferred in cycle 84 against a last beat in
+cycle 76. With 7 lines TLP 9's first line 73 enters when line 69 retires at edge 100, meets the
+write of line 81 at edge 102 and is transferred in cycle 104 against a last beat in cycle 96. They
+are not committed. The case was not run on revision B's RTL, since ``make directed-misses`` runs
+revision B's bench on revision B's cases, and no target builds revision B's RTL with revision C's
+bench. The failing runs of the three streams were the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Stream
+     - Checks failed
+     - First lines at 8 cycles
+   * - 3 lines, ``token_lines_3_stalled``
+     - 3
+     - TLPs 14, 15 and 16
+   * - 5 lines, not committed
+     - 5
+     - TLPs 9, 10, 11, 15 and 16
+   * - 7 lines, not committed
+     - 4
+     - TLPs 9, 10, 11 and 12
 
 4. Checks
 =========
@@ -205,9 +312,20 @@ then with ``token_lines_stalled`` as well.
        and ``even_base_low_bit`` by ``lcrc_errors``, the other seven by the same runs as before
    * - ``make rev-c-test-model``, with ``token_lines_stalled``
      - 72 tests pass, among them the refusal of a case whose TLP opens at DW 0
+   * - ``make rev-c-directed THREADS=2``, with ``token_lines_3_stalled``
+     - All cases as listed, ``latency_fetch_pace`` (8 cycles), ``line_pairs_stalled`` (8 cycles at
+       its first miss) and ``token_lines_3_stalled`` (TLPs 14 to 16 at 8 cycles) failing as listed
+       misses. Before the case's row in ``signoff/pending`` the target failed with
+       ``token_lines_3_stalled: FAIL, but signoff/pending says pass``
+   * - ``make rev-c-test-model``, with ``token_lines_3_stalled``
+     - 73 tests pass, among them the refusal of a TLP one line short in ``token_lines_3_stalled``
 
 The full sign-off, the layout and the hand-off views were not run again, because no RTL changed.
 ``make proof-credit-decode`` was not run again. Revision C's sign-off configuration includes the
 layout's frozen exceptions (``build/rev_c/top/frozen.toml``), which only the layout stage writes. The
 layout was not built for run V12, so that file was taken from the last build of the layout stage.
 Only the frozen check reads it, and run V12 did not run that check.
+
+With ``token_lines_3_stalled`` every other case, the sign-off runs among them, generates byte for
+byte as before, so ``make rev-c-function`` and ``make rev-c-faults`` were not run again. The new
+case joins neither.
