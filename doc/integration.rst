@@ -543,10 +543,12 @@ write to bits 11:8 (interface specification, section 2.3). Revisions B and C rea
 register, so a hand-off names its revision in its views.
 
 ``make signoff`` builds every revision from a clean checkout and signs each off. Revision C's
-sign-off (run C11) passes every check but one: the equivalence check leaves six registers of the
-credit decode's data-credit sum undecided, a cone that the layout keeps from revision B and that a
-project check finds unchanged (run record "Revision C, sign-off"). Its views (39 files from run C8's
-layout) are therefore not signed-off views.
+sign-off (run C19) ends in SIGNOFF PASS with 30 checks. Its equiv check compares the layout with a
+second synthesis of revision C's RTL, which builds the unchanged data-credit sum of the credit
+decode as revision B's synthesis did, since the layout keeps revision B's cells for it (run record
+"Revision C, equivalence"). Release 1.1 (commit 875378a) signs off the bank and all three
+revisions with the release bars from a clean checkout (run record "Release 1.1"). Revision C's views
+are 39 files from run C8's layout, which the release rebuilt byte for byte.
 The views are built with::
 
     make handoff REVISION=base

@@ -606,11 +606,188 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision C, mutants
+   * - C14
+     - top
+     - revision C, sign-off equiv of run C8's layout against a synthesis with revision B's operators
+       built alike (52 of 64), from a configuration copy outside the repository: every register
+       proved
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, equivalence
+   * - C15
+     - top
+     - revision C, the ECO stage planned from that synthesis, to global route: repair stopped, not
+       routed
+     - 3
+     - -38.3
+     - -760.2
+     - +10.8
+     - 
+     - 
+     - 
+     - Revision C, equivalence
+   * - C16
+     - top
+     - revision C, sign-off equiv of run C8's layout against a synthesis with only the data sum
+       built alike: every register proved
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision C, equivalence
+   * - C17
+     - top
+     - revision C, the ECO stage planned from that synthesis, to global route: repair stopped, not
+       routed
+     - 3
+     - -35.2
+     - -656.1
+     - +10.2
+     - 
+     - 
+     - 
+     - Revision C, equivalence
+   * - C18
+     - top
+     - revision C, ``make rev-c-layout`` planned from the first synthesis under the committed flow:
+       run C8's DEF, byte for byte
+     - 3
+     - +8.2
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 434 cells moved
+     - Revision C, equivalence
+   * - C19
+     - top
+     - revision C, full sign-off of run C8's layout with ``--record``, against the sign-off
+       synthesis: SIGNOFF PASS, 30 checks
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, equivalence
+   * - C22
+     - top
+     - revision C, full sign-off with ``--record`` after the cases for survivor 104 joined the
+       ``lcrc_errors`` run: SIGNOFF PASS, 30 checks, figures as in run C19
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C, equivalence
+   * - B15
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ed3c879: SIGNOFF PASS,
+       29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.1
+   * - T28
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.8 func, +205.7 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
+   * - E4
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +44.8 func, +178.2 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
+   * - C20
+     - top
+     - revision C in the same run: SIGNOFF FAIL, size, equiv, gatesim and record found no sign-off
+       synthesis, which ``make signoff`` built only later
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
+   * - B16
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 875378a, release 1.1:
+       SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.1
+   * - T29
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.8 func, +205.7 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
+   * - E5
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +44.8 func, +178.2 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
+   * - C21
+     - top
+     - revision C in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +21.0 func, +178.3 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.1
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
 revisions' sign-off runs and the cases that the released RTL fails are given in the run record
 "Latency and credit cases". Revision C's RTL versions are given in the run record "Revision C, RTL",
 its plan in "Revision C ECO, plan", its first layout and sign-off in "Revision C, layout", the cases
-that catch mutant survivors 30 and 104 in "Revision C, mutants", and its last layout and sign-off in
-"Revision C, sign-off".
+that catch mutant survivors 30 and 104 in "Revision C, mutants", its last layout and sign-off in
+"Revision C, sign-off", and the sign-off synthesis that decides its equivalence in "Revision C,
+equivalence". Release 1.1 and its two release-mode runs are given in "Release 1.1".
