@@ -115,10 +115,17 @@ Revision C's ECO added 2,191 cells (1,663 by repair, 34 flops and 3 scan enable 
 The sign-off's pending rows under its own checks are empty. The project's own rows of
 ``signoff/pending`` list the cases that revisions A and B fail (the 7-cycle first-line bound in four
 streams, stale data after a rewind that writes nothing, OVERFLOW on a held beat of idle DWs, and in
-revision B the credit count at a threshold of 15) and the three that revision C fails, whose cause
-lies in the bank's SRAM port and staging queue (``latency_fetch_pace`` and ``token_lines_3_stalled``
-at 8 cycles, ``line_pairs_stalled`` at 15). The following rest on less than a full check, as the
-sign-off's own notes say:
+revision B the credit count at a threshold of 15) and the two that revision C fails, whose cause
+lies in the bank's SRAM port and staging queue (``latency_fetch_pace`` at 8 cycles,
+``line_pairs_stalled`` at 15).
+
+The commits after the release add the case ``token_lines_stalled`` to revision C's ``lcrc_errors``
+run, which catches mutant survivor 104, and a third listed miss of the same cause,
+``token_lines_3_stalled`` at 8 cycles (run record "Revision C, mutants"). Run C22 signed off revision
+C with them, without the release bars, with the same verdict and figures; no release-mode run was
+made after them.
+
+The following rest on less than a full check, as the sign-off's own notes say:
 
 * The SRAMs have a typical view only, so every figure that depends on them is an estimate.
 * The drc check ran the kit's deck on 112 of the top's 560 windows and 36 of the bank's 42, and left
