@@ -105,3 +105,7 @@ mutant survivor 104 joined the ``lcrc_errors`` run (run record "Revision C, muta
 verdict and figures.
 
 The release-mode runs of commits ed3c879 and 875378a are given in the run record "Release 1.1".
+
+.. image:: rev_c_eco.png
+   :width: 480
+   :alt: Revision C's ECO at the reader's end of the spine, run C8's layout, which runs C18 to C22 keep
