@@ -186,8 +186,10 @@ include handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include eco/c/revision_c.mk
+include eco/d/revision_d.mk
 include flow/top_eco.mk
 include flow/top_rev_c.mk
+include flow/top_rev_d.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels for the run records
