@@ -189,6 +189,7 @@ include eco/c/revision_c.mk
 include eco/d/revision_d.mk
 include flow/top_eco.mk
 include flow/top_rev_c.mk
+include flow/top_spares.mk
 include flow/top_rev_d.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_frozen.py : frozen exceptions of a layout with spares
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+from eco_frozen import FLOP, LOOSE, components
+
+SPARE = re.compile(r"^spare_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the cells that an ECO and its spares changed, as frozen exceptions.")
+    parser.add_argument("--start", required=True, help="DEF of the frozen start")
+    parser.add_argument("--final", required=True, help="DEF of the layout with spares")
+    parser.add_argument("--out", required=True, help="TOML file with the [frozen] exceptions")
+    args = parser.parse_args()
+
+    try:
+        start = components(args.start)
+        final = components(args.final)
+    except (OSError, ValueError) as error:
+        print(f"spare_frozen: FAIL ({error})")
+        return 1
+
+    groups = {"removed": [], "moved": [], "resized": [], "added": [], "spares": []}
+    for name, (master, place) in sorted(start.items()):
+        if LOOSE.match(master):
+            continue
+        if name not in final:
+            groups["removed"].append(name)
+        elif final[name][1] != place:
+            groups["moved"].append(name)
+        elif final[name][0] != master:
+            groups["resized"].append(name)
+    for name, (master, place) in sorted(final.items()):
+        if name in start:
+            continue
+        if SPARE.match(name):
+            groups["spares"].append(name)
+        elif FLOP.match(master):
+            groups["added"].append(name)
+    if not groups["spares"]:
+        print(f"spare_frozen: FAIL (no spare_* cell in {args.final})")
+        return 1
+
+    titles = {
+        "removed": "cells removed",
+        "moved": "cells of the start placed elsewhere",
+        "resized": "cells of the start given another size or threshold",
+        "added": "flops added, new sinks of the clock tree",
+        "spares": "spare cells and their ties, kept for a later metal-only change",
+    }
+    with open(args.out, "w") as out:
+        out.write(f"# Frozen exceptions of {args.final} against {args.start},\n")
+        out.write("# written by flow/top/spare_frozen.py.\n\n")
+        out.write("[frozen]\nexcept = [\n")
+        for group, names in groups.items():
+            if names:
+                out.write(f"  # {titles[group]} ({len(names)})\n")
+                for name in names:
+                    out.write(f'  "{name}",\n')
+        out.write("]\n")
+
+    print("spare_frozen: " + ", ".join(f"{len(names)} {group}" for group, names in groups.items())
+          + f", in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
