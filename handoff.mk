@@ -9,12 +9,14 @@
 # ----------------------------------------------------------------------------
 
 # base is the routed top of the flow (revision A). eco is the top after the
-# credit return ECO (revision B), and c the top after revision C's ECO on
-# revision B's routed top. The bank is the same in every revision.
+# credit return ECO (revision B), c the top after revision C's ECO on
+# revision B's routed top, and c_spares revision C's top with spare cells.
+# The bank is the same in every revision.
 REVISION ?= base
 
 ECO_TOP_FINAL   ?= $(BUILD)/eco/final/rxdll
 REV_C_TOP_FINAL ?= $(BUILD)/rev_c/final/rxdll
+REV_C_SPARES_FINAL ?= $(BUILD)/rev_c_spares/final/rxdll
 
 ifeq ($(REVISION),base)
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
@@ -22,8 +24,10 @@ else ifeq ($(REVISION),eco)
 HANDOFF_TOP_FINAL := $(ECO_TOP_FINAL)
 else ifeq ($(REVISION),c)
 HANDOFF_TOP_FINAL := $(REV_C_TOP_FINAL)
+else ifeq ($(REVISION),c_spares)
+HANDOFF_TOP_FINAL := $(REV_C_SPARES_FINAL)
 else
-$(error REVISION is base, eco or c, not $(REVISION))
+$(error REVISION is base, eco, c or c_spares, not $(REVISION))
 endif
 
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_FINAL).odb

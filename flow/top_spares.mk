@@ -56,7 +56,7 @@ $(REV_C_SPARES_FINAL).gds: $(REV_C_SPARES_DIR)/gds.sha256
 
 # Picture of the spine with the spares marked, for the run records
 $(REV_C_SPARES_DIR)/spares_picture.png: $(REV_C_SPARES_FINAL).def flow/top/spares_picture.tcl
-	DEF=$(REV_C_SPARES_FINAL).def BANK_LEF=$(TOP_BANK_LEF) INVENTORY=$(REV_C_SPARES_DIR)/spares.tsv RESOLUTION=0.25 \
+	DEF=$(REV_C_SPARES_FINAL).def BANK_LEF=$(TOP_BANK_LEF) INVENTORY=$(REV_C_SPARES_DIR)/spares.tsv RESOLUTION=0.12 \
 	  PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash flow/top/spares_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	convert $@ -colors 16 PNG8:$@
