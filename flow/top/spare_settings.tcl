@@ -29,6 +29,12 @@ set spare_masters {
   flop      SDFHx1_ASAP7_75t_R
 }
 
+# A spare flop goes beside the nearest flop whose scan enable branch has an
+# estimated slew at the slow corner under spare_enable_slew, in ps. The
+# sign-off's limit at SE pins is 320 ps, and one spare flop took the credit
+# unit's branch from 312 to 326 ps.
+set spare_enable_slew     280
+
 # ----------------------------------------------------------------------------
 # Mixes
 # ----------------------------------------------------------------------------

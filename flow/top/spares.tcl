@@ -482,6 +482,35 @@ foreach name [dict keys $chain_of] {
 }
 puts "spares: [llength $candidates] of [dict size $chain_of] core chain flops are on ungated leaves"
 
+# Scan enable branches with room for one more flop. Both modes hold scan_en
+# by case analysis, which hides the branches' slew from the timer, so it is
+# released for the estimate.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set enable_slew [dict create]
+foreach flop $candidates {
+  set net [[$flop findITerm SE] getNet]
+  if {[dict exists $enable_slew [$net getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [$iterm getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  dict set enable_slew [$net getName] $worst
+}
+set_case_analysis 0 [get_ports scan_en]
+set full {}
+dict for {name slew} $enable_slew {
+  if {$slew >= $spare_enable_slew} {
+    lappend full [format "%s %.1f ps" $name $slew]
+  }
+}
+puts "spares: [llength $full] of [dict size $enable_slew] scan enable branches have no room: [join $full {, }]"
+
 # ----------------------------------------------------------------------------
 # Spare flops: clock leaf, scan enable and a place in the chain
 # ----------------------------------------------------------------------------
@@ -503,6 +532,9 @@ dict for {cluster entries} $spares {
     foreach flop $candidates {
       set port [dict get $chain_of [$flop getName]]
       if {[dict get $core_chains $port] + 1 >= $scan_chain_limit} {
+        continue
+      }
+      if {[dict get $enable_slew [[[$flop findITerm SE] getNet] getName]] >= $spare_enable_slew} {
         continue
       }
       lassign [centre $flop] flop_x flop_y
@@ -544,8 +576,9 @@ dict for {cluster entries} $spares {
     }
     dict incr core_chains $port
     dict set spare_flops [$inst getName] 1
-    set line [format "spare flop %s ahead of %s in chain %s (%.2f um away), clock leaf %s, scan enable %s" \
-      [$inst getName] [$best getName] $port [expr {$best_distance / double($dbu)}] [$leaf getName] [$enable getName]]
+    set line [format "spare flop %s ahead of %s in chain %s (%.2f um away), clock leaf %s, scan enable %s (%.1f ps before)" \
+      [$inst getName] [$best getName] $port [expr {$best_distance / double($dbu)}] [$leaf getName] [$enable getName] \
+      [dict get $enable_slew [$enable getName]]]
     lappend stitched $line
     puts "spares: $line"
   }
