@@ -19,7 +19,7 @@ REV_C_SPARES_START ?= $(REV_C_TOP_FINAL)
 # once its plan has written it.
 SPARE_NEED ?= $(REV_D_BUILD)/top/spare_need.tsv
 
-rev-c-spares-layout:  $(REV_C_SPARES_FINAL).def
+rev-c-spares-layout:  $(REV_C_SPARES_FINAL).def $(REV_C_SPARES_DIR)/frozen.toml
 rev-c-spares-gds:     $(REV_C_SPARES_FINAL).gds
 rev-c-spares-picture: $(REV_C_SPARES_DIR)/spares_picture.png
 rev-c-spares-equiv:   $(REV_C_SPARES_DIR)/equiv.pass
@@ -28,20 +28,24 @@ rev-c-spares-equiv:   $(REV_C_SPARES_DIR)/equiv.pass
 # Layout, inventory and frozen exceptions
 # ----------------------------------------------------------------------------
 
-REV_C_SPARES_LAYOUT := flow/top/spares.tcl $(SPARE_SETTINGS) $(TOP_TIMING) flow/top/spare_frozen.py \
-                       flow/top/eco_frozen.py $(wildcard $(SPARE_NEED))
+REV_C_SPARES_LAYOUT := flow/top/spares.tcl $(SPARE_SETTINGS) $(TOP_TIMING) $(wildcard $(SPARE_NEED))
 
 $(REV_C_SPARES_DIR)/layout.sha256: FORCE
-	@$(call stamp,$@,$(REV_C_SPARES_START).odb $(ECO_TOP_FINAL).def $(REV_C_SPARES_LAYOUT))
+	@$(call stamp,$@,$(REV_C_SPARES_START).odb $(REV_C_SPARES_LAYOUT))
 
-# The exceptions of the sign-off's frozen start, revision B's routed top,
-# are revision C's and the spares with their ties.
 $(REV_C_SPARES_FINAL).def: $(REV_C_SPARES_DIR)/layout.sha256
 	$(call layout,flow/top/spares.tcl,$(REV_C_SPARES_DIR)/spares,IN=$(REV_C_SPARES_START) $(TOP_SCENES) \
 	  FINAL=$(REV_C_SPARES_FINAL) INVENTORY=$(REV_C_SPARES_DIR)/spares.tsv \
 	  REPORT=$(REV_C_SPARES_DIR)/spares.rpt $(if $(wildcard $(SPARE_NEED)),SPARE_NEED=$(SPARE_NEED)))
 	@cat $(REV_C_SPARES_DIR)/spares.rpt
-	python3 flow/top/spare_frozen.py --start $(ECO_TOP_FINAL).def --final $@ --out $(REV_C_SPARES_DIR)/frozen.toml
+
+# The exceptions of the sign-off's frozen start, revision B's routed top:
+# revision C's and the spare flops
+$(REV_C_SPARES_DIR)/frozen.sha256: $(REV_C_SPARES_FINAL).def FORCE
+	@$(call stamp,$@,$(REV_C_SPARES_FINAL).def $(ECO_TOP_FINAL).def flow/top/spare_frozen.py flow/top/eco_frozen.py)
+
+$(REV_C_SPARES_DIR)/frozen.toml: $(REV_C_SPARES_DIR)/frozen.sha256
+	python3 flow/top/spare_frozen.py --start $(ECO_TOP_FINAL).def --final $(REV_C_SPARES_FINAL).def --out $@
 
 $(REV_C_SPARES_FINAL).odb $(REV_C_SPARES_FINAL).v $(REV_C_SPARES_DIR)/spares.tsv: $(REV_C_SPARES_FINAL).def ;
 
@@ -84,7 +88,7 @@ rev-c-spares-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=signoff SIGNOFF_TOP=$(REV_C_SPARES_SIGNOFF) \
 	  FLAT_DIR=$(REV_C_SPARES_BUILD)/flat
 
-rev-c-spares-signoff: $(REV_C_SPARES_FINAL).gds
+rev-c-spares-signoff: $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml
 	signoff run signoff/rxdll_rev_c_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REV_C_SPARES_SIGNOFF)
 
 rev-c-spares-check-targets:

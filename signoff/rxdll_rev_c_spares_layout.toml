@@ -15,8 +15,9 @@ def   = "build/rev_c_spares/final/rxdll.def"
 gds   = "build/rev_c_spares/final/rxdll.gds"
 
 # The start is revision B's routed top, as for revision C. Revision C's
-# changes and the spares with their ties are the exceptions, and the spare
-# flops are new sinks of the clock tree.
+# changes and the spare flops, new sinks of the clock tree, are the
+# exceptions. Spare gates and ties are added in free sites and change no
+# kept item.
 [frozen]
 start  = "build/eco/final/rxdll.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]

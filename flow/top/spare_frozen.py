@@ -13,7 +13,7 @@ SPARE = re.compile(r"^spare_")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="List the cells that an ECO and its spares changed, as frozen exceptions.")
+    parser = argparse.ArgumentParser(description="List the cells that an ECO changed and the spare flops, as frozen exceptions.")
     parser.add_argument("--start", required=True, help="DEF of the frozen start")
     parser.add_argument("--final", required=True, help="DEF of the layout with spares")
     parser.add_argument("--out", required=True, help="TOML file with the [frozen] exceptions")
@@ -27,6 +27,7 @@ def main():
         return 1
 
     groups = {"removed": [], "moved": [], "resized": [], "added": [], "spares": []}
+    other_spares = {"gates": 0, "ties": 0}
     for name, (master, place) in sorted(start.items()):
         if LOOSE.match(master):
             continue
@@ -39,12 +40,14 @@ def main():
     for name, (master, place) in sorted(final.items()):
         if name in start:
             continue
-        if SPARE.match(name):
+        if SPARE.match(name) and FLOP.match(master):
             groups["spares"].append(name)
+        elif SPARE.match(name):
+            other_spares["ties" if master.startswith("TIE") else "gates"] += 1
         elif FLOP.match(master):
             groups["added"].append(name)
-    if not groups["spares"]:
-        print(f"spare_frozen: FAIL (no spare_* cell in {args.final})")
+    if not groups["spares"] or not other_spares["gates"] or not other_spares["ties"]:
+        print(f"spare_frozen: FAIL (spare flops, gates or ties missing in {args.final})")
         return 1
 
     titles = {
@@ -52,11 +55,15 @@ def main():
         "moved": "cells of the start placed elsewhere",
         "resized": "cells of the start given another size or threshold",
         "added": "flops added, new sinks of the clock tree",
-        "spares": "spare cells and their ties, kept for a later metal-only change",
+        "spares": "spare flops for a later metal-only change, new sinks of the clock tree",
     }
     with open(args.out, "w") as out:
         out.write(f"# Frozen exceptions of {args.final} against {args.start},\n")
-        out.write("# written by flow/top/spare_frozen.py.\n\n")
+        out.write("# written by flow/top/spare_frozen.py.\n")
+        out.write(f"# The {other_spares['gates']} spare gates and {other_spares['ties']} ties (spare_*), kept for a later\n")
+        out.write("# metal-only change, are added cells in free sites, which no kept item\n")
+        out.write("# judges, and a listed name that matches no change fails, so only the\n")
+        out.write("# spare flops are listed.\n\n")
         out.write("[frozen]\nexcept = [\n")
         for group, names in groups.items():
             if names:
@@ -66,7 +73,7 @@ def main():
         out.write("]\n")
 
     print("spare_frozen: " + ", ".join(f"{len(names)} {group}" for group, names in groups.items())
-          + f", in {args.out}")
+          + f", {other_spares['gates']} spare gates and {other_spares['ties']} ties unlisted, in {args.out}")
     return 0
 
 
