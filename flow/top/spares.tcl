@@ -91,7 +91,7 @@ if {[info exists ::env(SPARE_NEED)] && $::env(SPARE_NEED) ne ""} {
 remove_fillers
 
 proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 set start  [dict create]
@@ -105,8 +105,7 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [dict size $start] cells without fill, [llength $locked] of them locked for the legalizer"
 
-# Every start cell keeps its master, place and orientation, and its status
-# once the legalizer's locks are taken off.
+# Every start cell keeps its master, place and orientation.
 proc check_start {stage} {
   global block start
   set changed 0
@@ -115,8 +114,8 @@ proc check_start {stage} {
     if {$inst eq "NULL"} {
       puts "spares: $name is gone ($stage)"
       incr changed
-    } elseif {[lrange [cell_state $inst] 0 2] ne [lrange $state 0 2]} {
-      puts "spares: $name was [lrange $state 0 2], is [lrange [cell_state $inst] 0 2] ($stage)"
+    } elseif {[cell_state $inst] ne $state} {
+      puts "spares: $name was $state, is [cell_state $inst] ($stage)"
       incr changed
     }
   }
@@ -599,6 +598,8 @@ dict for {port order} $chains_after {
 }
 puts "spares: [dict size $core_chains] core chains, the longest [set longest] flops, under $scan_chain_limit"
 
+# Spare gates and ties are kept from later repairs. Spare flops stay free,
+# since a held flop stops the clock tree builder.
 foreach entry [dict values $spares] {
   foreach spare $entry {
     [lindex $spare 1] setDoNotTouch [expr {![is_scan_flop [lindex $spare 1]]}]
