@@ -15,9 +15,9 @@ SPARE_SETTINGS       := flow/top/spare_settings.tcl
 # and does not build: make rev-c-layout first, or point this at a copy.
 REV_C_SPARES_START ?= $(REV_C_TOP_FINAL)
 
-# Revision D's spare need, "type count" lines, replaces the settings' own
-# once its plan has written it.
-SPARE_NEED ?= $(REV_D_BUILD)/top/spare_need.tsv
+# Twice revision D's change by type, counted against revision C's layout
+# netlist, which the credit cluster must hold
+SPARE_NEED := $(REV_D_BUILD)/top/spare_need.tsv
 
 rev-c-spares-layout:  $(REV_C_SPARES_FINAL).def $(REV_C_SPARES_DIR)/frozen.toml
 rev-c-spares-gds:     $(REV_C_SPARES_FINAL).gds
@@ -28,15 +28,15 @@ rev-c-spares-equiv:   $(REV_C_SPARES_DIR)/equiv.pass
 # Layout, inventory and frozen exceptions
 # ----------------------------------------------------------------------------
 
-REV_C_SPARES_LAYOUT := flow/top/spares.tcl $(SPARE_SETTINGS) $(TOP_TIMING) $(wildcard $(SPARE_NEED))
+REV_C_SPARES_LAYOUT := flow/top/spares.tcl $(SPARE_SETTINGS) $(TOP_TIMING) $(SPARE_NEED)
 
-$(REV_C_SPARES_DIR)/layout.sha256: FORCE
+$(REV_C_SPARES_DIR)/layout.sha256: $(SPARE_NEED) FORCE
 	@$(call stamp,$@,$(REV_C_SPARES_START).odb $(REV_C_SPARES_LAYOUT))
 
 $(REV_C_SPARES_FINAL).def: $(REV_C_SPARES_DIR)/layout.sha256
 	$(call layout,flow/top/spares.tcl,$(REV_C_SPARES_DIR)/spares,IN=$(REV_C_SPARES_START) $(TOP_SCENES) \
 	  FINAL=$(REV_C_SPARES_FINAL) INVENTORY=$(REV_C_SPARES_DIR)/spares.tsv \
-	  REPORT=$(REV_C_SPARES_DIR)/spares.rpt $(if $(wildcard $(SPARE_NEED)),SPARE_NEED=$(SPARE_NEED)))
+	  REPORT=$(REV_C_SPARES_DIR)/spares.rpt SPARE_NEED=$(SPARE_NEED))
 	@cat $(REV_C_SPARES_DIR)/spares.rpt
 
 # The exceptions of the sign-off's frozen start, revision B's routed top:

@@ -44,20 +44,23 @@ set spare_enable_slew     280
 # NAND2, 143 OAI22, 103 OAI21, 37 AOI21 and 9 AOI22. A metal-only change
 # rebuilds its AND-OR cells from NAND2, NOR2 and the inverting AOI and OAI
 # cells with inverters, so those lead the mix. Control clusters sit on the
-# control logic, and spine clusters hold half as many.
+# control logic, and spine clusters hold half as many. Revision D's change,
+# mapped onto spares against revision C's layout netlist, takes 4 NAND2,
+# 4 NOR2, 4 inverters and 1 OAI21 (make rev-d-need), so the credit cluster
+# holds 8 of each of the first three.
 set spare_mixes {
-  type      control   spine
-  nand2     6         3
-  nor2      6         3
-  inv       8         4
-  aoi21     4         2
-  oai21     4         2
-  aoi22     2         1
-  oai22     2         1
-  xor2      2         1
-  mux2      2         1
-  buf       2         1
-  flop      1         1
+  type      credit    control   spine
+  nand2     8         6         3
+  nor2      8         6         3
+  inv       8         8         4
+  aoi21     4         4         2
+  oai21     4         4         2
+  aoi22     2         2         1
+  oai22     2         2         1
+  xor2      2         2         1
+  mux2      2         2         1
+  buf       2         2         1
+  flop      1         1         1
 }
 
 # ----------------------------------------------------------------------------
@@ -70,7 +73,7 @@ set spare_mixes {
 # 3,328 stored bits.
 set spare_clusters {
   name            mix       place
-  credit          control   {u_reader.u_credit.*}
+  credit          credit    {u_reader.u_credit.*}
   read_control    control   {u_reader.u_read_control.*}
   commit_queue    control   {u_reader.u_commit_queue.head* u_reader.u_commit_queue.tail* u_reader.u_commit_queue.count*}
   verdict         control   {u_check.u_verdict.*}
@@ -90,19 +93,6 @@ set spare_clusters {
 # Revision D's need
 # ----------------------------------------------------------------------------
 
-# The credit cluster must hold at least these spares, twice revision D's
-# change by type. A file of "type count" lines, given as SPARE_NEED, takes
-# their place.
+# The credit cluster must hold at least twice revision D's change by type,
+# which make rev-d-need writes and the stage reads as SPARE_NEED.
 set spare_need_cluster    credit
-set spare_need {
-  nand2     6
-  nor2      6
-  inv       8
-  aoi21     4
-  oai21     4
-  aoi22     2
-  oai22     2
-  xor2      2
-  mux2      2
-  buf       2
-}

@@ -66,23 +66,23 @@ dict for {mix counts} $mixes {
   }
 }
 
-set need $spare_need
-if {[info exists ::env(SPARE_NEED)] && $::env(SPARE_NEED) ne ""} {
-  set need [dict create]
-  set file [open $::env(SPARE_NEED)]
-  foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {[llength $line] != 2 || ![string is integer [lindex $line 1]]} {
-      error "spares: line not understood in $::env(SPARE_NEED): $line"
-    }
-    dict set need [string tolower [lindex $line 0]] [lindex $line 1]
+set need [dict create]
+set file [open $::env(SPARE_NEED)]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  close $file
-  puts "spares: need of $spare_need_cluster read from $::env(SPARE_NEED): $need"
+  if {[llength $line] != 2 || ![string is integer [lindex $line 1]]} {
+    error "spares: line not understood in $::env(SPARE_NEED): $line"
+  }
+  dict set need [string tolower [lindex $line 0]] [lindex $line 1]
 }
+close $file
+if {[dict size $need] == 0} {
+  error "spares: $::env(SPARE_NEED) names no gate"
+}
+puts "spares: need of $spare_need_cluster read from $::env(SPARE_NEED): $need"
 
 # ----------------------------------------------------------------------------
 # Start: fill removed, every cell locked
