@@ -59,3 +59,22 @@ $(REV_D_TOP_PLAN): $(REV_D_TOP_DIR)/plan.sha256
 	$(REV_D_RECTIFY) --layout $(REV_C_SPARES_FINAL).v --work $(REV_D_TOP_DIR)/plan --out $@ \
 	  > $(REV_D_TOP_DIR)/plan.log 2>&1 || { cat $(REV_D_TOP_DIR)/plan.log; exit 1; }
 	@cat $(REV_D_TOP_DIR)/plan.log
+
+# ----------------------------------------------------------------------------
+# The sign-off's synthesis: the credit decode's data sum as revision B's
+# ----------------------------------------------------------------------------
+
+# The layout keeps revision B's adder tree for the credit decode's data sum,
+# as revision C's does, so revision D's sign-off synthesis builds that one
+# operator as revision B's synthesis did, from the same lines of revision B's
+# choices file (flow/top_rev_c.mk gives the reason).
+REV_D_LIKE_SYNTH   := $(REV_D_BUILD)/synth_like
+REV_D_LIKE_NETLIST := $(REV_D_LIKE_SYNTH)/rxdll.v
+
+rev-d-synth: $(REV_D_LIKE_NETLIST)
+
+$(REV_D_LIKE_SYNTH)/inputs.sha256: $(REV_D_SRC)/patched $(TOP_BANK_LEF) $(REV_C_SYNTH_LIKE) FORCE
+	@$(call stamp,$@,$(REV_D_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON) $(TOP_BANK_LIB) $(REV_C_SYNTH_LIKE))
+
+$(REV_D_LIKE_NETLIST): $(REV_D_LIKE_SYNTH)/inputs.sha256
+	$(call synthesize,rxdll,$(REV_D_LIKE_SYNTH),$(TOP_SDC),$(REV_D_TOP_RTL),rxdll_bank $(TOP_BANK_LIB),$(REV_C_SYNTH_LIKE))
