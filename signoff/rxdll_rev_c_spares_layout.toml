@@ -30,7 +30,7 @@ max    = 567
 
 # Revision C added 2,191 cells against revision B (run C21), under its
 # bound of 2,400. The sign-off counts excepted cells too, so the bound
-# grows by the 394 spares and 60 ties that the spare stage adds.
+# grows by the 398 spares and 60 ties that the spare stage adds.
 [[goal]]
 figure = "cells_added"
-max    = 2854
+max    = 2858
