@@ -11,7 +11,7 @@ export THREADS
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
         early-top pictures bench-directed directed-misses trace-reader bench-bank proof-credit-decode ci signoff layouts \
-        bank-signoff-and-layouts top-signoffs flat-timings
+        bank-signoff-and-layouts top-signoffs flat-timings handoffs
 
 include tools/tools.mk
 include tools/sim.mk
@@ -366,25 +366,34 @@ ci:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Both levels and every revision from the sources to GDS, the sign-off runs
-# and the project's own checks on the final netlists. The bank's sign-off runs
-# beside the layouts of the top, and the three revisions' sign-offs beside
-# each other, each with half the sign-off jobs. A step that fails does not stop the later
-# ones that do not need it, and the last line counts them.
+# Both levels and every revision from the sources to GDS, the sign-off runs,
+# the project's own checks on the final netlists and the hand-off views of
+# every revision. Revision C is signed off as its layout with spares, the
+# one that goes to the chip; its layout without spares is the stage that the
+# spares start from. The bank's sign-off runs beside the layouts of the top,
+# and the four top sign-offs beside each other, each with half the sign-off
+# jobs. A step that fails does not stop the later ones that do not need it,
+# and the last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
-                 check-targets eco-check-targets rev-c-check-targets scan-shift-bank scan-shift-top eco-scan-shift \
-                 rev-c-scan-shift eco-equiv rev-c-equiv rev-c-same-cone four-state rev-c-four-state
+                 check-targets eco-check-targets rev-c-spares-check-targets rev-d-check-targets \
+                 scan-shift-bank scan-shift-top eco-scan-shift rev-c-spares-scan-shift rev-d-scan-shift \
+                 eco-equiv rev-c-spares-equiv rev-d-equiv rev-c-same-cone four-state rev-c-four-state rev-d-four-state \
+                 handoffs
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-# The routed base comes first, since revision B is a stage on it, and
-# revision B before revision C, which is a stage on revision B. Revision C's
-# sign-off synthesis is built here too, since its sign-off reads it.
+# The routed base comes first, since revision B is a stage on it, then
+# revision C on revision B, its spares on revision C and revision D on the
+# spares. The spare stage reads revision D's count of spares, so revision
+# D's synthesis comes before it. The sign-off syntheses are built here too,
+# since the sign-offs read them.
 layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
-	$(MAKE) --no-print-directory rev-c-gds rev-c-picture rev-c-synth
+	$(MAKE) --no-print-directory rev-c-gds rev-c-picture rev-c-synth rev-d-synth
+	$(MAKE) --no-print-directory rev-c-spares-gds rev-c-spares-picture
+	$(MAKE) --no-print-directory rev-d-gds rev-d-picture
 
 # Each pair runs its sign-off commands side by side, and only one make builds,
 # so that no two makes run the same stage.
@@ -396,23 +405,40 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
-top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_TOP_FINAL).gds $(REV_C_LIKE_NETLIST)
-	@signoff run signoff/rxdll_eco.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco \
-	  > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/rxdll_rev_c.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_rev_c \
-	  > $(BUILD)/signoff-rev-c.log 2>&1 & rev_c=$$!; \
-	signoff run signoff/rxdll.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll; top=$$?; \
-	wait $$eco; status=$$?; cat $(BUILD)/signoff-eco.log; \
-	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/signoff-rev-c.log; \
-	test $$top -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
+# $(call top_signoff,CONFIG,NAME): one top sign-off in the background
+top_signoff = signoff run signoff/$1.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 \
+  > $(BUILD)/signoff-$1.log 2>&1 & $2=$$!
+
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml \
+              $(REV_C_LIKE_NETLIST) $(REV_D_TOP_FINAL).gds $(REV_D_LIKE_NETLIST)
+	@$(call top_signoff,rxdll,base); $(call top_signoff,rxdll_eco,eco); \
+	$(call top_signoff,rxdll_rev_c_spares,spares); $(call top_signoff,rxdll_rev_d,rev_d); \
+	failed=0; \
+	for run in "$$base rxdll" "$$eco rxdll_eco" "$$spares rxdll_rev_c_spares" "$$rev_d rxdll_rev_d"; do \
+	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/signoff-$$2.log; \
+	done; \
+	test $$failed -eq 0
 
 flat-timings:
 	@$(MAKE) --no-print-directory eco-flat-timing > $(BUILD)/flat-timing-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory rev-c-flat-timing > $(BUILD)/flat-timing-rev-c.log 2>&1 & rev_c=$$!; \
+	$(MAKE) --no-print-directory rev-c-spares-flat-timing > $(BUILD)/flat-timing-rev-c-spares.log 2>&1 & spares=$$!; \
+	$(MAKE) --no-print-directory rev-d-flat-timing > $(BUILD)/flat-timing-rev-d.log 2>&1 & rev_d=$$!; \
 	$(MAKE) --no-print-directory flat-timing; base=$$?; \
-	wait $$eco; status=$$?; cat $(BUILD)/flat-timing-eco.log; \
-	wait $$rev_c; rev_c_status=$$?; cat $(BUILD)/flat-timing-rev-c.log; \
-	test $$base -eq 0 -a $$status -eq 0 -a $$rev_c_status -eq 0
+	failed=$$base; \
+	for run in "$$eco eco" "$$spares rev-c-spares" "$$rev_d rev-d"; do \
+	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/flat-timing-$$2.log; \
+	done; \
+	test $$failed -eq 0
+
+# Hand-off views of every revision, each in a folder of its own
+HANDOFF_REVISIONS := base eco c_spares d
+
+handoffs:
+	@failed=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff REVISION=$$revision || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 signoff:
 	@passed=0; failed=0; \

@@ -250,3 +250,49 @@ run record "Latency and credit cases". Revision C takes their stimulus into its 
      - Moderate
      - The Makefile's default thread count is 8.
      - Release 1.1 run from a clean checkout
+
+4. Release 1.2 review
+=====================
+
+A review of the plan for spare cells in revision C and for revision D, a metal-only ECO on them,
+gave the findings below before the spare stage was written. The ids keep the review's own names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12-1
+     - A spare flop with its scan input tied is on no chain, so the project's scan shift check
+       fails, and a spare flop used later would not join a chain.
+     - Serious
+     - Each spare flop takes its clock from the nearest ungated leaf of the tree, has its data input
+       tied, and is stitched into the nearest core chain of its clock beside a flop whose scan
+       enable branch has room. Every chain stays under 700 flops (longest 697).
+     - ``make rev-c-spares-scan-shift`` and ``make rev-d-scan-shift``, through every chain
+   * - R12-2
+     - The spares change revision C's GDS, DEF and netlist under a name that release 1.1 had
+       already handed over, and revision D would not be metal-only against a chip built from those
+       views.
+     - Serious
+     - The layout with spares is a layout of revision C of its own name (``rev_c_spares``), with
+       its own sign-off, record and views. Release 1.1's views of revision C are superseded for
+       tape-out, and revision D's frozen start is the layout with spares.
+     - Sign-off of ``rxdll_rev_c_spares`` and revision D's frozen check against it
+   * - R12-3
+     - Revision C's bound on added cells (2,400, with 2,191 added) fails once the spares and their
+       ties are counted, since the sign-off counts excepted cells too.
+     - Minor
+     - The bound is 2,858: revision C's 2,400 and the 398 spares and 60 ties of the stage.
+     - The goals check of ``rxdll_rev_c_spares``
+   * - R12-4
+     - Against a fresh synthesis of revision D the equiv check leaves the credit decode's data sum
+       undecided, as it did for revision C, since the layout keeps revision B's adder tree.
+     - Minor
+     - Revision D's sign-off synthesis builds that one operator as revision B's synthesis did,
+       from the same choices as revision C's, and the project's proof takes its stages as hints.
+     - The equiv check of ``rxdll_rev_d`` and ``make rev-d-equiv``
