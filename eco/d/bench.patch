@@ -12,7 +12,27 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // Cycles in which every TLP goes out on one line and frees one more line
    // that holds only its LCRC DW
    int           line_pairs_from = -1;
-@@ -875,6 +879,7 @@
+@@ -568,6 +572,10 @@
+   int epoch_start;
+   int presented_lines;
+ 
++  // Every written beat holds a presented DW, in a run of one epoch, so that
++  // every line retired goes out on the rd_ ports
++  bit lines_shown = 1'b0;
++
+   // TLPs of the final epoch as framed in the stream
+   logic [31:0] stream_words[$];
+   int          stream_offset[$];
+@@ -681,6 +689,8 @@
+       end
+     end
+     presented_lines = beat_shown.num();
++    lines_shown = reset_high_from.size() == 1 && written_line.num() > 0;
++    foreach (written_line[n]) if (!beat_shown.exists(n)) lines_shown = 1'b0;
+   endtask
+ 
+   // Edges at which an SRAM is written for the second cycle running. Writes
+@@ -875,6 +885,7 @@
    longint      delivered_data_at[int];
    int          last_return_cycle = -1;
    int          first_transfer_since_return = -1;
@@ -20,7 +40,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    int          last_return_headers = -1;
  
    // Unbroken run of transfers inside one TLP, which retire a line a cycle
-@@ -883,6 +888,21 @@
+@@ -883,6 +894,25 @@
    int          line_returns_checked = 0;
    int          run_return_cycles[$];
    int          bound_failures = 0;
@@ -39,10 +59,14 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +  int          stopped_checked = 0;
 +  int          stopped_restarted = 0;
 +  int          last_delivered = 0;
++
++  // Transfers by cycle, for the lines that a return's decision counted
++  int          transfers_at[int];
++  int          early_checked = 0;
  
    // Threshold in force: threshold_now, or anything between it and
    // threshold_other before cycle threshold_settled
-@@ -952,6 +972,7 @@
+@@ -952,6 +982,7 @@
        base_revision = 1'b1;
        control_reset = CONTROL_BASE;
      end
@@ -50,7 +74,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      void'($urandom(seed));
  
      load_stimulus({case_dir, "/", test_name, ".stim"});
-@@ -1076,6 +1097,7 @@
+@@ -1076,6 +1107,7 @@
      if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
      last_transfer_cycle = cycle;
      if (first_transfer_since_return < 0) first_transfer_since_return = cycle;
@@ -58,7 +82,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (rd_start != '0 || rd_end != '0 || plain_last != cycle - 1) plain_from = -1;
      if (rd_start == '0 && rd_end == '0) begin
        if (plain_from < 0) plain_from = cycle;
-@@ -1269,6 +1291,13 @@
+@@ -1269,6 +1301,13 @@
      last_return_cycle = -1;
      last_return_headers = -1;
      first_transfer_since_return = -1;
@@ -72,7 +96,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      threshold_after_reset();
    endtask
  
-@@ -1280,6 +1309,7 @@
+@@ -1280,6 +1319,7 @@
      reset_low = reset_low_from[0];
      foreach (reset_low_from[k]) if (reset_low_from[k] <= cycle) reset_low = reset_low_from[k];
      threshold_now = 1;
@@ -80,7 +104,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (control_write_sent >= 0 && (control_write_answered < 0 || control_write_answered >= reset_low)) begin
        threshold_other = control_write_value;
        threshold_settled = 32'h7FFF_FFFF;
-@@ -1305,6 +1335,7 @@
+@@ -1305,6 +1345,7 @@
      if (frame[31:28] != ring_node_id || frame[23:16] != ADDR_CONTROL || !frame[26]) return;
      control_write_sent = cycle;
      control_write_answered = -1;
@@ -88,7 +112,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      control_write_value = int'(frame[11:8]);
      threshold_other = control_write_value;
      threshold_settled = 32'h7FFF_FFFF;
-@@ -1313,6 +1344,7 @@
+@@ -1313,6 +1354,7 @@
    task automatic threshold_answer(input logic [31:0] frame);
      bit reset_since;
      if (frame[23:16] != ADDR_CONTROL) return;
@@ -96,7 +120,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (frame[26]) begin
        reset_since = 1'b0;
        foreach (reset_low_from[k]) begin
-@@ -1431,6 +1463,13 @@
+@@ -1431,6 +1473,13 @@
        fail($sformatf("cycle %0d: %0d data credits returned with %0d headers", cycle, tx_credit_data,
                       tx_credit_headers));
      end
@@ -110,7 +134,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      total_returns++;
      run_return_cycles.push_back(cycle);
      check_return_spacing();
-@@ -1493,14 +1532,77 @@
+@@ -1493,14 +1542,98 @@
                           cycle, tx_credit_headers, threshold_high()));
          end
        end
@@ -120,6 +144,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
                         cycle, cycle - first_transfer_since_return, TIMER_BOUND));
        end
 +      if (isolated_returns && !line_returns) check_header_timer();
++      if (!line_returns) check_line_fired(low);
      end
      last_return_cycle = cycle;
      last_return_headers = tx_credit_headers;
@@ -127,6 +152,26 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +    first_end_since_return = -1;
 +    transfers_at_return = transfer_count;
 +    window_start = cycle;
++  endtask
++
++  // A return below the threshold's headers, sooner than any idle timer
++  // since the last return, needs the threshold's lines. Its decision counts
++  // the lines retired from two cycles before the last return to three
++  // cycles before this one. Where every written line goes out and rd_ready
++  // has stayed high, each line goes out in the cycle after its retire.
++  task automatic check_line_fired(input int low);
++    int lines;
++    if (!lines_shown || last_return_cycle < 0 || tx_credit_headers >= RETURN_UNIT * low) return;
++    if (cycle - last_return_cycle > TIMER_BOUND - EAST_END_LINES - 1) return;
++    if (threshold_moved + THRESHOLD_SETTLE >= last_return_cycle || cycle < threshold_settled) return;
++    if (!ready_held(last_return_cycle - LINE_SETTLE, cycle)) return;
++    if (!transfers_at.exists(last_return_cycle - 2) || !transfers_at.exists(cycle - 3)) return;
++    lines = transfers_at[cycle - 3] - transfers_at[last_return_cycle - 2];
++    early_checked++;
++    if (lines < RETURN_UNIT * low) begin
++      fail($sformatf("cycle %0d: return of %0d headers after %0d lines since the last one, threshold %0d",
++                     cycle, tx_credit_headers, lines, low));
++    end
 +  endtask
 +
 +  // The idle timer starts with the first header after a return, which is
@@ -189,24 +234,31 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Credits of a TLP are freed before its last line is transferred. All but
-@@ -1512,6 +1614,7 @@
+@@ -1511,7 +1644,10 @@
+     int slack;
      delivered_at[cycle] = epoch_delivered;
      delivered_data_at[cycle] = epoch_delivered_data;
++    transfers_at[cycle] = transfer_count;
++    if (transfers_at.exists(cycle - 2 * TIMER_BOUND)) transfers_at.delete(cycle - 2 * TIMER_BOUND);
      if (base_revision) return;
 +    watch_stopped_lines();
      lag = cycle - THRESHOLD_LAG;
      slack = RETURN_UNIT * threshold_high() - 1;
      if (slack < 0) slack = 0;
-@@ -2191,6 +2294,8 @@
+@@ -2191,6 +2327,12 @@
      end else begin
        $display("RETURNS %0d in all, threshold %0d at the end, %0d cycles outside the return bounds, %0d line returns timed, %0d in the run of line pairs",
                 total_returns, threshold_now, bound_failures, line_returns_checked, line_pair_returns);
-+      $display("RETURNS %0d with no header (%s), %0d TLPs held to a stopped line count, %0d behind a return that started the count again",
-+               empty_returns, line_returns ? "revision C's rule" : "none allowed", stopped_checked, stopped_restarted);
++      if (line_returns) begin
++        $display("RETURNS %0d with no header, as revision C's rule allows", empty_returns);
++      end else begin
++        $display("RETURNS %0d with no header, %0d fired by lines counted, %0d TLPs held to a stopped line count, %0d behind a return that started the count again",
++                 empty_returns, early_checked, stopped_checked, stopped_restarted);
++      end
      end
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
-@@ -2258,6 +2363,7 @@
+@@ -2258,6 +2400,7 @@
      end
      if (segment_asked) print_segment();
      if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);
