@@ -114,7 +114,8 @@ rev-d-four-state: $(REV_D_SRC)/patched
 # Each patch in eco/d/faults plants a bug in revision D's credit unit. The
 # sign-off runs come first, then the directed runs. A case judges the faults
 # only when it passes on revision D itself. A run must count failed checks
-# on the fault; a crash or a build failure is no catch.
+# on the fault; a crash or a build failure is no catch. A fault that
+# signoff/pending lists as revision_d:fault:NAME must be caught by no case.
 REV_D_FAULTS      := $(sort $(wildcard eco/d/faults/*.patch))
 REV_D_FAULT_CASES := $(REV_C_FAULT_CASES) $(REV_D_CASES)
 
@@ -140,7 +141,11 @@ rev-d-faults: $(REV_D_BENCH)/obj/Vrxdll_tb
 	      > $$dir/$$case.log 2>&1; \
 	    if grep -q -E '^[0-9]+ checks failed' $$dir/$$case.log; then caught=$$case; break; fi; \
 	  done; \
-	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught: $$(grep -m1 'CHECK FAILED' $$dir/$$caught.log | cut -d: -f2-)"; \
+	  if grep -q "^revision_d:fault:$$name " $(PENDING); then listed=1; else listed=0; fi; \
+	  if [ -n "$$caught" ] && [ $$listed -eq 0 ]; then \
+	    echo "$$name: caught by $$caught: $$(grep -m1 'CHECK FAILED' $$dir/$$caught.log | cut -d: -f2-)"; \
+	  elif [ -n "$$caught" ]; then echo "$$name: caught by $$caught, but $(PENDING) lists it as a miss"; missed=1; \
+	  elif [ $$listed -eq 1 ]; then echo "$$name: NOT caught, as listed"; \
 	  else echo "$$name: NOT caught"; missed=1; fi; \
 	done; \
 	test $$missed -eq 0 -a $$unjudged -eq 0
