@@ -1,0 +1,203 @@
+==========
+Revision D
+==========
+
+Revision D is revision C with one change of the specification. A credit return fires only while a
+header waits, so that no return is empty, the line count stops once it reaches 4T, and the idle
+timer runs only while a header waits (section 8.5). CONTROL reads 0x0110 after the core reset and
+ID reads 0x5244, as in revisions B and C.
+
+Revision D is kept as patches against revision C's patched copy. ``make rev-d-source`` copies the
+base, applies ``eco/*.patch``, ``eco/c/*.patch`` and then ``eco/d/*.patch`` in name order with
+``patch -p1``, and generates every case into ``build/rev_d/src``. The following table gives what
+each patch changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Patch
+     - Change
+   * - ``bench.patch``
+     - ``rxdll_tb``: a return with no header fails the run. A lone TLP's return comes 66 cycles
+       after the transfer of the first line with ``rd_end`` since the last return, and 64 to 66
+       where ``rd_ready`` fell during its lines. Once the lines that went out since the last
+       return, less the three that the east end can hold, reach 4T, every TLP delivered is
+       returned within three cycles of its last transfer. A return below 4T headers, sooner than
+       any idle timer, needs 4T lines out from the cycle before the last return to three cycles
+       before its own, where every written beat holds a presented DW and ``rd_ready`` stays high.
+       The figure ``empty_credit_returns`` in every run. With ``+line_returns`` the bench takes
+       revision C's rule, counts returns with no header and times lone TLPs from their first
+       transfer, as revision C's bench does.
+   * - ``model.patch``
+     - ``rxdll_model``: ``CreditUnit``, the credit unit's registers cycle by cycle by the rule of
+       revision C or D. The model's own returns keep revision B's rule, which returns no credit
+       sooner than revision D does. ``generate``: the cases ``workload_4kb``,
+       ``discards_between``, ``threshold_stopped`` and ``lines_without_header``. ``test_model``:
+       the rules of both revisions on ``CreditUnit``, and the shape of two of the new cases.
+   * - ``rtl.patch``
+     - ``rxdll_credit``: a return needs a waiting header, the registered line count keeps its
+       value once it has reached 4T, and the idle timer is cleared while no header waits.
+
+The bench checks every header and data credit against its bound as revision C's bench does. All
+that a TLP frees leaves within 66 cycles of the transfer of its last line on the ``rd_`` ports,
+which is the 67th cycle after its retire (specification, section 8.5). At the end of a quiet epoch
+the link partner has received exactly what was delivered, and in the runs with a credit account
+the stimulus spends only what the design has returned.
+
+The following table gives the cases of revision D's rule. Cases of revision C that serve are
+reused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Stream
+   * - ``workload_4kb``
+     - 60 writes of 4 KB at T = 1, with the advertisement of 64 headers and 1,168 data credits and
+       the workload's loop of 128 cycles. Each write frees 65 lines before its header.
+   * - ``discards_between``
+     - 200 kept TLPs of one to nine lines at T = 1, each followed by one to three beats of failed,
+       nullified, duplicate and out-of-sequence TLPs, which free nothing.
+   * - ``threshold_stopped``
+     - 70 writes of 4 KB from T = 2, whose line count stops at 8 for most of each write. CONTROL
+       writes set 1, 15, 2, 15, 0 and 3, which lower the threshold below a stopped count and raise
+       it above one, twice each.
+   * - ``lines_without_header``
+     - Six lone writes of 20 to 50 lines at T = 15. ``rd_ready`` falls as each write ends and stays
+       low for 70 to 200 cycles, so that its first lines retire and wait with no header for longer
+       than the idle timer's count.
+   * - ``credit_wrap`` (revision B)
+     - Memory reads three to a line at T = 15.
+   * - ``threshold_least`` (revision B)
+     - T = 0.
+   * - ``core_reset``, ``ring_reset``
+     - Each reset alone in mid-traffic, with a register access in the first ring cycle after it ends.
+
+None of the new cases joins a sign-off run. The new checks act in all twelve sign-off runs, and
+the check of returns below the threshold acts in ``workload``.
+
+The make targets, from the repository's root, are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Result
+   * - ``rev-d-source``
+     - The patched copy in ``build/rev_d/src`` with every case generated again
+   * - ``rev-d-lint``
+     - Lint of the patched top with every warning enabled
+   * - ``rev-d-test-model``
+     - The reference model's tests in the patched copy
+   * - ``rev-d-function``
+     - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_d.toml``
+   * - ``rev-d-directed``
+     - Revision C's directed cases and the four new ones. A case listed in ``signoff/pending`` as
+       ``revision_d:NAME`` must fail and every other case must pass.
+   * - ``rev-d-figures``
+     - The workload at three thresholds, the 32-byte segment of ``presentation`` and
+       ``workload_4kb``, with the throughput, the return rate, the commit latency and the empty
+       returns of each
+   * - ``rev-d-return-figures``
+     - The empty returns and the return rate of ``workload`` and ``workload_4kb`` on revisions C
+       and D side by side, from revision D's bench, with ``+line_returns`` on revision C's RTL
+   * - ``rev-d-faults``
+     - Each bug of ``eco/d/faults`` planted in the patched RTL, and the first run that catches it
+   * - ``rev-d-four-state``
+     - The four-state simulation after reset of the patched RTL
+
+``make rev-d-faults`` first runs every listed case on revision D itself, and a case that fails there
+judges no fault and fails the target. A fault that ``signoff/pending`` lists as
+``revision_d:fault:NAME`` must be caught by no case. The following table gives the run that first
+caught each planted fault, the sign-off runs being tried first, from the run on commit 9b251fb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Fault
+     - Caught by
+     - First failed check
+   * - ``fire_on_lines``
+     - ``lcrc_errors``
+     - return with no header and 0 data credits
+   * - ``fire_without_header_term``
+     - ``lcrc_errors``
+     - return with no header and 0 data credits
+   * - ``line_sum_bit_one_stuck``
+     - ``workload``
+     - return of 3 headers after 2 lines since the last one, threshold 1
+   * - ``lines_not_stopped``
+     - ``lcrc_errors``
+     - 228 headers and 1436 data credits returned, 229 and 1687 delivered by cycle 2614 past a stopped
+       line count, threshold 1
+   * - ``stop_below_threshold``
+     - ``lcrc_errors``
+     - 8 headers and 43 data credits returned, 11 and 65 delivered by cycle 84 past a stopped line
+       count, threshold 1
+   * - ``timer_on_lines``
+     - ``idle_timer``
+     - return 65 cycles after the first TLP ended since the last one, expected 66 to 66
+   * - ``stop_above_threshold``
+     - none, listed
+     -
+   * - ``timer_kept_at_zero_threshold``
+     - none, listed
+     -
+
+Run alone, the new cases catch all six: ``workload_4kb`` and ``threshold_stopped`` catch both
+faults of the fire term, the line count that does not stop and the stop one below 4T,
+``discards_between`` both faults of the fire term and the early stop, and ``lines_without_header``
+the timer run by lines and the stuck line sum bit. ``line_sum_bit_one_stuck`` is sign-off mutant 13 of the first
+run of ``make rev-d-function``, planted by hand.
+
+Two faults are caught by no case. ``stop_above_threshold`` stops the line count only above 4T. A
+count that reaches exactly 4T then takes the lines of one more cycle, at most three, and fires the
+same returns, because the decision compares the count with 4T as before. The two differ only when a
+CONTROL write raises the threshold before the next return, where the higher count reaches the new
+4T up to three lines sooner. ``timer_kept_at_zero_threshold`` lets the idle timer run on at a
+threshold of 0 while no header waits. At a threshold of 0 every header fires a return at once, and
+under any other threshold the timer clears in the first cycle with no header, so the fault changes
+a return only when a write raises the threshold from 0 in the cycle in which a header is first
+counted. The bench sees lines only as transfers and knows when a write acts only to within 8
+cycles, so neither difference can be timed from the ports. Both stay in ``eco/d/faults`` and are
+listed in ``signoff/pending``.
+
+``make rev-d-function`` ran the sign-off's lock, design, bench, coverage and mutant checks of
+revision D into ``build/signoff/rev-d-function`` with four threads, first on the bench of commit
+5d57682 and then on that of commit 24d5e1a. The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Commit 5d57682
+     - Commit 24d5e1a
+   * - lock, design
+     - Pass
+     - Pass
+   * - bench
+     - Pass, all twelve runs
+     - Pass, all twelve runs
+   * - coverage
+     - Pass
+     - Pass, 99.7% of lines (876 of 879) and 99.3% of branches (265 of 267)
+   * - mutants
+     - Pass, 28 of 30 caught (93.3%, survivors 0 and 13) and 20 of 20 in control logic
+     - Pass, 29 of 30 caught (96.7%) and 20 of 20 in control logic, one more proved equivalent
+
+Survivor 13 of the first run held bit 1 of the credit unit's line sum at 1, so that the line count
+reaches 4T about two lines early. Revision C's bench catches it by the spacing of returns of lines
+alone, which revision D no longer makes. The check of returns below the threshold catches it in
+``presentation`` and ``workload``. Survivor 0 is revision A's credit decode mutant of the run record
+"Second review", which no legal stream can show (run record "Revision C, mutants").
+
+``make rev-d-directed`` passes every case but three, which fail as listed in ``signoff/pending`` with
+the figures of revision C, since revision D changes only the credit unit: ``line_pairs_stalled``
+(worst 15 cycles), ``latency_fetch_pace`` and ``token_lines_3_stalled`` (8 cycles each, limit 7).
+``make rev-d-test-model`` passes 83 tests, ``make rev-d-lint`` finds no warning, and
+``make rev-d-four-state`` finds no unknown control output after reset.
