@@ -129,7 +129,8 @@ cycle, and the transmit side must take every request.
    * - ``tx_credit_headers``
      - out
      - 7
-     - Header credits freed since the last return. Zero when ``tx_credit_valid`` is low.
+     - Header credits freed since the last return. Zero when ``tx_credit_valid`` is low. In
+       revision D never zero when ``tx_credit_valid`` is high.
    * - ``tx_credit_data``
      - out
      - 11
@@ -139,10 +140,19 @@ cycle, and the transmit side must take every request.
 The cycle of every ACK and NAK request is given in the specification, section 9. In revision A a
 credit return fires when 4 lines or 4 headers have been freed since the last one. In revisions B
 and C it fires when the lines or headers freed reach the CONTROL threshold, or when the idle timer
-expires. The credits, the return rules and the advertisement that keeps the buffer from overflowing
-are given in the specification, section 8. ``tx_credit_headers`` is 7 bits wide, which revision A
-does not need, so that it holds the largest return of revisions B and C. Revision B's return can
-lose header credits at a threshold of 15 (specification, section 15), and revision C's cannot.
+expires, so that a return fired by lines alone carries no header and no data credit. In revision D
+it fires by the same counts and timer, but only while a header waits, so that every return carries
+at least one header. The credits, the return rules and the advertisement that keeps the buffer from
+overflowing are given in the specification, section 8. ``tx_credit_headers`` is 7 bits wide, which
+revision A does not need, so that it holds the largest return of revisions B, C and D. Revision B's
+return can lose header credits at a threshold of 15 (specification, section 15), and revisions C
+and D cannot.
+
+In revision D every header and data credit leaves in the 67th cycle after the retire that frees it
+at the latest, and within 66 cycles of the transfer of its TLP's last line on the ``rd_`` ports.
+Once the lines freed since the last return reach four times the threshold, a TLP's credits leave
+in the fourth cycle after its retire, which is at most three cycles after that transfer
+(specification, section 8.5).
 
 1.4 South edge
 --------------
@@ -273,12 +283,13 @@ as zero and ignore writes.
    * - 0x01
      - CONTROL
      - RW
-     - 0x0010 (A), 0x0110 (B, C)
+     - 0x0010 (A), 0x0110 (B, C, D)
      - [7:0] ``ack_latency``, the AckNak latency in units of 4 cycles (0 requests the ACK at once).
-       [11:8] in revision A reserved, reads 0 and ignores writes. In revisions B and C
+       [11:8] in revision A reserved, reads 0 and ignores writes. In revisions B, C and D
        ``credit_threshold``,
-       the credit return threshold in units of four lines (0 returns whatever waits at once), reset
-       value 1. [15:12] reserved, 0.
+       the credit return threshold in units of four lines or four headers, reset value 1. At 0
+       revisions B and C return whatever waits at once, and revision D returns whenever a header
+       waits. A write in traffic keeps the counts and the idle timer. [15:12] reserved, 0.
    * - 0x02
      - STATUS
      - RO, W1C
@@ -338,26 +349,30 @@ Every register except ID is in the core domain and is reset by the core reset al
 -------------
 
 The block exists as revision A, the base design, revision B, which adds the credit return threshold
-and idle timer of the specification, section 8.2, and revision C, which is revision B with the
-reader, credit count and OVERFLOW fixes of the specification, sections 6.3, 7.2 and 8.3. ID reads
-0x5244 in all three. Integration tells revision A from the others by CONTROL, as the following table
-gives. Revisions B and C read the same at every register, so the revision of a hand-off is named by
-its views (integration notes, section 8).
+and idle timer of the specification, section 8.2, revision C, which is revision B with the reader,
+credit count and OVERFLOW fixes of the specification, sections 6.3, 7.2 and 8.3, and revision D,
+which is revision C with the credit return of the specification, section 8.5. ID reads 0x5244 in
+all four. Integration tells revision A from the others by CONTROL, as the following table gives.
+Revisions B, C and D read the same at every register, so the revision of a hand-off is named by its
+views (integration notes, section 8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Access
      - Revision A
      - Revision B
      - Revision C
+     - Revision D
    * - CONTROL read after the core reset
      - 0x0010
      - 0x0110
      - 0x0110
+     - 0x0110
    * - CONTROL read after a write of 0x0F10
      - 0x0010
+     - 0x0F10
      - 0x0F10
      - 0x0F10
 
@@ -388,16 +403,22 @@ The following table gives the outcome wherever two requests can meet on one addr
        set.
    * - A NAK and an ACK in one cycle
      - The NAK is requested and the ACK is dropped.
-   * - Lines and headers reaching 4 in one cycle (4T in revisions B and C)
+   * - Lines and headers reaching 4 in one cycle (4T in revisions B, C and D)
      - One credit return carries the headers and data credits.
-   * - Revision C: up to three lines retired in one cycle
+   * - Revisions C and D: up to three lines retired in one cycle
      - The credit unit counts them together in that cycle's return decision.
-   * - Revisions B and C: the threshold and the idle timer reached in one cycle
+   * - Revisions B, C and D: the threshold and the idle timer reached in one cycle
      - One credit return carries the headers and data credits. The timer starts again from 0 with
-       the next freed line or header.
-   * - Revisions B and C: a ring write of CONTROL and a return decision in one cycle
+       the next freed line or header, in revision D with the next freed header.
+   * - Revisions B, C and D: a ring write of CONTROL and a return decision in one cycle
      - The decision uses the old threshold. The new one applies from the next cycle, with the counts
        kept.
+   * - Revision D: lines reaching 4T while no header waits
+     - No return. The line count keeps its value until the next return, and the next freed header
+       fires a return in the fourth cycle after its retire.
+   * - Revision D: a ring write of CONTROL while the line count is stopped
+     - A threshold at or below the stopped count leaves it stopped, and the next freed header fires
+       a return. A higher threshold lets the count grow on from the stopped value.
    * - ``pcs_nullify`` and ``pcs_abort`` on one DW
      - The TLP is nullified.
    * - A ring write of 1 to a STATUS bit and the core setting it in one cycle

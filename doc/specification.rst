@@ -22,12 +22,13 @@ buffer pointers and presents committed lines. No data moves between columns on t
 The port interface and the registers are given in the interface specification. This document gives
 the function, the pipeline, the floorplan, the clocking and the power plan.
 
-The block is delivered in three revisions. Revision A is the base design. Revision B is revision A
+The block is delivered in four revisions. Revision A is the base design. Revision B is revision A
 with the credit return ECO, which gathers freed credits up to a programmable threshold and returns
 them at the latest when an idle timer expires (section 8.2). Revision C is revision B with a second
 functional ECO: a line with nothing to present costs the reader no cycle (section 7.2), the credit
 counts are sized from their largest values (section 8.3), and only a held beat that holds a DW of a
-TLP sets OVERFLOW (section 6.3). Revision C is the revision to use. The interface specification,
+TLP sets OVERFLOW (section 6.3). Revision C is the revision to use. Revision D is revision C with a
+credit return that fires only while a header waits (section 8.5). The interface specification,
 section 2.3, gives how integration tells them apart.
 
 2. Framing
@@ -552,6 +553,80 @@ three advertisements and the longest credit loop at which each sustains the link
 The bench's sustained workload runs with H = 128, D = 560 and returns that reach the link partner
 128 cycles (114 ns) after they leave the block (section 15 gives the figure).
 
+8.5 Credit return, revision D
+-----------------------------
+
+Revision D returns credits with the threshold field, reset value and idle timer of revision C, but a
+return fires only while a header waits. In revisions B and C the lines of a long TLP reach 4T long
+before its last presented DW frees its header, and each such return carries no header and no data
+credit. Revision D removes these empty returns.
+
+A return fires for one cycle when the registered header count is not zero and either the registered
+line count or the registered header count has reached 4T, or the idle timer holds 63. It carries the
+headers and data credits waiting and those freed in the same cycle, and clears the counts. Data
+credits are freed with their headers, so every return carries at least one header and no data
+credit waits without one.
+
+The line count stops at 4T. Once the registered count has reached 4T it keeps its value until the
+next return, and lines freed meanwhile are not counted. Below 4T it grows by at most 3 in a cycle,
+so it holds at most 4T + 2, which is 62 at T = 15, and the 6-bit register of section 8.3 holds it.
+A header freed behind a stopped count fires its return in the fourth cycle after the retire that
+frees it, as a return at the threshold does in revisions B and C.
+
+The idle timer runs only while a header waits. It starts when the first header after a return or a
+reset is counted, and a return clears it. Every freed header and data credit therefore leaves the
+block at the latest in the 67th cycle after the retire that frees it, and within 66 cycles of the
+transfer of its TLP's last line on the ``rd_`` ports. Lines that wait with no header never start the
+timer.
+
+A threshold of 0 returns whenever a header waits. A CONTROL write in traffic keeps the counts and
+the timer, as in revision B. A threshold at or below a stopped count leaves the count stopped, so
+the next freed header fires a return. Under a higher threshold a stopped count grows on from the
+value at which it stopped, and the lines freed while it was stopped are not counted.
+
+``make rev-d-figures`` ran the sustained workload at thresholds of 1, 2 and 4 on the bench of commit
+24d5e1a and gave 199.6, 110.4 and 56.7 returns per 1,000 cycles at 1.000, 0.996 and 0.964 beats per
+cycle, the figures of revision C, since no return of that workload is empty. The 32-byte segment of
+``presentation`` went at 1.000 beats per cycle, and the worst commit latency of these runs was 7
+cycles, which meets the goals of 1.000, 1.000 and 7. ``make rev-d-return-figures`` ran the workload
+and the 4 KB workload, 60 writes of 4 KB at the reset threshold with 64 header credits, 1,168 data
+credits and a loop of 128 cycles, on both revisions with the same bench. The following table gives
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 22 18
+
+   * - Revision
+     - Bench run
+     - Returns per 1,000 cycles
+     - Returns with no header
+     - Beats per cycle
+   * - C
+     - ``workload``
+     - 199.6
+     - 0
+     - 1.000
+   * - D
+     - ``workload``
+     - 199.6
+     - 0
+     - 1.000
+   * - C
+     - ``workload_4kb``
+     - 190.5
+     - 720
+     - 0.953
+   * - D
+     - ``workload_4kb``
+     - 14.4
+     - 0
+     - 0.953
+
+Revision C sends 12 empty returns for each 4 KB write, and revision D one return, at the same
+throughput. In both runs the link partner held up to 1,024 of its 1,168 data credits, so the 4 KB
+workload's throughput is set by its credit account and not by the returns.
+
 9. ACK and NAK
 ==============
 
@@ -912,7 +987,8 @@ The following limits were found by probes, protocol models or reasoning. The fir
 committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` runs the first four and
 the sixth on revisions A and B. Revision C passes the first four in ``make rev-c-directed`` and in its
 sign-off runs, and fails the fifth and the sixth, the sixth in two cases, in ``make rev-c-directed``.
-The others are not covered by a committed test.
+Revision D passes and fails the same cases in ``make rev-d-directed``, with the same figures, since
+it changes only the credit unit. The others are not covered by a committed test.
 
 * In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
   earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
@@ -973,18 +1049,32 @@ The others are not covered by a committed test.
 * A credit return does not say which flow-control type (posted, non-posted or completion) freed its
   credits. A transmit side that advertises the three types separately cannot tell which type to
   replenish from it.
-* In both revisions a return that the line count fires inside a long TLP carries no header and no
-  data credit, because a TLP frees its credits only with its last presented DW. At the reset
-  threshold a 4 KB TLP gives about 13 such empty returns. By reading the RTL, firing only when a
-  header waits would remove them, but the line count would then need to saturate. The revision B
-  bench times 218 such returns in ``backlog``.
+* In revisions B and C a return that the line count fires inside a long TLP carries no header and
+  no data credit, because a TLP frees its credits only with its last presented DW. At the reset
+  threshold a 4 KB TLP gives about 13 such empty returns. The revision B bench times 218 such
+  returns in ``backlog``. They are revision C's documented behaviour, and its bench counts them
+  without failing. Revision D fires only while a header waits and stops the line count at 4T
+  (section 8.5), and its bench fails any return with no header. On the 4 KB workload at the reset
+  threshold revision C gave 720 empty returns of 780 and revision D none (section 8.5).
 * The testbench sees a freed line only as a transfer on the ``rd_`` ports. It times a return of lines
   alone only inside a long TLP that goes out a line a cycle while no beat is written, and elsewhere
   bounds the line count only through the link partner's credit account in ``workload`` and
   ``backpressure``. A fault that fires returns one line late passed ``idle_timer``,
   ``threshold_least``, ``threshold_greatest``, ``field_write`` and ``workload``, and was caught by
   ``backpressure`` (``make eco-faults``).
+* Revision D has no returns of lines alone, so its bench bounds the line count in two other ways. A
+  return below 4T headers, sooner than any idle timer, needs 4T lines out since the last return, and
+  this is checked only where every written beat holds a presented DW and ``rd_ready`` stays high.
+  Once 4T lines and the three that the east end can hold have gone out since the last return,
+  every TLP delivered must be returned within three cycles of its last transfer. A count that stops
+  above 4T in place of at 4T, or an idle timer that runs on at a threshold of 0, passed every case
+  (``make rev-d-faults``). Each differs from revision D only after a CONTROL write raises the
+  threshold, which the bench can place only to within 8 cycles, and ``signoff/pending`` lists both.
 * The reference model of revision B returns each credit as late as the threshold and the idle timer
   allow, which is never sooner than the design, but it does not group credits into returns as the
   design does. The bench therefore checks the design's returns against the bounds of section 8.2 and
-  the link partner's account, not return by return.
+  the link partner's account, not return by return. Revisions C and D keep this model. Revision D
+  returns a header no later than the model does, because the lines freed after the header are
+  counted unless the count has already stopped at 4T, and then the header fires a return at once.
+  The model's ``CreditUnit`` gives the credit unit's returns of revisions C and D cycle by cycle
+  from given frees, for its own tests, and is not driven by the reader bound.
