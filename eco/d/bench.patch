@@ -134,12 +134,16 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      total_returns++;
      run_return_cycles.push_back(cycle);
      check_return_spacing();
-@@ -1493,14 +1542,98 @@
+@@ -1493,14 +1542,102 @@
                           cycle, tx_credit_headers, threshold_high()));
          end
        end
 -      if (isolated_returns && cycle - first_transfer_since_return != TIMER_BOUND) begin
-+      if (isolated_returns && line_returns && cycle - first_transfer_since_return != TIMER_BOUND) begin
++      // Revision C's timer starts with the first freed line, which goes out
++      // first unless rd_ready fell, and it can fire on lines alone
++      if (isolated_returns && line_returns && tx_credit_headers > 0
++          && ready_held(first_transfer_since_return - EAST_END_LINES - 1, cycle)
++          && cycle - first_transfer_since_return != TIMER_BOUND) begin
          fail($sformatf("cycle %0d: return %0d cycles after the first transfer since the last one, expected %0d",
                         cycle, cycle - first_transfer_since_return, TIMER_BOUND));
        end
@@ -234,7 +238,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Credits of a TLP are freed before its last line is transferred. All but
-@@ -1511,7 +1644,10 @@
+@@ -1511,7 +1648,10 @@
      int slack;
      delivered_at[cycle] = epoch_delivered;
      delivered_data_at[cycle] = epoch_delivered_data;
@@ -245,7 +249,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      lag = cycle - THRESHOLD_LAG;
      slack = RETURN_UNIT * threshold_high() - 1;
      if (slack < 0) slack = 0;
-@@ -2191,6 +2327,12 @@
+@@ -2191,6 +2331,12 @@
      end else begin
        $display("RETURNS %0d in all, threshold %0d at the end, %0d cycles outside the return bounds, %0d line returns timed, %0d in the run of line pairs",
                 total_returns, threshold_now, bound_failures, line_returns_checked, line_pair_returns);
@@ -258,7 +262,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
-@@ -2258,6 +2400,7 @@
+@@ -2258,6 +2404,7 @@
      end
      if (segment_asked) print_segment();
      if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);

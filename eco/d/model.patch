@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -1105,6 +1105,81 @@
+@@ -1105,6 +1105,82 @@
  
  
  # -----------------------------------------------------------------------------
@@ -45,8 +45,9 @@ diff -ruN a/model/generate.py b/model/generate.py
 +
 +
 +# 4 KB writes from a threshold of 2, whose line count stops at 8 for most of
-+# each TLP. The writes lower the threshold below a stopped count and raise it
-+# above one, in both directions twice, then set 0 and 3.
++# each TLP. In revision D three of the writes land on stopped counts: 1
++# below a count stopped at 8, and 15 above counts stopped at 4 and at 8. The
++# others set 2 and 0 below running counts of 25 and 56 lines, and then 3.
 +STOPPED_WRITES = ((900, 1), (1500, 15), (2100, 2), (2700, 15), (3300, 0), (3900, 3))
 +
 +
@@ -83,7 +84,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  # Revision C's sign-off runs
  # -----------------------------------------------------------------------------
  
-@@ -1218,6 +1293,10 @@
+@@ -1218,6 +1294,10 @@
      "line_triples_stalled": case_line_triples_stalled,
      "token_lines_stalled": case_token_lines_stalled,
      "token_lines_3_stalled": case_token_lines_3_stalled,
