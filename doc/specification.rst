@@ -569,7 +569,8 @@ credit waits without one.
 
 The line count stops at 4T. Once the registered count has reached 4T it keeps its value until the
 next return, and lines freed meanwhile are not counted. Below 4T it grows by at most 3 in a cycle,
-so it holds at most 4T + 2, which is 62 at T = 15, and the 6-bit register of section 8.3 holds it.
+so it stops at 4T + 2 at most and never passes 62, the value at T = 15, which the 6-bit register of
+section 8.3 holds. A lower threshold written later leaves a stopped count as it is.
 A header freed behind a stopped count fires its return in the fourth cycle after the retire that
 frees it, as a return at the threshold does in revisions B and C.
 

@@ -27,8 +27,9 @@ each patch changes.
        any idle timer, needs 4T lines out from the cycle before the last return to three cycles
        before its own, where every written beat holds a presented DW and ``rd_ready`` stays high.
        The figure ``empty_credit_returns`` in every run. With ``+line_returns`` the bench takes
-       revision C's rule, counts returns with no header and times lone TLPs from their first
-       transfer, as revision C's bench does.
+       revision C's rule, counts returns with no header and times a lone TLP's return from its
+       first transfer, as revision C's bench does, where ``rd_ready`` stayed high. Every case,
+       the new ones included, passes in this mode on revision C's RTL.
    * - ``model.patch``
      - ``rxdll_model``: ``CreditUnit``, the credit unit's registers cycle by cycle by the rule of
        revision C or D. The model's own returns keep revision B's rule, which returns no credit
@@ -58,16 +59,19 @@ reused.
      - 60 writes of 4 KB at T = 1, with the advertisement of 64 headers and 1,168 data credits and
        the workload's loop of 128 cycles. Each write frees 65 lines before its header.
    * - ``discards_between``
-     - 200 kept TLPs of one to nine lines at T = 1, each followed by one to three beats of failed,
+     - 200 kept TLPs of two to nine lines at T = 1, each followed by one to three beats of failed,
        nullified, duplicate and out-of-sequence TLPs, which free nothing.
    * - ``threshold_stopped``
      - 70 writes of 4 KB from T = 2, whose line count stops at 8 for most of each write. CONTROL
-       writes set 1, 15, 2, 15, 0 and 3, which lower the threshold below a stopped count and raise
-       it above one, twice each.
+       writes set 1, 15, 2, 15, 0 and 3. Three land on stopped counts: 1 below a count stopped at
+       8, and 15 above counts stopped at 4 and at 8. The writes of 2 and 0 land on running counts
+       of 25 and 56 lines. A probe that printed the credit unit's counts at each write, in a copy
+       of the RTL that no target builds, gave these values.
    * - ``lines_without_header``
      - Six lone writes of 20 to 50 lines at T = 15. ``rd_ready`` falls as each write ends and stays
        low for 70 to 200 cycles, so that its first lines retire and wait with no header for longer
-       than the idle timer's count.
+       than the idle timer's count. The same probe saw lines wait alone for 85 to 220 cycles with
+       the idle timer at 0.
    * - ``credit_wrap`` (revision B)
      - Memory reads three to a line at T = 15.
    * - ``threshold_least`` (revision B)
@@ -168,7 +172,10 @@ listed in ``signoff/pending``.
 
 ``make rev-d-function`` ran the sign-off's lock, design, bench, coverage and mutant checks of
 revision D into ``build/signoff/rev-d-function`` with four threads, first on the bench of commit
-5d57682 and then on that of commit 24d5e1a. The following table gives the results.
+5d57682 and then on that of commit 24d5e1a. The following table gives the results. A third run, on
+the bench of commit 2583a6f, whose change acts only with ``+line_returns``, gave the results of the
+second, and ``make rev-d-faults``, ``rev-d-directed``, ``rev-d-figures`` and
+``rev-d-return-figures`` gave the same results on it as well.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    return partner, {"figure": "beats_per_cycle", "account": account, "cycle_limit": 6000}
 +
 +
-+# Kept TLPs of one to nine lines, each followed by one to three beats of
++# Kept TLPs of two to nine lines, each followed by one to three beats of
 +# discarded TLPs, which free nothing, at the reset threshold
 +DISCARD_BETWEEN_GROUPS = 200
 +
