@@ -26,7 +26,7 @@ each patch changes.
        returned within three cycles of its last transfer. A return below 4T headers, sooner than
        any idle timer, needs 4T lines out from the cycle before the last return to three cycles
        before its own, where every written beat holds a presented DW and ``rd_ready`` stays high.
-       The figure ``empty_credit_returns`` in every run. With ``+line_returns`` the bench takes
+       Every run prints the figure ``empty_credit_returns``. With ``+line_returns`` the bench takes
        revision C's rule, counts returns with no header and times a lone TLP's return from its
        first transfer, as revision C's bench does, where ``rd_ready`` stayed high. Every case,
        the new ones included, passes in this mode on revision C's RTL.
@@ -41,8 +41,8 @@ each patch changes.
        value once it has reached 4T, and the idle timer is cleared while no header waits.
 
 The bench checks every header and data credit against its bound as revision C's bench does. All
-that a TLP frees leaves within 66 cycles of the transfer of its last line on the ``rd_`` ports,
-which is the 67th cycle after its retire (specification, section 8.5). At the end of a quiet epoch
+that a TLP frees must leave within 66 cycles of the transfer of its last line on the ``rd_`` ports,
+which is how the ports show the bound of 67 cycles from its retire (specification, section 8.5). At the end of a quiet epoch
 the link partner has received exactly what was delivered, and in the runs with a credit account
 the stimulus spends only what the design has returned.
 
@@ -79,8 +79,16 @@ reused.
    * - ``core_reset``, ``ring_reset``
      - Each reset alone in mid-traffic, with a register access in the first ring cycle after it ends.
 
-None of the new cases joins a sign-off run. The new checks act in all twelve sign-off runs, and
-the check of returns below the threshold acts in ``workload``.
+None of the new cases joins a sign-off run. The check of returns with no header acts in all twelve
+sign-off runs. The check behind a stopped line count held 28, 21, 9, 12, 122, 4, 19 and 58 TLPs in
+``lcrc_errors``, ``sequence``, ``checker_overflow``, ``backpressure``, ``backlog``,
+``presentation``, ``buffer_full`` and ``gaps_random``, and none in ``workload``, ``core_reset``,
+``ring_reset`` and ``registers``. The check of returns below the
+threshold acts only in runs whose written beats all hold a presented DW. Of the sign-off runs it
+checked two returns in ``presentation`` and none in ``workload``, whose returns all carry four
+headers or more, but it fails both runs on the stuck line sum bit below. In ``workload_threshold_2``
+and ``workload_threshold_4`` it checked 51 and 161 returns. The header's own idle timer is timed
+only in ``idle_timer`` and ``lines_without_header``, which no sign-off run holds.
 
 The make targets, from the repository's root, are the following.
 
