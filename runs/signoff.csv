@@ -72,3 +72,22 @@ rxdll_rev_c,setup_slack_ns,0.020984
 rxdll_rev_c,synth_cells,28951
 rxdll_rev_c,timed_endpoints,33822
 rxdll_rev_c,wire_length_um,492622
+rxdll_rev_c_spares,bench_beats_per_cycle,1
+rxdll_rev_c_spares,bench_beats_per_cycle_32,1
+rxdll_rev_c_spares,bench_commit_latency,6
+rxdll_rev_c_spares,bench_credit_returns_per_1000_cycles,199.6
+rxdll_rev_c_spares,bench_cycles,3966
+rxdll_rev_c_spares,bench_presentations_per_line,1
+rxdll_rev_c_spares,cell_area_um2,6356.01
+rxdll_rev_c_spares,core_area_um2,15163.8
+rxdll_rev_c_spares,die_area_um2,52061
+rxdll_rev_c_spares,excepted_endpoints,208
+rxdll_rev_c_spares,exceptions,13
+rxdll_rev_c_spares,hold_slack_ns,0.009998
+rxdll_rev_c_spares,max_delays_ns,0.888
+rxdll_rev_c_spares,period_ns,0.88888
+rxdll_rev_c_spares,power_mw,184.339
+rxdll_rev_c_spares,setup_slack_ns,0.021662
+rxdll_rev_c_spares,synth_cells,28951
+rxdll_rev_c_spares,timed_endpoints,33850
+rxdll_rev_c_spares,wire_length_um,493176
