@@ -1,0 +1,117 @@
+# ============================================================================
+# eco_metal_final.tcl : views and timing of the metal-only ECO
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+source flow/top/scenes.tcl
+
+set_thread_count $::env(THREADS)
+read_corners
+foreach file [kit_lef_files] {
+  read_lef $file
+}
+read_lef $::env(BANK_LEF)
+read_def $::env(IN).def
+set ::clock_tree_built 1
+read_modes
+set_kit_rc
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Cells and nets that the start held are held again, but for the nets
+# that the ECO routed.
+set routed [dict create]
+set file [open $::env(NETS)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\S+ (\S+)$} $line -> name] && [string index $line 0] ne "#"} {
+    dict set routed $name 1
+  }
+}
+close $file
+set file [open $::env(HELD)]
+set held_cells 0
+set held_nets  0
+foreach line [split [read $file] "\n"] {
+  lassign $line kind name
+  if {$kind eq "cell"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_metal_final: held cell $name is not in the layout"
+    }
+    $inst setDoNotTouch 1
+    incr held_cells
+  } elseif {$kind eq "net" && ![dict exists $routed $name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_metal_final: held net $name is not in the layout"
+    }
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+close $file
+puts "eco_metal_final: $held_cells cells and $held_nets nets held again"
+
+# ----------------------------------------------------------------------------
+# Wiring and rule checks
+# ----------------------------------------------------------------------------
+
+set wiring_faults [check_wiring]
+puts "eco_metal_final: $wiring_faults wiring faults"
+
+detailed_route -check_only -output_drc $::env(OUT).drc.rpt -verbose 1
+set drc [open $::env(OUT).drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+puts "eco_metal_final: $violations routing violations"
+
+set antenna_violations [check_antennas]
+puts "eco_metal_final: $antenna_violations antenna violations"
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+set final $::env(FINAL)
+file mkdir [file dirname $final]
+write_db      $final.odb
+write_def     $final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $final.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+set_extraction_rules_file $kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_scenes metal
+
+set report [open $::env(REPORT) w]
+puts $report "# Metal-only ECO on [file tail $::env(START)].def, written by flow/top/eco_metal_final.tcl"
+foreach name $timing_scenes {
+  set scene [sta::find_scene $name]
+  puts $report [format "timing: scene %-10s setup WNS %7.1f ps, hold WNS %6.1f ps" $name \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+puts $report "checks: $wiring_faults wiring faults, $violations routing violations, $antenna_violations antenna violations"
+close $report
+
+# Paths through the spares that the ECO took
+set spares {}
+set file [open $::env(SPARES)]
+foreach line [lrange [split [read $file] "\n"] 2 end] {
+  if {[llength $line] > 0} {
+    lappend spares [lindex $line 0]
+  }
+}
+close $file
+foreach name $spares {
+  report_checks -path_delay max -scenes slow -through [get_cells $name] -format end -digits 1
+  report_checks -path_delay min -scenes fast -through [get_cells $name] -format end -digits 1
+}
+report_checks -path_delay max -scenes slow -through [get_cells $spares] -digits 1
+report_checks -path_delay min -scenes fast -through [get_cells $spares] -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
