@@ -10,13 +10,15 @@
 
 # base is the routed top of the flow (revision A). eco is the top after the
 # credit return ECO (revision B), c the top after revision C's ECO on
-# revision B's routed top, and c_spares revision C's top with spare cells.
+# revision B's routed top, c_spares revision C's top with spare cells, and
+# d revision D's metal-only ECO on that top.
 # The bank is the same in every revision.
 REVISION ?= base
 
 ECO_TOP_FINAL   ?= $(BUILD)/eco/final/rxdll
 REV_C_TOP_FINAL ?= $(BUILD)/rev_c/final/rxdll
 REV_C_SPARES_FINAL ?= $(BUILD)/rev_c_spares/final/rxdll
+REV_D_TOP_FINAL ?= $(BUILD)/rev_d/final/rxdll
 
 ifeq ($(REVISION),base)
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
@@ -26,8 +28,10 @@ else ifeq ($(REVISION),c)
 HANDOFF_TOP_FINAL := $(REV_C_TOP_FINAL)
 else ifeq ($(REVISION),c_spares)
 HANDOFF_TOP_FINAL := $(REV_C_SPARES_FINAL)
+else ifeq ($(REVISION),d)
+HANDOFF_TOP_FINAL := $(REV_D_TOP_FINAL)
 else
-$(error REVISION is base, eco, c or c_spares, not $(REVISION))
+$(error REVISION is base, eco, c, c_spares or d, not $(REVISION))
 endif
 
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_FINAL).odb
