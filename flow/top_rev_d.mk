@@ -187,13 +187,17 @@ $(REV_D_TOP_DIR)/rev_d_picture.png: $(REV_D_TOP_FINAL).def flow/top/eco_metal_pi
 # ----------------------------------------------------------------------------
 
 # The layout netlist against revision D's RTL, with the sign-off
-# synthesis's stages as hints
+# synthesis's stages as hints. The layout keeps revision C's six
+# lines_waiting registers, which the new synthesis names otherwise, so the
+# stages' register ladder is first pointed at the layout's instances.
 $(REV_D_TOP_DIR)/equiv.sha256: $(REV_D_TOP_FINAL).def FORCE
-	@$(call stamp,$@,$(REV_D_TOP_FINAL).v $(REV_D_TOP_RTL) $(PROVE_FILES) $(REV_D_LIKE_NETLIST))
+	@$(call stamp,$@,$(REV_D_TOP_FINAL).v $(REV_D_TOP_RTL) $(PROVE_FILES) $(REV_D_LIKE_NETLIST) tools/ladder_names.py)
 
 $(REV_D_TOP_DIR)/equiv.pass: $(REV_D_TOP_DIR)/equiv.sha256
 	@rm -f $@
-	$(call prove,rxdll,$(REV_D_TOP_FINAL).v,$(REV_D_TOP_DIR)/equiv,$(REV_D_TOP_RTL),core_clk ring_clk,$(REV_D_LIKE_SYNTH)/stages,rxdll_bank)
+	python3 tools/ladder_names.py --stages $(REV_D_LIKE_SYNTH)/stages --netlist $(REV_D_TOP_FINAL).v \
+	  --out $(REV_D_TOP_DIR)/equiv_stages
+	$(call prove,rxdll,$(REV_D_TOP_FINAL).v,$(REV_D_TOP_DIR)/equiv,$(REV_D_TOP_RTL),core_clk ring_clk,$(REV_D_TOP_DIR)/equiv_stages,rxdll_bank)
 	@cp $(REV_D_TOP_DIR)/equiv.sha256 $@
 
 # Shift through every chain of revision D's layout
