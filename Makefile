@@ -349,6 +349,7 @@ proof-credit-decode:
 CI_STEPS := test-model function-bank function-top bench-directed proof-credit-decode four-state test-four-state \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
+            test-def-compare \
             early-bank early-top
 
 # Every step runs, and the last line counts them.

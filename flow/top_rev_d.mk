@@ -87,9 +87,9 @@ $(REV_D_LIKE_NETLIST): $(REV_D_LIKE_SYNTH)/inputs.sha256
 REV_D_TOP_FINAL := $(REV_D_BUILD)/final/rxdll
 REV_D_SIGNOFF   := $(BUILD)/signoff/rxdll_rev_d
 
-# The stage reads the layout with spares and the plan by content and builds
-# neither: make rev-c-spares-layout and rev-d-plan first, or point these at
-# copies.
+# The stage reads the layout with spares by content and does not build it:
+# make rev-c-spares-layout first, or point this at a copy. The plan is made
+# first, and may also be given as a copy.
 REV_D_START ?= $(REV_C_SPARES_FINAL)
 REV_D_PLAN  ?= $(REV_D_TOP_PLAN)
 
@@ -107,7 +107,7 @@ rev-d-equiv:   $(REV_D_TOP_DIR)/equiv.pass
 REV_D_METAL := flow/top/eco_metal.tcl flow/top/eco_metal_route.tcl flow/top/eco_metal_final.tcl flow/top/def_splice.py \
                flow/top/def_nets.py $(TOP_SETTINGS) $(FLOW_COMMON) flow/top/scenes.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 
-$(REV_D_TOP_DIR)/layout.sha256: FORCE
+$(REV_D_TOP_DIR)/layout.sha256: $(REV_D_PLAN) FORCE
 	@mkdir -p $(REV_D_TOP_DIR) && echo "$(REV_D_METAL_LAYERS)" > $(REV_D_TOP_DIR)/layers.new && \
 	  { cmp -s $(REV_D_TOP_DIR)/layers.new $(REV_D_TOP_DIR)/layers && rm $(REV_D_TOP_DIR)/layers.new || \
 	    mv $(REV_D_TOP_DIR)/layers.new $(REV_D_TOP_DIR)/layers; }
