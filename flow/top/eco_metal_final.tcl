@@ -69,6 +69,9 @@ puts "eco_metal_final: $violations routing violations"
 
 set antenna_violations [check_antennas]
 puts "eco_metal_final: $antenna_violations antenna violations"
+if {$wiring_faults > 0 || $violations > 0 || $antenna_violations > 0} {
+  error "eco_metal_final: the spliced layout has wiring faults or violations"
+}
 
 # ----------------------------------------------------------------------------
 # Final views

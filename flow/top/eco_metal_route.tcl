@@ -91,11 +91,21 @@ global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
 detailed_route -output_drc $::env(OUT).drc.rpt -no_timing -bridge_antennas -verbose 1
 
 set drc [open $::env(OUT).drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $drc]]
+set drc_text [read $drc]
 close $drc
+set violations [regexp -all -line {^violation type:} $drc_text]
 puts "eco_metal_route: $violations routing violations left"
 
 set antenna_violations [check_antennas]
 puts "eco_metal_route: $antenna_violations antenna violations"
 
 write_def $::env(OUT).def
+
+# The nets that the violations name, for a wider layer range to be judged
+# against the congestion report
+if {$violations > 0 || $antenna_violations > 0} {
+  foreach line [lsort -unique [regexp -all -inline -line {^\s*srcs:.*$} $drc_text]] {
+    puts "eco_metal_route: [string trim $line]"
+  }
+  error "eco_metal_route: the changed nets do not route clean on $::env(LAYERS)"
+}
