@@ -14,8 +14,9 @@ the bank of run B11, unless a figure names another run.
 =================
 
 ``make handoff`` builds the views of both levels under ``build/handoff/base/``, and ``make handoff
-REVISION=eco`` those of the ECO revision (section 8). A view is built again when the content of
-its inputs changes. The following table gives the views of each level.
+REVISION=NAME`` those of another revision under ``build/handoff/NAME/`` (section 8). ``make
+handoffs`` builds those of every revision to integrate. A view is built again when the content of its
+inputs changes. The following table gives the views of each level.
 
 .. list-table::
    :header-rows: 1
@@ -529,82 +530,117 @@ link rate (73% at 200 ns). With H = 7 and D = 1,709, 4 KB TLPs are sustained up 
 8. Revisions
 ============
 
-The macro ships in three revisions. Revision A is the base design. Revision B is revision A with the
+The macro ships in four revisions. Revision A is the base design. Revision B is revision A with the
 credit return ECO (specification, section 8.2), built as a functional ECO on revision A's routed
 top. Revision C is revision B with a second functional ECO, built on revision B's routed top: lines
 with nothing to present cost the reader no cycle (specification, section 7.2), the credit counts are
 sized from their largest values (section 8.3), and only a held beat that holds a DW of a TLP sets
 OVERFLOW (section 6.3). It also drops a staged copy of a rewind's target when the rewind writes
 nothing, which revisions A and B present in place of the next TLP's first line (section 15).
-Revision C is the revision to integrate. The bank, the outline, the pins, the pin order and the
-clock trunk are the same in all three. ID reads 0x5244 in all three. CONTROL reads 0x0010 after the
-core reset in revision A and 0x0110 in revisions B and C, and only revisions B and C read back a
-write to bits 11:8 (interface specification, section 2.3). Revisions B and C read the same at every
-register, so a hand-off names its revision in its views.
+Revision D is revision C with a credit return that fires only while a header waits, so that no
+UpdateFC is empty (section 8.5), made as a metal-only ECO.
 
-``make signoff`` builds every revision from a clean checkout and signs each off. Revision C's
-sign-off (run C19) ends in SIGNOFF PASS with 30 checks. Its equiv check compares the layout with a
-second synthesis of revision C's RTL, which builds the unchanged data-credit sum of the credit
-decode as revision B's synthesis did, since the layout keeps revision B's cells for it (run record
-"Revision C, equivalence"). Release 1.1 (commit 875378a) signs off the bank and all three
-revisions with the release bars from a clean checkout (run record "Release 1.1"). Revision C's views
-are 39 files from run C8's layout, which the release rebuilt byte for byte.
-The views are built with::
+Revision C goes to the chip in its layout with spares, ``rev_c_spares`` (run record "Revision C
+with spares"): revision C's routed top with 398 spare cells and 60 tie cells in free sites, in
+clusters over the spine, with no cell of revision C moved or resized. Its function is revision C's.
+Release 1.1's views of revision C carry no spares, so they are superseded for tape-out, and a chip
+is built from the views of ``rev_c_spares`` (``make handoff REVISION=c_spares``). Revision D
+changes that layout in metal alone: its 13 gates are spare cells of the credit cluster, and only
+M1 to M4 and V1 to V3 change, with every cell, the fill, the pins, the clock tree and M5 to M9
+unchanged (run record "Revision D, metal-only ECO"). A chip built from ``rev_c_spares`` therefore
+takes revision D by new masks of M1 to M4 and V1 to V3 alone. The bank carries no spares, because
+its one layout serves every revision, so a change in the bank needs a new layout of every layer.
+
+The bank, the outline, the pins, the pin order and the clock trunk are the same in all four. ID
+reads 0x5244 in all four. CONTROL reads 0x0010 after the core reset in revision A and 0x0110 in
+revisions B, C and D, and only revisions B, C and D read back a write to bits 11:8 (interface
+specification, section 2.3). Revisions B, C and D read the same at every register, so a hand-off
+names its revision in its views.
+
+``make signoff`` builds every revision from a clean checkout and signs off the bank and revisions
+A, B, C with spares and D. Revision C's layout without spares is built as the stage that the spares
+start from. The sign-offs of revisions C and D compare the layout with a second synthesis of their
+RTL, which builds the unchanged data-credit sum of the credit decode as revision B's synthesis did,
+since the layouts keep revision B's cells for it (run record "Revision C, equivalence"). The views
+are built with::
 
     make handoff REVISION=base
     make handoff REVISION=eco
-    make handoff REVISION=c
+    make handoff REVISION=c_spares
+    make handoff REVISION=d
 
 The following table gives what differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Item
      - Revision A
      - Revision B
      - Revision C
+     - Revision D
    * - Credit return
      - at 4 lines or 4 headers freed
      - at 4T lines or 4T headers freed, T in CONTROL[11:8] (reset 1), or when the 6-bit idle timer
        expires
      - as revision B
+     - as revision B, and only while a header waits; the line count stops at 4T
    * - Largest return
      - 7 headers
      - 65 headers due, but a return due with 64 or 65 carries 0 or 1 (see below)
      - 65 headers, carried in full
+     - as revision C
    * - Longest wait of a freed credit
      - unbounded while fewer than 4 lines and 4 headers are freed
      - 67 cycles after the retire that frees it
      - as revision B
+     - as revision B
+   * - Returns with no header, 60 writes of 4 KB at T = 1
+     - not run
+     - not run
+     - 720: 12 a write
+     - none: one return a write
    * - Returns per 1,000 cycles, sustained 64-byte workload
      - 249.6
      - 199.6 at T = 1, 110.4 at T = 2
      - as revision B (``make rev-c-figures``)
+     - as revision B (``make rev-d-figures``)
+   * - Returns per 1,000 cycles, 4 KB writes at T = 1
+     - not run
+     - not run
+     - 190.5
+     - 14.4 (``make rev-d-return-figures``)
    * - First line at the ``rd_`` ports, worst in the sign-off runs (limit 7 cycles)
+     - 7
      - 7
      - 7
      - 7
    * - Misses of the 7-cycle bound in committed cases (``signoff/pending``)
      - 4 cases, up to 9 cycles (``line_pairs_stalled`` not run)
      - 4 cases, up to 9 cycles, and 12 cycles in revision C's case ``line_pairs_stalled``
-     - 2 cases, 8 cycles (``latency_fetch_pace``) and 15 cycles (``line_pairs_stalled``)
+     - 3 cases, 8 cycles (``latency_fetch_pace``, ``token_lines_3_stalled``) and 15 cycles
+       (``line_pairs_stalled``)
+     - as revision C
    * - Wrong data after a rewind that writes nothing
      - yes (case ``stale_rewind_target``)
      - yes
      - no
+     - no
    * - Layout
      - run T25
      - run E1: 132 cells and 18 flops added, 59 removed, no other cell moved
-     - run C8: 2,191 cells added (1,663 of them repair buffers, 34 flops and 3 scan enable
-       buffers), 689 removed, 311 resized, and 434 cells of the read control moved (the sign-off's counts, run C11)
+     - run C23, ``rev_c_spares``: run C8's ECO on revision B (2,191 cells added, 689 removed, 311
+       resized, 434 moved) and 398 spares and 60 ties in free sites
+     - run D1: 13 spares connected and 33 nets routed again on M1 to M4, no cell changed
    * - Build
      - ``make final-top``
      - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on
        revision A's routed top)
-     - ``make rev-c-gds`` (the patches of ``eco/`` and then of ``eco/c/``, then the ECO stage on
-       revision B's routed top)
+     - ``make rev-c-spares-gds`` (the patches of ``eco/`` and ``eco/c/``, the ECO stage on
+       revision B's routed top, then the spare stage)
+     - ``make rev-d-gds`` (the patches of ``eco/d/`` as well, then the metal-only stage on the
+       layout with spares)
 
 Revision B has a credit fault. Its return adds the waiting headers and the headers freed in the
 cycle of the return in a 6-bit sum. At CONTROL[11:8] of 15 (a return at 60 headers), memory reads of
@@ -614,7 +650,7 @@ run down until it stops. A return falls due with at most 4T + 5 headers (61 at T
 is safe with CONTROL[11:8] at 14 or below. Revision C sums in 7
 bits and carries every return in full.
 
-To use revision B or C the transmit side must take returns that carry up to 65 headers with their
+To use revision B, C or D the transmit side must take returns that carry up to 65 headers with their
 data credits, program CONTROL[11:8] for the UpdateFC rate that it wants, and keep the credits that it
 advertises within section 7 at the chosen threshold, since up to 4T lines and 4T headers may wait in
 the block.
@@ -624,4 +660,4 @@ The ``presentation`` run of every revision ends with 2,000 back-to-back 32-byte 
 1.000 beats a cycle. At the link's 504 Gb/s such a TLP arrives every 0.635 ns, so 128 header credits
 carry 32-byte TLPs at the link rate over a credit loop of up to 128 x 0.635 = 81.3 ns, with at least
 256 data credits (2.375 x 128 + 256 / 4 = 368 lines, within the 444 of section 7). The threshold of
-revisions B and C holds up to 4T headers back, 2.5 ns of that loop at T = 1.
+revisions B, C and D holds up to 4T headers back, 2.5 ns of that loop at T = 1.
