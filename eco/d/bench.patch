@@ -1,7 +1,7 @@
 diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -256,6 +256,10 @@
+@@ -256,6 +256,14 @@
    logic [15:0]  control_at_value[$];
    bit           isolated_returns = 1'b0;
  
@@ -9,10 +9,23 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +  // header. Such returns are then counted, not failed.
 +  bit           line_returns = 1'b0;
 +
++  // Trials of a threshold raised from 0, each with a lone header one cycle
++  // later against its raise
++  bit           zero_raises = 1'b0;
++
    // Cycles in which every TLP goes out on one line and frees one more line
    // that holds only its LCRC DW
    int           line_pairs_from = -1;
-@@ -568,6 +572,10 @@
+@@ -467,6 +475,8 @@
+             ok = parse_int(words[2], control_start) && control_start < 'h10000;
+           end else if (ok && words[1] == "isolated_returns") begin
+             isolated_returns = 1'b1;
++          end else if (ok && words[1] == "zero_raises") begin
++            zero_raises = 1'b1;
+           end else if (ok && words[1] == "line_pairs_from") begin
+             ok = parse_int(words[2], line_pairs_from);
+           end else if (ok && words[1] == "line_pairs_to") begin
+@@ -568,6 +578,10 @@
    int epoch_start;
    int presented_lines;
  
@@ -23,7 +36,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // TLPs of the final epoch as framed in the stream
    logic [31:0] stream_words[$];
    int          stream_offset[$];
-@@ -681,6 +689,8 @@
+@@ -681,6 +695,8 @@
        end
      end
      presented_lines = beat_shown.num();
@@ -32,7 +45,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Edges at which an SRAM is written for the second cycle running. Writes
-@@ -875,6 +885,7 @@
+@@ -875,6 +891,7 @@
    longint      delivered_data_at[int];
    int          last_return_cycle = -1;
    int          first_transfer_since_return = -1;
@@ -40,7 +53,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    int          last_return_headers = -1;
  
    // Unbroken run of transfers inside one TLP, which retire a line a cycle
-@@ -883,6 +894,25 @@
+@@ -883,6 +900,29 @@
    int          line_returns_checked = 0;
    int          run_return_cycles[$];
    int          bound_failures = 0;
@@ -63,10 +76,14 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +  // Transfers by cycle, for the lines that a return's decision counted
 +  int          transfers_at[int];
 +  int          early_checked = 0;
++
++  // Returns of the raise trials
++  int          raise_at_once = 0;
++  int          raise_by_timer = 0;
  
    // Threshold in force: threshold_now, or anything between it and
    // threshold_other before cycle threshold_settled
-@@ -952,6 +982,7 @@
+@@ -952,6 +992,7 @@
        base_revision = 1'b1;
        control_reset = CONTROL_BASE;
      end
@@ -74,7 +91,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      void'($urandom(seed));
  
      load_stimulus({case_dir, "/", test_name, ".stim"});
-@@ -1076,6 +1107,7 @@
+@@ -1076,6 +1117,7 @@
      if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
      last_transfer_cycle = cycle;
      if (first_transfer_since_return < 0) first_transfer_since_return = cycle;
@@ -82,7 +99,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (rd_start != '0 || rd_end != '0 || plain_last != cycle - 1) plain_from = -1;
      if (rd_start == '0 && rd_end == '0) begin
        if (plain_from < 0) plain_from = cycle;
-@@ -1269,6 +1301,13 @@
+@@ -1269,6 +1311,13 @@
      last_return_cycle = -1;
      last_return_headers = -1;
      first_transfer_since_return = -1;
@@ -96,7 +113,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      threshold_after_reset();
    endtask
  
-@@ -1280,6 +1319,7 @@
+@@ -1280,6 +1329,7 @@
      reset_low = reset_low_from[0];
      foreach (reset_low_from[k]) if (reset_low_from[k] <= cycle) reset_low = reset_low_from[k];
      threshold_now = 1;
@@ -104,7 +121,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (control_write_sent >= 0 && (control_write_answered < 0 || control_write_answered >= reset_low)) begin
        threshold_other = control_write_value;
        threshold_settled = 32'h7FFF_FFFF;
-@@ -1305,6 +1345,7 @@
+@@ -1305,6 +1355,7 @@
      if (frame[31:28] != ring_node_id || frame[23:16] != ADDR_CONTROL || !frame[26]) return;
      control_write_sent = cycle;
      control_write_answered = -1;
@@ -112,7 +129,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      control_write_value = int'(frame[11:8]);
      threshold_other = control_write_value;
      threshold_settled = 32'h7FFF_FFFF;
-@@ -1313,6 +1354,7 @@
+@@ -1313,6 +1364,7 @@
    task automatic threshold_answer(input logic [31:0] frame);
      bit reset_since;
      if (frame[23:16] != ADDR_CONTROL) return;
@@ -120,7 +137,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (frame[26]) begin
        reset_since = 1'b0;
        foreach (reset_low_from[k]) begin
-@@ -1431,6 +1473,13 @@
+@@ -1431,6 +1483,13 @@
        fail($sformatf("cycle %0d: %0d data credits returned with %0d headers", cycle, tx_credit_data,
                       tx_credit_headers));
      end
@@ -134,7 +151,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      total_returns++;
      run_return_cycles.push_back(cycle);
      check_return_spacing();
-@@ -1493,14 +1542,102 @@
+@@ -1493,14 +1552,134 @@
                           cycle, tx_credit_headers, threshold_high()));
          end
        end
@@ -148,6 +165,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
                         cycle, cycle - first_transfer_since_return, TIMER_BOUND));
        end
 +      if (isolated_returns && !line_returns) check_header_timer();
++      if (zero_raises && !line_returns) check_zero_raise();
 +      if (!line_returns) check_line_fired(low);
      end
      last_return_cycle = cycle;
@@ -200,6 +218,37 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +    end
 +  endtask
 +
++  // A header counted while 0 is still in force returns at once, and one
++  // counted with the raise in force returns when its own idle timer expires.
++  // Nothing may return between the two: a timer that ran on at 0 fires
++  // early in the trial whose raise lands in the header's first counted
++  // cycle. As the header comes a cycle later in each trial, the returns at
++  // once come first.
++  task automatic check_zero_raise();
++    int after;
++    int earliest;
++    if (first_end_since_return < 0) begin
++      fail($sformatf("cycle %0d: return with no TLP ended since the last one", cycle));
++      return;
++    end
++    after = cycle - first_end_since_return;
++    earliest = TIMER_BOUND;
++    if (!ready_held(first_end_since_return - EAST_END_LINES - 1, first_end_since_return)) begin
++      earliest = TIMER_BOUND - EAST_END_LINES + 1;
++    end
++    if (after <= THRESHOLD_LAG) begin
++      raise_at_once++;
++      if (raise_by_timer > 0) begin
++        fail($sformatf("cycle %0d: return at once after %0d returns by the idle timer", cycle, raise_by_timer));
++      end
++    end else if (after >= earliest && after <= TIMER_BOUND) begin
++      raise_by_timer++;
++    end else begin
++      fail($sformatf("cycle %0d: return %0d cycles after the TLP ended, expected %0d at most or %0d to %0d",
++                     cycle, after, THRESHOLD_LAG, earliest, TIMER_BOUND));
++    end
++  endtask
++
 +  // Once the lines since the last return reach the threshold's, the count
 +  // stops there, and a TLP's header returns in the fourth cycle after its
 +  // retire. Lines that went out since the return, less those that may have
@@ -238,7 +287,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Credits of a TLP are freed before its last line is transferred. All but
-@@ -1511,7 +1648,10 @@
+@@ -1511,7 +1690,10 @@
      int slack;
      delivered_at[cycle] = epoch_delivered;
      delivered_data_at[cycle] = epoch_delivered_data;
@@ -249,7 +298,20 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      lag = cycle - THRESHOLD_LAG;
      slack = RETURN_UNIT * threshold_high() - 1;
      if (slack < 0) slack = 0;
-@@ -2191,6 +2331,12 @@
+@@ -2135,6 +2317,12 @@
+   task automatic final_checks();
+     if (capturing) fail($sformatf("TLP %0d never ended on the rd_ ports", started_count - 1));
+ 
++    // The trials must cross the raise, or none met its first cycle
++    if (zero_raises && (raise_at_once == 0 || raise_by_timer == 0)) begin
++      fail($sformatf("%0d raise trials returned at once and %0d by the idle timer, so none met the raise",
++                     raise_at_once, raise_by_timer));
++    end
++
+     if (run_mode == "exact") begin
+       if (delivered_count < expected_tlps.size()) begin
+         fail($sformatf("%0d of %0d TLPs delivered, first missing seq %0d", delivered_count, expected_tlps.size(),
+@@ -2191,6 +2379,15 @@
      end else begin
        $display("RETURNS %0d in all, threshold %0d at the end, %0d cycles outside the return bounds, %0d line returns timed, %0d in the run of line pairs",
                 total_returns, threshold_now, bound_failures, line_returns_checked, line_pair_returns);
@@ -259,10 +321,13 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +        $display("RETURNS %0d with no header, %0d fired by lines counted, %0d TLPs held to a stopped line count, %0d behind a return that started the count again",
 +                 empty_returns, early_checked, stopped_checked, stopped_restarted);
 +      end
++      if (zero_raises) begin
++        $display("RETURNS %0d raise trials returned at once, %0d by the idle timer", raise_at_once, raise_by_timer);
++      end
      end
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
-@@ -2258,6 +2404,7 @@
+@@ -2258,6 +2455,7 @@
      end
      if (segment_asked) print_segment();
      if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);

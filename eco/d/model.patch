@@ -1,7 +1,7 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -1105,6 +1105,82 @@
+@@ -1105,6 +1105,135 @@
  
  
  # -----------------------------------------------------------------------------
@@ -80,11 +80,64 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    return partner, dict(options, isolated_returns=True, cycle_limit=8000)
 +
 +
++# A write of eight lines at the reset threshold of 1, held back by rd_ready.
++# Three lines retire into the east end, and two single transfers retire two
++# more, the second while the count rests at 4, where it stays. A write of 2
++# lands while the reader is stalled, some 300 cycles from either end, and the
++# last three lines with the header then bring the count to 7, so the header
++# waits for its idle timer. A count that took the fifth line reaches 8 and
++# returns at once.
++STOPPED_SEND = 400
++STOPPED_LINES = 8
++STOPPED_TRANSFERS = (480, 500)
++STOPPED_RAISE = 560
++STOPPED_RELEASE = 900
++
++
++def case_stopped_count_raised(model):
++    def ready(cycle):
++        return cycle < STOPPED_SEND or cycle in STOPPED_TRANSFERS or cycle >= STOPPED_RELEASE
++
++    script = [("wait_until", STOPPED_SEND), ("tlp", DWS * STOPPED_LINES - 2, None), ("align", 0),
++              ("wait_until", STOPPED_RELEASE + IDLE_AFTER)]
++    partner = LinkPartner(model, 29, script=script, ready=ready)
++    writes = [(STOPPED_RAISE, control_value(2))]
++    return partner, dict(control_writes=writes, isolated_returns=True, cycle_limit=3000)
++
++
++# Trials that each set the threshold to 0 and raise it to 1, with a read of
++# one line sent one cycle later against the raise in each trial. A trial
++# takes 1,250 cycles of the simulated 0.888 ns period, exactly 111 ring
++# cycles, so every raise lands at the same offset from its request. The
++# header of trial 8 is counted in the first cycle of its raise, and the
++# trials run from 9 cycles before that cycle to 6 after, as a probe of the
++# credit unit showed. The raise comes 544 cycles after the write of 0, so a
++# timer left running at 0 would hold 39 there, far from its wrap.
++RAISE_TRIALS = 16
++RAISE_FIRST = 1000
++RAISE_PERIOD = 1250
++RAISE_AFTER_ZERO = 544
++RAISE_READ = 24
++
++
++def case_zero_threshold_raised(model):
++    script = []
++    writes = []
++    for trial in range(RAISE_TRIALS):
++        zero = RAISE_FIRST + RAISE_PERIOD * trial
++        raise_cycle = zero + RAISE_AFTER_ZERO
++        writes += [(zero, control_value(0)), (raise_cycle, control_value(1))]
++        script += [("wait_until", raise_cycle + RAISE_READ + trial), ("tlp", 5, None), ("align", 0)]
++    partner = LinkPartner(model, 30, script=script)
++    limit = RAISE_FIRST + RAISE_PERIOD * RAISE_TRIALS
++    return partner, dict(control_writes=writes, zero_raises=True, cycle_limit=limit)
++
++
 +# -----------------------------------------------------------------------------
  # Revision C's sign-off runs
  # -----------------------------------------------------------------------------
  
-@@ -1218,6 +1294,10 @@
+@@ -1218,6 +1347,12 @@
      "line_triples_stalled": case_line_triples_stalled,
      "token_lines_stalled": case_token_lines_stalled,
      "token_lines_3_stalled": case_token_lines_3_stalled,
@@ -92,9 +145,20 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "discards_between": case_discards_between,
 +    "threshold_stopped": case_threshold_stopped,
 +    "lines_without_header": case_lines_without_header,
++    "stopped_count_raised": case_stopped_count_raised,
++    "zero_threshold_raised": case_zero_threshold_raised,
  }
  CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
+@@ -1289,6 +1424,8 @@
+         lines.append(f"X control {options['control']:x}")
+     if options.get("isolated_returns"):
+         lines.append("X isolated_returns 1")
++    if options.get("zero_raises"):
++        lines.append("X zero_raises 1")
+     if "line_pairs" in options:
+         first, last = options["line_pairs"]
+         lines += [f"X line_pairs_from {first:x}", f"X line_pairs_to {last:x}"]
 diff -ruN a/model/rxdll_model.py b/model/rxdll_model.py
 --- a/model/rxdll_model.py
 +++ b/model/rxdll_model.py
@@ -176,7 +240,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  FIRST = 16
  IDLE = (0, 0, 0, 0, 0)
-@@ -615,6 +616,115 @@
+@@ -615,6 +616,134 @@
      assert model.returns[0][0] >= FIRST + 10
  
  
@@ -287,6 +351,25 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    stalls = [last - first + 1 for first, last in runs if first > generate.CONTROL_WRITTEN_BY]
 +    assert stalls == [stall for _, stall in generate.LINES_ALONE]
 +    assert min(stalls) > 63
++
++
++def test_stopped_count_raised_frees_two_lines_alone():
++    model, partner, options, cycles, mode = generate.build_case("stopped_count_raised")
++    ready = [bool(beat[0] & 4) for beat in partner.stim]
++    high = [cycle for cycle in range(generate.STOPPED_SEND, generate.STOPPED_RELEASE) if ready[cycle]]
++    assert high == list(generate.STOPPED_TRANSFERS)
++    assert options["control_writes"] == [(generate.STOPPED_RAISE, generate.control_value(2))]
++    assert len(model.delivered) == 1
++
++
++def test_zero_threshold_raised_sends_each_read_a_cycle_later():
++    model, partner, options, cycles, mode = generate.build_case("zero_threshold_raised")
++    raises = [cycle for cycle, value in options["control_writes"] if value >> 8 == 1]
++    assert [later - earlier for earlier, later in zip(raises, raises[1:])] == \
++        [generate.RAISE_PERIOD] * (generate.RAISE_TRIALS - 1)
++    starts = [cycle for cycle, beat in enumerate(partner.stim) if beat[1]]
++    assert [start - raised for start, raised in zip(starts, raises)] == \
++        [generate.RAISE_READ + trial for trial in range(generate.RAISE_TRIALS)]
 +
 +
  def test_commit_depth_matches_package():

@@ -66,12 +66,15 @@ rev_d_run = (cd $(REV_D_SRC) && $(abspath $(REV_D_BENCH))/obj/Vrxdll_tb +test=$1
 
 # Revision C's directed runs, then the cases of revision D's return rule:
 # 4 KB writes at T = 1, discarded TLPs between kept ones, threshold writes
-# across a stopped line count, and lines that wait longer than the idle
-# timer with no header. credit_wrap holds memory reads three to a line at
-# T = 15, threshold_least T = 0, and core_reset and ring_reset a register
-# access in the first ring cycle after each reset. A case must pass unless
-# signoff/pending lists it as revision_d:NAME, and then it must fail.
-REV_D_CASES    := workload_4kb discards_between threshold_stopped lines_without_header
+# across a stopped line count, lines that wait longer than the idle timer
+# with no header, a raise from a count stopped at exactly 4T, and raises
+# from T = 0 swept across a header's first counted cycle. credit_wrap holds
+# memory reads three to a line at T = 15, threshold_least T = 0, and
+# core_reset and ring_reset a register access in the first ring cycle after
+# each reset. A case must pass unless signoff/pending lists it as
+# revision_d:NAME, and then it must fail.
+REV_D_CASES    := workload_4kb discards_between threshold_stopped lines_without_header stopped_count_raised \
+                  zero_threshold_raised
 REV_D_DIRECTED := $(REV_C_DIRECTED) $(REV_D_CASES)
 
 # $(call rev_d_listed_run,NAME)
