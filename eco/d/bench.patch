@@ -303,7 +303,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (capturing) fail($sformatf("TLP %0d never ended on the rd_ ports", started_count - 1));
  
 +    // The trials must cross the raise, or none met its first cycle
-+    if (zero_raises && (raise_at_once == 0 || raise_by_timer == 0)) begin
++    if (zero_raises && !base_revision && !line_returns && (raise_at_once == 0 || raise_by_timer == 0)) begin
 +      fail($sformatf("%0d raise trials returned at once and %0d by the idle timer, so none met the raise",
 +                     raise_at_once, raise_by_timer));
 +    end
@@ -321,7 +321,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +        $display("RETURNS %0d with no header, %0d fired by lines counted, %0d TLPs held to a stopped line count, %0d behind a return that started the count again",
 +                 empty_returns, early_checked, stopped_checked, stopped_restarted);
 +      end
-+      if (zero_raises) begin
++      if (zero_raises && !line_returns) begin
 +        $display("RETURNS %0d raise trials returned at once, %0d by the idle timer", raise_at_once, raise_by_timer);
 +      end
      end

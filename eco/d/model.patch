@@ -83,10 +83,10 @@ diff -ruN a/model/generate.py b/model/generate.py
 +# A write of eight lines at the reset threshold of 1, held back by rd_ready.
 +# Three lines retire into the east end, and two single transfers retire two
 +# more, the second while the count rests at 4, where it stays. A write of 2
-+# lands while the reader is stalled, some 300 cycles from either end, and the
-+# last three lines with the header then bring the count to 7, so the header
-+# waits for its idle timer. A count that took the fifth line reaches 8 and
-+# returns at once.
++# lands while the reader is stalled, 95 cycles after the second transfer and
++# 305 before the release, and the last three lines with the header then
++# bring the count to 7, so the header waits for its idle timer. A count that
++# took the fifth line reaches 8 and returns at once.
 +STOPPED_SEND = 400
 +STOPPED_LINES = 8
 +STOPPED_TRANSFERS = (480, 500)
@@ -109,10 +109,10 @@ diff -ruN a/model/generate.py b/model/generate.py
 +# one line sent one cycle later against the raise in each trial. A trial
 +# takes 1,250 cycles of the simulated 0.888 ns period, exactly 111 ring
 +# cycles, so every raise lands at the same offset from its request. The
-+# header of trial 8 is counted in the first cycle of its raise, and the
-+# trials run from 9 cycles before that cycle to 6 after, as a probe of the
-+# credit unit showed. The raise comes 544 cycles after the write of 0, so a
-+# timer left running at 0 would hold 39 there, far from its wrap.
++# header of trial 8, counting from 0, is counted in the first cycle of its
++# raise, and the trials run from 9 cycles before that cycle to 6 after, as a
++# probe of the credit unit showed. The raise comes 544 cycles after the write
++# of 0, so a timer left running at 0 would hold 39 there, far from its wrap.
 +RAISE_TRIALS = 16
 +RAISE_FIRST = 1000
 +RAISE_PERIOD = 1250
