@@ -29,13 +29,16 @@ each patch changes.
        Every run prints the figure ``empty_credit_returns``. With ``+line_returns`` the bench takes
        revision C's rule, counts returns with no header and times a lone TLP's return from its
        first transfer, as revision C's bench does, where ``rd_ready`` stayed high. Every case,
-       the new ones included, passes in this mode on revision C's RTL.
+       the new ones included, passes in this mode on revision C's RTL. In ``zero_threshold_raised``
+       a header returns at once or by its own idle timer and never between, and the trials must
+       cross the raise, so that one trial's header is counted in the raise's first cycle.
    * - ``model.patch``
      - ``rxdll_model``: ``CreditUnit``, the credit unit's registers cycle by cycle by the rule of
        revision C or D. The model's own returns keep revision B's rule, which returns no credit
        sooner than revision D does. ``generate``: the cases ``workload_4kb``,
-       ``discards_between``, ``threshold_stopped`` and ``lines_without_header``. ``test_model``:
-       the rules of both revisions on ``CreditUnit``, and the shape of two of the new cases.
+       ``discards_between``, ``threshold_stopped``, ``lines_without_header``,
+       ``stopped_count_raised`` and ``zero_threshold_raised``. ``test_model``: the rules of both
+       revisions on ``CreditUnit``, and the shape of four of the new cases.
    * - ``rtl.patch``
      - ``rxdll_credit``: a return needs a waiting header, the registered line count keeps its
        value once it has reached 4T, and the idle timer is cleared while no header waits.
@@ -72,6 +75,18 @@ reused.
        low for 70 to 200 cycles, so that its first lines retire and wait with no header for longer
        than the idle timer's count. The same probe saw lines wait alone for 85 to 220 cycles with
        the idle timer at 0.
+   * - ``stopped_count_raised``
+     - One write of eight lines at T = 1, held back by ``rd_ready``. Three lines retire into the
+       east end and two single transfers retire two more, the second while the count rests at 4,
+       where it stops. A write of 2 lands while the reader is stalled, 95 cycles after the second
+       transfer, and the last three lines with the header bring the count to 7, short of 8, so
+       the header waits for its idle timer. A count that took the fifth line reaches 8 and
+       returns at once. The probe of the credit unit gave these cycles.
+   * - ``zero_threshold_raised``
+     - 16 trials, each a write of 0 and, 544 cycles later, a write of 1, with a read of one line
+       sent one cycle later against the raise in each trial. A trial is 111 ring cycles, so every
+       raise lands at the same offset from its request. The probe showed trial 8's header counted
+       in the raise's first cycle, and the trials run from 9 cycles before it to 6 after.
    * - ``credit_wrap`` (revision B)
      - Memory reads three to a line at T = 15.
    * - ``threshold_least`` (revision B)
@@ -107,7 +122,7 @@ The make targets, from the repository's root, are the following.
    * - ``rev-d-function``
      - The sign-off's lock, design, bench, coverage and mutant checks of ``signoff/rxdll_rev_d.toml``
    * - ``rev-d-directed``
-     - Revision C's directed cases and the four new ones. A case listed in ``signoff/pending`` as
+     - Revision C's directed cases and the six new ones. A case listed in ``signoff/pending`` as
        ``revision_d:NAME`` must fail and every other case must pass.
    * - ``rev-d-figures``
      - The workload at three thresholds, the 32-byte segment of ``presentation`` and
@@ -124,7 +139,7 @@ The make targets, from the repository's root, are the following.
 ``make rev-d-faults`` first runs every listed case on revision D itself, and a case that fails there
 judges no fault and fails the target. A fault that ``signoff/pending`` lists as
 ``revision_d:fault:NAME`` must be caught by no case. The following table gives the run that first
-caught each planted fault, the sign-off runs being tried first, from the run on commit 9b251fb.
+caught each planted fault, the sign-off runs being tried first, from the run on commit ba16cd0.
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +169,31 @@ caught each planted fault, the sign-off runs being tried first, from the run on 
      - ``idle_timer``
      - return 65 cycles after the first TLP ended since the last one, expected 66 to 66
    * - ``stop_above_threshold``
-     - none, listed
-     -
+     - ``stopped_count_raised``
+     - return 3 cycles after the first TLP ended since the last one, expected 64 to 66
    * - ``timer_kept_at_zero_threshold``
-     - none, listed
-     -
+     - ``zero_threshold_raised``
+     - return 27 cycles after the TLP ended, expected 3 at most or 66 to 66
 
-Run alone, the new cases catch all six: ``workload_4kb`` and ``threshold_stopped`` catch both
+Run alone, the first four new cases catch the first six faults: ``workload_4kb`` and ``threshold_stopped`` catch both
 faults of the fire term, the line count that does not stop and the stop one below 4T,
 ``discards_between`` both faults of the fire term and the early stop, and ``lines_without_header``
 the timer run by lines and the stuck line sum bit. ``line_sum_bit_one_stuck`` is sign-off mutant 13 of the first
 run of ``make rev-d-function``, planted by hand.
 
-Two faults are caught by no case. ``stop_above_threshold`` stops the line count only above 4T. A
-count that reaches exactly 4T then takes the lines of one more cycle, at most three, and fires the
-same returns, because the decision compares the count with 4T as before. The two differ only when a
-CONTROL write raises the threshold before the next return, where the higher count reaches the new
-4T up to three lines sooner. ``timer_kept_at_zero_threshold`` lets the idle timer run on at a
-threshold of 0 while no header waits. At a threshold of 0 every header fires a return at once, and
-under any other threshold the timer clears in the first cycle with no header, so the fault changes
-a return only when a write raises the threshold from 0 in the cycle in which a header is first
-counted. The bench sees lines only as transfers and knows when a write acts only to within 8
-cycles, so neither difference can be timed from the ports. Both stay in ``eco/d/faults`` and are
-listed in ``signoff/pending``.
+``stop_above_threshold`` stops the line count only above 4T. A count that reaches exactly 4T then
+takes the lines of one more cycle, at most three, and fires the same returns, because the decision
+compares the count with 4T as before. The two differ only when a CONTROL write raises the threshold
+before the next return, where the higher count reaches the new 4T up to three lines sooner.
+``timer_kept_at_zero_threshold`` lets the idle timer run on at a threshold of 0 while no header
+waits, which changes a return only when a write raises the threshold from 0 in the cycle in which
+a header is first counted. No sign-off run and none of the first four new cases caught either, and
+both were listed in ``signoff/pending`` until the cases ``stopped_count_raised`` and
+``zero_threshold_raised`` were written for them. The first sets up a count stopped at exactly 4
+before a raise to T = 2. The second sweeps the raise from 0 across the cycle in which a header is
+first counted, since the bench knows when a write acts only to within 8 cycles. Both faults are
+caught in ``make rev-d-faults`` on commit ba16cd0, and ``signoff/pending`` lists no fault of
+revision D.
 
 ``make rev-d-function`` ran the sign-off's lock, design, bench, coverage and mutant checks of
 revision D into ``build/signoff/rev-d-function`` with four threads, first on the bench of commit
@@ -214,5 +231,5 @@ alone, which revision D no longer makes. The check of returns below the threshol
 ``make rev-d-directed`` passes every case but three, which fail as listed in ``signoff/pending`` with
 the figures of revision C, since revision D changes only the credit unit: ``line_pairs_stalled``
 (worst 15 cycles), ``latency_fetch_pace`` and ``token_lines_3_stalled`` (8 cycles each, limit 7).
-``make rev-d-test-model`` passes 83 tests, ``make rev-d-lint`` finds no warning, and
+``make rev-d-test-model`` passes 85 tests, ``make rev-d-lint`` finds no warning, and
 ``make rev-d-four-state`` finds no unknown control output after reset.
