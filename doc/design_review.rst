@@ -273,7 +273,9 @@ gave the findings below before the spare stage was written. The ids keep the rev
      - Each spare flop takes its clock from the nearest ungated leaf of the tree, has its data input
        tied, and is stitched into the nearest core chain of its clock beside a flop whose scan
        enable branch has room. Every chain stays under 700 flops (longest 697).
-     - ``make rev-c-spares-scan-shift`` and ``make rev-d-scan-shift``, through every chain
+     - ``make rev-c-spares-scan-shift`` and ``make rev-d-scan-shift``, through every chain: 28
+       chains, 91,256 bits, no mismatch (run C23; run record "Revision D, metal-only ECO", section
+       5; the release run of run record "Release 1.2")
    * - R12-2
      - The spares change revision C's GDS, DEF and netlist under a name that release 1.1 had
        already handed over, and revision D would not be metal-only against a chip built from those
@@ -282,17 +284,20 @@ gave the findings below before the spare stage was written. The ids keep the rev
      - The layout with spares is a layout of revision C of its own name (``rev_c_spares``), with
        its own sign-off, record and views. Release 1.1's views of revision C are superseded for
        tape-out, and revision D's frozen start is the layout with spares.
-     - Sign-off of ``rxdll_rev_c_spares`` and revision D's frozen check against it
+     - Sign-off of ``rxdll_rev_c_spares`` (run C23, SIGNOFF PASS) and revision D's frozen check
+       against it (run D2, 12 of 12 items, 0 cells changed)
    * - R12-3
      - Revision C's bound on added cells (2,400, with 2,191 added) fails once the spares and their
        ties are counted, since the sign-off counts excepted cells too.
      - Minor
      - The bound is 2,858: revision C's 2,400 and the 398 spares and 60 ties of the stage.
-     - The goals check of ``rxdll_rev_c_spares``
+     - The goals check of ``rxdll_rev_c_spares``: 2,649 cells added, at most 2,858 (run C23)
    * - R12-4
      - Against a fresh synthesis of revision D the equiv check leaves the credit decode's data sum
        undecided, as it did for revision C, since the layout keeps revision B's adder tree.
      - Minor
      - Revision D's sign-off synthesis builds that one operator as revision B's synthesis did,
        from the same choices as revision C's, and the project's proof takes its stages as hints.
-     - The equiv check of ``rxdll_rev_d`` and ``make rev-d-equiv``
+     - The equiv check of ``rxdll_rev_d`` (run D2: every output, 7,468 registers' next states and
+       1,392 macro inputs) and ``make rev-d-equiv`` (equivalent, 2,387 points, 23 s; run record
+       "Revision D, metal-only ECO", section 3)

@@ -585,14 +585,14 @@ the timer, as in revision B. A threshold at or below a stopped count leaves the 
 the next freed header fires a return. Under a higher threshold a stopped count grows on from the
 value at which it stopped, and the lines freed while it was stopped are not counted.
 
-``make rev-d-figures`` ran the sustained workload at thresholds of 1, 2 and 4 on the bench of commit
-24d5e1a and gave 199.6, 110.4 and 56.7 returns per 1,000 cycles at 1.000, 0.996 and 0.964 beats per
-cycle, the figures of revision C, since no return of that workload is empty. The 32-byte segment of
+``make rev-d-figures`` ran the sustained workload at thresholds of 1, 2 and 4 (run V15) and gave
+199.6, 110.4 and 56.7 returns per 1,000 cycles at 1.000, 0.996 and 0.964 beats per cycle, the
+figures of revision C, since no return of that workload is empty. The 32-byte segment of
 ``presentation`` went at 1.000 beats per cycle, and the worst commit latency of these runs was 7
 cycles, which meets the goals of 1.000, 1.000 and 7. ``make rev-d-return-figures`` ran the workload
-and the 4 KB workload, 60 writes of 4 KB at the reset threshold with 64 header credits, 1,168 data
-credits and a loop of 128 cycles, on both revisions with the same bench. The following table gives
-the figures.
+and the 4 KB workload in the same run, 60 writes of 4 KB at the reset threshold with 64 header
+credits, 1,168 data credits and a loop of 128 cycles, on both revisions with the same bench. The
+following table gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -1056,7 +1056,7 @@ it changes only the credit unit. The others are not covered by a committed test.
   returns in ``backlog``. They are revision C's documented behaviour, and its bench counts them
   without failing. Revision D fires only while a header waits and stops the line count at 4T
   (section 8.5), and its bench fails any return with no header. On the 4 KB workload at the reset
-  threshold revision C gave 720 empty returns of 780 and revision D none (section 8.5).
+  threshold revision C gave 720 empty returns of 780 and revision D none (section 8.5, run V15).
 * The testbench sees a freed line only as a transfer on the ``rd_`` ports. It times a return of lines
   alone only inside a long TLP that goes out a line a cycle while no beat is written, and elsewhere
   bounds the line count only through the link partner's credit account in ``workload`` and

@@ -422,7 +422,8 @@ marks a figure that the stage does not produce.
      - Revision C, layout
    * - C5
      - top
-     - revision C, RTL version 4, read control placed again, repair priced at 20 area units a period,
+     - revision C, RTL version 4, read control placed again, repair priced at 20 area units a
+       period,
        routed
      - 3
      - +8.2
@@ -434,7 +435,8 @@ marks a figure that the stage does not produce.
      - Revision C, layout
    * - B13
      - bank
-     - sign-off of the released bank again, after its GDS was streamed again and its bench gained the
+     - sign-off of the released bank again, after its GDS was streamed again and its bench gained
+       the
        32-byte segment: SIGNOFF PASS, 29 checks
      - 3
      - +16.8
@@ -596,7 +598,8 @@ marks a figure that the stage does not produce.
      - Revision C, mutants
    * - V12
      - top
-     - revision C, version 4 of its RTL with the case ``token_lines_stalled``: sign-off lock, design,
+     - revision C, version 4 of its RTL with the case ``token_lines_stalled``: sign-off lock,
+       design,
        bench, coverage and mutants
      - 3
      - 
@@ -782,6 +785,78 @@ marks a figure that the stage does not produce.
      - 0
      - 52,061 die
      - Release 1.1
+   * - C23
+     - top
+     - revision C with spares: the spare stage on run C8's layout (398 spares, 60 ties) and its full
+       sign-off with ``--record``: SIGNOFF PASS, 30 checks
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision C with spares
+   * - V14
+     - top
+     - revision D on commit ba16cd0: ``make rev-d-test-model``, ``rev-d-directed`` and
+       ``rev-d-faults``: 85 tests, every case but the three listed, all 8 planted faults caught
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision D, metal-only ECO
+   * - V15
+     - top
+     - revision D on commit 73dd567: ``make rev-d-figures``, ``rev-d-return-figures``,
+       ``rev-d-four-state`` and ``rev-d-lint``: 4 KB writes at T = 1, 720 empty returns on revision
+       C and none on revision D
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision D, metal-only ECO
+   * - D1
+     - top
+     - revision D, the metal-only stage on run C23's layout: 13 spares, 33 nets routed again, M1 to
+       M4 and V1 to V3 changed
+     - 3
+     - +7.6 (flow)
+     - 
+     - +10.4 (flow)
+     - none
+     - 0
+     - 0 cells changed
+     - Revision D, metal-only ECO
+   * - D2
+     - top
+     - revision D, full sign-off with ``--record``: 27 checks passed, power, ir and levels in ERROR
+       for want of the bank's report
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Revision D, metal-only ECO
+   * - D3
+     - top
+     - revision D, power, ir and levels with ``--record`` on the same layout: PASS
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision D, metal-only ECO
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
@@ -790,4 +865,6 @@ revisions' sign-off runs and the cases that the released RTL fails are given in 
 its plan in "Revision C ECO, plan", its first layout and sign-off in "Revision C, layout", the cases
 that catch mutant survivors 30 and 104 in "Revision C, mutants", its last layout and sign-off in
 "Revision C, sign-off", and the sign-off synthesis that decides its equivalence in "Revision C,
-equivalence". Release 1.1 and its two release-mode runs are given in "Release 1.1".
+equivalence". Release 1.1 and its two release-mode runs are given in "Release 1.1". Revision C's
+layout with spares is given in "Revision C with spares", revision D's function checks, metal-only
+layout and sign-off in "Revision D, metal-only ECO", and release 1.2 in "Release 1.2".

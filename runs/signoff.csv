@@ -91,3 +91,23 @@ rxdll_rev_c_spares,setup_slack_ns,0.021662
 rxdll_rev_c_spares,synth_cells,28951
 rxdll_rev_c_spares,timed_endpoints,33850
 rxdll_rev_c_spares,wire_length_um,493176
+rxdll_rev_d,bench_beats_per_cycle,1
+rxdll_rev_d,bench_beats_per_cycle_32,1
+rxdll_rev_d,bench_commit_latency,6
+rxdll_rev_d,bench_credit_returns_per_1000_cycles,199.6
+rxdll_rev_d,bench_cycles,3966
+rxdll_rev_d,bench_empty_credit_returns,0
+rxdll_rev_d,bench_presentations_per_line,1
+rxdll_rev_d,cell_area_um2,6356.01
+rxdll_rev_d,core_area_um2,15163.8
+rxdll_rev_d,die_area_um2,52061
+rxdll_rev_d,excepted_endpoints,208
+rxdll_rev_d,exceptions,13
+rxdll_rev_d,hold_slack_ns,0.009998
+rxdll_rev_d,max_delays_ns,0.888
+rxdll_rev_d,period_ns,0.88888
+rxdll_rev_d,power_mw,184.342
+rxdll_rev_d,setup_slack_ns,0.021662
+rxdll_rev_d,synth_cells,28952
+rxdll_rev_d,timed_endpoints,33850
+rxdll_rev_d,wire_length_um,493230
