@@ -371,10 +371,12 @@ ci:
 # the project's own checks on the final netlists and the hand-off views of
 # every revision. Revision C is signed off as its layout with spares, the
 # one that goes to the chip; its layout without spares is the stage that the
-# spares start from. The bank's sign-off runs beside the layouts of the top,
-# and the four top sign-offs beside each other, each with half the sign-off
-# jobs. A step that fails does not stop the later ones that do not need it,
-# and the last line counts them.
+# spares start from. The bank's sign-off runs beside the layouts of the top.
+# Revisions A, B and C with spares are signed off beside each other, each
+# with half the sign-off jobs, and revision D after them with all of them:
+# with all four side by side, each taking about 6 GB besides its tools, the
+# 47 GB machine ran out of memory and lost one run. A step that fails does
+# not stop the later ones that do not need it, and the last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
                  check-targets eco-check-targets rev-c-spares-check-targets rev-d-check-targets \
                  scan-shift-bank scan-shift-top eco-scan-shift rev-c-spares-scan-shift rev-d-scan-shift \
@@ -406,18 +408,19 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
 	test $$status -eq 0 -a $$layouts -eq 0
 
-# $(call top_signoff,CONFIG,NAME): one top sign-off in the background
-top_signoff = signoff run signoff/$1.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 \
+# $(call top_signoff,CONFIG,NAME,JOBS): one top sign-off in the background
+top_signoff = signoff run signoff/$1.toml -j $3 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 \
   > $(BUILD)/signoff-$1.log 2>&1 & $2=$$!
 
 top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml \
               $(REV_C_LIKE_NETLIST) $(REV_D_TOP_FINAL).gds $(REV_D_LIKE_NETLIST)
-	@$(call top_signoff,rxdll,base); $(call top_signoff,rxdll_eco,eco); \
-	$(call top_signoff,rxdll_rev_c_spares,spares); $(call top_signoff,rxdll_rev_d,rev_d); \
+	@$(call top_signoff,rxdll,base,$(HALF_JOBS)); $(call top_signoff,rxdll_eco,eco,$(HALF_JOBS)); \
+	$(call top_signoff,rxdll_rev_c_spares,spares,$(HALF_JOBS)); \
 	failed=0; \
-	for run in "$$base rxdll" "$$eco rxdll_eco" "$$spares rxdll_rev_c_spares" "$$rev_d rxdll_rev_d"; do \
+	for run in "$$base rxdll" "$$eco rxdll_eco" "$$spares rxdll_rev_c_spares"; do \
 	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/signoff-$$2.log; \
 	done; \
+	$(call top_signoff,rxdll_rev_d,rev_d,$(SIGNOFF_JOBS)); wait $$rev_d || failed=1; cat $(BUILD)/signoff-rxdll_rev_d.log; \
 	test $$failed -eq 0
 
 flat-timings:
