@@ -108,8 +108,10 @@ first mix of 394 spares. The following table gives the figures against revision 
 
 The project's checks on the layout passed. ``make rev-c-spares-equiv`` proved the layout netlist
 equal to revision C's RTL. ``make rev-c-spares-scan-shift`` shifted through all 28 chains, 91,256
-bits, with no mismatch. ``make rev-c-spares-flat-timing`` with the bank of run B16 gave setup
-+20.72 ps and hold +10.00 ps in func.
+bits, with no mismatch. ``make rev-c-spares-flat-timing`` with the bank of run B16 gave setup +20.72
+ps and hold +10.00 ps in func. In release 1.2 (run C24 with the bank of run B17, run record "Release
+1.2") the same layout passed its sign-off with ``--release``, and the flat timing gave +20.72 ps and
++10.00 ps in func and +178.19 ps and +10.41 ps in shift.
 
 The sign-off counts 4,415 nets rerouted against revision B, 124 more than revision C's 4,291. They
 are the spares' own nets and existing nets whose wires the router moved beside the new ones, which

@@ -193,8 +193,8 @@ compared 2,387 points, 611 outputs, 384 register inputs and 1,392 pins of the ei
 difference, in 19.8 s of wall time (54 s of processor time on 4 threads) and 23 s for the target in
 all. With the ladder's stages as the synthesis names them, it gave no answer after 1,172 s.
 
-4. Run D2: sign-off with ``--record``
-=====================================
+4. Runs D2 and D3: sign-off with ``--record``
+===============================================
 
 Run D2 is the full sign-off of ``signoff/rxdll_rev_d.toml`` with ``--record`` on the layout of run
 D1, with revision D's sign-off synthesis as its netlist and revision C's layout with spares as its
@@ -278,10 +278,16 @@ The survivor is revision A's credit decode mutant that no legal stream can show 
 queue's window, and no worst path of the 36 slack items starts or ends in the credit unit. The worst
 slew is 312.4 ps, against 320 ps, at the scan enable of ``lines_waiting[3]``.
 
+In release 1.2 the same layout, rebuilt byte for byte from a clean clone, ended in SIGNOFF PASS
+with 31 checks under the release bars, its record check comparing 22 figures with the rows of runs
+D2 and D3 (run D4, run record "Release 1.2").
+
 5. Project checks
 =================
 
-The project's checks on the layout of run D1 with the bank of run B16, in the same build:
+The project's checks on the layout of run D1 with the bank of run B16, in the same build, gave the
+following. The release run repeated each of them on the same layout with the bank of run B17, with
+the same results (run record "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +304,9 @@ The project's checks on the layout of run D1 with the bank of run B16, in the sa
    * - ``make rev-d-four-state``
      - PASS, no unknown control output in 444 core cycles
    * - ``make rev-d-check-targets``
-     - run in the release run (run record "Release 1.2"): in this build it read run D2's report,
-       which its failed power and ir checks left without the IR figures, and failed
+     - in this build it read run D2's report, which its failed power and ir checks left without
+       the IR figures, and failed; in the release run (run D4, run record "Release 1.2") it passed:
+       SLVT 5.4% of the top's cells, IR drop added 2.138% on VDD and 2.243% on VSS
 
 6. Function
 ===========

@@ -857,6 +857,62 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision D, metal-only ECO
+   * - B17
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit e13065a, release 1.2:
+       SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.2
+   * - T30
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.8 func, +205.7 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.2
+   * - E6
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +44.8 func, +178.2 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.2
+   * - C24
+     - top
+     - revision C with spares in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.2
+   * - D4
+     - top
+     - revision D in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.2
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
