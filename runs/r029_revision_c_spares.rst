@@ -47,6 +47,14 @@ That is 398 spares (1.02% of the top's cells) and 60 ties. A control cluster is 
 module's cells, found by instance name, and a spine cluster on a point of the spine. The credit and
 ACK/NAK clusters fall inside the credit unit's fence and join its group.
 
+The picture (``make rev-c-spares-picture``) shows the spine with the spare gates, spare flops and
+ties highlighted, as the inventory lists them, in the 14 clusters. The credit and ACK/NAK clusters
+lie inside the credit unit's fence, the framed area left of the centre.
+
+.. image:: rev_c_spares.png
+   :width: 640
+   :alt: Revision C's spine with the spare clusters highlighted
+
 Each of the 14 spare flops takes its clock from the nearest ungated leaf of the tree and its scan
 enable from the nearest flop whose enable branch is estimated under 280 ps at SS, has its data input
 tied, and is stitched into that flop's chain ahead of it. The longest core chain holds 697 flops. A
