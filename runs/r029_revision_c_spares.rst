@@ -49,7 +49,7 @@ ACK/NAK clusters fall inside the credit unit's fence and join its group.
 
 The picture (``make rev-c-spares-picture``) shows the spine with the spare gates, spare flops and
 ties highlighted, as the inventory lists them, in the 14 clusters. The credit and ACK/NAK clusters
-lie inside the credit unit's fence, the framed area left of the centre.
+lie inside the credit unit's fence, the framed area in the left quarter.
 
 .. image:: rev_c_spares.png
    :width: 640
