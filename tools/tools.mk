@@ -63,6 +63,17 @@ prove = python3 tools/eqcheck/prove.py --top $1 --netlist $2 --work $3 --rtl $4 
   --hints $6 $(if $7,--blackbox $7) --threads $(THREADS) > $3.log 2>&1; \
   status=$$?; tail -3 $3.log; exit $$status
 
+# $(call prove_rtl,TOP,WORK_DIR,REFERENCE_RTL,CHANGED_RTL,CLOCKS[,REMOVED_OUTPUTS])
+# One module's RTL against another version of it, register by register, in
+# both directions. REMOVED_OUTPUTS are outputs of the changed version only.
+# Exit 0 is equivalent, 1 a difference, 2 no answer or a setup failure.
+PROVE_RTL_FILES   := tools/eqcheck/prove_rtl.py
+PROVE_RTL_LIBERTY := $(KIT_LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+prove_rtl = python3 tools/eqcheck/prove_rtl.py --top $1 --work $2 --golden $3 --candidate $4 --clock $5 \
+  $(if $6,--remove-port $6) --liberty $(PROVE_RTL_LIBERTY) --threads $(THREADS) > $2.log 2>&1; \
+  status=$$?; grep '^prove_rtl:' $2.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Test of the choices file's selection and of its use
 # ----------------------------------------------------------------------------
