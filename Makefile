@@ -187,6 +187,10 @@ include model/murphi/model.mk
 include eco/eco.mk
 include eco/c/revision_c.mk
 include eco/d/revision_d.mk
+include eco/e/revision_e.mk
+-include eco/e/checks.mk
+-include flow/bank_e.mk
+-include flow/top_rev_e.mk
 include flow/top_eco.mk
 include flow/top_rev_c.mk
 include flow/top_spares.mk
