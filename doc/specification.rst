@@ -27,9 +27,11 @@ with the credit return ECO, which gathers freed credits up to a programmable thr
 them at the latest when an idle timer expires (section 8.2). Revision C is revision B with a second
 functional ECO: a line with nothing to present costs the reader no cycle (section 7.2), the credit
 counts are sized from their largest values (section 8.3), and only a held beat that holds a DW of a
-TLP sets OVERFLOW (section 6.3). Revision C is the revision to use. Revision D is revision C with a
-credit return that fires only while a header waits (section 8.5). The interface specification,
-section 2.3, gives how integration tells them apart.
+TLP sets OVERFLOW (section 6.3). Revision D is revision C with a credit return that fires only
+while a header waits (section 8.5). Revision E is a stepping of both levels that carries revision
+D's function in a bank of its own, ``rxdll_bank_e``, whose staging window of eight lines captures
+lines as they are written (section 7.4). The interface specification, section 2.3, gives how
+integration tells them apart.
 
 2. Framing
 ==========
@@ -149,10 +151,11 @@ edge k. The following table gives each stage.
      - Column delayed; this register drives both SRAMs' write data
      - Sums, residue compare, sequence check, verdict, hold decision
    * - 5
-     - SRAM write, with address and enables from the top's cycle-4 logic
+     - SRAM write, with address and enables from the top's cycle-4 logic, and in revision E the
+       capture of the line into its staging slot (section 7.4)
      - Write pointer, open-TLP record, commit queue
    * - 6
-     - SRAM read back of the line written at edge 5
+     - SRAM read back of the line written at edge 5, in revisions A to D
      - Reader bookkeeping
    * - 7
      - Read data leaves the bank unregistered
@@ -285,7 +288,8 @@ link error.
 7.1 Fetching lines
 ------------------
 
-Lines are fetched from the SRAMs in write order into each bank's staging queue of four lines.
+Lines are fetched from the SRAMs in write order into each bank's staging queue of four lines, and
+of eight lines in revision E (section 7.4).
 Each SRAM makes one access per cycle, with a write first, then a read back, then a fetch. A line
 written at edge t is read back at edge t+1 from the same SRAM, which a stream does not write at
 t+1, so a reader that keeps up fetches every line in the cycle after its write. A reader that has
@@ -374,6 +378,77 @@ a line delays the sharing TLP's verdict past that line's first presentation, so 
 presented twice. With one gap in eight beats, the reader's unit bench measured 1.086 presentations
 per line for 10-DW TLPs, 1.048 for 12 and 1.009 for 15, at 0.88 to 0.95 lines per cycle, which is
 still above the link rate.
+
+7.4 Staging window and write capture, revision E
+------------------------------------------------
+
+In revision E each bank's staging window holds eight lines, and slot k holds the window's line
+whose three low bits are k. A line is staged either by a fetch, as in section 7.1, or by write
+capture at its own write edge. The window follows the release pointer as in revision C, by up to
+three lines a cycle.
+
+A line written at edge 5 is captured when its number lies from rel to rel + 7, where rel is the
+release pointer registered at edge 4. The bank then stores the cycle-4 write data into the line's
+slot at edge 5, and the line needs no fetch. The top marks such a write with ``wr_capture``, a late
+input of each bank that travels with the SRAM write controls. Two candidates are formed from
+registered pointers early in cycle 4, one for an advance from the write pointer and one for a
+rewind from the rewind target, each compared with rel. The verdict's rewind selects one of them,
+as it selects the line, and the write enable gates it. The write pointer loop keeps revision D's
+registers and logic. In the bank the capture enable, the write enable of the line's parity and the
+two low bits of ``wr_addr`` open the slot's clock gate. A capture wins over a fetched line that
+lands in the same slot at the same edge, which can only be the old copy of a rewind's target.
+
+Every line of the window that was not captured is fetched, in a cycle in which its SRAM is free and
+oldest first in each parity, with the same rules for lines that hold nothing to present. This takes
+in a line that enters the window at its own write edge. When the reader retires lines in cycle 4,
+a line written at edge 5 can lie eight or more lines past the rel of cycle 4 and still inside the
+window after the edge. It is not captured, and it is fetched from cycle 5 on. Revisions A to D read
+such a line back at the edge after its write. Revision E has no read back, because capture stores
+every other line that the read back served two cycles sooner.
+
+A rewind makes every staged or captured line after its target stale. The target stays staged when
+its rewrite was captured, and is fetched again otherwise. A fetched line that arrives after the
+rewind is dropped when it lies after the target, or at the target when the rewind wrote nothing. A
+hold writes nothing and captures nothing.
+
+The read data still leaves the bank unregistered. It passes a select of the eight slots and both
+SRAM outputs whose control, ``rd_select``, is registered in the bank a cycle ahead. Bit 3 picks an
+SRAM output by bit 0, and otherwise bits 2 to 0 pick a slot. The slots are selected first, so the
+SRAM outputs pass one AND-OR level on their way to the east pins.
+
+The window lifts the misses of revisions C and D that follow a stall of ``rd_ready`` (section 15)
+up to a boundary. Take the line-pair stream of ``line_pairs_stalled``: each TLP holds one line to
+present and one line with only its LCRC DW, one line is written each cycle, and every line to
+present lies in the same SRAM, which the stream writes every other cycle. During a stall of S
+cycles the release pointer stands still and about S lines are written. The first W of them lie in
+the window when written and are captured, W/2 lines to present among them. When ``rd_ready``
+returns, the reader presents one line and retires the line after it in each cycle while it has a
+line to present staged, so the release pointer gains two lines a cycle on the write pointer's one
+and the backlog shrinks by a line a cycle. The W/2 captured lines carry it for W/2 cycles. The
+lines behind them come from their SRAM, one in every other cycle, and each only after it has
+entered the window and two cycles after its fetch was asked for. They arrive in time for about
+W/2 - 1 more cycles, one cycle fewer when the SRAM is written in the first cycle after the stall.
+From then on the reader presents no faster than its SRAM is free, a line every two cycles, which is
+the rate at which TLPs arrive. It catches up only if the backlog has by then fallen below W lines,
+because only then are the new lines captured again. The backlog has shrunk by about W - 1 lines
+by then, so by this count the reader catches up after a stall of up to about 2W - 2 cycles, one
+cycle less in the phase in which the SRAM is written first.
+
+``make rev-e-stall-sweep`` ran the line-pair stream with one stall of every length from 1 to 16
+cycles (1.5W + 4) in both SRAM phases (run V16). Stalls of up to 13 cycles in the even phase and up
+to 14 in the odd phase pass, so the boundary is 13 and 14 cycles against a count of 13 and 14. After
+a stall of 14 cycles in the even phase or 15 in the odd phase every later first line reaches the
+port 12 cycles after its last beat and no TLP meets the bound while the stream goes on. The cases
+``pair_stall_14_even`` and ``pair_stall_15_odd`` are listed in ``signoff/pending``. The committed
+stalls of ``line_pairs_stalled`` last 2 to 7 cycles.
+
+No staging depth lifts a longer stall with two single-port SRAMs per bank. Beyond the boundary the
+backlog stays at W lines or more, so every line to present is written at least W lines past the
+release pointer and must come from its SRAM, which the stream leaves free only every other cycle.
+The reader then presents exactly as fast as TLPs arrive, and the backlog never shrinks while the
+stream lasts. A deeper window only moves the boundary. Memories that give the lines of one parity
+more than one read in two cycles would lift it, for example four 128x64 SRAMs per bank, the same
+32 KB, with the lines spread over four.
 
 8. Credits
 ==========
@@ -989,7 +1064,9 @@ committed cases, and ``signoff/pending`` lists them. ``make directed-misses`` ru
 the sixth on revisions A and B. Revision C passes the first four in ``make rev-c-directed`` and in its
 sign-off runs, and fails the fifth and the sixth, the sixth in two cases, in ``make rev-c-directed``.
 Revision D passes and fails the same cases in ``make rev-d-directed``, with the same figures, since
-it changes only the credit unit. The others are not covered by a committed test.
+it changes only the credit unit. Revision E passes all six in its sign-off runs and in ``make
+rev-e-directed``, and fails the line-pair stream only after stalls beyond the boundary of section
+7.4. The others are not covered by a committed test.
 
 * In revisions A and B a line that holds nothing to present (only a TLP's STP token, or only an
   earlier TLP's LCRC DW) still takes one reader cycle to retire. When the reader has no slack, the
@@ -1014,6 +1091,9 @@ it changes only the credit unit. The others are not covered by a committed test.
   and never catches up, so first lines miss the bound while no line ahead is being transferred in
   their deadline cycle. The revision C case ``line_pairs_stalled`` reaches 15 cycles. Revision B's
   RTL, run on revision C's bench, reached 12 in the same case. Revision A was not run on it.
+  Revision E meets the bound in this case, worst 6 cycles, and after stalls of up to 13 cycles in
+  one SRAM phase and 14 in the other. Beyond that it meets the same limit, because the lines to
+  present then come from one single-port SRAM (section 7.4).
 * A line can enter the staging window only when the line four ahead of it retires, and its read
   then waits for a cycle in which its SRAM is not written. In the case ``latency_fetch_pace`` the
   line ahead of TLP 11's first line holds nothing to present and retires with the line before it in
@@ -1026,7 +1106,8 @@ it changes only the credit unit. The others are not covered by a committed test.
   last beat, and TLPs 15 and 16 keep the delay (run record "Revision C, mutants"). Revisions A and B
   were not run on this case. The staging queue and the SRAM port lie in the bank, so only a new
   bank could lift this. ``make directed-misses`` runs ``latency_fetch_pace``, and
-  ``make rev-c-directed`` runs both cases.
+  ``make rev-c-directed`` runs both cases. Revision E's bank captures these lines as they are
+  written, and both cases meet the bound, worst 7 cycles.
 * When the buffer is completely full, a TLP that opens in a held beat records a first line whose
   9-bit number equals the head line's. The reader then drops its staged lines and fetches them again,
   which costs a few cycles and loses no data.
@@ -1068,9 +1149,11 @@ it changes only the credit unit. The others are not covered by a committed test.
   this is checked only where every written beat holds a presented DW and ``rd_ready`` stays high.
   Once 4T lines and the three that the east end can hold have gone out since the last return,
   every TLP delivered must be returned within three cycles of its last transfer. A count that stops
-  above 4T in place of at 4T, or an idle timer that runs on at a threshold of 0, passed every case
-  (``make rev-d-faults``). Each differs from revision D only after a CONTROL write raises the
-  threshold, which the bench can place only to within 8 cycles, and ``signoff/pending`` lists both.
+  above 4T in place of at 4T, or an idle timer that runs on at a threshold of 0, differs from
+  revision D only after a CONTROL write raises the threshold, which the bench can place only to
+  within 8 cycles. The cases ``stopped_count_raised`` and ``zero_threshold_raised`` place such raises
+  so that both faults fail them, and ``make rev-d-faults`` catches all eight planted faults of
+  revision D (run V14).
 * The reference model of revision B returns each credit as late as the threshold and the idle timer
   allow, which is never sooner than the design, but it does not group credits into returns as the
   design does. The bench therefore checks the design's returns against the bounds of section 8.2 and
