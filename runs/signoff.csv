@@ -34,6 +34,25 @@ rxdll_bank,setup_slack_ns,0.016754
 rxdll_bank,synth_cells,2793
 rxdll_bank,timed_endpoints,3480
 rxdll_bank,wire_length_um,22221
+rxdll_bank_e,bench_beats_per_cycle,1
+rxdll_bank_e,bench_beats_per_cycle_32,1
+rxdll_bank_e,bench_commit_latency,6
+rxdll_bank_e,bench_credit_returns_per_1000_cycles,199.6
+rxdll_bank_e,bench_cycles,3966
+rxdll_bank_e,bench_empty_credit_returns,0
+rxdll_bank_e,bench_presentations_per_line,1
+rxdll_bank_e,cell_area_um2,794.887
+rxdll_bank_e,core_area_um2,3757.7
+rxdll_bank_e,die_area_um2,3788.76
+rxdll_bank_e,excepted_endpoints,0
+rxdll_bank_e,exceptions,2
+rxdll_bank_e,hold_slack_ns,0.004503
+rxdll_bank_e,period_ns,0.88888
+rxdll_bank_e,power_mw,20.9905
+rxdll_bank_e,setup_slack_ns,0.002761
+rxdll_bank_e,synth_cells,3393
+rxdll_bank_e,timed_endpoints,4484
+rxdll_bank_e,wire_length_um,30072.2
 rxdll_eco,bench_beats_per_cycle,1
 rxdll_eco,bench_beats_per_cycle_32,1
 rxdll_eco,bench_commit_latency,6
