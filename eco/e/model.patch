@@ -58,7 +58,29 @@
      about = ("TLPs of 17 framed DWs from DW 0, a line to present and a line with only the LCRC DW "
               "each, with rd_ready low for 2 to 7 cycles before every tenth from the twentieth")
      return LinkPartner(model, 17, script=script + [("settle",)]), {"about": about}
-@@ -1151,10 +1164,14 @@
+@@ -1104,6 +1117,21 @@
+     check_token_line_shape(model, 3, "token_lines_3_stalled")
+ 
+ 
++# Token lines of token_lines_stalled one line later, so that every line of
++# each TLP has the other parity. A middle line read from the odd SRAM with no
++# even read at the same edge must go out in the cycle of its read, or the
++# line after it is late.
++def token_lines_odd_script():
++    return [("tlp", DWS, None)] + token_line_script()
++
++
++def case_token_lines_odd(model):
++    about = ("a one-line TLP, then TLPs of 98 framed DWs with the STP token alone at DW 15 as in "
++             "token_lines_stalled, each line one later, with rd_ready low for 1 to 12 cycles before "
++             "every fifth")
++    return LinkPartner(model, 19, script=token_lines_odd_script()), {"about": about}
++
++
+ # -----------------------------------------------------------------------------
+ # Credit returns of revision D
+ # -----------------------------------------------------------------------------
+@@ -1151,10 +1179,14 @@
  STOPPED_WRITES = ((900, 1), (1500, 15), (2100, 2), (2700, 15), (3300, 0), (3900, 3))
  
  
@@ -74,7 +96,7 @@
      partner = LinkPartner(model, 27, script=script, credits=(300, 40))
      writes = [(cycle, control_value(threshold)) for cycle, threshold in STOPPED_WRITES]
      return partner, dict(options, control_writes=writes, cycle_limit=8000)
-@@ -1314,6 +1331,292 @@
+@@ -1314,6 +1346,293 @@
  }
  
  
@@ -306,7 +328,8 @@
 +        FoldStream("latency_two_empty_lines", discard_stream_script(2795, 30)),
 +        FoldStream("token_lines_stalled", token_line_script),
 +        FoldStream("latency_fetch_pace", discard_stream_script(202, 30)),
-+        FoldStream("far_edge_write", far_edge_script)]),
++        FoldStream("far_edge_write", far_edge_script),
++        FoldStream("token_lines_odd", token_lines_odd_script)]),
 +    "signoff_e_sequence": folded_e(case_sequence, [
 +        FoldStream("latency_rewind_fetch", discard_stream_script(10592, 40)),
 +        FoldStream("stale_rewind_target", discard_stream_script(1936, 30)),
@@ -367,7 +390,15 @@
  CASE_BUILDERS = {
      "workload": case_workload,
      "lcrc_errors": case_lcrc_errors,
-@@ -1355,6 +1658,13 @@
+@@ -1347,6 +1666,7 @@
+     "line_triples_stalled": case_line_triples_stalled,
+     "token_lines_stalled": case_token_lines_stalled,
+     "token_lines_3_stalled": case_token_lines_3_stalled,
++    "token_lines_odd": case_token_lines_odd,
+     "workload_4kb": case_workload_4kb,
+     "discards_between": case_discards_between,
+     "threshold_stopped": case_threshold_stopped,
+@@ -1355,6 +1675,13 @@
      "zero_threshold_raised": case_zero_threshold_raised,
  }
  CASE_BUILDERS.update(SIGNOFF_FOLDS)
@@ -381,7 +412,7 @@
  
  
  # -----------------------------------------------------------------------------
-@@ -1426,6 +1736,8 @@
+@@ -1426,6 +1753,8 @@
          lines.append("X isolated_returns 1")
      if options.get("zero_raises"):
          lines.append("X zero_raises 1")
@@ -390,7 +421,7 @@
      if "line_pairs" in options:
          first, last = options["line_pairs"]
          lines += [f"X line_pairs_from {first:x}", f"X line_pairs_to {last:x}"]
-@@ -1453,7 +1765,14 @@
+@@ -1453,7 +1782,14 @@
      parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
      parser.add_argument("--out", type=Path, default=CASES)
      parser.add_argument("--checkers", type=int)
@@ -436,7 +467,7 @@
          raise ValueError(f"unknown script item {item!r}")
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -976,3 +976,79 @@
+@@ -976,3 +976,90 @@
  def test_hold_flag():
      assert generate.build_case("buffer_full")[4] == "hold"
      assert generate.build_case("sequence")[4] == "exact"
@@ -467,7 +498,8 @@
 +# and the lines it writes included
 +@pytest.mark.parametrize("host, name", [("signoff_e_lcrc_errors", "latency_fetch_pace"),
 +                                        ("signoff_e_sequence", "token_lines_3_stalled"),
-+                                        ("signoff_e_core_reset", "line_pairs_stalled")])
++                                        ("signoff_e_core_reset", "line_pairs_stalled"),
++                                        ("signoff_e_lcrc_errors", "token_lines_odd")])
 +def test_folded_stream_keeps_its_stimulus(host, name):
 +    host_model, host_partner = generate.build_case(host)[:2]
 +    model, partner = generate.build_case(name)[:2]
@@ -516,3 +548,13 @@
 +    assert low[0] == first + (1 if phase == "even" else 2)
 +    assert options["latency_returns"]
 +    assert all(len(tlp.dws) == DWS + 1 and tlp.first_dw == 0 for tlp in model.tlps)
++
++
++def test_token_lines_odd_is_one_line_later():
++    model = generate.build_case("token_lines_odd")[0]
++    own = generate.build_case("token_lines_stalled")[0]
++    shifted = model.tlps[1:]
++    assert len(model.tlps[0].dws) == DWS and len(shifted) == len(own.tlps)
++    assert all(tlp.first_line == base.first_line + 1 for tlp, base in zip(shifted, own.tlps))
++    assert all(len(tlp.dws) == len(base.dws) and tlp.first_dw == base.first_dw
++               for tlp, base in zip(shifted, own.tlps))

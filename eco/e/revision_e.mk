@@ -142,13 +142,13 @@ rev-e-signoff-judge: $(REV_E_BENCH)/obj/Vrxdll_tb $(REV_E_D_BENCH)/obj/Vrxdll_tb
 # Revision D's directed runs, then the cases of the staging window: a first
 # line written at the window's far edge in the cycle of a double retire,
 # rewinds into captured lines, into lines still being fetched and onto the
-# window's last line, rd_ready toggling every cycle, and the line-pair stalls
-# on each side of the boundary in both phases. held_idle and buffer_full fill
-# the buffer to a hold with the window full, and core_reset, ring_reset and
-# reset_pulses give each reset alone with an access in the first cycle after
-# it. A case must pass unless signoff/pending lists it as revision_e:NAME,
-# and then it must fail.
-REV_E_CASES    := far_edge_write rewind_captured rewind_fetching rewind_last_line ready_toggle reset_pulses \
+# window's last line, rd_ready toggling every cycle, token lines shifted to
+# the other parity, and the line-pair stalls on each side of the boundary in
+# both phases. held_idle and buffer_full fill the buffer to a hold with the
+# window full, and core_reset, ring_reset and reset_pulses give each reset
+# alone with an access in the first cycle after it. A case must pass unless
+# signoff/pending lists it as revision_e:NAME, and then it must fail.
+REV_E_CASES    := far_edge_write rewind_captured rewind_fetching rewind_last_line ready_toggle token_lines_odd reset_pulses \
                   pair_stall_13_even pair_stall_14_even pair_stall_14_odd pair_stall_15_odd
 REV_E_DIRECTED := $(REV_D_DIRECTED) $(REV_E_CASES)
 
