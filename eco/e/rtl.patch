@@ -995,7 +995,7 @@ diff --git a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
 +  // A write captured at the next edge never stores the head that retires at
 +  // it, since the head retires only once it is written and its TLP is not
 +  // open
-+  assert property (@(posedge core_clk) disable iff (!reset_n) !(wr_capture && retire && write_line == head))
++  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) !(wr_capture && retire && write_line == head))
 +    else $error("read control: a captured line retires at its own write edge");
 +
  endmodule
