@@ -130,3 +130,23 @@ rxdll_rev_d,setup_slack_ns,0.021662
 rxdll_rev_d,synth_cells,28952
 rxdll_rev_d,timed_endpoints,33850
 rxdll_rev_d,wire_length_um,493230
+rxdll_rev_e,bench_beats_per_cycle,1
+rxdll_rev_e,bench_beats_per_cycle_32,1
+rxdll_rev_e,bench_commit_latency,6
+rxdll_rev_e,bench_credit_returns_per_1000_cycles,199.6
+rxdll_rev_e,bench_cycles,3966
+rxdll_rev_e,bench_empty_credit_returns,0
+rxdll_rev_e,bench_presentations_per_line,1
+rxdll_rev_e,cell_area_um2,6206.04
+rxdll_rev_e,core_area_um2,15585
+rxdll_rev_e,die_area_um2,55123.4
+rxdll_rev_e,excepted_endpoints,208
+rxdll_rev_e,exceptions,13
+rxdll_rev_e,hold_slack_ns,0.009412
+rxdll_rev_e,max_delays_ns,0.888
+rxdll_rev_e,period_ns,0.88888
+rxdll_rev_e,power_mw,187.375
+rxdll_rev_e,setup_slack_ns,0.042496
+rxdll_rev_e,synth_cells,29517
+rxdll_rev_e,timed_endpoints,33930
+rxdll_rev_e,wire_length_um,488311
