@@ -188,9 +188,9 @@ include eco/eco.mk
 include eco/c/revision_c.mk
 include eco/d/revision_d.mk
 include eco/e/revision_e.mk
--include eco/e/checks.mk
--include flow/bank_e.mk
--include flow/top_rev_e.mk
+include eco/e/checks.mk
+include flow/bank_e.mk
+include flow/top_rev_e.mk
 include flow/top_eco.mk
 include flow/top_rev_c.mk
 include flow/top_spares.mk
@@ -354,6 +354,8 @@ CI_STEPS := test-model function-bank function-top bench-directed proof-credit-de
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
             test-def-compare \
+            rev-e-lint rev-e-test-model rev-e-signoff-cases rev-e-signoff-judge rev-e-write-side-proof \
+            test-rev-e-write-side-proof \
             early-bank early-top
 
 # Every step runs, and the last line counts them.
@@ -375,16 +377,19 @@ ci:
 # the project's own checks on the final netlists and the hand-off views of
 # every revision. Revision C is signed off as its layout with spares, the
 # one that goes to the chip; its layout without spares is the stage that the
-# spares start from. The bank's sign-off runs beside the layouts of the top.
-# Revisions A, B and C with spares are signed off beside each other, each
-# with half the sign-off jobs, and revision D after them with all of them:
-# with all four side by side, each taking about 6 GB besides its tools, the
-# 47 GB machine ran out of memory and lost one run. A step that fails does
-# not stop the later ones that do not need it, and the last line counts them.
+# spares start from. The sign-offs of both banks run beside the layouts of
+# the top. Revisions A, B and C with spares are signed off beside each other,
+# each with half the sign-off jobs, and revisions D and E after them, also
+# side by side: with four top sign-offs at once, each taking about 6 GB
+# besides its tools, the 47 GB machine ran out of memory and lost one run. A
+# step that fails does not stop the later ones that do not need it, and the
+# last line counts them.
 SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
-                 check-targets eco-check-targets rev-c-spares-check-targets rev-d-check-targets \
-                 scan-shift-bank scan-shift-top eco-scan-shift rev-c-spares-scan-shift rev-d-scan-shift \
-                 eco-equiv rev-c-spares-equiv rev-d-equiv rev-c-same-cone four-state rev-c-four-state rev-d-four-state \
+                 check-targets eco-check-targets rev-c-spares-check-targets rev-d-check-targets rev-e-check-targets \
+                 scan-shift-bank scan-shift-top eco-scan-shift rev-c-spares-scan-shift rev-d-scan-shift rev-e-scan-shift \
+                 eco-equiv rev-c-spares-equiv rev-d-equiv rev-e-top-equiv rev-e-bank-equiv rev-c-same-cone \
+                 four-state rev-c-four-state rev-d-four-state rev-e-four-state \
+                 rev-e-signoff-judge rev-e-directed rev-e-stall-sweep rev-e-faults rev-e-write-side-proof \
                  handoffs
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
@@ -394,52 +399,64 @@ HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 # revision C on revision B, its spares on revision C and revision D on the
 # spares. The spare stage reads revision D's count of spares, so revision
 # D's synthesis comes before it. The sign-off syntheses are built here too,
-# since the sign-offs read them.
+# since the sign-offs read them. Revision E's top comes last, on bank E's
+# views, which bank-signoff-and-layouts builds first.
 layouts:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-gds eco-picture
 	$(MAKE) --no-print-directory rev-c-gds rev-c-picture rev-c-synth rev-d-synth
 	$(MAKE) --no-print-directory rev-c-spares-gds rev-c-spares-picture
 	$(MAKE) --no-print-directory rev-d-gds rev-d-picture
+	$(MAKE) --no-print-directory rev-e-top-gds
 
 # Each pair runs its sign-off commands side by side, and only one make builds,
-# so that no two makes run the same stage.
-SIGNOFF_BANK_RUN = signoff run signoff/rxdll_bank.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_bank
+# so that no two makes run the same stage. Bank E's layout comes first, so
+# that its sign-off runs beside the tops' layouts too.
+SIGNOFF_BANK_RUN   = signoff run signoff/rxdll_bank.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_bank
+SIGNOFF_BANK_E_RUN = signoff run signoff/rxdll_bank_e.toml -j $(HALF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_bank_e
 
 bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 	@$(SIGNOFF_BANK_RUN) > $(BUILD)/signoff-bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory layout-bank-e; bank_e_layout=$$?; \
+	$(SIGNOFF_BANK_E_RUN) > $(BUILD)/signoff-bank-e.log 2>&1 & bank_e=$$!; \
 	$(MAKE) --no-print-directory layouts; layouts=$$?; \
 	wait $$bank; status=$$?; cat $(BUILD)/signoff-bank.log; \
-	test $$status -eq 0 -a $$layouts -eq 0
+	wait $$bank_e; status_e=$$?; cat $(BUILD)/signoff-bank-e.log; \
+	test $$status -eq 0 -a $$status_e -eq 0 -a $$bank_e_layout -eq 0 -a $$layouts -eq 0
 
 # $(call top_signoff,CONFIG,NAME,JOBS): one top sign-off in the background
 top_signoff = signoff run signoff/$1.toml -j $3 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 \
   > $(BUILD)/signoff-$1.log 2>&1 & $2=$$!
 
 top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml \
-              $(REV_C_LIKE_NETLIST) $(REV_D_TOP_FINAL).gds $(REV_D_LIKE_NETLIST)
+              $(REV_C_LIKE_NETLIST) $(REV_D_TOP_FINAL).gds $(REV_D_LIKE_NETLIST) \
+              rev-e-check-power-sources $(REV_E_TOP_FINAL).gds $(REV_E_TOP_NETLIST)
 	@$(call top_signoff,rxdll,base,$(HALF_JOBS)); $(call top_signoff,rxdll_eco,eco,$(HALF_JOBS)); \
 	$(call top_signoff,rxdll_rev_c_spares,spares,$(HALF_JOBS)); \
 	failed=0; \
 	for run in "$$base rxdll" "$$eco rxdll_eco" "$$spares rxdll_rev_c_spares"; do \
 	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/signoff-$$2.log; \
 	done; \
-	$(call top_signoff,rxdll_rev_d,rev_d,$(SIGNOFF_JOBS)); wait $$rev_d || failed=1; cat $(BUILD)/signoff-rxdll_rev_d.log; \
+	$(call top_signoff,rxdll_rev_d,rev_d,$(HALF_JOBS)); $(call top_signoff,rxdll_rev_e,rev_e,$(HALF_JOBS)); \
+	for run in "$$rev_d rxdll_rev_d" "$$rev_e rxdll_rev_e"; do \
+	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/signoff-$$2.log; \
+	done; \
 	test $$failed -eq 0
 
 flat-timings:
 	@$(MAKE) --no-print-directory eco-flat-timing > $(BUILD)/flat-timing-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory rev-c-spares-flat-timing > $(BUILD)/flat-timing-rev-c-spares.log 2>&1 & spares=$$!; \
 	$(MAKE) --no-print-directory rev-d-flat-timing > $(BUILD)/flat-timing-rev-d.log 2>&1 & rev_d=$$!; \
+	$(MAKE) --no-print-directory rev-e-flat-timing > $(BUILD)/flat-timing-rev-e.log 2>&1 & rev_e=$$!; \
 	$(MAKE) --no-print-directory flat-timing; base=$$?; \
 	failed=$$base; \
-	for run in "$$eco eco" "$$spares rev-c-spares" "$$rev_d rev-d"; do \
+	for run in "$$eco eco" "$$spares rev-c-spares" "$$rev_d rev-d" "$$rev_e rev-e"; do \
 	  set -- $$run; wait $$1 || failed=1; cat $(BUILD)/flat-timing-$$2.log; \
 	done; \
 	test $$failed -eq 0
 
 # Hand-off views of every revision, each in a folder of its own
-HANDOFF_REVISIONS := base eco c_spares d
+HANDOFF_REVISIONS := base eco c_spares d e
 
 handoffs:
 	@failed=0; \

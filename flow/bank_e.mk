@@ -37,6 +37,11 @@ abstract-bank-e:    $(BANK_E_DIR)/rxdll_bank_e.lef
 equiv-bank-e:       $(BANK_E_DIR)/equiv.pass
 layout-bank-e:      $(BANK_E_FINAL).gds $(BANK_E_DIR)/rxdll_bank_e.lef
 
+# Bank E was closed and recorded at four threads, and the layout tools place
+# and route differently at another count, so every stage of bank E runs at
+# four whatever THREADS says.
+$(BANK_E_DIR)/%: THREADS = 4
+
 # ----------------------------------------------------------------------------
 # Stage scripts
 # ----------------------------------------------------------------------------
