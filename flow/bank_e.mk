@@ -39,8 +39,8 @@ layout-bank-e:      $(BANK_E_FINAL).gds $(BANK_E_DIR)/rxdll_bank_e.lef
 
 # Bank E was closed and recorded at four threads, and the layout tools place
 # and route differently at another count, so every stage of bank E runs at
-# four whatever THREADS says.
-$(BANK_E_DIR)/%: THREADS = 4
+# four whatever THREADS says, on the command line too.
+$(BANK_E_DIR)/%: override THREADS = 4
 
 # ----------------------------------------------------------------------------
 # Stage scripts
