@@ -301,3 +301,64 @@ gave the findings below before the spare stage was written. The ids keep the rev
      - The equiv check of ``rxdll_rev_d`` (run D2: every output, 7,468 registers' next states and
        1,392 macro inputs) and ``make rev-d-equiv`` (equivalent, 2,387 points, 23 s; run record
        "Revision D, metal-only ECO", section 3)
+
+5. Release 1.3 review
+=====================
+
+A review of the plan for revision E, a stepping of both levels with write capture into a deeper
+staging window, gave the findings below before the sign-off bench and the RTL were written. The
+ids keep the review's own names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13-1
+     - A window of eight lines adds about 770 cells a bank, not 300, so the bank would run at
+       61.8% in its locked outline of 3,530 um2, outside the target check's 53% to 59%.
+     - Serious
+     - Revision E is a stepping with its own locked die area goals, 3,810 um2 for the bank and
+       56,000 um2 for the top, and its own bank module, ``rxdll_bank_e``, whose outline is derived
+       again from its synthesized cells.
+     - Bank E's synthesis: 3,395 cells, 600 more than the bank, and an outline of 57.51 x 65.88 um
+       (3,788.8 um2, at most 3,810) derived at 56% (run BE1); its sign-off and the target check
+       put its utilization at 58.96%, within 53% to 59% (runs BE2 and TE2)
+   * - R13-2
+     - The reader catches up after stalls well beyond W cycles, about 1.5W by the review's count,
+       so a committed case just beyond W would pass while listed as a miss.
+     - Serious
+     - The specification derives the boundary for both SRAM phases (section 7.4), and the first
+       failing stall of each phase is the listed case.
+     - ``make rev-e-stall-sweep``, stalls of 1 to 16 cycles in both phases: first failing length 14
+       in the even phase and 15 in the odd phase, both listed (run V16)
+   * - R13-3
+     - A line written at the window's far edge in the cycle of a multi-line retire lies outside the
+       window that judges capture and inside the window after the edge, so it would be neither
+       captured nor fetched.
+     - Serious
+     - Capture is judged against the release pointer of cycle 4, and every window line that was
+       not captured is fetched, including one that enters the window at its own write edge.
+     - Case ``far_edge_write``, in ``signoff_e_lcrc_errors`` and ``make rev-e-directed``, and the
+       planted fault ``far_edge_line_not_fetched``, caught (run V16)
+   * - R13-4
+     - A sign-off bench of the cases that a revision passes drops a case that regresses, and the
+       goal on the worst commit latency then judges fewer cases.
+     - Serious
+     - Revision E's sign-off bench was committed before its RTL with every case that revision D
+       passes and the three it misses. A case leaves it only as a row of ``signoff/pending``.
+     - ``make rev-e-signoff-judge``: on revision D's RTL the three runs holding the misses fail and
+       the other nine pass, on revision E's all twelve pass; ``make rev-e-signoff-cases`` (run V16)
+   * - R13-5
+     - The bank holds no release pointer, so the capture enable needs a new late input of every
+       bank through the spine, as critical as the SRAM write controls.
+     - Minor
+     - ``wr_capture`` is a bank input on the budget of the SRAM write controls, placed with the
+       spine-side pins, and its path to the slots' clock gates is constrained as theirs is.
+     - Bank E's sign-off: setup +2.8 ps at SS, worst from ``wr_addr[0]`` to a slot's clock gate
+       (run BE2); flat timing of both levels +41.59 ps func, and the top's path to ``wr_capture``
+       +73.7 ps in the flow's extraction (run TE2)

@@ -4,7 +4,9 @@ Narok-RXDLL integration notes
 
 Narok-RXDLL is the receive data link layer of one x16 PCIe Gen5 port. It is delivered as a hard
 macro, ``rxdll``, of 270.05 x 192.78 um in ASAP7, which holds eight instances of the hard bank
-``rxdll_bank`` (57.51 x 61.02 um, two 256x64 SRAMs each) around a central spine. Its function, ports
+``rxdll_bank`` (57.51 x 61.02 um, two 256x64 SRAMs each) around a central spine. Revision E is a
+stepping of both levels with a taller outline, 270.05 x 204.12 um, whose eight banks are
+``rxdll_bank_e`` (57.51 x 65.88 um), and it is the stepping to integrate now (section 9). Its function, ports
 and registers are given in the specification and the interface specification. These notes give
 what the chip needs to place, route, time, test and power the macro, and the credits that its link
 partner may be given. The measured figures come from the routed top of revision A's run T25 with
@@ -15,7 +17,8 @@ the bank of run B11, unless a figure names another run.
 
 ``make handoff`` builds the views of both levels under ``build/handoff/base/``, and ``make handoff
 REVISION=NAME`` those of another revision under ``build/handoff/NAME/`` (section 8). ``make
-handoffs`` builds those of every revision to integrate. A view is built again when the content of its
+handoffs`` builds those of every revision to integrate. The views of revision E name its bank
+``rxdll_bank_e`` in place of ``rxdll_bank``, file names included. A view is built again when the content of its
 inputs changes. The following table gives the views of each level.
 
 .. list-table::
@@ -530,7 +533,8 @@ link rate (73% at 200 ns). With H = 7 and D = 1,709, 4 KB TLPs are sustained up 
 8. Revisions
 ============
 
-The macro ships in four revisions. Revision A is the base design. Revision B is revision A with the
+Revisions A to D share one outline and one bank, and revision E, a stepping of both levels, is
+given in section 9. The macro ships in four revisions of that first stepping. Revision A is the base design. Revision B is revision A with the
 credit return ECO (specification, section 8.2), built as a functional ECO on revision A's routed
 top. Revision C is revision B with a second functional ECO, built on revision B's routed top: lines
 with nothing to present cost the reader no cycle (specification, section 7.2), the credit counts are
@@ -661,3 +665,86 @@ The ``presentation`` run of every revision ends with 2,000 back-to-back 32-byte 
 carry 32-byte TLPs at the link rate over a credit loop of up to 128 x 0.635 = 81.3 ns, with at least
 256 data credits (2.375 x 128 + 256 / 4 = 368 lines, within the 444 of section 7). The threshold of
 revisions B, C and D holds up to 4T headers back, 2.5 ns of that loop at T = 1.
+
+9. Revision E
+=============
+
+Revision E is a stepping of both levels that carries revision D's function and lifts the commit
+latency misses of revisions C and D. Each bank's staging window holds eight lines in place of four,
+and a line written within eight lines of the release pointer is stored into its slot at its own
+write edge (specification, section 7.4). It is the stepping to integrate now: its views are built
+with ``make handoff REVISION=e`` under ``build/handoff/e/``, and every layer of both levels is new.
+Revisions A to D stay as released, for chips that are already built from them.
+
+The bank of revision E is a macro of its own, ``rxdll_bank_e``, so that both banks' views can stand
+side by side. Its outline is 57.51 x 65.88 um (3,788.8 um2), 4.86 um taller than the bank's, with
+the SRAMs, the pin edges and the pin layers as in the bank. The top's outline grows in height with
+it to 270.05 x 204.12 um (55,123 um2), with the same channels, pin edges, clock trunk and power
+grid design. The following table gives the bank's ports that differ from ``rxdll_bank``'s. Every
+other port is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Port
+     - Change
+     - Function
+   * - ``wr_capture``
+     - new input
+     - Stores the line written at this edge into its staging slot. It is a late input on the budget
+       of the SRAM write controls and is placed with them on the north edge.
+   * - ``rd_follow``
+     - removed
+     - Revision E has no read back of the line just written.
+   * - ``stage_even_slot``, ``stage_odd_slot``
+     - 3 bits, were 2
+     - Slot of a fetched line
+   * - ``rd_select``
+     - 4 bits, were 3
+     - Bit 3 picks an SRAM output by bit 0, else bits 2 to 0 pick a slot
+
+Revision E passes the three committed cases that revisions C and D miss: ``line_pairs_stalled``
+at 6 cycles, and ``latency_fetch_pace`` and ``token_lines_3_stalled`` at 7 (run V16). It keeps
+the bound after stalls of ``rd_ready`` of up to 13 cycles in one SRAM phase and 14 in the other in
+the line-pair stream, and beyond them it meets the limit of revisions C and D, first lines 12
+cycles after their last beat. The two first failing stalls are listed in ``signoff/pending``, and
+only other memories would lift them (specification, section 7.4). The other limits of section 15 of
+the specification stand as in revision D, and so do the credits of section 7 and the registers:
+CONTROL reads 0x0110 after the core reset and ID 0x5244.
+
+Both levels are signed off (runs BE2 and TE2). The following table gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rxdll_bank_e``
+     - ``rxdll`` of revision E
+   * - Setup slack, func, SS / TT / FF
+     - +2.8 / +21.2 / +49.1 ps
+     - +42.5 / +151.1 / +209.2 ps
+   * - Setup slack, shift, SS
+     - over 4 ns
+     - +207.7 ps
+   * - Hold slack, SS / TT / FF
+     - +4.5 / +15.7 / +10.1 ps
+     - +25.4 / +15.8 / +9.4 ps
+   * - Static IR drop, VDD / VSS
+     - 0.184% / 0.190% (limit 0.6%)
+     - 1.924% / 1.933% (limit 2.4%)
+   * - Power on the sign-off workload
+     - 20.99 mW
+     - 187.4 mW, banks included
+   * - Spare cells
+     - 44 and 6 ties, at the store's controls
+     - 398 and 60 ties in 14 clusters, as in revision C
+
+The bank's own setup margin is small, and its worst paths run from ``wr_addr``, ``wr_en_odd`` and
+``wr_capture`` to the slots' clock gates and the SRAM pins. The bank clocks its slot registers
+about 45 ps after its other registers to pay for the capture decode, and the top's registers lead
+the banks' latest registers by about 70 ps in place of being balanced to them. Timed flat across
+both levels with their extracted wires, revision E has +41.59 ps of setup and +9.41 ps of hold in
+``func`` (run TE2). The top's clock insertion therefore differs from the first stepping's, and the
+clock reports of its views give it.

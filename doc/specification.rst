@@ -1003,6 +1003,44 @@ commit queue holds 128 entries of two 13-bit DW addresses, 3,328 registers, so t
 header credits can reach 128 (section 8). Credits are returned as data credits decoded from each
 TLP's header (second review). The other eight functions take 4,948 cells.
 
+12.3 Revision E
+---------------
+
+Revision E's bank, ``rxdll_bank_e``, holds a staging window of eight lines with a write data input
+on every slot bit, and its top holds the wider read control. The following table gives the
+functions that changed, counted from revision E's synthesized netlists as above (runs BE1 and TE1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Function
+     - Revisions A to D
+     - Revision E
+     - Module
+   * - Column delay, SRAM write and fetch, staging window
+     - 1,500
+     - 2,066 (736 registers)
+     - ``store``
+   * - Bank
+     - 2,793
+     - 3,393 (961 registers)
+     -
+   * - Read control
+     - 556
+     - 1,476 (87 registers)
+     - ``u_reader.u_read_control``
+   * - Top
+     - 28,372
+     - 29,517 (7,462 registers)
+     -
+
+The window adds 248 registers a bank: 256 slot bits and three more bits of slot and select, less
+the 11 registers of the read back that revision E drops. It adds 600 cells, fewer than the 770
+estimated before the RTL was written, but 142.1 um2 of synthesized cells, 170.5 um2 with the growth
+to placement, against the estimate's 158 um2. The top's read control nearly triples, from the fetch
+picks and the written and staged state of eight slots.
+
 13. Floorplan
 =============
 
@@ -1027,6 +1065,12 @@ west one mirrored, so that both pin edges face a 14 um centre channel. Pins are 
 grid, between the M5 supply straps. The top's die follows the bank outlines, with 9.99 um channels
 and a 5 um margin, and its spine is sized from the top's synthesized cell area grown by the 1.45
 measured from synthesis to placement.
+
+Revision E's bank is derived the same way from its own synthesized cells: (578.6 x 1.20 +
+1,404.5) / 0.56 = 3,747.9 um2 of core. It keeps the bank's width, the 14 um centre channel, the
+SRAMs and the pin edges, and grows in height to 57.51 x 65.88 um (3,788.8 um2). Its new input
+``wr_capture`` lies with the write controls on the spine-side edge. The top's die follows, with the
+same channels, margins and spine, at 270.05 x 204.12 um (55,123 um2).
 
 The credit logic is placed ready for a functional ECO of about 100 gates and 10 flops. Its cells
 share a fenced region with the compare of the write and release pointers that feeds the hold

@@ -913,6 +913,80 @@ marks a figure that the stage does not produce.
      - 0
      - 52,061 die
      - Release 1.2
+   * - V16
+     - top
+     - revision E on commit 8f672c7: ``make rev-e-lint``, ``rev-e-test-model``, ``rev-e-signoff-cases``,
+       ``rev-e-signoff-judge``, ``rev-e-directed``, ``rev-e-stall-sweep``, ``rev-e-figures``,
+       ``rev-e-latency-table``, ``rev-e-faults``, ``rev-e-write-side-proof`` and its test: the three
+       cases of revision D's misses at 6, 7 and 7 cycles, first failing stalls 14 and 15 cycles, 5 of
+       6 planted faults caught
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision E, function and bench
+   * - V17
+     - top
+     - revision E on the same commit: ``make rev-e-function``, the sign-off's function checks: 99.7%
+       of lines, 99.2% of branches, mutants 28 of 30 and 20 of 20
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision E, function and bench
+   * - BE1
+     - bank E
+     - ``make layout-bank-e`` at four threads: synthesis to the final layout with 44 spares and 6
+       ties, and its views
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Revision E, layout
+   * - BE2
+     - bank E
+     - full sign-off of run BE1's layout with ``--record``: SIGNOFF PASS, 28 checks
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Revision E, layout
+   * - TE1
+     - top
+     - revision E: ``make rev-e-top-gds`` at eight threads on run BE1's views: synthesis to the routed
+       top, its ECO, the scan enable stage and 398 spares and 60 ties
+     - 3
+     - +40.6 func, +193.3 shift (flow)
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 55,123 die
+     - Revision E, layout
+   * - TE2
+     - top
+     - full sign-off of run TE1's layout with ``--record``: SIGNOFF PASS, 29 checks; flat timing with
+       bank E +41.59 ps func, +207.74 ps shift, hold +9.41 ps
+     - 3
+     - +42.5 func, +207.7 shift
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 55,123 die
+     - Revision E, layout
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
