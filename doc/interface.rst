@@ -351,10 +351,12 @@ Every register except ID is in the core domain and is reset by the core reset al
 The block exists as revision A, the base design, revision B, which adds the credit return threshold
 and idle timer of the specification, section 8.2, revision C, which is revision B with the reader,
 credit count and OVERFLOW fixes of the specification, sections 6.3, 7.2 and 8.3, and revision D,
-which is revision C with the credit return of the specification, section 8.5. ID reads 0x5244 in
-all four. Integration tells revision A from the others by CONTROL, as the following table gives.
-Revisions B, C and D read the same at every register, so the revision of a hand-off is named by its
-views (integration notes, section 8).
+which is revision C with the credit return of the specification, section 8.5. Revision E is a
+stepping of both levels with revision D's function and registers and a deeper staging window in
+each bank (specification, section 7.4). ID reads 0x5244 in all five. Integration tells revision A
+from the others by CONTROL, as the following table gives. Revisions B to E read the same at every
+register, so the revision of a hand-off is named by its views, and revision E's also by its bank
+``rxdll_bank_e`` (integration notes, sections 8 and 9).
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +366,7 @@ views (integration notes, section 8).
      - Revision A
      - Revision B
      - Revision C
-     - Revision D
+     - Revisions D and E
    * - CONTROL read after the core reset
      - 0x0010
      - 0x0110

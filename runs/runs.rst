@@ -987,6 +987,84 @@ marks a figure that the stage does not produce.
      - 0
      - 55,123 die
      - Revision E, layout
+   * - B18
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 3887037, release 1.3:
+       SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.3
+   * - BE3
+     - bank E
+     - bank E in the same run: SIGNOFF PASS, 29 checks
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Release 1.3
+   * - T31
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.8 func, +205.7 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.3
+   * - E7
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +44.8 func, +178.2 shift
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.3
+   * - C25
+     - top
+     - revision C with spares in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.3
+   * - D5
+     - top
+     - revision D in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +21.7 func, +178.2 shift
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.3
+   * - TE3
+     - top
+     - revision E in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +42.5 func, +207.7 shift
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 55,123 die
+     - Release 1.3
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
