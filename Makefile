@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed directed-misses trace-reader bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed directed-misses directed-mends trace-reader bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings handoffs
 
 include tools/tools.mk
@@ -277,7 +277,7 @@ bench-directed:
 # a verdict or without a failed check disagrees with both. credit_wrap runs
 # on revision B alone: its link partner spends credits that revision B's idle
 # timer returns, while revision A may hold back up to three headers.
-MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace stale_rewind_target held_idle
+MISS_CASES := latency_lcrc_line latency_rewind_fetch latency_two_empty_lines latency_fetch_pace held_idle
 MISS_DIR   := $(BUILD)/bench/misses
 PENDING    ?= signoff/pending
 
@@ -304,6 +304,34 @@ directed-misses: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb
 	echo "revision_a credit_wrap: not run, the case needs revision B's idle timer"; \
 	$(foreach case,$(MISS_CASES) credit_wrap,$(call miss_run,revision_b,$(case),$(ECO_BENCH)/eco/Vrxdll_tb,$(ECO_SRC),);) \
 	test $$differ -eq 0
+
+# ----------------------------------------------------------------------------
+# Mended faults on every revision
+# ----------------------------------------------------------------------------
+
+# Each case failed on the RTL of release 1.3 and must pass on every revision
+# that is handed off (run record "Mends of release 1.4").
+MEND_CASES := rewind_writes_nothing stale_rewind_target short_ends_cut short_ends_eight \
+              short_ends_nullified short_ends_mixed
+MEND_DIR   := $(BUILD)/bench/mends
+
+# $(call mend_run,REVISION,BENCH,DIRECTORY)
+mend_run = for case in $(MEND_CASES); do \
+    log=$(MEND_DIR)/$1_$$case.log; \
+    (cd $3 && $(abspath $2) +test=$$case +period_ns=0.88888) > $$log 2>&1; \
+    if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|CHECK FAILED|%Error' $$log; then echo "$1 $$case: pass"; \
+    else echo "$1 $$case: FAIL, log in $$log"; failed=1; fi; \
+  done
+
+directed-mends: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb $(REV_C_BENCH)/obj/Vrxdll_tb \
+                $(REV_D_BENCH)/obj/Vrxdll_tb $(REV_E_BENCH)/obj/Vrxdll_tb
+	@mkdir -p $(MEND_DIR); failed=0; \
+	$(call mend_run,revision_a,$(MISS_DIR)/base/Vrxdll_tb,.); \
+	$(call mend_run,revision_b,$(ECO_BENCH)/eco/Vrxdll_tb,$(ECO_SRC)); \
+	$(call mend_run,revision_c,$(REV_C_BENCH)/obj/Vrxdll_tb,$(REV_C_SRC)); \
+	$(call mend_run,revision_d,$(REV_D_BENCH)/obj/Vrxdll_tb,$(REV_D_SRC)); \
+	$(call mend_run,revision_e,$(REV_E_BENCH)/obj/Vrxdll_tb,$(REV_E_SRC)); \
+	test $$failed -eq 0
 
 # Cycle trace of the reader on a case of revision A, with what each line
 # written in the window holds: make trace-reader CASE=NAME FROM=CYCLE TO=CYCLE
@@ -350,7 +378,7 @@ proof-credit-decode:
 	sby -f -d $(PROOF_DIR) tests/formal/credit_decode_carry.sby > $(PROOF_DIR).log 2>&1 || { tail -5 $(PROOF_DIR).log; exit 1; }
 	@tail -1 $(PROOF_DIR).log
 
-CI_STEPS := test-model function-bank function-top bench-directed proof-credit-decode four-state test-four-state \
+CI_STEPS := test-model function-bank function-top bench-directed directed-mends proof-credit-decode four-state test-four-state \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
             test-def-compare \
@@ -390,7 +418,7 @@ SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
                  eco-equiv rev-c-spares-equiv rev-d-equiv rev-e-top-equiv rev-e-bank-equiv rev-c-same-cone \
                  four-state rev-c-four-state rev-d-four-state rev-e-four-state \
                  rev-e-signoff-judge rev-e-directed rev-e-stall-sweep rev-e-faults rev-e-write-side-proof \
-                 handoffs
+                 directed-mends handoffs
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))

@@ -151,8 +151,8 @@ diff -ruN a/model/generate.py b/model/generate.py
  # Memory reads alone in their beats free a line each and no data credit. 4 KB
  # writes then meet a stalled reader and wait for their data credits.
  def credit_account_script():
-@@ -797,6 +923,13 @@
-     "latency_two_empty_lines": discard_stream_case(2795, 30, LATENCY_TWO_EMPTY_LINES),
+@@ -841,6 +967,13 @@
+     "latency_fetch_pace": discard_stream_case(202, 30, LATENCY_FETCH_PACE),
      "stale_rewind_target": discard_stream_case(1936, 30, STALE_REWIND_TARGET),
      "held_idle": case_held_idle,
 +    "threshold_least": case_threshold_least,
@@ -162,10 +162,10 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "workload_threshold_2": workload_at(2),
 +    "workload_threshold_4": workload_at(4),
 +    "credit_wrap": case_credit_wrap,
- }
- 
- 
-@@ -863,6 +996,12 @@
+     "rewind_writes_nothing": case_rewind_writes_nothing,
+     "short_ends_cut": SHORT_ENDS_CUT,
+     "short_ends_eight": SHORT_ENDS_EIGHT,
+@@ -912,6 +1045,12 @@
          headers, data, loop = options["account"]
          lines += [f"X header_credits {headers:x}", f"X data_credits {data:x}",
                    f"X credit_loop {loop:x}"]

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
 --- a/rtl/rxdll.sv
 +++ b/rtl/rxdll.sv
-@@ -123,11 +123,7 @@
+@@ -125,11 +125,7 @@
    logic [2:0]                   rd_select;
  
    logic [7:0]                   ack_latency;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
  
    logic [BANK_SCAN_CHAINS-1:0]  bank_scan_in  [BANKS];
    logic [BANK_SCAN_CHAINS-1:0]  bank_scan_out [BANKS];
-@@ -462,6 +458,7 @@
+@@ -464,6 +460,7 @@
      .wr_addr             (wr_addr),
      .rd_column           (rd_column),
      .rd_ready            (rd_ready),
@@ -24,7 +24,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
 diff -ruN a/rtl/rxdll_core_registers.sv b/rtl/rxdll_core_registers.sv
 --- a/rtl/rxdll_core_registers.sv
 +++ b/rtl/rxdll_core_registers.sv
-@@ -9,7 +9,7 @@
+@@ -10,7 +10,7 @@
    input  logic        access_request,
    input  logic        access_write,
    input  logic [7:0]  access_address,
@@ -33,7 +33,7 @@ diff -ruN a/rtl/rxdll_core_registers.sv b/rtl/rxdll_core_registers.sv
    output logic        access_acknowledge,
    output logic        access_refused,
    output logic [15:0] access_read_data,
-@@ -93,15 +93,14 @@
+@@ -111,15 +111,14 @@
  
    always_ff @(posedge core_clk) begin
      if (!core_reset_n) begin
@@ -53,7 +53,7 @@ diff -ruN a/rtl/rxdll_core_registers.sv b/rtl/rxdll_core_registers.sv
    // ----------------------------------------------------------------------------
    // STATUS
    // ----------------------------------------------------------------------------
-@@ -151,7 +150,7 @@
+@@ -169,7 +168,7 @@
    always_comb begin
      read_data = 16'h0000;
      case (access_address)
@@ -174,7 +174,7 @@ diff -ruN a/rtl/rxdll_reader.sv b/rtl/rxdll_reader.sv
 diff -ruN a/rtl/rxdll_registers.sv b/rtl/rxdll_registers.sv
 --- a/rtl/rxdll_registers.sv
 +++ b/rtl/rxdll_registers.sv
-@@ -34,7 +34,7 @@
+@@ -35,7 +35,7 @@
    logic        access_request;
    logic        access_write;
    logic [7:0]  access_address;

@@ -779,6 +779,47 @@ def case_reset_pulses(model):
     return partner, options
 
 
+# -----------------------------------------------------------------------------
+# Directed cases of single beats
+# -----------------------------------------------------------------------------
+
+# A rewind that writes nothing: D is nullified at DW 2 of a beat that keeps
+# nothing, so the rewind goes back to D's first line and writes nothing. The
+# line written there next holds E and F, and must be presented as written.
+def case_rewind_writes_nothing(model):
+    script = [("tlp", 74, None), ("tlp", 6, None), ("tlp", 7, None), ("idle", 21),
+              ("tlp", 7, "nullify"), ("idle", 13), ("pause", 3), ("idle", 2),
+              ("tlp", 5, None), ("tlp", 7, None), ("tlp", 5, None), ("settle",)]
+    partner = LinkPartner(model, 15, script=script)
+    return partner, {"about": "E and F written to the line of a rewind that wrote nothing"}
+
+
+# One valid beat after idle cycles, with NAK_SCHEDULED clear, holding TLPs
+# of two DWs (a token and its end DW) beyond the last checker
+def short_ends_case(beat, about):
+    def build(model):
+        script = [("tlp", 18, None), ("tlp", 18, None), ("settle",), ("pause", 8), ("align", 0)]
+        script += beat + [("align", 0), ("settle",), ("tlp", 18, None), ("settle",)]
+        return LinkPartner(model, 16, script=script), {"about": about}
+    return build
+
+
+SHORT_ENDS_CUT = short_ends_case(
+    [("tlp", 5, None), ("tlp", 5, None)] + [("cut_short", 20, 1, 0)] * 3,
+    "two reads, then three cut-off TLPs of two DWs, two of them beyond the last checker")
+SHORT_ENDS_EIGHT = short_ends_case(
+    [("cut_short", 20, 1, 0)] * 8,
+    "eight cut-off TLPs of two DWs in one beat")
+SHORT_ENDS_NULLIFIED = short_ends_case(
+    [("align", 2), ("tlp", 15, None), ("tlp", 5, None), ("tlp", 5, None),
+     ("nullify_short", 20, 1, True), ("nullify_short", 20, 1, True)],
+    "a carried TLP and two reads, then two TLPs of two DWs ended with pcs_nullify and pcs_abort")
+SHORT_ENDS_MIXED = short_ends_case(
+    [("align", 2), ("tlp", 15, None), ("tlp", 5, None), ("tlp", 5, None),
+     ("nullify_short", 20, 1, True), ("cut_short", 20, 1, 0)],
+    "as short_ends_nullified, with the last TLP ended by pcs_abort alone")
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "lcrc_errors": case_lcrc_errors,
@@ -800,6 +841,11 @@ CASE_BUILDERS = {
     "latency_fetch_pace": discard_stream_case(202, 30, LATENCY_FETCH_PACE),
     "stale_rewind_target": discard_stream_case(1936, 30, STALE_REWIND_TARGET),
     "held_idle": case_held_idle,
+    "rewind_writes_nothing": case_rewind_writes_nothing,
+    "short_ends_cut": SHORT_ENDS_CUT,
+    "short_ends_eight": SHORT_ENDS_EIGHT,
+    "short_ends_nullified": SHORT_ENDS_NULLIFIED,
+    "short_ends_mixed": SHORT_ENDS_MIXED,
 }
 
 

@@ -105,6 +105,8 @@ def in_window(later, earlier):
 #                            of a beat of don't-care DWs, with pcs_abort
 #   ("cut_short", framed, sent, extra)  a new TLP cut off after its first
 #                            sent DWs, ended extra DWs later in the same stream
+#   ("nullify_short", framed, sent, abort)  a TLP ended right after its first
+#                            sent DWs with pcs_nullify, and pcs_abort if abort
 #   ("bad", framed, ahead, fault)  a TLP that is not kept and never replayed,
 #                            numbered ahead after the next new TLP, fault None or "lcrc"
 #   ("dup", back, fault)     resend the accepted TLP NEXT_RCV_SEQ - back
@@ -419,6 +421,14 @@ class LinkPartner:
             packet = self._new_packet(framed)
             ending = [(self.rng.getrandbits(32), 0, 0, 0, 0) for _ in range(extra)]
             ending.append((self.rng.getrandbits(32), 0, 1, 0, 1))
+            self._send(packet.frame()[:sent] + ending, cycle)
+            return True
+
+        if kind == "nullify_short":
+            _, framed, sent, abort = item
+            self.script.popleft()
+            packet = Packet(self.next_seq, tlp_body(framed, self.rng))
+            ending = [(self.rng.getrandbits(32), 0, 1, 1, int(abort))]
             self._send(packet.frame()[:sent] + ending, cycle)
             return True
 

@@ -57,6 +57,7 @@ module rxdll
   logic             ring_reset_n;
   logic             core_reset_at_ring;
   logic             ring_reset_at_core;
+  logic             ring_pin_at_core;
 
   rxdll_reset u_reset (
     .core_clk           (core_clk),
@@ -68,7 +69,8 @@ module rxdll
     .bank_reset_n       (bank_reset_n),
     .ring_reset_n       (ring_reset_n),
     .core_reset_at_ring (core_reset_at_ring),
-    .ring_reset_at_core (ring_reset_at_core)
+    .ring_reset_at_core (ring_reset_at_core),
+    .ring_pin_at_core   (ring_pin_at_core)
   );
 
   // --------------------------------------------------------------------------
@@ -103,10 +105,10 @@ module rxdll
   logic [2:0]                   count_lcrc_errors;
   logic [2:0]                   count_sequence_errors;
   logic [2:0]                   count_duplicates;
-  logic [2:0]                   count_nullified;
-  logic [2:0]                   count_checker_overflows;
+  logic [3:0]                   count_nullified;
+  logic [3:0]                   count_checker_overflows;
   logic [2:0]                   count_hold_drops;
-  logic [2:0]                   count_aborted;
+  logic [3:0]                   count_aborted;
   logic                         set_overflow;
   logic                         set_header_overflow;
   logic                         buffer_empty;
@@ -513,6 +515,7 @@ module rxdll
     .core_reset_n            (core_reset_n),
     .core_reset_at_ring      (core_reset_at_ring),
     .ring_reset_at_core      (ring_reset_at_core),
+    .ring_pin_at_core        (ring_pin_at_core),
     .ring_node_id            (ring_node_id),
     .ring_in_valid           (ring_in_valid),
     .ring_in_data            (ring_in_data),

@@ -41,9 +41,9 @@ module rxdll_check
   output logic [2:0]                      count_lcrc_errors,
   output logic [2:0]                      count_sequence_errors,
   output logic [2:0]                      count_duplicates,
-  output logic [2:0]                      count_nullified,
-  output logic [2:0]                      count_aborted,
-  output logic [2:0]                      count_checker_overflows,
+  output logic [3:0]                      count_nullified,
+  output logic [3:0]                      count_aborted,
+  output logic [3:0]                      count_checker_overflows,
   output logic [2:0]                      count_hold_drops,
   output logic                            set_overflow
 );
@@ -62,7 +62,7 @@ module rxdll_check
   logic [CHECKERS*4-1:0]    segment_first_dw;
   logic [CHECKERS*4-1:0]    segment_last_dw;
   logic [CHECKERS*12-1:0]   segment_sequence;
-  logic [2:0]               overflow_ends;
+  logic [3:0]               overflow_ends;
   logic [DWS-1:0]           overflow_nullified;
   logic [DWS-1:0]           overflow_aborted;
   logic                     open_after;

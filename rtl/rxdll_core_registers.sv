@@ -6,6 +6,7 @@ module rxdll_core_registers (
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic        ring_reset_at_core,
+  input  logic        ring_pin_at_core,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -17,10 +18,10 @@ module rxdll_core_registers (
   input  logic [2:0]  count_lcrc_errors,
   input  logic [2:0]  count_sequence_errors,
   input  logic [2:0]  count_duplicates,
-  input  logic [2:0]  count_nullified,
-  input  logic [2:0]  count_checker_overflows,
+  input  logic [3:0]  count_nullified,
+  input  logic [3:0]  count_checker_overflows,
   input  logic [2:0]  count_hold_drops,
-  input  logic [2:0]  count_aborted,
+  input  logic [3:0]  count_aborted,
   input  logic        set_overflow,
   input  logic        set_header_overflow,
   input  logic [11:0] next_rcv_seq,
@@ -37,6 +38,8 @@ module rxdll_core_registers (
   localparam int         COUNTERS             = 8;
 
   logic        request_seen;
+  logic        ring_unproven;
+  logic        ring_held;
   logic        access_armed;
   logic        access_start;
   logic        access_perform;
@@ -44,7 +47,7 @@ module rxdll_core_registers (
   logic [1:0]  status_clear;
   logic        overflow;
   logic        header_overflow;
-  logic [2:0]  counter_event [COUNTERS];
+  logic [3:0]  counter_event [COUNTERS];
   logic [15:0] counter [COUNTERS];
   logic [7:0]  counter_offset;
   logic [15:0] read_data;
@@ -59,16 +62,31 @@ module rxdll_core_registers (
     .q   (request_seen)
   );
 
+  // The ring domain's flops hold any value from power-up until its reset
+  // has acted, and the request level with them. From the cycle in which the
+  // ring reset pin is seen low until the ring domain's own reset is seen,
+  // the half is held as in a ring reset, so it serves nothing that the ring
+  // did not send, whatever the order of the resets and clocks at power-up.
+  always_ff @(posedge core_clk) begin
+    if (!ring_pin_at_core) begin
+      ring_unproven <= 1'b1;
+    end else if (ring_reset_at_core) begin
+      ring_unproven <= 1'b0;
+    end
+  end
+
+  assign ring_held = ring_reset_at_core | ring_unproven;
+
   // A request still raised from before a ring reset is never served: the
   // half arms only after it has seen the request low outside the ring reset.
-  assign access_start   = request_seen & access_armed & ~access_acknowledge & ~ring_reset_at_core;
+  assign access_start   = request_seen & access_armed & ~access_acknowledge & ~ring_held;
   assign access_perform = access_start & core_reset_n;
   assign register_write = access_perform & access_write;
 
   // The core reset leaves the acknowledge alone. Dropping it early could
   // end a handshake that the ring half has not yet seen.
   always_ff @(posedge core_clk) begin
-    if (ring_reset_at_core) begin
+    if (ring_held) begin
       access_acknowledge <= 1'b0;
       access_armed       <= 1'b0;
     end else if (!request_seen) begin
@@ -123,13 +141,13 @@ module rxdll_core_registers (
   // Event counters
   // ----------------------------------------------------------------------------
 
-  assign counter_event[0] = count_accepted;
-  assign counter_event[1] = count_lcrc_errors;
-  assign counter_event[2] = count_sequence_errors;
-  assign counter_event[3] = count_duplicates;
+  assign counter_event[0] = {1'b0, count_accepted};
+  assign counter_event[1] = {1'b0, count_lcrc_errors};
+  assign counter_event[2] = {1'b0, count_sequence_errors};
+  assign counter_event[3] = {1'b0, count_duplicates};
   assign counter_event[4] = count_nullified;
   assign counter_event[5] = count_checker_overflows;
-  assign counter_event[6] = count_hold_drops;
+  assign counter_event[6] = {1'b0, count_hold_drops};
   assign counter_event[7] = count_aborted;
 
   always_ff @(posedge core_clk) begin
@@ -137,7 +155,7 @@ module rxdll_core_registers (
       if (!core_reset_n) begin
         counter[i] <= 16'h0000;
       end else begin
-        counter[i] <= counter[i] + {13'h0000, counter_event[i]};
+        counter[i] <= counter[i] + {12'h000, counter_event[i]};
       end
     end
   end

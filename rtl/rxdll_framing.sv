@@ -25,7 +25,7 @@ module rxdll_framing
   output logic [CHECKERS*4-1:0]     segment_first_dw,
   output logic [CHECKERS*4-1:0]     segment_last_dw,
   output logic [CHECKERS*12-1:0]    segment_sequence,
-  output logic [2:0]                overflow_ends,
+  output logic [3:0]                overflow_ends,
   output logic [DWS-1:0]            overflow_nullified,
   output logic [DWS-1:0]            overflow_aborted,
   output logic                      open_after,
@@ -125,8 +125,8 @@ module rxdll_framing
   end
 
   // Markers ahead of each DW as a thermometer: level k is set where at least k markers lie before the DW.
-  // At most four TLPs of 5 DWs or more end in one beat, which bounds the end levels.
-  localparam int END_LEVELS = DWS / 5 + 1;
+  // Levels up to CHECKERS number the ends that the checkers take.
+  localparam int END_LEVELS = CHECKERS + 1;
 
   for (genvar k = 0; k <= CHECKERS; k++) begin : g_starts_ahead
     logic [DWS-1:0] marks;
@@ -167,18 +167,15 @@ module rxdll_framing
 
   assign end_beyond = end_1 & g_ends_ahead[CHECKERS].marks & {DWS{valid_1}};
 
-  // Ends beyond the last checker, counted by thermometer level
-  logic [END_LEVELS-1:CHECKERS] end_level_reached;
-  logic [2:0]                   overflow_end_count;
-
-  for (genvar k = CHECKERS; k < END_LEVELS; k++) begin : g_end_level
-    assign end_level_reached[k] = valid_1 & (|(end_1 & g_ends_ahead[k].marks));
-  end
+  // Ends beyond the last checker. A TLP cut off by the PCS can be two DWs,
+  // its token and the end DW, so up to eight TLPs end in a beat and up to
+  // five of them beyond the last checker.
+  logic [3:0] overflow_end_count;
 
   always_comb begin
-    overflow_end_count = 3'd0;
-    for (int k = CHECKERS; k < END_LEVELS; k++) begin
-      overflow_end_count = overflow_end_count + {2'd0, end_level_reached[k]};
+    overflow_end_count = 4'd0;
+    for (int p = 0; p < DWS; p++) begin
+      overflow_end_count = overflow_end_count + {3'd0, end_beyond[p]};
     end
   end
 

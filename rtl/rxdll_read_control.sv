@@ -260,12 +260,20 @@ module rxdll_read_control
 
   // A readback may land outside the window, where its slot belongs to
   // another line. The line read back after a rewind is the target itself
-  // and stays good.
+  // and stays good. A rewind that wrote nothing leaves the target's old
+  // content, so a read of the target is dropped as well.
+  logic even_beyond;
+  logic odd_beyond;
+
+  assign even_beyond      = (slot_offset[even_slot] > target_offset[1:0])
+                          | (~wrote & (slot_offset[even_slot] == target_offset[1:0]));
+  assign odd_beyond       = (slot_offset[odd_slot] > target_offset[1:0])
+                          | (~wrote & (slot_offset[odd_slot] == target_offset[1:0]));
   assign stage_even_store = (readback_even ? target_in_window : fetch_even_q)
-                          & ~(rewound & target_in_window & (slot_offset[even_slot] > target_offset[1:0]))
+                          & ~(rewound & target_in_window & even_beyond)
                           & ~freed[even_slot];
   assign stage_odd_store  = (readback_odd ? target_in_window : fetch_odd_q)
-                          & ~(rewound & target_in_window & (slot_offset[odd_slot] > target_offset[1:0]))
+                          & ~(rewound & target_in_window & odd_beyond)
                           & ~freed[odd_slot];
   assign stage_even_slot  = even_slot;
   assign stage_odd_slot   = odd_slot;

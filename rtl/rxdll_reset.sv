@@ -14,7 +14,8 @@ module rxdll_reset
   output logic [BANKS-1:0] bank_reset_n,
   output logic             ring_reset_n,
   output logic             core_reset_at_ring,
-  output logic             ring_reset_at_core
+  output logic             ring_reset_at_core,
+  output logic             ring_pin_at_core
 );
 
   logic core_pin_synced;
@@ -83,6 +84,13 @@ module rxdll_reset
     .clk (core_clk),
     .d   (ring_reset_n),
     .q   (ring_reset_n_at_core)
+  );
+
+  // The ring reset pin seen in the core domain, which needs no ring_clk
+  rxdll_sync u_ring_pin_to_core_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_pin_at_core)
   );
 
   assign core_reset_at_ring = ~core_reset_n_at_ring;

@@ -18,7 +18,7 @@ module rxdll_verdict
   input  logic [CHECKERS*4-1:0]     segment_first_dw,
   input  logic [CHECKERS*4-1:0]     segment_last_dw,
   input  logic [CHECKERS*12-1:0]    segment_sequence,
-  input  logic [2:0]                overflow_ends,
+  input  logic [3:0]                overflow_ends,
   input  logic [DWS-1:0]            overflow_nullified,
   input  logic [DWS-1:0]            overflow_aborted,
   input  logic                      open_after,
@@ -57,9 +57,9 @@ module rxdll_verdict
   output logic [2:0]                count_lcrc_errors,
   output logic [2:0]                count_sequence_errors,
   output logic [2:0]                count_duplicates,
-  output logic [2:0]                count_nullified,
-  output logic [2:0]                count_aborted,
-  output logic [2:0]                count_checker_overflows,
+  output logic [3:0]                count_nullified,
+  output logic [3:0]                count_aborted,
+  output logic [3:0]                count_checker_overflows,
   output logic [2:0]                count_hold_drops,
   output logic                      set_overflow
 );
@@ -74,25 +74,25 @@ module rxdll_verdict
   logic [CHECKERS*4-1:0]     check_first_dw;
   logic [CHECKERS*4-1:0]     check_last_dw;
   logic [CHECKERS*12-1:0]    check_sequence;
-  logic [2:0]                check_overflow_failed;
-  logic [2:0]                check_overflow_nullified;
-  logic [2:0]                check_overflow_aborted;
+  logic [3:0]                check_overflow_failed;
+  logic [3:0]                check_overflow_nullified;
+  logic [3:0]                check_overflow_aborted;
   logic                      check_open_after;
   logic                      check_open_new;
   logic                      check_open_overflow;
   logic [3:0]                check_open_first_dw;
   logic [7:0]                check_open_span;
 
-  // Nullified and cut-off ends beyond the last checker
-  logic [2:0] nullified_count;
-  logic [2:0] aborted_count;
+  // Nullified and cut-off ends beyond the last checker, at most five
+  logic [3:0] nullified_count;
+  logic [3:0] aborted_count;
 
   always_comb begin
-    nullified_count = 3'd0;
-    aborted_count   = 3'd0;
+    nullified_count = 4'd0;
+    aborted_count   = 4'd0;
     for (int p = 0; p < DWS; p++) begin
-      nullified_count = nullified_count + {2'd0, overflow_nullified[p]};
-      aborted_count   = aborted_count + {2'd0, overflow_aborted[p]};
+      nullified_count = nullified_count + {3'd0, overflow_nullified[p]};
+      aborted_count   = aborted_count + {3'd0, overflow_aborted[p]};
     end
   end
 
@@ -227,16 +227,17 @@ module rxdll_verdict
     end
 
     // Ends beyond the last checker come after every checked TLP in DW order
-    if (check_overflow_failed != 3'd0) begin
+    if (check_overflow_failed != 4'd0) begin
       flowing_request = flowing_request | ~flowing_nak;
       flowing_nak = 1'b1;
     end
   end
 
-  // Discards that do not depend on the check
-  logic [2:0] nullified;
-  logic [2:0] aborted;
-  logic [2:0] checker_overflows;
+  // Discards that do not depend on the check. Up to eight TLPs end in a
+  // beat, so the nullified and cut-off counts take four bits.
+  logic [3:0] nullified;
+  logic [3:0] aborted;
+  logic [3:0] checker_overflows;
   logic [2:0] discards;
 
   always_comb begin
@@ -247,11 +248,11 @@ module rxdll_verdict
     for (int c = 0; c < CHECKERS; c++) begin
       if (check_valid && check_ends[c]) begin
         if (check_nullified[c]) begin
-          nullified = nullified + 3'd1;
+          nullified = nullified + 4'd1;
         end else if (check_aborted[c]) begin
-          aborted = aborted + 3'd1;
+          aborted = aborted + 4'd1;
         end else if (c == 0 && check_carried && carried_overflow) begin
-          checker_overflows = checker_overflows + 3'd1;
+          checker_overflows = checker_overflows + 4'd1;
         end else begin
           discards = discards + 3'd1;
         end
@@ -273,8 +274,8 @@ module rxdll_verdict
     if (hold) begin
       accept          = '0;
       accepted        = '0;
-      nak_next        = nak_scheduled | (discards != 3'd0) | (checker_overflows != 3'd0) | (aborted != 3'd0);
-      request         = ~nak_scheduled & ((discards != 3'd0) | (checker_overflows != 3'd0) | (aborted != 3'd0));
+      nak_next        = nak_scheduled | (discards != 3'd0) | (checker_overflows != 4'd0) | (aborted != 4'd0);
+      request         = ~nak_scheduled & ((discards != 3'd0) | (checker_overflows != 4'd0) | (aborted != 4'd0));
       lcrc_errors     = 3'd0;
       sequence_errors = 3'd0;
       duplicates      = 3'd0;
@@ -306,9 +307,9 @@ module rxdll_verdict
       count_lcrc_errors       <= 3'd0;
       count_sequence_errors   <= 3'd0;
       count_duplicates        <= 3'd0;
-      count_nullified         <= 3'd0;
-      count_aborted           <= 3'd0;
-      count_checker_overflows <= 3'd0;
+      count_nullified         <= 4'd0;
+      count_aborted           <= 4'd0;
+      count_checker_overflows <= 4'd0;
       count_hold_drops        <= 3'd0;
       set_overflow            <= 1'b0;
     end else begin
@@ -321,9 +322,9 @@ module rxdll_verdict
       count_lcrc_errors       <= lcrc_errors;
       count_sequence_errors   <= sequence_errors;
       count_duplicates        <= duplicates;
-      count_nullified         <= check_valid ? nullified : 3'd0;
-      count_aborted           <= check_valid ? aborted : 3'd0;
-      count_checker_overflows <= check_valid ? checker_overflows : 3'd0;
+      count_nullified         <= check_valid ? nullified : 4'd0;
+      count_aborted           <= check_valid ? aborted : 4'd0;
+      count_checker_overflows <= check_valid ? checker_overflows : 4'd0;
       count_hold_drops        <= hold_drops;
       set_overflow            <= hold;
     end

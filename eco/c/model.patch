@@ -1,11 +1,10 @@
 diff -ruN a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -905,6 +905,286 @@
-     return partner, options
+@@ -906,6 +906,286 @@
  
  
-+# -----------------------------------------------------------------------------
+ # -----------------------------------------------------------------------------
 +# Rewinds onto lines with nothing to present
 +# -----------------------------------------------------------------------------
 +
@@ -285,10 +284,11 @@ diff -ruN a/model/generate.py b/model/generate.py
 +}
 +
 +
- CASE_BUILDERS = {
-     "workload": case_workload,
-     "lcrc_errors": case_lcrc_errors,
-@@ -933,7 +1213,13 @@
++# -----------------------------------------------------------------------------
+ # Directed cases of single beats
+ # -----------------------------------------------------------------------------
+ 
+@@ -974,12 +1254,18 @@
      "workload_threshold_2": workload_at(2),
      "workload_threshold_4": workload_at(4),
      "credit_wrap": case_credit_wrap,
@@ -297,12 +297,17 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "line_triples_stalled": case_line_triples_stalled,
 +    "token_lines_stalled": case_token_lines_stalled,
 +    "token_lines_3_stalled": case_token_lines_3_stalled,
+     "rewind_writes_nothing": case_rewind_writes_nothing,
+     "short_ends_cut": SHORT_ENDS_CUT,
+     "short_ends_eight": SHORT_ENDS_EIGHT,
+     "short_ends_nullified": SHORT_ENDS_NULLIFIED,
+     "short_ends_mixed": SHORT_ENDS_MIXED,
  }
 +CASE_BUILDERS.update(SIGNOFF_FOLDS)
  
  
  # -----------------------------------------------------------------------------
-@@ -1003,6 +1289,9 @@
+@@ -1049,6 +1335,9 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")
@@ -315,7 +320,7 @@ diff -ruN a/model/generate.py b/model/generate.py
 diff -ruN a/model/link_partner.py b/model/link_partner.py
 --- a/model/link_partner.py
 +++ b/model/link_partner.py
-@@ -120,6 +120,8 @@
+@@ -122,6 +122,8 @@
  #   ("ready_low", count)     rd_ready low for the next count cycles
  #   ("pause", count)         no valid beat for count cycles once the queue is sent
  #   ("set", name, value)     change a partner attribute (ready, gap, credits)
@@ -324,7 +329,7 @@ diff -ruN a/model/link_partner.py b/model/link_partner.py
  #
  # credits = (lines, headers) keeps the lines and headers in use, as the
  # model's reader bound counts them, below those limits. account = (headers,
-@@ -462,6 +464,17 @@
+@@ -472,6 +474,17 @@
                  return True
              return self._replay_timer(cycle)
  

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
 --- a/rtl/rxdll.sv
 +++ b/rtl/rxdll.sv
-@@ -81,6 +81,7 @@
+@@ -83,6 +83,7 @@
    logic                         wr_en_even;
    logic                         wr_en_odd;
    logic [SRAM_ADDR_W-1:0]       wr_addr;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
    logic [CHECKERS-1:0]          cq_push;
    logic [CHECKERS*DW_ADDR_W-1:0] cq_push_first;
    logic [CHECKERS*DW_ADDR_W-1:0] cq_push_last;
-@@ -92,6 +93,7 @@
+@@ -94,6 +95,7 @@
    logic                         open_valid;
    logic [DW_ADDR_W-1:0]         open_first;
    logic [LINE_W-1:0]            open_last_line;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
    logic [PTR_W-1:0]             rel;
  
    logic [11:0]                  next_rcv_seq;
-@@ -410,6 +412,7 @@
+@@ -412,6 +414,7 @@
      .wr_en_even              (wr_en_even),
      .wr_en_odd               (wr_en_odd),
      .wr_addr                 (wr_addr),
@@ -25,7 +25,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
      .cq_push                 (cq_push),
      .cq_push_first           (cq_push_first),
      .cq_push_last            (cq_push_last),
-@@ -420,6 +423,7 @@
+@@ -422,6 +425,7 @@
      .open_valid              (open_valid),
      .open_first              (open_first),
      .open_last_line          (open_last_line),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/rxdll.sv b/rtl/rxdll.sv
      .next_rcv_seq            (next_rcv_seq),
      .nak_scheduled           (nak_scheduled),
      .nak_request             (nak_request),
-@@ -450,12 +454,13 @@
+@@ -452,12 +456,13 @@
      .open_valid          (open_valid),
      .open_first          (open_first),
      .open_last_line      (open_last_line),
@@ -358,7 +358,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
    logic [3:0] stale;
    logic [3:0] freed;
  
-@@ -246,26 +311,46 @@
+@@ -246,15 +311,27 @@
    assign even_slot     = readback_even ? wrote_line[1:0] : fetch_even_slot_q;
    assign odd_slot      = readback_odd ? wrote_line[1:0] : fetch_odd_slot_q;
  
@@ -392,29 +392,22 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
      end
    end
  
-   // A readback may land outside the window, where its slot belongs to
-   // another line. The line read back after a rewind is the target itself
--  // and stays good.
-+  // and stays good. A rewind that wrote nothing leaves the target's old
-+  // content, so a read of the target is dropped as well.
-+  logic even_beyond;
-+  logic odd_beyond;
-+
+@@ -265,10 +342,10 @@
+   logic even_beyond;
+   logic odd_beyond;
+ 
+-  assign even_beyond      = (slot_offset[even_slot] > target_offset[1:0])
+-                          | (~wrote & (slot_offset[even_slot] == target_offset[1:0]));
+-  assign odd_beyond       = (slot_offset[odd_slot] > target_offset[1:0])
+-                          | (~wrote & (slot_offset[odd_slot] == target_offset[1:0]));
 +  assign even_beyond      = (slot_offset[even_slot] > target_offset)
 +                          | (~wrote & (slot_offset[even_slot] == target_offset));
 +  assign odd_beyond       = (slot_offset[odd_slot] > target_offset)
 +                          | (~wrote & (slot_offset[odd_slot] == target_offset));
    assign stage_even_store = (readback_even ? target_in_window : fetch_even_q)
--                          & ~(rewound & target_in_window & (slot_offset[even_slot] > target_offset[1:0]))
-+                          & ~(rewound & target_in_window & even_beyond)
+                           & ~(rewound & target_in_window & even_beyond)
                            & ~freed[even_slot];
-   assign stage_odd_store  = (readback_odd ? target_in_window : fetch_odd_q)
--                          & ~(rewound & target_in_window & (slot_offset[odd_slot] > target_offset[1:0]))
-+                          & ~(rewound & target_in_window & odd_beyond)
-                           & ~freed[odd_slot];
-   assign stage_even_slot  = even_slot;
-   assign stage_odd_slot   = odd_slot;
-@@ -309,76 +394,151 @@
+@@ -317,76 +394,151 @@
    logic [LINE_W-3:0]  window_base;
    logic [LINE_W-3:0]  window_base_next;
    logic [3:0]         written;
@@ -612,7 +605,7 @@ diff -ruN a/rtl/rxdll_read_control.sv b/rtl/rxdll_read_control.sv
  
    // ==========================================================================
    // Registers
-@@ -386,39 +546,48 @@
+@@ -394,39 +546,48 @@
  
    always_ff @(posedge core_clk) begin
      if (!reset_n) begin
@@ -744,9 +737,9 @@ diff -ruN a/rtl/rxdll_verdict.sv b/rtl/rxdll_verdict.sv
 --- a/rtl/rxdll_verdict.sv
 +++ b/rtl/rxdll_verdict.sv
 @@ -77,6 +77,7 @@
-   logic [2:0]                check_overflow_failed;
-   logic [2:0]                check_overflow_nullified;
-   logic [2:0]                check_overflow_aborted;
+   logic [3:0]                check_overflow_failed;
+   logic [3:0]                check_overflow_nullified;
+   logic [3:0]                check_overflow_aborted;
 +  logic                      check_in_tlp;
    logic                      check_open_after;
    logic                      check_open_new;
@@ -759,9 +752,9 @@ diff -ruN a/rtl/rxdll_verdict.sv b/rtl/rxdll_verdict.sv
      check_open_after         <= open_after;
      check_open_new           <= open_new;
      check_open_overflow      <= open_overflow;
-@@ -325,7 +327,7 @@
-       count_aborted           <= check_valid ? aborted : 3'd0;
-       count_checker_overflows <= check_valid ? checker_overflows : 3'd0;
+@@ -326,7 +328,7 @@
+       count_aborted           <= check_valid ? aborted : 4'd0;
+       count_checker_overflows <= check_valid ? checker_overflows : 4'd0;
        count_hold_drops        <= hold_drops;
 -      set_overflow            <= hold;
 +      set_overflow            <= hold & check_in_tlp;

@@ -137,7 +137,7 @@ diff -ruN a/model/generate.py b/model/generate.py
  # Revision C's sign-off runs
  # -----------------------------------------------------------------------------
  
-@@ -1218,6 +1347,12 @@
+@@ -1259,6 +1388,12 @@
      "line_triples_stalled": case_line_triples_stalled,
      "token_lines_stalled": case_token_lines_stalled,
      "token_lines_3_stalled": case_token_lines_3_stalled,
@@ -147,10 +147,10 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    "lines_without_header": case_lines_without_header,
 +    "stopped_count_raised": case_stopped_count_raised,
 +    "zero_threshold_raised": case_zero_threshold_raised,
- }
- CASE_BUILDERS.update(SIGNOFF_FOLDS)
- 
-@@ -1289,6 +1424,8 @@
+     "rewind_writes_nothing": case_rewind_writes_nothing,
+     "short_ends_cut": SHORT_ENDS_CUT,
+     "short_ends_eight": SHORT_ENDS_EIGHT,
+@@ -1335,6 +1470,8 @@
          lines.append(f"X control {options['control']:x}")
      if options.get("isolated_returns"):
          lines.append("X isolated_returns 1")

@@ -96,11 +96,10 @@
      partner = LinkPartner(model, 27, script=script, credits=(300, 40))
      writes = [(cycle, control_value(threshold)) for cycle, threshold in STOPPED_WRITES]
      return partner, dict(options, control_writes=writes, cycle_limit=8000)
-@@ -1314,6 +1346,293 @@
- }
+@@ -1315,6 +1347,293 @@
  
  
-+# -----------------------------------------------------------------------------
+ # -----------------------------------------------------------------------------
 +# Revision E's sign-off runs
 +# -----------------------------------------------------------------------------
 +
@@ -387,10 +386,11 @@
 +}
 +
 +
- CASE_BUILDERS = {
-     "workload": case_workload,
-     "lcrc_errors": case_lcrc_errors,
-@@ -1347,6 +1666,7 @@
++# -----------------------------------------------------------------------------
+ # Directed cases of single beats
+ # -----------------------------------------------------------------------------
+ 
+@@ -1388,6 +1707,7 @@
      "line_triples_stalled": case_line_triples_stalled,
      "token_lines_stalled": case_token_lines_stalled,
      "token_lines_3_stalled": case_token_lines_3_stalled,
@@ -398,8 +398,8 @@
      "workload_4kb": case_workload_4kb,
      "discards_between": case_discards_between,
      "threshold_stopped": case_threshold_stopped,
-@@ -1355,6 +1675,13 @@
-     "zero_threshold_raised": case_zero_threshold_raised,
+@@ -1401,6 +1721,13 @@
+     "short_ends_mixed": SHORT_ENDS_MIXED,
  }
  CASE_BUILDERS.update(SIGNOFF_FOLDS)
 +CASE_BUILDERS.update(SIGNOFF_E_FOLDS)
@@ -412,7 +412,7 @@
  
  
  # -----------------------------------------------------------------------------
-@@ -1426,6 +1753,8 @@
+@@ -1472,6 +1799,8 @@
          lines.append("X isolated_returns 1")
      if options.get("zero_raises"):
          lines.append("X zero_raises 1")
@@ -421,7 +421,7 @@
      if "line_pairs" in options:
          first, last = options["line_pairs"]
          lines += [f"X line_pairs_from {first:x}", f"X line_pairs_to {last:x}"]
-@@ -1453,7 +1782,14 @@
+@@ -1499,7 +1828,14 @@
      parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
      parser.add_argument("--out", type=Path, default=CASES)
      parser.add_argument("--checkers", type=int)
@@ -438,7 +438,7 @@
      status = 0
 --- a/model/link_partner.py
 +++ b/model/link_partner.py
-@@ -120,6 +120,9 @@
+@@ -122,6 +122,9 @@
  #   ("ready_low", count)     rd_ready low for the next count cycles
  #   ("pause", count)         no valid beat for count cycles once the queue is sent
  #   ("set", name, value)     change a partner attribute (ready, gap, credits)
@@ -448,7 +448,7 @@
  #   ("line_align", lines)    once settled, TLPs of one line each until the write
  #                            pointer is a multiple of lines
  #
-@@ -523,4 +526,16 @@
+@@ -533,4 +536,16 @@
              setattr(self, item[1], item[2])
              return True
  

@@ -1,7 +1,7 @@
 diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
 --- a/rtl/rxdll.sv
 +++ b/rtl/rxdll.sv
-@@ -113,16 +113,16 @@ module rxdll
+@@ -115,16 +115,16 @@ module rxdll
    logic                         set_header_overflow;
    logic                         buffer_empty;
  
@@ -22,7 +22,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
  
    logic [7:0]                   ack_latency;
    logic [3:0]                   credit_threshold;
-@@ -145,7 +145,7 @@ module rxdll
+@@ -147,7 +147,7 @@ module rxdll
    end
  
    // South row, west to east
@@ -31,7 +31,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[0]),
      .pcs_valid          (pcs_valid),
-@@ -158,7 +158,7 @@ module rxdll
+@@ -160,7 +160,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -40,7 +40,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -174,7 +174,7 @@ module rxdll
+@@ -176,7 +176,7 @@ module rxdll
      .scan_out           (bank_scan_out[0])
    );
  
@@ -49,7 +49,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[1]),
      .pcs_valid          (pcs_valid),
-@@ -187,7 +187,7 @@ module rxdll
+@@ -189,7 +189,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -58,7 +58,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -203,7 +203,7 @@ module rxdll
+@@ -205,7 +205,7 @@ module rxdll
      .scan_out           (bank_scan_out[1])
    );
  
@@ -67,7 +67,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[2]),
      .pcs_valid          (pcs_valid),
-@@ -216,7 +216,7 @@ module rxdll
+@@ -218,7 +218,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -76,7 +76,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -232,7 +232,7 @@ module rxdll
+@@ -234,7 +234,7 @@ module rxdll
      .scan_out           (bank_scan_out[2])
    );
  
@@ -85,7 +85,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[3]),
      .pcs_valid          (pcs_valid),
-@@ -245,7 +245,7 @@ module rxdll
+@@ -247,7 +247,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -94,7 +94,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -262,7 +262,7 @@ module rxdll
+@@ -264,7 +264,7 @@ module rxdll
    );
  
    // North row, west to east
@@ -103,7 +103,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[4]),
      .pcs_valid          (pcs_valid),
-@@ -275,7 +275,7 @@ module rxdll
+@@ -277,7 +277,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -112,7 +112,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -291,7 +291,7 @@ module rxdll
+@@ -293,7 +293,7 @@ module rxdll
      .scan_out           (bank_scan_out[4])
    );
  
@@ -121,7 +121,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[5]),
      .pcs_valid          (pcs_valid),
-@@ -304,7 +304,7 @@ module rxdll
+@@ -306,7 +306,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -130,7 +130,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -320,7 +320,7 @@ module rxdll
+@@ -322,7 +322,7 @@ module rxdll
      .scan_out           (bank_scan_out[5])
    );
  
@@ -139,7 +139,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[6]),
      .pcs_valid          (pcs_valid),
-@@ -333,7 +333,7 @@ module rxdll
+@@ -335,7 +335,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -148,7 +148,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -349,7 +349,7 @@ module rxdll
+@@ -351,7 +351,7 @@ module rxdll
      .scan_out           (bank_scan_out[6])
    );
  
@@ -157,7 +157,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .core_clk           (core_clk),
      .core_rst_n         (bank_reset_n[7]),
      .pcs_valid          (pcs_valid),
-@@ -362,7 +362,7 @@ module rxdll
+@@ -364,7 +364,7 @@ module rxdll
      .wr_en_even         (wr_en_even),
      .wr_en_odd          (wr_en_odd),
      .wr_addr            (wr_addr),
@@ -166,7 +166,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .rd_fetch_even      (rd_fetch_even),
      .rd_fetch_even_addr (rd_fetch_even_addr),
      .rd_fetch_odd       (rd_fetch_odd),
-@@ -412,6 +412,7 @@ module rxdll
+@@ -414,6 +414,7 @@ module rxdll
      .wr_en_even              (wr_en_even),
      .wr_en_odd               (wr_en_odd),
      .wr_addr                 (wr_addr),
@@ -174,7 +174,7 @@ diff --git a/rtl/rxdll.sv b/rtl/rxdll.sv
      .write_line              (write_line),
      .cq_push                 (cq_push),
      .cq_push_first           (cq_push_first),
-@@ -461,11 +462,11 @@ module rxdll
+@@ -463,11 +464,11 @@ module rxdll
      .wr_en_even          (wr_en_even),
      .wr_en_odd           (wr_en_odd),
      .write_line          (write_line),
