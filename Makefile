@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed directed-misses directed-mends trace-reader bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed directed-misses directed-mends bench-power-up trace-reader bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings handoffs
 
 include tools/tools.mk
@@ -306,6 +306,40 @@ directed-misses: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb
 	test $$differ -eq 0
 
 # ----------------------------------------------------------------------------
+# Reset orders at power-up
+# ----------------------------------------------------------------------------
+
+# A CONTROL write waits in the ring node from power-up, and each order of the
+# pins and ring_clk runs on its own, on every revision. The bench is built in
+# each source copy from the RTL that the copy's main bench list names. The
+# last argument is CONTROL's reset value in that revision.
+POWER_UP_ORDERS := filed late_ring_clock late_ring_clock_idle ring_first
+
+# $(call power_up_bench,SOURCE,DIR,CONTROL_RESET)
+power_up_bench = mkdir -p $2 && \
+  (cd $1 && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j $(THREADS) \
+    --top-module rxdll_power_up_tb -Mdir $(abspath $2)/obj $$(grep '^rtl/' tb/rxdll_tb.f) $(ECO_CELLS) \
+    tests/power_up/rxdll_power_up_tb.sv) > $2/build.log 2>&1 || { tail -20 $2/build.log; exit 1; }; \
+  for order in $(POWER_UP_ORDERS); do \
+    $2/obj/Vrxdll_power_up_tb +order=$$order +control_reset=$3 > $2/$$order.log 2>&1; \
+    if grep -q '^BENCH PASS' $2/$$order.log && ! grep -q -E 'BENCH FAIL|%Error' $2/$$order.log; then \
+      echo "power_up $(notdir $2) $$order: pass"; \
+    else echo "power_up $(notdir $2) $$order: FAIL, log in $2/$$order.log"; \
+      grep -m 3 '^CHECK FAILED' $2/$$order.log | sed 's/^/    /'; failed=1; fi; \
+  done
+
+POWER_UP_DIR := $(BUILD)/bench/power_up
+
+bench-power-up: $(ECO_SRC)/patched $(REV_C_SRC)/patched $(REV_D_SRC)/patched $(REV_E_SRC)/patched
+	@failed=0; \
+	$(call power_up_bench,.,$(POWER_UP_DIR)/revision_a,0010); \
+	$(call power_up_bench,$(ECO_SRC),$(POWER_UP_DIR)/revision_b,0110); \
+	$(call power_up_bench,$(REV_C_SRC),$(POWER_UP_DIR)/revision_c,0110); \
+	$(call power_up_bench,$(REV_D_SRC),$(POWER_UP_DIR)/revision_d,0110); \
+	$(call power_up_bench,$(REV_E_SRC),$(POWER_UP_DIR)/revision_e,0110); \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Mended faults on every revision
 # ----------------------------------------------------------------------------
 
@@ -378,7 +412,8 @@ proof-credit-decode:
 	sby -f -d $(PROOF_DIR) tests/formal/credit_decode_carry.sby > $(PROOF_DIR).log 2>&1 || { tail -5 $(PROOF_DIR).log; exit 1; }
 	@tail -1 $(PROOF_DIR).log
 
-CI_STEPS := test-model function-bank function-top bench-directed directed-mends proof-credit-decode four-state test-four-state \
+CI_STEPS := test-model function-bank function-top bench-directed directed-mends bench-power-up proof-credit-decode \
+            four-state test-four-state four-state-netlist \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
             test-def-compare \
@@ -418,7 +453,7 @@ SIGNOFF_STEPS := final-bank bank-signoff-and-layouts top-signoffs flat-timings \
                  eco-equiv rev-c-spares-equiv rev-d-equiv rev-e-top-equiv rev-e-bank-equiv rev-c-same-cone \
                  four-state rev-c-four-state rev-d-four-state rev-e-four-state \
                  rev-e-signoff-judge rev-e-directed rev-e-stall-sweep rev-e-faults rev-e-write-side-proof \
-                 directed-mends handoffs
+                 directed-mends bench-power-up handoffs
 SIGNOFF_FINAL := FLAT_SOURCE=signoff SCAN_BANK_STAGE=$(BANK_FINAL).odb SCAN_BANK_NETLIST=$(BANK_FINAL).v \
                  SCAN_TOP_STAGE=$(TOP_FINAL).def SCAN_TOP_NETLIST=$(TOP_FINAL).v
 HALF_JOBS     := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))

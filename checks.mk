@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: flat-timing flat-placed-inputs test-check-flat-timing check-targets check-targets-placed \
-        test-check-targets test-check-same-cone four-state test-four-state
+        test-check-targets test-check-same-cone four-state test-four-state four-state-netlist
 
 include tools/sim.mk
 
@@ -190,6 +190,26 @@ four-state:
 	status=$$?; grep 'four_state' $(FOUR_STATE_DIR)/run.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(FOUR_STATE_DIR)/run.log; exit 1; fi
 	@$(call require_pass,four_state: PASS,$(FOUR_STATE_DIR)/run.log)
+
+# The same bench on the synthesized top, with the banks as RTL. A gate
+# passes an unknown select on, where an if statement of the RTL keeps the
+# old value, so only this run sees a register made unknown by the register
+# handshake at power-up. The kit models its RVT cells alone, and the LVT and
+# SLVT cells take them.
+FOUR_STATE_NETLIST_DIR := $(CHECKS)/four_state_netlist
+FOUR_STATE_KIT         := $(addprefix $(SCAN_KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+                            asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                            asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+four-state-netlist: $(TOP_NETLIST)
+	@mkdir -p $(FOUR_STATE_NETLIST_DIR)
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(TOP_NETLIST) > $(FOUR_STATE_NETLIST_DIR)/rxdll.v
+	@printf '%s\n' $(FOUR_STATE_KIT) tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv $(BANK_RTL) \
+	  $(FOUR_STATE_NETLIST_DIR)/rxdll.v tests/four_state/$(FOUR_STATE_TOP).sv > $(FOUR_STATE_NETLIST_DIR)/files.f
+	@$(call simulate_netlist,$(FOUR_STATE_TOP),$(FOUR_STATE_NETLIST_DIR)/files.f,$(FOUR_STATE_NETLIST_DIR)/run.log); \
+	status=$$?; grep 'four_state' $(FOUR_STATE_NETLIST_DIR)/run.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(FOUR_STATE_NETLIST_DIR)/run.log; exit 1; fi
+	@$(call require_pass,four_state: PASS,$(FOUR_STATE_NETLIST_DIR)/run.log)
 
 # A copy of the RTL without the reset of the ACK pending flag must fail: that
 # flag feeds itself, so it stays unknown and reaches tx_acknak_valid.

@@ -87,10 +87,19 @@ module rxdll_reset
   );
 
   // The ring reset pin seen in the core domain, which needs no ring_clk
+  logic ring_pin_core_synced;
+
   rxdll_sync u_ring_pin_to_core_sync (
     .clk (core_clk),
     .d   (ring_rst_n),
-    .q   (ring_pin_at_core)
+    .q   (ring_pin_core_synced)
+  );
+
+  rxdll_reset_select u_ring_pin_to_core_select (
+    .test_mode (test_mode),
+    .pin       (ring_rst_n),
+    .synced    (ring_pin_core_synced),
+    .source    (ring_pin_at_core)
   );
 
   assign core_reset_at_ring = ~core_reset_n_at_ring;
