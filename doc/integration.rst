@@ -271,6 +271,47 @@ edge of every bank faces the spine. The following table gives the port groups of
      -
      -
 
+The following table gives the cycle at which each control input of both banks acts and the cycle
+in which each output holds its result. Cycle t starts at edge t, so an input asked in cycle t is
+sampled at edge t+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - ``rxdll_bank``
+     - ``rxdll_bank_e``
+   * - ``wr_en_even``, ``wr_en_odd``, ``wr_addr``
+     - Asked in cycle t, write at edge t+1 the column that was on ``pcs_column`` in cycle t-4
+     - as ``rxdll_bank``
+   * - ``wr_capture``
+     - none
+     - Asked with a write in cycle t, stores the written column into slot {``wr_addr[1:0]``,
+       parity} at edge t+1, over a fetched line that lands in that slot at the same edge
+   * - ``rd_follow``
+     - Asked with a write in cycle t, reads that line back at edge t+2 unless its SRAM is written
+       at that edge
+     - none
+   * - ``rd_fetch_even``, ``rd_fetch_odd`` and their addresses
+     - Asked in cycle f, read at edge f+2 unless that SRAM is written or read back at that edge,
+       and the line is on the SRAM output in cycle f+2
+     - as ``rxdll_bank``, with no read back
+   * - ``stage_even_store``, ``stage_odd_store`` and their slots
+     - Asked in cycle t, store the SRAM output of cycle t+1 into the slot at edge t+2, and leave
+       the slot as it was when that SRAM made no read at edge t+1
+     - as ``rxdll_bank``, with 3-bit slots
+   * - ``rd_select``
+     - Asked in cycle t, drives ``rd_column`` in cycle t+1: codes 0 to 3 a slot, 4 and 5 the even
+       and odd SRAM output, 6 and 7 zero
+     - Asked in cycle t, drives ``rd_column`` in cycle t+1: codes 0 to 7 a slot, 8 to 15 the SRAM
+       output picked by bit 0
+   * - ``lcrc_term``
+     - In cycle t+2, the terms of the beat on the bank's ``pcs_`` inputs in cycle t, checker c in
+       bits 32c+31 to 32c, with the token DW already replaced as the specification, section 2.1,
+       gives it
+     - as ``rxdll_bank``
+
 3. Clocks
 =========
 
@@ -346,8 +387,8 @@ the figures above, which include the BUFx2.
 4. Resets
 =========
 
-The following table gives the resets. Each is synchronized inside the macro, so it may be asserted
-and released at any time.
+The following table gives the resets. Each is synchronized inside the macro, so after power-up it
+may be asserted and released at any time.
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +411,14 @@ and released at any time.
 Each reset goes through a two-flop synchronizer and one pipeline flop of its own domain. Either
 reset alone leaves the other domain running. In ``test_mode`` the synchronizers are bypassed, and a
 reset reaches the flops one cycle after the pin.
+
+At power-up both resets must be asserted while ``core_clk`` runs, for at least the core reset's
+minimum width. They may be released in either order, and ``ring_clk`` may start after the core
+domain has left reset. From the cycle in which the core domain sees ``ring_rst_n`` low until it sees
+the ring domain's own reset, which needs ``ring_clk`` edges, the core half of the register
+handshake is held as in a ring reset. The register ring is therefore served only once ``ring_clk``
+has run with ``ring_rst_n`` low for at least one ``ring_clk`` cycle and ``ring_rst_n`` has been
+released. Until then the core half performs no register access, and the data path runs normally.
 
 5. Scan and test
 ================
@@ -692,8 +741,9 @@ other port is the same.
      - Function
    * - ``wr_capture``
      - new input
-     - Stores the line written at this edge into its staging slot. It is a late input on the budget
-       of the SRAM write controls and is placed with them on the north edge.
+     - Asked with a write, stores the written line into its staging slot at the write edge
+       (section 2.2). It is a late input on the budget of the SRAM write controls and is placed
+       with them on the north edge.
    * - ``rd_follow``
      - removed
      - Revision E has no read back of the line just written.

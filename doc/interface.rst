@@ -89,11 +89,17 @@ The following table gives the reader stream. A line is transferred at a rising e
 
 Every committed TLP is delivered once, in sequence-number order, and no discarded TLP is delivered.
 A line may be presented twice when a TLP that shares it is still pending (specification, section
-7.2). Each DW is shown in exactly one presentation. The first line of a TLP whose last beat is on the
-``pcs_`` ports in cycle 0 is transferred by cycle 7, its deadline, when ``rd_ready`` is high in every
-cycle from cycle 0 to the deadline and no line ahead of it is still being transferred in the deadline
-cycle or later. A line ahead that is late only because an earlier TLP missed its own deadline does
-not lift the bound.
+7.2). Each DW is shown in exactly one presentation.
+
+The first line of a TLP whose last beat is on the ``pcs_`` ports in cycle 0 is transferred by cycle
+7, its deadline, when ``rd_ready`` is high in every cycle from cycle 0 to the deadline. A line ahead
+of it that is transferred in the deadline cycle or later lifts the bound, unless that line is late
+only because an earlier TLP missed its own deadline. After a stall of ``rd_ready`` the reader
+catches up: while the stream goes on, at least eight TLPs after the one with the longest wait from
+its last beat to its first line are held to the bound again. In the line-pair stream of the
+specification, section 7.4, revision E catches up after stalls of up to 13 cycles in one SRAM phase
+and 14 in the other. Longer stalls, and those after which revisions A to D do not catch up, are
+known limits (specification, section 15).
 
 1.3 North edge, transmit side
 -----------------------------
@@ -293,10 +299,11 @@ as zero and ignore writes.
    * - 0x02
      - STATUS
      - RO, W1C
-     - 0x0000
+     - 0x0008
      - [0] OVERFLOW, a beat was held (W1C). In revision C only a held beat that holds a DW of a
        TLP sets it. [1] HEADER_OVERFLOW, a commit was dropped (W1C).
-       [2] NAK_SCHEDULED (RO). [3] buffer empty (RO). Other bits 0.
+       [2] NAK_SCHEDULED (RO). [3] buffer empty (RO), every written line has been retired. Lines
+       in the port register and skid may still wait for ``rd_ready``. Other bits 0.
    * - 0x03
      - NEXT_RCV_SEQ
      - RO
@@ -436,15 +443,15 @@ The following table gives the outcome wherever two requests can meet on one addr
    * - A response and a passing frame for ``ring_out`` in one cycle
      - The passing frame goes first and the response waits.
    * - A core-side access while the core domain is in reset
-     - Answered with refused set, also an access that was in flight when the reset began.
+     - Answered with refused set when the core half had not taken it before the reset began. An
+       access that the core half took before the reset is answered with its result.
    * - A beat in the first cycle after the core reset ends
      - Accepted (specification, section 10.2).
    * - A ring frame in the first ring cycle after the ring reset ends
      - Taken and answered.
    * - A request for this node taken one ring cycle before the ring reset takes effect
-     - Dropped, neither answered nor refused. The core half does not perform it, unless metastability
-       makes it see the request one ``core_clk`` cycle before the reset, when it performs it once
-       (specification, section 10.2).
+     - Dropped, neither answered nor refused. The core half does not perform it (specification,
+       section 10.2).
 
 4. Resets
 =========

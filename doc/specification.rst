@@ -163,12 +163,10 @@ edge k. The following table gives each stage.
 
 Two latencies are fixed. A beat that holds a DW of a TLP reaches its SRAM at edge 5, within the
 limit of 5 cycles. The first line of a TLP whose last beat is in cycle 0 is transferred on the
-``rd_`` ports by cycle 7, its deadline, within the limit of 7 cycles. The bound holds when
-``rd_ready`` is high in every cycle from cycle 0 to the deadline and no line ahead of the TLP's
-first line is still being transferred in the deadline cycle or later. A line ahead that is late
-only because an earlier TLP missed its own deadline does not lift the bound. The commit latency is
-the number of cycles from the last beat to the first line's transfer, and the testbench reports the
-worst one of the TLPs held to the bound in each run.
+``rd_`` ports by cycle 7, its deadline, within the limit of 7 cycles, under the conditions on
+``rd_ready`` and on the lines ahead that the interface specification, section 1.2, gives. The
+commit latency is the number of cycles from the last beat to the first line's transfer, and the
+testbench reports the worst one of the TLPs held to the bound in each run.
 
 6. Verdict and storage
 ======================
@@ -459,7 +457,11 @@ credit and its data credits, counted as the PCI Express Base Specification count
 when Fmt bit 1 (bit 6 of the DW) is set, the TLP has ceil(Length/4) data credits, with Length in
 bits 17:16 and 31:24 and 0 meaning 1024 DWs, and otherwise none. A TLP's header and data credits are
 freed together, when its commit queue entry retires after its last presented DW has been presented.
-A discarded TLP never takes an entry and frees nothing. A line is freed when it is retired.
+The line that holds that DW can then still wait in the port register or skid while ``rd_ready`` is
+low, so a credit return can come before that line is transferred. TLP prefixes are not supported.
+A TLP that begins with a prefix is checked and presented whole, but its data credits are decoded
+from the prefix, whose Fmt bit 1 is clear, so it frees no data credit. A discarded TLP never takes
+an entry and frees nothing. A line is freed when it is retired.
 
 8.1 Credit return, revision A
 -----------------------------
@@ -768,12 +770,14 @@ through a two-flop synchronizer and one pipeline flop in its own domain. Every f
 in the top and in the banks, sees the same delayed reset as a synchronous reset, because ASAP7's
 scan flops have no asynchronous one. In ``test_mode`` the synchronizers are bypassed.
 
-If ``core_rst_n`` is low in cycle a, the core domain is in reset from edge a+4 and every core output
-is low from cycle a+4. Beats on the ``pcs_`` ports up to cycle a+2 may be partly processed and are
-lost. If ``core_rst_n`` is high from cycle c on, the core domain leaves reset at edge c+4 and the
-beat in cycle c+3 is the first one accepted. The ring domain follows the same timing in ring cycles.
-The eight bank reset copies switch at the same edge as the top's reset. In ``test_mode`` only the
-synchronizer is bypassed, so the reset reaches the flops one cycle after the pin.
+If ``core_rst_n`` is low in cycle a, the core domain is in reset from edge a+4. ``rd_valid`` and the
+``tx_`` outputs are low from cycle a+4, and ``rd_data``, ``rd_start`` and ``rd_end`` from cycle a+5.
+After power-up the outputs hold any value until then. Beats on the ``pcs_`` ports up to cycle a+2
+may be partly processed and are lost. If ``core_rst_n`` is high from cycle c on, the core domain
+leaves reset at edge c+4 and the beat in cycle c+3 is the first one accepted. The ring domain
+follows the same timing in ring cycles. The eight bank reset copies switch at the same edge as the
+top's reset. In ``test_mode`` only the synchronizer is bypassed, so the reset reaches the flops one
+cycle after the pin.
 
 A core reset alone returns all core-domain state to its reset value: pointers, commit queue,
 sequence state, counters and the CONTROL and STATUS registers. SRAM contents are kept and never
@@ -795,13 +799,11 @@ ring cycle after a reset ends is served, or refused while the core domain is sti
 A request for this node that the node takes in the ring cycle before the ring reset takes effect
 raises its request level at the edge at which the reset takes effect. Such a request is dropped. The
 reset clears the node's record before the core half can answer, so the node sends neither a response
-nor a refusal, and the ring master must treat it as lost. The request level and the ring reset leave
-the ring domain at the same edge and reach the core half through synchronizers of equal depth. The
-core half sees the reset no later than the request and does not perform the access, and a write
-leaves its register unchanged. Only when metastability resolves the request's synchronizer one
-``core_clk`` cycle ahead of the reset's does the core half perform the access once, so that a
-write can take effect without an answer. The ``ring_reset`` bench run places a CONTROL write in
-that cycle at both of its ring resets.
+nor a refusal, and the ring master must treat it as lost. The core half synchronizes the
+``ring_rst_n`` pin itself and is held from the cycle in which it sees the pin low, at least two ring
+cycles before the request level rises, until it sees the ring domain's own reset. It does not
+perform the access, and a write leaves its register unchanged. The ``ring_reset`` bench run places
+a CONTROL write in that cycle at both of its ring resets.
 
 11. Modes and clocks
 ====================
@@ -1132,9 +1134,11 @@ rev-e-directed``, and fails the line-pair stream only after stalls beyond the bo
 * After ``rd_ready`` is low for a few cycles in a stream of TLPs that each hold one line to present
   and one line with only their LCRC DW, every line to present lies in the same SRAM, which a write
   takes every other cycle. The reader then presents a TLP every two cycles, as fast as they arrive,
-  and never catches up, so first lines miss the bound while no line ahead is being transferred in
-  their deadline cycle. The revision C case ``line_pairs_stalled`` reaches 15 cycles. Revision B's
-  RTL, run on revision C's bench, reached 12 in the same case. Revision A was not run on it.
+  and never catches up, so the bound does not return while the stream goes on (interface
+  specification, section 1.2). The revision C case ``line_pairs_stalled`` reaches 15 cycles.
+  Revision B's RTL, run on revision C's bench, reached 12 in the same case. Revision A was not run
+  on that case. In revisions A and B the bound does not return after a stall of 5 cycles in one
+  SRAM phase and 6 in the other, a figure that no recorded run gives.
   Revision E meets the bound in this case, worst 6 cycles, and after stalls of up to 13 cycles in
   one SRAM phase and 14 in the other. Beyond that it meets the same limit, because the lines to
   present then come from one single-port SRAM (section 7.4).
