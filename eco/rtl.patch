@@ -33,7 +33,7 @@ diff -ruN a/rtl/rxdll_core_registers.sv b/rtl/rxdll_core_registers.sv
    output logic        access_acknowledge,
    output logic        access_refused,
    output logic [15:0] access_read_data,
-@@ -114,15 +114,14 @@
+@@ -113,15 +113,14 @@
  
    always_ff @(posedge core_clk) begin
      if (!core_reset_n) begin
@@ -53,7 +53,7 @@ diff -ruN a/rtl/rxdll_core_registers.sv b/rtl/rxdll_core_registers.sv
    // ----------------------------------------------------------------------------
    // STATUS
    // ----------------------------------------------------------------------------
-@@ -172,7 +171,7 @@
+@@ -171,7 +170,7 @@
    always_comb begin
      read_data = 16'h0000;
      case (access_address)

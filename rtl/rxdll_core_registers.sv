@@ -68,8 +68,7 @@ module rxdll_core_registers (
   // the half is held as in a ring reset, so it serves nothing that the ring
   // did not send, whatever the order of the resets and clocks at power-up.
   // The ring domain leaves its reset at least two ring cycles after the pin
-  // is seen released, or one in test_mode, where the pin is taken without
-  // its synchronizer, so the ring reset is always seen after the pin.
+  // is seen released, so the ring reset is always seen after the pin.
   always_ff @(posedge core_clk) begin
     if (!ring_pin_at_core) begin
       ring_unproven <= 1'b1;

@@ -86,20 +86,14 @@ module rxdll_reset
     .q   (ring_reset_n_at_core)
   );
 
-  // The ring reset pin seen in the core domain, which needs no ring_clk
-  logic ring_pin_core_synced;
-
+  // The ring reset pin seen in the core domain, which needs no ring_clk. In
+  // test_mode it reads as released, so no path runs from the pin into the
+  // core domain while shifting, and the core half follows the ring domain's
+  // own reset alone.
   rxdll_sync u_ring_pin_to_core_sync (
     .clk (core_clk),
-    .d   (ring_rst_n),
-    .q   (ring_pin_core_synced)
-  );
-
-  rxdll_reset_select u_ring_pin_to_core_select (
-    .test_mode (test_mode),
-    .pin       (ring_rst_n),
-    .synced    (ring_pin_core_synced),
-    .source    (ring_pin_at_core)
+    .d   (ring_rst_n | test_mode),
+    .q   (ring_pin_at_core)
   );
 
   assign core_reset_at_ring = ~core_reset_n_at_ring;
