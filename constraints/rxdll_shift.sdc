@@ -87,8 +87,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # bound for the same reason.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# The ring reset pin also feeds a synchronizer of its own in the core domain,
-# whose first stage takes its scan input while shifting. The pin's shift
-# budget belongs to ring_clk, and that path has no shift timing.
-set_false_path -from [get_ports ring_rst_n] -to [get_clocks core_clk]
