@@ -416,7 +416,7 @@ CI_STEPS := test-model function-bank function-top bench-directed directed-mends 
             four-state test-four-state four-state-netlist \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
-            test-def-compare \
+            test-def-compare test-handoff-sdc \
             rev-e-lint rev-e-test-model rev-e-signoff-cases rev-e-signoff-judge rev-e-write-side-proof \
             test-rev-e-write-side-proof \
             early-bank early-top
@@ -491,7 +491,7 @@ bank-signoff-and-layouts: $(BANK_FINAL).gds $(BANK_DIR)/rxdll_bank.lef
 top_signoff = signoff run signoff/$1.toml -j $3 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 \
   > $(BUILD)/signoff-$1.log 2>&1 & $2=$$!
 
-top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml \
+top-signoffs: check-power-sources $(ECO_TOP_FINAL).gds $(ECO_TOP_DIR)/frozen.toml $(REV_C_SPARES_FINAL).gds $(REV_C_SPARES_DIR)/frozen.toml \
               $(REV_C_LIKE_NETLIST) $(REV_D_TOP_FINAL).gds $(REV_D_LIKE_NETLIST) \
               rev-e-check-power-sources $(REV_E_TOP_FINAL).gds $(REV_E_TOP_NETLIST)
 	@$(call top_signoff,rxdll,base,$(HALF_JOBS)); $(call top_signoff,rxdll_eco,eco,$(HALF_JOBS)); \

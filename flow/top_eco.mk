@@ -15,7 +15,7 @@ ECO_TOP_PREFIX  := credit_eco_
 
 eco-synth:   $(ECO_TOP_NETLIST)
 eco-plan:    $(ECO_TOP_PLAN)
-eco-layout:  $(ECO_TOP_FINAL).def
+eco-layout:  $(ECO_TOP_FINAL).def $(ECO_TOP_DIR)/frozen.toml
 eco-gds:     $(ECO_TOP_FINAL).gds
 eco-picture: $(ECO_TOP_DIR)/eco_picture.png
 eco-equiv:   $(ECO_TOP_DIR)/equiv.pass
@@ -61,6 +61,14 @@ $(ECO_TOP_FINAL).def: $(ECO_TOP_DIR)/layout.sha256
 	  FINAL=$(ECO_TOP_FINAL) REPORT=$(ECO_TOP_DIR)/eco_function.rpt PREFIX=$(ECO_TOP_PREFIX) $(TOP_SCENES))
 	@grep '^eco_function: ' $(ECO_TOP_DIR)/eco_function.rpt
 
+# The exceptions of the sign-off's frozen start, the routed base, from both
+# DEF files
+$(ECO_TOP_DIR)/frozen.sha256: $(ECO_TOP_FINAL).def FORCE
+	@$(call stamp,$@,$(ECO_TOP_FINAL).def $(TOP_FINAL).def flow/top/eco_frozen.py)
+
+$(ECO_TOP_DIR)/frozen.toml: $(ECO_TOP_DIR)/frozen.sha256
+	python3 flow/top/eco_frozen.py --start $(TOP_FINAL).def --final $(ECO_TOP_FINAL).def --out $@
+
 $(ECO_TOP_DIR)/gds.sha256: $(ECO_TOP_FINAL).def $(TOP_BANK_GDS) FORCE
 	@$(call stamp,$@,$(ECO_TOP_FINAL).def $(TOP_BANK_GDS) $(TOP_BANK_LEF) flow/top/stream.py)
 
@@ -100,7 +108,7 @@ eco-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=signoff SIGNOFF_TOP=$(BUILD)/signoff/rxdll_eco \
 	  FLAT_DIR=$(ECO_BUILD)/flat
 
-eco-signoff: $(ECO_TOP_FINAL).gds
+eco-signoff: $(ECO_TOP_FINAL).gds $(ECO_TOP_DIR)/frozen.toml
 	signoff run signoff/rxdll_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxdll_eco
 
 # The targets that the sign-off does not judge, on the ECO revision's run

@@ -2,7 +2,7 @@
 # rxdll_eco.toml : sign-off of the top level, credit return ECO revision
 # ============================================================================
 
-include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml"]
+include  = ["signoff/rxdll.limits.toml", "signoff/rxdll.sources.toml", "build/eco/top/frozen.toml"]
 patience = 4
 
 # ----------------------------------------------------------------------------
@@ -34,34 +34,14 @@ gds   = "build/eco/final/rxdll.gds"
 
 # Only the cells and flops that the ECO adds or removes may differ from the
 # routed base in placement and in the clock tree. The banks, the pins and the
-# tree's buffers stay where they are.
+# tree's buffers stay where they are. The exceptions are written from both
+# DEF files by make eco-layout: the new registers of the credit unit, on its
+# clock leaves, and the swept gates of the replaced cones. The goals below
+# bound them.
 [frozen]
 start  = "build/top/final/rxdll.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 reason = "credit return ECO: the new registers join the credit group's clock leaves, and the changed cones are copied in and the old ones swept"
-except = [
-  # registers of the new count bits, the idle timer and CONTROL[11:8], on the credit clock leaves
-  "u_reader.u_credit.lines_waiting[2]$_DFF_P_", "u_reader.u_credit.lines_waiting[3]$_DFF_P_",
-  "u_reader.u_credit.lines_waiting[4]$_DFF_P_", "u_reader.u_credit.lines_waiting[5]$_DFF_P_",
-  "u_reader.u_credit.headers_waiting[2]$_DFF_P_", "u_reader.u_credit.headers_waiting[3]$_DFF_P_",
-  "u_reader.u_credit.headers_waiting[4]$_DFF_P_", "u_reader.u_credit.headers_waiting[5]$_DFF_P_",
-  "u_reader.u_credit.idle_timer*",
-  "u_registers.u_core_registers.credit_threshold*",
-  # gates of the replaced cones of the credit registers and of the CONTROL read data, swept
-  "_33777_", "_33778_", "_33780_", "_33781_", "_33785_", "_33787_",
-  "_33791_", "_33793_", "_33797_", "_33799_", "_33802_", "_33806_",
-  "_33809_", "_34321_", "_34322_", "_34323_", "_34324_", "_34325_",
-  "_34326_", "_34327_", "_34328_", "_34329_", "_34330_", "_34331_",
-  "_34332_", "_34333_", "_34782_", "_34783_", "_34784_", "_34785_",
-  "_34786_", "_35316_", "_35317_", "_35318_", "_35319_", "_35320_",
-  "_35321_", "_35322_", "_35323_", "_35324_", "_35325_", "_35326_",
-  "_35327_", "_35328_", "_35329_", "_35330_", "_35331_", "_35332_",
-  "_35333_", "_35334_", "_35335_", "_47462_", "_47463_", "_47464_",
-  "_47465_", "_47466_",
-  # ties of the header credit bits 3 to 5, which now carry the count
-  "u_reader.u_credit.tx_credit_headers[3]$_DFF_P__5939", "u_reader.u_credit.tx_credit_headers[4]$_DFF_P__5941",
-  "u_reader.u_credit.tx_credit_headers[5]$_DFF_P__5938",
-]
 
 # At most 2% of the top's 28,372 cells may move, and the ECO may add about
 # twice the planned 100 gates and 10 flops.

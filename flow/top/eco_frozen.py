@@ -10,6 +10,11 @@ import sys
 # Fill and taps are put back by every ECO and are not judged as placement.
 LOOSE = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 FLOP = re.compile(r"^(SDF|DFF|ICG)")
+
+# A cell given another size in its place changes no kept item but the clock
+# tree, and a listed name that matches no change fails, so only the tree's
+# own cells are listed when resized.
+CLOCK_TREE = re.compile(r"^clk")
 ENTRY = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 PLACE = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
@@ -38,7 +43,7 @@ def components(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="List the cells that an ECO removed, moved, resized or added as flops.")
+    parser = argparse.ArgumentParser(description="List the cells that an ECO removed, moved or added as flops, and the clock tree cells it resized.")
     parser.add_argument("--start", required=True, help="DEF of the frozen start")
     parser.add_argument("--final", required=True, help="DEF of the ECO")
     parser.add_argument("--out", required=True, help="TOML file with the [frozen] exceptions")
@@ -59,7 +64,7 @@ def main():
             groups["removed"].append(name)
         elif final[name][1] != place:
             groups["moved"].append(name)
-        elif final[name][0] != master:
+        elif final[name][0] != master and CLOCK_TREE.match(name):
             groups["resized"].append(name)
     for name, (master, place) in sorted(final.items()):
         if name not in start and FLOP.match(master):
@@ -68,7 +73,7 @@ def main():
     titles = {
         "removed": "cells removed",
         "moved": "cells of the start placed elsewhere",
-        "resized": "cells of the start given another size or threshold",
+        "resized": "clock tree cells of the start given another size or threshold",
         "added": "flops added, new sinks of the clock tree",
     }
     with open(args.out, "w") as out:

@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from eco_frozen import FLOP, LOOSE, components
+from eco_frozen import CLOCK_TREE, FLOP, LOOSE, components
 
 SPARE = re.compile(r"^spare_")
 
@@ -35,7 +35,7 @@ def main():
             groups["removed"].append(name)
         elif final[name][1] != place:
             groups["moved"].append(name)
-        elif final[name][0] != master:
+        elif final[name][0] != master and CLOCK_TREE.match(name):
             groups["resized"].append(name)
     for name, (master, place) in sorted(final.items()):
         if name in start:
@@ -53,7 +53,7 @@ def main():
     titles = {
         "removed": "cells removed",
         "moved": "cells of the start placed elsewhere",
-        "resized": "cells of the start given another size or threshold",
+        "resized": "clock tree cells of the start given another size or threshold",
         "added": "flops added, new sinks of the clock tree",
         "spares": "spare flops for a later metal-only change, new sinks of the clock tree",
     }
