@@ -518,13 +518,21 @@ flat-timings:
 	done; \
 	test $$failed -eq 0
 
-# Hand-off views of every revision, each in a folder of its own
+# Hand-off views of every revision, each in a folder of its own. The five
+# revisions are built side by side, each with a fifth of the threads.
 HANDOFF_REVISIONS := base eco c_spares d e
+HANDOFF_THREADS   := $(shell echo $$(( $(THREADS) * 2 / 5 > 1 ? $(THREADS) * 2 / 5 : 1 )))
 
 handoffs:
-	@failed=0; \
+	@pids=""; \
 	for revision in $(HANDOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory handoff REVISION=$$revision || failed=1; \
+	  $(MAKE) --no-print-directory handoff REVISION=$$revision THREADS=$(HANDOFF_THREADS) \
+	    > $(BUILD)/handoff-$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; set -- $$pids; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  wait $$1 || { failed=1; echo "handoff $$revision failed, log in $(BUILD)/handoff-$$revision.log"; }; shift; \
+	  tail -1 $(BUILD)/handoff-$$revision.log; \
 	done; \
 	test $$failed -eq 0
 

@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels, by revision
 # ============================================================================
 
-.PHONY: handoff test-pin-order
+.PHONY: handoff test-pin-order test-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Revision
@@ -25,6 +25,7 @@ HANDOFF_BANK         := rxdll_bank
 HANDOFF_BANK_DIR     := $(BANK_DIR)
 HANDOFF_BANK_FINAL   := $(BANK_FINAL)
 HANDOFF_BANK_SDC     := $(BANK_SDC)
+HANDOFF_BANK_SHIFT_SDC := constraints/rxdll_bank_shift.sdc
 HANDOFF_PDN          := $(TOP_DIR)/2_pdn
 HANDOFF_TOP_ABSTRACT := flow/top/abstract.tcl
 HANDOFF_TOP_SETTINGS := $(TOP_SETTINGS)
@@ -45,6 +46,7 @@ HANDOFF_BANK         := rxdll_bank_e
 HANDOFF_BANK_DIR     := $(BUILD)/bank_e
 HANDOFF_BANK_FINAL   := $(BUILD)/bank_e/final/rxdll_bank_e
 HANDOFF_BANK_SDC     := constraints/rxdll_bank_e_func.sdc
+HANDOFF_BANK_SHIFT_SDC := constraints/rxdll_bank_e_shift.sdc
 HANDOFF_PDN          := $(BUILD)/rev_e_top/2_pdn
 HANDOFF_TOP_ABSTRACT := $(BUILD)/rev_e_top/flow/abstract.tcl
 HANDOFF_TOP_SETTINGS := flow/top/settings_e.tcl $(TOP_SETTINGS)
@@ -74,8 +76,7 @@ HANDOFF_COPIES := $(HANDOFF)/gds/rxdll.gds $(HANDOFF)/gds/$(HANDOFF_BANK).gds \
                   $(HANDOFF)/netlist/rxdll.v $(HANDOFF)/netlist/$(HANDOFF_BANK).v \
                   $(HANDOFF)/lef/$(HANDOFF_BANK).lef \
                   $(foreach corner,$(CORNERS),$(HANDOFF)/lib/$(HANDOFF_BANK)_$(corner).lib) \
-                  $(foreach sdc,rxdll_func rxdll_shift $(HANDOFF_BANK)_func $(HANDOFF_BANK)_shift,$(HANDOFF)/sdc/$(sdc).sdc) \
-                  $(HANDOFF)/sdc/$(HANDOFF_BANK)_views.sdc $(HANDOFF)/power/rxdll_bumps.txt
+                  $(HANDOFF)/power/rxdll_bumps.txt
 
 copy_view = mkdir -p $(dir $2) && cp $1 $2
 
@@ -86,20 +87,10 @@ $(HANDOFF)/netlist/$(HANDOFF_BANK).v: $(HANDOFF_BANK_FINAL).v ; @$(call copy_vie
 $(HANDOFF)/lef/$(HANDOFF_BANK).lef:   $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef ; @$(call copy_view,$<,$@)
 $(HANDOFF)/lib/$(HANDOFF_BANK)_%.lib: $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef
 	@$(call copy_view,$(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$*.lib,$@)
-$(HANDOFF)/sdc/%.sdc:                constraints/%.sdc ; @$(call copy_view,$<,$@)
 
 # The ECOs leave the power grid alone, so revisions A to D take the bump
 # sites of the flow's grid, and revision E those of its own.
 $(HANDOFF)/power/rxdll_bumps.txt:    $(HANDOFF_PDN).odb ; @$(call copy_view,$(HANDOFF_PDN).bumps,$@)
-
-# The bank's views are written one corner a session, each from its own copy
-# of the SDC, and the copies must agree.
-$(HANDOFF)/sdc/$(HANDOFF_BANK)_views.sdc: $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef
-	@for corner in $(CORNERS); do \
-	  cmp -s $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_slow.sdc $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$$corner.sdc || \
-	    { echo "handoff: the bank's view SDC of $$corner differs from that of slow"; exit 1; }; \
-	done
-	@$(call copy_view,$(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_slow.sdc,$@)
 
 # ----------------------------------------------------------------------------
 # Parasitics and clock insertion of both levels, one session a corner
@@ -126,6 +117,92 @@ $(HANDOFF)/spef/$(HANDOFF_BANK)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_BANK)_parasiti
 	  REPORT=$(HANDOFF)/reports/$(HANDOFF_BANK)_clocks_$*.rpt)
 
 # ----------------------------------------------------------------------------
+# Constraints of both levels, one file a mode and corner
+# ----------------------------------------------------------------------------
+
+# The constraints take each port budget from the register clock pin that the
+# sign-off's helper finds nearest the mean clock arrival. The hand-off copies
+# name that pin instead, as the helper picks it on the routed level, so they
+# read without the helper. The pin differs between corners, hence a file
+# each. The helper runs in openroad on the DEF, as the sign-off runs it,
+# because the layout tool's own version of it picked other pins on the bank.
+# The views of each level are written from a copy of its functional
+# constraints, one corner a session, and those copies are handed off the
+# same way.
+SDC_MODES    := func shift views
+HANDOFF_SDCS := $(foreach level,rxdll $(HANDOFF_BANK),$(foreach mode,$(SDC_MODES),\
+                  $(foreach corner,$(CORNERS),$(HANDOFF)/sdc/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_SDC_SCRIPTS := flow/handoff/sdc.tcl flow/handoff/sdc_slack.tcl scripts/compare_port_slack.py $(FLOW_COMMON)
+
+# $(call port_slack,OUT,VARIABLES,TOOL)
+# A constraint whose object is not found is only a warning of the timer.
+port_slack = env $2 SLACK=$1.txt $3 -no_splash -exit -threads $(THREADS) flow/handoff/sdc_slack.tcl > $1.log 2>&1 || \
+  { grep -h '^sdc_slack: FAIL\|^Error' $1.log; exit 1; }; \
+  if grep -i 'warning.* not found' $1.log; then echo "handoff: the constraints name missing objects"; exit 1; fi
+
+# $(call handoff_sdc,WORK,VARIABLES)
+# VARIABLES name the SDC, the level, the corner and its views. The copy
+# WORK.sdc passes when the worst setup and hold slack of the port paths at
+# every endpoint, with the copy alone in sta on the netlist, is within 0.01 ps
+# of that with the constraints and the helper in openroad on the DEF.
+handoff_sdc = mkdir -p $(dir $1) && \
+  env $2 HANDOFF_SDC=$1.sdc WORK=$1 THREADS=$(THREADS) \
+  openroad -no_splash -exit -threads $(THREADS) flow/handoff/sdc.tcl > $1.log 2>&1 || { tail -20 $1.log; exit 1; }; \
+  if grep -i 'warning.* not found' $1.log; then echo "handoff: the constraints name missing objects"; exit 1; fi; \
+  grep '^handoff sdc' $1.log; \
+  $(call port_slack,$1_signed,$2 PLAIN=0,openroad) && \
+  $(call port_slack,$1_handoff,$2 SDC=$1.sdc DEF= PLAIN=1,sta) && \
+  python3 scripts/compare_port_slack.py --signed $1_signed.txt --handoff $1_handoff.txt --tolerance 0.01
+
+# Views of each level, by corner
+top_views  = LEVEL=rxdll CORNER=$1 DEF=$(HANDOFF_TOP_DEF) NETLIST=$(HANDOFF_TOP_V) SPEF=$(HANDOFF)/spef/rxdll_$1.spef \
+  BLOCK_LEFS=$(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef BLOCK_LIBS=$(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$1.lib
+bank_views = LEVEL=$(HANDOFF_BANK) CORNER=$1 DEF=$(HANDOFF_BANK_FINAL).def NETLIST=$(HANDOFF_BANK_FINAL).v \
+  SPEF=$(HANDOFF)/spef/$(HANDOFF_BANK)_$1.spef BLOCK_LEFS= BLOCK_LIBS=
+
+SDC_WORK := $(HANDOFF_WORK)/sdc
+
+.PRECIOUS: $(SDC_WORK)/%.sha256
+
+# Each copy is written again when the content of its level's layout, views
+# or scripts changes.
+$(SDC_WORK)/rxdll_%.sha256: $(HANDOFF)/spef/rxdll_%.spef $(HANDOFF)/lib/rxdll_%.lib FORCE
+	@mkdir -p $(SDC_WORK)
+	@$(call stamp,$@,$(HANDOFF_TOP_DEF) $(HANDOFF_TOP_V) $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef \
+	  $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$*.lib $(HANDOFF)/spef/rxdll_$*.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(HANDOFF_WORK)/rxdll_views_$*.sdc $(HANDOFF_SDC_SCRIPTS))
+
+$(SDC_WORK)/$(HANDOFF_BANK)_%.sha256: $(HANDOFF)/spef/$(HANDOFF_BANK)_%.spef $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef FORCE
+	@mkdir -p $(SDC_WORK)
+	@$(call stamp,$@,$(HANDOFF_BANK_FINAL).def $(HANDOFF_BANK_FINAL).v $(HANDOFF)/spef/$(HANDOFF_BANK)_$*.spef \
+	  $(HANDOFF_BANK_SDC) $(HANDOFF_BANK_SHIFT_SDC) $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$*.sdc $(HANDOFF_SDC_SCRIPTS))
+
+$(HANDOFF)/sdc/rxdll_func_%.sdc: $(SDC_WORK)/rxdll_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/rxdll_func_$*,SDC=$(TOP_SDC) $(call top_views,$*))
+	@$(call copy_view,$(SDC_WORK)/rxdll_func_$*.sdc,$@)
+
+$(HANDOFF)/sdc/rxdll_shift_%.sdc: $(SDC_WORK)/rxdll_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/rxdll_shift_$*,SDC=$(TOP_SHIFT_SDC) $(call top_views,$*))
+	@$(call copy_view,$(SDC_WORK)/rxdll_shift_$*.sdc,$@)
+
+$(HANDOFF)/sdc/rxdll_views_%.sdc: $(SDC_WORK)/rxdll_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/rxdll_views_$*,SDC=$(HANDOFF_WORK)/rxdll_views_$*.sdc $(call top_views,$*))
+	@$(call copy_view,$(SDC_WORK)/rxdll_views_$*.sdc,$@)
+
+$(HANDOFF)/sdc/$(HANDOFF_BANK)_func_%.sdc: $(SDC_WORK)/$(HANDOFF_BANK)_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/$(HANDOFF_BANK)_func_$*,SDC=$(HANDOFF_BANK_SDC) $(call bank_views,$*))
+	@$(call copy_view,$(SDC_WORK)/$(HANDOFF_BANK)_func_$*.sdc,$@)
+
+$(HANDOFF)/sdc/$(HANDOFF_BANK)_shift_%.sdc: $(SDC_WORK)/$(HANDOFF_BANK)_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/$(HANDOFF_BANK)_shift_$*,SDC=$(HANDOFF_BANK_SHIFT_SDC) $(call bank_views,$*))
+	@$(call copy_view,$(SDC_WORK)/$(HANDOFF_BANK)_shift_$*.sdc,$@)
+
+$(HANDOFF)/sdc/$(HANDOFF_BANK)_views_%.sdc: $(SDC_WORK)/$(HANDOFF_BANK)_%.sha256
+	@$(call handoff_sdc,$(SDC_WORK)/$(HANDOFF_BANK)_views_$*,SDC=$(HANDOFF_BANK_DIR)/$(HANDOFF_BANK)_$*.sdc \
+	  $(call bank_views,$*))
+	@$(call copy_view,$(SDC_WORK)/$(HANDOFF_BANK)_views_$*.sdc,$@)
+
+# ----------------------------------------------------------------------------
 # Top abstract and timing views, one session a corner
 # ----------------------------------------------------------------------------
 
@@ -143,13 +220,6 @@ $(HANDOFF)/lib/rxdll_%.lib: $(HANDOFF)/spef/rxdll_%.spef $(HANDOFF_WORK)/rxdll_a
 # The LEF comes from the slow corner's session.
 $(HANDOFF)/lef/rxdll.lef: $(HANDOFF)/lib/rxdll_slow.lib
 	@test -s $@ || { echo "handoff: the slow session wrote no $@"; exit 1; }
-
-$(HANDOFF)/sdc/rxdll_views.sdc: $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_$(corner).lib)
-	@for corner in $(CORNERS); do \
-	  cmp -s $(HANDOFF_WORK)/rxdll_views_slow.sdc $(HANDOFF_WORK)/rxdll_views_$$corner.sdc || \
-	    { echo "handoff: the top's view SDC of $$corner differs from that of slow"; exit 1; }; \
-	done
-	@$(call copy_view,$(HANDOFF_WORK)/rxdll_views_slow.sdc,$@)
 
 # ----------------------------------------------------------------------------
 # Pin order along each edge
@@ -171,12 +241,38 @@ test-pin-order:
 	@grep '^pin_order: FAIL (pin inner_pin at .* lies on 0 edges, not one)' $(BUILD)/tests/pin_order_bad.log
 	@echo "pin_order fails the pin inside the die"
 
+# The hand-off SDC check must pass the test case's generated copy, which
+# names the middle of three registers on a clock chain, and fail on the test
+# case's own constraints, which source the sign-off's helper, and on a copy
+# that takes its budgets from the first register.
+HANDOFF_SDC_CASE  := tests/cases/handoff_sdc
+HANDOFF_SDC_TESTS := $(BUILD)/tests/handoff_sdc
+HANDOFF_SDC_VIEWS := LEVEL=handoff_sdc CORNER=slow DEF= NETLIST=$(HANDOFF_SDC_CASE)/handoff_sdc.v SPEF= \
+                     BLOCK_LEFS= BLOCK_LIBS=
+
+test-handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_TESTS)
+	@( $(call handoff_sdc,$(HANDOFF_SDC_TESTS)/good,SDC=$(HANDOFF_SDC_CASE)/handoff_sdc.sdc $(HANDOFF_SDC_VIEWS)) ) \
+	  > $(HANDOFF_SDC_TESTS)/good.out 2>&1 || \
+	  { cat $(HANDOFF_SDC_TESTS)/good.out; echo "the hand-off SDC check failed the generated copy"; exit 1; }
+	@grep -q 'reference_pin \[get_pins {second/CLK}\]' $(HANDOFF_SDC_TESTS)/good.sdc || \
+	  { echo "the generated copy names another pin than second/CLK"; exit 1; }
+	@if ( $(call port_slack,$(HANDOFF_SDC_TESTS)/unchanged,SDC=$(HANDOFF_SDC_CASE)/handoff_sdc.sdc $(HANDOFF_SDC_VIEWS) \
+	  PLAIN=1,sta) ) > /dev/null 2>&1; then echo "the plain session read constraints that source the helper"; exit 1; fi
+	@grep '^sdc_slack: FAIL (.* does not read on its own: .*sources .*sdc.tcl)' $(HANDOFF_SDC_TESTS)/unchanged.log
+	@$(call port_slack,$(HANDOFF_SDC_TESTS)/wrong_pin,SDC=$(HANDOFF_SDC_CASE)/wrong_pin.sdc $(HANDOFF_SDC_VIEWS) PLAIN=1,sta)
+	@if python3 scripts/compare_port_slack.py --signed $(HANDOFF_SDC_TESTS)/good_signed.txt \
+	  --handoff $(HANDOFF_SDC_TESTS)/wrong_pin.txt --tolerance 0.01 > $(HANDOFF_SDC_TESTS)/wrong_pin.out; then \
+	  echo "compare_port_slack passed budgets from the first register"; exit 1; fi
+	@grep '^compare_port_slack: FAIL (4 slacks more than 0.01 ps apart, ' $(HANDOFF_SDC_TESTS)/wrong_pin.out
+	@echo "the hand-off SDC check passes the generated copy and fails the helper's constraints and another register's pin"
+
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 
-HANDOFF_VIEWS := $(HANDOFF_COPIES) \
-                 $(HANDOFF)/lef/rxdll.lef $(HANDOFF)/sdc/rxdll_views.sdc \
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) \
+                 $(HANDOFF)/lef/rxdll.lef \
                  $(foreach corner,$(CORNERS),$(HANDOFF)/lib/rxdll_$(corner).lib \
                    $(HANDOFF)/spef/rxdll_$(corner).spef $(HANDOFF)/spef/$(HANDOFF_BANK)_$(corner).spef) \
                  $(foreach edge,$(EDGES),$(HANDOFF)/pins/rxdll_$(edge).pins $(HANDOFF)/pins/$(HANDOFF_BANK)_$(edge).pins)

@@ -50,9 +50,10 @@ inputs changes. The following table gives the views of each level.
      - ``spef/rxdll_bank_CORNER.spef``
      - extraction of the final database
    * - SDC
-     - ``sdc/rxdll_func.sdc``, ``sdc/rxdll_shift.sdc``, ``sdc/rxdll_views.sdc``
-     - ``sdc/rxdll_bank_func.sdc``, ``sdc/rxdll_bank_shift.sdc``, ``sdc/rxdll_bank_views.sdc``
-     - constraints by mode, and those of the timing views
+     - ``sdc/rxdll_MODE_CORNER.sdc``
+     - ``sdc/rxdll_bank_MODE_CORNER.sdc``
+     - constraints by mode (``func``, ``shift``, and ``views`` for those of the timing views) and
+       corner, with each budget's reference pin written out
    * - Pin order
      - ``pins/rxdll_EDGE.pins``
      - ``pins/rxdll_bank_EDGE.pins``
@@ -101,12 +102,20 @@ so every figure that depends on it is an estimate.
      - hold
 
 The kit's extraction rules hold a single RC model, so the three SPEF files of a level carry the
-same wires. The timing views of the top are written from ``rxdll_views.sdc``, the functional
+same wires. The timing views of the top are written from ``rxdll_views_CORNER.sdc``, the functional
 constraints with no driving cell on ``core_clk`` and ``ring_clk`` and no case analysis, so that the
 scan ports keep their arcs. A driving cell on a clock port would be counted into every arc of the
-view. The bank's views are written from ``rxdll_bank_views.sdc``, which drops every driving cell.
-The views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter than
-the design's own constraints.
+view. The bank's views are written from ``rxdll_bank_views_CORNER.sdc``, which drops every driving
+cell. The views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter
+than the design's own constraints.
+
+Every port budget counts from the mean clock arrival at the level's registers, not from the clock
+port, which lies the clock tree's insertion delay earlier. The signed-off constraints find that
+reference on the routed layout. The handed-off files name, for each clock, the register clock pin
+whose arrival lies nearest the mean at that corner (``-reference_pin``), so they read in any timing
+tool with the delivered netlist, SPEF and Liberty views, and the pin differs between corners. A
+file is handed off only when the worst setup and hold slack of the port paths at every endpoint,
+read with it alone, is within 0.01 ps of that with the signed-off constraints on the same views.
 
 2. Ports and pins
 =================
