@@ -31,8 +31,9 @@ add_pdn_stripe -grid top -layer $spine_strap_layer -width $spine_strap_width \
   -spacing $spine_strap_spacing -pitch $spine_strap_pitch -offset $spine_strap_offset
 
 # M8 pairs straddle the midpoints of the banks' M5 supply straps in both bank
-# rows: the pitch divides the rows' distance, and the first strap of each pair
-# lies half a pair below the lower row's midpoint.
+# rows: the pitch is the smallest that divides the rows' distance and is at
+# least the mesh pitch, and the first strap of each pair lies half a pair
+# below the lower row's midpoint.
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
@@ -55,7 +56,7 @@ if {[llength $middles] != 2} {
   error "expected the banks in two rows, found strap midpoints at $middles"
 }
 set row_distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
-set m8_pitch     [expr {$row_distance / round($row_distance / $mesh_pitch)}]
+set m8_pitch     [expr {$row_distance / floor($row_distance / $mesh_pitch)}]
 set pair_half    [expr {($mesh_width + $mesh_spacing) / 2.0}]
 set m8_offset    [expr {fmod([lindex $middles 0] - $pair_half - $core_y0, $m8_pitch)}]
 puts "pdn: bank strap midpoints at $middles um, M8 pairs every [format %.4f $m8_pitch] um"

@@ -32,3 +32,9 @@ set repair_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQ
 # TE3). Left at the tree's own latency, they lead the latest by about 70 ps,
 # between the two groups of bank registers (run TE9).
 set clock_balance_rounds  0
+
+# Revision E's synthesized top holds 5,169 um2 of cells after the mends of
+# release 1.4 (32,025 cells, run TE4), 7% more than release 1.3's, and at the
+# base top's 45% its spine would take 238 rows and the die 56,289 um2, over
+# the limit of 56,000. At 47% the spine takes 228 rows and the die 55,560 um2.
+set spine_density         0.47
