@@ -519,7 +519,7 @@ flat-timings:
 	test $$failed -eq 0
 
 # Hand-off views of every revision, each in a folder of its own. The five
-# revisions are built side by side, each with a fifth of the threads.
+# revisions are built side by side, each with two fifths of the threads.
 HANDOFF_REVISIONS := base eco c_spares d e
 HANDOFF_THREADS   := $(shell echo $$(( $(THREADS) * 2 / 5 > 1 ? $(THREADS) * 2 / 5 : 1 )))
 

@@ -216,8 +216,10 @@ run record "Latency and credit cases". Revision C takes their stimulus into its 
      - After a rewind that writes nothing, a fetch of the target line that is in flight is kept, and
        the next TLP written there is presented with the old DW 0.
      - Serious
-     - Revision C drops that fetch as it drops the staged lines at and after the target.
-     - Case ``stale_rewind_target``, in revision C's ``sequence`` run
+     - Revision C drops that fetch as it drops the staged lines at and after the target, and every
+       revision does from release 1.4 on.
+     - Case ``stale_rewind_target``, in revision C's ``sequence`` run, and
+       ``rewind_writes_nothing`` on every revision (``make directed-mends``)
    * - DR-22
      - At CONTROL[11:8] = 15, memory reads free up to three headers a line, so revision B's 6-bit
        header sum reaches 64 or 65 and wraps, and those header credits are never returned.

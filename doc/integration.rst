@@ -5,12 +5,14 @@ Narok-RXDLL integration notes
 Narok-RXDLL is the receive data link layer of one x16 PCIe Gen5 port. It is delivered as a hard
 macro, ``rxdll``, of 270.05 x 192.78 um in ASAP7, which holds eight instances of the hard bank
 ``rxdll_bank`` (57.51 x 61.02 um, two 256x64 SRAMs each) around a central spine. Revision E is a
-stepping of both levels with a taller outline, 270.05 x 204.12 um, whose eight banks are
+stepping of both levels with a taller outline, 270.05 x 205.74 um, whose eight banks are
 ``rxdll_bank_e`` (57.51 x 65.88 um), and it is the stepping to integrate now (section 9). Its function, ports
 and registers are given in the specification and the interface specification. These notes give
 what the chip needs to place, route, time, test and power the macro, and the credits that its link
 partner may be given. The measured figures come from the routed top of revision A's run T25 with
-the bank of run B11, unless a figure names another run.
+the bank of run B11, unless a figure names another run. Revision A's present layout, run T32, was
+laid out again from synthesis after the mends of release 1.4 with the same outline, pins, clock
+trunk and grid, and its clock insertion was not measured again.
 
 1. Hand-off views
 =================
@@ -488,14 +490,14 @@ of 3% per rail that each level may take.
    * - Top
      - ``VDD``, ``VSS``: M8 and M9 mesh, a pair of 1.9 um straps in every 6 um (M8 every 6.07 um)
      - 2.4%
-     - 1.95% VDD, 2.05% VSS (run T25)
+     - 1.95% VDD, 2.05% VSS (runs T25 and T32)
 
 The drops of the two levels add, because the top's M8 mesh feeds each bank's M5 straps where they
 cross. The top's share assumes bumps on a 40 um grid, VDD and VSS alternating, each counted as a
 24 um pad footprint on the M9 straps under it. ``power/rxdll_bumps.txt`` lists the feed points. A
 chip that feeds the mesh otherwise must check the top's drop again. The bank draws 20.6 mW on the
 bench's sustained workload (run B11), with each SRAM counted as 6 mW, an estimate. The top draws
-183.7 mW in all on the same workload, banks included (run T25), and revision B 183.8 mW (run E1).
+184.0 mW in all on the same workload, banks included (run T32), and revision B 184.1 mW (run E8).
 
 7. Credits
 ==========
@@ -597,20 +599,22 @@ credit return ECO (specification, section 8.2), built as a functional ECO on rev
 top. Revision C is revision B with a second functional ECO, built on revision B's routed top: lines
 with nothing to present cost the reader no cycle (specification, section 7.2), the credit counts are
 sized from their largest values (section 8.3), and only a held beat that holds a DW of a TLP sets
-OVERFLOW (section 6.3). It also drops a staged copy of a rewind's target when the rewind writes
-nothing, which revisions A and B present in place of the next TLP's first line (section 15).
-Revision D is revision C with a credit return that fires only while a header waits, so that no
+OVERFLOW (section 6.3). Revision D is revision C with a credit return that fires only while a header waits, so that no
 UpdateFC is empty (section 8.5), made as a metal-only ECO.
 
 Revision C goes to the chip in its layout with spares, ``rev_c_spares`` (run record "Revision C
-with spares"): revision C's routed top with 398 spare cells and 60 tie cells in free sites, in
+with spares", and run C26 of the run record "Mends of release 1.4" for its present layout):
+revision C's routed top with 398 spare cells and 60 tie cells in free sites, in
 clusters over the spine, with no cell of revision C moved or resized. Its function is revision C's.
 Release 1.1's views of revision C carry no spares, so they are superseded for tape-out, and a chip
 is built from the views of ``rev_c_spares`` (``make handoff REVISION=c_spares``). Revision D
-changes that layout in metal alone: its 13 gates are spare cells of the credit cluster, and only
-M1 to M4 and V1 to V3 change, with every cell, the fill, the pins, the clock tree and M5 to M9
-unchanged (run record "Revision D, metal-only ECO"). A chip built from ``rev_c_spares`` therefore
-takes revision D by new masks of M1 to M4 and V1 to V3 alone. The bank carries no spares, because
+changes that layout in metal alone: its 13 gates are spare cells of the credit cluster, and every
+cell, the fill, the pins and the clock tree stay (run record "Revision D, metal-only ECO"). In its
+present layout (run D6) one net that the layout with spares takes through a via to M6 is routed
+again below it, so M1 to M6 and V1 to V5 change, against M1 to M5 and their vias that revision D
+is allowed, and revision D is not signed off (``signoff/pending``, ``revision_d:frozen_m6_via``).
+A chip built from ``rev_c_spares`` would take that layout of revision D by new masks of M1 to M6
+and V1 to V5. The bank carries no spares, because
 its one layout serves every revision, so a change in the bank needs a new layout of every layer.
 
 The bank, the outline, the pins, the pin order and the clock trunk are the same in all four. ID
@@ -684,17 +688,12 @@ The following table gives what differs.
      - 3 cases, 8 cycles (``latency_fetch_pace``, ``token_lines_3_stalled``) and 15 cycles
        (``line_pairs_stalled``)
      - as revision C
-   * - Wrong data after a rewind that writes nothing
-     - yes (case ``stale_rewind_target``)
-     - yes
-     - no
-     - no
    * - Layout
-     - run T25
-     - run E1: 132 cells and 18 flops added, 59 removed, no other cell moved
-     - run C23, ``rev_c_spares``: run C8's ECO on revision B (2,191 cells added, 689 removed, 311
-       resized, 434 moved) and 398 spares and 60 ties in free sites
-     - run D1: 13 spares connected and 33 nets routed again on M1 to M4, no cell changed
+     - run T32
+     - run E8: 126 gates and 18 flops added, 58 cells removed, no other cell moved
+     - run C26, ``rev_c_spares``: revision C's ECO on revision B and 398 spares and 60 ties in free
+       sites (2,277 cells added, 499 removed, 506 moved against revision B)
+     - run D6: 13 spares connected and 29 nets routed again on M1 to M6, no cell changed
    * - Build
      - ``make final-top``
      - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on
@@ -737,8 +736,9 @@ Revisions A to D stay as released, for chips that are already built from them.
 The bank of revision E is a macro of its own, ``rxdll_bank_e``, so that both banks' views can stand
 side by side. Its outline is 57.51 x 65.88 um (3,788.8 um2), 4.86 um taller than the bank's, with
 the SRAMs, the pin edges and the pin layers as in the bank. The top's outline grows in height with
-it to 270.05 x 204.12 um (55,123 um2), with the same channels, pin edges, clock trunk and power
-grid design. The following table gives the bank's ports that differ from ``rxdll_bank``'s. Every
+it to 270.05 x 205.74 um (55,561 um2), with the same channels, pin edges, clock trunk and power
+grid design. Its spine holds 228 rows at 47% of the synthesized cells' area grown for repair, in
+place of the first stepping's 45%, so that the die stays under its limit of 56,000 um2. The following table gives the bank's ports that differ from ``rxdll_bank``'s. Every
 other port is the same.
 
 .. list-table::
@@ -772,7 +772,7 @@ only other memories would lift them (specification, section 7.4). The other limi
 the specification stand as in revision D, and so do the credits of section 7 and the registers:
 CONTROL reads 0x0110 after the core reset and ID 0x5244.
 
-Both levels are signed off (runs BE2 and TE2). The following table gives their figures.
+Both levels are signed off (runs BE2 and TE4). The following table gives their figures.
 
 .. list-table::
    :header-rows: 1
@@ -783,19 +783,19 @@ Both levels are signed off (runs BE2 and TE2). The following table gives their f
      - ``rxdll`` of revision E
    * - Setup slack, func, SS / TT / FF
      - +2.8 / +21.2 / +49.1 ps
-     - +42.5 / +151.1 / +209.2 ps
+     - +44.3 / +168.6 / +220.0 ps
    * - Setup slack, shift, SS
      - over 4 ns
-     - +207.7 ps
+     - +244.7 ps
    * - Hold slack, SS / TT / FF
      - +4.5 / +15.7 / +10.1 ps
-     - +25.4 / +15.8 / +9.4 ps
+     - +14.0 / +13.4 / +8.9 ps
    * - Static IR drop, VDD / VSS
      - 0.184% / 0.190% (limit 0.6%)
-     - 1.924% / 1.933% (limit 2.4%)
+     - 1.923% / 1.989% (limit 2.4%)
    * - Power on the sign-off workload
      - 20.99 mW
-     - 187.4 mW, banks included
+     - 187.3 mW, banks included
    * - Spare cells
      - 44 and 6 ties, at the store's controls
      - 398 and 60 ties in 14 clusters, as in revision C
@@ -804,6 +804,6 @@ The bank's own setup margin is small, and its worst paths run from ``wr_addr``, 
 ``wr_capture`` to the slots' clock gates and the SRAM pins. The bank clocks its slot registers
 about 45 ps after its other registers to pay for the capture decode, and the top's registers lead
 the banks' latest registers by about 70 ps in place of being balanced to them. Timed flat across
-both levels with their extracted wires, revision E has +41.59 ps of setup and +9.41 ps of hold in
-``func`` (run TE2). The top's clock insertion therefore differs from the first stepping's, and the
+both levels with their extracted wires, revision E has +44.29 ps of setup and +8.91 ps of hold in
+``func`` (run TE4). The top's clock insertion therefore differs from the first stepping's, and the
 clock reports of its views give it.

@@ -209,7 +209,9 @@ is requested for the beat whenever NAK_SCHEDULED goes from 0 to 1 at any point i
 when a later TLP of the same beat is accepted and clears it again. TLPs that end beyond the last
 checker are judged after the checked ones. A TLP that falls under several counters is counted once,
 in this order: NULLIFIED, ABORTED, CHECKER_OVERFLOWS, HOLD_DROPS, LCRC_ERRORS, SEQUENCE_ERRORS. A DW
-with both ``pcs_nullify`` and ``pcs_abort`` ends a nullified TLP.
+with both ``pcs_nullify`` and ``pcs_abort`` ends a nullified TLP. A TLP cut off by the PCS can be
+two DWs, its token and the end DW, so up to eight TLPs end in a beat, five of them beyond the last
+checker, and each is judged and counted.
 
 6.2 Write pointer
 -----------------
@@ -1122,10 +1124,6 @@ rev-e-directed``, and fails the line-pair stream only after stalls beyond the bo
   ``latency_rewind_fetch`` and ``latency_two_empty_lines`` hold such streams. A reader that retires,
   in one cycle, the line it finishes and up to two lines with nothing to present behind it meets the
   bound in all three (run record "Latency and credit cases").
-* In revisions A and B, after a rewind that writes nothing (section 6.2), the old copy of the target
-  line can stay staged and is presented in place of the line written there next. Two of the 3,999
-  streams delivered a TLP with a wrong DW this way, and the case ``stale_rewind_target`` holds one
-  of them.
 * In revisions A and B a held beat that holds no DW of any TLP still sets OVERFLOW. The case
   ``held_idle`` holds one.
 * In revision B a return that falls due with 64 or 65 headers carries 0 or 1, because the sum of the

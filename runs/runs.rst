@@ -1065,6 +1065,83 @@ marks a figure that the stage does not produce.
      - 0
      - 55,123 die
      - Release 1.3
+   * - B19
+     - bank
+     - sign-off on the mended RTL, same layout: SIGNOFF PASS, 28 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Mends of release 1.4
+   * - BE4
+     - bank E
+     - sign-off on the mended RTL, same layout: SIGNOFF PASS, 28 checks
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Mends of release 1.4
+   * - T32
+     - top
+     - revision A from synthesis, sign-off: SIGNOFF PASS, 29 checks
+     - 3
+     - +46.2 func, +186.7 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Mends of release 1.4
+   * - E8
+     - top
+     - revision B's ECO on T32, sign-off: SIGNOFF PASS, 30 checks
+     - 3
+     - +46.2 func, +194.0 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Mends of release 1.4
+   * - C26
+     - top
+     - revision C's ECO on E8 and spares, sign-off: SIGNOFF PASS, 30 checks
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Mends of release 1.4
+   * - D6
+     - top
+     - revision D's metal-only change on C26, sign-off: SIGNOFF FAIL, frozen M6
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Mends of release 1.4
+   * - TE4
+     - top
+     - revision E from synthesis on bank E, sign-off: SIGNOFF PASS, 29 checks
+     - 3
+     - +44.3 func, +244.7 shift
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 55,561 die
+     - Mends of release 1.4
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
@@ -1076,3 +1153,6 @@ that catch mutant survivors 30 and 104 in "Revision C, mutants", its last layout
 equivalence". Release 1.1 and its two release-mode runs are given in "Release 1.1". Revision C's
 layout with spares is given in "Revision C with spares", revision D's function checks, metal-only
 layout and sign-off in "Revision D, metal-only ECO", and release 1.2 in "Release 1.2".
+
+The mends of every revision after release 1.3, their cases and the layouts and sign-offs of runs
+B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4".

@@ -4,19 +4,19 @@ rxdll,bench_beats_per_cycle_32,1
 rxdll,bench_commit_latency,6
 rxdll,bench_cycles,3966
 rxdll,bench_presentations_per_line,1
-rxdll,cell_area_um2,6125.25
+rxdll,cell_area_um2,6130.89
 rxdll,core_area_um2,15163.8
 rxdll,die_area_um2,52061
-rxdll,excepted_endpoints,192
+rxdll,excepted_endpoints,195
 rxdll,exceptions,13
-rxdll,hold_slack_ns,0.009899
+rxdll,hold_slack_ns,0.009825
 rxdll,max_delays_ns,0.888
 rxdll,period_ns,0.88888
-rxdll,power_mw,183.733
-rxdll,setup_slack_ns,0.044833
-rxdll,synth_cells,28372
-rxdll,timed_endpoints,33614
-rxdll,wire_length_um,477305
+rxdll,power_mw,184.018
+rxdll,setup_slack_ns,0.046164
+rxdll,synth_cells,28474
+rxdll,timed_endpoints,33657
+rxdll,wire_length_um,478268
 rxdll_bank,bench_beats_per_cycle,1
 rxdll_bank,bench_beats_per_cycle_32,1
 rxdll_bank,bench_commit_latency,6
@@ -59,19 +59,19 @@ rxdll_eco,bench_commit_latency,6
 rxdll_eco,bench_credit_returns_per_1000_cycles,199.6
 rxdll_eco,bench_cycles,3966
 rxdll_eco,bench_presentations_per_line,1
-rxdll_eco,cell_area_um2,6138.91
+rxdll_eco,cell_area_um2,6144.23
 rxdll_eco,core_area_um2,15163.8
 rxdll_eco,die_area_um2,52061
-rxdll_eco,excepted_endpoints,208
+rxdll_eco,excepted_endpoints,211
 rxdll_eco,exceptions,13
-rxdll_eco,hold_slack_ns,0.009899
+rxdll_eco,hold_slack_ns,0.009825
 rxdll_eco,max_delays_ns,0.888
 rxdll_eco,period_ns,0.88888
-rxdll_eco,power_mw,183.775
-rxdll_eco,setup_slack_ns,0.044799
-rxdll_eco,synth_cells,28581
-rxdll_eco,timed_endpoints,33692
-rxdll_eco,wire_length_um,478593
+rxdll_eco,power_mw,184.059
+rxdll_eco,setup_slack_ns,0.046164
+rxdll_eco,synth_cells,28530
+rxdll_eco,timed_endpoints,33735
+rxdll_eco,wire_length_um,479578
 rxdll_rev_c,bench_beats_per_cycle,1
 rxdll_rev_c,bench_beats_per_cycle_32,1
 rxdll_rev_c,bench_commit_latency,6
@@ -97,19 +97,19 @@ rxdll_rev_c_spares,bench_commit_latency,6
 rxdll_rev_c_spares,bench_credit_returns_per_1000_cycles,199.6
 rxdll_rev_c_spares,bench_cycles,3966
 rxdll_rev_c_spares,bench_presentations_per_line,1
-rxdll_rev_c_spares,cell_area_um2,6356.01
+rxdll_rev_c_spares,cell_area_um2,6329.92
 rxdll_rev_c_spares,core_area_um2,15163.8
 rxdll_rev_c_spares,die_area_um2,52061
-rxdll_rev_c_spares,excepted_endpoints,208
+rxdll_rev_c_spares,excepted_endpoints,211
 rxdll_rev_c_spares,exceptions,13
-rxdll_rev_c_spares,hold_slack_ns,0.009998
+rxdll_rev_c_spares,hold_slack_ns,0.009795
 rxdll_rev_c_spares,max_delays_ns,0.888
 rxdll_rev_c_spares,period_ns,0.88888
-rxdll_rev_c_spares,power_mw,184.339
-rxdll_rev_c_spares,setup_slack_ns,0.021662
-rxdll_rev_c_spares,synth_cells,28951
-rxdll_rev_c_spares,timed_endpoints,33850
-rxdll_rev_c_spares,wire_length_um,493176
+rxdll_rev_c_spares,power_mw,184.529
+rxdll_rev_c_spares,setup_slack_ns,0.046213
+rxdll_rev_c_spares,synth_cells,28983
+rxdll_rev_c_spares,timed_endpoints,33893
+rxdll_rev_c_spares,wire_length_um,489769
 rxdll_rev_d,bench_beats_per_cycle,1
 rxdll_rev_d,bench_beats_per_cycle_32,1
 rxdll_rev_d,bench_commit_latency,6
@@ -117,19 +117,19 @@ rxdll_rev_d,bench_credit_returns_per_1000_cycles,199.6
 rxdll_rev_d,bench_cycles,3966
 rxdll_rev_d,bench_empty_credit_returns,0
 rxdll_rev_d,bench_presentations_per_line,1
-rxdll_rev_d,cell_area_um2,6356.01
+rxdll_rev_d,cell_area_um2,6329.92
 rxdll_rev_d,core_area_um2,15163.8
 rxdll_rev_d,die_area_um2,52061
-rxdll_rev_d,excepted_endpoints,208
+rxdll_rev_d,excepted_endpoints,211
 rxdll_rev_d,exceptions,13
-rxdll_rev_d,hold_slack_ns,0.009998
+rxdll_rev_d,hold_slack_ns,0.009795
 rxdll_rev_d,max_delays_ns,0.888
 rxdll_rev_d,period_ns,0.88888
-rxdll_rev_d,power_mw,184.342
-rxdll_rev_d,setup_slack_ns,0.021662
-rxdll_rev_d,synth_cells,28952
-rxdll_rev_d,timed_endpoints,33850
-rxdll_rev_d,wire_length_um,493230
+rxdll_rev_d,power_mw,184.531
+rxdll_rev_d,setup_slack_ns,0.046213
+rxdll_rev_d,synth_cells,28970
+rxdll_rev_d,timed_endpoints,33893
+rxdll_rev_d,wire_length_um,489823
 rxdll_rev_e,bench_beats_per_cycle,1
 rxdll_rev_e,bench_beats_per_cycle_32,1
 rxdll_rev_e,bench_commit_latency,6
@@ -137,16 +137,16 @@ rxdll_rev_e,bench_credit_returns_per_1000_cycles,199.6
 rxdll_rev_e,bench_cycles,3966
 rxdll_rev_e,bench_empty_credit_returns,0
 rxdll_rev_e,bench_presentations_per_line,1
-rxdll_rev_e,cell_area_um2,6206.04
-rxdll_rev_e,core_area_um2,15585
-rxdll_rev_e,die_area_um2,55123.4
-rxdll_rev_e,excepted_endpoints,208
+rxdll_rev_e,cell_area_um2,6758.89
+rxdll_rev_e,core_area_um2,16006.2
+rxdll_rev_e,die_area_um2,55560.9
+rxdll_rev_e,excepted_endpoints,211
 rxdll_rev_e,exceptions,13
-rxdll_rev_e,hold_slack_ns,0.009412
+rxdll_rev_e,hold_slack_ns,0.008912
 rxdll_rev_e,max_delays_ns,0.888
 rxdll_rev_e,period_ns,0.88888
-rxdll_rev_e,power_mw,187.375
-rxdll_rev_e,setup_slack_ns,0.042496
-rxdll_rev_e,synth_cells,29517
-rxdll_rev_e,timed_endpoints,33930
-rxdll_rev_e,wire_length_um,488311
+rxdll_rev_e,power_mw,187.345
+rxdll_rev_e,setup_slack_ns,0.044286
+rxdll_rev_e,synth_cells,32017
+rxdll_rev_e,timed_endpoints,33973
+rxdll_rev_e,wire_length_um,558267
