@@ -17,9 +17,11 @@ include tools/tools.mk
 include tools/sim.mk
 
 # A stage reruns only when the content of its inputs changes. Its stamp holds
-# their sums and is rewritten only when a sum differs.
-stamp = mkdir -p $(dir $1) && sha256sum $2 > $1.new && \
-  { cmp -s $1.new $1 && rm $1.new || mv $1.new $1; }
+# their sums and is rewritten only when a sum differs. Each writer takes a
+# file of its own, since the hand-offs of several revisions stamp the same
+# stages side by side.
+stamp = mkdir -p $(dir $1) && new=$$(mktemp $1.XXXXXX) && sha256sum $2 > $$new && \
+  { cmp -s $$new $1 && rm $$new || mv $$new $1; }
 
 FLOW_COMMON := flow/common/kit.tcl
 
