@@ -162,7 +162,7 @@ bank_views = LEVEL=$(HANDOFF_BANK) CORNER=$1 DEF=$(HANDOFF_BANK_FINAL).def NETLI
 
 SDC_WORK := $(HANDOFF_WORK)/sdc
 
-.PRECIOUS: $(SDC_WORK)/%.sha256
+.SECONDARY: $(foreach corner,$(CORNERS),$(SDC_WORK)/rxdll_$(corner).sha256 $(SDC_WORK)/$(HANDOFF_BANK)_$(corner).sha256)
 
 # Each copy is written again when the content of its level's layout, views
 # or scripts changes.
