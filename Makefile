@@ -418,7 +418,7 @@ CI_STEPS := test-model function-bank function-top bench-directed directed-mends 
             four-state test-four-state four-state-netlist \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \
-            test-def-compare test-handoff-sdc \
+            test-def-compare test-def-prune test-handoff-sdc \
             rev-e-lint rev-e-test-model rev-e-signoff-cases rev-e-signoff-judge rev-e-write-side-proof \
             test-rev-e-write-side-proof \
             early-bank early-top

@@ -104,8 +104,8 @@ rev-d-masks:   $(REV_D_TOP_DIR)/masks.tsv
 	@cat $<
 rev-d-equiv:   $(REV_D_TOP_DIR)/equiv.pass
 
-REV_D_METAL := flow/top/eco_metal.tcl flow/top/eco_metal_route.tcl flow/top/eco_metal_final.tcl flow/top/def_splice.py \
-               flow/top/def_nets.py $(TOP_SETTINGS) $(FLOW_COMMON) flow/top/scenes.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+REV_D_METAL := flow/top/eco_metal.tcl flow/top/def_prune.py flow/top/eco_metal_route.tcl flow/top/eco_metal_final.tcl \
+               flow/top/def_splice.py flow/top/def_nets.py $(TOP_SETTINGS) $(FLOW_COMMON) flow/top/scenes.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 $(REV_D_TOP_DIR)/layout.sha256: $(REV_D_PLAN) FORCE
 	@mkdir -p $(REV_D_TOP_DIR) && echo "$(REV_D_METAL_LAYERS)" > $(REV_D_TOP_DIR)/layers.new && \
@@ -113,20 +113,26 @@ $(REV_D_TOP_DIR)/layout.sha256: $(REV_D_PLAN) FORCE
 	    mv $(REV_D_TOP_DIR)/layers.new $(REV_D_TOP_DIR)/layers; }
 	@$(call stamp,$@,$(REV_D_START).odb $(REV_D_PLAN) $(REV_D_METAL) $(REV_D_TOP_DIR)/layers)
 
-# The netlist edit on the database with spares, routing of the changed nets
-# in a scratch session from its DEF, the routed nets spliced into the edited
-# DEF, and the final views read back from that
+# The netlist edit on the database with spares, the nets that lost a pin
+# cut back to the pins they keep, routing of the changed nets in a scratch
+# session from that DEF, the routed nets spliced into it, and the final
+# views read back from that
 $(REV_D_TOP_FINAL).def: $(REV_D_TOP_DIR)/layout.sha256
 	$(call layout,flow/top/eco_metal.tcl,$(REV_D_TOP_DIR)/metal_edit,IN=$(REV_D_START) PLAN=$(REV_D_PLAN) $(TOP_SCENES) \
-	  NETS=$(REV_D_TOP_DIR)/metal_nets.txt SPARES=$(REV_D_TOP_DIR)/metal_spares.tsv HELD=$(REV_D_TOP_DIR)/metal_held.txt)
-	$(call layout,flow/top/eco_metal_route.tcl,$(REV_D_TOP_DIR)/metal_route,IN=$(REV_D_TOP_DIR)/metal_edit \
-	  BANK_LEF=$(TOP_BANK_LEF) NETS=$(REV_D_TOP_DIR)/metal_nets.txt LAYERS=$(REV_D_METAL_LAYERS))
+	  NETS=$(REV_D_TOP_DIR)/metal_nets.txt SPARES=$(REV_D_TOP_DIR)/metal_spares.tsv HELD=$(REV_D_TOP_DIR)/metal_held.txt \
+	  PINS=$(REV_D_TOP_DIR)/metal_pins.txt)
+	python3 flow/top/def_prune.py --def $(REV_D_TOP_DIR)/metal_edit.def --pins $(REV_D_TOP_DIR)/metal_pins.txt \
+	  --held $(REV_D_HELD_LAYERS) --out $(REV_D_TOP_DIR)/metal_pruned.def --report $(REV_D_TOP_DIR)/metal_pruned.tsv
+	$(call layout,flow/top/eco_metal_route.tcl,$(REV_D_TOP_DIR)/metal_route,IN=$(REV_D_TOP_DIR)/metal_pruned \
+	  BANK_LEF=$(TOP_BANK_LEF) NETS=$(REV_D_TOP_DIR)/metal_nets.txt PRUNED=$(REV_D_TOP_DIR)/metal_pruned.tsv \
+	  LAYERS=$(REV_D_METAL_LAYERS))
 	@grep '^eco_metal_route: .* violations' $(REV_D_TOP_DIR)/metal_route.log
-	python3 flow/top/def_splice.py --patched $(REV_D_TOP_DIR)/metal_edit.def --routed $(REV_D_TOP_DIR)/metal_route.def \
-	  --nets $(REV_D_TOP_DIR)/metal_nets.txt --out $(REV_D_TOP_DIR)/metal_spliced.def
+	python3 flow/top/def_splice.py --patched $(REV_D_TOP_DIR)/metal_pruned.def --routed $(REV_D_TOP_DIR)/metal_route.def \
+	  --nets $(REV_D_TOP_DIR)/metal_nets.txt --pruned $(REV_D_TOP_DIR)/metal_pruned.tsv --out $(REV_D_TOP_DIR)/metal_spliced.def
 	$(call layout,flow/top/eco_metal_final.tcl,$(REV_D_TOP_DIR)/metal_final,IN=$(REV_D_TOP_DIR)/metal_spliced \
 	  START=$(REV_D_START) $(TOP_SCENES) FINAL=$(REV_D_TOP_FINAL) NETS=$(REV_D_TOP_DIR)/metal_nets.txt \
-	  HELD=$(REV_D_TOP_DIR)/metal_held.txt SPARES=$(REV_D_TOP_DIR)/metal_spares.tsv REPORT=$(REV_D_TOP_DIR)/metal_timing.rpt)
+	  HELD=$(REV_D_TOP_DIR)/metal_held.txt SPARES=$(REV_D_TOP_DIR)/metal_spares.tsv PRUNED=$(REV_D_TOP_DIR)/metal_pruned.tsv \
+	  REPORT=$(REV_D_TOP_DIR)/metal_timing.rpt)
 	@cat $(REV_D_TOP_DIR)/metal_timing.rpt
 
 $(REV_D_TOP_FINAL).odb $(REV_D_TOP_FINAL).v: $(REV_D_TOP_FINAL).def ;
@@ -140,7 +146,7 @@ $(REV_D_TOP_DIR)/masks.tsv: $(REV_D_TOP_FINAL).def flow/top/def_compare.py flow/
 
 $(REV_D_TOP_DIR)/metal.rpt: $(REV_D_TOP_DIR)/masks.tsv
 	@{ cat $(REV_D_TOP_DIR)/metal_timing.rpt; echo; sed 's/^/spares: /' $(REV_D_TOP_DIR)/metal_spares.tsv; echo; \
-	  sed 's/^/masks: /' $<; } > $@
+	  sed 's/^/pruned: /' $(REV_D_TOP_DIR)/metal_pruned.tsv; echo; sed 's/^/masks: /' $<; } > $@
 	@cat $@
 
 # A compare of a DEF whose M6 wire moved, and of one with a net outside the
@@ -161,6 +167,38 @@ test-def-compare:
 	@grep -q 'held layer M6 changed on 1 nets' $(BUILD)/tests/def_compare_held.log
 	@grep -q '1 nets outside the ECO changed: other' $(BUILD)/tests/def_compare_stranger.log
 	@echo "def_compare passes the ECO's own change and fails a moved M6 wire and a changed net outside the list"
+
+# The cut of a net back to the pins it keeps: branches to lost pins go
+# down to the held layers, whose wiring stays; a net below them loses its
+# wiring whole; a pin that the wiring does not reach leaves the net to the
+# router; a path that the cut cannot read fails.
+DEF_PRUNE_CASE := tests/cases/def_prune
+DEF_PRUNE_HELD := M6 V6 M7 V7 M8 V8 M9
+
+.PHONY: test-def-prune
+test-def-prune:
+	@mkdir -p $(BUILD)/tests
+	@python3 flow/top/def_prune.py --def $(DEF_PRUNE_CASE).def --pins $(DEF_PRUNE_CASE)_pins.txt --held $(DEF_PRUNE_HELD) \
+	  --out $(BUILD)/tests/def_prune.def --report $(BUILD)/tests/def_prune.tsv > $(BUILD)/tests/def_prune.log 2>&1 \
+	  || { cat $(BUILD)/tests/def_prune.log; exit 1; }
+	@grep -q -P '^credit\t23\t6\t5\t1\tyes$$' $(BUILD)/tests/def_prune.tsv || \
+	  { echo "def_prune: credit not cut to 17 elements with its held wiring whole and the pad under its stub"; cat $(BUILD)/tests/def_prune.tsv; exit 1; }
+	@grep -q -P '^low\t6\t6\t0\t0\tno$$' $(BUILD)/tests/def_prune.tsv || \
+	  { echo "def_prune: low, below the held layers, not left to be routed anew"; cat $(BUILD)/tests/def_prune.tsv; exit 1; }
+	@printf 'lost credit\nlost low\n' > $(BUILD)/tests/def_prune_nets.txt
+	@python3 flow/top/def_compare.py --start $(DEF_PRUNE_CASE).def --final $(BUILD)/tests/def_prune.def \
+	  --nets $(BUILD)/tests/def_prune_nets.txt --held $(DEF_PRUNE_HELD) --out $(BUILD)/tests/def_prune_masks.tsv \
+	  > $(BUILD)/tests/def_prune_masks.log 2>&1 || { cat $(BUILD)/tests/def_prune_masks.log; exit 1; }
+	@python3 flow/top/def_prune.py --def $(DEF_PRUNE_CASE).def --pins $(DEF_PRUNE_CASE)_pins_unreached.txt \
+	  --held $(DEF_PRUNE_HELD) --out $(BUILD)/tests/def_prune_unreached.def --report $(BUILD)/tests/def_prune_unreached.tsv \
+	  > $(BUILD)/tests/def_prune_unreached.log 2>&1 || { cat $(BUILD)/tests/def_prune_unreached.log; exit 1; }
+	@grep -q -P '^credit\t23\t\d+\t5\t\d+\tno$$' $(BUILD)/tests/def_prune_unreached.tsv || \
+	  { echo "def_prune: a pin that no wire reaches was not reported"; cat $(BUILD)/tests/def_prune_unreached.tsv; exit 1; }
+	@if python3 flow/top/def_prune.py --def $(DEF_PRUNE_CASE)_taper.def --pins $(DEF_PRUNE_CASE)_pins.txt \
+	  --held $(DEF_PRUNE_HELD) --out $(BUILD)/tests/def_prune_taper.def --report $(BUILD)/tests/def_prune_taper.tsv \
+	  > $(BUILD)/tests/def_prune_taper.log 2>&1; then echo "def_prune read a path with TAPER"; exit 1; fi
+	@grep -q 'token TAPER not handled' $(BUILD)/tests/def_prune_taper.log
+	@echo "def_prune cuts lost branches down to the held layers, clears a net below them, leaves an unreached pin to the router and fails an unread path"
 
 # ----------------------------------------------------------------------------
 # GDS and picture

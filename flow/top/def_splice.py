@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF with the ECO's connections")
     parser.add_argument("--routed", required=True, help="scratch DEF whose only regular wiring is the changed nets'")
     parser.add_argument("--nets", required=True, help="changed nets, one 'kind name' a line")
+    parser.add_argument("--pruned", required=True,
+                        help="table of nets cut back to their pins; those complete keep the patched DEF's wiring")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -21,6 +23,18 @@ def main():
         for line in file:
             if line.strip() and not line.startswith("#"):
                 changed.append(line.split()[1])
+    complete = set()
+    with open(args.pruned) as file:
+        for line in file:
+            fields = line.split()
+            if not fields or line.startswith("#") or fields[0] == "net":
+                continue
+            if len(fields) != 6 or fields[5] not in ("yes", "no") or fields[0] not in changed:
+                print(f"def_splice: line not understood in {args.pruned}: {line.strip()}", file=sys.stderr)
+                sys.exit(1)
+            if fields[5] == "yes":
+                complete.add(fields[0])
+    changed = [name for name in changed if name not in complete]
 
     lines, sections = read_sections(args.patched)
     patched, order = section_entries(lines, sections["NETS"])
@@ -50,7 +64,8 @@ def main():
         body.extend(routed[name] if name in changed else patched[name])
     with open(args.out, "w") as file:
         file.write("\n".join(lines[:start + 1] + body + lines[end:]))
-    print(f"def_splice: wiring of {len(changed)} nets taken from {args.routed}, {len(order) - len(changed)} nets kept")
+    print(f"def_splice: wiring of {len(changed)} nets taken from {args.routed}, {len(order) - len(changed)} nets kept, "
+          f"{len(complete)} of them cut back to their pins")
 
 
 if __name__ == "__main__":

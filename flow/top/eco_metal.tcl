@@ -225,22 +225,40 @@ dict for {object flag} $held {
 # Nets to route
 # ----------------------------------------------------------------------------
 
-# Nets that lost a pin are routed anew. Nets that only gained one keep
-# their wires, which the router extends, so that wires on the held layers
-# above them stay.
-set routed [dict create]
-foreach group [list $new_nets $lost_nets $tie_nets $gained_nets] {
-  dict for {name net} $group {
-    dict set routed $name $net
-  }
-}
+# Every changed net keeps its wires here. A net that lost a pin is cut back
+# to the pins it keeps from its DEF (flow/top/def_prune.py), which this
+# session gives each such net's pins after the change, by metal and box. A
+# net that only gained a pin keeps its wires, which the router extends, so
+# that wires on the held layers above either kind stay.
+set file [open $::env(PINS) w]
+puts $file "# Pins of the nets that lost a pin, after the change, written by flow/top/eco_metal.tcl: net pin metal box"
 foreach group [list $lost_nets $tie_nets] {
-  dict for {name net} $group {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach name [lsort [dict keys $group]] {
+    set net [dict get $group $name]
+    set rows 0
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        puts $file [join [list $name $pin [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] " "]
+        incr rows
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          puts $file [join [list $name [$bterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]] " "]
+          incr rows
+        }
+      }
+    }
+    if {$rows == 0} {
+      puts $file "$name -"
     }
   }
 }
+close $file
 foreach {label group} [list new $new_nets lost $lost_nets tie $tie_nets gained $gained_nets] {
   puts "eco_metal: [dict size $group] $label nets: [lsort [dict keys $group]]"
 }

@@ -58,8 +58,46 @@ puts "eco_metal_final: $held_cells cells and $held_nets nets held again"
 # Wiring and rule checks
 # ----------------------------------------------------------------------------
 
-set wiring_faults [check_wiring]
-puts "eco_metal_final: $wiring_faults wiring faults"
+# A net cut back to its pins that keeps a loose end of held wiring ends
+# there by design: the held masks keep the branch that led to a pin it lost
+# (flow/top/def_prune.py). The dead ends of such nets are counted apart;
+# every other fault fails.
+set stub_nets [dict create]
+set file [open $::env(PRUNED)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#" || [string match "net\t*" $line]} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "eco_metal_final: line not understood in $::env(PRUNED): $line"
+  }
+  lassign $line name elements removed held_kept loose_ends whole
+  if {$whole eq "yes" && $loose_ends > 0} {
+    dict set stub_nets $name 1
+  }
+}
+close $file
+
+with_output_to_variable wiring_text {set wiring_faults [check_wiring -verbose]}
+set stub_faults 0
+set listed 0
+foreach line [split $wiring_text "\n"] {
+  if {![regexp {^(\w+) (\S+) (M\d+|V\d+) \(} $line -> kind net]} {
+    continue
+  }
+  incr listed
+  if {$kind eq "DeadEnd" && [dict exists $stub_nets $net]} {
+    incr stub_faults
+  } else {
+    puts "eco_metal_final: $line"
+  }
+}
+if {$listed != $wiring_faults} {
+  error "eco_metal_final: check_wiring counted $wiring_faults faults and listed $listed"
+}
+set wiring_faults [expr {$wiring_faults - $stub_faults}]
+puts "eco_metal_final: $wiring_faults wiring faults, and $stub_faults dead ends of held wiring kept on\
+  [dict size $stub_nets] nets cut back to their pins: [lsort [dict keys $stub_nets]]"
 
 detailed_route -check_only -output_drc $::env(OUT).drc.rpt -verbose 1
 set drc [open $::env(OUT).drc.rpt]
@@ -99,6 +137,7 @@ foreach name $timing_scenes {
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
 puts $report "checks: $wiring_faults wiring faults, $violations routing violations, $antenna_violations antenna violations"
+puts $report "kept: $stub_faults dead ends of held wiring on [lsort [dict keys $stub_nets]], each net whole to its pins"
 close $report
 
 # Paths through the spares that the ECO took

@@ -25,6 +25,29 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# A net cut back to the pins it keeps, whose wiring still joins them all,
+# needs no routing: it is held with the others, as it is.
+set complete {}
+set file [open $::env(PRUNED)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#" || [string match "net\t*" $line]} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "eco_metal_route: line not understood in $::env(PRUNED): $line"
+  }
+  lassign $line name elements removed held_kept stubs whole
+  if {![dict exists $changed $name]} {
+    error "eco_metal_route: pruned net $name is not among the changed nets"
+  }
+  if {$whole eq "yes"} {
+    dict unset changed $name
+    lappend complete $name
+  }
+}
+close $file
+puts "eco_metal_route: [llength $complete] nets cut back to their pins and held whole: [lsort $complete]"
+
 # ----------------------------------------------------------------------------
 # Every other net held as special wiring
 # ----------------------------------------------------------------------------
