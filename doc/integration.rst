@@ -609,12 +609,12 @@ clusters over the spine, with no cell of revision C moved or resized. Its functi
 Release 1.1's views of revision C carry no spares, so they are superseded for tape-out, and a chip
 is built from the views of ``rev_c_spares`` (``make handoff REVISION=c_spares``). Revision D
 changes that layout in metal alone: its 13 gates are spare cells of the credit cluster, and every
-cell, the fill, the pins and the clock tree stay (run record "Revision D, metal-only ECO"). In its
-present layout (run D6) one net that the layout with spares takes through a via to M6 is routed
-again below it, so M1 to M6 and V1 to V5 change, against M1 to M5 and their vias that revision D
-is allowed, and revision D is not signed off (``signoff/pending``, ``revision_d:frozen_m6_via``).
-A chip built from ``rev_c_spares`` would take that layout of revision D by new masks of M1 to M6
-and V1 to V5. The bank carries no spares, because
+cell, the fill, the pins and the clock tree stay (run record "Revision D, metal-only ECO"). Its
+present layout (run D7) changes M1 to M5 and V1 to V4 alone, so a chip built from ``rev_c_spares``
+takes revision D by new masks of those layers. One net that it rewires, ``credit_eco_net_10``,
+loses all its loads, and keeps the wiring from its driver up to and along its M6 wire in the layout
+with spares as a dead-end stub, since M6 is held (run record "Revision D on its held masks"). The
+bank carries no spares, because
 its one layout serves every revision, so a change in the bank needs a new layout of every layer.
 
 The bank, the outline, the pins, the pin order and the clock trunk are the same in all four. ID
@@ -693,7 +693,7 @@ The following table gives what differs.
      - run E8: 126 gates and 18 flops added, 58 cells removed, no other cell moved
      - run C26, ``rev_c_spares``: revision C's ECO on revision B and 398 spares and 60 ties in free
        sites (2,277 cells added, 499 removed, 506 moved against revision B)
-     - run D6: 13 spares connected and 29 nets routed again on M1 to M6, no cell changed
+     - run D7: 13 spares connected and 29 nets changed on M1 to M5, no cell changed
    * - Build
      - ``make final-top``
      - ``make eco-gds`` (the patches of ``eco/`` on a copy of the sources, then the ECO stage on

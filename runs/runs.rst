@@ -1142,6 +1142,18 @@ marks a figure that the stage does not produce.
      - 0
      - 55,561 die
      - Mends of release 1.4
+   * - D7
+     - top
+     - revision D's metal-only change on C26, nets that lose pins cut back to the pins they keep,
+       sign-off: SIGNOFF PASS, 30 checks, frozen M6 to M9 unchanged
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Revision D on its held masks
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
@@ -1155,4 +1167,5 @@ layout with spares is given in "Revision C with spares", revision D's function c
 layout and sign-off in "Revision D, metal-only ECO", and release 1.2 in "Release 1.2".
 
 The mends of every revision after release 1.3, their cases and the layouts and sign-offs of runs
-B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4".
+B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4". Revision D's layout on its held
+masks, run D7, is given in "Revision D on its held masks".

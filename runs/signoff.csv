@@ -129,7 +129,7 @@ rxdll_rev_d,power_mw,184.531
 rxdll_rev_d,setup_slack_ns,0.046213
 rxdll_rev_d,synth_cells,28970
 rxdll_rev_d,timed_endpoints,33893
-rxdll_rev_d,wire_length_um,489823
+rxdll_rev_d,wire_length_um,489826
 rxdll_rev_e,bench_beats_per_cycle,1
 rxdll_rev_e,bench_beats_per_cycle_32,1
 rxdll_rev_e,bench_commit_latency,6
