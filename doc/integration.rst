@@ -9,10 +9,10 @@ stepping of both levels with a taller outline, 270.05 x 205.74 um, whose eight b
 ``rxdll_bank_e`` (57.51 x 65.88 um), and it is the stepping to integrate now (section 9). Its function, ports
 and registers are given in the specification and the interface specification. These notes give
 what the chip needs to place, route, time, test and power the macro, and the credits that its link
-partner may be given. The measured figures come from the routed top of revision A's run T25 with
-the bank of run B11, unless a figure names another run. Revision A's present layout, run T32, was
-laid out again from synthesis after the mends of release 1.4 with the same outline, pins, clock
-trunk and grid, and its clock insertion was not measured again.
+partner may be given. Each measured figure names the run that made it. The delivered layouts are
+revision A's run T32, revisions B, C with spares and D's runs E8, C26 and D7 on it, and revision E's
+run TE4, with the bank of runs B11 and B19 and bank E of runs BE2 and BE4 (one layout each, byte for
+byte).
 
 1. Hand-off views
 =================
@@ -350,13 +350,17 @@ top's own registers are balanced to the banks' registers, whose insertion the ba
 gives. Crossings between the clocks are bounded inside the macro to one ``core_clk`` period, so the
 chip needs no timing relation between them beyond the ratio of their periods.
 
-The following table gives the insertion delay of each clock, from the port to the clock pins of the
-registers, as minimum, mean and maximum of the late rising edge over the clock pins. It was measured
-with the layout tool's timing on the final databases and their extracted wires, with the
-functional constraints, which drive each input port with a BUFx2 (revision A's run T25, bank run
-B11). Revision B's run E1 gives the same figures within 4 ps, with 7,351 top registers. The last
-row adds the bank's own mean insertion to the mean arrival at its pin. The bank's own figure was
-measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is an estimate.
+The following tables give the insertion delay of each clock, from the port to the clock pins of the
+registers, as minimum, mean and maximum of the late rising edge over the clock pins. They are the
+clock reports of the hand-off views (``reports/LEVEL_clocks_CORNER.rpt`` of ``make handoff``),
+measured with the layout tool's timing on the delivered databases and their extracted wires, with
+the functional constraints, which drive each input port with a BUFx2: revision A's layout of run
+T32 with the bank of run B19, and revision E's layout of run TE4 with bank E of run BE4. The row of
+the bank's registers from the top's port adds the bank's own mean insertion to the mean arrival at
+its pin. The bank's own figure was measured with a BUFx2 at its clock pin, not the top's tap
+buffer, so that row is an estimate.
+
+Revisions A to D (run T32, bank run B19):
 
 .. list-table::
    :header-rows: 1
@@ -366,14 +370,14 @@ measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``core_clk``, 7,333 top registers
-     - 399.2, 421.3, 440.9
-     - 276.9, 290.0, 300.1
-     - 208.3, 216.1, 222.9
+   * - ``core_clk``, 7,343 top registers
+     - 388.9, 401.8, 419.2
+     - 267.4, 274.6, 285.1
+     - 198.1, 203.0, 209.8
    * - ``core_clk``, 8 bank clock pins
-     - 203.5, 204.4, 205.2
-     - 139.3, 140.1, 140.7
-     - 102.5, 103.2, 103.7
+     - 213.1, 213.5, 214.1
+     - 145.5, 145.9, 146.4
+     - 107.5, 107.8, 108.2
    * - ``core_clk`` inside a bank, 713 registers
      - 186.2, 191.4, 197.2
      - 132.5, 135.2, 140.6
@@ -383,13 +387,55 @@ measured with a BUFx2 at its clock pin, not the top's tap buffer, so that row is
      - 142.6
      - 109.8
    * - ``core_clk``, bank registers from the top's port (mean)
-     - 395.8
-     - 275.3
-     - 206.9
+     - 404.9
+     - 281.1
+     - 211.5
    * - ``ring_clk``, 71 top registers
-     - 164.9, 166.8, 168.2
-     - 112.1, 113.7, 114.3
-     - 82.4, 83.8, 84.6
+     - 150.6, 151.9, 152.8
+     - 101.0, 102.6, 103.5
+     - 72.6, 74.4, 75.3
+
+Revisions B, C with spares and D keep revision A's clock trunk and tree. Their views' reports, built
+in the release 1.4 run on the layouts of runs E8, C26 and D7, give the following differences from the
+table above. Revision B: 7,361 top registers, every figure within 0.1 ps. Revisions C with spares
+and D, which read alike: 7,407 top registers, within 1.5 ps at every figure; the 8 bank clock pins
+at a mean of 220.8, 151.1 and 111.5 ps at SS, TT and FF, 7.3, 5.2 and 3.7 ps later than revision
+A's, within 2.2 ps of one another; ``ring_clk`` within 0.1 ps.
+
+Revision E (run TE4, bank E run BE4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, 7,415 top registers
+     - 389.5, 413.6, 472.6
+     - 266.2, 284.8, 324.6
+     - 197.8, 213.1, 242.3
+   * - ``core_clk``, 8 bank clock pins
+     - 220.2, 225.5, 231.7
+     - 149.6, 154.6, 160.3
+     - 110.3, 115.1, 120.4
+   * - ``core_clk`` inside bank E, 963 registers
+     - 173.3, 204.3, 237.2
+     - 122.2, 145.1, 167.8
+     - 93.6, 111.9, 128.7
+   * - ``core_clk`` inside bank E, 2 SRAMs
+     - 254.9, 256.3, 257.7
+     - 179.1, 180.6, 182.0
+     - 136.6, 138.1, 139.6
+   * - ``core_clk``, bank E registers from the top's port (mean)
+     - 429.8
+     - 299.7
+     - 227.0
+   * - ``ring_clk``, 71 top registers
+     - 164.3, 165.8, 166.9
+     - 112.1, 112.9, 114.1
+     - 82.3, 83.2, 84.5
 
 The top's Liberty views give the insertion of each clock as a table over the input slew at the port
 (``max_clock_tree_path``). The chip's clock tree should balance against those tables, not against
@@ -490,7 +536,7 @@ of 3% per rail that each level may take.
    * - Top
      - ``VDD``, ``VSS``: M8 and M9 mesh, a pair of 1.9 um straps in every 6 um (M8 every 6.07 um)
      - 2.4%
-     - 1.95% VDD, 2.05% VSS (runs T25 and T32)
+     - 1.95% VDD, 2.05% VSS (run T32)
 
 The drops of the two levels add, because the top's M8 mesh feeds each bank's M5 straps where they
 cross. The top's share assumes bumps on a 40 um grid, VDD and VSS alternating, each counted as a
@@ -805,5 +851,5 @@ The bank's own setup margin is small, and its worst paths run from ``wr_addr``, 
 about 45 ps after its other registers to pay for the capture decode, and the top's registers lead
 the banks' latest registers by about 70 ps in place of being balanced to them. Timed flat across
 both levels with their extracted wires, revision E has +44.29 ps of setup and +8.91 ps of hold in
-``func`` (run TE4). The top's clock insertion therefore differs from the first stepping's, and the
-clock reports of its views give it.
+``func`` (run TE4). The top's clock insertion therefore differs from the first stepping's (section
+3).

@@ -1154,6 +1154,84 @@ marks a figure that the stage does not produce.
      - 0
      - 52,061 die
      - Revision D on its held masks
+   * - B20
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit e004127, release 1.4:
+       SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.4
+   * - BE5
+     - bank E
+     - bank E in the same run: SIGNOFF PASS, 29 checks
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Release 1.4
+   * - T33
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +46.2 func, +186.7 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.4
+   * - E9
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +194.0 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.4
+   * - C27
+     - top
+     - revision C with spares in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.4
+   * - D8
+     - top
+     - revision D in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.4
+   * - TE5
+     - top
+     - revision E in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.3 func, +244.8 shift
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 55,561 die
+     - Release 1.4
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
@@ -1167,5 +1245,6 @@ layout with spares is given in "Revision C with spares", revision D's function c
 layout and sign-off in "Revision D, metal-only ECO", and release 1.2 in "Release 1.2".
 
 The mends of every revision after release 1.3, their cases and the layouts and sign-offs of runs
-B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4". Revision D's layout on its held
-masks, run D7, is given in "Revision D on its held masks".
+B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4". Revision D's layout on its
+held masks, run D7, is given in "Revision D on its held masks", and release 1.4 with its
+release-mode runs in "Release 1.4".
