@@ -17,11 +17,15 @@ include tools/tools.mk
 include tools/sim.mk
 
 # A stage reruns only when the content of its inputs changes. Its stamp holds
-# their sums and is rewritten only when a sum differs. Each writer takes a
-# file of its own, since the hand-offs of several revisions stamp the same
-# stages side by side.
-stamp = mkdir -p $(dir $1) && new=$$(mktemp $1.XXXXXX) && sha256sum $2 > $$new && \
-  { cmp -s $$new $1 && rm $$new || mv $$new $1; }
+# their sums and is rewritten only when a sum differs. The hand-offs of
+# several revisions are built by makes side by side that reach the same
+# stages, so every recipe that two of them can both run writes through a
+# temporary file of its own, never one of a fixed name.
+# $(call settle,NEW,FILE): the temporary file NEW replaces FILE if it differs
+settle = { cmp -s $1 $2 && rm $1 || mv $1 $2; }
+# $(call write_if_changed,FILE,COMMAND): FILE takes COMMAND's output if it differs
+write_if_changed = mkdir -p $(dir $1) && new=$$(mktemp $1.XXXXXX) && $2 > $$new && $(call settle,$$new,$1)
+stamp = $(call write_if_changed,$1,sha256sum $2)
 
 FLOW_COMMON := flow/common/kit.tcl
 
@@ -522,10 +526,17 @@ flat-timings:
 
 # Hand-off views of every revision, each in a folder of its own. The five
 # revisions are built side by side, each with two fifths of the threads.
+# The flow's stages that each hand-off reads are built first, one revision
+# after another, so that no two makes run a stage at once. The shared
+# recipes that the side-by-side makes still run are the stamps of those
+# stages, each writing through a temporary file of its own.
 HANDOFF_REVISIONS := base eco c_spares d e
 HANDOFF_THREADS   := $(shell echo $$(( $(THREADS) * 2 / 5 > 1 ? $(THREADS) * 2 / 5 : 1 )))
 
 handoffs:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff-sources REVISION=$$revision || exit 1; \
+	done
 	@pids=""; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff REVISION=$$revision THREADS=$(HANDOFF_THREADS) \

@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels, by revision
 # ============================================================================
 
-.PHONY: handoff test-pin-order test-handoff-sdc
+.PHONY: handoff handoff-sources test-pin-order test-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Revision
@@ -285,3 +285,8 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 	@echo "handoff $(REVISION): $$(wc -l < $@) files in $(HANDOFF)"
 
 handoff: $(HANDOFF)/SHA256SUMS
+
+# The flow's stages that the hand-off reads, which several revisions share
+handoff-sources: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_V) $(HANDOFF_TOP_GDS) \
+                 $(HANDOFF_BANK_FINAL).odb $(HANDOFF_BANK_FINAL).def $(HANDOFF_BANK_FINAL).v $(HANDOFF_BANK_FINAL).gds \
+                 $(HANDOFF_BANK_DIR)/$(HANDOFF_BANK).lef $(HANDOFF_PDN).odb $(HANDOFF_TOP_ABSTRACT)

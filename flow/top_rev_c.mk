@@ -119,10 +119,8 @@ $(REV_C_TOP_DIR)/plan_replace.rpt: $(REV_C_TOP_DIR)/trial.sha256
 
 # The fallback's setting is part of the stage's inputs.
 $(REV_C_TOP_DIR)/layout.sha256: $(REV_C_TOP_PLAN) FORCE
-	@mkdir -p $(REV_C_TOP_DIR) && \
-	  printf 'REPLACE=%s\nROUTE_SETUP_LIMIT=%s\n' "$(REV_C_REPLACE)" "$(REV_C_ROUTE_SETUP_LIMIT)" > $(REV_C_TOP_DIR)/options.new && \
-	  { cmp -s $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options && rm $(REV_C_TOP_DIR)/options.new || \
-	    mv $(REV_C_TOP_DIR)/options.new $(REV_C_TOP_DIR)/options; }
+	@$(call write_if_changed,$(REV_C_TOP_DIR)/options,\
+	  printf 'REPLACE=%s\nROUTE_SETUP_LIMIT=%s\n' "$(REV_C_REPLACE)" "$(REV_C_ROUTE_SETUP_LIMIT)")
 	@$(call stamp,$@,$(REV_C_TOP_PLAN) $(REV_C_LAYOUT) $(REV_C_TOP_DIR)/options flow/top/eco_fix.tcl \
 	  flow/top/eco_frozen.py)
 

@@ -108,9 +108,7 @@ REV_D_METAL := flow/top/eco_metal.tcl flow/top/def_prune.py flow/top/eco_metal_r
                flow/top/def_splice.py flow/top/def_nets.py $(TOP_SETTINGS) $(FLOW_COMMON) flow/top/scenes.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 $(REV_D_TOP_DIR)/layout.sha256: $(REV_D_PLAN) FORCE
-	@mkdir -p $(REV_D_TOP_DIR) && echo "$(REV_D_METAL_LAYERS)" > $(REV_D_TOP_DIR)/layers.new && \
-	  { cmp -s $(REV_D_TOP_DIR)/layers.new $(REV_D_TOP_DIR)/layers && rm $(REV_D_TOP_DIR)/layers.new || \
-	    mv $(REV_D_TOP_DIR)/layers.new $(REV_D_TOP_DIR)/layers; }
+	@$(call write_if_changed,$(REV_D_TOP_DIR)/layers,echo "$(REV_D_METAL_LAYERS)")
 	@$(call stamp,$@,$(REV_D_START).odb $(REV_D_PLAN) $(REV_D_METAL) $(REV_D_TOP_DIR)/layers)
 
 # The netlist edit on the database with spares, the nets that lost a pin
