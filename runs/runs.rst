@@ -1232,6 +1232,84 @@ marks a figure that the stage does not produce.
      - 0
      - 55,561 die
      - Release 1.4
+   * - B21
+     - bank
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 0dc78c1, release 1.5:
+       SIGNOFF PASS, 29 checks
+     - 3
+     - +16.8
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 3,509.3 die
+     - Release 1.5
+   * - BE6
+     - bank E
+     - bank E in the same run: SIGNOFF PASS, 29 checks
+     - 3
+     - +2.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,788.8 die
+     - Release 1.5
+   * - T34
+     - top
+     - revision A in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +46.2 func, +186.7 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.5
+   * - E10
+     - top
+     - revision B in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +194.0 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.5
+   * - C28
+     - top
+     - revision C with spares in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.5
+   * - D9
+     - top
+     - revision D in the same run: SIGNOFF PASS, 31 checks
+     - 3
+     - +46.2 func, +193.6 shift
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 52,061 die
+     - Release 1.5
+   * - TE6
+     - top
+     - revision E in the same run: SIGNOFF PASS, 30 checks
+     - 3
+     - +44.3 func, +244.8 shift
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 55,561 die
+     - Release 1.5
 
 Revision B's function checks, directed runs and return figures are given in the run record
 "Credit return ECO" of its RTL, and its layout in the record of run E1. The bench figures of both
@@ -1246,5 +1324,5 @@ layout and sign-off in "Revision D, metal-only ECO", and release 1.2 in "Release
 
 The mends of every revision after release 1.3, their cases and the layouts and sign-offs of runs
 B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4". Revision D's layout on its
-held masks, run D7, is given in "Revision D on its held masks", and release 1.4 with its
-release-mode runs in "Release 1.4".
+held masks, run D7, is given in "Revision D on its held masks", release 1.4 with its
+release-mode runs in "Release 1.4", and release 1.5 with its release-mode runs in "Release 1.5".
