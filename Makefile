@@ -10,7 +10,7 @@ export THREADS
 .PHONY: FORCE synth-bank floorplan-bank pdn-bank scan-bank place-bank equiv-bank abstract-bank \
         cts-bank route-bank eco-bank gds-bank final-bank picture-bank signoff-bank \
         check-floorplan-bank test-check-floorplan test-model function-bank function-top early-bank \
-        early-top pictures bench-directed directed-misses directed-mends bench-power-up trace-reader bench-bank proof-credit-decode ci signoff layouts \
+        early-top pictures bench-directed bench-faults directed-misses directed-mends bench-power-up trace-reader bench-bank proof-credit-decode ci signoff layouts \
         bank-signoff-and-layouts top-signoffs flat-timings handoffs
 
 include tools/tools.mk
@@ -373,6 +373,33 @@ directed-mends: $(MISS_DIR)/base/Vrxdll_tb $(ECO_BENCH)/eco/Vrxdll_tb $(REV_C_BE
 	$(call mend_run,revision_e,$(REV_E_BENCH)/obj/Vrxdll_tb,$(REV_E_SRC)); \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Faults that the bench must catch on revision A
+# ----------------------------------------------------------------------------
+
+# Each patch in tests/faults plants a one-line fault in revision A's RTL,
+# named with the case that must catch it as NAME:CASE. The bench is built
+# on the faulty RTL as the sign-off builds it, and the case must count
+# failed checks; a pass, a crash, a time-out or a build failure is no catch.
+A_FAULTS        := refusal_cleared:core_reset
+A_FAULT_DIR     := $(BUILD)/bench/faults
+A_FAULT_SECONDS := 600
+
+bench-faults:
+	@missed=0; \
+	for entry in $(A_FAULTS); do \
+	  name=$${entry%%:*}; case=$${entry##*:}; dir=$(A_FAULT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl tb $$dir/; \
+	  patch -p1 -s -d $$dir < tests/faults/$$name.patch || exit 1; \
+	  (cd $$dir && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j $(THREADS) \
+	    --top-module rxdll_tb -Mdir obj -f tb/rxdll_tb.f > build.log 2>&1) || { tail -20 $$dir/build.log; exit 1; }; \
+	  timeout $(A_FAULT_SECONDS) $$dir/obj/Vrxdll_tb +test=$$case +period_ns=0.88888 > $$dir/$$case.log 2>&1; \
+	  if grep -q -E '^[0-9]+ checks failed' $$dir/$$case.log; then \
+	    echo "$$name: caught by $$case: $$(grep -m1 '^CHECK FAILED' $$dir/$$case.log | sed 's/^CHECK FAILED at [0-9]*: //')"; \
+	  else echo "$$name: NOT caught by $$case, log in $$dir/$$case.log"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0
+
 # Cycle trace of the reader on a case of revision A, with what each line
 # written in the window holds: make trace-reader CASE=NAME FROM=CYCLE TO=CYCLE
 TRACE_DIR := $(BUILD)/bench/trace
@@ -418,7 +445,7 @@ proof-credit-decode:
 	sby -f -d $(PROOF_DIR) tests/formal/credit_decode_carry.sby > $(PROOF_DIR).log 2>&1 || { tail -5 $(PROOF_DIR).log; exit 1; }
 	@tail -1 $(PROOF_DIR).log
 
-CI_STEPS := test-model function-bank function-top bench-directed directed-mends bench-power-up proof-credit-decode \
+CI_STEPS := test-model function-bank function-top bench-directed bench-faults directed-mends bench-power-up proof-credit-decode \
             four-state test-four-state four-state-netlist \
             place-bank equiv-bank \
             check-floorplan-bank test-check-floorplan scan-shift-bank test-scan-shift test-check-targets test-check-same-cone test-like-followed test-pin-order \

@@ -86,7 +86,9 @@ The following table lists every finding with its failing case, severity, fix and
      - Either reset clears both halves of every handshake through a synchronizer, and the ring node
        refuses core-side accesses until the core domain is out of reset.
      - Bench runs ``ring_reset`` and ``core_reset``: each reset alone in mid-traffic after odd and
-       even write counts, with an access in the first cycle after each reset ends.
+       even write counts, with an access in the first cycle after each reset ends, and in
+       ``core_reset`` a write taken in the last ring cycle before the node sees each reset, which
+       must be refused.
    * - DR-10
      - The top's share of the IR drop cannot be met with one source point per 50 um bump.
      - Serious

@@ -782,16 +782,18 @@ top's reset. In ``test_mode`` only the synchronizer is bypassed, so the reset re
 cycle after the pin.
 
 A core reset alone returns all core-domain state to its reset value: pointers, commit queue,
-sequence state, counters and the CONTROL and STATUS registers. SRAM contents are kept and never
-read before they are written. The ring node refuses core-side accesses from the ring cycle in which
-it sees the core reset through its synchronizer until it sees the reset end, at most two
-``ring_clk`` edges after the core domain leaves reset. The core half answers an access that it takes
-while the core domain is in reset as refused. An access that it took before the reset is answered
-with its result, and a write made then is undone by the reset. The core reset leaves the handshake's
-acknowledge and armed flag alone, so a core reset of any length never makes the core perform an
-access that nobody issued. ``core_rst_n`` must be low across at least one rising edge of
-``core_clk`` to be seen. A shorter pulse can be missed, by the whole core domain at once, because
-one synchronizer feeds every core reset flop.
+sequence state, counters and the CONTROL and STATUS registers. SRAM contents are kept and never read
+before they are written. The ring node refuses core-side accesses from the ring cycle in which it
+sees the core reset through its synchronizer until it sees the reset end, at most two ``ring_clk``
+edges after the core domain leaves reset. An access that the node takes in the last ring cycle
+before it sees the core reset is never passed to the core half, and the node answers it as refused.
+The ``core_reset`` bench run places a CONTROL write in that cycle at both of its core resets. The
+core half answers an access that it takes while the core domain is in reset as refused. An access
+that it took before the reset is answered with its result, and a write made then is undone by the
+reset. The core reset leaves the handshake's acknowledge and armed flag alone, so a core reset of
+any length never makes the core perform an access that nobody issued. ``core_rst_n`` must be low
+across at least one rising edge of ``core_clk`` to be seen. A shorter pulse can be missed, by the
+whole core domain at once, because one synchronizer feeds every core reset flop.
 
 A ring reset alone returns the ring node and the ring half of each handshake to reset. The core half
 is reset through a synchronizer and the core registers keep their values. Neither reset alone ever

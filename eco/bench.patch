@@ -1,7 +1,7 @@
 diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -49,11 +49,28 @@
+@@ -51,11 +51,28 @@
    localparam logic [7:0] ADDR_HOLD_DROPS  = 8'h0A;
    localparam logic [7:0] ADDR_UNMAPPED    = 8'h0C;
    localparam logic [15:0] ID_VALUE        = 16'h5244;
@@ -33,7 +33,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
  
    // A write that must never take effect, with an ACK latency that would move
    // every later ACK if it did
-@@ -226,6 +243,15 @@
+@@ -228,6 +245,15 @@
    int           data_credits = -1;
    int           credit_loop = -1;
  
@@ -49,7 +49,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // Expected indices of the first and last TLP of the 32-byte segment
    int           segment_first = -1;
    int           segment_last = -1;
-@@ -427,6 +453,10 @@
+@@ -429,6 +455,10 @@
              ok = parse_int(words[2], data_credits);
            end else if (ok && words[1] == "credit_loop") begin
              ok = parse_int(words[2], credit_loop);
@@ -60,7 +60,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
            end else if (ok && words[1] == "segment_first") begin
              ok = parse_int(words[2], segment_first);
            end else if (ok && words[1] == "segment_last") begin
-@@ -435,6 +465,17 @@
+@@ -437,6 +467,17 @@
              ok = 1'b0;
            end
          end
@@ -78,7 +78,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          default: ok = 1'b0;
        endcase
        if (!ok) fail($sformatf("%s: unparsed line %0d", path, line_number));
-@@ -487,6 +528,13 @@
+@@ -489,6 +530,13 @@
      return !core_pin(cycle_number - 4);
    endfunction
  
@@ -92,7 +92,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    function automatic bit ready_held(input int first, input int last);
      for (int n = first; n <= last; n++) begin
        if (!ready_pin(n)) return 1'b0;
-@@ -807,6 +855,30 @@
+@@ -809,6 +857,30 @@
    // Kept TLPs held to a cut-off deadline
    int          cutoff_checked = 0;
  
@@ -123,7 +123,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // ==========================================================================
    // Stimulus driver
    // ==========================================================================
-@@ -860,6 +932,12 @@
+@@ -862,6 +934,12 @@
      // With the synchronizers bypassed the design must behave the same, only
      // leaving reset earlier
      if ($test$plusargs("test_mode")) test_mode = 1'b1;
@@ -136,7 +136,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      void'($urandom(seed));
  
      load_stimulus({case_dir, "/", test_name, ".stim"});
-@@ -922,6 +1000,7 @@
+@@ -924,6 +1002,7 @@
          if (rd_valid === 1'b1 && rd_ready === 1'b1) take_transfer();
          watch_acknak();
          watch_credits();
@@ -144,7 +144,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          watch_account();
        end else begin
          if (in_epoch) close_epoch(1'b0);
-@@ -982,6 +1061,12 @@
+@@ -984,6 +1063,12 @@
      if (capturing) capture_transfers++;
      if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
      last_transfer_cycle = cycle;
@@ -157,7 +157,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      settle_claims();
    endtask
  
-@@ -1165,6 +1250,78 @@
+@@ -1167,6 +1252,78 @@
      account_index = 0;
      account_headers = 0;
      account_data = 0;
@@ -236,7 +236,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // At the end of an epoch every delivered TLP's credits are returned but
-@@ -1176,7 +1333,12 @@
+@@ -1178,7 +1335,12 @@
      longint held_back;
      bit     quiet;
      in_epoch = 1'b0;
@@ -250,7 +250,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (run_end) begin
        settle_claims();
        foreach (claim_headers[k]) begin
-@@ -1196,6 +1358,15 @@
+@@ -1198,6 +1360,15 @@
      end
      epochs_balanced++;
      unreturned = epoch_delivered - credit_headers;
@@ -266,7 +266,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (unreturned < 0 || unreturned > CREDIT_SLACK || unreturned > recent_credits.size()) begin
        fail($sformatf("cycle %0d: %0d headers returned for %0d TLPs delivered in the epoch", cycle, credit_headers,
                       epoch_delivered));
-@@ -1247,6 +1418,8 @@
+@@ -1249,6 +1420,8 @@
                       tx_credit_headers));
      end
      total_returns++;
@@ -275,7 +275,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      credit_headers += tx_credit_headers;
      credit_data += tx_credit_data;
      return_cycle.push_back(cycle);
-@@ -1274,6 +1447,68 @@
+@@ -1276,6 +1449,68 @@
      end
    endtask
  
@@ -344,7 +344,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // The stimulus may have no more credits outstanding than the design's own
    // returns allow, each usable credit_loop cycles after its cycle
    task automatic watch_account();
-@@ -1380,6 +1615,7 @@
+@@ -1383,6 +1618,7 @@
        foreach (outstanding[k]) begin
          if (outstanding[k].frame[23:16] == frame[23:16] && outstanding[k].frame[26] == frame[26]) begin
            answers[outstanding[k].id] = frame;
@@ -352,7 +352,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
            outstanding.delete(k);
            return;
          end
-@@ -1400,6 +1636,7 @@
+@@ -1403,6 +1639,7 @@
        #(DRIVE_DELAY);
        ring_in_valid = 1'b1;
        ring_in_data = frames[k];
@@ -360,7 +360,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        if (frames[k][31:28] == ring_node_id) begin
          ring_request_t request;
          request.id = next_request_id++;
-@@ -1533,7 +1770,8 @@
+@@ -1536,7 +1773,8 @@
        end
      end
      @(negedge ring_clk);
@@ -369,8 +369,8 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 +                $sformatf("CONTROL read after %0d writes and a ring reset", writes));
    endtask
  
-   task automatic core_reset_round(input int index);
-@@ -1564,7 +1802,7 @@
+   // A CONTROL write that the node takes in the last ring cycle before it
+@@ -1617,7 +1855,7 @@
        if (refused) repeat (4) @(negedge ring_clk);
      end
      if (refused) fail("ring: CONTROL still refused long after the core reset");
@@ -379,7 +379,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1651,8 +1889,8 @@
+@@ -1704,8 +1942,8 @@
      quiet_from = low;
      while (quiet_from > 0 && !beat_valid(quiet_from)) quiet_from--;
      ring_idle_until(quiet_from + 120, 60);
@@ -390,7 +390,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      for (int k = 0; k < writes; k++) begin
        written = control_next++;
        ring_expect(1'b1, ADDR_CONTROL, written, written, "CONTROL write");
-@@ -1663,7 +1901,7 @@
+@@ -1716,7 +1954,7 @@
      end
  
      // Accesses over the pulse
@@ -399,7 +399,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (access == "n") begin
  
        // Two requests in the first two ring cycles after the core domain
-@@ -1687,7 +1925,7 @@
+@@ -1740,7 +1978,7 @@
        end
        if (answer[25] && !refusal_allowed(low, high, sampled)) begin
          fail($sformatf("ring: CONTROL read in the first ring cycle after the core reset at cycle %0d refused", low));
@@ -408,7 +408,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          fail($sformatf("ring: CONTROL %04h in the first ring cycle after the core reset at cycle %0d", answer[15:0], low));
        end
        if (!answer[25] && !second[25]) begin
-@@ -1697,7 +1935,7 @@
+@@ -1750,7 +1988,7 @@
        end else if (!second[25] && second[15:0] !== 16'h0) begin
          fail($sformatf("ring: ACCEPTED %04h before any traffic after the core reset at cycle %0d", second[15:0], low));
        end
@@ -417,7 +417,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end else begin
  
        // Access accepted lead ring edges before the pin falls
-@@ -1721,16 +1959,16 @@
+@@ -1774,16 +2012,16 @@
          if (answer[15:0] !== sent) fail($sformatf("ring: write in flight answered with %04h, sent %04h", answer[15:0], sent));
        end else begin
          outcome = $sformatf("read in flight served %04h", answer[15:0]);
@@ -438,7 +438,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        end
      end
      if (!seen && high - low <= 5) pulse_unseen++;
-@@ -1763,7 +2001,7 @@
+@@ -1816,7 +2054,7 @@
      ring_expect(1'b1, ADDR_UNMAPPED, 16'hA5C3, 16'hA5C3, "unmapped write");
      ring_expect(1'b0, ADDR_UNMAPPED, 16'h0, 16'h0, "unmapped read after a write");
      ring_expect(1'b1, ADDR_CONTROL, CONTROL_WRITE, CONTROL_WRITE, "CONTROL write");
@@ -447,7 +447,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      ring_expect(1'b1, ADDR_STATUS, 16'h0, 16'h0, "STATUS write of zero");
  
      // Second request while the first is outstanding
-@@ -1798,6 +2036,32 @@
+@@ -1851,6 +2089,32 @@
      end
    endtask
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    task automatic ring_master();
      int ring_index;
      int core_index;
-@@ -1807,8 +2071,10 @@
+@@ -1860,8 +2124,10 @@
        return;
      end
      ring_wait_ready();
@@ -491,7 +491,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
  
      // Resets after the first, in time order
      ring_index = 1;
-@@ -1896,6 +2162,12 @@
+@@ -1950,6 +2216,12 @@
      $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
               credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
               claims_cut);
@@ -504,7 +504,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
                 header_credits, data_credits, credit_loop, account_most_headers, account_most_data, account_over);
-@@ -1950,6 +2222,7 @@
+@@ -2004,6 +2276,7 @@
        end else begin
          beats_per_cycle = real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1);
          $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle);
@@ -512,7 +512,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          if (beats_per_cycle < THROUGHPUT_FLOOR) begin
            fail($sformatf("%0.3f beats per cycle, below the link's %0.3f", beats_per_cycle, THROUGHPUT_FLOOR));
          end
-@@ -1964,6 +2237,18 @@
+@@ -2018,6 +2291,18 @@
      $display("FIGURE cycles %0d", cycle + 1);
    endtask
  

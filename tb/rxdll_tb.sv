@@ -42,6 +42,8 @@ module rxdll_tb;
   // Inputs change this long after the edge that starts their cycle, so that
   // no simulator can order them against the design's own flops
   localparam real        DRIVE_DELAY      = 0.05;
+  // A ring edge this close to a core edge is not used to place an access
+  localparam real        EDGE_MARGIN      = 0.1;
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_CONTROL     = 8'h01;
   localparam logic [7:0] ADDR_STATUS      = 8'h02;
@@ -1336,6 +1338,7 @@ module rxdll_tb;
   int            pass_count = 0;
   int            access_count = 0;
   int            refused_count = 0;
+  int            taken_before_seen = 0;
   int            reset_rounds = 0;
   int            dropped_count = 0;
   int            accepted_read = -1;
@@ -1536,6 +1539,53 @@ module rxdll_tb;
     ring_expect(1'b0, ADDR_CONTROL, 16'h0, CONTROL_RESET, $sformatf("CONTROL read after %0d writes and a ring reset", writes));
   endtask
 
+  // A CONTROL write that the node takes in the last ring cycle before it
+  // sees the core reset through its synchronizer. The core domain is in
+  // reset from before the node takes it until long after, so the core half
+  // can never take it before the reset begins, and the write must be
+  // answered as refused, with data 0 (specification, section 10.2; interface,
+  // a core-side access while the core domain is in reset). The pin that
+  // falls in cycle low_from drives the core reset from core edge
+  // low_from + 3, and the first ring edge after it starts the
+  // synchronizer.
+  task automatic ring_write_before_reset_seen(input int low_from, input int high_from);
+    real         reset_edge;
+    real         first_sample;
+    logic [31:0] frames[$];
+    int          ids[$];
+    logic [31:0] answer;
+    reset_edge = core_edge_time(low_from + 3);
+    first_sample = ring_edge_after(reset_edge);
+    if (first_sample - reset_edge < EDGE_MARGIN || first_sample + 3.0 * RING_PERIOD > core_edge_time(high_from + 3)) begin
+      fail($sformatf("ring write before the node sees the core reset at cycle %0d could not be placed", low_from));
+      return;
+    end
+    ring_idle_until(low_from, 1000000);
+    while (ring_edge_after($realtime) < first_sample) @(negedge ring_clk);
+    if (ring_edge_after($realtime) != first_sample || ring_in_reset()) begin
+      fail($sformatf("ring write before the node sees the core reset at cycle %0d came too late", low_from));
+      return;
+    end
+
+    // Driven after the first sample, taken at the next ring edge
+    frames.push_back(request_frame(1'b1, ADDR_CONTROL, CONTROL_WRITE));
+    ring_send(frames, ids);
+    ring_wait_answer(ids[0], answer);
+    access_count++;
+    refused_count += int'(answer[25]);
+    if (answer[27:26] != 2'b11 || answer[24] !== 1'b0) begin
+      fail($sformatf("ring cycle %0d: malformed answer %08h", ring_cycle, answer));
+    end else if (!answer[25]) begin
+      fail($sformatf("ring: CONTROL write taken at %0.3f ns, in the core reset from cycle %0d, answered %08h, not refused",
+                     first_sample + RING_PERIOD, low_from, answer));
+    end else if (answer[15:0] !== 16'h0) begin
+      fail($sformatf("ring: refused CONTROL write in the core reset from cycle %0d answered with data %04h", low_from,
+                     answer[15:0]));
+    end else begin
+      taken_before_seen++;
+    end
+  endtask
+
   task automatic core_reset_round(input int index);
     int          low_from;
     int          high_from;
@@ -1545,6 +1595,9 @@ module rxdll_tb;
     high_from = reset_high_from[index];
     if (cycle > low_from - 250) fail($sformatf("no room for ring writes before the core reset at cycle %0d", low_from));
     else ring_writes_before(low_from, 1);
+
+    // Core-side write taken just before the node sees the reset
+    ring_write_before_reset_seen(low_from, high_from);
 
     // Core-side access while the core logic is in reset
     ring_idle_until(low_from + 4 + 45, 1000000);
@@ -1893,6 +1946,7 @@ module rxdll_tb;
     end
     $display("RING %0d accesses, %0d refused, %0d dropped by a ring reset, %0d frames passed, %0d reset rounds",
              access_count, refused_count, dropped_count, pass_count, reset_rounds);
+    $display("RING %0d CONTROL writes taken just before the node saw a core reset, each refused", taken_before_seen);
     $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
              credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
              claims_cut);

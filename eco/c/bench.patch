@@ -1,7 +1,7 @@
 diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -64,6 +64,10 @@
+@@ -66,6 +66,10 @@
    localparam int         TIMER_BOUND      = 66;
    localparam int         RETURN_UNIT      = 4;
  
@@ -12,7 +12,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // A CONTROL write is taken to act at any time from its request to this
    // many cycles after its answer
    localparam int         THRESHOLD_SETTLE = 8;
-@@ -252,6 +256,12 @@
+@@ -254,6 +258,12 @@
    logic [15:0]  control_at_value[$];
    bit           isolated_returns = 1'b0;
  
@@ -25,7 +25,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // Expected indices of the first and last TLP of the 32-byte segment
    int           segment_first = -1;
    int           segment_last = -1;
-@@ -457,6 +467,10 @@
+@@ -459,6 +469,10 @@
              ok = parse_int(words[2], control_start) && control_start < 'h10000;
            end else if (ok && words[1] == "isolated_returns") begin
              isolated_returns = 1'b1;
@@ -36,7 +36,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
            end else if (ok && words[1] == "segment_first") begin
              ok = parse_int(words[2], segment_first);
            end else if (ok && words[1] == "segment_last") begin
-@@ -1447,8 +1461,8 @@
+@@ -1449,8 +1463,8 @@
      end
    endtask
  
@@ -47,7 +47,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // a long TLP that goes out a line a cycle, with no beat written that could
    // delay a read, the lines alone return, exactly one cycle after the
    // threshold's lines. A return of a lone TLP comes when the timer expires.
-@@ -1457,7 +1471,7 @@
+@@ -1459,7 +1473,7 @@
      if (!base_revision) begin
        low = threshold_low();
        if (last_return_cycle >= 0 && tx_credit_headers < RETURN_UNIT * low
@@ -56,7 +56,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          fail($sformatf("cycle %0d: return of %0d headers %0d cycles after the last one, threshold %0d",
                         cycle, tx_credit_headers, cycle - last_return_cycle, low));
        end
-@@ -1470,6 +1484,15 @@
+@@ -1472,6 +1486,15 @@
                           cycle, cycle - last_return_cycle, low));
          end
        end
@@ -72,7 +72,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        if (isolated_returns && cycle - first_transfer_since_return != TIMER_BOUND) begin
          fail($sformatf("cycle %0d: return %0d cycles after the first transfer since the last one, expected %0d",
                         cycle, cycle - first_transfer_since_return, TIMER_BOUND));
-@@ -2141,6 +2164,7 @@
+@@ -2194,6 +2217,7 @@
      end
      if (in_epoch) close_epoch(1'b1);
      if (total_returns == 0) fail("no credit return seen");
@@ -80,7 +80,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (pass_count == 0) fail("no ring frame passed through");
      if (ring_plans.size() > 0) check_pulses();
  
-@@ -2165,8 +2189,8 @@
+@@ -2219,8 +2243,8 @@
      if (base_revision) begin
        $display("RETURNS %0d in all, base revision", total_returns);
      end else begin

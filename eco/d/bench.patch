@@ -1,7 +1,7 @@
 diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -256,6 +256,14 @@
+@@ -258,6 +258,14 @@
    logic [15:0]  control_at_value[$];
    bit           isolated_returns = 1'b0;
  
@@ -16,7 +16,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // Cycles in which every TLP goes out on one line and frees one more line
    // that holds only its LCRC DW
    int           line_pairs_from = -1;
-@@ -467,6 +475,8 @@
+@@ -469,6 +477,8 @@
              ok = parse_int(words[2], control_start) && control_start < 'h10000;
            end else if (ok && words[1] == "isolated_returns") begin
              isolated_returns = 1'b1;
@@ -25,7 +25,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
            end else if (ok && words[1] == "line_pairs_from") begin
              ok = parse_int(words[2], line_pairs_from);
            end else if (ok && words[1] == "line_pairs_to") begin
-@@ -568,6 +578,10 @@
+@@ -570,6 +580,10 @@
    int epoch_start;
    int presented_lines;
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    // TLPs of the final epoch as framed in the stream
    logic [31:0] stream_words[$];
    int          stream_offset[$];
-@@ -681,6 +695,8 @@
+@@ -683,6 +697,8 @@
        end
      end
      presented_lines = beat_shown.num();
@@ -45,7 +45,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Edges at which an SRAM is written for the second cycle running. Writes
-@@ -875,6 +891,7 @@
+@@ -877,6 +893,7 @@
    longint      delivered_data_at[int];
    int          last_return_cycle = -1;
    int          first_transfer_since_return = -1;
@@ -53,7 +53,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    int          last_return_headers = -1;
  
    // Unbroken run of transfers inside one TLP, which retire a line a cycle
-@@ -883,6 +900,29 @@
+@@ -885,6 +902,29 @@
    int          line_returns_checked = 0;
    int          run_return_cycles[$];
    int          bound_failures = 0;
@@ -83,7 +83,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
  
    // Threshold in force: threshold_now, or anything between it and
    // threshold_other before cycle threshold_settled
-@@ -952,6 +992,7 @@
+@@ -954,6 +994,7 @@
        base_revision = 1'b1;
        control_reset = CONTROL_BASE;
      end
@@ -91,7 +91,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      void'($urandom(seed));
  
      load_stimulus({case_dir, "/", test_name, ".stim"});
-@@ -1076,6 +1117,7 @@
+@@ -1078,6 +1119,7 @@
      if (stray) fail($sformatf("cycle %0d: non-zero DW outside any TLP", cycle));
      last_transfer_cycle = cycle;
      if (first_transfer_since_return < 0) first_transfer_since_return = cycle;
@@ -99,7 +99,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (rd_start != '0 || rd_end != '0 || plain_last != cycle - 1) plain_from = -1;
      if (rd_start == '0 && rd_end == '0) begin
        if (plain_from < 0) plain_from = cycle;
-@@ -1269,6 +1311,13 @@
+@@ -1271,6 +1313,13 @@
      last_return_cycle = -1;
      last_return_headers = -1;
      first_transfer_since_return = -1;
@@ -113,7 +113,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      threshold_after_reset();
    endtask
  
-@@ -1280,6 +1329,7 @@
+@@ -1282,6 +1331,7 @@
      reset_low = reset_low_from[0];
      foreach (reset_low_from[k]) if (reset_low_from[k] <= cycle) reset_low = reset_low_from[k];
      threshold_now = 1;
@@ -121,7 +121,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (control_write_sent >= 0 && (control_write_answered < 0 || control_write_answered >= reset_low)) begin
        threshold_other = control_write_value;
        threshold_settled = 32'h7FFF_FFFF;
-@@ -1305,6 +1355,7 @@
+@@ -1307,6 +1357,7 @@
      if (frame[31:28] != ring_node_id || frame[23:16] != ADDR_CONTROL || !frame[26]) return;
      control_write_sent = cycle;
      control_write_answered = -1;
@@ -129,7 +129,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      control_write_value = int'(frame[11:8]);
      threshold_other = control_write_value;
      threshold_settled = 32'h7FFF_FFFF;
-@@ -1313,6 +1364,7 @@
+@@ -1315,6 +1366,7 @@
    task automatic threshold_answer(input logic [31:0] frame);
      bit reset_since;
      if (frame[23:16] != ADDR_CONTROL) return;
@@ -137,7 +137,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (frame[26]) begin
        reset_since = 1'b0;
        foreach (reset_low_from[k]) begin
-@@ -1431,6 +1483,13 @@
+@@ -1433,6 +1485,13 @@
        fail($sformatf("cycle %0d: %0d data credits returned with %0d headers", cycle, tx_credit_data,
                       tx_credit_headers));
      end
@@ -151,7 +151,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      total_returns++;
      run_return_cycles.push_back(cycle);
      check_return_spacing();
-@@ -1493,14 +1552,134 @@
+@@ -1495,14 +1554,134 @@
                           cycle, tx_credit_headers, threshold_high()));
          end
        end
@@ -287,7 +287,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // Credits of a TLP are freed before its last line is transferred. All but
-@@ -1511,7 +1690,10 @@
+@@ -1513,7 +1692,10 @@
      int slack;
      delivered_at[cycle] = epoch_delivered;
      delivered_data_at[cycle] = epoch_delivered_data;
@@ -298,7 +298,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      lag = cycle - THRESHOLD_LAG;
      slack = RETURN_UNIT * threshold_high() - 1;
      if (slack < 0) slack = 0;
-@@ -2135,6 +2317,12 @@
+@@ -2188,6 +2370,12 @@
    task automatic final_checks();
      if (capturing) fail($sformatf("TLP %0d never ended on the rd_ ports", started_count - 1));
  
@@ -311,7 +311,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (run_mode == "exact") begin
        if (delivered_count < expected_tlps.size()) begin
          fail($sformatf("%0d of %0d TLPs delivered, first missing seq %0d", delivered_count, expected_tlps.size(),
-@@ -2191,6 +2379,15 @@
+@@ -2245,6 +2433,15 @@
      end else begin
        $display("RETURNS %0d in all, threshold %0d at the end, %0d cycles outside the return bounds, %0d line returns timed, %0d in the run of line pairs",
                 total_returns, threshold_now, bound_failures, line_returns_checked, line_pair_returns);
@@ -327,7 +327,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
-@@ -2258,6 +2455,7 @@
+@@ -2312,6 +2509,7 @@
      end
      if (segment_asked) print_segment();
      if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);

@@ -1,6 +1,6 @@
 --- a/tb/rxdll_tb.sv
 +++ b/tb/rxdll_tb.sv
-@@ -255,6 +255,7 @@
+@@ -257,6 +257,7 @@
    int           control_at_cycle[$];
    logic [15:0]  control_at_value[$];
    bit           isolated_returns = 1'b0;
@@ -8,7 +8,7 @@
  
    // Revision C's return rule, under which lines alone fire a return with no
    // header. Such returns are then counted, not failed.
-@@ -475,6 +476,8 @@
+@@ -477,6 +478,8 @@
              ok = parse_int(words[2], control_start) && control_start < 'h10000;
            end else if (ok && words[1] == "isolated_returns") begin
              isolated_returns = 1'b1;
@@ -17,7 +17,7 @@
            end else if (ok && words[1] == "zero_raises") begin
              zero_raises = 1'b1;
            end else if (ok && words[1] == "line_pairs_from") begin
-@@ -2400,12 +2403,14 @@
+@@ -2454,12 +2457,14 @@
      print_figures();
    endtask
  
