@@ -370,7 +370,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // A CONTROL write that the node takes in the last ring cycle before it
-@@ -1617,7 +1855,7 @@
+@@ -1616,7 +1854,7 @@
        if (refused) repeat (4) @(negedge ring_clk);
      end
      if (refused) fail("ring: CONTROL still refused long after the core reset");
@@ -379,7 +379,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1704,8 +1942,8 @@
+@@ -1703,8 +1941,8 @@
      quiet_from = low;
      while (quiet_from > 0 && !beat_valid(quiet_from)) quiet_from--;
      ring_idle_until(quiet_from + 120, 60);
@@ -390,7 +390,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      for (int k = 0; k < writes; k++) begin
        written = control_next++;
        ring_expect(1'b1, ADDR_CONTROL, written, written, "CONTROL write");
-@@ -1716,7 +1954,7 @@
+@@ -1715,7 +1953,7 @@
      end
  
      // Accesses over the pulse
@@ -399,7 +399,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (access == "n") begin
  
        // Two requests in the first two ring cycles after the core domain
-@@ -1740,7 +1978,7 @@
+@@ -1739,7 +1977,7 @@
        end
        if (answer[25] && !refusal_allowed(low, high, sampled)) begin
          fail($sformatf("ring: CONTROL read in the first ring cycle after the core reset at cycle %0d refused", low));
@@ -408,7 +408,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          fail($sformatf("ring: CONTROL %04h in the first ring cycle after the core reset at cycle %0d", answer[15:0], low));
        end
        if (!answer[25] && !second[25]) begin
-@@ -1750,7 +1988,7 @@
+@@ -1749,7 +1987,7 @@
        end else if (!second[25] && second[15:0] !== 16'h0) begin
          fail($sformatf("ring: ACCEPTED %04h before any traffic after the core reset at cycle %0d", second[15:0], low));
        end
@@ -417,7 +417,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end else begin
  
        // Access accepted lead ring edges before the pin falls
-@@ -1774,16 +2012,16 @@
+@@ -1773,16 +2011,16 @@
          if (answer[15:0] !== sent) fail($sformatf("ring: write in flight answered with %04h, sent %04h", answer[15:0], sent));
        end else begin
          outcome = $sformatf("read in flight served %04h", answer[15:0]);
@@ -438,7 +438,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        end
      end
      if (!seen && high - low <= 5) pulse_unseen++;
-@@ -1816,7 +2054,7 @@
+@@ -1815,7 +2053,7 @@
      ring_expect(1'b1, ADDR_UNMAPPED, 16'hA5C3, 16'hA5C3, "unmapped write");
      ring_expect(1'b0, ADDR_UNMAPPED, 16'h0, 16'h0, "unmapped read after a write");
      ring_expect(1'b1, ADDR_CONTROL, CONTROL_WRITE, CONTROL_WRITE, "CONTROL write");
@@ -447,7 +447,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      ring_expect(1'b1, ADDR_STATUS, 16'h0, 16'h0, "STATUS write of zero");
  
      // Second request while the first is outstanding
-@@ -1851,6 +2089,32 @@
+@@ -1850,6 +2088,32 @@
      end
    endtask
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
    task automatic ring_master();
      int ring_index;
      int core_index;
-@@ -1860,8 +2124,10 @@
+@@ -1859,8 +2123,10 @@
        return;
      end
      ring_wait_ready();
@@ -491,7 +491,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
  
      // Resets after the first, in time order
      ring_index = 1;
-@@ -1950,6 +2216,12 @@
+@@ -1949,6 +2215,12 @@
      $display("CREDITS last epoch %0d headers and %0d data credits returned for %0d TLPs and %0d data credits delivered; %0d epochs balanced, %0d cut during delivery, %0d returns cut by a reset",
               credit_headers, credit_data, epoch_delivered, epoch_delivered_data, epochs_balanced, epochs_unbalanced,
               claims_cut);
@@ -504,7 +504,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
                 header_credits, data_credits, credit_loop, account_most_headers, account_most_data, account_over);
-@@ -2004,6 +2276,7 @@
+@@ -2003,6 +2275,7 @@
        end else begin
          beats_per_cycle = real'(transfer_count) / real'(last_transfer_cycle - first_transfer_cycle + 1);
          $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle);
@@ -512,7 +512,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
          if (beats_per_cycle < THROUGHPUT_FLOOR) begin
            fail($sformatf("%0.3f beats per cycle, below the link's %0.3f", beats_per_cycle, THROUGHPUT_FLOOR));
          end
-@@ -2018,6 +2291,18 @@
+@@ -2017,6 +2290,18 @@
      $display("FIGURE cycles %0d", cycle + 1);
    endtask
  

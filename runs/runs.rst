@@ -940,6 +940,19 @@ marks a figure that the stage does not produce.
      - 
      - 
      - Revision E, function and bench
+   * - V18
+     - top
+     - revision A with the bench check of a write taken just before the node sees a core reset:
+       ``make function-top``, the sign-off's function checks: 100% of lines, 99.6% of branches,
+       mutants 29 of 30 and 20 of 20
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Refusal before the core reset is seen
    * - BE1
      - bank E
      - ``make layout-bank-e`` at four threads: synthesis to the final layout with 44 spares and 6
@@ -1326,3 +1339,5 @@ The mends of every revision after release 1.3, their cases and the layouts and s
 B19, BE4, T32, E8, C26, D6 and TE4 are given in "Mends of release 1.4". Revision D's layout on its
 held masks, run D7, is given in "Revision D on its held masks", release 1.4 with its
 release-mode runs in "Release 1.4", and release 1.5 with its release-mode runs in "Release 1.5".
+The bench check of a core-side write taken just before the node sees a core reset, the fault that
+it catches and run V18 are given in "Refusal before the core reset is seen".

@@ -1543,11 +1543,10 @@ module rxdll_tb;
   // sees the core reset through its synchronizer. The core domain is in
   // reset from before the node takes it until long after, so the core half
   // can never take it before the reset begins, and the write must be
-  // answered as refused, with data 0 (specification, section 10.2; interface,
-  // a core-side access while the core domain is in reset). The pin that
-  // falls in cycle low_from drives the core reset from core edge
-  // low_from + 3, and the first ring edge after it starts the
-  // synchronizer.
+  // answered as refused, with data 0 (specification, section 10.2; interface
+  // specification, section 3). The pin that falls in cycle low_from drives
+  // the core reset from core edge low_from + 3, and the first ring edge
+  // after it starts the synchronizer.
   task automatic ring_write_before_reset_seen(input int low_from, input int high_from);
     real         reset_edge;
     real         first_sample;

@@ -72,7 +72,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
        if (isolated_returns && cycle - first_transfer_since_return != TIMER_BOUND) begin
          fail($sformatf("cycle %0d: return %0d cycles after the first transfer since the last one, expected %0d",
                         cycle, cycle - first_transfer_since_return, TIMER_BOUND));
-@@ -2194,6 +2217,7 @@
+@@ -2193,6 +2216,7 @@
      end
      if (in_epoch) close_epoch(1'b1);
      if (total_returns == 0) fail("no credit return seen");
@@ -80,7 +80,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (pass_count == 0) fail("no ring frame passed through");
      if (ring_plans.size() > 0) check_pulses();
  
-@@ -2219,8 +2243,8 @@
+@@ -2218,8 +2242,8 @@
      if (base_revision) begin
        $display("RETURNS %0d in all, base revision", total_returns);
      end else begin

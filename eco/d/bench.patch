@@ -298,7 +298,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      lag = cycle - THRESHOLD_LAG;
      slack = RETURN_UNIT * threshold_high() - 1;
      if (slack < 0) slack = 0;
-@@ -2188,6 +2370,12 @@
+@@ -2187,6 +2369,12 @@
    task automatic final_checks();
      if (capturing) fail($sformatf("TLP %0d never ended on the rd_ ports", started_count - 1));
  
@@ -311,7 +311,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      if (run_mode == "exact") begin
        if (delivered_count < expected_tlps.size()) begin
          fail($sformatf("%0d of %0d TLPs delivered, first missing seq %0d", delivered_count, expected_tlps.size(),
-@@ -2245,6 +2433,15 @@
+@@ -2244,6 +2432,15 @@
      end else begin
        $display("RETURNS %0d in all, threshold %0d at the end, %0d cycles outside the return bounds, %0d line returns timed, %0d in the run of line pairs",
                 total_returns, threshold_now, bound_failures, line_returns_checked, line_pair_returns);
@@ -327,7 +327,7 @@ diff -ruN a/tb/rxdll_tb.sv b/tb/rxdll_tb.sv
      end
      if (header_credits >= 0) begin
        $display("ACCOUNT %0d headers and %0d data credits with a loop of %0d cycles: at most %0d and %0d outstanding, %0d cycles over",
-@@ -2312,6 +2509,7 @@
+@@ -2311,6 +2508,7 @@
      end
      if (segment_asked) print_segment();
      if (run_mode == "exact" && latency_checked > 0) $display("FIGURE commit_latency %0d", latency_worst);

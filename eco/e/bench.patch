@@ -17,7 +17,7 @@
            end else if (ok && words[1] == "zero_raises") begin
              zero_raises = 1'b1;
            end else if (ok && words[1] == "line_pairs_from") begin
-@@ -2454,12 +2457,14 @@
+@@ -2453,12 +2456,14 @@
      print_figures();
    endtask
  
