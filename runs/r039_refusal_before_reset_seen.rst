@@ -79,10 +79,12 @@ each ``core_reset`` log with two refused writes. Every other case of these targe
 rev-e-directed``, ``make bench-directed`` and ``make directed-mends`` (30 of 30) gives the result
 that it gave before, the listed misses included.
 
-Run V18, ``make function-top`` on the working tree of 590f7ac with five jobs, passed lock 2 of 2,
-design 14 of 14, bench 16 of 16, coverage 3 of 3 (823 of 823 lines, 253 of 254 branches) and
-mutants 2 of 2 (29 of 30 and 20 of 20 in control logic). Its survivor is survivor 0 of earlier
-runs, in the credit decode.
+Run V18 is the step ``make function-top`` of ``.ci/run`` on a clean clone of f15d57d with an
+empty home. It passed lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3 (823 of 823
+lines, 253 of 254 branches) and mutants 2 of 2 (29 of 30, and 20 of 20 in control logic). Its
+survivor is survivor 0 of earlier runs, in the credit decode. The whole ``.ci/run`` ended with
+``32 passed, 0 failed`` on clean clones of 590f7ac (12 min 45 s) and of f15d57d (13 min 26 s),
+``make bench-faults`` among them.
 
 4. Not run
 ==========

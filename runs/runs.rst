@@ -942,9 +942,9 @@ marks a figure that the stage does not produce.
      - Revision E, function and bench
    * - V18
      - top
-     - revision A with the bench check of a write taken just before the node sees a core reset:
-       ``make function-top``, the sign-off's function checks: 100% of lines, 99.6% of branches,
-       mutants 29 of 30 and 20 of 20
+     - revision A on commit f15d57d, with the bench check of a write taken just before the node sees
+       a core reset: ``make function-top`` in CI, the sign-off's function checks: 100% of lines,
+       99.6% of branches, mutants 29 of 30 and 20 of 20
      - 3
      - 
      - 
